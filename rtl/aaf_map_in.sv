@@ -1,0 +1,63 @@
+// ----------------------------------------------------------------------------
+// aaf_map_in.sv  Map stream port on map_clk
+// ----------------------------------------------------------------------------
+
+module aaf_map_in (
+  input  logic        map_clk,
+  input  logic        map_port_rst,
+  input  logic        map_rst,
+
+  input  logic [23:0] map_tdata,
+  input  logic [2:0]  map_tid,
+  input  logic        map_tuser,
+  input  logic        map_tlast,
+  input  logic        map_tvalid,
+  output logic        map_tready,
+
+  output logic        fifo_push,
+  output logic [28:0] fifo_data,
+  input  logic [3:0]  fifo_level
+);
+
+  localparam logic [11:0] FactorMax = 12'h800;
+
+  function automatic logic [11:0] clamp_factor(input logic [11:0] factor);
+    return (factor > FactorMax) ? FactorMax : factor;
+  endfunction
+
+  logic accept;
+  logic port_valid;
+
+  assign accept = map_tvalid && map_tready;
+
+  // Ready for the next clock
+  // A beat taken on the next edge is pushed one edge later, so ready is set
+  // only if the FIFO still has room for it after every beat already in flight.
+  always_ff @(posedge map_clk) begin
+    if (map_port_rst) begin
+      map_tready <= 1'b0;
+    end else begin
+      map_tready <= !map_rst
+                 && ({1'b0, fifo_level} + {4'd0, port_valid} + {4'd0, accept} <= 5'd7);
+    end
+  end
+
+  // Port register
+  always_ff @(posedge map_clk) begin
+    if (map_rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge map_clk) begin
+    if (accept) begin
+      fifo_data <= {map_tid, map_tuser, map_tlast,
+                    clamp_factor(map_tdata[23:12]), clamp_factor(map_tdata[11:0])};
+    end
+  end
+
+  assign fifo_push = port_valid && !map_rst;
+
+endmodule
