@@ -537,12 +537,14 @@ def compare_dump(lines, luma_taps=11, out=sys.stdout):
             first_report.append(message)
             print(f"MISMATCH {message}", file=out)
 
+    ordinal = 0
     for segment, dumped in enumerate(segments):
         expected = [f for f in frames if f.segment == segment]
         for index in range(max(len(expected), len(dumped))):
             frame = expected[index] if index < len(expected) else None
             beats = dumped[index] if index < len(dumped) else None
-            label = f"segment {segment} frame {index}"
+            label = f"frame {ordinal}"
+            ordinal += 1
             if frame is None:
                 failed += 1
                 report(f"{label}: output frame not expected (dump line {beats[0][3]})")
