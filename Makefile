@@ -1,0 +1,117 @@
+# ----------------------------------------------------------------------------
+# Makefile  Synthesis, layout and checks of the aaf block
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+include flow/flow.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF   ?= signoff
+STAMP      = python3 scripts/stamp.py
+STAMPS     = build/stamps
+SYNTH_DIR  = build/synth
+CHECK_DIR  = build/synth/checks
+PLACED_DB  = $(RESULTS_DIR)/7_place.odb
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Each stamp holds a digest of its inputs and is rewritten only when that
+# digest changes, so a fresh checkout with new file dates redoes nothing.
+STAMP_synth   = design.json $(RTL_FILES) constraints/aaf_func.sdc constraints/aaf_grade.tcl $(SYNTH_INPUTS)
+STAMP_placed  = $(PLACED_DB) scripts/export_placed.tcl flow/load.tcl
+STAMP_eqcheck = design.json $(RTL_FILES) $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v $(EQUIV_INPUTS)
+STAMP_early   = $(CHECK_DIR)/placed.def $(wildcard constraints/* signoff/*.toml) design.json
+STAMP_bench   = design.json $(RTL_FILES) $(wildcard tb/* models/* signoff/*.toml)
+
+$(STAMPS)/%.sha: FORCE
+	@$(STAMP) $@ $(STAMP_$*)
+
+.PHONY: FORCE
+
+# Inputs that are built must be up to date before they are hashed
+$(STAMPS)/placed.sha: | $(PLACED_DB)
+$(STAMPS)/eqcheck.sha: | $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v
+$(STAMPS)/early.sha: | $(CHECK_DIR)/placed.def
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Synthesis writes into run/. The netlist is copied up only when it differs,
+# so that the layout is not redone for a netlist that came out the same.
+$(SYNTH_DIR)/run/done: $(STAMPS)/synth.sha
+	@rm -f $@ && mkdir -p $(SYNTH_DIR)/run
+	$(SYNTH_RUN) $(SYNTH_DIR)/run $(RTL_FILES) > $(SYNTH_DIR)/run/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/run/synth.log; exit 1)
+	@cat $(SYNTH_DIR)/run/aaf.cells.txt
+	@touch $@
+
+$(SYNTH_DIR)/aaf.v: $(SYNTH_DIR)/run/done
+	@cmp -s $(SYNTH_DIR)/run/aaf.v $@ || cp $(SYNTH_DIR)/run/aaf.v $@
+
+# ----------------------------------------------------------------------------
+# Placed netlist and DEF
+# ----------------------------------------------------------------------------
+
+$(CHECK_DIR)/placed.def: $(STAMPS)/placed.sha
+	@mkdir -p $(CHECK_DIR)
+	PLACED_DB=$(PLACED_DB) PLACED_DEF=$@ PLACED_NETLIST=$(CHECK_DIR)/placed.v \
+	    $(PNR) scripts/export_placed.tcl > $(CHECK_DIR)/export.log 2>&1 || (tail -30 $(CHECK_DIR)/export.log; exit 1)
+
+$(CHECK_DIR)/placed.v: $(CHECK_DIR)/placed.def
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+# The placed netlist carries scan and repair buffers, so it is compared
+# with scan_en held low and the scan outputs left out on both sides.
+$(CHECK_DIR)/eqcheck.pass: $(STAMPS)/eqcheck.sha
+	@rm -f $@
+	$(EQUIV_RUN) $(CHECK_DIR)/placed.v $(SYNTH_DIR)/run/stages $(CHECK_DIR)/eqcheck $(RTL_FILES) \
+	    > $(CHECK_DIR)/eqcheck.log 2>&1 || (tail -20 $(CHECK_DIR)/eqcheck.log; exit 1)
+	@tail -1 $(CHECK_DIR)/eqcheck.log
+	@touch $@
+
+$(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
+	@rm -f $@
+	$(SIGNOFF) run signoff/aaf.toml --early $(CHECK_DIR)/placed.def
+	@touch $@
+
+$(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
+	@rm -f $@ && mkdir -p $(CHECK_DIR)
+	$(SIGNOFF) run signoff/aaf.toml --only lock,design,bench
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: synth bench eqcheck early early-synth test ci
+
+synth: $(SYNTH_DIR)/aaf.v
+bench: $(CHECK_DIR)/bench.pass
+eqcheck: $(CHECK_DIR)/eqcheck.pass
+early: $(CHECK_DIR)/early.pass
+
+# Constraints against the synthesized netlist, before any layout
+early-synth: $(SYNTH_DIR)/aaf.v
+	$(SIGNOFF) run signoff/aaf.toml --early $(SYNTH_DIR)/aaf.v
+
+# Exit status 5 means the folder holds no test yet
+test:
+	python3 -m pytest -q tests || [ $$? -eq 5 ]
+
+# Cheapest first, so that a broken model or bench stops the run early
+ci:
+	$(MAKE) test
+	$(MAKE) bench
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+	$(MAKE) early
