@@ -1,0 +1,313 @@
+// ----------------------------------------------------------------------------
+// aaf_sequencer.sv  Frame and line sequencing, column issue
+// ----------------------------------------------------------------------------
+
+module aaf_sequencer (
+  input  logic        clk,
+  input  logic        core_rst,
+  input  logic        scan_en,
+
+  input  logic        beat_video,
+  input  logic        beat_config,
+  input  logic        beat_user,
+  input  logic        beat_last,
+  input  logic [2:0]  beat_number,
+  output logic        video_take,
+
+  input  logic [11:0] config_width,
+  input  logic [11:0] config_height,
+  output logic        seq_idle,
+
+  output logic        frame_start,
+  output logic [2:0]  frame_number,
+  output logic [11:0] frame_width,
+  output logic [11:0] frame_height,
+  output logic        frame_rows_valid,
+  output logic [11:0] frame_rows,
+  output logic        frame_done,
+  input  logic        gen_busy,
+
+  input  logic        out_room,
+  input  logic        vset_valid,
+  input  logic [69:0] vset_coef,
+  input  logic [16:0] vset_recip,
+  input  logic [2:0]  vset_shift,
+  output logic        vset_pop,
+
+  input  logic        store_ready,
+  output logic        step,
+  output logic        pad,
+  output logic        drain,
+  output logic [2:0]  row_slot,
+  output logic        row_early,
+  output logic [2:0]  row_beyond,
+  output logic [2:0]  last_slot,
+  output logic        line_end,
+  output logic        line_end1,
+  output logic        line_end2,
+
+  output logic        col_valid,
+  output logic        col_first,
+  output logic        col_last,
+  output logic        col_frame_first,
+  output logic        col_frame_last,
+  output logic [69:0] col_vset_coef,
+  output logic [16:0] col_vset_recip,
+  output logic [2:0]  col_vset_shift
+);
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [1:0] {
+    IDLE,
+    ACTIVE,
+    DRAIN
+  } state_t;
+
+  state_t      state;
+  logic [11:0] row;
+  logic [11:0] remain;
+  logic        line_start;
+  logic        padding;
+  logic        skipping;
+  logic        ending;
+
+  assign drain      = state == DRAIN;
+  assign row_slot   = row[2:0];
+  assign row_early  = row[11:3] == '0;
+  assign line_end   = remain == 12'd0;
+  assign line_end1  = remain == 12'd1;
+  assign line_end2  = remain == 12'd2;
+  assign pad        = padding;
+
+  logic row_output;
+  logic frame_first_row;
+
+  assign row_output      = row[11:2] != '0;
+  assign frame_first_row = row == 12'd4;
+
+  // --------------------------------------------------------------------------
+  // Beat decode
+  // --------------------------------------------------------------------------
+
+  logic own_start;
+  logic early_end;
+  logic frame_open;
+
+  // The start-of-frame beat is still at the head when the frame opens, and it
+  // is pixel (0, 0) rather than an early start.
+  assign own_start  = (row == '0) & line_start;
+  assign early_end  = (state == ACTIVE) & ~padding &
+                      (beat_config | (beat_video & beat_user & ~own_start));
+  assign frame_open = (state == IDLE) & beat_video & beat_user & ~gen_busy;
+
+  // --------------------------------------------------------------------------
+  // Column issue
+  // --------------------------------------------------------------------------
+
+  logic source;
+  logic room;
+  logic drop;
+
+  always_comb begin
+    case (state)
+      ACTIVE:  source = padding | (beat_video & ~skipping & ~early_end);
+      DRAIN:   source = 1'b1;
+      default: source = 1'b0;
+    endcase
+  end
+
+  assign room     = ~row_output | (out_room & vset_valid);
+  assign step     = source & room & store_ready;
+  assign vset_pop = step & row_output;
+
+  assign drop = beat_video & ~beat_user &
+                ((state == IDLE) | ((state == ACTIVE) & skipping & ~padding));
+
+  assign video_take = (step & ~padding & ~drain) | drop;
+
+  // --------------------------------------------------------------------------
+  // Frame and line control
+  // --------------------------------------------------------------------------
+
+  logic        line_done;
+  logic        frame_last_line;
+  logic        last_drain_line;
+  logic [11:0] rows_received;
+  logic [11:0] drain_row;
+  logic [2:0]  drain_beyond;
+
+  assign line_done       = step & line_end;
+  assign frame_last_line = ending | (row == frame_height - 12'd1);
+  assign last_drain_line = row_beyond == 3'd4;
+
+  // Rows held for the drain start at max(Hf, 4), so that the first drained
+  // line is output row max(Hf - 4, 0).
+  always_comb begin
+    rows_received = row + {11'd0, line_done | ~line_start};
+    if (rows_received[11:2] == '0) begin
+      drain_row    = 12'd4;
+      drain_beyond = 3'd5 - rows_received[2:0];
+    end else begin
+      drain_row    = rows_received;
+      drain_beyond = 3'd1;
+    end
+  end
+
+  logic end_now;
+
+  // Early end with the line untouched, or the last line of the frame done
+  assign end_now = (early_end & line_start & ~line_done) |
+                   ((state == ACTIVE) & line_done & frame_last_line);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      state      <= IDLE;
+      row        <= '0;
+      remain     <= 12'd15;
+      line_start <= 1'b1;
+      padding    <= 1'b0;
+      skipping   <= 1'b0;
+      ending     <= 1'b0;
+      row_beyond <= '0;
+      last_slot  <= '0;
+      frame_rows <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (frame_open) begin
+            state      <= ACTIVE;
+            row        <= '0;
+            remain     <= config_width - 12'd1;
+            line_start <= 1'b1;
+            padding    <= 1'b0;
+            skipping   <= 1'b0;
+            ending     <= 1'b0;
+            row_beyond <= '0;
+          end
+        end
+
+        ACTIVE: begin
+          if (end_now) begin
+            state      <= DRAIN;
+            row        <= drain_row;
+            row_beyond <= drain_beyond;
+            frame_rows <= rows_received;
+            last_slot  <= rows_received[2:0] - 3'd1;
+            padding    <= 1'b0;
+            skipping   <= 1'b0;
+            ending     <= 1'b0;
+            remain     <= frame_width - 12'd1;
+            line_start <= 1'b1;
+          end else begin
+            if (early_end & ~line_start) begin
+              padding <= 1'b1;
+              ending  <= 1'b1;
+            end
+            if (step) begin
+              line_start <= line_end;
+              if (line_end) begin
+                row     <= row + 12'd1;
+                remain  <= frame_width - 12'd1;
+                padding <= 1'b0;
+                skipping <= ~padding & ~beat_last;
+              end else begin
+                remain <= remain - 12'd1;
+                if (~padding & beat_last) begin
+                  padding <= 1'b1;
+                end
+              end
+            end else if (drop & beat_last) begin
+              skipping <= 1'b0;
+            end
+          end
+        end
+
+        DRAIN: begin
+          if (step) begin
+            line_start <= line_end;
+            if (line_end) begin
+              remain <= frame_width - 12'd1;
+              if (last_drain_line) begin
+                state      <= IDLE;
+                row        <= '0;
+                row_beyond <= '0;
+              end else begin
+                row        <= row + 12'd1;
+                row_beyond <= row_beyond + 3'd1;
+              end
+            end else begin
+              remain <= remain - 12'd1;
+            end
+          end
+        end
+
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Generator control
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      frame_start      <= 1'b0;
+      frame_rows_valid <= 1'b0;
+      frame_done       <= 1'b0;
+      frame_number     <= '0;
+      frame_width      <= 12'd16;
+      frame_height     <= 12'd16;
+    end else begin
+      frame_start      <= frame_open;
+      frame_rows_valid <= (state == ACTIVE) & end_now;
+      frame_done       <= drain & line_done & last_drain_line;
+      if (frame_open) begin
+        frame_number <= beat_number;
+        frame_width  <= config_width;
+        frame_height <= config_height;
+      end
+    end
+  end
+
+  assign seq_idle = (state == IDLE) & ~col_valid & ~frame_done;
+
+  // --------------------------------------------------------------------------
+  // Column tags and vertical set
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      col_valid       <= 1'b0;
+      col_first       <= 1'b0;
+      col_last        <= 1'b0;
+      col_frame_first <= 1'b0;
+      col_frame_last  <= 1'b0;
+    end else begin
+      col_valid       <= vset_pop;
+      col_first       <= line_start;
+      col_last        <= line_end;
+      col_frame_first <= line_start & frame_first_row;
+      col_frame_last  <= line_end & drain & last_drain_line;
+    end
+  end
+
+  logic vset_clk;
+
+  aaf_clock_gate u_vset_gate (
+    .clk         (clk),
+    .enable      (vset_pop),
+    .test_enable (scan_en),
+    .gated_clk   (vset_clk)
+  );
+
+  always_ff @(posedge vset_clk) begin
+    col_vset_coef  <= vset_coef;
+    col_vset_recip <= vset_recip;
+    col_vset_shift <= vset_shift;
+  end
+
+endmodule
