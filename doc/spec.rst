@@ -1,0 +1,662 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Specification of the aaf antialiasing prefilter
+.. ----------------------------------------------------------------------------
+
+##############################################################################
+AAF space-variant antialiasing prefilter
+##############################################################################
+
+==============================================================================
+1  Design
+==============================================================================
+
+The ``aaf`` block filters one DVE channel's 4:2:2 10-bit YCbCr raster in
+place, ahead of the channel's resampler. Each output pixel is a separable
+two-dimensional lowpass of the input. Its horizontal and vertical bandwidth
+follow the warp's local compression, given as two factors per point of a map
+on a 16 by 16 pixel source grid and interpolated bilinearly for every pixel.
+Every pixel gets its own coefficients, looked up from a loaded kernel at the
+tap positions that the factor scales, and each pass divides by the sum of
+its own coefficients, so the gain stays at one whatever the factor.
+
+The vertical pass has 9 taps. The horizontal pass has ``LUMA_TAPS`` luma taps
+(odd, 9 to 13, default 11), and chroma reuses the kernel at the even offsets
+of the same window. The block accepts and emits one pixel per clock within a
+frame. It is implemented flat on ASAP7 with 22 SRAM macros at 11 taps, and
+the port list, stream formats and registers are given in
+``doc/interface.rst``.
+
+The block is made of the units in the following table, with the standard
+cells estimated before synthesis at 11 luma taps.
+
+=========================================  ==========================================  =======================  ======
+Unit                                       Modules                                     Macros                   Cells
+=========================================  ==========================================  =======================  ======
+Pixel input, configuration, sequencing     aaf_pixel_in, aaf_config, aaf_sequencer                              4,000
+Line store and read staging                aaf_line_store, aaf_sram_256x256            10 x fakeram7_256x256    9,000
+Map port and FIFO (map_clk)                aaf_map_in, aaf_async_fifo                                           700
+Map store and interpolation                aaf_map_store, aaf_map_interp               3 x fakeram7_256x32      2,500
+Coefficient generator                      aaf_coef_gen, aaf_kernel_tap,               9 x fakeram7_64x28       12,000
+                                           aaf_reciprocal
+Vertical pass                              aaf_vertical                                                         9,000
+Horizontal pass                            aaf_horizontal                                                       8,000
+Normalization and output                   aaf_normalize, aaf_pixel_out                                         4,500
+Wrappers                                   aaf_sync, aaf_reset_sync, aaf_clock_gate                             300
+Hold repair at memory inputs                                                                                    2,500
+=========================================  ==========================================  =======================  ======
+
+Each step of two luma taps moves about 2,000 cells and one kernel memory.
+Full-width compression coverage of the horizontal pass is 2:1 at 9 taps,
+2.5:1 at 11 and 3:1 at 13, and the vertical pass covers 2:1. Deeper
+compression arrives pre-decimated.
+
+==============================================================================
+2  Function
+==============================================================================
+
+2.1  Normal operation
+---------------------
+
+A frame arrives on ``s_axis`` as video beats in raster order, with
+``s_axis_tuser`` on pixel (0, 0) and ``s_axis_tlast`` on the last pixel of
+each line. Configuration beats arrive in the same stream between frames. The
+frame's map arrives on the map port as grid points in raster order, before
+or during the frame. The block pairs the map with the frame by number, and
+the frame leaves on ``m_axis`` with the same width and number of lines.
+
+Output row y uses input rows y-4 to y+4. The block therefore keeps eight
+lines in its line store, and the ninth row of each column is the input pixel
+itself. Output line y starts once input line y+4 is arriving, and the last
+four output lines of a frame are drained from the line store after its input
+has ended.
+
+2.2  Frames and lines
+---------------------
+
+Outside a frame, a video beat without ``tuser`` is taken and dropped. A
+video beat with ``tuser`` starts a frame with the current width W, height H
+and kernel, and with the frame number f in its bits 22:20.
+
+Each input line is completed to exactly W pixels:
+
+* A short line (``tlast`` before W pixels) is completed by repeating its last
+  pixel, with ``s_axis_tready`` low meanwhile.
+* In a long line (W pixels without ``tlast``) every beat after the W-th is
+  dropped, up to and including the beat with ``tlast``.
+* A line with ``tlast`` on its W-th pixel is normal.
+
+The frame ends normally after H complete lines. A video beat with ``tuser``
+inside a frame, a long line's dropped stretch included, is an early start of
+frame. It ends the current frame, a partly received line is completed as a
+short line, and the frame has Hf lines, the number received including the
+completed one. The beat with ``tuser`` then starts the next frame and is not
+lost. At a normal end Hf = H.
+
+Every frame produces exactly Hf output lines of W pixels. Rows beyond the
+frame (above row 0 or below row Hf-1) repeat the edge row, and the last
+min(4, Hf) output lines are drained with ``s_axis_tready`` low.
+
+2.3  Configuration
+------------------
+
+A beat with bit 23 set is a configuration write in any state, whatever its
+``tuser`` and ``tlast`` say. It is held at the port until every output pixel
+of earlier frames has left ``m_axis`` and the coefficient generator is idle,
+and it is then written. A configuration beat inside a frame first ends that
+frame exactly as an early start of frame does. Writes therefore take effect
+from the next frame, and the kernel, ``KERNEL_CONTROL`` and K0 never change
+within a frame. While ``KERNEL_CONTROL`` bit 0 is clear the block passes
+video through unchanged.
+
+2.4  Maps and pairing
+---------------------
+
+Every map point with ``map_tuser`` starts a new map whose number m is
+``map_tid`` on that beat, and every grid row ends at ``map_tlast``. A map
+for a frame of W by H pixels has ceil(W/16)+1 points per row and
+ceil(H/16)+1 rows. The map rules are:
+
+* A short row (``map_tlast`` early) repeats its last point (section 3.1).
+* Points past the 256th of a row are dropped until ``map_tlast``.
+* Rows past ceil(H/16)+1, counted for the frame that the map pairs with, are
+  dropped until the next ``map_tuser``.
+* A new ``map_tuser`` before the map is complete ends that map early. A row
+  that was still arriving counts as received, and the rest of the frame uses
+  the last row received (section 3.1).
+
+When frame f starts, the oldest map not yet used (the head map, which may
+still be arriving) is examined:
+
+=========================  ==================================================
+(f - m) mod 8              Outcome
+=========================  ==================================================
+0                          The frame uses the head map.
+1 to 4                     The head map is stale. It is discarded, with its
+                           remaining points up to the next ``map_tuser``,
+                           and the next map is examined.
+5 to 7                     The head map belongs to a later frame and stays.
+                           Frame f has no map and uses constant factors.
+no map started             The frame waits until a ``map_tuser`` arrives and
+                           then decides as above.
+=========================  ==================================================
+
+A frame with no map uses the factors last interpolated before it, which are
+the factors of the last position (W-1, Hf-1) of the latest earlier frame
+that had a map, or 0x800 for both after a core reset.
+
+A map row is loaded when its ``map_tlast`` has been taken, when its map has
+ended early, or when the row limit has been reached. A row that is not
+loaded when the coefficient generator needs it stalls the input at a line
+start. Stalls change the timing only, never the output values.
+
+2.5  Throughput and flow control
+--------------------------------
+
+Within a frame the block accepts one beat per clock while the sink is ready,
+with no bubble at line ends or between lines, and emits one pixel per clock.
+There is no global stall. A column enters the vertical pass only when the
+output FIFO has room for every pixel in flight plus this one, and when its
+vertical coefficient set is available. Otherwise the input stalls. Both
+``s_axis_tready`` and ``m_axis_tvalid`` are registers.
+
+==============================================================================
+3  Arithmetic
+==============================================================================
+
+The model (``model/aaf_model.py``), the testbench and the RTL agree on every
+bit of the following. ``>>>`` is an arithmetic shift (floor) and ``>>`` a
+logical shift of a non-negative value.
+
+3.1  Factor interpolation
+-------------------------
+
+For pixel (x, y) and for each factor (bh and bv separately), P(i, j) is the
+stored point i of grid row j, already limited to 0x800 when it was taken.
+A row index beyond the last row received for the map is replaced by the last
+row received, and a point index beyond a row's last point received by that
+row's last point.
+
+::
+
+   i = x >> 4        fx = x & 15
+   j = y >> 4        fy = y & 15
+
+   a = P(i, j)   * (16 - fy) + P(i, j+1)   * fy
+   c = P(i+1, j) * (16 - fy) + P(i+1, j+1) * fy
+   b = (a * (16 - fx) + c * fx + 128) >> 8
+
+The result never exceeds 0x800. After a map reset in mid-frame the rest of
+that frame uses the factors last interpolated before the reset.
+
+3.2  Coefficients
+-----------------
+
+The centre coefficient c0 is the K0 register. A tap at offset k >= 1 with
+factor b reads the kernel word of its segment and interpolates linearly
+between the word's two samples (``signed()`` takes 14 bits as two's
+complement):
+
+::
+
+   arg = k * b
+   if arg >= 4096:  c_k = 0
+   else:            seg  = arg >> 6
+                    f    = arg & 63
+                    lo   = signed(word[seg][13:0])
+                    hi   = signed(word[seg][27:14])
+                    c_k  = lo + (((hi - lo) * f) >>> 6)
+
+The vertical set uses k = 1 to 4 with bv, and the horizontal set k = 1 to NH
+with bh, where NH = (LUMA_TAPS - 1) / 2. In pass-through c0 = 4096 and every
+other c_k = 0, and the kernel memories are not read. Factors below the
+full-width coverage are not clamped, so the kernel is cut at the outermost
+tap and still normalized.
+
+3.3  Sums and reciprocals
+-------------------------
+
+Each pass divides by the sum of its own coefficients:
+
+::
+
+   sumV  = c0 + 2 * (c1 + c2 + c3 + c4)                  vertical, luma and chroma
+   sumHY = c0 + 2 * (c1 + ... + cNH)                      horizontal luma
+   sumHC = c0 + 2 * (c2 + c4 [+ c6 when NH >= 6])         horizontal chroma
+
+   S = max(sum, 1024)
+   p = floor(log2(S))                                     10 <= p <= 17
+   R = floor(2^(p+16) / S)                                2^15 <= R <= 2^16
+   e = p - 10
+
+R is carried in 17 bits and the shift code e in 3 bits. R reaches 2^15
+exactly for S = 2^(p+1) - 1 when p >= 15.
+
+3.4  Vertical pass
+------------------
+
+For column x and output row y, Y_m is the sample of row y+m (m = -4 to 4) at
+column x, with the row clamped to 0 to Hf-1. Chroma is filtered in the same
+way on the C sample of each column.
+
+::
+
+   accV = c0 * Y_0 + sum(k = 1..4) c_k * (Y_-k + Y_k)           28 bits, signed
+   v    = sat16((accV * R_V) >>> (p_V + 12))                    signed Q12.4
+
+``sat16`` saturates to -32768 to 32767. The coefficients are those of the
+vertical set of (x, y), so every column is normalized by its own sumV before
+it enters the horizontal window.
+
+3.5  Horizontal pass
+--------------------
+
+Output pixel (x, y) uses the vertical results v (luma) and w (chroma) at
+columns x+m. The column clamps keep chroma on its own component:
+
+* Luma: a column below 0 is replaced by 0, and above W-1 by W-1.
+* Chroma (m even only): a column below 0 is replaced by (x & 1), and above
+  W-1 by W-2 + (x & 1).
+
+::
+
+   accHY = c0 * v_0 + sum(k = 1..NH) c_k * (v_-k + v_k)
+   accHC = c0 * w_0 + sum(k even, 2..NH) c_k * (w_-k + w_k)
+   Y     = clip((accHY * R_HY + 2^(p_HY+19)) >>> (p_HY + 20), 0, 1023)
+   C     = clip((accHC * R_HC + 2^(p_HC+19)) >>> (p_HC + 20), 0, 1023)
+
+The coefficients are those of the horizontal set of (x, y). In pass-through
+the output equals the input exactly.
+
+==============================================================================
+4  Resets
+==============================================================================
+
+4.1  Staged reset
+-----------------
+
+Each clock domain has its own reset synchronizer (``aaf_reset_sync``), which
+asserts asynchronously and releases synchronously through three flops. Its
+output is staged. The port registers (ready and valid) clear on the first
+clock edge at which the synchronized reset is seen, and all logic behind
+them clears one edge later. A beat that completes on that first edge is
+taken and discarded. No port accepts a transfer while the logic behind it is
+in reset, because ready stays low until that logic has left reset.
+
+ASAP7 has no scan flop with an asynchronous reset. Only the reset
+synchronizers use one, and every other register uses the synchronized reset
+synchronously, or no reset (datapath).
+
+4.2  Core reset alone
+---------------------
+
+``rst_n`` clears the video pipeline, the output FIFO and the configuration
+(reset values in ``doc/interface.rst``), drops the frame in progress and any
+outputs of it still in the block, and resets the held factors to 0x800. The
+map that the dropped frame used counts as used, its rows are released, and
+its remaining points are dropped up to the next ``map_tuser``. The map port,
+the map FIFO and the loader are not reset, so maps for later frames are
+kept, and pairing by number discards any map that has become stale.
+
+4.3  Map reset alone
+--------------------
+
+``map_rst_n`` resets the map port, both sides of the map FIFO, the loader
+and the load state of the three row memories. Every map that has not been
+paired with a frame, and the map still arriving, is dropped. A frame in
+progress continues with constant factors (section 3.1) and keeps its size.
+Video, configuration and the kernel are not affected.
+
+The clk-side map logic is reset asynchronously by ``map_rst_n`` and released
+only after the map domain's own staged release has been seen in clk through
+a three-flop synchronizer. The FIFO's read side therefore cannot leave reset
+before the write pointer has cleared, even for a reset one ``map_clk`` period
+long.
+
+==============================================================================
+5  Pipeline and latency
+==============================================================================
+
+5.1  Stages
+-----------
+
+The following table gives the clock of each stage, counted from the edge
+that accepts input pixel (x+5, y+4), for output pixel (x, y).
+
+=======  ==================================================  ============
+Clock    Stage                                               Unit
+=======  ==================================================  ============
+1        input register                                      video input
+2        column assembly, slot rotation, vertical clamp      video input
+3        vertical pre-add                                    filter
+4-5      vertical multiply                                   filter
+6        vertical sum                                        filter
+7-8      vertical normalize                                  filter
+9        horizontal window, horizontal clamp                 filter
+10       horizontal pre-add                                  filter
+11-12    horizontal multiply                                 filter
+13       horizontal sum                                      filter
+14-15    normalize by 1/sumH                                 filter
+16       round and clip                                      filter
+17       output register                                     filter
+=======  ==================================================  ============
+
+Each stage holds at most one 14 by 17 bit partial-product reduction or one
+20-bit carry-propagate add, which fits the clock at the slow corner with the
+grade applied. The coefficient generator runs ahead of the data on position
+alone and fills two set FIFOs. Its latency plus the vertical FIFO depth must
+stay under 64 clocks, which is four lines of the smallest frame and the
+time before the first set is needed. The horizontal set FIFO is at least 24
+entries deeper than the vertical one, so a horizontal set is always present
+when the horizontal pass needs it.
+
+5.2  Latency
+------------
+
+Output pixel (x, y) depends on input pixels up to (x+5, y+4), five columns
+to the right of the output and four lines below it. At full rate input
+(x+5, y+4) arrives four line periods plus five clocks after input (x, y).
+The pipeline from the accepting edge of input (x+5, y+4) to the output beat
+of (x, y) is bounded at 22 clocks, and the stages above use 17 of them, so
+the latency is at most 4 lines + 5 + 22 = 4 lines + 27 clocks. The margin to
+the bound is the five clocks between the 17 planned stages and the 22 allowed.
+
+5.3  Line ends
+--------------
+
+The last five outputs of a line need no input beyond the line, because
+their right-hand columns repeat the edge. On clocks with no input after a
+line's last beat, the horizontal pass therefore shifts the clamped edge
+column in by itself, up to NH times, and emits those outputs. In
+back-to-back traffic the next line's first columns enter as usual and the
+clamp multiplexers give the previous line's tail. Output (W-1, y) then
+leaves at most 22 + 4 = 26 clocks after input (W-1, y+4), and the latency
+bound holds with any horizontal blanking and any gaps.
+
+==============================================================================
+6  Memories
+==============================================================================
+
+6.1  Organisation
+-----------------
+
+The block holds 22 macros at 11 luma taps, as the following table shows.
+
+===============  ==================  =====  ================  =======================================
+Use              Macro               Count  Words x bits      Contents
+===============  ==================  =====  ================  =======================================
+Line store       fakeram7_256x256    10     256 x 256         eight line slots, 12 pixels a word
+Kernel           fakeram7_64x28      4+NH   64 x 28           one tap pair each, 64 kernel segments
+Map rows         fakeram7_256x32     3      256 x 32          one grid row each, point i at address i
+===============  ==================  =====  ================  =======================================
+
+Each macro has the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``
+and ``rd_out`` and sits behind an ``aaf_sram_*`` wrapper that instantiates it
+directly. Every macro clock is on ``clk``. Read data is used only in the
+clock after the read, when it is captured, and is never taken from a memory
+output that is assumed to hold. The project's own simulation model of each
+macro (``models/``) overwrites the word on a write and drives ``rd_out`` to X
+after a write or after a clock with ``ce_in`` low. The models are not part of
+the synthesis file list.
+
+6.2  Line store
+---------------
+
+A line of 3,840 pixels of 20 bits fills 320 words of twelve pixels (240
+bits used of 256), pixel n of a word in bits 20n+19 to 20n with luma in the
+low 10 bits. Eight slots of 320 words make 2,560 words, which fill the ten
+256-word memories exactly. Slot k (0 to 7), word i (0 to 319) lies at global
+word 320k+i, in memory (320k+i)/256 at address (320k+i) mod 256. Because
+the slots are 320 words apart, the eight words of one column group always
+lie in eight different memories, and slots 0 to 3 use memories 0 to 4 while
+slots 4 to 7 use memories 5 to 9.
+
+In each 12-clock word period every memory sees at most one read and one
+write, and never both in the same clock. The input line is packed into the
+oldest slot after that slot's word has been read. Each slot's word is loaded
+into a 240-bit shift register that moves one pixel a clock, so the read
+staging is 8 x 240 = 1,920 bits and needs no 12:1 select. The slots rotate
+by line as the shift-register rows of the FPGA 2D convolution in
+*Reconfigurable Systems for Video Processing*, section 4.2.4, do.
+
+6.3  Kernel memories
+--------------------
+
+Each of the 4 + NH kernel memories serves one symmetric tap pair (four
+vertical, NH horizontal) and holds the whole kernel as 64 segments over the
+argument range 0 to 2. Word j holds the samples at j/32 and (j+1)/32 in its
+low and high 14 bits, so one read per clock gives both ends of a segment.
+Every memory is written alike, and the memories are not reset.
+
+6.4  Map row memories
+---------------------
+
+A grid row has at most 241 points at W = 3,840, within the 256 words of a
+row memory. Two memories hold rows j and j+1 in use while the third loads
+the next row, and each is read about once per 16 positions.
+
+==============================================================================
+7  Floorplan
+==============================================================================
+
+7.1  Outline and size
+---------------------
+
+The outline is a rectangle of aspect 1.6:1 with its north-east corner
+notched by 35% of the width and 40% of the height, which leaves 86% of the
+rectangle. The notch is kept free for the channel's warp address engine,
+and no rows, cells, wires or straps lie in it. Utilization is counted as
+standard cells, taps and macros over the notched core area.
+
+The core was sized before synthesis from the estimate below, and is to be
+redone from the first netlist.
+
+===================================  ==============
+Item                                 Area (um2)
+===================================  ==============
+Standard cells, 52,500 estimated     7,600
+10 x fakeram7_256x256 (33.25 x 84)   27,930
+9 x fakeram7_64x28 (14.63 x 6)       790
+3 x fakeram7_256x32 (8.36 x 42)      1,053
+Total                                37,373
+Core at the starting utilization     71,900
+===================================  ==============
+
+With width 1.6 H and 0.86 x 1.6 x H\ :sup:`2` = 71,900 um2, the core is
+about 366 by 229 um with a notch of 128 by 92 um. The notch floor lies at
+y = 137 and its west wall at x = 238.
+
+7.2  Macro placement
+--------------------
+
+The macros follow the data flow. The line store splits into two rows of
+five, north and south, each serving four slots on its own. In each row two
+facing pairs and a single memory facing an east channel west of the notch
+take 5 x 33.25 + 3 x 23 = 235 um. A memory keeps its pin edge toward
+a channel (R0 faces west, MY east). The north row is also flipped top to
+bottom (MX, or R180 for the east-facing ones), which brings its clock pins
+next to the middle band. The regions are given in the following table.
+
+===================================  ==========================================================
+Region                               Contents
+===================================  ==========================================================
+West edge, middle                    pixel input pins, input stage, line packing
+North row, y 145 to 229, x 0 to 236  line-store memories 0 to 4
+Middle band, y 84 to 145             read staging at the channel mouths, column assembly,
+                                     vertical pass
+South row, y 0 to 84, x 0 to 236     line-store memories 5 to 9
+East, below the notch floor          map store, kernel memories, coefficient generator
+East, y 0 to 137                     horizontal pass, normalization, output pins
+===================================  ==========================================================
+
+7.3  Line-store channels
+------------------------
+
+Facing memories share each write-data net by one straight M4 wire across
+their channel. A pair channel therefore carries 2 x 240 read nets, 240
+write nets and 20 address and control nets, 740 in all. A channel is 23 um
+wide and holds no straps. Its vertical tracks are derived in the following
+table.
+
+=====  ==========  ======
+Layer  Pitch (um)  Tracks
+=====  ==========  ======
+M3     0.036       638
+M5     0.048       479
+M7     0.064       359
+All                1,476
+=====  ==========  ======
+
+After the router's 25% reduction 1,107 tracks remain, and the 740 nets use
+67% of them. Nets escape over the memory bodies on M6 and M7 where tracks
+are left beside the clock trunk.
+
+7.4  Pins
+---------
+
+Signals use M1 to M7, and every pin lies on the edge given in the following
+table.
+
+=================================================  ============================  =====
+Pins                                               Edge                          Layer
+=================================================  ============================  =====
+s_axis_*                                           west, middle                  M4
+m_axis_*                                           east, below the notch         M4
+map_*, map_clk, map_rst_n                          notch floor, facing north     M5
+clk, rst_n, scan_en, scan_in, scan_out             south, x 240 to 290           M5
+VDD, VSS                                           over the core                 M9
+=================================================  ============================  =====
+
+7.5  Power grid
+---------------
+
+The grid has M1 and M2 rails along the rows, M5 straps that also meet the
+memories' M4 supply stripes, and an M8 and M9 mesh with the block's supply
+pins on M9. M6 and M7 carry no straps, only via stacks, to keep them for the
+clock trunk. The line-store channels carry no straps.
+
+The static IR drop is judged with fixed macro powers. At 0.63 V a 3% drop is
+18.9 mV per rail, and the following table gives each macro's current and the
+supply resistance at which that macro alone would use the whole budget.
+
+==================  ============  ============  ==============  ===========
+Macro               Power (mW)    Count         Current (mA)    R max (ohm)
+==================  ============  ============  ==============  ===========
+fakeram7_256x256    8.0           10            12.7            1.49
+fakeram7_64x28      1.5           9             2.38            7.9
+fakeram7_256x32     1.0           3             1.59            11.9
+==================  ============  ============  ==============  ===========
+
+The macros draw 96.5 mW (153 mA) in all, and a line-store row of five draws
+63.5 mA through the straps of its own half. Standard-cell power comes from
+the workload's activity and is added in the sign-off analysis.
+
+==============================================================================
+8  Clocking
+==============================================================================
+
+8.1  Clocks and modes
+---------------------
+
+The block has two clocks and two modes, as the following table shows.
+
+=====  ==========  ==========================  ============================
+Mode   clk         map_clk                     Use
+=====  ==========  ==========================  ============================
+func   909 ps      1364 ps, asynchronous       operation
+shift  10 ns       10 ns, same waveform        scan shift from the tester
+=====  ==========  ==========================  ============================
+
+The map domain holds only the map port, its reset synchronizer and the write
+side of the map FIFO (Gray pointers, 8 entries). Everything else runs on
+``clk``, all 22 memories included.
+
+8.2  Crossings
+--------------
+
+Every crossing goes through ``aaf_sync``, two flops on ``map_clk`` and three
+on ``clk``. Each is bounded by a maximum delay of one ``clk`` period with the
+clock latency ignored, and hold is not checked on it. Clock groups are not
+used, because they would leave these paths unbounded.
+
+8.3  Clock tree
+---------------
+
+The ``clk`` trunk runs from the south pin on M6 and M7 to tap points over the
+line-store band and the east logic, and the tree builder drives the leaves.
+Memory clock pins join the register tree. They may be clocked up to about
+30 ps early within the skew limit, which saves hold buffers at the memory
+inputs (about 55 ps of hold against 36 ps of flop clock-to-output at the fast
+corner).
+
+8.4  Clock gating
+-----------------
+
+Register banks that share an enable (line packing, staging loads, window
+loads, configuration, map store) are clocked through ``aaf_clock_gate``, an
+LVT integrated clock gate with its test enable on ``scan_en``.
+
+==============================================================================
+9  Scan
+==============================================================================
+
+All flops are on full-scan chains, stitched by location after a first
+placement. ``scan_en`` selects shift and is also the clock gates' test
+enable. The map-domain flops sit at the head of one chain, followed by a
+lockup latch, and no chain ends on the first stage of a synchronizer. In the
+RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, and the last flop of
+each chain drives ``scan_out`` after stitching.
+
+==============================================================================
+10  Grade
+==============================================================================
+
+The block is graded for more than ten years of continuous operation. The
+grade is applied by one constraints file that every mode and the flow
+source, keyed on the corner role, and it only tightens the kit. Its derates
+are given in the following table.
+
+===================================  =============  =======  =======
+Object                               Corner         Early    Late
+===================================  =============  =======  =======
+Cells                                slow           0.95     1.1025
+Clock-path cells                     fast           0.9215   1.05
+Data-path cells                      fast           0.95     1.05
+Nets                                 all            0.95     1.05
+Memories                             fast           0.90     1.10
+Memories                             slow           0.90     1.155
+===================================  =============  =======  =======
+
+The slow late cell derate is 1.05 for OCV times 1.05 for aging, and the
+fast early clock-cell derate 0.95 times 0.97. The memories have typical
+views only, so they take 10% early and late, times the aging factor late at
+the slow corner. Maximum transition is 100 ps on data nets and 60 ps on
+clock nets at every corner.
+
+==============================================================================
+11  Targets
+==============================================================================
+
+The block must meet the targets of the following table at the slow corner
+(SS, 0.63 V, 100 C) with OCV and the grade, and hold also at the fast
+corner. Port delays count from the mean clock arrival.
+
+=========================================  ==========================================
+Target                                     Value
+=========================================  ==========================================
+Throughput                                 1 pixel per clock within a frame
+Latency                                    at most 4 lines + 27 clocks
+Setup uncertainty, clk                     27 ps
+Setup uncertainty, map_clk                 40 ps
+Hold uncertainty                           8 ps
+Input delay, s_axis and m_axis_tready      410 ps
+Output delay, m_axis and s_axis_tready     360 ps
+Input delay, map port                      680 ps
+Output delay, map_tready                   610 ps
+SLVT share                                 at most 25% of cells (LVT base, RVT allowed)
+Clock skew                                 at most 80 ps, memory clock pins included
+Clock insertion delay                      at most 350 ps, memory clock pins included
+Starting utilization                       52%
+Static IR drop                             at most 3% per rail
+Clock nets above the leaf level            at least 90% of routed length on M6 and M7
+Scan chains                                8, within 10% of each other in length
+=========================================  ==========================================
