@@ -1,0 +1,154 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+##############################################################################
+AAF prefilter design review
+##############################################################################
+
+==============================================================================
+1  Findings
+==============================================================================
+
+Before RTL work the plan was checked by working concrete cases through it,
+and every fault that could be shown with a failing case was fixed in the
+plan. Cases C1 to C3 were found later, during detailed design, and were
+handled the same way. The following table keeps each fault with its failing
+case, its severity, the fix and the testbench run (``+test=NAME``) or flow
+run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - W = 3840 with 80 idle clocks after every line. Outputs (3835 to
+       3839, y) waited for beats (0 to 4, y+5), a latency of 4 lines + 102
+       clocks. A full-rate bench cannot see it.
+     - high
+     - On idle clocks after a line's last beat the horizontal pass shifts
+       the clamped edge column in by itself, up to NH times. Horizontal
+       coefficient sets have their own FIFO.
+     - workload (second frame with line blanking and gaps, latency over
+       both frames), gaps
+   * - R2
+     - Core reset in vertical blanking after a 1920 by 1080 frame's
+       configuration packet. Geometry returned to 3840 by 2160, the packet
+       became pixels, and the block made up 1,080 lines with ready low in
+       every later frame.
+     - high
+     - Bit 23 marks configuration in any state, held until the pipeline is
+       empty. An early start of frame or a configuration beat ends the
+       frame with the lines received, and no lines are made up.
+     - core_reset (reset between a packet and its frame, next packet
+       restores the geometry), lines
+   * - R3
+     - Core reset after row 0 of map N+1 had loaded. Flushing the map store
+       threw map N+1 away, so every later frame N+k used map N+k+1.
+     - high
+     - The map path is reset by ``map_rst_n`` alone. A core reset releases
+       the dropped frame's rows and drops the rest of its map only.
+     - core_reset (reset in the last grid row with the next map begun, the
+       next two frames checked)
+   * - R4
+     - A map one row short at H = 2160. Map N+1's first point loaded as row
+       135 and every later frame's factors sat 16 lines high, or refusing
+       it stalled the input for good.
+     - high
+     - Every ``map_tuser`` starts a map and every row ends at ``map_tlast``.
+       Short rows repeat their last point, excess points and rows are
+       dropped, and an early ``map_tuser`` leaves the frame on its last row.
+     - maps (short and long map, short and long row, each followed by a
+       clean frame)
+   * - R5
+     - ``rst_n`` falls just after an edge with valid and ready high. At the
+       next edge the source retires its beat, possibly a start of frame,
+       into logic that is in reset.
+     - high
+     - Staged reset in each domain. Ready and valid clear on the first edge,
+       the logic one edge later, and a beat completing on the first edge is
+       discarded as the specification states.
+     - core_reset, map_reset (reset with a transfer in flight, and a
+       transfer in the first clock after release)
+   * - R6
+     - The generator filled its FIFO with positions of frame N+1 using the
+       old kernel and width before the new configuration arrived, and with
+       pass-through sets at power-up.
+     - high
+     - A frame's positions start only after its start of frame is accepted
+       and every configuration write is complete. Generator latency plus
+       FIFO depth stays under four lines of the smallest frame.
+     - geometry (kernel and width change between frames, a 16 by 16 frame
+       right after a kernel load)
+   * - R7
+     - A gap at a word boundary issued the reads of word 0 long before the
+       first beat, and the data was taken from a memory output assumed to
+       hold. The kit's models drive X there.
+     - medium
+     - Read data is captured only in the clock after the read. Each wrapper
+       has the project's own macro model, with X on the read data after a
+       clock without a read.
+     - gaps, on RTL and in gate-level simulation with these models
+   * - R8
+     - Clamping factors at the full-width coverage left vertical tap 4 and
+       horizontal tap 5 at K(2.0) or beyond for every factor, so two kernel
+       memories and three multipliers had no function.
+     - medium
+     - Factors below the coverage are not clamped. The kernel is cut at the
+       outermost tap and still normalized, and factors above 1.0 are taken
+       as 1.0.
+     - factors (1:1 to 4:1, outermost taps checked)
+   * - R9
+     - A 20 um channel gave 971 vertical tracks for 1,044 pins of a facing
+       pair before straps. The fifth memory of a row had a channel too
+       narrow for taps, and the north row's clock pins lay 84 um from the
+       logic.
+     - high
+     - Rows of two facing pairs and one memory facing an east channel,
+       23 um channels without straps, shared write-data nets, escape on M6
+       and M7, north row flipped.
+     - global route after the first placement (congestion map, no channel
+       overflow)
+   * - R10
+     - A flat 5% on all cells gave the memories 0.95 and 1.05, where
+       typical-only views need 10% each way and 1.155 late with aging.
+     - medium
+     - The grade file derates the memories 0.90 early, 1.10 late and 1.155
+       late at the slow corner.
+     - early sign-off run, sdc check in both modes at every corner
+   * - R11
+     - About 55 ps of memory hold against 36 ps of flop clock-to-output
+       needs about two buffers per memory input, 5,900 to 11,700 cells
+       missing from the estimate.
+     - medium
+     - Shared write-data nets, memory clocks up to about 30 ps early within
+       the skew limit, and 2,500 cells added to the estimate.
+     - hold-repair cell count in the run table, against the estimate
+   * - C1
+     - A single reset on one side drops a frame or a map. With pairing by
+       order alone, every later frame then uses the wrong map.
+     - high
+     - Frame numbers in bits 22:20 of the start-of-frame beat and
+       ``map_tid`` on the map. Frames and maps pair by number, stale maps
+       are discarded and early ones kept.
+     - maps (stale map discarded, map ahead kept), core_reset, map_reset
+   * - C2
+     - Pixels could reach the filters before their coefficients existed,
+       for example with a late map or a slow first set.
+     - high
+     - A column enters the vertical pass only when its vertical coefficient
+       set is available, and the input stalls otherwise.
+     - maps (late map), geometry (16 by 16 frame after a kernel load)
+   * - C3
+     - The map FIFO's read side could leave reset before the write pointer
+       had cleared, and pop a stale entry after a short map reset.
+     - high
+     - The clk-side map reset is released only after the map domain's
+       release has been seen through three flops.
+     - map_reset (reset one ``map_clk`` period long while the FIFO holds
+       entries)
