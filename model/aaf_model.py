@@ -236,7 +236,7 @@ class FrameRecord:
 
 
 class AafModel:
-    """Input, map and reset events in; output frames out."""
+    """Reference model driven by input, map and reset events."""
 
     def __init__(self, luma_taps=11):
         if luma_taps not in (9, 11, 13):
@@ -383,7 +383,7 @@ class AafModel:
         return busy
 
     def reset(self, kind, outputs_seen=None):
-        """Apply a reset; outputs_seen counts output beats since the last core reset."""
+        """Apply a reset. outputs_seen counts output beats since the last core reset."""
         busy = self._busy_frames(outputs_seen)
         if kind == "core":
             for frame in busy:
@@ -491,7 +491,7 @@ def _input_value(text, number):
 
 
 def compare_dump(lines, luma_taps=11, out=sys.stdout):
-    """Compare DUMP OUT lines with the model; return (passed, failed, not comparable)."""
+    """Compare DUMP OUT lines with the model and count frames by outcome."""
     model = AafModel(luma_taps)
     segments = [[]]
     outputs_seen = 0

@@ -339,3 +339,14 @@ def test_reset_in_frame_is_not_a_pass(kind, tmp_path):
                             capture_output=True, text=True)
     assert result.returncode != 0
     assert "not comparable" in result.stdout
+
+
+def test_reset_between_frames_keeps_comparison(tmp_path):
+    lines = (CASES / "tiny.dump").read_text().splitlines()
+    body = [line for line in lines if line.startswith("DUMP") and "RESET" not in line]
+    dump = tmp_path / "quiet.dump"
+    dump.write_text("\n".join(body + ["DUMP RESET core", "DUMP RESET map"] + body) + "\n")
+    result = subprocess.run([sys.executable, str(ROOT / "model" / "aaf_model.py"), str(dump)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert result.stdout.strip().splitlines()[-1] == "2 passed, 0 failed"
