@@ -22,9 +22,9 @@ its own coefficients, so the gain stays at one whatever the factor.
 The vertical pass has 9 taps. The horizontal pass has ``LUMA_TAPS`` luma taps
 (odd, 9 to 13, default 11), and chroma reuses the kernel at the even offsets
 of the same window. The block accepts and emits one pixel per clock within a
-frame. It is implemented flat on ASAP7 with 22 SRAM macros at 11 taps, and
-the port list, stream formats and registers are given in
-``doc/interface.rst``.
+frame. It is implemented flat on ASAP7, with SRAM macros for the line
+store, the kernel and the map rows. The ports, stream formats and registers
+are given in ``doc/interface.rst``.
 
 The block is made of the units in the following table, with the standard
 cells estimated before synthesis at 11 luma taps.
@@ -92,8 +92,7 @@ short line, and the frame has Hf lines, the number received including the
 completed one. The beat with ``tuser`` then starts the next frame and is not
 lost. At a normal end Hf = H.
 
-Every frame produces exactly Hf output lines of W pixels. Rows beyond the
-frame (above row 0 or below row Hf-1) repeat the edge row, and the last
+Every frame produces exactly Hf output lines of W pixels, and the last
 min(4, Hf) output lines are drained with ``s_axis_tready`` low.
 
 2.3  Configuration
