@@ -5,17 +5,17 @@
 module aaf_async_fifo #(
   parameter int WIDTH = 29
 ) (
-  input  logic             wr_clk,
-  input  logic             wr_rst,
-  input  logic             wr_push,
-  input  logic [WIDTH-1:0] wr_data,
-  output logic [3:0]       wr_level,
+  input  logic             write_clk,
+  input  logic             write_rst,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+  output logic [3:0]       write_level,
 
-  input  logic             rd_clk,
-  input  logic             rd_rst,
-  output logic             rd_valid,
-  output logic [WIDTH-1:0] rd_data,
-  input  logic             rd_pop
+  input  logic             read_clk,
+  input  logic             read_rst,
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data,
+  input  logic             read
 );
 
   function automatic logic [3:0] to_gray(input logic [3:0] value);
@@ -35,66 +35,66 @@ module aaf_async_fifo #(
   // Write side
   // ---------------------------------------------------------------------------
 
-  logic [3:0]       wr_ptr;
-  logic [3:0]       wr_gray;
-  logic [3:0]       rd_gray_at_wr;
+  logic [3:0]       write_ptr;
+  logic [3:0]       write_gray;
+  logic [3:0]       read_gray_at_write;
   logic [WIDTH-1:0] storage [8];
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_rst) begin
-      wr_ptr  <= '0;
-      wr_gray <= '0;
-    end else if (wr_push) begin
-      wr_ptr  <= wr_ptr + 4'd1;
-      wr_gray <= to_gray(wr_ptr + 4'd1);
+  always_ff @(posedge write_clk) begin
+    if (write_rst) begin
+      write_ptr  <= '0;
+      write_gray <= '0;
+    end else if (write) begin
+      write_ptr  <= write_ptr + 4'd1;
+      write_gray <= to_gray(write_ptr + 4'd1);
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_ptr[2:0]] <= wr_data;
+  always_ff @(posedge write_clk) begin
+    if (write) begin
+      storage[write_ptr[2:0]] <= write_data;
     end
   end
 
-  logic [3:0] rd_gray;
+  logic [3:0] read_gray;
 
-  aaf_sync #(.STAGES(2), .WIDTH(4)) u_rd_gray_sync (
-    .clk (wr_clk),
-    .d   (rd_gray),
-    .q   (rd_gray_at_wr)
+  aaf_sync #(.STAGES(2), .WIDTH(4)) u_read_gray_sync (
+    .clk (write_clk),
+    .d   (read_gray),
+    .q   (read_gray_at_write)
   );
 
-  assign wr_level = wr_ptr - from_gray(rd_gray_at_wr);
+  assign write_level = write_ptr - from_gray(read_gray_at_write);
 
   // ---------------------------------------------------------------------------
   // Read side
   // ---------------------------------------------------------------------------
 
-  logic [3:0] rd_ptr;
-  logic [3:0] wr_gray_at_rd;
-  logic [3:0] wr_ptr_at_rd;
+  logic [3:0] read_ptr;
+  logic [3:0] write_gray_at_read;
+  logic [3:0] write_ptr_at_read;
 
-  aaf_sync #(.STAGES(3), .WIDTH(4)) u_wr_gray_sync (
-    .clk (rd_clk),
-    .d   (wr_gray),
-    .q   (wr_gray_at_rd)
+  aaf_sync #(.STAGES(3), .WIDTH(4)) u_write_gray_sync (
+    .clk (read_clk),
+    .d   (write_gray),
+    .q   (write_gray_at_read)
   );
 
-  assign wr_ptr_at_rd = from_gray(wr_gray_at_rd);
+  assign write_ptr_at_read = from_gray(write_gray_at_read);
 
   // Storage is read straight from the write-side flops. An entry is selected
   // only after its pointer update has passed the three read-side flops, so it
   // has been stable for at least two read clocks.
-  assign rd_valid = !rd_rst && (rd_ptr != wr_ptr_at_rd);
-  assign rd_data  = storage[rd_ptr[2:0]];
+  assign read_valid = !read_rst && (read_ptr != write_ptr_at_read);
+  assign read_data  = storage[read_ptr[2:0]];
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_rst) begin
-      rd_ptr  <= '0;
-      rd_gray <= '0;
-    end else if (rd_valid && rd_pop) begin
-      rd_ptr  <= rd_ptr + 4'd1;
-      rd_gray <= to_gray(rd_ptr + 4'd1);
+  always_ff @(posedge read_clk) begin
+    if (read_rst) begin
+      read_ptr  <= '0;
+      read_gray <= '0;
+    end else if (read_valid && read) begin
+      read_ptr  <= read_ptr + 4'd1;
+      read_gray <= to_gray(read_ptr + 4'd1);
     end
   end
 

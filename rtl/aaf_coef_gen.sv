@@ -7,13 +7,14 @@ module aaf_coef_gen #(
   localparam int NH        = (LUMA_TAPS - 1) / 2
 ) (
   input  logic                 clk,
-  input  logic                 core_rst,
-  input  logic                 mapc_rst,
+  input  logic                 rst,
+  input  logic                 map_port_rst,
+  input  logic                 map_rst,
   input  logic                 scan_en,
 
-  input  logic                 map_valid,
-  input  logic [28:0]          map_data,
-  output logic                 map_pop,
+  input  logic                 point_valid,
+  input  logic [28:0]          point_word,
+  output logic                 point_pop,
 
   input  logic                 frame_start,
   input  logic [2:0]           frame_number,
@@ -60,7 +61,7 @@ module aaf_coef_gen #(
   logic [27:0] kern_wdata_q;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (rst) begin
       kern_we_q <= 1'b0;
     end else begin
       kern_we_q <= kern_we;
@@ -105,7 +106,7 @@ module aaf_coef_gen #(
   assign emit    = advance && emit_ok;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (rst) begin
       gen_active <= 1'b0;
       parity_q   <= 1'b0;
     end else if (frame_start) begin
@@ -156,7 +157,7 @@ module aaf_coef_gen #(
   assign push    = advance && valid[Stages-1] && !frame_done;
 
   always_ff @(posedge clk) begin
-    if (core_rst || frame_done) begin
+    if (rst || frame_done) begin
       valid <= '0;
     end else if (advance) begin
       valid <= {valid[Stages-2:0], emit};
@@ -178,36 +179,37 @@ module aaf_coef_gen #(
   logic        fetch_room;
   logic        fetch_issue;
   logic        fetch_flush;
-  logic        point_valid;
-  logic [23:0] point_top;
-  logic [23:0] point_bottom;
-  logic [3:0]  point_fy;
+  logic        pair_valid;
+  logic [23:0] pair_top;
+  logic [23:0] pair_bottom;
+  logic [3:0]  pair_fy;
   logic [11:0] factor_h;
   logic [11:0] factor_v;
   logic [11:0] rows_final;
 
   aaf_map_store u_map_store (
-    .clk          (clk),
-    .core_rst     (core_rst),
-    .mapc_rst     (mapc_rst),
-    .scan_en      (scan_en),
-    .map_valid    (map_valid),
-    .map_data     (map_data),
-    .map_pop      (map_pop),
-    .frame_start  (frame_start),
-    .frame_number (frame_number),
-    .frame_width  (width_q),
-    .frame_height (height_q),
-    .frame_done   (frame_done),
-    .frame_mapped (frame_mapped),
-    .frame_const  (frame_const),
-    .fetch_room   (fetch_room),
-    .fetch_issue  (fetch_issue),
-    .fetch_flush  (fetch_flush),
-    .point_valid  (point_valid),
-    .point_top    (point_top),
-    .point_bottom (point_bottom),
-    .point_fy     (point_fy)
+    .clk           (clk),
+    .core_rst      (rst),
+    .mapc_port_rst (map_port_rst),
+    .mapc_rst      (map_rst),
+    .scan_en       (scan_en),
+    .point_valid   (point_valid),
+    .point_word    (point_word),
+    .point_pop     (point_pop),
+    .frame_start   (frame_start),
+    .frame_number  (frame_number),
+    .frame_width   (width_q),
+    .frame_height  (height_q),
+    .frame_done    (frame_done),
+    .frame_mapped  (frame_mapped),
+    .frame_const   (frame_const),
+    .fetch_room    (fetch_room),
+    .fetch_issue   (fetch_issue),
+    .fetch_flush   (fetch_flush),
+    .pair_valid    (pair_valid),
+    .pair_top      (pair_top),
+    .pair_bottom   (pair_bottom),
+    .pair_fy       (pair_fy)
   );
 
   assign rows_final = (frame_rows_valid ? frame_rows : rows_q) - 12'd1;
@@ -216,12 +218,12 @@ module aaf_coef_gen #(
     .clk           (clk),
     .pipe_clk      (gen_clk),
     .scan_en       (scan_en),
-    .core_rst      (core_rst),
+    .core_rst      (rst),
     .flush         (fetch_flush),
-    .point_valid   (point_valid),
-    .point_top     (point_top),
-    .point_bottom  (point_bottom),
-    .point_fy      (point_fy),
+    .pair_valid    (pair_valid),
+    .pair_top      (pair_top),
+    .pair_bottom   (pair_bottom),
+    .pair_fy       (pair_fy),
     .fetch_issue   (fetch_issue),
     .fetch_room    (fetch_room),
     .pairs_ready   (pairs_ready),
@@ -377,7 +379,7 @@ module aaf_coef_gen #(
   assign vset_room  = (vset_count < 3'(VsetDepth));
 
   always_ff @(posedge clk) begin
-    if (core_rst || frame_done) begin
+    if (rst || frame_done) begin
       vset_wptr  <= '0;
       vset_rptr  <= '0;
       vset_count <= '0;
@@ -437,7 +439,7 @@ module aaf_coef_gen #(
   // write pointer steps back over them and the older sets stay for the
   // horizontal pass.
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    if (rst) begin
       hset_wptr  <= '0;
       hset_rptr  <= '0;
       hset_count <= '0;

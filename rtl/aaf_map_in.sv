@@ -4,8 +4,8 @@
 
 module aaf_map_in (
   input  logic        map_clk,
-  input  logic        map_port_rst,
-  input  logic        map_rst,
+  input  logic        port_rst,
+  input  logic        rst,
 
   input  logic [23:0] map_tdata,
   input  logic [2:0]  map_tid,
@@ -14,8 +14,8 @@ module aaf_map_in (
   input  logic        map_tvalid,
   output logic        map_tready,
 
-  output logic        fifo_push,
-  output logic [28:0] fifo_data,
+  output logic        fifo_write,
+  output logic [28:0] fifo_wdata,
   input  logic [3:0]  fifo_level
 );
 
@@ -34,17 +34,17 @@ module aaf_map_in (
   // A beat taken on the next edge is pushed one edge later, so ready is set
   // only if the FIFO still has room for it after every beat already in flight.
   always_ff @(posedge map_clk) begin
-    if (map_port_rst) begin
+    if (port_rst) begin
       map_tready <= 1'b0;
     end else begin
-      map_tready <= !map_rst
+      map_tready <= !rst
                  && ({1'b0, fifo_level} + {4'd0, port_valid} + {4'd0, accept} <= 5'd7);
     end
   end
 
   // Port register
   always_ff @(posedge map_clk) begin
-    if (map_rst) begin
+    if (rst) begin
       port_valid <= 1'b0;
     end else begin
       port_valid <= accept;
@@ -53,11 +53,11 @@ module aaf_map_in (
 
   always_ff @(posedge map_clk) begin
     if (accept) begin
-      fifo_data <= {map_tid, map_tuser, map_tlast,
+      fifo_wdata <= {map_tid, map_tuser, map_tlast,
                     clamp_factor(map_tdata[23:12]), clamp_factor(map_tdata[11:0])};
     end
   end
 
-  assign fifo_push = port_valid && !map_rst;
+  assign fifo_write = port_valid && !rst;
 
 endmodule

@@ -9,10 +9,10 @@ module aaf_map_interp (
   input  logic        core_rst,
   input  logic        flush,
 
-  input  logic        point_valid,
-  input  logic [23:0] point_top,
-  input  logic [23:0] point_bottom,
-  input  logic [3:0]  point_fy,
+  input  logic        pair_valid,
+  input  logic [23:0] pair_top,
+  input  logic [23:0] pair_bottom,
+  input  logic [3:0]  pair_fy,
   input  logic        fetch_issue,
   output logic        fetch_room,
 
@@ -50,8 +50,8 @@ module aaf_map_interp (
 
   logic [31:0] blended;
 
-  assign blended = {blend_rows(point_top[23:12], point_bottom[23:12], point_fy),
-                    blend_rows(point_top[11:0],  point_bottom[11:0],  point_fy)};
+  assign blended = {blend_rows(pair_top[23:12], pair_bottom[23:12], pair_fy),
+                    blend_rows(pair_top[11:0],  pair_bottom[11:0],  pair_fy)};
 
   // ---------------------------------------------------------------------------
   // Pair queue
@@ -81,10 +81,10 @@ module aaf_map_interp (
       count     <= '0;
       in_flight <= '0;
     end else begin
-      write_ptr <= wrap(write_ptr, {1'b0, point_valid});
+      write_ptr <= wrap(write_ptr, {1'b0, pair_valid});
       read_ptr  <= wrap(read_ptr, pop_count);
-      count     <= count + {2'b00, point_valid} - {1'b0, pop_count};
-      in_flight <= in_flight + {1'b0, fetch_issue} - {1'b0, point_valid};
+      count     <= count + {2'b00, pair_valid} - {1'b0, pop_count};
+      in_flight <= in_flight + {1'b0, fetch_issue} - {1'b0, pair_valid};
     end
   end
 
@@ -94,7 +94,7 @@ module aaf_map_interp (
 
     aaf_clock_gate u_slot_gate (
       .clk         (clk),
-      .enable      (point_valid && write_ptr == 3'(slot)),
+      .enable      (pair_valid && write_ptr == 3'(slot)),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );

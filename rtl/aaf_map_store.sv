@@ -5,12 +5,13 @@
 module aaf_map_store (
   input  logic        clk,
   input  logic        core_rst,
+  input  logic        mapc_port_rst,
   input  logic        mapc_rst,
   input  logic        scan_en,
 
-  input  logic        map_valid,
-  input  logic [28:0] map_data,
-  output logic        map_pop,
+  input  logic        point_valid,
+  input  logic [28:0] point_word,
+  output logic        point_pop,
 
   input  logic        frame_start,
   input  logic [2:0]  frame_number,
@@ -23,10 +24,10 @@ module aaf_map_store (
   input  logic        fetch_room,
   output logic        fetch_issue,
   output logic        fetch_flush,
-  output logic        point_valid,
-  output logic [23:0] point_top,
-  output logic [23:0] point_bottom,
-  output logic [3:0]  point_fy
+  output logic        pair_valid,
+  output logic [23:0] pair_top,
+  output logic [23:0] pair_bottom,
+  output logic [3:0]  pair_fy
 );
 
   typedef enum logic [1:0] {
@@ -49,7 +50,7 @@ module aaf_map_store (
   logic        entry_row_end;
   logic [23:0] entry_point;
 
-  assign {entry_number, entry_first, entry_row_end, entry_point} = map_data;
+  assign {entry_number, entry_first, entry_row_end, entry_point} = point_word;
 
   // ---------------------------------------------------------------------------
   // Load state (map reset)
@@ -88,14 +89,14 @@ module aaf_map_store (
   logic       start_map;
 
   always_comb begin
-    map_pop    = 1'b0;
+    point_pop    = 1'b0;
     load_write = 1'b0;
     start_map  = 1'b0;
     write_mem  = load_mem;
     write_addr = load_point[7:0];
-    if (!mapc_rst && !head_release && map_valid) begin
+    if (!mapc_port_rst && !mapc_rst && !head_release && point_valid) begin
       if (!head_active) begin
-        map_pop = 1'b1;
+        point_pop = 1'b1;
         if (entry_first) begin
           start_map  = 1'b1;
           load_write = 1'b1;
@@ -105,9 +106,9 @@ module aaf_map_store (
       end else if (entry_first) begin
         // next map waits at the FIFO head until this one is released
       end else if (head_ended) begin
-        map_pop = 1'b1;
+        point_pop = 1'b1;
       end else if (row_free) begin
-        map_pop    = 1'b1;
+        point_pop    = 1'b1;
         load_write = !load_point[8];
       end
     end
@@ -143,7 +144,7 @@ module aaf_map_store (
           load_point  <= 9'd1;
           load_mem    <= 2'd0;
         end
-      end else if (head_active && map_valid && entry_first && !head_closed) begin
+      end else if (head_active && point_valid && entry_first && !head_closed) begin
         // short map: a partly received row still counts as a row
         head_closed <= 1'b1;
         if (load_point != 9'd0) begin
@@ -151,7 +152,7 @@ module aaf_map_store (
           load_point  <= '0;
           load_mem    <= next_mem(load_mem);
         end
-      end else if (map_pop && head_active && !head_ended) begin
+      end else if (point_pop && head_active && !head_ended) begin
         if (entry_row_end) begin
           rows_loaded <= rows_loaded + 8'd1;
           load_point  <= '0;
@@ -318,9 +319,9 @@ module aaf_map_store (
 
   always_ff @(posedge clk) begin
     if (fetch_flush) begin
-      point_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      point_valid <= read_valid;
+      pair_valid <= read_valid;
     end
   end
 
@@ -334,9 +335,9 @@ module aaf_map_store (
   );
 
   always_ff @(posedge capture_clk) begin
-    point_top    <= mem_rdata[read_mem_top][23:0];
-    point_bottom <= mem_rdata[read_mem_bottom][23:0];
-    point_fy     <= read_fy;
+    pair_top    <= mem_rdata[read_mem_top][23:0];
+    pair_bottom <= mem_rdata[read_mem_bottom][23:0];
+    pair_fy     <= read_fy;
   end
 
 endmodule
