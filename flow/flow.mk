@@ -1,0 +1,50 @@
+# ------------------------------------------------------------------------------
+# flow.mk  Layout stages from the netlist to global route
+# ------------------------------------------------------------------------------
+
+include flow/config.mk
+
+OPENROAD   ?= openroad
+STAMPS     ?= build/stamps
+PNR_COMMON  = flow/config.mk flow/load.tcl flow/timing.tcl $(SDC_FILE) $(GRADE_FILE)
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+# Each stage reads the database of the one before and writes its own. Its
+# stamp holds the digest of its script, that database and the common files,
+# so a stage is redone only when one of them changes.
+define pnr_stage
+STAMP_pnr_$(1) = flow/$(2).tcl $(3) $(PNR_COMMON)
+$(STAMPS)/pnr_$(1).sha: | $(3)
+$(RESULTS_DIR)/$(1).odb: $(STAMPS)/pnr_$(1).sha
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(PNR) flow/$(2).tcl > $(LOG_DIR)/$(1).log 2>&1 || (tail -30 $(LOG_DIR)/$(1).log; exit 1)
+endef
+
+$(eval $(call pnr_stage,1_floorplan,floorplan,$(SYNTH_NETLIST_FILES)))
+$(eval $(call pnr_stage,2_scan_swap,scan_swap,$(RESULTS_DIR)/1_floorplan.odb))
+$(eval $(call pnr_stage,3_macros,macros,$(RESULTS_DIR)/2_scan_swap.odb))
+$(eval $(call pnr_stage,4_pdn,pdn,$(RESULTS_DIR)/3_macros.odb))
+$(eval $(call pnr_stage,5_pins,pins,$(RESULTS_DIR)/4_pdn.odb))
+$(eval $(call pnr_stage,6_stitch,scan_stitch,$(RESULTS_DIR)/5_pins.odb))
+$(eval $(call pnr_stage,7_place,place,$(RESULTS_DIR)/6_stitch.odb))
+$(eval $(call pnr_stage,8_groute,groute,$(RESULTS_DIR)/7_place.odb))
+$(eval $(call pnr_stage,9_report,report,$(RESULTS_DIR)/8_groute.odb))
+
+# ==============================================================================
+# Pictures and checks
+# ==============================================================================
+$(RESULTS_DIR)/aaf.png: flow/image.tcl $(RESULTS_DIR)/9_report.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
+	  > $(LOG_DIR)/image.log 2>&1 || (tail -30 $(LOG_DIR)/image.log; exit 1)
+
+.PHONY: floorplan place groute pnr-report check-floorplan
+
+floorplan: $(RESULTS_DIR)/5_pins.odb
+place: $(RESULTS_DIR)/7_place.odb
+groute: $(RESULTS_DIR)/8_groute.odb
+pnr-report: $(RESULTS_DIR)/9_report.odb $(RESULTS_DIR)/aaf.png
+
+check-floorplan: $(RESULTS_DIR)/7_place.odb
+	$(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl

@@ -1,0 +1,154 @@
+# ------------------------------------------------------------------------------
+# macros.tcl  Line store, map store and kernel memories
+# ------------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(RESULTS_DIR)/2_scan_swap.odb
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDefUnits])}]
+set core [$block getCoreArea]
+set left_x [expr {[$core xMin] / $unit}]
+set bottom_y [expr {[$core yMin] / $unit}]
+set right_x [expr {[$core xMax] / $unit}]
+set top_y [expr {[$core yMax] / $unit}]
+
+# The notch blockage starts one margin beyond the core's inner corner
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set notch_x [expr {[$notch xMin] / $unit - $::env(CORE_MARGIN)}]
+set notch_y [expr {[$notch yMin] / $unit - $::env(CORE_MARGIN)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / $unit}]
+proc snap {length} {
+  global site_width
+  return [expr {ceil($length / $site_width - 1e-6) * $site_width}]
+}
+set channel [snap $::env(CHANNEL_WIDTH)]
+
+# Memories of one kind, in the order of the indices in their names
+proc memories {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      set key [lmap index [regexp -all -inline {\d+} [$inst getName]] {format %06d $index}]
+      lappend found [list [join $key .] [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -index 0 $found] {lindex $entry 2}]
+}
+
+# The placer moves a memory to the nearest M4 track for its pins. One that
+# must stay above or below its given y is moved back by a pitch.
+proc place {inst x y orientation side} {
+  global unit
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / $unit}]
+  set placed [expr {[[$inst getBBox] yMin] / $unit}]
+  $inst setPlacementStatus PLACED
+  if {$side eq "above" && $placed < $y - 1e-6} {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$placed + $pitch}]] \
+      -orientation $orientation -exact
+  } elseif {$side eq "below" && $placed > $y + 1e-6} {
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$placed - $pitch}]] \
+      -orientation $orientation -exact
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# ==============================================================================
+# Line store
+# ==============================================================================
+# Memories 0-4 (slots 0-3) form the north row and 5-9 (slots 4-7) the south
+# row. Pins are on the west edge in R0, so MY faces east. Each row is a facing
+# pair, a back-to-back pair, a facing pair and a last memory facing the east
+# channel. The north row is mirrored top to bottom to bring its clock pins
+# down to the middle band.
+set line_store [memories fakeram7_256x256]
+set line_master [[lindex $line_store 0] getMaster]
+set line_width [snap [expr {[$line_master getWidth] / $unit}]]
+set line_height [expr {[$line_master getHeight] / $unit}]
+
+set columns {}
+foreach {offset orientation} [list \
+  0                                       MY \
+  [expr {$line_width + $channel}]         R0 \
+  [expr {2 * $line_width + $channel}]     MY \
+  [expr {3 * $line_width + 2 * $channel}] R0 \
+  [expr {4 * $line_width + 2 * $channel}] MY] {
+  lappend columns [expr {$left_x + $offset}] $orientation
+}
+set north_y [expr {$top_y - $line_height}]
+
+foreach {x orientation} $columns memory [lrange $line_store 0 4] {
+  place $memory $x $north_y [dict get {R0 MX MY R180} $orientation] below
+}
+foreach {x orientation} $columns memory [lrange $line_store 5 9] {
+  place $memory $x $bottom_y $orientation above
+}
+
+set east_channel [expr {$notch_x - $left_x - 5 * $line_width - 2 * $channel}]
+puts [format "East channel   %8.2f um" $east_channel]
+
+# Channels
+# The channels carry the memory pins and get no cells, so no rails or straps.
+# Each blockage runs to the row halo beyond the memories, rounded out to whole
+# rows so that no row is left half under it.
+set halo $::env(MACRO_ROWS_HALO_Y)
+set row_height [expr {[$site getHeight] / $unit}]
+set south_top [expr {[[[lindex $line_store 9] getBBox] yMax] / $unit + $halo}]
+set south_top [expr {$bottom_y + ceil(($south_top - $bottom_y) / $row_height - 1e-6) * $row_height}]
+set north_bottom [expr {[[[lindex $line_store 0] getBBox] yMin] / $unit - $halo}]
+set north_bottom [expr {$bottom_y + floor(($north_bottom - $bottom_y) / $row_height + 1e-6) * $row_height}]
+foreach {left right} [list \
+  $line_width [expr {$line_width + $channel}] \
+  [expr {3 * $line_width + $channel}] [expr {3 * $line_width + 2 * $channel}] \
+  [expr {5 * $line_width + 2 * $channel}] [expr {5 * $line_width + 3 * $channel}]] {
+  set left [expr {$left_x + $left}]
+  set right [expr {$left_x + $right}]
+  create_blockage -region [list $left $bottom_y $right $south_top]
+  create_blockage -region [list $left $north_bottom [expr {min($right, $notch_x)}] $top_y]
+}
+
+# ==============================================================================
+# Map store
+# ==============================================================================
+# A row hanging from the notch floor, each memory with its own west channel.
+# The map pins come down the first channel.
+set map_store [memories fakeram7_256x32]
+set map_master [[lindex $map_store 0] getMaster]
+set map_width [snap [expr {[$map_master getWidth] / $unit}]]
+set map_height [expr {[$map_master getHeight] / $unit}]
+set map_channel [snap 18.0]
+
+set x [snap [expr {$notch_x + $map_channel}]]
+foreach memory $map_store {
+  place $memory $x [expr {$notch_y - $map_height}] R0 below
+  set x [expr {$x + $map_width + $map_channel}]
+}
+
+# ==============================================================================
+# Kernel memories
+# ==============================================================================
+# One column against the east edge under the notch floor, pins to the west.
+set kernel [memories fakeram7_64x28]
+set kernel_master [[lindex $kernel 0] getMaster]
+set kernel_width [expr {[$kernel_master getWidth] / $unit}]
+set kernel_height [expr {[$kernel_master getHeight] / $unit}]
+
+set y [expr {$notch_y - [llength $kernel] * $kernel_height}]
+foreach memory $kernel {
+  place $memory [expr {$right_x - [snap $kernel_width]}] $y R0 below
+  set y [expr {$y + $kernel_height}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    puts [format "%-60s %-5s %8.3f %8.3f %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+      [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
+      [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+  }
+}
+
+write_db $::env(RESULTS_DIR)/3_macros.odb

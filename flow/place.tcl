@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------------------
+# place.tcl  Timing-driven placement and electrical repair
+# ------------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(RESULTS_DIR)/6_stitch.odb
+source flow/timing.tcl
+
+# ==============================================================================
+# Global placement
+# ==============================================================================
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -random_seed $::env(OR_SEED)
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+# scan_en is held by case analysis in the functional constraints, which
+# would leave it with every SE pin as a load. -case_ports buffers it too.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
+repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
+
+# ==============================================================================
+# Detailed placement
+# ==============================================================================
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db $::env(RESULTS_DIR)/7_place.odb
+write_def $::env(RESULTS_DIR)/7_place.def
