@@ -19,7 +19,8 @@ module aaf_pixel_in (
   output logic        beat_user,
   output logic        beat_last,
   input  logic        video_take,
-  input  logic        config_take
+  input  logic        config_take,
+  input  logic        input_hold
 );
 
   // --------------------------------------------------------------------------
@@ -37,6 +38,7 @@ module aaf_pixel_in (
   logic [25:0] incoming;
   logic        head_valid_next;
   logic        skid_valid_next;
+  logic        config_next;
 
   assign incoming  = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
   assign accept    = s_axis_tvalid & s_axis_tready;
@@ -47,9 +49,11 @@ module aaf_pixel_in (
     if (head_free) begin
       head_valid_next = skid_valid | accept;
       skid_valid_next = skid_valid & accept;
+      config_next     = skid_valid ? skid[23] : incoming[23];
     end else begin
       head_valid_next = 1'b1;
       skid_valid_next = skid_valid | accept;
+      config_next     = head[23];
     end
   end
 
@@ -81,12 +85,20 @@ module aaf_pixel_in (
   // --------------------------------------------------------------------------
 
   // Ready is held low through both reset stages, so that nothing is accepted
-  // before the logic behind the port has left reset.
+  // before the logic behind the port has left reset. Nothing is accepted
+  // behind a configuration beat either, so that a frame following a packet
+  // is taken at full rate from its first beat.
+  logic full_next;
+  logic config_waiting;
+
+  assign full_next      = head_valid_next & skid_valid_next;
+  assign config_waiting = head_valid_next & config_next;
+
   always_ff @(posedge clk) begin
     if (core_port_rst | core_rst) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ~(head_valid_next & skid_valid_next);
+      s_axis_tready <= ~full_next & ~config_waiting & ~input_hold;
     end
   end
 

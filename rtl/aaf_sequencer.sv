@@ -13,6 +13,7 @@ module aaf_sequencer (
   input  logic        beat_last,
   input  logic [2:0]  beat_number,
   output logic        video_take,
+  output logic        input_hold,
 
   input  logic [11:0] config_width,
   input  logic [11:0] config_height,
@@ -81,6 +82,7 @@ module aaf_sequencer (
   assign line_end1  = remain == 12'd1;
   assign line_end2  = remain == 12'd2;
   assign pad        = padding;
+  assign input_hold = padding | drain;
 
   logic row_output;
   logic frame_first_row;
@@ -92,16 +94,12 @@ module aaf_sequencer (
   // Beat decode
   // --------------------------------------------------------------------------
 
-  logic own_start;
   logic early_end;
+  logic opening;
   logic frame_open;
 
-  // The start-of-frame beat is still at the head when the frame opens, and it
-  // is pixel (0, 0) rather than an early start.
-  assign own_start  = (row == '0) & line_start;
-  assign early_end  = (state == ACTIVE) & ~padding &
-                      (beat_config | (beat_video & beat_user & ~own_start));
-  assign frame_open = (state == IDLE) & beat_video & beat_user & ~gen_busy;
+  assign early_end = (state == ACTIVE) & ~padding & (beat_config | (beat_video & beat_user));
+  assign opening   = (state == IDLE) & beat_video & beat_user & ~gen_busy;
 
   // --------------------------------------------------------------------------
   // Column issue
@@ -113,15 +111,19 @@ module aaf_sequencer (
 
   always_comb begin
     case (state)
+      IDLE:    source = opening;
       ACTIVE:  source = padding | (beat_video & ~skipping & ~early_end);
       DRAIN:   source = 1'b1;
       default: source = 1'b0;
     endcase
   end
 
-  assign room     = ~row_output | (out_room & vset_valid);
-  assign step     = source & room & store_ready;
-  assign vset_pop = step & row_output;
+  // The start-of-frame beat is issued as pixel (0, 0) in the clock that opens
+  // the frame, to avoid a bubble at the frame start.
+  assign room       = ~row_output | (out_room & vset_valid);
+  assign step       = source & room & store_ready;
+  assign vset_pop   = step & row_output;
+  assign frame_open = opening & step;
 
   assign drop = beat_video & ~beat_user &
                 ((state == IDLE) | ((state == ACTIVE) & skipping & ~padding));
@@ -180,9 +182,9 @@ module aaf_sequencer (
           if (frame_open) begin
             state      <= ACTIVE;
             row        <= '0;
-            remain     <= config_width - 12'd1;
-            line_start <= 1'b1;
-            padding    <= 1'b0;
+            remain     <= config_width - 12'd2;
+            line_start <= 1'b0;
+            padding    <= beat_last;
             skipping   <= 1'b0;
             ending     <= 1'b0;
             row_beyond <= '0;
