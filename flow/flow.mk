@@ -30,21 +30,32 @@ $(eval $(call pnr_stage,5_pins,pins,$(RESULTS_DIR)/4_pdn.odb))
 $(eval $(call pnr_stage,6_stitch,scan_stitch,$(RESULTS_DIR)/5_pins.odb))
 $(eval $(call pnr_stage,7_place,place,$(RESULTS_DIR)/6_stitch.odb))
 $(eval $(call pnr_stage,8_groute,groute,$(RESULTS_DIR)/7_place.odb))
-$(eval $(call pnr_stage,9_report,report,$(RESULTS_DIR)/8_groute.odb))
 
 # ==============================================================================
-# Pictures and checks
+# Reports, pictures and checks
 # ==============================================================================
-$(RESULTS_DIR)/aaf.png: flow/image.tcl $(RESULTS_DIR)/9_report.odb
+STAMP_pnr_report = flow/report.tcl $(RESULTS_DIR)/8_groute.odb $(PNR_COMMON)
+$(STAMPS)/pnr_report.sha: | $(RESULTS_DIR)/8_groute.odb
+$(RESULTS_DIR)/aaf.def: $(STAMPS)/pnr_report.sha
+	$(PNR) flow/report.tcl > $(LOG_DIR)/9_report.log 2>&1 || (tail -30 $(LOG_DIR)/9_report.log; exit 1)
+
+$(RESULTS_DIR)/aaf.png: flow/image.tcl $(RESULTS_DIR)/aaf.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
 	  > $(LOG_DIR)/image.log 2>&1 || (tail -30 $(LOG_DIR)/image.log; exit 1)
 
-.PHONY: floorplan place groute pnr-report check-floorplan
+.PHONY: floorplan place groute pnr-report check-floorplan check-def
 
 floorplan: $(RESULTS_DIR)/5_pins.odb
 place: $(RESULTS_DIR)/7_place.odb
 groute: $(RESULTS_DIR)/8_groute.odb
-pnr-report: $(RESULTS_DIR)/9_report.odb $(RESULTS_DIR)/aaf.png
+pnr-report: $(RESULTS_DIR)/aaf.def $(RESULTS_DIR)/aaf.png
+
+CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
 check-floorplan: $(RESULTS_DIR)/7_place.odb
-	$(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
+	CHECK_DEF=$(RESULTS_DIR)/5_pins.def CHECK_STAGE=floorplan $(CHECK_RUN)
+	CHECK_DEF=$(RESULTS_DIR)/7_place.def CHECK_STAGE=placed $(CHECK_RUN)
+
+# The same check on any DEF, as the test cases use it
+check-def:
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_RUN)

@@ -1,0 +1,294 @@
+# ------------------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan, pin, macro and scan targets on a DEF
+# ------------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [string map {SLVT SL LVT L RVT R} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set stage $::env(CHECK_STAGE)
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDefUnits])}]
+set failures 0
+
+proc result {name passed detail} {
+  global failures
+  puts [format "%-6s %-20s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+  if {!$passed} {
+    incr failures
+  }
+}
+
+proc um {value} {
+  global unit
+  return [expr {$value / $unit}]
+}
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+# The notch corner is the one die vertex inside the bounding box
+set die [$block getDieArea]
+set points [[$block getDieAreaPolygon] getPoints]
+set notch_x {}
+for {set index 0} {$index < [$points size]} {incr index} {
+  set point [$points get $index]
+  if {[$point x] > [$die xMin] && [$point x] < [$die xMax] &&
+      [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
+    set notch_x [$point x]
+    set notch_y [$point y]
+  }
+}
+result outline [expr {$notch_x ne ""}] "die has a notch corner"
+if {$notch_x eq ""} {
+  exit 1
+}
+
+set width_share [expr {double([$die xMax] - $notch_x) / [$die dx]}]
+set height_share [expr {double([$die yMax] - $notch_y) / [$die dy]}]
+result notch_size [expr {abs($width_share - $::env(NOTCH_WIDTH_SHARE)) < 0.02 &&
+                         abs($height_share - $::env(NOTCH_HEIGHT_SHARE)) < 0.02}] \
+  [format "notch %.3f of the width, %.3f of the height" $width_share $height_share]
+
+# ==============================================================================
+# Utilization on the notched core
+# ==============================================================================
+# The core lies one margin inside the die all round, the notch included
+set margin [expr {$::env(CORE_MARGIN) * $unit}]
+set core_area [expr {(([$die dx] - 2 * $margin) * ([$die dy] - 2 * $margin) -
+  ([$die xMax] - $notch_x) * ([$die yMax] - $notch_y)) / $unit / $unit}]
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set used [expr {$used + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+if {$stage eq "floorplan"} {
+  result utilization [expr {abs($utilization - $::env(CORE_UTILIZATION)) <= 1.0}] \
+    [format "%.1f%% of %.0f um2, target %s%%" $utilization $core_area $::env(CORE_UTILIZATION)]
+} else {
+  puts [format "       %-20s %.1f%% of %.0f um2" utilization $utilization $core_area]
+}
+
+# ==============================================================================
+# Nothing in the notch
+# ==============================================================================
+set intruders {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+    lappend intruders "row [$row getName]"
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+    lappend intruders "cell [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire xMax] > $notch_x && [$wire yMax] > $notch_y} {
+        lappend intruders "strap of [$net getName]"
+        break
+      }
+    }
+  }
+}
+result notch [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] objects in the notch [lrange $intruders 0 2]"
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+# Each port lies on its edge and layer. West and east are the die's sides,
+# the notch floor is the inner edge facing north, south is the bottom.
+set rules {
+  {s_axis_*}                    west  M4
+  {m_axis_*}                    east  M4
+  {map_*}                       north M5
+  {clk rst_n scan_en scan_in* scan_out*} south M5
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set side ""
+  set layer_name ""
+  foreach {patterns want_side want_layer} $rules {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set side $want_side
+        set layer_name $want_layer
+      }
+    }
+  }
+  if {$side eq ""} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      switch $side {
+        west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
+        east  {set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMax] <= $notch_y}]}
+        north {set on_edge [expr {[$box yMax] == $notch_y && [$box xMin] >= $notch_x}]}
+        south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
+      }
+      if {!$on_edge || $layer ne $layer_name} {
+        lappend misplaced "$name ($layer)"
+      }
+    }
+  }
+}
+result pins [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 2]"
+
+# ==============================================================================
+# Memories
+# ==============================================================================
+# The north row is mirrored top to bottom, each memory faces its channel, and
+# a channel at least 80% of the planned width lies on the pin side.
+set rows {north {} south {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    set row [expr {[[$inst getBBox] yMin] > [$die yMin] + [$die dy] / 2 ? "north" : "south"}]
+    dict lappend rows $row [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set wrong {}
+set channel [expr {0.8 * $::env(CHANNEL_WIDTH) * $unit}]
+foreach row {north south} {
+  set flipped [expr {$row eq "north" ? {MX R180} : {R0 MY}}]
+  set members [lmap entry [lsort -integer -index 0 [dict get $rows $row]] {lindex $entry 1}]
+  if {[llength $members] != 5} {
+    lappend wrong "$row row has [llength $members] memories"
+    continue
+  }
+  foreach inst $members index {0 1 2 3 4} {
+    set orient [$inst getOrient]
+    set box [$inst getBBox]
+    if {$orient ni $flipped} {
+      lappend wrong "[$inst getName] $orient"
+      continue
+    }
+    if {$orient in {R0 MX}} {
+      set left [expr {$index == 0 ? [$die xMin] : [[[lindex $members [expr {$index - 1}]] getBBox] xMax]}]
+      set gap [expr {[$box xMin] - $left}]
+    } else {
+      set right [expr {$index == 4 ? ($row eq "north" ? $notch_x : [$die xMax]) : \
+        [[[lindex $members [expr {$index + 1}]] getBBox] xMin]}]
+      set gap [expr {$right - [$box xMax]}]
+    }
+    if {$gap < $channel} {
+      lappend wrong "[$inst getName] $orient faces [format %.1f [um $gap]] um"
+    }
+  }
+}
+result memories [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 2]"
+
+# ==============================================================================
+# Scan chains
+# ==============================================================================
+# Each chain is followed from its scan_in port through SI pins, and through
+# the lockup latch, to its scan_out port. Buffers and inverters that repair
+# put on the way are passed through.
+proc next_link {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 64 && [llength $front] > 0} {incr depth} {
+    set ahead {}
+    foreach net $front {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI"} {
+          return [list flop [[$inst findITerm QN] getNet]]
+        } elseif {$pin eq "D" && [string match DLL* $master]} {
+          return [list latch [[$inst findITerm Q] getNet]]
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+          lappend ahead [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set front [lsearch -all -inline -not -exact $ahead NULL]
+  }
+  return {end ""}
+}
+
+proc follow {net} {
+  set flops 0
+  while {$flops < 100000} {
+    lassign [next_link $net] kind net
+    switch $kind {
+      flop  {incr flops}
+      latch {}
+      port  {return [list $flops $net]}
+      end   {return [list $flops ""]}
+    }
+  }
+  return [list $flops ""]
+}
+
+if {$stage ne "floorplan"} {
+  set lengths {}
+  set broken {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    lassign [follow [$port getNet]] flops end
+    if {$end ne "scan_out\[$chain\]"} {
+      lappend broken "scan_in\[$chain\] ends at '$end'"
+    }
+    lappend lengths $flops
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+  result scan_chains [expr {[llength $broken] == 0 && $spread <= $::env(SCAN_BALANCE)}] \
+    [format "lengths %s, spread %.1f%% %s" $lengths [expr {100 * $spread}] $broken]
+}
+
+# ==============================================================================
+# Routing layers
+# ==============================================================================
+# The settings, and the signal wires of the DEF's NETS section if it has any
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set high_wires 0
+set in_nets 0
+set def [open $::env(CHECK_DEF)]
+while {[gets $def line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +(M\d+)} $line] {
+      if {[[$tech findLayer $layer] getRoutingLevel] > $highest} {
+        incr high_wires
+      }
+    }
+  }
+}
+close $def
+result routing_layers [expr {$lowest >= 1 && $highest == 7 && $high_wires == 0}] \
+  "signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), $high_wires wires above"
+
+if {$failures > 0} {
+  puts "$failures checks failed"
+  exit 1
+}
+puts "All checks passed"

@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# report.tcl  Timing, area and cell counts after global route
+# ------------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(RESULTS_DIR)/8_groute.odb
+source flow/timing.tcl
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDefUnits])}]
+set reports $::env(REPORTS_DIR)
+estimate_parasitics -global_routing
+
+# ==============================================================================
+# Timing
+# ==============================================================================
+# Ideal clocks until the tree is built, with the grade, uncertainty and the
+# clock gates' enables all in force. SS carries setup and FF hold.
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 > $reports/hold_paths.rpt
+report_checks -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
+  -format end > $reports/setup_ends.rpt
+
+set timing [open $reports/timing.rpt w]
+puts $timing [format "%-28s %10.1f ps" "Setup WNS (SS)" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $timing [format "%-28s %10.1f ps" "Setup TNS (SS)" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $timing [format "%-28s %10.1f ps" "Hold WNS (FF)" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $timing [format "%-28s %10.1f ps" "Hold TNS (FF)" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+close $timing
+
+# ==============================================================================
+# Area
+# ==============================================================================
+set kinds {cells logic buffer inverter scan_flop other_sequential clock_gate tie tap macro vt_L vt_SL vt_R}
+set counts [dict create]
+set areas [dict create]
+foreach kind $kinds {
+  dict set counts $kind 0
+  dict set areas $kind 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set kind tap
+  } elseif {[string match SDFH* $name]} {
+    set kind scan_flop
+  } elseif {[regexp {^(DFF|DLL|DHL)} $name]} {
+    set kind other_sequential
+  } elseif {[string match ICG* $name]} {
+    set kind clock_gate
+  } elseif {[regexp {^(BUF|HB)} $name]} {
+    set kind buffer
+  } elseif {[string match INV* $name]} {
+    set kind inverter
+  } elseif {[string match TIE* $name]} {
+    set kind tie
+  } else {
+    set kind logic
+  }
+  dict incr counts $kind
+  dict set areas $kind [expr {[dict get $areas $kind] + $area}]
+  if {$kind ni {macro tap}} {
+    dict incr counts cells
+    regexp {_([A-Z]+)$} $name -> flavour
+    dict incr counts vt_$flavour
+    dict set areas cells [expr {[dict get $areas cells] + $area}]
+  }
+}
+
+# Core area less the notch, which starts one margin beyond the core corner
+set core [$block getCoreArea]
+set notch [[lindex [$block getBlockages] 0] getBBox]
+set margin [expr {$::env(CORE_MARGIN) * $unit}]
+set notch_width [expr {[$core xMax] - [$notch xMin] + $margin}]
+set notch_height [expr {[$core yMax] - [$notch yMin] + $margin}]
+set core_area [expr {([$core dx] * [$core dy] - $notch_width * $notch_height) / $unit / $unit}]
+set used [expr {[dict get $areas cells] + [dict get $areas tap] + [dict get $areas macro]}]
+
+set area [open $reports/area.rpt w]
+puts $area [format "%-28s %10.1f um2" "Notched core" $core_area]
+foreach kind {cells tap macro} {
+  puts $area [format "%-28s %10.1f um2" $kind [dict get $areas $kind]]
+}
+puts $area [format "%-28s %10.1f %%" "Utilization" [expr {100.0 * $used / $core_area}]]
+close $area
+
+set cells [open $reports/cells.rpt w]
+foreach kind $kinds {
+  puts $cells [format "%-28s %10d" $kind [dict get $counts $kind]]
+}
+puts $cells [format "%-28s %10.1f %%" "SLVT share" \
+  [expr {100.0 * [dict get $counts vt_SL] / [dict get $counts cells]}]]
+close $cells
+
+foreach file {timing area cells} {
+  puts [string trimright [read [open $reports/$file.rpt]]]
+}
+
+write_def $::env(RESULTS_DIR)/aaf.def

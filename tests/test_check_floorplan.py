@@ -1,0 +1,48 @@
+# ------------------------------------------------------------------------------
+# test_check_floorplan.py  The layout check fails on a bad floorplan
+# ------------------------------------------------------------------------------
+
+import os
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+sys.path.insert(0, CASES)
+
+import make_bad_floorplan  # noqa: E402
+
+
+def run_check(definition, stage):
+    return subprocess.run(
+        ["make", "-s", "check-def", f"CHECK_DEF={definition}", f"CHECK_STAGE={stage}"],
+        cwd=ROOT, capture_output=True, text=True)
+
+
+def failed_checks(output):
+    return {line.split()[1] for line in output.splitlines() if line.startswith("FAIL ")}
+
+
+def test_case_is_current(tmp_path):
+    fresh = tmp_path / "bad_floorplan.def"
+    with open(fresh, "w") as out:
+        make_bad_floorplan.write(out)
+    with open(os.path.join(CASES, "bad_floorplan.def")) as committed:
+        assert fresh.read_text() == committed.read()
+
+
+@pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")
+def test_placed_checks_fail():
+    result = run_check("tests/cases/bad_floorplan.def", "placed")
+    assert result.returncode != 0
+    assert failed_checks(result.stdout) == {"notch", "pins", "memories", "scan_chains", "routing_layers"}
+
+
+@pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")
+def test_floorplan_utilization_fails():
+    result = run_check("tests/cases/bad_floorplan.def", "floorplan")
+    assert result.returncode != 0
+    assert "utilization" in failed_checks(result.stdout)
