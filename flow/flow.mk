@@ -43,12 +43,16 @@ $(RESULTS_DIR)/aaf.png: flow/image.tcl $(RESULTS_DIR)/aaf.def
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
 	  > $(LOG_DIR)/image.log 2>&1 || (tail -30 $(LOG_DIR)/image.log; exit 1)
 
+$(RESULTS_DIR)/congestion.png: flow/congestion_map.py $(RESULTS_DIR)/aaf.def
+	python3 flow/congestion_map.py $(RESULTS_DIR)/8_groute.guide $(RESULTS_DIR)/aaf.def \
+	  $(REPORTS_DIR)/congestion.rpt $@ $(REPORTS_DIR)/channels.rpt
+
 .PHONY: floorplan place groute pnr-report check-floorplan check-def
 
 floorplan: $(RESULTS_DIR)/5_pins.odb
 place: $(RESULTS_DIR)/7_place.odb
 groute: $(RESULTS_DIR)/8_groute.odb
-pnr-report: $(RESULTS_DIR)/aaf.def $(RESULTS_DIR)/aaf.png
+pnr-report: $(RESULTS_DIR)/aaf.def $(RESULTS_DIR)/aaf.png $(RESULTS_DIR)/congestion.png
 
 CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 
