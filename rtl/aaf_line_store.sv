@@ -319,18 +319,45 @@ module aaf_line_store (
   // --------------------------------------------------------------------------
 
   logic [2:0] row_select [9];
+  logic [2:0] current_select [9];
+  logic [2:0] following_select [9];
+  logic [2:0] following_q [9];
+  logic [2:0] next_slot;
+  logic       next_early;
+  logic [2:0] next_beyond;
 
   // Rows above the frame read row 0 (slot 0); rows below it read the last row
   // of the frame, which only happens during the drain.
+  function automatic logic [2:0] clamp_slot(input logic [3:0] m, input logic [2:0] slot,
+                                            input logic early, input logic [2:0] beyond,
+                                            input logic [2:0] last);
+    if (early & (({1'b0, slot} + m) < 4'd8)) begin
+      return 3'd0;
+    end else if (({1'b0, beyond} + m) > 4'd8) begin
+      return last;
+    end else begin
+      return slot + m[2:0];
+    end
+  endfunction
+
+  assign next_slot   = row_slot + 3'd1;
+  assign next_early  = row_early & (row_slot != 3'd7);
+  assign next_beyond = row_beyond + {2'd0, drain};
+
   always_comb begin
     for (int m = 0; m < 9; m++) begin
-      if (row_early & (({1'b0, row_slot} + 4'(m)) < 4'd8)) begin
-        row_select[m] = 3'd0;
-      end else if (({1'b0, row_beyond} + 4'(m)) > 4'd8) begin
-        row_select[m] = last_slot;
-      end else begin
-        row_select[m] = row_slot + 3'(m);
-      end
+      current_select[m]   = clamp_slot(4'(m), row_slot, row_early, row_beyond, last_slot);
+      following_select[m] = clamp_slot(4'(m), next_slot, next_early, next_beyond, last_slot);
+    end
+  end
+
+  // The select is registered. At a line end it takes the following row's
+  // select, worked out one clock ahead; otherwise it follows the row state
+  // one clock behind, which the sequencer allows for at the frame end.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 9; m++) begin
+      following_q[m] <= following_select[m];
+      row_select[m]  <= (step & line_end) ? following_q[m] : current_select[m];
     end
   end
 

@@ -64,31 +64,45 @@ module aaf_sequencer (
   typedef enum logic [1:0] {
     IDLE,
     ACTIVE,
+    ENDING,
     DRAIN
   } state_t;
 
   state_t      state;
   logic [11:0] row;
+  logic [11:0] row_plus1;
   logic [11:0] remain;
+  logic [11:0] reload;
   logic        line_start;
   logic        padding;
   logic        skipping;
   logic        ending;
+  logic        last_line;
+  logic        settle;
+  logic [11:0] rows_held;
 
   assign drain      = state == DRAIN;
   assign row_slot   = row[2:0];
   assign row_early  = row[11:3] == '0;
-  assign line_end   = remain == 12'd0;
-  assign line_end1  = remain == 12'd1;
-  assign line_end2  = remain == 12'd2;
   assign pad        = padding;
-  assign input_hold = padding | drain;
+  assign input_hold = padding | (state == ENDING) | drain;
 
   logic row_output;
   logic frame_first_row;
+  logic next_output;
+  logic remain_is3;
 
-  assign row_output      = row[11:2] != '0;
   assign frame_first_row = row == 12'd4;
+
+  // Row arithmetic is kept out of the issue path: these follow the row one
+  // clock behind, and a row lasts at least 16 clocks.
+  always_ff @(posedge clk) begin
+    row_plus1   <= row + 12'd1;
+    next_output <= row_plus1[11:2] != '0;
+    last_line   <= row == frame_height - 12'd1;
+  end
+
+  assign remain_is3 = remain == 12'd3;
 
   // --------------------------------------------------------------------------
   // Beat decode
@@ -134,55 +148,59 @@ module aaf_sequencer (
   // Frame and line control
   // --------------------------------------------------------------------------
 
-  logic        line_done;
-  logic        frame_last_line;
-  logic        last_drain_line;
-  logic [11:0] rows_received;
-  logic [11:0] drain_row;
-  logic [2:0]  drain_beyond;
-
-  assign line_done       = step & line_end;
-  assign frame_last_line = ending | (row == frame_height - 12'd1);
-  assign last_drain_line = row_beyond == 3'd4;
-
-  // Rows held for the drain start at max(Hf, 4), so that the first drained
-  // line is output row max(Hf - 4, 0).
-  always_comb begin
-    rows_received = row + {11'd0, line_done | ~line_start};
-    if (rows_received[11:2] == '0) begin
-      drain_row    = 12'd4;
-      drain_beyond = 3'd5 - rows_received[2:0];
-    end else begin
-      drain_row    = rows_received;
-      drain_beyond = 3'd1;
-    end
-  end
-
+  logic line_done;
+  logic last_drain_line;
   logic end_now;
 
-  // Early end with the line untouched, or the last line of the frame done
-  assign end_now = (early_end & line_start & ~line_done) |
-                   ((state == ACTIVE) & line_done & frame_last_line);
+  assign line_done       = step & line_end;
+  assign last_drain_line = row_beyond == 3'd4;
 
+  // Early end with the line untouched, or the last line of the frame done
+  assign end_now = (early_end & line_start) |
+                   ((state == ACTIVE) & line_done & (ending | last_line));
+
+  // The frame end takes two clocks: the first fixes Hf, the second loads the
+  // drain rows, so that the line store select has settled before the first
+  // drained column. Rows held for the drain start at max(Hf, 4).
   always_ff @(posedge clk) begin
     if (core_rst) begin
       state      <= IDLE;
       row        <= '0;
       remain     <= 12'd15;
+      reload     <= 12'd15;
       line_start <= 1'b1;
       padding    <= 1'b0;
       skipping   <= 1'b0;
       ending     <= 1'b0;
+      settle     <= 1'b0;
+      rows_held  <= '0;
       row_beyond <= '0;
       last_slot  <= '0;
-      frame_rows <= '0;
+      row_output <= 1'b0;
+      line_end   <= 1'b0;
+      line_end1  <= 1'b0;
+      line_end2  <= 1'b0;
     end else begin
+      // End-of-line flags shift with the column count; every reload is at
+      // least 14 clocks from a line end, so a reload clears them.
+      if (step & ~line_end) begin
+        line_end  <= line_end1;
+        line_end1 <= line_end2;
+        line_end2 <= remain_is3;
+      end else if (step | end_now) begin
+        line_end  <= 1'b0;
+        line_end1 <= 1'b0;
+        line_end2 <= 1'b0;
+      end
+
       case (state)
         IDLE: begin
           if (frame_open) begin
             state      <= ACTIVE;
             row        <= '0;
+            row_output <= 1'b0;
             remain     <= config_width - 12'd2;
+            reload     <= config_width - 12'd1;
             line_start <= 1'b0;
             padding    <= beat_last;
             skipping   <= 1'b0;
@@ -193,27 +211,26 @@ module aaf_sequencer (
 
         ACTIVE: begin
           if (end_now) begin
-            state      <= DRAIN;
-            row        <= drain_row;
-            row_beyond <= drain_beyond;
-            frame_rows <= rows_received;
-            last_slot  <= rows_received[2:0] - 3'd1;
+            state      <= ENDING;
+            settle     <= 1'b0;
+            rows_held  <= line_done ? row_plus1 : row;
             padding    <= 1'b0;
             skipping   <= 1'b0;
             ending     <= 1'b0;
-            remain     <= frame_width - 12'd1;
+            remain     <= reload;
             line_start <= 1'b1;
           end else begin
-            if (early_end & ~line_start) begin
+            if (early_end) begin
               padding <= 1'b1;
               ending  <= 1'b1;
             end
             if (step) begin
               line_start <= line_end;
               if (line_end) begin
-                row     <= row + 12'd1;
-                remain  <= frame_width - 12'd1;
-                padding <= 1'b0;
+                row        <= row_plus1;
+                row_output <= next_output;
+                remain     <= reload;
+                padding  <= 1'b0;
                 skipping <= ~padding & ~beat_last;
               end else begin
                 remain <= remain - 12'd1;
@@ -227,17 +244,35 @@ module aaf_sequencer (
           end
         end
 
+        ENDING: begin
+          settle <= 1'b1;
+          if (settle) begin
+            state <= DRAIN;
+          end else begin
+            last_slot <= rows_held[2:0] - 3'd1;
+            row_output <= 1'b1;
+            if (rows_held[11:2] == '0) begin
+              row        <= 12'd4;
+              row_beyond <= 3'd5 - rows_held[2:0];
+            end else begin
+              row        <= rows_held;
+              row_beyond <= 3'd1;
+            end
+          end
+        end
+
         DRAIN: begin
           if (step) begin
             line_start <= line_end;
             if (line_end) begin
-              remain <= frame_width - 12'd1;
+              remain <= reload;
               if (last_drain_line) begin
                 state      <= IDLE;
                 row        <= '0;
+                row_output <= 1'b0;
                 row_beyond <= '0;
               end else begin
-                row        <= row + 12'd1;
+                row        <= row_plus1;
                 row_beyond <= row_beyond + 3'd1;
               end
             end else begin
@@ -250,6 +285,8 @@ module aaf_sequencer (
       endcase
     end
   end
+
+  assign frame_rows = rows_held;
 
   // --------------------------------------------------------------------------
   // Generator control
@@ -265,7 +302,7 @@ module aaf_sequencer (
       frame_height     <= 12'd16;
     end else begin
       frame_start      <= frame_open;
-      frame_rows_valid <= (state == ACTIVE) & end_now;
+      frame_rows_valid <= (state == ENDING) & ~settle;
       frame_done       <= drain & line_done & last_drain_line;
       if (frame_open) begin
         frame_number <= beat_number;

@@ -250,65 +250,83 @@ def expected_columns(frame):
 # Check
 # ----------------------------------------------------------------------------
 
-def check(dump_path, full_rate):
-    beats, columns, kernel, starts, rows_records = [], [], [], [], []
-    errors = 0
+def read_dump(path):
+    records = {"A": [], "C": [], "K": [], "S": [], "R": [], "X": []}
     end = None
-    with open(dump_path) as handle:
+    with open(path) as handle:
         for text in handle:
             fields = text.split()
-            kind = fields[0]
+            kind, cycle = fields[0], int(fields[1])
             if kind == "A":
-                beats.append((int(fields[1]), int(fields[2], 16), int(fields[3]), int(fields[4])))
+                records["A"].append((cycle, int(fields[2], 16), int(fields[3]), int(fields[4])))
             elif kind == "C":
-                columns.append((int(fields[1]), int(fields[2], 16), int(fields[3], 16),
-                                *map(int, fields[4:9])))
+                records["C"].append((cycle, int(fields[2], 16), int(fields[3], 16),
+                                     *map(int, fields[4:9])))
             elif kind == "K":
-                kernel.append((int(fields[2]), int(fields[3], 16)))
+                records["K"].append((cycle, int(fields[2]), int(fields[3], 16)))
             elif kind == "S":
-                starts.append(tuple(map(int, fields[1:7])))
+                records["S"].append(tuple(map(int, fields[1:7])))
             elif kind == "R":
-                rows_records.append(int(fields[2]))
+                records["R"].append((cycle, int(fields[2])))
+            elif kind == "X":
+                records["X"].append(cycle)
             elif kind == "E":
                 end = tuple(map(int, fields[1:4]))
+    return records, end
 
+
+def check_segment(records, label, cut):
+    """Check one stretch between core resets; cut marks a stretch ended by a reset."""
+    beats, columns = records["A"], records["C"]
+    kernel = [(address, data) for _, address, data in records["K"]]
     frames, kernel_expected = reference(beats)
-    if end is None:
-        print("no end record")
-        return 1
-    if end[2]:
-        print(f"bench reported {end[2]} assertion errors")
-        errors += end[2]
+    errors = 0
     if kernel != kernel_expected:
-        print(f"kernel writes differ: {len(kernel)} against {len(kernel_expected)}")
+        print(f"{label}: kernel writes differ, {len(kernel)} against {len(kernel_expected)}")
         errors += 1
-    if len(starts) != len(frames):
-        print(f"{len(starts)} frame starts against {len(frames)} frames")
+    if cut and frames and frames[-1].get("open") and len(records["S"]) == len(frames) - 1:
+        # Beats still waiting in the port when the reset came are lost
+        frames.pop()
+    if len(records["S"]) != len(frames):
+        print(f"{label}: {len(records['S'])} frame starts against {len(frames)} frames")
         errors += 1
-    for start, frame in zip(starts, frames):
+    for start, frame in zip(records["S"], frames):
         got = start[1:6]
         want = (frame["number"], frame["width"], frame["height"], frame["enable"], frame["k0"])
         if got != want:
-            print(f"frame start {got} against {want}")
+            print(f"{label}: frame start {got} against {want}")
             errors += 1
     closed = [frame for frame in frames if not frame.get("open")]
-    if rows_records != [len(frame["rows"]) for frame in closed]:
-        print(f"frame rows {rows_records} against {[len(f['rows']) for f in closed]}")
+    rows_got = [rows for _, rows in records["R"]]
+    if rows_got != [len(frame["rows"]) for frame in closed]:
+        print(f"{label}: frame rows {rows_got} against {[len(f['rows']) for f in closed]}")
         errors += 1
 
     position = 0
     latency_max = 0
-    for number, frame in enumerate(closed):
+    for number, frame in enumerate(frames):
         issue = {}
-        for x, y, luma, chroma, *tags in expected_columns(frame):
+        expected = list(expected_columns(frame))
+        if frame.get("open"):
+            # Only rows with all their input rows received are known
+            known = (len(frame["rows"]) - 4) * frame["width"]
+            expected = expected[:max(known, 0)]
+            if not cut:
+                print(f"{label}: frame {number} never ended")
+                errors += 1
+        for x, y, luma, chroma, *tags in expected:
             if position >= len(columns):
-                print(f"frame {number}: columns end at ({x}, {y})")
-                return errors + 1
+                if cut:
+                    break
+                print(f"{label}: frame {number} columns end at ({x}, {y})")
+                return errors + 1, latency_max, closed
             cycle, got_luma, got_chroma, *got_tags = columns[position]
             set_index = got_tags.pop()
+            if frame.get("open"):
+                tags[3] = got_tags[3]
             if (got_luma, got_chroma, got_tags) != (luma, chroma, tags) or set_index != position:
                 if errors < 10:
-                    print(f"frame {number} column ({x}, {y}) at cycle {cycle}: "
+                    print(f"{label}: frame {number} column ({x}, {y}) at cycle {cycle}: "
                           f"got {got_luma:023x} {got_chroma:023x} {got_tags} set {set_index}, "
                           f"want {luma:023x} {chroma:023x} {tags} set {position}")
                 errors += 1
@@ -317,28 +335,57 @@ def check(dump_path, full_rate):
             position += 1
         width = frame["width"]
         inputs = frame["inputs"]
-        if len(inputs) == width * len(frame["rows"]):
+        complete = not frame.get("open") and len(issue) == len(expected)
+        if complete and len(inputs) == width * len(frame["rows"]):
             for y in range(len(frame["rows"]) - 4):
                 for x in range(width):
                     latency = issue[(x, y)] - inputs[(y + 4) * width + x]
                     latency_max = max(latency_max, latency)
-    if position != len(columns):
-        print(f"{len(columns) - position} columns beyond the expected ones")
+    extra = len(columns) - position
+    if extra and not (cut and frames and frames[-1].get("open") and extra <= frames[-1]["width"]):
+        print(f"{label}: {extra} columns beyond the expected ones")
         errors += 1
-
-    print(f"frames {len(closed)}, columns {position}, kernel writes {len(kernel)}, "
+    print(f"{label}: frames {len(closed)}, columns {position}, kernel writes {len(kernel)}, "
           f"issue latency max {latency_max}")
-    if full_rate:
-        # The first two beats of a frame that follows a drain wait in the port
-        for number, frame in enumerate(closed):
-            inputs = frame["inputs"][0 if number == 0 else 2:]
-            span = inputs[-1] - inputs[0] + 1
-            print(f"frame {number}: {len(inputs)} beats in {span} clocks "
-                  f"({len(inputs) / span:.6f} per clock)")
-            if span != len(inputs):
+    return errors, latency_max, closed
+
+
+def check(dump_path, full_rate):
+    records, end = read_dump(dump_path)
+    if end is None:
+        print("no end record")
+        return 1
+    errors = 0
+    if end[2]:
+        print(f"bench reported {end[2]} assertion errors")
+        errors += end[2]
+
+    # A beat taken on the first edge of a reset is discarded, and columns
+    # logged up to the next edge were issued before the reset.
+    bounds = [-1] + records["X"] + [end[0] + 1]
+    for number in range(len(bounds) - 1):
+        low, high = bounds[number], bounds[number + 1]
+        segment = {
+            "A": [r for r in records["A"] if low < r[0] < high],
+            "C": [r for r in records["C"] if low + 1 < r[0] <= high + 1],
+            "K": [r for r in records["K"] if low + 1 < r[0] <= high + 1],
+            "S": [r for r in records["S"] if low + 1 < r[0] <= high + 1],
+            "R": [r for r in records["R"] if low + 1 < r[0] <= high + 1],
+        }
+        cut = number < len(bounds) - 2
+        found, latency_max, closed = check_segment(segment, f"segment {number}", cut)
+        errors += found
+        if full_rate:
+            # The first two beats of a frame that follows a drain wait in the port
+            for index, frame in enumerate(closed):
+                inputs = frame["inputs"][0 if index == 0 else 2:]
+                span = inputs[-1] - inputs[0] + 1
+                print(f"frame {index}: {len(inputs)} beats in {span} clocks "
+                      f"({len(inputs) / span:.6f} per clock)")
+                if span != len(inputs):
+                    errors += 1
+            if latency_max != 1:
                 errors += 1
-        if latency_max != 1:
-            errors += 1
     print("PASS" if errors == 0 else f"FAIL ({errors})")
     return 1 if errors else 0
 

@@ -227,10 +227,12 @@ module video_input_tb;
 
   int errors = 0;
 
+  logic       reset_seen;
   logic [9:0] last_read;
   logic [7:0] last_addr [10];
 
   always_ff @(posedge clk) begin
+    reset_seen <= core_port_rst | core_rst;
     for (int j = 0; j < 10; j++) begin
       last_read[j] <= u_line_store.mem_ce[j] & ~u_line_store.mem_write;
       last_addr[j] <= u_line_store.mem_addr[j];
@@ -260,6 +262,12 @@ module video_input_tb;
             errors++;
           end
         end
+      end
+
+      // Nothing is accepted until the logic has left reset
+      if (s_axis_tready & (core_rst | reset_seen)) begin
+        $error("ready high in reset at cycle %0d", cycle);
+        errors++;
       end
 
       // The packing register is never overwritten before its word is written
@@ -327,7 +335,7 @@ module video_input_tb;
     if (frame_done & ~core_rst) begin
       $fwrite(dump, "D %0d\n", cycle);
     end
-    if (core_rst & ~core_port_rst) begin
+    if (core_port_rst & ~core_rst & (cycle > 4)) begin
       $fwrite(dump, "X %0d\n", cycle);
     end
 
