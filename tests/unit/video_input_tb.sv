@@ -256,8 +256,8 @@ module video_input_tb;
       if (step & u_line_store.at_last) begin
         for (int k = 0; k < 8; k++) begin
           automatic int target = line_end ? 0 : u_line_store.word + 1;
-          automatic int global = 320 * k + target;
-          if (!last_read[global / 256] || last_addr[global / 256] != 8'(global % 256)) begin
+          automatic int global_word = 320 * k + target;
+          if (!last_read[global_word / 256] || last_addr[global_word / 256] != 8'(global_word % 256)) begin
             $error("slot %0d word %0d captured without its read at cycle %0d", k, target, cycle);
             errors++;
           end
