@@ -15,6 +15,7 @@ STAMPS     = build/stamps
 SYNTH_DIR  = build/synth
 CHECK_DIR  = build/synth/checks
 PLACED_DB  = $(RESULTS_DIR)/7_place.odb
+PLACED_DEF = $(RESULTS_DIR)/7_place.def
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -25,7 +26,7 @@ PLACED_DB  = $(RESULTS_DIR)/7_place.odb
 STAMP_synth   = design.json $(RTL_FILES) constraints/aaf_func.sdc constraints/aaf_grade.tcl $(SYNTH_INPUTS)
 STAMP_placed  = $(PLACED_DB) scripts/export_placed.tcl flow/load.tcl
 STAMP_eqcheck = design.json $(RTL_FILES) $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v $(EQUIV_INPUTS)
-STAMP_early   = $(CHECK_DIR)/placed.def $(wildcard constraints/* signoff/*.toml) design.json
+STAMP_early   = $(PLACED_DEF) $(wildcard constraints/* signoff/*.toml) design.json
 STAMP_bench   = design.json $(RTL_FILES) $(wildcard tb/* models/* signoff/*.toml)
 
 $(STAMPS)/%.sha: FORCE
@@ -36,7 +37,7 @@ $(STAMPS)/%.sha: FORCE
 # Inputs that are built must be up to date before they are hashed
 $(STAMPS)/placed.sha: | $(PLACED_DB)
 $(STAMPS)/eqcheck.sha: | $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v
-$(STAMPS)/early.sha: | $(CHECK_DIR)/placed.def
+$(STAMPS)/early.sha: | $(PLACED_DB)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -54,15 +55,13 @@ $(SYNTH_DIR)/aaf.v: $(SYNTH_DIR)/run/done
 	@cmp -s $(SYNTH_DIR)/run/aaf.v $@ || cp $(SYNTH_DIR)/run/aaf.v $@
 
 # ----------------------------------------------------------------------------
-# Placed netlist and DEF
+# Placed netlist
 # ----------------------------------------------------------------------------
 
-$(CHECK_DIR)/placed.def: $(STAMPS)/placed.sha
+$(CHECK_DIR)/placed.v: $(STAMPS)/placed.sha
 	@mkdir -p $(CHECK_DIR)
-	PLACED_DB=$(PLACED_DB) PLACED_DEF=$@ PLACED_NETLIST=$(CHECK_DIR)/placed.v \
+	PLACED_DB=$(PLACED_DB) PLACED_NETLIST=$@ \
 	    $(PNR) scripts/export_placed.tcl > $(CHECK_DIR)/export.log 2>&1 || (tail -30 $(CHECK_DIR)/export.log; exit 1)
-
-$(CHECK_DIR)/placed.v: $(CHECK_DIR)/placed.def
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -79,7 +78,7 @@ $(CHECK_DIR)/eqcheck.pass: $(STAMPS)/eqcheck.sha
 
 $(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
 	@rm -f $@
-	$(SIGNOFF) run signoff/aaf.toml --early $(CHECK_DIR)/placed.def
+	$(SIGNOFF) run signoff/aaf.toml --early $(PLACED_DEF)
 	@touch $@
 
 $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
