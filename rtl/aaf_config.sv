@@ -115,16 +115,16 @@ module aaf_config (
     .gated_clk   (bank_clk)
   );
 
-  logic [11:0] width_clamped;
+  logic [10:0] width_clamped;
   logic [11:0] height_clamped;
 
   always_comb begin
     if (data < 16'd16) begin
-      width_clamped = 12'd16;
+      width_clamped = 11'd8;
     end else if (data > 16'd3840) begin
-      width_clamped = 12'd3840;
+      width_clamped = 11'd1920;
     end else begin
-      width_clamped = {data[11:1], 1'b0};
+      width_clamped = data[11:1];
     end
 
     if (data < 16'd16) begin
@@ -136,9 +136,14 @@ module aaf_config (
     end
   end
 
+  // The width is even, so only its upper bits are held
+  logic [10:0] width_pairs;
+
+  assign config_width = {width_pairs, 1'b0};
+
   always_ff @(posedge bank_clk) begin
     if (core_rst) begin
-      config_width  <= 12'd3840;
+      width_pairs   <= 11'd1920;
       config_height <= 12'd2160;
       kern_enable   <= 1'b0;
       kernel_index  <= 6'd0;
@@ -146,7 +151,7 @@ module aaf_config (
       kern_k0       <= 14'd0;
     end else begin
       case (address)
-        ADDR_WIDTH:   config_width  <= width_clamped;
+        ADDR_WIDTH:   width_pairs   <= width_clamped;
         ADDR_HEIGHT:  config_height <= height_clamped;
         ADDR_CONTROL: kern_enable   <= data[0];
         ADDR_INDEX:   kernel_index  <= data[5:0];

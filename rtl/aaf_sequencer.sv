@@ -73,6 +73,7 @@ module aaf_sequencer (
   logic [11:0] row_plus1;
   logic [11:0] remain;
   logic [11:0] reload;
+  logic [10:0] width_pairs;
   logic        line_start;
   logic        padding;
   logic        skipping;
@@ -80,6 +81,10 @@ module aaf_sequencer (
   logic        last_line;
   logic        settle;
   logic [11:0] rows_held;
+
+  // The width is even, so only its upper bits are held
+  assign frame_width = {width_pairs, 1'b0};
+  assign reload      = frame_width - 12'd1;
 
   assign drain      = state == DRAIN;
   assign row_slot   = row[2:0];
@@ -167,7 +172,6 @@ module aaf_sequencer (
       state      <= IDLE;
       row        <= '0;
       remain     <= 12'd15;
-      reload     <= 12'd15;
       line_start <= 1'b1;
       padding    <= 1'b0;
       skipping   <= 1'b0;
@@ -200,7 +204,6 @@ module aaf_sequencer (
             row        <= '0;
             row_output <= 1'b0;
             remain     <= config_width - 12'd2;
-            reload     <= config_width - 12'd1;
             line_start <= 1'b0;
             padding    <= beat_last;
             skipping   <= 1'b0;
@@ -298,7 +301,7 @@ module aaf_sequencer (
       frame_rows_valid <= 1'b0;
       frame_done       <= 1'b0;
       frame_number     <= '0;
-      frame_width      <= 12'd16;
+      width_pairs      <= 11'd8;
       frame_height     <= 12'd16;
     end else begin
       frame_start      <= frame_open;
@@ -306,7 +309,7 @@ module aaf_sequencer (
       frame_done       <= drain & line_done & last_drain_line;
       if (frame_open) begin
         frame_number <= beat_number;
-        frame_width  <= config_width;
+        width_pairs  <= config_width[11:1];
         frame_height <= config_height;
       end
     end
