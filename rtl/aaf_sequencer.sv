@@ -233,8 +233,8 @@ module aaf_sequencer (
                 row        <= row_plus1;
                 row_output <= next_output;
                 remain     <= reload;
-                padding  <= 1'b0;
-                skipping <= ~padding & ~beat_last;
+                padding    <= 1'b0;
+                skipping   <= ~padding & ~beat_last;
               end else begin
                 remain <= remain - 12'd1;
                 if (~padding & beat_last) begin
@@ -252,7 +252,7 @@ module aaf_sequencer (
           if (settle) begin
             state <= DRAIN;
           end else begin
-            last_slot <= rows_held[2:0] - 3'd1;
+            last_slot  <= rows_held[2:0] - 3'd1;
             row_output <= 1'b1;
             if (rows_held[11:2] == '0) begin
               row        <= 12'd4;
