@@ -23,11 +23,21 @@ repair_tie_fanout -separation 2.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 
 # ==============================================================================
-# Detailed placement
+# Detailed placement and setup repair
 # ==============================================================================
+# Setup is repaired here on ideal clocks, so that the stages of the RTL that
+# are too long show up now rather than after the tree.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Repair buffers need their supply pins joined
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -16,9 +16,9 @@ estimate_parasitics -global_routing
 # ==============================================================================
 # Ideal clocks until the tree is built, with the grade, uncertainty and the
 # clock gates' enables all in force. SS carries setup and FF hold.
-report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
-report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 \
+report_checks -path_delay min -scenes FF -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
   -digits 1 > $reports/hold_paths.rpt
 report_checks -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
   -format end > $reports/setup_ends.rpt
