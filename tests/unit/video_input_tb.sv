@@ -241,8 +241,7 @@ module video_input_tb;
 
   always_ff @(posedge clk) begin
     if (~core_rst) begin
-      // One operation per clock, and reads never wait on writes to a
-      // different memory
+      // Reads and writes never share a clock, and a write enables one memory
       if (u_line_store.mem_read & u_line_store.mem_write) begin
         $error("read and write scheduled in one clock at cycle %0d", cycle);
         errors++;
