@@ -32,11 +32,29 @@ module aaf_kernel_tap #(
   logic [5:0] t1_segment;
   logic [5:0] t1_fraction;
   logic       t1_zero;
+  logic       t2_zero;
+  logic       t3_zero;
+  logic       t4_zero;
 
   always_ff @(posedge pipe_clk) begin
     t1_segment  <= argument[11:6];
     t1_fraction <= argument[5:0];
-    t1_zero     <= pass_through || (argument >= 14'd4096);
+  end
+
+  // Offset one never reaches the end of the kernel, and a flag that is
+  // always low would be a constant register.
+  if (OFFSET > 1) begin : g_range
+    always_ff @(posedge pipe_clk) begin
+      t1_zero <= (argument >= 14'd4096);
+      t2_zero <= t1_zero;
+      t3_zero <= t2_zero;
+      t4_zero <= t3_zero;
+    end
+  end else begin : g_in_range
+    assign t1_zero = 1'b0;
+    assign t2_zero = 1'b0;
+    assign t3_zero = 1'b0;
+    assign t4_zero = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -45,12 +63,10 @@ module aaf_kernel_tap #(
 
   logic [5:0] t2_segment;
   logic [5:0] t2_fraction;
-  logic       t2_zero;
 
   always_ff @(posedge pipe_clk) begin
     t2_segment  <= t1_segment;
     t2_fraction <= t1_fraction;
-    t2_zero     <= t1_zero;
   end
 
   // The word of the item in T2 must be on the memory output in every clock
@@ -67,10 +83,10 @@ module aaf_kernel_tap #(
       mem_ce   = 1'b1;
       mem_addr = kern_addr;
     end else if (advance) begin
-      mem_ce   = valid_t1 && !t1_zero;
+      mem_ce   = valid_t1 && !t1_zero && !pass_through;
       mem_addr = t1_segment;
     end else begin
-      mem_ce   = valid_t2 && !t2_zero;
+      mem_ce   = valid_t2 && !t2_zero && !pass_through;
       mem_addr = t2_segment;
     end
   end
@@ -86,12 +102,10 @@ module aaf_kernel_tap #(
 
   logic [27:0] t3_word;
   logic [5:0]  t3_fraction;
-  logic        t3_zero;
 
   always_ff @(posedge pipe_clk) begin
     t3_word     <= mem_rdata;
     t3_fraction <= t2_fraction;
-    t3_zero     <= t2_zero;
   end
 
   // ---------------------------------------------------------------------------
@@ -112,12 +126,10 @@ module aaf_kernel_tap #(
 
   logic signed [13:0] t4_low;
   logic signed [14:0] t4_step;
-  logic               t4_zero;
 
   always_ff @(posedge pipe_clk) begin
     t4_low  <= t3_low;
     t4_step <= t3_product[20:6];
-    t4_zero <= t3_zero;
   end
 
   logic signed [13:0] t4_coef;
@@ -125,7 +137,7 @@ module aaf_kernel_tap #(
   assign t4_coef = 14'(15'(t4_low) + t4_step);
 
   always_ff @(posedge pipe_clk) begin
-    coef <= t4_zero ? 14'd0 : t4_coef;
+    coef <= (t4_zero || pass_through) ? 14'd0 : t4_coef;
   end
 
 endmodule

@@ -53,34 +53,32 @@ module aaf_reciprocal (
 
   // A power-of-two divisor gives 2^16, one bit wider than the 16 quotient
   // bits the stages produce, so it is flagged and patched at the output.
-  logic [16:0] stage_rem     [Steps+1];
-  logic [15:0] stage_divisor [Steps+1];
-  logic [15:0] stage_quot    [Steps+1];
-  logic [2:0]  stage_shift   [Steps+1];
-  logic        stage_exact   [Steps+1];
-
-  logic [16:0] next_rem     [Steps];
-  logic [15:0] next_quot    [Steps];
+  logic [16:0] stage_rem     [Steps];
+  logic [15:0] stage_divisor [Steps];
+  logic [2:0]  stage_shift   [Steps];
+  logic        stage_exact   [Steps];
 
   assign stage_rem[0]     = 17'h10000;
   assign stage_divisor[0] = norm_divisor_q;
-  assign stage_quot[0]    = '0;
   assign stage_shift[0]   = norm_shift_q;
   assign stage_exact[0]   = norm_exact_q;
 
   for (genvar step = 0; step < Steps; step++) begin : g_step
-    logic [17:0] full_divisor;
-    logic [17:0] rem_a;
-    logic [17:0] rem_b;
-    logic [18:0] diff_a;
-    logic [18:0] diff_b;
-    logic        bit_a;
-    logic        bit_b;
+    localparam int Bits = 2 * step;
+
+    logic [17:0]     full_divisor;
+    logic [17:0]     rem_a;
+    logic [17:0]     rem_b;
+    logic [18:0]     diff_a;
+    logic [18:0]     diff_b;
+    logic            bit_a;
+    logic            bit_b;
+    logic [Bits+1:0] quot;
 
     assign full_divisor = {2'b01, stage_divisor[step]};
 
     always_comb begin
-      rem_a  = {stage_rem[step][16:0], 1'b0};
+      rem_a  = {stage_rem[step], 1'b0};
       diff_a = {1'b0, rem_a} - {1'b0, full_divisor};
       bit_a  = !diff_a[18];
       if (bit_a) begin
@@ -93,24 +91,33 @@ module aaf_reciprocal (
       if (bit_b) begin
         rem_b = diff_b[17:0];
       end
+    end
 
-      next_rem[step]  = rem_b[16:0];
-      next_quot[step] = {stage_quot[step][13:0], bit_a, bit_b};
+    // Quotient bits so far, held at their own width per stage
+    if (step == 0) begin : g_first
+      assign quot = {bit_a, bit_b};
+    end else begin : g_next
+      logic [Bits-1:0] quot_q;
+
+      always_ff @(posedge clk) begin
+        quot_q <= g_step[step-1].quot;
+      end
+
+      assign quot = {quot_q, bit_a, bit_b};
     end
 
     // The last step feeds the output directly
     if (step < Steps - 1) begin : g_reg
       always_ff @(posedge clk) begin
-        stage_rem[step+1]     <= next_rem[step];
+        stage_rem[step+1]     <= rem_b[16:0];
         stage_divisor[step+1] <= stage_divisor[step];
-        stage_quot[step+1]    <= next_quot[step];
         stage_shift[step+1]   <= stage_shift[step];
         stage_exact[step+1]   <= stage_exact[step];
       end
     end
   end
 
-  assign recip = stage_exact[Steps-1] ? 17'h10000 : {1'b0, next_quot[Steps-1]};
+  assign recip = stage_exact[Steps-1] ? 17'h10000 : {1'b0, g_step[Steps-1].quot};
   assign shift = stage_shift[Steps-1];
 
 endmodule
