@@ -49,8 +49,8 @@ module aaf_coef_gen #(
   localparam int HsetDepth = VsetDepth + 24;
   localparam int Stages    = 16;
   localparam int Delay     = 9;
-  localparam int VsetBits  = 4 * 14 + 20;
-  localparam int HsetBits  = NH * 14 + 41;
+  localparam int VsetBits  = 4 * 14 + 19;
+  localparam int HsetBits  = NH * 14 + 39;
 
   // ---------------------------------------------------------------------------
   // Kernel write
@@ -248,6 +248,23 @@ module aaf_coef_gen #(
   logic [13:0] coef_v [1:4];
   logic [13:0] coef_h [1:NH];
 
+  // Factors move on beside the taps, shared by every tap of a set
+  logic [11:0] factor_v_t1;
+  logic [11:0] factor_v_t2;
+  logic [11:0] factor_v_t3;
+  logic [11:0] factor_h_t1;
+  logic [11:0] factor_h_t2;
+  logic [11:0] factor_h_t3;
+
+  always_ff @(posedge gen_clk) begin
+    factor_v_t1 <= factor_v;
+    factor_v_t2 <= factor_v_t1;
+    factor_v_t3 <= factor_v_t2;
+    factor_h_t1 <= factor_h;
+    factor_h_t2 <= factor_h_t1;
+    factor_h_t3 <= factor_h_t2;
+  end
+
   for (genvar k = 1; k <= 4; k++) begin : g_tap_v
     aaf_kernel_tap #(.OFFSET(k)) u_tap (
       .clk          (clk),
@@ -255,7 +272,9 @@ module aaf_coef_gen #(
       .advance      (advance),
       .valid_t1     (valid[2]),
       .valid_t2     (valid[3]),
-      .factor       (factor_v),
+      .factor_t1    (factor_v_t1),
+      .factor_t2    (factor_v_t2),
+      .factor_t3    (factor_v_t3),
       .pass_through (pass_q),
       .kern_we      (kern_we_q),
       .kern_addr    (kern_addr_q),
@@ -271,7 +290,9 @@ module aaf_coef_gen #(
       .advance      (advance),
       .valid_t1     (valid[2]),
       .valid_t2     (valid[3]),
-      .factor       (factor_h),
+      .factor_t1    (factor_h_t1),
+      .factor_t2    (factor_h_t2),
+      .factor_t3    (factor_h_t3),
       .pass_through (pass_q),
       .kern_we      (kern_we_q),
       .kern_addr    (kern_addr_q),
@@ -284,32 +305,34 @@ module aaf_coef_gen #(
   // Sums and reciprocals
   // ---------------------------------------------------------------------------
 
-  logic signed [17:0] pairs_v;
-  logic signed [17:0] pairs_hy;
-  logic signed [17:0] pairs_hc;
-  logic signed [17:0] sum_v_q;
-  logic signed [17:0] sum_hy_q;
-  logic signed [17:0] sum_hc_q;
+  // Every sum is odd or even with the centre tap, so only the half sums are
+  // held and bit 0 comes from the centre register of the frame.
+  logic signed [16:0] half_v;
+  logic signed [16:0] half_hy;
+  logic signed [15:0] half_hc;
+  logic signed [16:0] half_v_q;
+  logic signed [16:0] half_hy_q;
+  logic signed [15:0] half_hc_q;
 
   always_comb begin
-    pairs_v  = '0;
-    pairs_hy = '0;
-    pairs_hc = '0;
+    half_v  = 17'($signed(centre_q[13:1]));
+    half_hy = 17'($signed(centre_q[13:1]));
+    half_hc = 16'($signed(centre_q[13:1]));
     for (int k = 1; k <= 4; k++) begin
-      pairs_v = pairs_v + 18'($signed(coef_v[k]));
+      half_v = half_v + 17'($signed(coef_v[k]));
     end
     for (int k = 1; k <= NH; k++) begin
-      pairs_hy = pairs_hy + 18'($signed(coef_h[k]));
+      half_hy = half_hy + 17'($signed(coef_h[k]));
       if (k % 2 == 0) begin
-        pairs_hc = pairs_hc + 18'($signed(coef_h[k]));
+        half_hc = half_hc + 16'($signed(coef_h[k]));
       end
     end
   end
 
   always_ff @(posedge gen_clk) begin
-    sum_v_q  <= 18'($signed(centre_q)) + (pairs_v  <<< 1);
-    sum_hy_q <= 18'($signed(centre_q)) + (pairs_hy <<< 1);
-    sum_hc_q <= 18'($signed(centre_q)) + (pairs_hc <<< 1);
+    half_v_q  <= half_v;
+    half_hy_q <= half_hy;
+    half_hc_q <= half_hc;
   end
 
   logic [16:0] recip_v;
@@ -319,23 +342,24 @@ module aaf_coef_gen #(
   logic [16:0] recip_hc;
   logic [2:0]  shift_hc;
 
-  aaf_reciprocal u_recip_v (
+  aaf_reciprocal #(.SUM_WIDTH(18)) u_recip_v (
     .clk   (gen_clk),
-    .sum   (sum_v_q),
+    .sum   ({half_v_q, centre_q[0]}),
     .recip (recip_v),
     .shift (shift_v)
   );
 
-  aaf_reciprocal u_recip_hy (
+  aaf_reciprocal #(.SUM_WIDTH(18)) u_recip_hy (
     .clk   (gen_clk),
-    .sum   (sum_hy_q),
+    .sum   ({half_hy_q, centre_q[0]}),
     .recip (recip_hy),
     .shift (shift_hy)
   );
 
-  aaf_reciprocal u_recip_hc (
+  // The chroma sum has at most three tap pairs and stays below 2^16
+  aaf_reciprocal #(.SUM_WIDTH(17)) u_recip_hc (
     .clk   (gen_clk),
-    .sum   (sum_hc_q),
+    .sum   ({half_hc_q, centre_q[0]}),
     .recip (recip_hc),
     .shift (shift_hc)
   );
@@ -360,8 +384,10 @@ module aaf_coef_gen #(
   logic [VsetBits-1:0] vset_in;
   logic [HsetBits-1:0] hset_in;
 
-  assign vset_in = {shift_v, recip_v, delay_v[Delay-1]};
-  assign hset_in = {parity_q, shift_hc, recip_hc, shift_hy, recip_hy, delay_h[Delay-1]};
+  // Reciprocals lie in (2^15, 2^16], so bit 16 is the inverse of bit 15 and
+  // is not stored.
+  assign vset_in = {shift_v, recip_v[15:0], delay_v[Delay-1]};
+  assign hset_in = {parity_q, shift_hc, recip_hc[15:0], shift_hy, recip_hy[15:0], delay_h[Delay-1]};
 
   // ---------------------------------------------------------------------------
   // Vertical set FIFO
@@ -410,8 +436,8 @@ module aaf_coef_gen #(
 
   assign vset_head  = vset_entry[vset_rptr];
   assign vset_coef  = {vset_head[4*14-1:0], centre_q};
-  assign vset_recip = vset_head[4*14 +: 17];
-  assign vset_shift = vset_head[4*14+17 +: 3];
+  assign vset_recip = {!vset_head[4*14+15], vset_head[4*14 +: 16]};
+  assign vset_shift = vset_head[4*14+16 +: 3];
 
   // ---------------------------------------------------------------------------
   // Horizontal set FIFO
@@ -479,9 +505,9 @@ module aaf_coef_gen #(
   assign hset_head    = hset_entry[hset_rptr];
   assign hset_coef    = {hset_head[NH*14-1:0],
                          (hset_head[HsetBits-1] == parity_q) ? centre_q : centre_prev_q};
-  assign hset_recip_y = hset_head[NH*14 +: 17];
-  assign hset_shift_y = hset_head[NH*14+17 +: 3];
-  assign hset_recip_c = hset_head[NH*14+20 +: 17];
-  assign hset_shift_c = hset_head[NH*14+37 +: 3];
+  assign hset_recip_y = {!hset_head[NH*14+15], hset_head[NH*14 +: 16]};
+  assign hset_shift_y = hset_head[NH*14+16 +: 3];
+  assign hset_recip_c = {!hset_head[NH*14+34], hset_head[NH*14+19 +: 16]};
+  assign hset_shift_c = hset_head[NH*14+35 +: 3];
 
 endmodule

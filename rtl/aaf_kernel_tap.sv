@@ -11,7 +11,9 @@ module aaf_kernel_tap #(
   input  logic        valid_t1,
   input  logic        valid_t2,
 
-  input  logic [11:0] factor,
+  input  logic [11:0] factor_t1,
+  input  logic [11:0] factor_t2,
+  input  logic [11:0] factor_t3,
   input  logic        pass_through,
 
   input  logic        kern_we,
@@ -21,73 +23,38 @@ module aaf_kernel_tap #(
   output logic [13:0] coef
 );
 
-  // ---------------------------------------------------------------------------
-  // Argument
-  // ---------------------------------------------------------------------------
-
-  logic [13:0] argument;
-
-  assign argument = 14'(OFFSET) * {2'b00, factor};
-
-  logic [5:0] t1_segment;
-  logic [5:0] t1_fraction;
-  logic       t1_zero;
-  logic       t2_zero;
-  logic       t3_zero;
-  logic       t4_zero;
-
-  always_ff @(posedge pipe_clk) begin
-    t1_segment  <= argument[11:6];
-    t1_fraction <= argument[5:0];
-  end
-
-  // Offset one never reaches the end of the kernel, and a flag that is
-  // always low would be a constant register.
-  if (OFFSET > 1) begin : g_range
-    always_ff @(posedge pipe_clk) begin
-      t1_zero <= (argument >= 14'd4096);
-      t2_zero <= t1_zero;
-      t3_zero <= t2_zero;
-      t4_zero <= t3_zero;
-    end
-  end else begin : g_in_range
-    assign t1_zero = 1'b0;
-    assign t2_zero = 1'b0;
-    assign t3_zero = 1'b0;
-    assign t4_zero = 1'b0;
-  end
+  function automatic logic [13:0] scaled(input logic [11:0] factor);
+    return 14'(OFFSET) * {2'b00, factor};
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Segment read
   // ---------------------------------------------------------------------------
 
-  logic [5:0] t2_segment;
-  logic [5:0] t2_fraction;
-
-  always_ff @(posedge pipe_clk) begin
-    t2_segment  <= t1_segment;
-    t2_fraction <= t1_fraction;
-  end
-
-  // The word of the item in T2 must be on the memory output in every clock
-  // in which T2 can move on. While the pipeline is held, the memory therefore
-  // reads the T2 segment again instead of the T1 segment.
+  logic [13:0] argument_t1;
+  logic [13:0] argument_t2;
   logic        mem_ce;
   logic        mem_we;
   logic [5:0]  mem_addr;
   logic [27:0] mem_rdata;
 
+  assign argument_t1 = scaled(factor_t1);
+  assign argument_t2 = scaled(factor_t2);
+
+  // The word of the item in T2 must be on the memory output in every clock
+  // in which T2 can move on. While the pipeline is held, the memory therefore
+  // reads the T2 segment again instead of the T1 segment.
   always_comb begin
     mem_we = kern_we;
     if (kern_we) begin
       mem_ce   = 1'b1;
       mem_addr = kern_addr;
     end else if (advance) begin
-      mem_ce   = valid_t1 && !t1_zero && !pass_through;
-      mem_addr = t1_segment;
+      mem_ce   = valid_t1 && !pass_through && (argument_t1 < 14'd4096);
+      mem_addr = argument_t1[11:6];
     end else begin
-      mem_ce   = valid_t2 && !t2_zero && !pass_through;
-      mem_addr = t2_segment;
+      mem_ce   = valid_t2 && !pass_through && (argument_t2 < 14'd4096);
+      mem_addr = argument_t2[11:6];
     end
   end
 
@@ -101,43 +68,50 @@ module aaf_kernel_tap #(
   );
 
   logic [27:0] t3_word;
-  logic [5:0]  t3_fraction;
 
   always_ff @(posedge pipe_clk) begin
-    t3_word     <= mem_rdata;
-    t3_fraction <= t2_fraction;
+    t3_word <= mem_rdata;
   end
 
   // ---------------------------------------------------------------------------
   // Linear interpolation within the segment
   // ---------------------------------------------------------------------------
 
+  logic [13:0]        argument_t3;
   logic signed [13:0] t3_low;
   logic signed [13:0] t3_high;
   logic signed [20:0] t3_diff;
-  logic signed [20:0] t3_fraction_wide;
+  logic signed [20:0] t3_fraction;
   logic signed [20:0] t3_product;
 
-  assign t3_low           = t3_word[13:0];
-  assign t3_high          = t3_word[27:14];
-  assign t3_diff          = 21'(t3_high) - 21'(t3_low);
-  assign t3_fraction_wide = $signed({15'd0, t3_fraction});
-  assign t3_product       = t3_diff * t3_fraction_wide;
+  assign argument_t3 = scaled(factor_t3);
+  assign t3_low      = t3_word[13:0];
+  assign t3_high     = t3_word[27:14];
+  assign t3_diff     = 21'(t3_high) - 21'(t3_low);
+  assign t3_fraction = $signed({15'd0, argument_t3[5:0]});
+  assign t3_product  = t3_diff * t3_fraction;
 
   logic signed [13:0] t4_low;
-  logic signed [14:0] t4_step;
+  logic signed [13:0] t4_step;
+  logic               t4_zero;
 
   always_ff @(posedge pipe_clk) begin
     t4_low  <= t3_low;
-    t4_step <= t3_product[20:6];
+    t4_step <= t3_product[19:6];
   end
 
-  logic signed [13:0] t4_coef;
-
-  assign t4_coef = 14'(15'(t4_low) + t4_step);
+  // Offset one never reaches the end of the kernel, and a flag that is
+  // always low would be a constant register.
+  if (OFFSET > 1) begin : g_range
+    always_ff @(posedge pipe_clk) begin
+      t4_zero <= (argument_t3 >= 14'd4096);
+    end
+  end else begin : g_in_range
+    assign t4_zero = 1'b0;
+  end
 
   always_ff @(posedge pipe_clk) begin
-    coef <= (t4_zero || pass_through) ? 14'd0 : t4_coef;
+    coef <= (t4_zero || pass_through) ? 14'd0 : t4_low + t4_step;
   end
 
 endmodule

@@ -2,102 +2,114 @@
 // aaf_reciprocal.sv  Pipelined reciprocal of a coefficient sum
 // ----------------------------------------------------------------------------
 
-module aaf_reciprocal (
-  input  logic        clk,
-  input  logic [17:0] sum,
-  output logic [16:0] recip,
-  output logic [2:0]  shift
+module aaf_reciprocal #(
+  parameter int SUM_WIDTH = 18
+) (
+  input  logic                 clk,
+  input  logic [SUM_WIDTH-1:0] sum,
+  output logic [16:0]          recip,
+  output logic [2:0]           shift
 );
 
-  localparam int Steps = 8;
+  localparam int Steps   = 8;
+  localparam int Width   = SUM_WIDTH - 1;
+  localparam int TopCode = Width - 11;
 
   // ---------------------------------------------------------------------------
   // Floor and normalize
   // ---------------------------------------------------------------------------
 
-  logic [16:0] limited;
-  logic [2:0]  power_code;
-  logic [15:0] divisor;
+  // The divisor is the sum shifted up to Width bits. Its MSB is always one
+  // and is not carried.
+  logic [Width-1:0] limited;
+  logic [2:0]       power_code;
+  logic [Width-2:0] divisor;
 
   always_comb begin
-    if (sum[17] || sum[16:10] == 7'd0) begin
-      limited = 17'd1024;
+    if (sum[SUM_WIDTH-1] || sum[Width-1:10] == '0) begin
+      limited = Width'(1024);
     end else begin
-      limited = sum[16:0];
+      limited = sum[Width-1:0];
     end
 
     power_code = 3'd0;
-    for (int bit_index = 11; bit_index <= 16; bit_index++) begin
+    for (int bit_index = 11; bit_index < Width; bit_index++) begin
       if (limited[bit_index]) begin
         power_code = 3'(bit_index - 10);
       end
     end
 
-    divisor = 16'(limited << (3'd6 - power_code));
+    divisor = (Width-1)'(limited << (3'(TopCode) - power_code));
   end
 
-  // Divisor MSB is always one, so only the low 16 bits are carried
-  logic [15:0] norm_divisor_q;
-  logic [2:0]  norm_shift_q;
-  logic        norm_exact_q;
+  logic [Width-2:0] norm_divisor_q;
+  logic [2:0]       norm_shift_q;
+  logic             norm_exact_q;
 
   always_ff @(posedge clk) begin
     norm_divisor_q <= divisor;
     norm_shift_q   <= power_code;
-    norm_exact_q   <= (divisor == 16'd0);
+    norm_exact_q   <= (divisor == '0);
   end
 
   // ---------------------------------------------------------------------------
-  // Restoring division of 2^32, two quotient bits a stage
+  // Restoring division
   // ---------------------------------------------------------------------------
 
-  // A power-of-two divisor gives 2^16, one bit wider than the 16 quotient
-  // bits the stages produce, so it is flagged and patched at the output.
-  logic [16:0] stage_rem     [Steps];
-  logic [15:0] stage_divisor [Steps];
-  logic [2:0]  stage_shift   [Steps];
-  logic        stage_exact   [Steps];
+  // R = 2^(Width+15) / divisor. Its bit 15 is always one, so the first step
+  // subtracts unconditionally and finds bit 14, and the seven steps after it
+  // find two bits each. A power-of-two divisor gives 2^16, which is flagged
+  // and patched at the output.
+  logic [Width-1:0] stage_rem     [Steps];
+  logic [Width-2:0] stage_divisor [Steps];
+  logic [2:0]       stage_shift   [Steps];
+  logic             stage_exact   [Steps];
 
-  assign stage_rem[0]     = 17'h10000;
   assign stage_divisor[0] = norm_divisor_q;
   assign stage_shift[0]   = norm_shift_q;
   assign stage_exact[0]   = norm_exact_q;
 
   for (genvar step = 0; step < Steps; step++) begin : g_step
-    localparam int Bits = 2 * step;
+    localparam int Bits = 2 * step + 1;
 
-    logic [17:0]     full_divisor;
-    logic [17:0]     rem_a;
-    logic [17:0]     rem_b;
-    logic [18:0]     diff_a;
-    logic [18:0]     diff_b;
-    logic            bit_a;
-    logic            bit_b;
-    logic [Bits+1:0] quot;
+    logic [Width:0]   full_divisor;
+    logic [Width:0]   rem_a;
+    logic [Width:0]   rem_b;
+    logic [Width+1:0] diff_a;
+    logic [Width+1:0] diff_b;
+    logic             bit_a;
+    logic             bit_b;
+    logic [Bits-1:0]  quot;
 
     assign full_divisor = {2'b01, stage_divisor[step]};
 
     always_comb begin
-      rem_a  = {stage_rem[step], 1'b0};
-      diff_a = {1'b0, rem_a} - {1'b0, full_divisor};
-      bit_a  = !diff_a[18];
-      if (bit_a) begin
-        rem_a = diff_a[17:0];
+      if (step == 0) begin
+        diff_a = '0;
+        bit_a  = 1'b1;
+        rem_a = {1'b1, {Width{1'b0}}} - full_divisor;
+      end else begin
+        rem_a  = {stage_rem[step], 1'b0};
+        diff_a = {1'b0, rem_a} - {1'b0, full_divisor};
+        bit_a  = !diff_a[Width+1];
+        if (bit_a) begin
+          rem_a = diff_a[Width:0];
+        end
       end
 
-      rem_b  = {rem_a[16:0], 1'b0};
+      rem_b  = {rem_a[Width-1:0], 1'b0};
       diff_b = {1'b0, rem_b} - {1'b0, full_divisor};
-      bit_b  = !diff_b[18];
+      bit_b  = !diff_b[Width+1];
       if (bit_b) begin
-        rem_b = diff_b[17:0];
+        rem_b = diff_b[Width:0];
       end
     end
 
     // Quotient bits so far, held at their own width per stage
     if (step == 0) begin : g_first
-      assign quot = {bit_a, bit_b};
+      assign quot = bit_b;
     end else begin : g_next
-      logic [Bits-1:0] quot_q;
+      logic [Bits-3:0] quot_q;
 
       always_ff @(posedge clk) begin
         quot_q <= g_step[step-1].quot;
@@ -109,7 +121,7 @@ module aaf_reciprocal (
     // The last step feeds the output directly
     if (step < Steps - 1) begin : g_reg
       always_ff @(posedge clk) begin
-        stage_rem[step+1]     <= rem_b[16:0];
+        stage_rem[step+1]     <= rem_b[Width-1:0];
         stage_divisor[step+1] <= stage_divisor[step];
         stage_shift[step+1]   <= stage_shift[step];
         stage_exact[step+1]   <= stage_exact[step];
@@ -117,7 +129,7 @@ module aaf_reciprocal (
     end
   end
 
-  assign recip = stage_exact[Steps-1] ? 17'h10000 : {1'b0, g_step[Steps-1].quot};
+  assign recip = stage_exact[Steps-1] ? 17'h10000 : {2'b01, g_step[Steps-1].quot};
   assign shift = stage_shift[Steps-1];
 
 endmodule
