@@ -35,17 +35,21 @@ module aaf_async_fifo #(
   // Write side
   // ---------------------------------------------------------------------------
 
-  logic [3:0]       write_ptr;
+  // The pointer MSB is the Gray MSB, so only the low bits are held in binary
+  logic [2:0]       write_low;
   logic [3:0]       write_gray;
+  logic [3:0]       write_ptr;
   logic [3:0]       read_gray_at_write;
   logic [WIDTH-1:0] storage [8];
 
+  assign write_ptr = {write_gray[3], write_low};
+
   always_ff @(posedge write_clk) begin
     if (write_rst) begin
-      write_ptr  <= '0;
+      write_low  <= '0;
       write_gray <= '0;
     end else if (write) begin
-      write_ptr  <= write_ptr + 4'd1;
+      write_low  <= write_low + 3'd1;
       write_gray <= to_gray(write_ptr + 4'd1);
     end
   end
@@ -70,6 +74,7 @@ module aaf_async_fifo #(
   // Read side
   // ---------------------------------------------------------------------------
 
+  logic [2:0] read_low;
   logic [3:0] read_ptr;
   logic [3:0] write_gray_at_read;
   logic [3:0] write_ptr_at_read;
@@ -88,12 +93,14 @@ module aaf_async_fifo #(
   assign read_valid = !read_rst && (read_ptr != write_ptr_at_read);
   assign read_data  = storage[read_ptr[2:0]];
 
+  assign read_ptr = {read_gray[3], read_low};
+
   always_ff @(posedge read_clk) begin
     if (read_rst) begin
-      read_ptr  <= '0;
+      read_low  <= '0;
       read_gray <= '0;
     end else if (read_valid && read) begin
-      read_ptr  <= read_ptr + 4'd1;
+      read_low  <= read_low + 3'd1;
       read_gray <= to_gray(read_ptr + 4'd1);
     end
   end
