@@ -9,7 +9,7 @@ module aaf_async_fifo #(
   input  logic             write_rst,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
-  output logic [3:0]       write_level,
+  output logic             full,
 
   input  logic             read_clk,
   input  logic             read_rst,
@@ -68,7 +68,12 @@ module aaf_async_fifo #(
     .q   (read_gray_at_write)
   );
 
+  // Full leaves room for the two beats that the map port can have in flight
+  // when it sees this flag.
+  logic [3:0] write_level;
+
   assign write_level = write_ptr - from_gray(read_gray_at_write);
+  assign full        = (write_level >= 4'd6);
 
   // ---------------------------------------------------------------------------
   // Read side

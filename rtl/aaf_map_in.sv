@@ -16,7 +16,7 @@ module aaf_map_in (
 
   output logic        fifo_write,
   output logic [28:0] fifo_wdata,
-  input  logic [3:0]  fifo_level
+  input  logic        fifo_full
 );
 
   localparam logic [11:0] FactorMax = 12'h800;
@@ -31,14 +31,14 @@ module aaf_map_in (
   assign accept = map_tvalid && map_tready;
 
   // Ready for the next clock
-  // A beat taken on the next edge is pushed one edge later, so ready is set
-  // only if the FIFO still has room for it after every beat already in flight.
+  // A beat taken on the next edge is pushed one edge later, behind at most
+  // two beats already in flight, so the FIFO reports full with fewer than
+  // three entries free.
   always_ff @(posedge map_clk) begin
     if (port_rst) begin
       map_tready <= 1'b0;
     end else begin
-      map_tready <= !rst
-                 && ({1'b0, fifo_level} + {4'd0, port_valid} + {4'd0, accept} <= 5'd7);
+      map_tready <= !rst && !fifo_full;
     end
   end
 

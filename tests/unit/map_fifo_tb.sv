@@ -72,7 +72,7 @@ module map_fifo_tb;
   logic        map_tready;
   logic        fifo_write;
   logic [28:0] fifo_wdata;
-  logic [3:0]  fifo_level;
+  logic        fifo_full;
   logic        read_valid;
   logic        read_pop   = 1'b0;
   logic [28:0] read_data;
@@ -89,7 +89,7 @@ module map_fifo_tb;
     .map_tready (map_tready),
     .fifo_write (fifo_write),
     .fifo_wdata (fifo_wdata),
-    .fifo_level (fifo_level)
+    .fifo_full  (fifo_full)
   );
 
   aaf_async_fifo u_map_fifo (
@@ -97,7 +97,7 @@ module map_fifo_tb;
     .write_rst   (map_rst),
     .write       (fifo_write),
     .write_data  (fifo_wdata),
-    .write_level (fifo_level),
+    .full        (fifo_full),
     .read_clk    (clk),
     .read_rst    (mapc_rst),
     .read_valid  (read_valid),
