@@ -24,6 +24,7 @@ source flow/timing.tcl
 # checkerboard taps and the end caps of rows cut by the memories.
 set db [ord::get_db]
 set block [ord::get_db_block]
+set unit [expr {double([[$db getTech] getDbUnitsPerMicron])}]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
   if {$twin ne [$master getName]} {
     set master [$db findMaster $twin]
   }
-  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -40,11 +41,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
-set site_width [expr {[$site getWidth] / 1000.0}]
-set row_height [expr {[$site getHeight] / 1000.0}]
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
-set tap_share [expr {[$tap getWidth] / 1000.0 / $::env(TAP_DISTANCE)}]
+set tap_share [expr {[$tap getWidth] / $unit / $::env(TAP_DISTANCE)}]
 
 # ==============================================================================
 # Outline
@@ -96,7 +94,6 @@ set top_x [expr {$width + 2 * $margin}]
 set top_y [expr {$height + 2 * $margin}]
 set notch [list [lindex $outline 6] [lindex $outline 5] $top_x $top_y]
 create_blockage -region $notch
-set unit [$block getDefUnits]
 lassign [lmap value $notch {expr {round($value * $unit)}}] left bottom right top
 foreach layer [[$db getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {

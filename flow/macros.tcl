@@ -114,7 +114,7 @@ foreach {left right} [list \
 # Map store
 # ==============================================================================
 # A row hanging from the notch floor, each memory with its own west channel.
-# The map pins come down the first channel.
+# The map pins above them reach down on M5, which the memories leave free.
 set map_store [memories fakeram7_256x32]
 set map_master [[lindex $map_store 0] getMaster]
 set map_width [snap [expr {[$map_master getWidth] / $unit}]]

@@ -56,13 +56,14 @@ proc bus {name width} {
   return $bits
 }
 
-# Lowest and highest y of the memories in each row of the line store
+# Top of the south line-store row and bottom of the north one
+set middle [expr {([$die yMin] + [$die yMax]) / 2 / $unit}]
 set south_top 0
 set north_bottom 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
     set box [$inst getBBox]
-    if {[$box yMin] == [$core yMin] || [$box yMin] / $unit < 1.0 + $core_bottom} {
+    if {[$box yMin] / $unit < $middle} {
       set south_top [expr {max($south_top, [$box yMax] / $unit)}]
     } else {
       set north_bottom [expr {min($north_bottom, [$box yMin] / $unit)}]

@@ -166,13 +166,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # ==============================================================================
 # Stitching
 # ==============================================================================
-set scan_enable [[$block findBTerm scan_en] getNet]
 set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
-
-proc link {from_net flop} {
-  [$flop findITerm SI] connect $from_net
-}
 
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -184,7 +179,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # flop captures it whatever the skew between the two trees.
   if {$chain == 0} {
     foreach flop $map_order {
-      link $net $flop
+      [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
     }
     set lockup [odb::dbInst_create $block $lockup_master scan_lockup_0]
@@ -199,7 +194,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   foreach flop $piece {
-    link $net $flop
+    [$flop findITerm SI] connect $net
     set net [[$flop findITerm QN] getNet]
   }
 
