@@ -215,30 +215,30 @@ module aaf_coef_gen #(
   assign rows_final = (frame_rows_valid ? frame_rows : rows_q) - 12'd1;
 
   aaf_map_interp u_map_interp (
-    .clk           (clk),
-    .pipe_clk      (gen_clk),
-    .scan_en       (scan_en),
-    .core_rst      (rst),
-    .flush         (fetch_flush),
-    .pair_valid    (pair_valid),
-    .pair_top      (pair_top),
-    .pair_bottom   (pair_bottom),
-    .pair_fy       (pair_fy),
-    .fetch_issue   (fetch_issue),
-    .fetch_room    (fetch_room),
-    .pairs_ready   (pairs_ready),
-    .advance       (advance),
-    .pos_take      (emit),
-    .pos_const     (frame_const),
-    .pos_fx        (x_q[3:0]),
-    .pos_pop       (frame_const ? 2'd0 : row_end ? 2'd2 : (x_q[3:0] == 4'd15) ? 2'd1 : 2'd0),
-    .pos_row_end   (row_end),
-    .pos_row_index (y_q[1:0]),
-    .p_valid       (valid[0]),
-    .restore       (frame_done),
-    .restore_index (rows_final[1:0]),
-    .factor_h      (factor_h),
-    .factor_v      (factor_v)
+    .clk              (clk),
+    .pipe_clk         (gen_clk),
+    .scan_en          (scan_en),
+    .core_rst         (rst),
+    .flush            (fetch_flush),
+    .pair_valid       (pair_valid),
+    .pair_top         (pair_top),
+    .pair_bottom      (pair_bottom),
+    .pair_fy          (pair_fy),
+    .fetch_issue      (fetch_issue),
+    .fetch_room       (fetch_room),
+    .pairs_ready      (pairs_ready),
+    .advance          (advance),
+    .position_take    (emit),
+    .position_const   (frame_const),
+    .position_fx      (x_q[3:0]),
+    .position_pop     (frame_const ? 2'd0 : row_end ? 2'd2 : (x_q[3:0] == 4'd15) ? 2'd1 : 2'd0),
+    .position_row_end (row_end),
+    .position_row     (y_q[1:0]),
+    .position_valid   (valid[0]),
+    .restore          (frame_done),
+    .restore_index    (rows_final[1:0]),
+    .factor_h         (factor_h),
+    .factor_v         (factor_v)
   );
 
   // ---------------------------------------------------------------------------
@@ -305,8 +305,8 @@ module aaf_coef_gen #(
   // Sums and reciprocals
   // ---------------------------------------------------------------------------
 
-  // Every sum is odd or even with the centre tap, so only the half sums are
-  // held and bit 0 comes from the centre register of the frame.
+  // A sum has the parity of the centre tap, so only half of each sum is
+  // registered and bit 0 is taken from the frame's centre register.
   logic signed [16:0] half_v;
   logic signed [16:0] half_hy;
   logic signed [15:0] half_hc;

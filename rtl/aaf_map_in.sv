@@ -30,10 +30,9 @@ module aaf_map_in (
 
   assign accept = map_tvalid && map_tready;
 
-  // Ready for the next clock
-  // A beat taken on the next edge is pushed one edge later, behind at most
-  // two beats already in flight, so the FIFO reports full with fewer than
-  // three entries free.
+  // Ready is registered. A beat taken on the next edge is pushed one edge
+  // later behind at most two beats in flight, which the FIFO's full flag
+  // (fewer than three entries free) allows for.
   always_ff @(posedge map_clk) begin
     if (port_rst) begin
       map_tready <= 1'b0;

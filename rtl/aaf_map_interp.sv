@@ -18,13 +18,13 @@ module aaf_map_interp (
 
   output logic        pairs_ready,
   input  logic        advance,
-  input  logic        pos_take,
-  input  logic        pos_const,
-  input  logic [3:0]  pos_fx,
-  input  logic [1:0]  pos_pop,
-  input  logic        pos_row_end,
-  input  logic [1:0]  pos_row_index,
-  input  logic        p_valid,
+  input  logic        position_take,
+  input  logic        position_const,
+  input  logic [3:0]  position_fx,
+  input  logic [1:0]  position_pop,
+  input  logic        position_row_end,
+  input  logic [1:0]  position_row,
+  input  logic        position_valid,
 
   input  logic        restore,
   input  logic [1:0]  restore_index,
@@ -70,7 +70,7 @@ module aaf_map_interp (
     return (sum >= 4'(Depth)) ? 3'(sum - 4'(Depth)) : sum[2:0];
   endfunction
 
-  assign pop_count   = pos_take ? pos_pop : 2'd0;
+  assign pop_count   = position_take ? position_pop : 2'd0;
   assign pairs_ready = (count >= 3'd2);
   assign fetch_room  = ({1'b0, count} + {2'b00, in_flight} < 4'(Depth));
 
@@ -110,20 +110,20 @@ module aaf_map_interp (
   // Position stage
   // ---------------------------------------------------------------------------
 
-  logic [31:0] p_left;
-  logic [31:0] p_right;
-  logic [3:0]  p_fx;
-  logic        p_const;
-  logic        p_row_end;
-  logic [1:0]  p_row_index;
+  logic [31:0] left_q;
+  logic [31:0] right_q;
+  logic [3:0]  fx_q;
+  logic        const_q;
+  logic        row_end_q;
+  logic [1:0]  row_q;
 
   always_ff @(posedge pipe_clk) begin
-    p_left      <= entry[read_ptr];
-    p_right     <= entry[wrap(read_ptr, 2'd1)];
-    p_fx        <= pos_fx;
-    p_const     <= pos_const;
-    p_row_end   <= pos_row_end;
-    p_row_index <= pos_row_index;
+    left_q      <= entry[read_ptr];
+    right_q     <= entry[wrap(read_ptr, 2'd1)];
+    fx_q        <= position_fx;
+    const_q     <= position_const;
+    row_end_q   <= position_row_end;
+    row_q       <= position_row;
   end
 
   // ---------------------------------------------------------------------------
@@ -148,10 +148,10 @@ module aaf_map_interp (
   logic [11:0] next_h;
   logic [11:0] next_v;
 
-  assign interp_h = blend_columns(p_left[15:0],  p_right[15:0],  p_fx);
-  assign interp_v = blend_columns(p_left[31:16], p_right[31:16], p_fx);
-  assign next_h   = p_const ? last_h : interp_h;
-  assign next_v   = p_const ? last_v : interp_v;
+  assign interp_h = blend_columns(left_q[15:0],  right_q[15:0],  fx_q);
+  assign interp_v = blend_columns(left_q[31:16], right_q[31:16], fx_q);
+  assign next_h   = const_q ? last_h : interp_h;
+  assign next_v   = const_q ? last_v : interp_v;
 
   // Factors of the last row end are kept for the last four rows, because the
   // generator may already have run past the frame's last row when the frame
@@ -163,15 +163,15 @@ module aaf_map_interp (
     end else if (restore) begin
       last_h <= history[restore_index][11:0];
       last_v <= history[restore_index][23:12];
-    end else if (advance && p_valid && !p_const) begin
+    end else if (advance && position_valid && !const_q) begin
       last_h <= interp_h;
       last_v <= interp_v;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && p_valid && p_row_end) begin
-      history[p_row_index] <= {next_v, next_h};
+    if (advance && position_valid && row_end_q) begin
+      history[row_q] <= {next_v, next_h};
     end
   end
 

@@ -89,7 +89,7 @@ module aaf_map_store (
   logic       start_map;
 
   always_comb begin
-    point_pop    = 1'b0;
+    point_pop  = 1'b0;
     load_write = 1'b0;
     start_map  = 1'b0;
     write_mem  = load_mem;
@@ -104,11 +104,11 @@ module aaf_map_store (
           write_addr = 8'd0;
         end
       end else if (entry_first) begin
-        // next map waits at the FIFO head until this one is released
+        // The next map waits at the FIFO head until this one is released
       end else if (head_ended) begin
         point_pop = 1'b1;
       end else if (row_free) begin
-        point_pop    = 1'b1;
+        point_pop  = 1'b1;
         load_write = !load_point[8];
       end
     end
@@ -145,7 +145,7 @@ module aaf_map_store (
           load_mem    <= 2'd0;
         end
       end else if (head_active && point_valid && entry_first && !head_closed) begin
-        // short map: a partly received row still counts as a row
+        // A partly received row of a short map still counts as a row
         head_closed <= 1'b1;
         if (load_point != 9'd0) begin
           rows_loaded <= rows_loaded + 8'd1;

@@ -60,7 +60,7 @@ module aaf_reciprocal #(
   // subtracts unconditionally and finds bit 14, and the seven steps after it
   // find two bits each. A power-of-two divisor gives 2^16, which is flagged
   // and patched at the output.
-  logic [Width-1:0] stage_rem     [Steps];
+  logic [Width-1:0] stage_remainder     [Steps];
   logic [Width-2:0] stage_divisor [Steps];
   logic [2:0]       stage_shift   [Steps];
   logic             stage_exact   [Steps];
@@ -73,55 +73,55 @@ module aaf_reciprocal #(
     localparam int Bits = 2 * step + 1;
 
     logic [Width:0]   full_divisor;
-    logic [Width:0]   rem_a;
-    logic [Width:0]   rem_b;
-    logic [Width+1:0] diff_a;
-    logic [Width+1:0] diff_b;
+    logic [Width:0]   remainder_a;
+    logic [Width:0]   remainder_b;
+    logic [Width+1:0] difference_a;
+    logic [Width+1:0] difference_b;
     logic             bit_a;
     logic             bit_b;
-    logic [Bits-1:0]  quot;
+    logic [Bits-1:0]  quotient;
 
     assign full_divisor = {2'b01, stage_divisor[step]};
 
     always_comb begin
       if (step == 0) begin
-        diff_a = '0;
+        difference_a = '0;
         bit_a  = 1'b1;
-        rem_a = {1'b1, {Width{1'b0}}} - full_divisor;
+        remainder_a = {1'b1, {Width{1'b0}}} - full_divisor;
       end else begin
-        rem_a  = {stage_rem[step], 1'b0};
-        diff_a = {1'b0, rem_a} - {1'b0, full_divisor};
-        bit_a  = !diff_a[Width+1];
+        remainder_a  = {stage_remainder[step], 1'b0};
+        difference_a = {1'b0, remainder_a} - {1'b0, full_divisor};
+        bit_a  = !difference_a[Width+1];
         if (bit_a) begin
-          rem_a = diff_a[Width:0];
+          remainder_a = difference_a[Width:0];
         end
       end
 
-      rem_b  = {rem_a[Width-1:0], 1'b0};
-      diff_b = {1'b0, rem_b} - {1'b0, full_divisor};
-      bit_b  = !diff_b[Width+1];
+      remainder_b  = {remainder_a[Width-1:0], 1'b0};
+      difference_b = {1'b0, remainder_b} - {1'b0, full_divisor};
+      bit_b  = !difference_b[Width+1];
       if (bit_b) begin
-        rem_b = diff_b[Width:0];
+        remainder_b = difference_b[Width:0];
       end
     end
 
     // Quotient bits so far, held at their own width per stage
     if (step == 0) begin : g_first
-      assign quot = bit_b;
+      assign quotient = bit_b;
     end else begin : g_next
-      logic [Bits-3:0] quot_q;
+      logic [Bits-3:0] quotient_q;
 
       always_ff @(posedge clk) begin
-        quot_q <= g_step[step-1].quot;
+        quotient_q <= g_step[step-1].quotient;
       end
 
-      assign quot = {quot_q, bit_a, bit_b};
+      assign quotient = {quotient_q, bit_a, bit_b};
     end
 
     // The last step feeds the output directly
     if (step < Steps - 1) begin : g_reg
       always_ff @(posedge clk) begin
-        stage_rem[step+1]     <= rem_b[Width-1:0];
+        stage_remainder[step+1]     <= remainder_b[Width-1:0];
         stage_divisor[step+1] <= stage_divisor[step];
         stage_shift[step+1]   <= stage_shift[step];
         stage_exact[step+1]   <= stage_exact[step];
@@ -129,7 +129,7 @@ module aaf_reciprocal #(
     end
   end
 
-  assign recip = stage_exact[Steps-1] ? 17'h10000 : {2'b01, g_step[Steps-1].quot};
+  assign recip = stage_exact[Steps-1] ? 17'h10000 : {2'b01, g_step[Steps-1].quotient};
   assign shift = stage_shift[Steps-1];
 
 endmodule
