@@ -74,6 +74,10 @@ read_sdc -read_dir /opt/signoff constraints/aaf_func.sdc
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# Build for 5% more delay between registers than the sign-off grade, to
+# leave room for what placement and real wires lose against the estimate.
+set_layout_estimate -figures {derate 0.05}
+
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
 
