@@ -69,11 +69,13 @@ module aaf #(
   );
 
   // The clk-side map reset waits for the map domain's own release, so the
-  // FIFO read side never leaves reset ahead of the write pointer.
+  // FIFO read side never leaves reset ahead of the write pointer. The port
+  // stage is included because it asserts at once, while map_rst waits for a
+  // map_clk edge that a short pulse may not contain.
   aaf_reset_sync u_mapc_reset (
     .clk      (clk),
     .rst_n_in (map_rst_n),
-    .d        (~map_rst),
+    .d        (~(map_port_rst | map_rst)),
     .port_rst (mapc_port_rst),
     .rst      (mapc_rst)
   );
@@ -132,80 +134,82 @@ module aaf #(
   // Video input
   // --------------------------------------------------------------------------
 
-  logic        beat_valid;
+  logic        beat_video;
+  logic        beat_config;
   logic [23:0] beat_data;
   logic        beat_user;
   logic        beat_last;
-  logic        beat_ready;
+  logic        video_take;
+  logic        config_take;
+  logic        input_hold;
+  logic        seq_idle;
+  logic [11:0] config_width;
+  logic [11:0] config_height;
 
   aaf_pixel_in u_pixel_in (
     .clk           (clk),
-    .port_rst      (core_port_rst),
-    .rst           (core_rst),
+    .core_port_rst (core_port_rst),
+    .core_rst      (core_rst),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
-    .beat_valid    (beat_valid),
+    .beat_video    (beat_video),
+    .beat_config   (beat_config),
     .beat_data     (beat_data),
     .beat_user     (beat_user),
     .beat_last     (beat_last),
-    .beat_ready    (beat_ready)
+    .video_take    (video_take),
+    .config_take   (config_take),
+    .input_hold    (input_hold)
   );
-
-  logic        cfg_valid;
-  logic [6:0]  cfg_addr;
-  logic [15:0] cfg_data;
-  logic        cfg_done;
-  logic        frame_active;
-  logic [11:0] cfg_width;
-  logic [11:0] cfg_height;
 
   aaf_config u_config (
-    .clk          (clk),
-    .rst          (core_rst),
-    .scan_en      (scan_en),
-    .cfg_valid    (cfg_valid),
-    .cfg_addr     (cfg_addr),
-    .cfg_data     (cfg_data),
-    .cfg_done     (cfg_done),
-    .frame_active (frame_active),
-    .out_empty    (out_empty),
-    .gen_busy     (gen_busy),
-    .cfg_width    (cfg_width),
-    .cfg_height   (cfg_height),
-    .kern_we      (kern_we),
-    .kern_addr    (kern_addr),
-    .kern_wdata   (kern_wdata),
-    .kern_k0      (kern_k0),
-    .kern_enable  (kern_enable)
+    .clk           (clk),
+    .core_rst      (core_rst),
+    .scan_en       (scan_en),
+    .beat_config   (beat_config),
+    .beat_data     (beat_data[22:0]),
+    .config_take   (config_take),
+    .seq_idle      (seq_idle),
+    .out_empty     (out_empty),
+    .gen_busy      (gen_busy),
+    .config_width  (config_width),
+    .config_height (config_height),
+    .kern_we       (kern_we),
+    .kern_addr     (kern_addr),
+    .kern_wdata    (kern_wdata),
+    .kern_k0       (kern_k0),
+    .kern_enable   (kern_enable)
   );
 
-  logic        store_write;
-  logic [19:0] store_pixel;
-  logic        store_line_start;
-  logic        store_issue;
+  logic        store_ready;
+  logic        store_step;
+  logic        store_pad;
   logic        store_drain;
+  logic [2:0]  row_slot;
+  logic        row_early;
+  logic [2:0]  row_beyond;
+  logic [2:0]  last_slot;
+  logic        line_end;
+  logic        line_end1;
+  logic        line_end2;
 
   aaf_sequencer u_sequencer (
     .clk              (clk),
-    .rst              (core_rst),
-    .beat_valid       (beat_valid),
-    .beat_data        (beat_data),
+    .core_rst         (core_rst),
+    .scan_en          (scan_en),
+    .beat_video       (beat_video),
+    .beat_config      (beat_config),
     .beat_user        (beat_user),
     .beat_last        (beat_last),
-    .beat_ready       (beat_ready),
-    .cfg_valid        (cfg_valid),
-    .cfg_addr         (cfg_addr),
-    .cfg_data         (cfg_data),
-    .cfg_done         (cfg_done),
-    .cfg_width        (cfg_width),
-    .cfg_height       (cfg_height),
-    .frame_active     (frame_active),
-    .out_room         (out_room),
-    .vset_valid       (vset_valid),
-    .vset_pop         (vset_pop),
+    .beat_number      (beat_data[22:20]),
+    .video_take       (video_take),
+    .input_hold       (input_hold),
+    .config_width     (config_width),
+    .config_height    (config_height),
+    .seq_idle         (seq_idle),
     .frame_start      (frame_start),
     .frame_number     (frame_number),
     .frame_width      (frame_width),
@@ -213,29 +217,25 @@ module aaf #(
     .frame_rows_valid (frame_rows_valid),
     .frame_rows       (frame_rows),
     .frame_done       (frame_done),
-    .store_write      (store_write),
-    .store_pixel      (store_pixel),
-    .store_line_start (store_line_start),
-    .store_issue      (store_issue),
-    .store_drain      (store_drain)
-  );
-
-  aaf_line_store u_line_store (
-    .clk              (clk),
-    .rst              (core_rst),
-    .scan_en          (scan_en),
-    .frame_width      (frame_width),
-    .store_write      (store_write),
-    .store_pixel      (store_pixel),
-    .store_line_start (store_line_start),
-    .store_issue      (store_issue),
-    .store_drain      (store_drain),
+    .gen_busy         (gen_busy),
+    .out_room         (out_room),
+    .vset_valid       (vset_valid),
     .vset_coef        (vset_coef),
     .vset_recip       (vset_recip),
     .vset_shift       (vset_shift),
+    .vset_pop         (vset_pop),
+    .store_ready      (store_ready),
+    .step             (store_step),
+    .pad              (store_pad),
+    .drain            (store_drain),
+    .row_slot         (row_slot),
+    .row_early        (row_early),
+    .row_beyond       (row_beyond),
+    .last_slot        (last_slot),
+    .line_end         (line_end),
+    .line_end1        (line_end1),
+    .line_end2        (line_end2),
     .col_valid        (col_valid),
-    .col_y            (col_y),
-    .col_c            (col_c),
     .col_first        (col_first),
     .col_last         (col_last),
     .col_frame_first  (col_frame_first),
@@ -243,6 +243,26 @@ module aaf #(
     .col_vset_coef    (col_vset_coef),
     .col_vset_recip   (col_vset_recip),
     .col_vset_shift   (col_vset_shift)
+  );
+
+  aaf_line_store u_line_store (
+    .clk         (clk),
+    .core_rst    (core_rst),
+    .scan_en     (scan_en),
+    .step        (store_step),
+    .pad         (store_pad),
+    .drain       (store_drain),
+    .beat_pixel  (beat_data[19:0]),
+    .row_slot    (row_slot),
+    .row_early   (row_early),
+    .row_beyond  (row_beyond),
+    .last_slot   (last_slot),
+    .line_end    (line_end),
+    .line_end1   (line_end1),
+    .line_end2   (line_end2),
+    .store_ready (store_ready),
+    .col_y       (col_y),
+    .col_c       (col_c)
   );
 
   // --------------------------------------------------------------------------
