@@ -26,24 +26,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909},
-    {"port": "map_clk", "period_ns": 1.364, "target_ns": 1.364}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "map_clk",
+      "period_ns": 1.364,
+      "target_ns": 1.364
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "map_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "map_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "aaf_tb",
-    "files": ["tb/aaf_tb.sv"],
+    "files": [
+      "tb/aaf_ref_pkg.sv",
+      "tb/aaf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls",
+      "+test=lines",
+      "+test=geometry",
+      "+test=factors",
+      "+test=maps",
+      "+test=core_reset",
+      "+test=map_reset",
+      "+test=gaps",
+      "+test=config",
+      "+test=random"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/aaf_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x28", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x28",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/aaf_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/aaf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
