@@ -218,7 +218,7 @@ proc next_link {net} {
           return [list flop [[$inst findITerm QN] getNet]]
         } elseif {$pin eq "D" && [string match DLL* $master]} {
           return [list latch [[$inst findITerm Q] getNet]]
-        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
           lappend ahead [[$inst findITerm Y] getNet]
         }
       }

@@ -34,7 +34,7 @@ export CORE_MARGIN         = 1.08
 export TAP_CELL_NAME       = TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE        = 25
 export MACRO_ROWS_HALO_X   = 1.08
-export MACRO_ROWS_HALO_Y   = 1.08
+export MACRO_ROWS_HALO_Y   = 3.24
 export CHANNEL_WIDTH       = 23
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
@@ -50,7 +50,7 @@ export LOCKUP_CELL         = DLLx1_ASAP7_75t_L
 # ==============================================================================
 # Placement
 # ==============================================================================
-export PLACE_DENSITY       = 0.62
+export PLACE_DENSITY       = 0.50
 export GPL_TIMING_DRIVEN   = 1
 export OR_SEED             = 1
 

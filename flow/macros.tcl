@@ -102,13 +102,17 @@ set north_bottom [expr {[[[lindex $line_store 0] getBBox] yMin] / $unit - $halo}
 set north_bottom [expr {$bottom_y + floor(($north_bottom - $bottom_y) / $row_height + 1e-6) * $row_height}]
 foreach {left right} [list \
   $line_width [expr {$line_width + $channel}] \
-  [expr {3 * $line_width + $channel}] [expr {3 * $line_width + 2 * $channel}] \
-  [expr {5 * $line_width + 2 * $channel}] [expr {5 * $line_width + 3 * $channel}]] {
+  [expr {3 * $line_width + $channel}] [expr {3 * $line_width + 2 * $channel}]] {
   set left [expr {$left_x + $left}]
   set right [expr {$left_x + $right}]
   create_blockage -region [list $left $bottom_y $right $south_top]
-  create_blockage -region [list $left $north_bottom [expr {min($right, $notch_x)}] $top_y]
+  create_blockage -region [list $left $north_bottom $right $top_y]
 }
+
+# The north east channel runs on to the notch wall
+set left [expr {$left_x + 5 * $line_width + 2 * $channel}]
+create_blockage -region [list $left $bottom_y [expr {$left + $channel}] $south_top]
+create_blockage -region [list $left $north_bottom $notch_x $top_y]
 
 # ==============================================================================
 # Map store

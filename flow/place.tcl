@@ -9,7 +9,7 @@ source flow/timing.tcl
 # ==============================================================================
 # Global placement
 # ==============================================================================
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(OR_SEED)
 
 # ==============================================================================

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     set kind clock_gate
   } elseif {[regexp {^(BUF|HB)} $name]} {
     set kind buffer
-  } elseif {[string match INV* $name]} {
+  } elseif {[regexp {^(INV|CKINV)} $name]} {
     set kind inverter
   } elseif {[string match TIE* $name]} {
     set kind tie

@@ -59,7 +59,7 @@ proc data_source {net} {
     }
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       return $source
     }
     set net [[$inst findITerm A] getNet]
