@@ -26,13 +26,15 @@ ADJUSTMENT = 0.25
 
 
 def read_guides(path):
-    boxes = []
+    nets = []
     with open(path) as guides:
         for line in guides:
             fields = line.split()
-            if len(fields) == 5 and fields[4] in LAYERS:
-                boxes.append((*map(int, fields[:4]), fields[4]))
-    return boxes
+            if fields == ["("]:
+                nets.append([])
+            elif len(fields) == 5 and fields[4] in LAYERS:
+                nets[-1].append((*map(int, fields[:4]), fields[4]))
+    return nets
 
 
 def read_def(path):
@@ -88,19 +90,22 @@ def write_png(path, width, height, pixels, scale):
 
 
 def main(guide_path, def_path, report_path, png_path, table_path):
-    boxes = read_guides(guide_path)
+    nets = read_guides(guide_path)
     (x0, y0, x1, y1), macros, blockages = read_def(def_path)
-    gcell = min(box[2] - box[0] for box in boxes)
+    gcell = min(box[2] - box[0] for boxes in nets for box in boxes)
     columns = (x1 - x0 + gcell - 1) // gcell
     rows = (y1 - y0 + gcell - 1) // gcell
 
+    # A net counts once in a gcell of a layer, however many guides overlap there
     demand = {layer: [[0] * columns for _ in range(rows)] for layer in LAYERS}
-    for left, bottom, right, top, layer in boxes:
-        grid = demand[layer]
-        for row in range((bottom - y0) // gcell, min(rows, (top - y0 + gcell - 1) // gcell)):
-            line = grid[row]
-            for column in range((left - x0) // gcell, min(columns, (right - x0 + gcell - 1) // gcell)):
-                line[column] += 1
+    for boxes in nets:
+        covered_by_net = set()
+        for left, bottom, right, top, layer in boxes:
+            for row in range((bottom - y0) // gcell, min(rows, (top - y0 + gcell - 1) // gcell)):
+                for column in range((left - x0) // gcell, min(columns, (right - x0 + gcell - 1) // gcell)):
+                    covered_by_net.add((layer, row, column))
+        for layer, row, column in covered_by_net:
+            demand[layer][row][column] += 1
 
     covered = [[False] * columns for _ in range(rows)]
     for left, bottom, right, top in macros:
