@@ -149,6 +149,8 @@ module filter_chain_tb;
   } pixel_t;
 
   column_t columns[$];
+  int      vertical_luma[$];
+  int      vertical_chroma[$];
   hset_t   hsets[$];
   pixel_t  expected[$];
 
@@ -214,6 +216,8 @@ module filter_chain_tb;
         luma_v[x]   = vertical_ref(column.luma, column.coef, column.recip, column.shift);
         chroma_v[x] = vertical_ref(column.chroma, column.coef, column.recip, column.shift);
         columns.push_back(column);
+        vertical_luma.push_back(luma_v[x]);
+        vertical_chroma.push_back(chroma_v[x]);
 
         sum = 0;
         for (int k = 0; k <= NH; k++) begin
@@ -357,6 +361,27 @@ module filter_chain_tb;
     m_axis_tready <= (int'($urandom_range(99)) < ready_percent);
   end
 
+  int     vertical_seen;
+  int     saturated;
+
+  always_ff @(posedge clk) begin
+    if (!rst && vert_valid) begin
+      if ($signed(vert_y) != vertical_luma[vertical_seen] ||
+          $signed(vert_c) != vertical_chroma[vertical_seen]) begin
+        if (errors < 10) begin
+          $display("MISMATCH column %0d: vertical Y %0d C %0d, want %0d %0d", vertical_seen,
+                   $signed(vert_y), $signed(vert_c), vertical_luma[vertical_seen],
+                   vertical_chroma[vertical_seen]);
+        end
+        errors <= errors + 1;
+      end
+      if (vert_y == 16'h7fff || vert_y == 16'h8000 || vert_c == 16'h7fff || vert_c == 16'h8000) begin
+        saturated <= saturated + 1;
+      end
+      vertical_seen <= vertical_seen + 1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst && !out_room) begin
       room_low_seen <= room_low_seen + 1;
@@ -402,6 +427,8 @@ module filter_chain_tb;
     errors        = 0;
     worst_latency = 0;
     room_low_seen = 0;
+    vertical_seen = 0;
+    saturated     = 0;
 
     // Frame list per test: width, lines, gap after each line (-1 random)
     case (test_name)
@@ -451,8 +478,8 @@ module filter_chain_tb;
     repeat (30) @(posedge clk);
 
     $display("FIGURE worst_latency %0d", worst_latency);
-    $display("pixels %0d of %0d, errors %0d, out_room low %0d clocks",
-             received, expected.size(), errors, room_low_seen);
+    $display("pixels %0d of %0d, errors %0d, out_room low %0d clocks, saturated columns %0d",
+             received, expected.size(), errors, room_low_seen, saturated);
     if (received != expected.size()) begin
       $error("only %0d of %0d pixels left the port", received, expected.size());
     end
