@@ -254,22 +254,24 @@ module aaf_horizontal #(
   // Clock 10: pre-add
   // --------------------------------------------------------------------------
 
-  logic [16:0]                sum_y_10 [NH+1];
-  logic [16:0]                sum_c_10 [NC+1];
-  logic [(NH+1)*14-1:0]       coef_10;
-  logic [16:0]                recip_y_10;
-  logic [2:0]                 shift_y_10;
-  logic [16:0]                recip_c_10;
-  logic [2:0]                 shift_c_10;
+  logic [15:0]          centre_y_10;
+  logic [15:0]          centre_c_10;
+  logic [16:0]          pair_y_10 [1:NH];
+  logic [16:0]          pair_c_10 [1:NC];
+  logic [(NH+1)*14-1:0] coef_10;
+  logic [16:0]          recip_y_10;
+  logic [2:0]           shift_y_10;
+  logic [16:0]          recip_c_10;
+  logic [2:0]           shift_c_10;
 
   always_ff @(posedge clk) begin
-    sum_y_10[0] <= {centre_y_9[15], centre_y_9};
-    sum_c_10[0] <= {centre_c_9[15], centre_c_9};
+    centre_y_10 <= centre_y_9;
+    centre_c_10 <= centre_c_9;
     for (int k = 1; k <= NH; k++) begin
-      sum_y_10[k] <= {left_y_9[k][15], left_y_9[k]} + {right_y_9[k][15], right_y_9[k]};
+      pair_y_10[k] <= {left_y_9[k][15], left_y_9[k]} + {right_y_9[k][15], right_y_9[k]};
     end
     for (int j = 1; j <= NC; j++) begin
-      sum_c_10[j] <= {left_c_9[j][15], left_c_9[j]} + {right_c_9[j][15], right_c_9[j]};
+      pair_c_10[j] <= {left_c_9[j][15], left_c_9[j]} + {right_c_9[j][15], right_c_9[j]};
     end
     coef_10    <= hset_coef;
     recip_y_10 <= hset_recip_y;
@@ -282,33 +284,47 @@ module aaf_horizontal #(
   // Clocks 11 and 12: multiply
   // --------------------------------------------------------------------------
 
-  logic signed [22:0] low_y_11  [NH+1];
-  logic signed [21:0] high_y_11 [NH+1];
-  logic signed [22:0] low_c_11  [NC+1];
-  logic signed [21:0] high_c_11 [NC+1];
+  // Split at the sample's bit 9, partial products in clock 11 and their add
+  // in clock 12, with exact widths as in the vertical pass
+  logic signed [22:0] centre_low_y_11;
+  logic signed [20:0] centre_high_y_11;
+  logic signed [22:0] centre_low_c_11;
+  logic signed [20:0] centre_high_c_11;
+  logic signed [22:0] low_y_11  [1:NH];
+  logic signed [21:0] high_y_11 [1:NH];
+  logic signed [22:0] low_c_11  [1:NC];
+  logic signed [21:0] high_c_11 [1:NC];
   logic [39:0]        norm_set_11;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k <= NH; k++) begin
-      low_y_11[k]  <= $signed(coef_10[14*k +: 14]) * $signed({1'b0, sum_y_10[k][8:0]});
-      high_y_11[k] <= $signed(coef_10[14*k +: 14]) * $signed(sum_y_10[k][16:9]);
+    centre_low_y_11  <= $signed(coef_10[13:0]) * $signed({1'b0, centre_y_10[8:0]});
+    centre_high_y_11 <= $signed(coef_10[13:0]) * $signed(centre_y_10[15:9]);
+    centre_low_c_11  <= $signed(coef_10[13:0]) * $signed({1'b0, centre_c_10[8:0]});
+    centre_high_c_11 <= $signed(coef_10[13:0]) * $signed(centre_c_10[15:9]);
+    for (int k = 1; k <= NH; k++) begin
+      low_y_11[k]  <= $signed(coef_10[14*k +: 14]) * $signed({1'b0, pair_y_10[k][8:0]});
+      high_y_11[k] <= $signed(coef_10[14*k +: 14]) * $signed(pair_y_10[k][16:9]);
     end
-    for (int j = 0; j <= NC; j++) begin
-      low_c_11[j]  <= $signed(coef_10[28*j +: 14]) * $signed({1'b0, sum_c_10[j][8:0]});
-      high_c_11[j] <= $signed(coef_10[28*j +: 14]) * $signed(sum_c_10[j][16:9]);
+    for (int j = 1; j <= NC; j++) begin
+      low_c_11[j]  <= $signed(coef_10[28*j +: 14]) * $signed({1'b0, pair_c_10[j][8:0]});
+      high_c_11[j] <= $signed(coef_10[28*j +: 14]) * $signed(pair_c_10[j][16:9]);
     end
     norm_set_11 <= {recip_y_10, shift_y_10, recip_c_10, shift_c_10};
   end
 
-  logic signed [30:0] product_y_12 [NH+1];
-  logic signed [30:0] product_c_12 [NC+1];
+  logic signed [29:0] centre_product_y_12;
+  logic signed [29:0] centre_product_c_12;
+  logic signed [30:0] product_y_12 [1:NH];
+  logic signed [30:0] product_c_12 [1:NC];
   logic [39:0]        norm_set_12;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k <= NH; k++) begin
+    centre_product_y_12 <= 30'(centre_low_y_11) + (30'(centre_high_y_11) <<< 9);
+    centre_product_c_12 <= 30'(centre_low_c_11) + (30'(centre_high_c_11) <<< 9);
+    for (int k = 1; k <= NH; k++) begin
       product_y_12[k] <= 31'(low_y_11[k]) + (31'(high_y_11[k]) <<< 9);
     end
-    for (int j = 0; j <= NC; j++) begin
+    for (int j = 1; j <= NC; j++) begin
       product_c_12[j] <= 31'(low_c_11[j]) + (31'(high_c_11[j]) <<< 9);
     end
     norm_set_12 <= norm_set_11;
@@ -322,12 +338,12 @@ module aaf_horizontal #(
   logic signed [32:0] acc_c_next;
 
   always_comb begin
-    acc_y_next = '0;
-    acc_c_next = '0;
-    for (int k = 0; k <= NH; k++) begin
+    acc_y_next = 33'(centre_product_y_12);
+    acc_c_next = 33'(centre_product_c_12);
+    for (int k = 1; k <= NH; k++) begin
       acc_y_next = acc_y_next + 33'(product_y_12[k]);
     end
-    for (int j = 0; j <= NC; j++) begin
+    for (int j = 1; j <= NC; j++) begin
       acc_c_next = acc_c_next + 33'(product_c_12[j]);
     end
   end

@@ -24,8 +24,6 @@ module aaf_vertical (
   output logic        vert_frame_first
 );
 
-  localparam int TAPS = 5;
-
   // --------------------------------------------------------------------------
   // Control pipeline, clocks 3 to 8
   // --------------------------------------------------------------------------
@@ -58,18 +56,20 @@ module aaf_vertical (
   // Clock 3: pre-add
   // --------------------------------------------------------------------------
 
-  logic [10:0] pre_y [TAPS];
-  logic [10:0] pre_c [TAPS];
+  logic [9:0]  centre_y_3;
+  logic [9:0]  centre_c_3;
+  logic [10:0] pair_y_3 [1:4];
+  logic [10:0] pair_c_3 [1:4];
   logic [69:0] coef_3;
   logic [16:0] recip_3;
   logic [2:0]  shift_3;
 
   always_ff @(posedge clk) begin
-    pre_y[0] <= {1'b0, col_y[40 +: 10]};
-    pre_c[0] <= {1'b0, col_c[40 +: 10]};
-    for (int k = 1; k < TAPS; k++) begin
-      pre_y[k] <= {1'b0, col_y[10*(4-k) +: 10]} + {1'b0, col_y[10*(4+k) +: 10]};
-      pre_c[k] <= {1'b0, col_c[10*(4-k) +: 10]} + {1'b0, col_c[10*(4+k) +: 10]};
+    centre_y_3 <= col_y[40 +: 10];
+    centre_c_3 <= col_c[40 +: 10];
+    for (int k = 1; k <= 4; k++) begin
+      pair_y_3[k] <= {1'b0, col_y[10*(4-k) +: 10]} + {1'b0, col_y[10*(4+k) +: 10]};
+      pair_c_3[k] <= {1'b0, col_c[10*(4-k) +: 10]} + {1'b0, col_c[10*(4+k) +: 10]};
     end
     coef_3  <= col_vset_coef;
     recip_3 <= col_vset_recip;
@@ -80,33 +80,46 @@ module aaf_vertical (
   // Clocks 4 and 5: multiply
   // --------------------------------------------------------------------------
 
-  // Each product is split on the sample's bit 6 so that one clock holds the
-  // partial products and the next the final add.
-  logic signed [20:0] low_y_4  [TAPS];
-  logic signed [18:0] high_y_4 [TAPS];
-  logic signed [20:0] low_c_4  [TAPS];
-  logic signed [18:0] high_c_4 [TAPS];
+  // Each product is split at the sample's bit 6, partial products in clock 4
+  // and their add in clock 5. Widths are exact, so that no register bit is a
+  // copy of its neighbour.
+  logic signed [19:0] centre_low_y_4;
+  logic signed [17:0] centre_high_y_4;
+  logic signed [19:0] centre_low_c_4;
+  logic signed [17:0] centre_high_c_4;
+  logic signed [19:0] low_y_4  [1:4];
+  logic signed [18:0] high_y_4 [1:4];
+  logic signed [19:0] low_c_4  [1:4];
+  logic signed [18:0] high_c_4 [1:4];
   logic [16:0]        recip_4;
   logic [2:0]         shift_4;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < TAPS; k++) begin
-      low_y_4[k]  <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pre_y[k][5:0]});
-      high_y_4[k] <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pre_y[k][10:6]});
-      low_c_4[k]  <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pre_c[k][5:0]});
-      high_c_4[k] <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pre_c[k][10:6]});
+    centre_low_y_4  <= $signed(coef_3[13:0]) * $signed({1'b0, centre_y_3[5:0]});
+    centre_high_y_4 <= $signed(coef_3[13:0]) * $signed({1'b0, centre_y_3[9:6]});
+    centre_low_c_4  <= $signed(coef_3[13:0]) * $signed({1'b0, centre_c_3[5:0]});
+    centre_high_c_4 <= $signed(coef_3[13:0]) * $signed({1'b0, centre_c_3[9:6]});
+    for (int k = 1; k <= 4; k++) begin
+      low_y_4[k]  <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pair_y_3[k][5:0]});
+      high_y_4[k] <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pair_y_3[k][10:6]});
+      low_c_4[k]  <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pair_c_3[k][5:0]});
+      high_c_4[k] <= $signed(coef_3[14*k +: 14]) * $signed({1'b0, pair_c_3[k][10:6]});
     end
     recip_4 <= recip_3;
     shift_4 <= shift_3;
   end
 
-  logic signed [24:0] product_y_5 [TAPS];
-  logic signed [24:0] product_c_5 [TAPS];
+  logic signed [23:0] centre_product_y_5;
+  logic signed [23:0] centre_product_c_5;
+  logic signed [24:0] product_y_5 [1:4];
+  logic signed [24:0] product_c_5 [1:4];
   logic [16:0]        recip_5;
   logic [2:0]         shift_5;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < TAPS; k++) begin
+    centre_product_y_5 <= 24'(centre_low_y_4) + (24'(centre_high_y_4) <<< 6);
+    centre_product_c_5 <= 24'(centre_low_c_4) + (24'(centre_high_c_4) <<< 6);
+    for (int k = 1; k <= 4; k++) begin
       product_y_5[k] <= 25'(low_y_4[k]) + (25'(high_y_4[k]) <<< 6);
       product_c_5[k] <= 25'(low_c_4[k]) + (25'(high_c_4[k]) <<< 6);
     end
@@ -127,9 +140,9 @@ module aaf_vertical (
   logic signed [27:0] acc_c_next;
 
   always_comb begin
-    acc_y_next = '0;
-    acc_c_next = '0;
-    for (int k = 0; k < TAPS; k++) begin
+    acc_y_next = 28'(centre_product_y_5);
+    acc_c_next = 28'(centre_product_c_5);
+    for (int k = 1; k <= 4; k++) begin
       acc_y_next = acc_y_next + 28'(product_y_5[k]);
       acc_c_next = acc_c_next + 28'(product_c_5[k]);
     end
