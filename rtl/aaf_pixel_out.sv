@@ -42,17 +42,23 @@ module aaf_pixel_out #(
   logic [COUNT_W-1:0] count;
 
   logic               beat_done;
+  logic               take;
+  logic               stored;
   logic               load;
   logic               bypass;
   logic               push;
   logic               pop;
   logic [21:0]        incoming;
 
+  // m_axis_tready arrives late in the clock, so every update below is worked
+  // out for both values of take and only selected by it at the end.
   assign incoming  = {norm_frame_first, norm_last, norm_c, norm_y};
+  assign stored    = (count != '0);
+  assign take      = ~rst & (~m_axis_tvalid | m_axis_tready);
   assign beat_done = m_axis_tvalid & m_axis_tready;
-  assign load      = ~rst & (~m_axis_tvalid | m_axis_tready) & ((count != '0) | norm_valid);
-  assign bypass    = load & (count == '0);
-  assign pop       = load & (count != '0);
+  assign load      = take & (stored | norm_valid);
+  assign bypass    = take & ~stored;
+  assign pop       = take & stored;
   assign push      = norm_valid & ~bypass;
 
   always_ff @(posedge clk) begin
@@ -61,6 +67,16 @@ module aaf_pixel_out #(
     end
   end
 
+  logic [PTR_W-1:0]   write_next;
+  logic [PTR_W-1:0]   read_next;
+  logic [COUNT_W-1:0] count_taken;
+  logic [COUNT_W-1:0] count_held;
+
+  assign write_next  = (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+  assign read_next   = (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+  assign count_taken = stored ? count - 1'b1 + COUNT_W'(norm_valid) : count;
+  assign count_held  = count + COUNT_W'(norm_valid);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_ptr <= '0;
@@ -68,12 +84,12 @@ module aaf_pixel_out #(
       count     <= '0;
     end else begin
       if (push) begin
-        write_ptr <= (write_ptr == PTR_W'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        write_ptr <= write_next;
       end
       if (pop) begin
-        read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        read_ptr <= read_next;
       end
-      count <= count + COUNT_W'(push) - COUNT_W'(pop);
+      count <= take ? count_taken : count_held;
     end
   end
 
@@ -89,7 +105,7 @@ module aaf_pixel_out #(
 
   logic [21:0] beat;
 
-  assign beat = bypass ? incoming : entry[read_ptr];
+  assign beat = stored ? entry[read_ptr] : incoming;
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
@@ -120,19 +136,25 @@ module aaf_pixel_out #(
   // Every column that enters the vertical pass leaves as exactly one pixel,
   // so the count runs from column issue to the completed output beat.
   logic [ROOM_W-1:0] pending;
-  logic [ROOM_W-1:0] pending_next;
+  logic [ROOM_W-1:0] pending_kept;
+  logic [ROOM_W-1:0] pending_sent;
 
-  assign pending_next = pending + ROOM_W'(col_valid) - ROOM_W'(beat_done);
+  assign pending_kept = pending + ROOM_W'(col_valid);
+  assign pending_sent = pending_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending   <= '0;
       out_room  <= 1'b0;
       out_empty <= 1'b1;
+    end else if (beat_done) begin
+      pending   <= pending_sent;
+      out_room  <= pending_sent <= ROOM_W'(ROOM - 2);
+      out_empty <= pending_sent == '0;
     end else begin
-      pending   <= pending_next;
-      out_room  <= pending_next <= ROOM_W'(ROOM - 2);
-      out_empty <= pending_next == '0;
+      pending   <= pending_kept;
+      out_room  <= pending_kept <= ROOM_W'(ROOM - 2);
+      out_empty <= pending_kept == '0;
     end
   end
 
