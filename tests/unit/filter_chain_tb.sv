@@ -278,7 +278,7 @@ module filter_chain_tb;
   // column register is loaded.
   int     next_column;
   int     gap_left;
-  longint cycle;
+  longint cycle = 0;
   longint issue_cycle[$];
   bit     drive;
   int     hset_head;
@@ -352,28 +352,29 @@ module filter_chain_tb;
   // Sink and checker
   // --------------------------------------------------------------------------
 
-  int     received;
-  int     errors;
-  int     worst_latency;
-  int     room_low_seen;
+  int     received = 0;
+  int     errors = 0;
+  int     worst_latency = 0;
+  int     room_low_seen = 0;
 
   always_ff @(posedge clk) begin
     m_axis_tready <= (int'($urandom_range(99)) < ready_percent);
   end
 
-  int     vertical_seen;
-  int     saturated;
+  int     vertical_seen = 0;
+  int     vertical_errors = 0;
+  int     saturated = 0;
 
   always_ff @(posedge clk) begin
     if (!rst && vert_valid) begin
       if ($signed(vert_y) != vertical_luma[vertical_seen] ||
           $signed(vert_c) != vertical_chroma[vertical_seen]) begin
-        if (errors < 10) begin
+        if (vertical_errors < 10) begin
           $display("MISMATCH column %0d: vertical Y %0d C %0d, want %0d %0d", vertical_seen,
                    $signed(vert_y), $signed(vert_c), vertical_luma[vertical_seen],
                    vertical_chroma[vertical_seen]);
         end
-        errors <= errors + 1;
+        vertical_errors <= vertical_errors + 1;
       end
       if (vert_y == 16'h7fff || vert_y == 16'h8000 || vert_c == 16'h7fff || vert_c == 16'h8000) begin
         saturated <= saturated + 1;
@@ -422,13 +423,6 @@ module filter_chain_tb;
     line_gap      = 0;
     pass_through  = 0;
     drive         = 1'b0;
-    cycle         = 0;
-    received      = 0;
-    errors        = 0;
-    worst_latency = 0;
-    room_low_seen = 0;
-    vertical_seen = 0;
-    saturated     = 0;
 
     // Frame list per test: width, lines, gap after each line (-1 random)
     case (test_name)
@@ -478,8 +472,8 @@ module filter_chain_tb;
     repeat (30) @(posedge clk);
 
     $display("FIGURE worst_latency %0d", worst_latency);
-    $display("pixels %0d of %0d, errors %0d, out_room low %0d clocks, saturated columns %0d",
-             received, expected.size(), errors, room_low_seen, saturated);
+    $display("pixels %0d of %0d, errors %0d, vertical errors %0d, out_room low %0d clocks, saturated columns %0d",
+             received, expected.size(), errors, vertical_errors, room_low_seen, saturated);
     if (received != expected.size()) begin
       $error("only %0d of %0d pixels left the port", received, expected.size());
     end
@@ -492,7 +486,7 @@ module filter_chain_tb;
     if (test_name == "stall" && room_low_seen == 0) begin
       $error("out_room never fell under a stalled sink");
     end
-    if (errors == 0 && received == expected.size()) begin
+    if (errors == 0 && vertical_errors == 0 && received == expected.size()) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
