@@ -166,7 +166,7 @@ module aaf_horizontal #(
   // --------------------------------------------------------------------------
 
   // Past a line end every offset repeats the last column (luma) or the last
-  // column of the same parity (chroma). Line starts are mirrored.
+  // column of the same parity (chroma), and before a line start the first.
   logic        beyond_right [NH+1];
   logic        beyond_left  [NH+1];
   logic [15:0] right_y      [NH+1];
