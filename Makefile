@@ -53,6 +53,7 @@ $(SYNTH_DIR)/run/done: $(STAMPS)/synth.sha
 
 $(SYNTH_DIR)/aaf.v: $(SYNTH_DIR)/run/done
 	@cmp -s $(SYNTH_DIR)/run/aaf.v $@ || cp $(SYNTH_DIR)/run/aaf.v $@
+	@cp $(addprefix $(SYNTH_DIR)/run/,aaf_func.sdc aaf_grade.tcl aaf.cells.txt) $(SYNTH_DIR)/
 
 # ----------------------------------------------------------------------------
 # Placed netlist
