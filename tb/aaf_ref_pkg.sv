@@ -69,9 +69,9 @@ package aaf_ref_pkg;
   // ==========================================================================
 
   class aaf_kernel;
-    bit enable;
-    int k0;
-    int words[64];
+    bit enable = 0;
+    int k0 = 0;
+    int words[64] = '{default: 0};
 
     function aaf_kernel copy();
       aaf_kernel other = new();
@@ -142,14 +142,14 @@ package aaf_ref_pkg;
   // ==========================================================================
 
   class aaf_map;
-    int number;
-    int epoch;
-    int order;
-    bit ended;
+    int number = 0;
+    int epoch = 0;
+    int order = 0;
+    bit ended = 0;
     int points[$];
     int row_start[$];
     int row_length[$];
-    int open_length;
+    int open_length = 0;
 
     function new(int number, int epoch, int order);
       this.number = number;
@@ -199,19 +199,19 @@ package aaf_ref_pkg;
   // ==========================================================================
 
   class aaf_frame;
-    int index;
-    int number;
-    int width;
-    int height;
-    int lines;
-    bit ended;
-    bit full_height;
-    bit dropping;
-    bit truncated;
-    bit map_hit;
-    longint map_hit_cycle;
-    bit factors_reset;
-    int start_epoch;
+    int index = 0;
+    int number = 0;
+    int width = 0;
+    int height = 0;
+    int lines = 0;
+    bit ended = 0;
+    bit full_height = 0;
+    bit dropping = 0;
+    bit truncated = 0;
+    bit map_hit = 0;
+    longint map_hit_cycle = 0;
+    bit factors_reset = 0;
+    int start_epoch = 0;
     aaf_kernel kernel;
 
     int pixels[$];
@@ -224,18 +224,18 @@ package aaf_ref_pkg;
     longint out_cycle[$];
 
     // Reference results
-    bit computed;
-    bit paired;
+    bit computed = 0;
+    bit paired = 0;
     aaf_map map;
-    bit no_map;
-    bit map_missing;
-    int constant_h;
-    int constant_v;
-    bit factors_known;
+    bit no_map = 0;
+    bit map_missing = 0;
+    int constant_h = 0;
+    int constant_v = 0;
+    bit factors_known = 0;
     int expected[];
     bit factor_row_known[];
-    int last_h;
-    int last_v;
+    int last_h = 0;
+    int last_v = 0;
 
     // A frame cut by a core reset is compared only where its input arrived
     function int expected_lines();
@@ -257,10 +257,10 @@ package aaf_ref_pkg;
 
   class aaf_ref;
     // Configuration registers
-    int width;
-    int height;
-    int kernel_index;
-    int previous_sample;
+    int width = 0;
+    int height = 0;
+    int kernel_index = 0;
+    int previous_sample = 0;
     aaf_kernel kernel;
 
     // Streams
@@ -268,15 +268,15 @@ package aaf_ref_pkg;
     aaf_frame current;
     aaf_map maps[$];
     aaf_map current_map;
-    int map_epoch;
-    bit pending_factor_reset;
+    int map_epoch = 0;
+    bit pending_factor_reset = 0;
 
     // Pairing and factor state, advanced frame by frame in order
-    int map_cursor;
-    int last_h;
-    int last_v;
-    bit last_known;
-    int last_epoch;
+    int map_cursor = 0;
+    int last_h = 0;
+    int last_v = 0;
+    bit last_known = 0;
+    int last_epoch = 0;
 
     function new();
       kernel = new();

@@ -70,6 +70,10 @@ module aaf_tb;
   localparam real MAP_PERIOD_NS = 1.364;
   localparam real MAP_PHASE_NS  = 0.311;
 
+  // Clocks after map_rst_n rises until the clk-side map logic has surely
+  // left reset: map-domain release and staging, then three flops on clk
+  localparam int MAP_RELEASE_CLOCKS = 40;
+
   localparam int KERNEL_LANCZOS  = 0;
   localparam int KERNEL_GAUSSIAN = 1;
   localparam int KERNEL_RANDOM   = 2;
@@ -339,6 +343,8 @@ module aaf_tb;
   logic [25:0] previous_beat;
 
   always @(posedge clk) begin
+    int frame_count;
+
     cycle <= cycle + 1;
 
     // Reset tracking
@@ -374,7 +380,15 @@ module aaf_tb;
       else if (core_reset_edges == 0) begin
         if (dump_enable)
           $display("DUMP IN %06h %0d %0d", s_axis_tdata, s_axis_tuser, s_axis_tlast);
+        frame_count = ref_model.frames.size();
         ref_model.video_beat(int'(s_axis_tdata), s_axis_tuser, s_axis_tlast, cycle);
+
+        // A frame that starts before the clk-side map logic has left reset
+        // pairs by timing inside the block, so only its shape is checked
+        if (ref_model.frames.size() > frame_count && (map_reset_edges > 0 || cycle < map_shadow_end)) begin
+          ref_model.frames[frame_count].map_hit = 1;
+          ref_model.frames[frame_count].map_hit_cycle = 0;
+        end
       end
     end
 
@@ -421,6 +435,7 @@ module aaf_tb;
   int     map_reset_edges;
   bit     map_reset_done;
   longint map_reset_cycle;
+  longint map_shadow_end;
 
   always @(posedge map_clk) begin
     if (!map_rst_n) begin
@@ -437,6 +452,8 @@ module aaf_tb;
         end
       end
     end else begin
+      if (map_reset_edges > 0)
+        map_shadow_end = cycle + MAP_RELEASE_CLOCKS;
       map_reset_edges = 0;
       map_reset_done = 1;
     end
@@ -966,7 +983,7 @@ module aaf_tb;
     map_rst_n = 1;
     @(negedge clk);
     rst_n = 1;
-    repeat (8) @(posedge clk);
+    repeat (MAP_RELEASE_CLOCKS) @(posedge clk);
   endtask
 
   // ==========================================================================
@@ -1345,6 +1362,7 @@ module aaf_tb;
     send_map(3, w, h, FIELD_WARP);
     map_gap_percent = 0;
     map_reset_release(4);
+    wait_clocks(MAP_RELEASE_CLOCKS);
     send_frame(3, w, h, PATTERN_RANDOM);
     wait_frames_done();
 
@@ -1362,6 +1380,7 @@ module aaf_tb;
     map_reset_assert();
     send_map(4, 160, 64, FIELD_RADIAL);
     map_reset_release_short();
+    wait_clocks(MAP_RELEASE_CLOCKS);
     send_frame(4, 160, 64, PATTERN_RANDOM);
     wait_frames_done();
 
@@ -1564,6 +1583,7 @@ module aaf_tb;
     core_reset_done = 0;
     map_reset_edges = 0;
     map_reset_done = 0;
+    map_shadow_end = 0;
     previous_stalled = 0;
     video_flush = 0;
     video_hold = 0;
