@@ -36,6 +36,7 @@ export TAP_DISTANCE        = 25
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 3.24
 export CHANNEL_WIDTH       = 23
+export CHANNEL_MOUTH_DEPTH = 10
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export MAKE_TRACKS         = $(PLATFORM_DIR)/openRoad/make_tracks.tcl

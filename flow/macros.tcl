@@ -114,6 +114,19 @@ set left [expr {$left_x + 5 * $line_width + 2 * $channel}]
 create_blockage -region [list $left $bottom_y [expr {$left + $channel}] $south_top]
 create_blockage -region [list $left $north_bottom $notch_x $top_y]
 
+# Mouths
+# The wires of a channel fan out into the middle band at its mouth. A soft
+# blockage keeps the global placer out of it, so cell pins do not take those
+# tracks. The legalizer and repair may still use it.
+set mouth_depth $::env(CHANNEL_MOUTH_DEPTH)
+set flare 6.0
+foreach left [list $line_width [expr {3 * $line_width + $channel}]] {
+  set left [expr {$left_x + $left - $flare}]
+  set right [expr {$left + $channel + 2 * $flare}]
+  create_blockage -region [list $left $south_top $right [expr {$south_top + $mouth_depth}]] -soft
+  create_blockage -region [list $left [expr {$north_bottom - $mouth_depth}] $right $north_bottom] -soft
+}
+
 # ==============================================================================
 # Map store
 # ==============================================================================

@@ -18,6 +18,9 @@ set shortest_row [expr {14 * [$block getDefUnits]}]
 cut_rows -endcap_master $::env(TAP_CELL_NAME) -row_min_width 14 \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   foreach row [$block getRows] {
     set row_box [$row getBBox]
@@ -88,6 +91,9 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fences {}
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
   set box [$blockage getBBox]
   set bottom [$box yMin]
   set top [$box yMax]
