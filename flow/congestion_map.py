@@ -139,6 +139,9 @@ def main(guide_path, def_path, report_path, png_path, table_path):
     with open(table_path, "w") as table:
         table.write(f"{'Channel (um)':34s} {'V mean':>7s} {'V max':>7s} {'H mean':>7s} {'H max':>7s} {'Overflow':>9s}\n")
         for left, bottom, right, top in blockages:
+            # The notch blockage reaches the die's top right corner
+            if right >= x1 and top >= y1:
+                continue
             cells = [ratios(row, column)
                      for row in range((bottom - y0) // gcell, min(rows, (top - y0) // gcell))
                      for column in range((left - x0) // gcell, min(columns, (right - x0) // gcell))]
