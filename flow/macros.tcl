@@ -14,8 +14,15 @@ set bottom_y [expr {[$core yMin] / $unit}]
 set right_x [expr {[$core xMax] / $unit}]
 set top_y [expr {[$core yMax] / $unit}]
 
-# The notch blockage starts one margin beyond the core's inner corner
-set notch [[lindex [$block getBlockages] 0] getBBox]
+# The notch blockage reaches the die's top right corner, and starts one
+# margin beyond the core's inner corner
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch $box
+  }
+}
 set notch_x [expr {[$notch xMin] / $unit - $::env(CORE_MARGIN)}]
 set notch_y [expr {[$notch yMin] / $unit - $::env(CORE_MARGIN)}]
 set site [[lindex [$block getRows] 0] getSite]

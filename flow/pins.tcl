@@ -12,7 +12,14 @@ set die [$block getDieArea]
 set die_right [expr {[$die xMax] / $unit}]
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / $unit}]
-set notch [[lindex [$block getBlockages] 0] getBBox]
+
+# The notch blockage reaches the die's top right corner
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch $box
+  }
+}
 set notch_x [expr {[$notch xMin] / $unit}]
 set notch_y [expr {[$notch yMin] / $unit}]
 

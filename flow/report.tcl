@@ -73,9 +73,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core area less the notch, which starts one margin beyond the core corner
+# Core area less the notch. The notch blockage reaches the die's top right
+# corner and starts one margin beyond the core's inner corner.
 set core [$block getCoreArea]
-set notch [[lindex [$block getBlockages] 0] getBBox]
+set die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+    set notch $box
+  }
+}
 set margin [expr {$::env(CORE_MARGIN) * $unit}]
 set notch_width [expr {[$core xMax] - [$notch xMin] + $margin}]
 set notch_height [expr {[$core yMax] - [$notch yMin] + $margin}]
