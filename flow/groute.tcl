@@ -10,7 +10,9 @@ source flow/timing.tcl
 # Layers
 # ==============================================================================
 # Signals stay on M2 to M7, leaving M8 and M9 to the supply mesh. Clock nets
-# start on M4, above the crowded pin layers.
+# start on M4, above the crowded pin layers. The platform's 25% reduction is
+# kept on every layer: smaller values on M4 to M7 clear the overflow on paper
+# but leave areas that detailed routing rates above what it can fill.
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $signal_layers \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
