@@ -46,13 +46,6 @@ if {[info exists env(LUMA_TAPS)]} {
 }
 read_rtl -top aaf -parameter LUMA_TAPS=$luma_taps -ignore_assertions $sources
 
-# Scratch runs on a partial RTL stub out the missing units
-if {[info exists env(SYNTH_BLACKBOXES)]} {
-    foreach module $env(SYNTH_BLACKBOXES) {
-        read_rtl -blackbox $module
-    }
-}
-
 set_reset_inputs {rst_n map_rst_n}
 
 # Registers keep their RTL names and polarity so that the sign-off register
