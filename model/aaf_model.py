@@ -107,7 +107,7 @@ def coefficient_sets(enabled, centre, words, factor_h, factor_v, pairs):
     return vertical, horizontal
 
 
-def filter_frame(pixels, factor_h, factor_v, enabled, centre, words, luma_taps=11):
+def filter_frame(pixels, factor_h, factor_v, enabled, centre, words, luma_taps=9):
     """Filter one frame of 20-bit video words, shape (lines, width)."""
     pixels = np.asarray(pixels, dtype=np.int64)
     height, width = pixels.shape
@@ -238,7 +238,7 @@ class FrameRecord:
 class AafModel:
     """Reference model driven by input, map and reset events."""
 
-    def __init__(self, luma_taps=11):
+    def __init__(self, luma_taps=9):
         if luma_taps not in (9, 11, 13):
             raise ValueError("luma_taps must be 9, 11 or 13")
         self.luma_taps = luma_taps
@@ -449,7 +449,7 @@ class AafModel:
         return self.frames
 
 
-def run(events, luma_taps=11):
+def run(events, luma_taps=9):
     """Run a list of ('in', d, u, l), ('map', id, d, u, l), ('reset', kind) events."""
     model = AafModel(luma_taps)
     for event in events:
@@ -490,7 +490,7 @@ def _input_value(text, number):
     return value
 
 
-def compare_dump(lines, luma_taps=11, out=sys.stdout):
+def compare_dump(lines, luma_taps=9, out=sys.stdout):
     """Compare DUMP OUT lines with the model and count frames by outcome."""
     model = AafModel(luma_taps)
     segments = [[]]
@@ -601,7 +601,7 @@ def _matches(frame, beats, prefix, report, label, shape_only=False):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Compare a bench dump with the model.")
     parser.add_argument("dump", nargs="?", help="dump file (standard input if omitted)")
-    parser.add_argument("--luma-taps", type=int, default=11)
+    parser.add_argument("--luma-taps", type=int, default=9)
     args = parser.parse_args(argv)
 
     if args.dump:

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module aaf #(
-  parameter int LUMA_TAPS = 11
+  parameter int LUMA_TAPS = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,

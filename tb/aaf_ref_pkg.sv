@@ -5,7 +5,7 @@ package aaf_ref_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LUMA_TAPS   = 11;
+  localparam int LUMA_TAPS   = 9;
   localparam int NH          = (LUMA_TAPS - 1) / 2;
   localparam int FACTOR_ONE  = 'h800;
   localparam int MAX_WIDTH   = 3840;

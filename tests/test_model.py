@@ -121,7 +121,7 @@ def test_hand_computed_case():
     events.append(config(model.REG_KERNEL_CONTROL, 1))
     events += map_events(0, rows, points, 0x200200)
     events += frame_events((chroma << 10) | luma)
-    data = model.run(events)[0].data
+    data = model.run(events, luma_taps=11)[0].data
 
     # sums 4824, 4724 and 2424 give R 55645, 56823 and 55370
     luma_out = {(8, 8): 237, (9, 8): 232, (10, 8): 222, (12, 8): 204, (13, 8): 198,
