@@ -40,11 +40,13 @@ set_dont_use {DFFHQx4_* DFFLQ* SDF* DHL* DLL*}
 # Design
 # ----------------------------------------------------------------------------
 
-set luma_taps 11
+# The RTL default sets the tap count. LUMA_TAPS in the environment overrides
+# it for sizing runs only.
+set parameters {}
 if {[info exists env(LUMA_TAPS)]} {
-    set luma_taps $env(LUMA_TAPS)
+    set parameters [list -parameter LUMA_TAPS=$env(LUMA_TAPS)]
 }
-read_rtl -top aaf -parameter LUMA_TAPS=$luma_taps -ignore_assertions $sources
+read_rtl -top aaf {*}$parameters -ignore_assertions $sources
 
 set_reset_inputs {rst_n map_rst_n}
 
