@@ -1,0 +1,19 @@
+.. ----------------------------------------------------------------------------
+.. index.rst  Table of layout and sign-off runs
+.. ----------------------------------------------------------------------------
+
+###############################################################################
+Runs of the aaf block
+###############################################################################
+
+Each run that decided something has a record in this folder. The runs are
+listed in the following table. WNS and TNS are setup at SS, hold at FF, in ps.
+Area is the utilization of the notched core.
+
+=====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
+Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC    Area    Record
+=====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
+1      synthesis       0368f13      +10     0       n/a        n/a        n/a    n/a     r01_synthesis_sizing
+2      global route    e30d0c7      +40.6   0       -13.0      16         n/a    55.2%   r02_placement_taps11
+3      global route    56bedb9      +36.5   0       -17.6      8          n/a    55.0%   r03_placement_taps9
+=====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
