@@ -25,7 +25,7 @@ PLACED_DEF = $(RESULTS_DIR)/7_place.def
 # digest changes, so a fresh checkout with new file dates redoes nothing.
 STAMP_synth   = design.json $(RTL_FILES) constraints/aaf_func.sdc constraints/aaf_grade.tcl $(SYNTH_INPUTS)
 STAMP_placed  = $(PLACED_DB) scripts/export_placed.tcl flow/load.tcl
-STAMP_eqcheck = design.json $(RTL_FILES) $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v $(EQUIV_INPUTS)
+STAMP_equiv = design.json $(RTL_FILES) $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v $(EQUIV_INPUTS)
 STAMP_early   = $(PLACED_DEF) $(wildcard constraints/* signoff/*.toml) design.json
 STAMP_bench   = design.json $(RTL_FILES) $(wildcard tb/* models/* signoff/*.toml)
 
@@ -36,7 +36,7 @@ $(STAMPS)/%.sha: FORCE
 
 # Inputs that are built must be up to date before they are hashed
 $(STAMPS)/placed.sha: | $(PLACED_DB)
-$(STAMPS)/eqcheck.sha: | $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v
+$(STAMPS)/equiv.sha: | $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v
 $(STAMPS)/early.sha: | $(PLACED_DB)
 
 # ----------------------------------------------------------------------------
@@ -70,11 +70,11 @@ $(CHECK_DIR)/placed.v: $(STAMPS)/placed.sha
 
 # The placed netlist carries scan and repair buffers, so it is compared
 # with scan_en held low and the scan outputs left out on both sides.
-$(CHECK_DIR)/eqcheck.pass: $(STAMPS)/eqcheck.sha
+$(CHECK_DIR)/equiv.pass: $(STAMPS)/equiv.sha
 	@rm -f $@
-	$(EQUIV_RUN) $(CHECK_DIR)/placed.v $(SYNTH_DIR)/run/stages $(CHECK_DIR)/eqcheck $(RTL_FILES) \
-	    > $(CHECK_DIR)/eqcheck.log 2>&1 || (tail -20 $(CHECK_DIR)/eqcheck.log; exit 1)
-	@tail -1 $(CHECK_DIR)/eqcheck.log
+	$(EQUIV_RUN) $(CHECK_DIR)/placed.v $(SYNTH_DIR)/run/stages $(CHECK_DIR)/equiv $(RTL_FILES) \
+	    > $(CHECK_DIR)/equiv.log 2>&1 || (tail -20 $(CHECK_DIR)/equiv.log; exit 1)
+	@tail -1 $(CHECK_DIR)/equiv.log
 	@touch $@
 
 $(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
@@ -91,11 +91,11 @@ $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth bench eqcheck early early-synth test ci
+.PHONY: synth bench equiv early early-synth test ci
 
 synth: $(SYNTH_DIR)/aaf.v
 bench: $(CHECK_DIR)/bench.pass
-eqcheck: $(CHECK_DIR)/eqcheck.pass
+equiv: $(CHECK_DIR)/equiv.pass
 early: $(CHECK_DIR)/early.pass
 
 # Constraints against the synthesized netlist, before any layout
@@ -113,5 +113,5 @@ ci:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
