@@ -20,35 +20,51 @@ tap positions that the factor scales, and each pass divides by the sum of
 its own coefficients, so the gain stays at one whatever the factor.
 
 The vertical pass has 9 taps. The horizontal pass has ``LUMA_TAPS`` luma taps
-(odd, 9 to 13, default 11), and chroma reuses the kernel at the even offsets
+(odd, 9 to 13, default 9), and chroma reuses the kernel at the even offsets
 of the same window. The block accepts and emits one pixel per clock within a
 frame. It is implemented flat on ASAP7, with SRAM macros for the line
 store, the kernel and the map rows. The ports, stream formats and registers
 are given in ``doc/interface.rst``.
 
-The block is made of the units in the following table, with the standard
-cells estimated before synthesis at 11 luma taps.
+The block is made of the units in the following table. The cell estimates
+were made before synthesis at 11 luma taps. The macros and registers are
+those of the synthesized netlist at 9 taps.
 
-=========================================  ==========================================  =======================  ======
-Unit                                       Modules                                     Macros                   Cells
-=========================================  ==========================================  =======================  ======
-Pixel input, configuration, sequencing     aaf_pixel_in, aaf_config, aaf_sequencer                              4,000
-Line store and read staging                aaf_line_store, aaf_sram_256x256            10 x fakeram7_256x256    9,000
-Map port and FIFO (map_clk)                aaf_map_in, aaf_async_fifo                                           700
-Map store and interpolation                aaf_map_store, aaf_map_interp               3 x fakeram7_256x32      2,500
-Coefficient generator                      aaf_coef_gen, aaf_kernel_tap,               9 x fakeram7_64x28       12,000
+=========================================  ==========================================  =======================  ========  =========
+Unit                                       Modules                                     Macros                   Estimate  Registers
+=========================================  ==========================================  =======================  ========  =========
+Pixel input, configuration, sequencing     aaf_pixel_in, aaf_config, aaf_sequencer                              4,000     343
+Line store and read staging                aaf_line_store, aaf_sram_256x256            10 x fakeram7_256x256    9,000     2,538
+Map port and FIFO                          aaf_map_in, aaf_async_fifo                                           700       297
+Map store and interpolation                aaf_map_store, aaf_map_interp               3 x fakeram7_256x32      2,500     581
+Coefficient generator                      aaf_coef_gen, aaf_kernel_tap,               8 x fakeram7_64x28       12,000    5,790
                                            aaf_reciprocal
-Vertical pass                              aaf_vertical                                                         9,000
-Horizontal pass                            aaf_horizontal                                                       8,000
-Normalization and output                   aaf_normalize, aaf_pixel_out                                         4,500
-Wrappers                                   aaf_sync, aaf_reset_sync, aaf_clock_gate                             300
+Vertical pass                              aaf_vertical                                                         9,000     1,137
+Horizontal pass                            aaf_horizontal                                                       8,000     1,551
+Normalization and output                   aaf_normalize, aaf_pixel_out                                         4,500     782
+Wrappers                                   aaf_sync, aaf_reset_sync, aaf_clock_gate                             300       12
 Hold repair at memory inputs                                                                                    2,500
-=========================================  ==========================================  =======================  ======
+=========================================  ==========================================  =======================  ========  =========
 
-Each step of two luma taps moves about 2,000 cells and one kernel memory.
-Full-width compression coverage of the horizontal pass is 2:1 at 9 taps,
-2.5:1 at 11 and 3:1 at 13, and the vertical pass covers 2:1. Deeper
-compression arrives pre-decimated.
+The coefficient generator departs furthest from the estimate. On its own at
+11 taps, with the map store and interpolation, it synthesized to about
+20,600 cells against 14,500 estimated. Its horizontal set FIFO alone holds
+28 entries of 14 NH + 39 bits, which is 2,660 registers at 9 taps.
+
+Synthesis of the whole block at each tap count gave the sizes of the
+following table. ``LUMA_TAPS`` is set to 9, the count nearest the planned
+50,000 cells.
+
+====  ==============  =========  ===============  ======  ====================
+Taps  Standard cells  Registers  Kernel memories  Macros  Horizontal coverage
+====  ==============  =========  ===============  ======  ====================
+9     53,220          13,031     8                21      2:1
+11    55,611          13,834     9                22      2.5:1
+13    58,746          14,794     10               23      3:1
+====  ==============  =========  ===============  ======  ====================
+
+The vertical pass covers 2:1 at full width at every tap count, so at 9 taps
+both passes cover 2:1. Deeper compression arrives pre-decimated.
 
 ==============================================================================
 2  Function
@@ -107,6 +123,14 @@ from the next frame, and the kernel, ``KERNEL_CONTROL`` and K0 never change
 within a frame. While ``KERNEL_CONTROL`` bit 0 is clear the block passes
 video through unchanged.
 
+The write waits until the sequencer is idle, the output is empty and the
+generator is idle, all three for four clocks in a row, because the output's
+empty flag can trail a column issued just before the sequencer went idle.
+The condition then stands until the next frame starts, so the later beats
+of a packet are written without a new wait. No beat is accepted behind a
+configuration beat before it is written, so each one takes at least two
+clocks at the port.
+
 2.4  Maps and pairing
 ---------------------
 
@@ -153,10 +177,15 @@ start. Stalls change the timing only, never the output values.
 
 Within a frame the block accepts one beat per clock while the sink is ready,
 with no bubble at line ends or between lines, and emits one pixel per clock.
+A frame that follows idle time or a configuration packet is taken at one
+beat per clock from its first beat to its last. Between frames the start of
+frame waits until the coefficient generator has been cleared of the previous
+frame (section 5.1).
+
 There is no global stall. A column enters the vertical pass only when the
-output FIFO has room for every pixel in flight plus this one, and when its
-vertical coefficient set is available. Otherwise the input stalls. Both
-``s_axis_tready`` and ``m_axis_tvalid`` are registers.
+output FIFO has room for every pixel in flight plus this one (section 5.4),
+and when its vertical coefficient set is available. Otherwise the input
+stalls. Both ``s_axis_tready`` and ``m_axis_tvalid`` are registers.
 
 ==============================================================================
 3  Arithmetic
@@ -307,9 +336,18 @@ Video, configuration and the kernel are not affected.
 
 The clk-side map logic is reset asynchronously by ``map_rst_n`` and released
 only after the map domain's own staged release has been seen in clk through
-a three-flop synchronizer. The FIFO's read side therefore cannot leave reset
-before the write pointer has cleared, even for a reset one ``map_clk`` period
-long.
+a three-flop synchronizer. The release data is taken from both map-domain
+reset stages, because the port stage asserts at once while the logic stage
+waits for a ``map_clk`` edge. The FIFO's read side therefore cannot leave
+reset before the write pointer has cleared, even for a ``map_rst_n`` pulse
+that contains no ``map_clk`` edge.
+
+The ``map_clk`` side leaves reset first, so ``map_tready`` can rise and
+points can be taken while the clk side is still in reset. These points wait
+in the map FIFO. A frame whose start of frame is taken before the clk-side
+map logic has left reset either has no map or pairs as usual, depending on
+the synchronizer delays, so only its size is defined. A frame that starts
+40 ``clk`` periods or more after ``map_rst_n`` rises pairs normally.
 
 ==============================================================================
 5  Pipeline and latency
@@ -344,32 +382,84 @@ Each stage holds at most one 14 by 17 bit partial-product reduction or one
 grade applied. The coefficient generator runs ahead of the data on position
 alone and fills two set FIFOs. Its latency plus the vertical FIFO depth must
 stay under 64 clocks, which is four lines of the smallest frame and the
-time before the first set is needed. The horizontal set FIFO is at least 24
-entries deeper than the vertical one, so a horizontal set is always present
-when the horizontal pass needs it.
+time before the first set is needed. The generator has 16 stages and the
+vertical set FIFO 4 entries, 20 clocks in all. The horizontal set FIFO has
+28 entries, 24 more than the vertical one, so a horizontal set is always
+present when the horizontal pass needs it.
+
+Input rows 0 to 3 of a frame are stored without entering the vertical pass.
+Only a column that carries an output takes a vertical set, so the frame's
+first set, for (0, 0), goes with the first column of input row 4, and from
+then on one set a clock is needed at full rate. When the last column of a
+frame has been issued, the generator and the vertical set FIFO are cleared
+and the frame's map rows are released. The horizontal sets of the columns
+still in the pipeline stay in their FIFO, so the horizontal pass finishes
+the frame while the next one starts. A start of frame waits until this
+clearing is done.
 
 5.2  Latency
 ------------
 
-Output pixel (x, y) depends on input pixels up to (x+5, y+4), five columns
-to the right of the output and four lines below it. At full rate input
-(x+5, y+4) arrives four line periods plus five clocks after input (x, y).
-The pipeline from the accepting edge of input (x+5, y+4) to the output beat
-of (x, y) is bounded at 22 clocks, and the stages above use 17 of them, so
-the latency is at most 4 lines + 5 + 22 = 4 lines + 27 clocks. The margin to
-the bound is the five clocks between the 17 planned stages and the 22 allowed.
+Output pixel (x, y) depends on input pixels up to (x+NH, y+4). Latency is
+counted from input (min(x+5, W-1), y+4) at every tap count. At full rate
+that input arrives four line periods plus five clocks after input (x, y).
+The plan bounds the pipeline from its accepting edge to the output beat of
+(x, y) at 22 clocks, and the stages above use 17 of them at 11 taps, so the
+latency is at most 4 lines + 5 + 22 = 4 lines + 27 clocks.
+
+As built, the column register to the ``m_axis`` register is exactly the
+stages of the table. The testbench's workload run, a full-rate 3840-wide
+frame followed by one with line blanking and source gaps, measures the
+figures of the following table.
+
+=====================================  =======  =======
+Figure                                 9 taps   11 taps
+=====================================  =======  =======
+Latency beyond four lines (clocks)     21       22
+Pixels per clock                       1.0      1.0
+=====================================  =======  =======
+
+At 9 taps the last column that output x needs is x+4 rather than x+5, so
+the output leaves one clock earlier than at 11 taps. With the sink always
+ready, an output that leaves more than 27 clocks after input
+(min(x+5, W-1), y+4) was accepted is an error, whatever the gaps in the
+source.
 
 5.3  Line ends
 --------------
 
-The last five outputs of a line need no input beyond the line, because
-their right-hand columns repeat the edge. On clocks with no input after a
-line's last beat, the horizontal pass therefore shifts the clamped edge
-column in by itself, up to NH times, and emits those outputs. In
-back-to-back traffic the next line's first columns enter as usual and the
-clamp multiplexers give the previous line's tail. Output (W-1, y) then
-leaves at most 22 + 4 = 26 clocks after input (W-1, y+4), and the latency
-bound holds with any horizontal blanking and any gaps.
+The last NH outputs of a line need no input beyond the line, because their
+right-hand columns repeat the edge. On clocks with no input after a line's
+last beat, the horizontal pass therefore shifts the clamped edge column in
+by itself, up to NH times, and emits those outputs. If the next line's
+first columns are already in the window when such an idle clock comes, they
+keep their places and the blank opens below them, so the previous line's
+tail still leaves. In back-to-back traffic the next line's first columns
+enter as usual and the clamp multiplexers give the previous line's tail.
+The latency bound therefore holds with any horizontal blanking and any
+gaps.
+
+5.4  Output FIFO and room
+-------------------------
+
+The output FIFO holds NH + 19 pixels (23 at 9 taps) ahead of the
+``m_axis`` register, a capacity of NH + 20 with that register. Every column
+that enters the vertical pass leaves as exactly one pixel, so a count runs
+from a column's entry into the vertical pass to the completed ``m_axis``
+beat of its pixel. The two flags of the following table are registers
+computed from the count after the clock's entries and exits.
+
+==============  ==========================================================
+Flag            Set when
+==============  ==========================================================
+room            the count is at most NH + 18, two below the capacity
+empty           the count is zero, so ``m_axis_tvalid`` is low as well
+==============  ==========================================================
+
+The sequencer issues a column only while room is set. The two places of
+margin cover the column issued while the flag is on its way back, so the
+FIFO never overflows, and the input runs at one beat per clock while the
+sink is ready. The empty flag gates configuration writes (section 2.3).
 
 ==============================================================================
 6  Memories
@@ -378,13 +468,13 @@ bound holds with any horizontal blanking and any gaps.
 6.1  Organisation
 -----------------
 
-The block holds 22 macros at 11 luma taps, as the following table shows.
+The block holds 21 macros at 9 luma taps, as the following table shows.
 
 ===============  ==================  =====  ================  =======================================
 Use              Macro               Count  Words x bits      Contents
 ===============  ==================  =====  ================  =======================================
 Line store       fakeram7_256x256    10     256 x 256         eight line slots, 12 pixels a word
-Kernel           fakeram7_64x28      4+NH   64 x 28           one tap pair each, 64 kernel segments
+Kernel           fakeram7_64x28      8      64 x 28           one tap pair each, 64 kernel segments
 Map rows         fakeram7_256x32     3      256 x 32          one grid row each, point i at address i
 ===============  ==================  =====  ================  =======================================
 
@@ -420,10 +510,11 @@ by line as the shift-register rows of the FPGA 2D convolution in
 6.3  Kernel memories
 --------------------
 
-Each of the 4 + NH kernel memories serves one symmetric tap pair (four
-vertical, NH horizontal) and holds the whole kernel as 64 segments over the
-argument range 0 to 2. Word j holds the samples at j/32 and (j+1)/32 in its
-low and high 14 bits, so one read per clock gives both ends of a segment.
+Each of the 4 + NH kernel memories (8 at 9 taps) serves one symmetric tap
+pair (four vertical, NH horizontal) and holds the whole kernel as 64
+segments over the argument range 0 to 2. Word j holds the samples at j/32
+and (j+1)/32 in its low and high 14 bits, so one read per clock gives both
+ends of a segment.
 Every memory is written alike, and the memories are not reset.
 
 6.4  Map row memories
@@ -446,46 +537,75 @@ rectangle. The notch is kept free for the channel's warp address engine,
 and no rows, cells, wires or straps lie in it. Utilization is counted as
 standard cells, taps and macros over the notched core area.
 
-The core was sized before synthesis from the estimate below, and is to be
-redone from the first netlist.
+The floorplan script sizes the core from the synthesized netlist. Flops are
+counted at the area of their scan twins, which replace them before
+placement, and taps as one tap width (0.108 um) per 25 um of row, which is
+0.43% of the core. The areas of the 9-tap netlist are given in the
+following table.
 
-===================================  ==============
-Item                                 Area (um2)
-===================================  ==============
-Standard cells, 52,500 estimated     7,600
-10 x fakeram7_256x256 (33.25 x 84)   27,930
-9 x fakeram7_64x28 (14.63 x 6)       790
-3 x fakeram7_256x32 (8.36 x 42)      1,053
-Total                                37,373
-Core at the starting utilization     71,900
-===================================  ==============
+============================================  ==============
+Item                                          Area (um2)
+============================================  ==============
+53,220 standard cells, flops as scan twins    9,066
+10 x fakeram7_256x256 (33.25 x 84)            27,930
+8 x fakeram7_64x28 (14.63 x 6)                702
+3 x fakeram7_256x32 (8.36 x 42)               1,053
+Total                                         38,752
+============================================  ==============
 
-With width 1.6 H and 0.86 x 1.6 x H\ :sup:`2` = 71,900 um2, the core is
-about 366 by 229 um with a notch of 128 by 92 um. The notch floor lies at
-y = 137 and its west wall at x = 238.
+At the starting utilization of 52%, less the tap share, the notched core is
+38,752 / (0.52 - 0.0043) = 75,150 um2 and the rectangle 75,150 / 0.86 =
+87,380 um2. With the width 1.6 times the height, the rectangle is 373.9 by
+233.7 um. The sides and the notch corner are rounded to multiples of
+2.16 um, a common multiple of the row height (0.27 um) and the M4 pitch
+(0.048 um), so that pins and mirrored memories stay on their tracks. The die
+adds a margin of 1.08 um to every side of the core, the notch included, so
+that rails on the core edge and on the notch floor stay inside the die. The
+following table gives the floorplan of the placement run on the 9-tap
+netlist.
+
+=========================================  ==============================
+Item                                       Value
+=========================================  ==============================
+Core                                       373.68 x 233.28 um
+Notch                                      131.76 x 92.88 um
+Notched core area                          74,934 um2
+Die                                        375.84 x 235.44 um
+Utilization at the floorplan               51.9%
+=========================================  ==============================
+
+The coordinates in the rest of this section are die coordinates in um. The
+core starts at (1.08, 1.08), and its notch corner lies at (243.00, 141.48).
+The notch floor therefore lies at y = 141.48 and its west wall at x = 243.00.
 
 7.2  Macro placement
 --------------------
 
 The macros follow the data flow. The line store splits into two rows of
-five, north and south, each serving four slots on its own. In each row two
-facing pairs and a single memory facing an east channel west of the notch
-take 5 x 33.25 + 3 x 23 = 235 um. A memory keeps its pin edge toward
-a channel (R0 faces west, MY east). The north row is also flipped top to
-bottom (MX, or R180 for the east-facing ones), which brings its clock pins
-next to the middle band. The regions are given in the following table.
+five, north and south, each serving four slots on its own. From the west,
+each row holds two facing pairs, each across its own channel, and a fifth
+memory that faces the east channel. The second memory stands back to back
+with the third, and the fourth with the fifth. Five memories and three channels take 5 x 33.25 + 3 x 23 = 235 um.
+A memory keeps its pin edge toward a channel (R0 faces west, MY east). The
+north row is also flipped top to bottom (MX, or R180 for the east-facing
+ones), which brings its clock pins next to the middle band. Every macro is
+placed on the site grid in x, moved in y onto the M4 tracks of its pins,
+and fixed before placement. The regions are given in the following table.
 
-===================================  ==========================================================
-Region                               Contents
-===================================  ==========================================================
-West edge, middle                    pixel input pins, input stage, line packing
-North row, y 145 to 229, x 0 to 236  line-store memories 0 to 4
-Middle band, y 84 to 145             read staging at the channel mouths, column assembly,
-                                     vertical pass
-South row, y 0 to 84, x 0 to 236     line-store memories 5 to 9
-East, below the notch floor          map store, kernel memories, coefficient generator
-East, y 0 to 137                     horizontal pass, normalization, output pins
-===================================  ==========================================================
+===============================================  ==========================================================
+Region                                           Contents
+===============================================  ==========================================================
+West edge, middle band                           pixel input pins, input stage, line packing
+North row, y 150.4 to 234.4, x 1.1 to 213.4      line-store memories 0 to 4 (slots 0 to 3)
+Middle band, y 85.1 to 150.4                     read staging at the channel mouths, column assembly,
+                                                 vertical pass
+South row, y 1.1 to 85.1, x 1.1 to 213.4         line-store memories 5 to 9 (slots 4 to 7)
+Notch floor, y 99.5 to 141.5, x 261.0 to 322.2   map row memories, hanging from the floor, each with an
+                                                 18 um gap to its west
+East edge, y 93.5 to 141.5, x 360.1 to 374.8     kernel memories in one column, pins to the west
+East, below the notch floor                      coefficient generator, horizontal pass, normalization,
+                                                 output pins
+===============================================  ==========================================================
 
 7.3  Line-store channels
 ------------------------
@@ -509,29 +629,59 @@ After the router's 25% reduction 1,107 tracks remain, and the 740 nets use
 67% of them. Nets escape over the memory bodies on M6 and M7 where tracks
 are left beside the clock trunk.
 
+Each row has three channels, the two pair channels (x 34.3 to 57.3 and
+123.9 to 146.9) and the east channel. The east channel is 23 um wide in the
+south row and runs on to the notch wall in the north row, where it is
+29.6 um wide. Every channel is a placement blockage that reaches out to the
+memories' row halo of 3.24 um, and its rows are removed. No cells, taps,
+rails or straps therefore lie in a channel, while the M8 and M9 mesh passes
+over it. Row pieces shorter than 14 um are dropped, because no tap is
+placed in them.
+
+The wires of a pair channel fan out into the middle band at its mouth. A
+soft blockage 10 um deep and 6 um wider than the channel on each side keeps
+the global placer out of each mouth, so that cell pins do not take those
+tracks. The legalizer and the repair steps may still place cells there.
+
 7.4  Pins
 ---------
 
-Signals use M1 to M7, and every pin lies on the edge given in the following
-table.
+Signals are routed on M2 to M7, with M1 used for pin access only, and clock
+nets on M4 to M7. M8 and M9 carry only the supply mesh. The router reduces
+the capacity of M2 to M7 by 25%. Every pin lies on the edge given in the
+following table, spread evenly over its stretch on the layer's tracks.
 
-=================================================  ============================  =====
-Pins                                               Edge                          Layer
-=================================================  ============================  =====
-s_axis_*                                           west, middle                  M4
-m_axis_*                                           east, below the notch         M4
-map_*, map_clk, map_rst_n                          notch floor, facing north     M5
-clk, rst_n, scan_en, scan_in, scan_out             south, x 240 to 290           M5
-VDD, VSS                                           over the core                 M9
-=================================================  ============================  =====
+==========================================  =====  ============================================  =====
+Pins                                        Count  Edge and stretch                              Layer
+==========================================  =====  ============================================  =====
+s_axis_*                                    28     west, y 96.8 to 138.7, the inner two          M4
+                                                   thirds of the middle band
+m_axis_*                                    28     east, y 10.4 to 84.1, below the kernel        M4
+                                                   memories
+map_*, map_clk, map_rst_n                   35     notch floor, facing north, x 249.2 to         M5
+                                                   322.0, the west 60% of the floor
+clk, rst_n, scan_en, scan_in, scan_out      19     south, x 247.4 to 294.8, clk at 271.1         M5
+VDD, VSS                                    2      over the core                                 M9
+==========================================  =====  ============================================  =====
+
+The map pins reach the map logic on M5, which passes over the map row
+memories below them.
 
 7.5  Power grid
 ---------------
 
-The grid has M1 and M2 rails along the rows, M5 straps that also meet the
-memories' M4 supply stripes, and an M8 and M9 mesh with the block's supply
-pins on M9. M6 and M7 carry no straps, only via stacks, to keep them for the
-clock trunk. The line-store channels carry no straps.
+The grid is made of the layers in the following table. M6 and M7 carry no
+straps, only via stacks, to keep them for the clock trunk and the channel
+escapes. The M5 straps also meet the memories' M4 supply stripes and are
+kept out of the line-store channels.
+
+======  ===================================  ==========  ==========
+Layer   Use                                  Width (um)  Pitch (um)
+======  ===================================  ==========  ==========
+M1, M2  rails along the rows                 0.018       0.27
+M5      straps                               0.12        5.4
+M8, M9  mesh, supply pins on M9              1.6         21.6
+======  ===================================  ==========  ==========
 
 The static IR drop is judged with fixed macro powers. At 0.63 V a 3% drop is
 18.9 mV per rail, and the following table gives each macro's current and the
@@ -541,13 +691,43 @@ supply resistance at which that macro alone would use the whole budget.
 Macro               Power (mW)    Count         Current (mA)    R max (ohm)
 ==================  ============  ============  ==============  ===========
 fakeram7_256x256    8.0           10            12.7            1.49
-fakeram7_64x28      1.5           9             2.38            7.9
+fakeram7_64x28      1.5           8             2.38            7.9
 fakeram7_256x32     1.0           3             1.59            11.9
 ==================  ============  ============  ==============  ===========
 
-The macros draw 96.5 mW (153 mA) in all, and a line-store row of five draws
+The macros draw 95 mW (151 mA) in all, and a line-store row of five draws
 63.5 mA through the straps of its own half. Standard-cell power comes from
 the workload's activity and is added in the sign-off analysis.
+
+7.6  Placement results
+----------------------
+
+The block has been placed and globally routed on this floorplan twice, once
+from the 11-tap netlist and once from the 9-tap netlist. Both runs used
+ideal clocks and seed 1, with setup timed at SS and hold at FF. Their
+results are given in the following table.
+
+==========================================  ===============  ===============
+Item                                        11 taps          9 taps
+==========================================  ===============  ===============
+Core (um)                                   375.84 x 235.44  373.68 x 233.28
+Standard cells after placement              85,555           81,874
+Taps and end caps                           4,181            4,142
+Utilization at the floorplan                51.9%            51.9%
+Utilization after placement                 55.2%            55.0%
+SLVT share after placement                  12.5%            10.7%
+Flops per scan chain                        1,728 to 1,729   1,627 to 1,628
+Setup WNS at SS after global route (ps)     +40.6            +36.5
+Hold WNS at FF, before hold repair (ps)     -13.0            -17.6
+Overflowing gcell edges                     16               8
+Overflow in the line-store channels         0                1
+Wire length after global route (um)         1,220,378        1,171,847
+==========================================  ===============  ===============
+
+Every overflow is one track on one gcell edge. In the 9-tap run one of them
+lies in the south part of the middle pair channel. No clock tree had been
+built and hold had not been repaired in either run, and the static IR drop
+has not been analysed.
 
 ==============================================================================
 8  Clocking
@@ -567,7 +747,7 @@ shift  10 ns       10 ns, same waveform        scan shift from the tester
 
 The map domain holds only the map port, its reset synchronizer and the write
 side of the map FIFO (Gray pointers, 8 entries). Everything else runs on
-``clk``, all 22 memories included.
+``clk``, all 21 memories included.
 
 8.2  Crossings
 --------------
@@ -605,6 +785,21 @@ lockup latch, and no chain ends on the first stage of a synchronizer. In the
 RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, and the last flop of
 each chain drives ``scan_out`` after stitching.
 
+The nine flops of the three reset synchronizers have an asynchronous clear,
+for which the library has no scan twin, so they stay off the chains. The
+chains of the placement run on the 9-tap netlist are given in the following
+table.
+
+==========================================  ======================================
+Item                                        Value
+==========================================  ======================================
+Scan flops                                  13,022 (12,743 on clk, 279 on map_clk)
+Chains                                      8, of 1,627 or 1,628 flops
+Chain 0                                     279 map_clk flops, a DLLx1 lockup
+                                            latch on map_clk, then clk flops
+Synchronizer first stages kept off ends     8
+==========================================  ======================================
+
 ==============================================================================
 10  Grade
 ==============================================================================
@@ -630,6 +825,10 @@ fast early clock-cell derate 0.95 times 0.97. The memories have typical
 views only, so they take 10% early and late, times the aging factor late at
 the slow corner. Maximum transition is 100 ps on data nets and 60 ps on
 clock nets at every corner.
+
+A layout session that loads both corners leaves the role unset. The grade
+then applies the slow and the fast derates together, which is pessimistic
+at both corners and never optimistic.
 
 ==============================================================================
 11  Targets
