@@ -47,7 +47,7 @@ scan_in          in   8      clk      scan chain inputs
 scan_out         out  8      clk      scan chain outputs, 0 until the chains are stitched
 ===============  ===  =====  =======  ====================================================
 
-The parameter ``LUMA_TAPS`` (9, 11 or 13, default 11) sets the horizontal
+The parameter ``LUMA_TAPS`` (9, 11 or 13, default 9) sets the horizontal
 luma taps. NH = (LUMA_TAPS - 1) / 2 is the number of horizontal tap pairs.
 Clock periods and port delays are given in ``doc/spec.rst``, sections 8
 and 11.
@@ -155,16 +155,27 @@ is lost in any of them:
 
 * while a short line is completed,
 * while the last lines of a frame are drained,
-* while a configuration beat waits to be written,
+* from the clock after a configuration beat is accepted until it has been
+  written, so that each configuration beat takes at least two clocks,
+* while a start of frame waits for the coefficient generator to be cleared
+  of the previous frame,
 * while a column waits for its coefficient set or for a map row,
 * while the output FIFO has no room for a further column,
 * from the first edge of a core reset until the logic behind the port has
   left reset.
 
-``map_tready`` is low while the map FIFO is full, and from the first edge of
-a map reset until the map logic has left reset. ``m_axis_tvalid`` is high
-only with a pixel of a frame, and the output of a frame has exactly Hf lines
-of W pixels, where Hf is given in ``doc/spec.rst``, section 2.2.
+Because ready is a register, the port holds an input register and a
+one-beat skid buffer, and up to two accepted beats can wait there while
+ready is low. The start-of-frame beat of the next frame can therefore be
+accepted before the drain of the previous frame and wait in the port.
+
+``map_tready`` is low while the map FIFO, as seen from ``map_clk``, has
+fewer than three of its eight entries free, which leaves room for the beats
+that arrive before the registered ready falls. It is also low from the
+first edge of a map reset until the ``map_clk`` side of the map logic has
+left reset. ``m_axis_tvalid`` is high only with a pixel of a frame, and the
+output of a frame has exactly Hf lines of W pixels, where Hf is given in
+``doc/spec.rst``, section 2.2.
 
 ==============================================================================
 5  Requests that meet
@@ -240,12 +251,17 @@ meet on one resource or address, or states that their order is free.
    * - Map transfer and a map reset
      - A beat that completes on the first edge at which the synchronized
        reset is seen is taken and discarded. ``map_tready`` stays low until
-       the map logic on both clocks has left reset. After the release,
-       points before the first ``map_tuser`` are dropped.
+       the ``map_clk`` side has left reset, and points taken before the clk
+       side follows wait in the map FIFO. After the release, points before
+       the first ``map_tuser`` are dropped.
    * - Map reset and a frame in progress
      - The frame keeps its size and continues with the factors last
        interpolated before the reset. Its map and every map not yet paired
        are dropped, and maps sent after the reset pair with later frames.
+   * - Map reset release and a start of frame
+     - A frame that starts before the clk-side map logic has left reset has
+       no map or pairs as usual, so only its size is defined
+       (``doc/spec.rst``, section 4.3).
    * - Core reset and a map in progress
      - The map port is not affected. The dropped frame's map counts as used
        and its remaining points are dropped up to the next ``map_tuser``.

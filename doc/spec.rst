@@ -127,9 +127,7 @@ The write waits until the sequencer is idle, the output is empty and the
 generator is idle, all three for four clocks in a row, because the output's
 empty flag can trail a column issued just before the sequencer went idle.
 The condition then stands until the next frame starts, so the later beats
-of a packet are written without a new wait. No beat is accepted behind a
-configuration beat before it is written, so each one takes at least two
-clocks at the port.
+of a packet are written without a new wait.
 
 2.4  Maps and pairing
 ---------------------
