@@ -45,8 +45,8 @@ run that covers it.
      - Bit 23 marks configuration in any state, held until the pipeline is
        empty. An early start of frame or a configuration beat ends the
        frame with the lines received, and no lines are made up.
-     - core_reset (reset between a packet and its frame, next packet
-       restores the geometry), lines
+     - core_reset (reset between a packet and its frame, which runs at the
+       reset geometry until the next packet ends it), lines
    * - R3
      - Core reset after row 0 of map N+1 had loaded. Flushing the map store
        threw map N+1 away, so every later frame N+k used map N+k+1.
@@ -93,16 +93,18 @@ run that covers it.
      - Read data is captured only in the clock after the read. Each wrapper
        has the project's own macro model, with X on the read data after a
        clock without a read.
-     - gaps, on RTL and in gate-level simulation with these models
+     - gaps (gaps at word boundaries and long idle periods), on the RTL
+       and at gate level with these models
    * - R8
      - Clamping factors at the full-width coverage left vertical tap 4 and
-       horizontal tap 5 at K(2.0) or beyond for every factor, so two kernel
-       memories and three multipliers had no function.
+       the outermost horizontal tap at K(2.0) or beyond for every factor, so
+       two kernel memories and three multipliers had no function.
      - medium
      - Factors below the coverage are not clamped. The kernel is cut at the
        outermost tap and still normalized, and factors above 1.0 are taken
        as 1.0.
-     - factors (1:1 to 4:1, outermost taps checked)
+     - factors (constant factors from 1:1 to 32:1 and above 1.0, random
+       fields under five kernels, outermost taps checked)
    * - R9
      - A 20 um channel gave 971 vertical tracks for 1,044 pins of a facing
        pair before straps. The fifth memory of a row had a channel too
@@ -110,17 +112,17 @@ run that covers it.
        logic.
      - high
      - Rows of two facing pairs and one memory facing an east channel,
-       23 um channels without straps, shared write-data nets, escape on M6
-       and M7, north row flipped.
-     - global route after the first placement (congestion map, no channel
-       overflow)
+       23 um channels without rows or straps, shared write-data nets, escape
+       on M6 and M7, north row flipped.
+     - global route congestion map (no overflow in the line-store
+       channels)
    * - R10
      - A flat 5% on all cells gave the memories 0.95 and 1.05, where
        typical-only views need 10% each way and 1.155 late with aging.
      - medium
      - The grade file derates the memories 0.90 early, 1.10 late and 1.155
        late at the slow corner.
-     - early sign-off run, sdc check in both modes at every corner
+     - early sign-off sdc check (both modes, every corner)
    * - R11
      - About 55 ps of memory hold against 36 ps of flop clock-to-output
        needs about two buffers per memory input, 5,900 to 11,700 cells
@@ -128,7 +130,7 @@ run that covers it.
      - medium
      - Shared write-data nets, memory clocks up to about 30 ps early within
        the skew limit, and 2,500 cells added to the estimate.
-     - hold-repair cell count in the run table, against the estimate
+     - hold-repair cell count (against the 2,500 cells estimated)
    * - C1
      - A single reset on one side drops a frame or a map. With pairing by
        order alone, every later frame then uses the wrong map.
@@ -143,12 +145,13 @@ run that covers it.
      - high
      - A column enters the vertical pass only when its vertical coefficient
        set is available, and the input stalls otherwise.
-     - maps (late map), geometry (16 by 16 frame after a kernel load)
+     - maps (late map), geometry (one line then an early start of frame,
+       16 by 16 frame after a kernel load)
    * - C3
      - The map FIFO's read side could leave reset before the write pointer
        had cleared, and pop a stale entry after a short map reset.
      - high
      - The clk-side map reset is released only after the map domain's
        release has been seen through three flops.
-     - map_reset (reset one ``map_clk`` period long while the FIFO holds
-       entries)
+     - map_reset (reset about one ``map_clk`` period long while the map
+       FIFO is backed up)
