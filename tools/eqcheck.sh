@@ -32,7 +32,11 @@ for macro in fakeram7_256x256 fakeram7_64x28 fakeram7_256x32; do
 done
 
 # Reference and netlist, both without the scan outputs
-gatesyn ref --top aaf -G LUMA_TAPS=${LUMA_TAPS:-11} --ignore-assertions \
+parameters=()
+if [ -n "${LUMA_TAPS:-}" ]; then
+    parameters=(-G LUMA_TAPS=$LUMA_TAPS)
+fi
+gatesyn ref --top aaf "${parameters[@]}" --ignore-assertions \
     --threads 4 ${libs[@]/#/--lib } --remove-port scan_out \
     --findings "$work/in/ref.found" -o "$work/in/ref.v" "$@"
 python3 scripts/drop_ports.py "$netlist" "$work/in/net.v" aaf scan_out
