@@ -24,6 +24,9 @@ PNR          ?= laypnr -no_init -no_splash -threads $(NUM_CORES) -exit
 SIM          ?= poppy
 SIM_RUN       = $(SIM) sim --seed 1
 
+# Four-state runs of the checks, {files} a file list and {top} the bench
+SIM_CHECK     = $(SIM) sim --seed 1 --threads 4 -f {files} --top {top}
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
