@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks/checks.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF   ?= signoff
