@@ -55,6 +55,11 @@ read_sdc $::env(CLOCK_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
+# Estimates price clock wires on the layer that the tree builder assumed
+if {[info exists ::env(CTS_WIRE_LAYER)]} {
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+}
+
 # ==============================================================================
 # Parasitics
 # ==============================================================================
@@ -118,22 +123,29 @@ set worst_skew 0.0
 set worst_insertion 0.0
 set clock_count 0
 puts "clock_tree  corner SS, slow grade, parasitics $parasitics"
-puts [format "%-10s %7s %7s %12s %12s %10s  %s" clock sinks macros earliest_ps latest_ps skew_ps latest_sink]
+puts [format "%-10s %7s %7s %12s %12s %10s  %s" clock sinks macros earliest_ps latest_ps skew_ps \
+  "earliest and latest sink"]
 foreach clock [split $::env(CLOCK_NAMES)] {
   if {[llength [get_clocks -quiet $clock]] == 0} {
     continue
   }
   incr clock_count
-  set sinks {}
+  # Memory clock pins are added where the register list lacks them
+  set sinks [dict create]
   foreach pin [all_registers -clock_pins -clock $clock] {
     if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
-      lappend sinks $pin
+      dict set sinks [get_full_name $pin] $pin
     }
   }
-  set macros 0
   foreach pin $macro_pins {
     if {[lsearch -exact [get_property -quiet $pin clocks] [get_clocks $clock]] >= 0} {
-      lappend sinks $pin
+      dict set sinks [get_full_name $pin] $pin
+    }
+  }
+  set sinks [dict values $sinks]
+  set macros 0
+  foreach pin $sinks {
+    if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
       incr macros
     }
   }
@@ -152,6 +164,7 @@ foreach clock [split $::env(CLOCK_NAMES)] {
     }
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
+      set earliest_pin [get_full_name $pin]
     }
     if {$latest eq "" || $arrival > $latest} {
       set latest $arrival
@@ -159,8 +172,8 @@ foreach clock [split $::env(CLOCK_NAMES)] {
     }
   }
   set skew [expr {$latest - $earliest}]
-  puts [format "%-10s %7d %7d %12.1f %12.1f %10.1f  %s" $clock [llength $sinks] $macros \
-    $earliest $latest $skew $latest_pin]
+  puts [format "%-10s %7d %7d %12.1f %12.1f %10.1f  %s %s" $clock [llength $sinks] $macros \
+    $earliest $latest $skew $earliest_pin $latest_pin]
   set worst_skew [expr {max($worst_skew, $skew)}]
   set worst_insertion [expr {max($worst_insertion, $latest)}]
 }
