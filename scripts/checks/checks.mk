@@ -17,7 +17,7 @@ MAX_SLVT_PCT        = 25
 # Inputs
 # ==============================================================================
 # The newest layout database that exists, routed first
-CHECKS_DB_CHOICES   = 8_groute.odb 7_place.odb
+CHECKS_DB_CHOICES   = 12_eco.odb 11_route.odb 10_post_cts.odb 9_cts.odb 8_groute.odb 7_place.odb
 CHECKS_DB          ?= $(firstword $(wildcard $(addprefix $(RESULTS_DIR)/,$(CHECKS_DB_CHOICES))))
 CHECKS_NAME         = $(basename $(notdir $(CHECKS_DB)))
 CHECKS_DEF         ?= $(CHECKS_DIR)/$(CHECKS_NAME).def
@@ -68,7 +68,8 @@ JUDGE = @mkdir -p $(CHECKS_DIR); set -o pipefail; \
 
 check-clock-tree: CHECK_NAME = clock_tree
 check-clock-tree: CHECK_COMMAND = CLOCK_DB=$(CHECKS_DB) CLOCK_SDC=$(CLOCK_SDC) \
-  CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_MAX_SKEW=$(MAX_CLOCK_SKEW_PS) \
+  CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_EXTRACTED=$(CHECKS_DIR)/$(CHECKS_NAME).spef \
+  CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_MAX_SKEW=$(MAX_CLOCK_SKEW_PS) \
   CLOCK_MAX_INSERTION=$(MAX_INSERTION_PS) $(PNR) scripts/checks/clock_tree.tcl
 check-clock-tree: $(CHECKS_DB)
 	$(JUDGE)

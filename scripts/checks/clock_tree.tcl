@@ -77,6 +77,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(CLOCK_EXTRACTED)
+  read_spef $::env(CLOCK_EXTRACTED)
   set parasitics "extracted"
 } elseif {![catch {estimate_parasitics -global_routing}]} {
   set parasitics "estimated from global route"
