@@ -35,19 +35,25 @@ SLOW_LIBERTY        = $(foreach vt,$(ASAP7_USE_VT),'$(PLATFORM_DIR)/lib/NLDM/asa
 CHECK_TARGETS       = check-clock-tree check-clock-layers check-scan-shift check-reset-x \
                       check-slvt check-layout
 
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks checks-always $(CHECK_TARGETS)
 
 $(CHECK_TARGETS) $(CHECKS_DIR)/$(CHECKS_NAME).def: NUM_CORES = $(CHECKS_THREADS)
 
 # ==============================================================================
 # DEF and netlist of the database
 # ==============================================================================
-$(CHECKS_DIR)/$(CHECKS_NAME).def: $(CHECKS_DB)
+# The layout databases are read here and never made. Nothing below depends
+# on them, because make would otherwise rebuild the layout from a check.
+# The export is redone by date instead.
+$(CHECKS_DIR)/$(CHECKS_NAME).def: checks-always
+	@[ -f "$(CHECKS_DB)" ] || { echo "FAIL no layout database '$(CHECKS_DB)'"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)
-	@CHECKS_DB=$< EXPORT_DEF=$@.part EXPORT_NETLIST=$(CHECKS_DIR)/$(CHECKS_NAME).v \
+	@if [ ! -f $@ ] || [ $(CHECKS_DB) -nt $@ ]; then \
+	  CHECKS_DB=$(CHECKS_DB) EXPORT_DEF=$@.part EXPORT_NETLIST=$(CHECKS_DIR)/$(CHECKS_NAME).v \
 	  $(PNR) scripts/checks/export.tcl > $(CHECKS_DIR)/export.log 2>&1 \
-	  || (tail -20 $(CHECKS_DIR)/export.log; echo "FAIL export of $<"; exit 1)
-	@mv $@.part $@
+	  || { tail -20 $(CHECKS_DIR)/export.log; echo "FAIL export of $(CHECKS_DB)"; exit 1; }; \
+	  mv $@.part $@; \
+	fi
 
 $(CHECKS_DIR)/$(CHECKS_NAME).v: $(CHECKS_DIR)/$(CHECKS_NAME).def
 
@@ -71,7 +77,7 @@ check-clock-tree: CHECK_COMMAND = CLOCK_DB=$(CHECKS_DB) CLOCK_SDC=$(CLOCK_SDC) \
   CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_EXTRACTED=$(CHECKS_DIR)/$(CHECKS_NAME).spef \
   CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_MAX_SKEW=$(MAX_CLOCK_SKEW_PS) \
   CLOCK_MAX_INSERTION=$(MAX_INSERTION_PS) $(PNR) scripts/checks/clock_tree.tcl
-check-clock-tree: $(CHECKS_DB)
+check-clock-tree:
 	$(JUDGE)
 
 check-clock-layers: CHECK_NAME = clock_layers
@@ -102,6 +108,7 @@ check-slvt: $(SLVT_DESIGN)
 check-layout: $(CHECKS_DEF)
 	@$(MAKE) --no-print-directory check-def CHECK_DEF=$(CHECKS_DEF) CHECK_STAGE=placed
 
+# Every check reads the same database, even if a newer one appears meanwhile
 checks:
 	@status=0; for target in $(CHECK_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+	  $(MAKE) --no-print-directory $$target CHECKS_DB=$(CHECKS_DB) || status=1; done; exit $$status
