@@ -65,7 +65,7 @@ $(CHECKS_DIR)/$(CHECKS_NAME).v: $(CHECKS_DIR)/$(CHECKS_NAME).def
 # own lines from its title on, and the log keeps the rest.
 CHECK_LOG = $(CHECKS_DIR)/$(CHECK_NAME).log
 JUDGE = @mkdir -p $(CHECKS_DIR); set -o pipefail; \
-  $(CHECK_COMMAND) 2>&1 | tee $(CHECK_LOG) | awk '/^$(CHECK_NAME) /{on = 1} on || /^(PASS|FAIL) /'; \
+  $(CHECK_COMMAND) 2>&1 | tee $(CHECK_LOG) | awk '/^$(CHECK_NAME) /{on = 1} (on && !/^\[/) || /^(PASS|FAIL) /'; \
   status=$$?; \
   if [ $$status -ne 0 ] || ! grep -q '^PASS $(CHECK_NAME) ' $(CHECK_LOG); then \
     grep -q '^FAIL $(CHECK_NAME) ' $(CHECK_LOG) || echo "FAIL $(CHECK_NAME) did not finish, see $(CHECK_LOG)"; \
