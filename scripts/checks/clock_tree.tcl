@@ -63,10 +63,10 @@ if {[info exists ::env(CTS_WIRE_LAYER)]} {
 # ==============================================================================
 # Parasitics
 # ==============================================================================
-# Extracted once the clock nets carry wires, estimated before that
+# Extracted once the nets carry wires, estimated before that
 set routed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+  if {[$net getWire] ne "NULL"} {
     set routed 1
     break
   }
