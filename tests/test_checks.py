@@ -4,7 +4,6 @@
 
 import io
 import os
-import shutil
 import subprocess
 import sys
 
@@ -21,9 +20,6 @@ import make_bad_clock_tree  # noqa: E402
 import make_bad_reset  # noqa: E402
 import make_bad_scan_chain  # noqa: E402
 import make_bad_slvt  # noqa: E402
-
-needs_router = pytest.mark.skipif(shutil.which("laypnr") is None, reason="the router is not installed")
-needs_simulator = pytest.mark.skipif(shutil.which("poppy") is None, reason="the simulator is not installed")
 
 
 def run_check(target, work, **settings):
@@ -96,7 +92,6 @@ def test_clock_layers_fails(tmp_path):
     assert rows == {"clk": 99.5, "clk_east": 25.0, "clk_root": 96.4}
 
 
-@needs_router
 def test_clock_tree_fails(tmp_path):
     result = run_check("check-clock-tree", tmp_path, CHECKS_DB="tests/cases/bad_clock_tree.def",
                        CLOCK_SDC="tests/cases/bad_clock_tree.sdc")
@@ -106,7 +101,6 @@ def test_clock_tree_fails(tmp_path):
     assert skew > 80
 
 
-@needs_simulator
 def test_scan_shift_fails_on_one_chain(tmp_path):
     result = run_check("check-scan-shift", tmp_path, CHECKS_NETLIST="tests/cases/bad_scan_chain.v")
     assert result.returncode != 0
@@ -115,7 +109,6 @@ def test_scan_shift_fails_on_one_chain(tmp_path):
     assert len(clean) == 7
 
 
-@needs_simulator
 def test_reset_x_fails(tmp_path):
     result = run_check("check-reset-x", tmp_path, RESET_FILES="tests/cases/bad_reset.sv")
     assert result.returncode != 0
