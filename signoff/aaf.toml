@@ -4,10 +4,14 @@
 include = "signoff/aaf.limits.toml"
 design  = "design.json"
 
+# The layout folder can be pointed at a snapshot: -D layout=build/snapshot
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/aaf.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/aaf.gds"
+def   = "$layout/final.def"
+gds   = "$layout/aaf.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
