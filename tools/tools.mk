@@ -17,6 +17,14 @@ SYNTH_INPUTS  = $(SYNTH_SCRIPT) tools/tools.mk
 
 PNR          ?= laypnr -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# Options that only laypnr's commands take: the tree builder's skew and slew
+# aims, setup repair confined to failing paths, and hold repair confined to
+# the ends that miss. The hooks hold its own commands.
+export PNR_CTS_ARGS   = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+export PNR_SETUP_ARGS = -few_cells
+export PNR_HOLD_ARGS  = -hold_missed_only
+export PNR_HOOKS      = tools/pnr_hooks.tcl
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
