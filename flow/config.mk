@@ -61,3 +61,46 @@ export MIN_ROUTING_LAYER         = M2
 export MIN_CLK_ROUTING_LAYER     = M4
 export MAX_ROUTING_LAYER         = M7
 export ROUTING_LAYER_ADJUSTMENT  = 0.25
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+# Taps are name, x and y in um
+export CTS_WIRE_LAYER            = M5
+export CTS_TRUNK_LAYERS          = M6-M7
+export CTS_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS               = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+export CTS_GATE_CELL             = ICGx5_ASAP7_75t_L
+export CTS_MAX_SKEW              = 40
+export CTS_MAX_SLEW              = 55
+export CTS_MEMORY_WINDOW         = 15
+export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
+                                   east_west 265 40 east_east 330 40 east_north 305 100
+
+# ==============================================================================
+# Timing repair after the tree
+# ==============================================================================
+export FLOW_SDC_FILE             = constraints/aaf_flow.sdc
+export PORT_BUFFER_DISTANCE      = 20
+export SETUP_SLACK_MARGIN        = 10
+export HOLD_SLACK_MARGIN         = 10
+export HOLD_DELAY_CELLS          = HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R
+
+# ==============================================================================
+# Route and fill
+# ==============================================================================
+export ROUTE_SETUP_LIMIT         = 20
+export FILL_CELLS                = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R \
+                                   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+export ECO_SETUP_MARGIN          = 5
+export ECO_HOLD_MARGIN           = 5
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+# The fakeram7 macros ship a LEF view only
+export GDS_ALLOW_EMPTY           = fakeram7_.*

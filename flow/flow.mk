@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk  Layout stages from the netlist to global route
+# flow.mk  Layout stages from the netlist to the GDS
 # ------------------------------------------------------------------------------
 
 include flow/config.mk
@@ -30,11 +30,15 @@ $(eval $(call pnr_stage,5_pins,pins,$(RESULTS_DIR)/4_pdn.odb))
 $(eval $(call pnr_stage,6_stitch,scan_stitch,$(RESULTS_DIR)/5_pins.odb))
 $(eval $(call pnr_stage,7_place,place,$(RESULTS_DIR)/6_stitch.odb))
 $(eval $(call pnr_stage,8_groute,groute,$(RESULTS_DIR)/7_place.odb))
+$(eval $(call pnr_stage,9_cts,cts,$(RESULTS_DIR)/7_place.odb flow/clock_skew.tcl tools/tools.mk))
+$(eval $(call pnr_stage,10_post_cts,post_cts,$(RESULTS_DIR)/9_cts.odb flow/clock_skew.tcl flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk))
+$(eval $(call pnr_stage,11_route,route,$(RESULTS_DIR)/10_post_cts.odb flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk $(PNR_HOOKS)))
+$(eval $(call pnr_stage,12_eco,eco,$(RESULTS_DIR)/11_route.odb $(RESULTS_DIR)/11_route.spef flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk))
 
 # ==============================================================================
 # Reports, pictures and checks
 # ==============================================================================
-STAMP_pnr_report = flow/report.tcl $(RESULTS_DIR)/8_groute.odb $(PNR_COMMON)
+STAMP_pnr_report = flow/report.tcl flow/clock_skew.tcl flow/repair.tcl $(RESULTS_DIR)/8_groute.odb $(PNR_COMMON)
 $(STAMPS)/pnr_report.sha: | $(RESULTS_DIR)/8_groute.odb
 $(RESULTS_DIR)/aaf.def: $(STAMPS)/pnr_report.sha
 	$(PNR) flow/report.tcl > $(LOG_DIR)/9_report.log 2>&1 || (tail -30 $(LOG_DIR)/9_report.log; exit 1)
@@ -47,11 +51,49 @@ $(RESULTS_DIR)/congestion.png: flow/congestion_map.py $(RESULTS_DIR)/aaf.def
 	python3 flow/congestion_map.py $(RESULTS_DIR)/8_groute.guide $(RESULTS_DIR)/aaf.def \
 	  $(REPORTS_DIR)/congestion.rpt $@ $(REPORTS_DIR)/channels.rpt
 
-.PHONY: floorplan place groute pnr-report check-floorplan check-def
+# ==============================================================================
+# Routed block
+# ==============================================================================
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+FINAL_MODES     = aaf_func aaf_shift
+
+# Timing, markers, clocks and area of the routed block, one session a mode
+define final_report
+STAMP_pnr_final_$(1) = flow/report.tcl flow/clock_skew.tcl flow/repair.tcl constraints/$(1).sdc \
+  $(RESULTS_DIR)/12_eco.odb $(PNR_COMMON)
+$(STAMPS)/pnr_final_$(1).sha: | $(RESULTS_DIR)/12_eco.odb
+$(REPORTS_DIR)/12_eco/$(1)/timing.rpt: $(STAMPS)/pnr_final_$(1).sha
+	REPORT_STAGE=12_eco REPORT_SDC=constraints/$(1).sdc $(PNR) flow/report.tcl \
+	  > $(LOG_DIR)/13_report_$(1).log 2>&1 || (tail -30 $(LOG_DIR)/13_report_$(1).log; exit 1)
+endef
+$(foreach mode,$(FINAL_MODES),$(eval $(call final_report,$(mode))))
+
+# Files that a stage writes beside its database
+$(RESULTS_DIR)/11_route.def $(RESULTS_DIR)/11_route.spef: $(RESULTS_DIR)/11_route.odb ;
+$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/12_eco.odb ;
+
+STAMP_pnr_gds = flow/gds.py flow/config.mk $(RESULTS_DIR)/final.def
+$(STAMPS)/pnr_gds.sha: | $(RESULTS_DIR)/final.def
+$(RESULTS_DIR)/aaf.gds: $(STAMPS)/pnr_gds.sha
+	$(KLAYOUT_PYTHON) flow/gds.py $(RESULTS_DIR)/final.def $@ > $(LOG_DIR)/14_gds.log 2>&1 \
+	  || (tail -30 $(LOG_DIR)/14_gds.log; exit 1)
+	@tail -1 $(LOG_DIR)/14_gds.log
+
+$(RESULTS_DIR)/final.png: flow/image.tcl $(RESULTS_DIR)/final.def
+	IMAGE_DEF=$(RESULTS_DIR)/final.def QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
+	  > $(LOG_DIR)/image_final.log 2>&1 || (tail -30 $(LOG_DIR)/image_final.log; exit 1)
+
+.PHONY: floorplan place groute cts route eco final pnr-report check-floorplan check-def
 
 floorplan: $(RESULTS_DIR)/5_pins.odb
 place: $(RESULTS_DIR)/7_place.odb
 groute: $(RESULTS_DIR)/8_groute.odb
+cts: $(RESULTS_DIR)/10_post_cts.odb
+route: $(RESULTS_DIR)/11_route.odb
+eco: $(RESULTS_DIR)/12_eco.odb
+final: $(RESULTS_DIR)/aaf.gds $(RESULTS_DIR)/final.png \
+  $(foreach mode,$(FINAL_MODES),$(REPORTS_DIR)/12_eco/$(mode)/timing.rpt)
 pnr-report: $(RESULTS_DIR)/aaf.def $(RESULTS_DIR)/aaf.png $(RESULTS_DIR)/congestion.png
 
 CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl

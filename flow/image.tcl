@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# image.tcl  Layout pictures from the global-route DEF
+# image.tcl  Layout pictures from the global-route or routed DEF
 # ------------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -11,12 +11,18 @@ foreach vt $::env(ASAP7_USE_VT) {
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
-read_def $::env(RESULTS_DIR)/aaf.def
+set picture $::env(RESULTS_DIR)/aaf
+if {[info exists ::env(IMAGE_DEF)]} {
+  set picture [file rootname $::env(IMAGE_DEF)]
+  read_def $::env(IMAGE_DEF)
+} else {
+  read_def $::env(RESULTS_DIR)/aaf.def
+}
 
 # Rails and the mesh hide the cells, so only straps up to M5 are drawn
 set hidden {}
 foreach layer {M1 M2 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image {*}$hidden -width 1600 $::env(RESULTS_DIR)/aaf.png
-save_image {*}$hidden -width 480 $::env(RESULTS_DIR)/aaf_small.png
+save_image {*}$hidden -width 1600 $picture.png
+save_image {*}$hidden -width 480 ${picture}_small.png

@@ -1,0 +1,259 @@
+# ------------------------------------------------------------------------------
+# cts.tcl  Clock trunk, clock trees and memory clock pins
+# ------------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(RESULTS_DIR)/7_place.odb
+source flow/timing.tcl
+source flow/clock_skew.tcl
+
+set block [ord::get_db_block]
+set unit [expr {double([$block getDefUnits])}]
+
+# Clock wires are priced as M5, where the leaf nets mostly run
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# Nets above the leaves run on M6 and M7
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CTS_TRUNK_LAYERS)
+
+# ==============================================================================
+# Memory clock pins
+# ==============================================================================
+# The tree builder would give the memories a tree of their own, clocked well
+# apart from the registers around them. They are taken off the clock here and
+# hung on the register tree once it is built.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set term [$inst findITerm clk]
+    lappend memory_pins $term [[$term getNet] getName]
+    $term disconnect
+  }
+}
+
+# ==============================================================================
+# Clock gates
+# ==============================================================================
+# The gates come from synthesis at x2, and the largest drives 2,762
+# registers. The largest plain gate takes about 15 ps off the gated branches,
+# which are the latest in the tree.
+set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# ==============================================================================
+# clk trunk
+# ==============================================================================
+set trunk_cell $::env(CTS_TRUNK_BUFFER)
+
+proc place_location {inst} {
+  global unit
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]
+}
+
+# Root at the south pin
+set port [$block findBTerm clk]
+set pin_box [$port getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $unit}]
+set root [insert_buffer -buffer_cell $trunk_cell -net clk -location [list $root_x 3.0] \
+  -buffer_name clk_root -net_name clk_trunk]
+
+# Taps over the line-store band and the east logic. Every register and clock
+# gate goes to its nearest tap.
+set taps $::env(CTS_TAPS)
+set sinks [dict create]
+set trunk_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
+foreach term [$trunk_net getITerms] {
+  if {[$term getIoType] ne "INPUT"} continue
+  lassign [place_location [$term getInst]] x y
+  set best ""
+  set best_distance 1e12
+  foreach {name tap_x tap_y} $taps {
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  dict lappend sinks $best [$term getName]
+}
+
+foreach {name tap_x tap_y} $taps {
+  set pins [lmap term [dict get $sinks $name] {get_pins $term}]
+  insert_buffer -buffer_cell $trunk_cell -load_pins $pins -location [list $tap_x $tap_y] \
+    -buffer_name clk_tap_$name -net_name clk_tap_$name
+  puts [format "Tap %-8s %8.1f %8.1f %6d sinks" $name $tap_x $tap_y [llength $pins]]
+}
+
+# The trunk is placed by hand and kept as it is
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_(root|tap)} [$inst getName]]} {
+    lappend trunk_cells $inst
+  }
+}
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+}
+set_dont_touch clk
+
+# ==============================================================================
+# Trees
+# ==============================================================================
+# The tree builder keeps the trunk, which is dont_touch, and balances the
+# trees below the taps and behind the clock gates against each other.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $trunk_cell \
+  {*}$::env(PNR_CTS_ARGS)
+report_cts
+
+# Trunk as left by the tree builder
+foreach inst $trunk_cells {
+  set loads [lmap term [[[$inst findITerm Y] getNet] getITerms] {
+    expr {[$term getIoType] eq "INPUT" ? [[$term getInst] getName] : [continue]}
+  }]
+  puts [format "%-28s %-22s %4d loads" [$inst getName] [[$inst getMaster] getName] [llength $loads]]
+}
+
+# ==============================================================================
+# Memory clock pins back on the tree
+# ==============================================================================
+# A memory clock pin loads 25 fF, as much as fifty flops, so each memory gets
+# a buffer of its own, halfway between the pin and its leaf, so that neither
+# wire is long. It hangs on the input net of the
+# nearest leaf buffer of the ungated tree, which puts the memory level with
+# the registers around it. Leaves right under a tap are early and are passed
+# over, and no net takes two memories.
+proc is_clock_sink {term} {
+  set master [[$term getInst] getMaster]
+  expr {[[$term getMTerm] getName] eq "CLK" && [$master isSequential]}
+}
+
+# Port at the root of a clock buffer, or nothing behind a clock gate
+proc ungated_port {inst} {
+  while 1 {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term getIoType] eq "OUTPUT"} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set inst [$driver getInst]
+  }
+}
+
+estimate_parasitics -placement
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  foreach term [$net getITerms] {
+    if {[is_clock_sink $term]} {
+      set arrival [pin_arrival [get_pins [$inst getName]/A] SS]
+      lappend leaves [list $inst [ungated_port $inst] $arrival]
+      break
+    }
+  }
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+set taken {}
+set memory_buffers {}
+foreach {term clock_net} $memory_pins {
+  set memory [$term getInst]
+  set pin_box [$term getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $unit}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $unit}]
+  set arrivals {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 1] eq $clock_net} {
+      lappend arrivals [lindex $leaf 2]
+    }
+  }
+  set middle [median $arrivals]
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf inst port arrival
+    set net [[$inst findITerm A] getNet]
+    if {$port ne $clock_net || [$net getName] in $taken} continue
+    if {$arrival < $middle - $::env(CTS_MEMORY_WINDOW)} continue
+    lassign [place_location $inst] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set net [[$best findITerm A] getNet]
+  lappend taken [$net getName]
+  $term connect $net
+  lassign [place_location $best] leaf_x leaf_y
+  set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
+    -load_pins [get_pins [$memory getName]/clk] \
+    -location [list [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]] \
+    -buffer_name clk_memory -net_name clk_memory]
+  lappend memory_buffers [$block findInst [get_full_name $buffer]] $memory
+  puts [format "%-56s from %-40s %6.1f um" [$memory getName] [$net getName] $best_distance]
+}
+detailed_placement
+
+# A memory far from any leaf arrives late through its long wires. Its buffer
+# then moves one level up the tree, to the net that feeds its leaf, again
+# halfway between that net's driver and the memory.
+estimate_parasitics -placement
+set arrivals {}
+foreach {inst port arrival} [join $leaves] {
+  lappend arrivals [pin_arrival [get_pins [$inst getName]/Y] SS]
+}
+set latest [tcl::mathfunc::max {*}[lmap value $arrivals {expr {$value eq "" ? 0 : $value}}]]
+foreach {buffer memory} $memory_buffers {
+  set arrival [pin_arrival [get_pins [$memory getName]/clk] SS]
+  if {$arrival eq "" || $arrival <= $latest} continue
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      set parent [[[$term getInst] findITerm A] getNet]
+    }
+  }
+  foreach term [$parent getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      set driver [$term getInst]
+    }
+  }
+  set pin_box [[$memory findITerm clk] getBBox]
+  lassign [place_location $driver] driver_x driver_y
+  set x [expr {round((([$pin_box xMin] + [$pin_box xMax]) / 2 + $driver_x * $unit) / 2)}]
+  set y [expr {round((([$pin_box yMin] + [$pin_box yMax]) / 2 + $driver_y * $unit) / 2)}]
+  $input disconnect
+  $input connect $parent
+  $buffer setLocation $x $y
+  puts [format "%-56s %6.1f ps, moved up to %s" [$memory getName] $arrival [$parent getName]]
+}
+detailed_placement
+
+estimate_parasitics -placement
+clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+write_db $::env(RESULTS_DIR)/9_cts.odb

@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------------------
+# post_cts.tcl  Setup and hold repair on the built tree
+# ------------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(RESULTS_DIR)/9_cts.odb
+
+# Port budgets count from the mean clock arrival of the built tree. The flow
+# constraints leave scan_en free, so the shift paths get hold repair too.
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(FLOW_SDC_FILE)
+source flow/timing.tcl
+source flow/clock_skew.tcl
+source flow/repair.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(CTS_TRUNK_LAYERS)
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ==============================================================================
+# Electrical and setup repair
+# ==============================================================================
+# A port buffer that stands by its driver leaves the long wire to the pin
+# unbuffered, which repair does not take on (the scan outputs reached 180 ps
+# of slew). Such buffers move beside their pins first.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} continue
+  set pin_box [$port getBBox]
+  foreach term [[$port getNet] getITerms] {
+    if {[$term getIoType] ne "OUTPUT"} continue
+    set buffer [$term getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [$buffer getLocation] x y
+    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([$block getDefUnits])}]
+    if {$distance > $::env(PORT_BUFFER_DISTANCE)} {
+      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+      puts [format "%-24s %6.1f um from %s, moved to the pin" [$buffer getName] $distance [$port getName]]
+    }
+  }
+}
+detailed_placement
+
+repair_design
+repair_setup $::env(SETUP_SLACK_MARGIN) {*}$::env(PNR_SETUP_ARGS)
+
+# ==============================================================================
+# Hold repair
+# ==============================================================================
+set hold_cells [repair_hold $::env(HOLD_SLACK_MARGIN) {*}$::env(PNR_HOLD_ARGS)]
+puts "Hold repair added $hold_cells cells"
+repair_setup $::env(SETUP_SLACK_MARGIN) {*}$::env(PNR_SETUP_ARGS)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+estimate_parasitics -placement
+set reports $::env(REPORTS_DIR)
+set summary [open $reports/post_cts.rpt w]
+grade_role slow
+report_checks -path_delay max -scenes SS -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 1 > $reports/post_cts_setup.rpt
+puts $summary [format "%-28s %10.1f ps" "Setup WNS (SS, slow grade)" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "%-28s %10.1f ps" "Setup TNS (SS, slow grade)" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+grade_role fast
+report_checks -path_delay min -scenes FF -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -digits 1 > $reports/post_cts_hold.rpt
+puts $summary [format "%-28s %10.1f ps" "Hold WNS (FF, fast grade)" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $summary [format "%-28s %10.1f ps" "Hold TNS (FF, fast grade)" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+grade_role all
+puts $summary [format "%-28s %10d" "Hold repair cells" $hold_cells]
+foreach row [clock_skew] {
+  lassign $row clock corner first last skew
+  puts $summary [format "%-28s %10.1f ps  skew %6.1f ps" "Insertion $clock $corner" $last $skew]
+}
+close $summary
+puts [string trimright [read [open $reports/post_cts.rpt]]]
+
+write_db $::env(RESULTS_DIR)/10_post_cts.odb
