@@ -23,6 +23,10 @@ report_worst_slack -min -digits 1
 # ==============================================================================
 # Electrical and setup repair
 # ==============================================================================
+# Sign-off wants a buffer on every port that switches, and placement left
+# 24 ports on logic
+buffer_ports -inputs -outputs
+
 # A port buffer that stands by its driver leaves the long wire to the pin
 # unbuffered, which repair does not take on (the scan outputs reached 180 ps
 # of slew). Such buffers move beside their pins first.
