@@ -11,8 +11,10 @@ module aaf_tb;
   // Design under test
   // ==========================================================================
 
-  logic        clk;
-  logic        rst_n;
+  // Resets fall at time 0 from a known high so that every asynchronous
+  // clear fires, whatever state the design starts in
+  logic        clk = 0;
+  logic        rst_n = 1;
   logic [23:0] s_axis_tdata;
   logic        s_axis_tuser;
   logic        s_axis_tlast;
@@ -23,8 +25,8 @@ module aaf_tb;
   logic        m_axis_tlast;
   logic        m_axis_tvalid;
   logic        m_axis_tready;
-  logic        map_clk;
-  logic        map_rst_n;
+  logic        map_clk = 0;
+  logic        map_rst_n = 1;
   logic [23:0] map_tdata;
   logic [2:0]  map_tid;
   logic        map_tuser;
@@ -106,7 +108,6 @@ module aaf_tb;
     int period_ps;
     int high_ps;
 
-    clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.909;
     period_ps = int'(period_ns * 1000.0);
@@ -118,7 +119,6 @@ module aaf_tb;
   end
 
   initial begin
-    map_clk = 0;
     #(MAP_PHASE_NS);
     forever begin
       #(MAP_PERIOD_NS / 2.0) map_clk = 1;
@@ -373,9 +373,10 @@ module aaf_tb;
     end
 
     // Input beats
+    // Nothing is judged before the first reset has acted
     if (s_axis_tvalid && s_axis_tready) begin
       last_activity = cycle;
-      if (core_reset_edges >= 2)
+      if (core_reset_edges >= 2 && core_reset_done)
         fail("s_axis beat accepted while the core is in reset");
       else if (core_reset_edges == 0) begin
         if (dump_enable)
@@ -407,9 +408,9 @@ module aaf_tb;
       last_activity = cycle;
       if (dump_enable)
         $display("DUMP OUT %06h %0d %0d", m_axis_tdata, m_axis_tuser, m_axis_tlast);
-      if (core_reset_edges >= 2)
+      if (core_reset_done && core_reset_edges >= 2)
         fail("m_axis beat sent while the core is in reset");
-      else
+      else if (core_reset_done)
         collect_output({m_axis_tlast, m_axis_tuser, m_axis_tdata}, cycle);
     end
 
@@ -463,7 +464,7 @@ module aaf_tb;
 
     if (map_tvalid && map_tready) begin
       last_activity = cycle;
-      if (map_reset_edges >= 2)
+      if (map_reset_edges >= 2 && map_reset_done)
         fail("map beat accepted while the map port is in reset");
       else if (map_reset_edges == 0) begin
         if (dump_enable)
@@ -1150,6 +1151,20 @@ module aaf_tb;
     send_map(number, 16, 16, FIELD_RANDOM);
     send_frame(number++, 16, 16, PATTERN_RANDOM);
 
+    // Centre tap and first kernel word rewritten just ahead of a start of
+    // frame; factors this low read word 0 for the first tap
+    cfg('h03, 0);
+    cfg('h04, 2900);
+    cfg('h04, 1700);
+    send_constant_map(number, 16, 16, 'h030, 'h03c);
+    send_frame(number++, 16, 16, PATTERN_RANDOM);
+
+    // Tallest frame, narrow, through every row counter bit
+    cfg('h01, 2160);
+    send_map(number, 16, 2160, FIELD_RADIAL);
+    send_frame(number++, 16, 2160, PATTERN_RANDOM);
+    cfg('h01, 16);
+
     // Widest line, cut after one line by a configuration beat
     cfg('h00, 4000);
     send_map(number, 3840, 16, FIELD_RADIAL);
@@ -1250,6 +1265,15 @@ module aaf_tb;
     send_frame(3, w, h, PATTERN_RANDOM);
     send_frame(4, w, h, PATTERN_RANDOM);
     wait_frames_done();
+
+    // Stale map discarded while it is still arriving
+    map_gap_percent = 80;
+    send_map(4, w, h, FIELD_RANDOM);
+    send_map(5, w, h, FIELD_WARP);
+    send_frame(5, w, h, PATTERN_RANDOM);
+    wait_map_idle();
+    map_gap_percent = 0;
+    wait_frames_done();
   endtask
 
   // Restores geometry and kernel after a core reset; the kernel memories keep their words
@@ -1325,6 +1349,21 @@ module aaf_tb;
     core_reset_release(5);
     send_map(0, w, 48, FIELD_RADIAL);
     send_frame(0, w, 48, PATTERN_RANDOM);
+    wait_frames_done();
+
+    // In mid-frame while the frame's own map is still arriving; the rest of
+    // that map is dropped up to the next map's first point
+    map_gap_percent = 85;
+    send_map(1, w, 48, FIELD_RANDOM);
+    send_frame(1, w, 48, PATTERN_RANDOM);
+    wait_pixels(6 * w + 30);
+    core_reset_assert();
+    restore_config(w, 48);
+    core_reset_release(3);
+    send_map(2, w, 48, FIELD_WARP);
+    send_frame(2, w, 48, PATTERN_RANDOM);
+    wait_map_idle();
+    map_gap_percent = 0;
     wait_frames_done();
   endtask
 
