@@ -435,11 +435,20 @@ module aaf_tb;
 
   int     map_reset_edges;
   bit     map_reset_done;
+  bit     map_reset_pulsed;
   longint map_reset_cycle;
   longint map_shadow_end;
 
+  // A pulse that holds no map_clk edge still clears the map path, so the
+  // first edge after it counts as the first reset edge
+  always @(negedge map_rst_n) begin
+    map_reset_pulsed = 1;
+    map_shadow_end = cycle + MAP_RELEASE_CLOCKS;
+  end
+
   always @(posedge map_clk) begin
-    if (!map_rst_n) begin
+    if (!map_rst_n || map_reset_pulsed) begin
+      map_reset_pulsed = 0;
       map_reset_edges++;
       if (map_reset_edges == 1) begin
         if (dump_enable)
@@ -913,6 +922,35 @@ module aaf_tb;
       @(posedge clk);
   endtask
 
+  // Until the map port has been held off for a few map clocks in a row
+  task automatic wait_map_backed_up();
+    int low_clocks = 0;
+
+    for (int n = 0; n < 4000 && low_clocks < 6; n++) begin
+      @(posedge map_clk);
+      low_clocks = (map_tvalid && !map_tready) ? low_clocks + 1 : 0;
+    end
+    if (low_clocks < 6)
+      note("map FIFO never backed up before a map reset");
+  endtask
+
+  // Until frames pair by number again after a map reset
+  task automatic wait_map_release();
+    do
+      @(posedge clk);
+    while (map_reset_edges > 0 || cycle <= map_shadow_end);
+  endtask
+
+  // Until the map in progress has taken a number of points
+  task automatic wait_map_points(int number, int count);
+    forever begin
+      @(posedge clk);
+      if (ref_model.current_map != null && ref_model.current_map.number == number &&
+          ref_model.current_map.points.size() >= count)
+        break;
+    end
+  endtask
+
   // Until the frame in progress has taken a number of pixels
   task automatic wait_pixels(int count);
     forever begin
@@ -954,6 +992,20 @@ module aaf_tb;
   task automatic map_reset_release_short();
     #(MAP_PERIOD_NS * 0.3);
     map_rst_n = 1;
+    map_hold = 0;
+  endtask
+
+  // Pulse placed and sized in map clock periods, ending before the next edge
+  task automatic map_reset_pulse(real offset, real fraction);
+    @(posedge map_clk);
+    #(MAP_PERIOD_NS * offset);
+    map_reset_cycle = cycle;
+    map_hold = 1;
+    map_flush = 1;
+    map_rst_n = 0;
+    #(MAP_PERIOD_NS * fraction);
+    map_rst_n = 1;
+    wait (map_flush == 0);
     map_hold = 0;
   endtask
 
@@ -1370,7 +1422,6 @@ module aaf_tb;
   task automatic test_map_reset();
     int w = 48;
     int h = 32;
-    int low_clocks;
 
     max_cycles = 300000;
     field_low = 'h100;
@@ -1401,7 +1452,7 @@ module aaf_tb;
     send_map(3, w, h, FIELD_WARP);
     map_gap_percent = 0;
     map_reset_release(4);
-    wait_clocks(MAP_RELEASE_CLOCKS);
+    wait_map_release();
     send_frame(3, w, h, PATTERN_RANDOM);
     wait_frames_done();
 
@@ -1409,17 +1460,11 @@ module aaf_tb;
     set_geometry(160, 64);
     wait_video_idle();
     send_map(4, 160, 64, FIELD_RANDOM);
-    low_clocks = 0;
-    for (int n = 0; n < 4000 && low_clocks < 6; n++) begin
-      @(posedge map_clk);
-      low_clocks = (map_tvalid && !map_tready) ? low_clocks + 1 : 0;
-    end
-    if (low_clocks < 6)
-      note("map FIFO never backed up before the short map reset");
+    wait_map_backed_up();
     map_reset_assert();
     send_map(4, 160, 64, FIELD_RADIAL);
     map_reset_release_short();
-    wait_clocks(MAP_RELEASE_CLOCKS);
+    wait_map_release();
     send_frame(4, 160, 64, PATTERN_RANDOM);
     wait_frames_done();
 
@@ -1437,6 +1482,51 @@ module aaf_tb;
     map_reset_release(2);
     send_map(7, w, h, FIELD_RANDOM);
     send_frame(6, w, h, PATTERN_RANDOM);
+    send_frame(7, w, h, PATTERN_RANDOM);
+    wait_frames_done();
+
+    // Shorter than a map clock, with no edge inside, at several phases to
+    // the core clock, while the map FIFO is backed up with a map of the
+    // next frame's number. The frame must take the map sent after the pulse.
+    set_geometry(16, 16);
+    for (int n = 0; n < 12; n++) begin
+      wait_video_idle();
+      send_map(n & 7, 160, 64, FIELD_RANDOM);
+      wait_map_backed_up();
+      map_reset_pulse(0.05 + 0.04 * n, (n % 2 == 1) ? 0.45 : 0.1);
+      send_map(n & 7, 16, 16, FIELD_WARP);
+      wait_map_release();
+      send_frame(n & 7, 16, 16, PATTERN_RANDOM);
+      wait_frames_done();
+    end
+
+    // With the next map partly in the row memories, then three frames that
+    // must each pair with their own map
+    set_geometry(w, 64);
+    send_map(2, w, 64, FIELD_RANDOM);
+    send_frame(2, w, 64, PATTERN_RANDOM);
+    wait_frames_done();
+    map_gap_percent = 80;
+    send_map(3, w, 64, FIELD_WARP);
+    wait_map_points(3, 9);
+    map_reset_assert();
+    map_gap_percent = 0;
+    map_reset_release(2);
+    for (int number = 3; number <= 5; number++)
+      send_map(number, w, 64, FIELD_RANDOM);
+    wait_map_release();
+    for (int number = 3; number <= 5; number++)
+      send_frame(number, w, 64, PATTERN_RANDOM);
+    wait_frames_done();
+
+    // While a frame waits for a map that has not begun to arrive; the frame
+    // goes on with constant factors and the next map keeps its own frame
+    set_geometry(w, h);
+    send_frame(6, w, h, PATTERN_RANDOM);
+    wait_clocks(200);
+    map_reset_assert();
+    map_reset_release(2);
+    send_map(7, w, h, FIELD_RADIAL);
     send_frame(7, w, h, PATTERN_RANDOM);
     wait_frames_done();
   endtask
@@ -1622,6 +1712,7 @@ module aaf_tb;
     core_reset_done = 0;
     map_reset_edges = 0;
     map_reset_done = 0;
+    map_reset_pulsed = 0;
     map_shadow_end = 0;
     previous_stalled = 0;
     video_flush = 0;
