@@ -430,6 +430,43 @@ module aaf_tb;
   end
 
   // ==========================================================================
+  // Configuration turnaround
+  // ==========================================================================
+
+  // A packet waiting behind a frame is written a few clocks after the last
+  // output of the frame leaves, and the beat queued after it is then taken.
+  // The limit is the turnaround as built, so that a slower settle of the
+  // pipeline-empty condition fails.
+  localparam int TURNAROUND_LIMIT = 6;
+
+  bit     turnaround_check;
+  bit     config_pending;
+  longint config_cycle;
+  longint output_cycle;
+  int     worst_turnaround;
+
+  always @(posedge clk) begin
+    longint since;
+
+    if (m_axis_tvalid && m_axis_tready)
+      output_cycle = cycle;
+    if (!rst_n)
+      config_pending = 0;
+    else if (s_axis_tvalid && s_axis_tready) begin
+      if (config_pending && turnaround_check) begin
+        since = (config_cycle > output_cycle) ? config_cycle : output_cycle;
+        if (cycle - since > worst_turnaround)
+          worst_turnaround = int'(cycle - since);
+        if (cycle - since > longint'(TURNAROUND_LIMIT))
+          fail($sformatf("beat after a configuration beat taken %0d clocks after the pipeline emptied, limit %0d",
+                         cycle - since, TURNAROUND_LIMIT));
+      end
+      config_pending = s_axis_tdata[23];
+      config_cycle = cycle;
+    end
+  end
+
+  // ==========================================================================
   // Map clock monitor
   // ==========================================================================
 
@@ -1339,6 +1376,7 @@ module aaf_tb;
   task automatic test_core_reset();
     int w = 48;
     int h = 32;
+    int number;
 
     max_cycles = 400000;
     field_low = 'h100;
@@ -1417,6 +1455,36 @@ module aaf_tb;
     wait_map_idle();
     map_gap_percent = 0;
     wait_frames_done();
+
+    // Just after an accepted start of frame, with the frame's map loaded or
+    // still arriving. A delay of -1 puts the start of frame on the first
+    // reset edge, where it is taken and discarded. The next frame must
+    // still pair with its own map.
+    restore_config(32, 16);
+    turnaround_check = 1;
+    for (int delay = -1; delay <= 6; delay++) begin
+      number = (2 * delay + 5) & 7;
+      wait_video_idle();
+      map_gap_percent = (delay % 2 == 0) ? 60 : 0;
+      send_map(number, 32, 16, FIELD_RANDOM);
+      send_map((number + 1) & 7, 32, 16, FIELD_WARP);
+      if (delay % 2 != 0)
+        wait_map_idle();
+      video_hold = 1;
+      send_frame(number, 32, 16, PATTERN_RANDOM);
+      @(posedge clk);
+      #(period_ns * 0.1);
+      video_hold = 0;
+      repeat (delay + 1) @(posedge clk);
+      core_reset_assert();
+      restore_config(32, 16);
+      send_frame((number + 1) & 7, 32, 16, PATTERN_RANDOM);
+      core_reset_release(3);
+      wait_frames_done();
+    end
+    map_gap_percent = 0;
+    turnaround_check = 0;
+    note($sformatf("worst configuration turnaround %0d clocks", worst_turnaround));
   endtask
 
   task automatic test_map_reset();
@@ -1639,6 +1707,27 @@ module aaf_tb;
     send_map(number, 16, 16, FIELD_RANDOM);
     send_frame(number++, 16, 16, PATTERN_RANDOM);
     wait_frames_done();
+
+    // Packets right behind frames, after a normal end and inside a line,
+    // with no source gaps and the sink always ready
+    turnaround_check = 1;
+    for (int n = 0; n < 4; n++) begin
+      send_map(number, 16, 16, FIELD_RANDOM);
+      if (n % 2 == 0) begin
+        send_frame(number++, 16, 16, PATTERN_RANDOM);
+      end else begin
+        for (int y = 0; y < 9; y++)
+          send_line(number, y, 16, 16, 16, PATTERN_RANDOM, y == 0, 1);
+        send_line(number++, 9, 7, 16, 16, PATTERN_RANDOM, 0, 0);
+      end
+      cfg('h02, 1);
+      cfg('h00, 16);
+    end
+    send_map(number, 16, 16, FIELD_RANDOM);
+    send_frame(number++, 16, 16, PATTERN_RANDOM);
+    wait_frames_done();
+    turnaround_check = 0;
+    note($sformatf("worst configuration turnaround %0d clocks", worst_turnaround));
   endtask
 
   // Random mix of geometry, kernels, line faults, gaps and back-pressure
@@ -1714,6 +1803,11 @@ module aaf_tb;
     map_reset_done = 0;
     map_reset_pulsed = 0;
     map_shadow_end = 0;
+    turnaround_check = 0;
+    config_pending = 0;
+    config_cycle = 0;
+    output_cycle = 0;
+    worst_turnaround = 0;
     previous_stalled = 0;
     video_flush = 0;
     video_hold = 0;
