@@ -929,6 +929,27 @@ module aaf_tb;
     send_map_rows(number, lengths, map_columns(w), field);
   endfunction
 
+  // Row j (j >= 2) is first needed for output row 16(j-1), which issues
+  // while input row 16(j-1)+4 arrives. Each row is pushed a given number of
+  // pixels ahead of that point.
+  task automatic send_map_paced(int number, int w, int h, int field);
+    int leads[8] = '{48, 40, 32, 28, 24, 20, 12, 0};
+    int columns = map_columns(w);
+    int rows = map_rows(h);
+    int target;
+
+    for (int j = 0; j < rows; j++) begin
+      if (j >= 2) begin
+        target = (16 * (j - 1) + 4) * w - leads[(j - 2) % 8];
+        while (ref_model.current == null || ref_model.current.number != number ||
+               ref_model.received(ref_model.current) < target)
+          @(posedge clk);
+      end
+      for (int i = 0; i < columns; i++)
+        push_map(map_point(field, i, j, columns, rows), number, i == 0 && j == 0, i == columns - 1);
+    end
+  endtask
+
   function automatic void send_constant_map(int number, int w, int h, int bh, int bv);
     field_h = bh;
     field_v = bv;
@@ -1362,6 +1383,22 @@ module aaf_tb;
     send_frame(5, w, h, PATTERN_RANDOM);
     wait_map_idle();
     map_gap_percent = 0;
+    wait_frames_done();
+
+    // First row of a single point, carrying both map_tuser and map_tlast
+    lengths = '{1, columns, columns, columns};
+    send_map_rows(6, lengths, columns, FIELD_RANDOM);
+    send_frame(6, w, h, PATTERN_RANDOM);
+    wait_frames_done();
+
+    // Rows offered one at a time near the line that first needs them, so
+    // that some finish loading just before that line starts and the rest
+    // stall the input briefly
+    set_geometry(32, 144);
+    fork
+      send_map_paced(7, 32, 144, FIELD_WARP);
+    join_none
+    send_frame(7, 32, 144, PATTERN_RANDOM);
     wait_frames_done();
   endtask
 
