@@ -92,7 +92,7 @@ $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth bench equiv early early-synth test ci
+.PHONY: synth bench equiv early early-synth test ci signoff
 
 synth: $(SYNTH_DIR)/aaf.v
 bench: $(CHECK_DIR)/bench.pass
@@ -116,3 +116,11 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
+
+# The whole block from a clean checkout to GDS, then the own checks and the
+# sign-off command. Both run even when the other fails.
+signoff: final
+	@status=0; \
+	$(MAKE) checks || status=1; \
+	$(SIGNOFF) run signoff/aaf.toml || status=1; \
+	exit $$status
