@@ -33,6 +33,11 @@ proc snap {length} {
 }
 set channel [snap $::env(CHANNEL_WIDTH)]
 
+# Wide-metal spacing of the memory obstructions on M4
+set m4 [[ord::get_db_tech] findLayer M4]
+set m4_pitch [expr {[$m4 getPitch] / $unit}]
+set wide_spacing [expr {[$m4 findV55Spacing [$m4 getPitch] [$m4 getPitch]] / $unit}]
+
 # Memories of one kind, in the order of the indices in their names
 proc memories {master} {
   set found {}
@@ -76,15 +81,21 @@ set line_master [[lindex $line_store 0] getMaster]
 set line_width [snap [expr {[$line_master getWidth] / $unit}]]
 set line_height [expr {[$line_master getHeight] / $unit}]
 
+# A back-to-back pair stands one wide-metal spacing apart, rounded up to
+# whole sites. Their M1-M4 obstructions cover the whole memory, and 14 nm
+# apart they are a spacing marker on every layer.
+set line_pair [snap [expr {[$line_master getWidth] / $unit + $wide_spacing}]]
+
 set columns {}
 foreach {offset orientation} [list \
-  0                                       MY \
-  [expr {$line_width + $channel}]         R0 \
-  [expr {2 * $line_width + $channel}]     MY \
-  [expr {3 * $line_width + 2 * $channel}] R0 \
-  [expr {4 * $line_width + 2 * $channel}] MY] {
+  0                                                        MY \
+  [expr {$line_width + $channel}]                          R0 \
+  [expr {$line_width + $channel + $line_pair}]             MY \
+  [expr {2 * $line_width + 2 * $channel + $line_pair}]     R0 \
+  [expr {2 * $line_width + 2 * $channel + 2 * $line_pair}] MY] {
   lappend columns [expr {$left_x + $offset}] $orientation
 }
+set row_end [expr {3 * $line_width + 2 * $channel + 2 * $line_pair}]
 set north_y [expr {$top_y - $line_height}]
 
 foreach {x orientation} $columns memory [lrange $line_store 0 4] {
@@ -94,7 +105,7 @@ foreach {x orientation} $columns memory [lrange $line_store 5 9] {
   place $memory $x $bottom_y $orientation above
 }
 
-set east_channel [expr {$notch_x - $left_x - 5 * $line_width - 2 * $channel}]
+set east_channel [expr {$notch_x - $left_x - $row_end}]
 puts [format "East channel   %8.2f um" $east_channel]
 
 # Channels
@@ -107,9 +118,10 @@ set south_top [expr {[[[lindex $line_store 9] getBBox] yMax] / $unit + $halo}]
 set south_top [expr {$bottom_y + ceil(($south_top - $bottom_y) / $row_height - 1e-6) * $row_height}]
 set north_bottom [expr {[[[lindex $line_store 0] getBBox] yMin] / $unit - $halo}]
 set north_bottom [expr {$bottom_y + floor(($north_bottom - $bottom_y) / $row_height + 1e-6) * $row_height}]
+set second_channel [expr {2 * $line_width + $channel + $line_pair}]
 foreach {left right} [list \
   $line_width [expr {$line_width + $channel}] \
-  [expr {3 * $line_width + $channel}] [expr {3 * $line_width + 2 * $channel}]] {
+  $second_channel [expr {$second_channel + $channel}]] {
   set left [expr {$left_x + $left}]
   set right [expr {$left_x + $right}]
   create_blockage -region [list $left $bottom_y $right $south_top]
@@ -117,7 +129,7 @@ foreach {left right} [list \
 }
 
 # The north east channel runs on to the notch wall
-set left [expr {$left_x + 5 * $line_width + 2 * $channel}]
+set left [expr {$left_x + $row_end}]
 create_blockage -region [list $left $bottom_y [expr {$left + $channel}] $south_top]
 create_blockage -region [list $left $north_bottom $notch_x $top_y]
 
@@ -127,7 +139,7 @@ create_blockage -region [list $left $north_bottom $notch_x $top_y]
 # tracks. The legalizer and repair may still use it.
 set mouth_depth $::env(CHANNEL_MOUTH_DEPTH)
 set flare 6.0
-foreach left [list $line_width [expr {3 * $line_width + $channel}]] {
+foreach left [list $line_width $second_channel] {
   set left [expr {$left_x + $left - $flare}]
   set right [expr {$left + $channel + 2 * $flare}]
   create_blockage -region [list $left $south_top $right [expr {$south_top + $mouth_depth}]] -soft
@@ -155,15 +167,20 @@ foreach memory $map_store {
 # Kernel memories
 # ==============================================================================
 # One column against the east edge under the notch floor, pins to the west.
+# The lowest pin (rd_out[0]) is 48 nm above the memory edge, closer than the
+# wide-metal spacing to the memory below, so the memories stand one spacing
+# apart, rounded up to M4 pitches to keep the pins on track.
 set kernel [memories fakeram7_64x28]
 set kernel_master [[lindex $kernel 0] getMaster]
 set kernel_width [expr {[$kernel_master getWidth] / $unit}]
 set kernel_height [expr {[$kernel_master getHeight] / $unit}]
+set kernel_gap [expr {ceil($wide_spacing / $m4_pitch - 1e-6) * $m4_pitch}]
+set kernel_count [llength $kernel]
 
-set y [expr {$notch_y - [llength $kernel] * $kernel_height}]
+set y [expr {$notch_y - $kernel_count * $kernel_height - ($kernel_count - 1) * $kernel_gap}]
 foreach memory $kernel {
   place $memory [expr {$right_x - [snap $kernel_width]}] $y R0 below
-  set y [expr {$y + $kernel_height}]
+  set y [expr {$y + $kernel_height + $kernel_gap}]
 }
 
 foreach inst [$block getInsts] {
