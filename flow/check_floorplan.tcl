@@ -117,6 +117,11 @@ set rules {
   {map_*}                       north M5
   {clk rst_n scan_en scan_in* scan_out*} south M5
 }
+# Pins on the notch floor may stop short of it by the M5 wide-metal spacing,
+# rounded up to pitches, which the router needs between a pin and the notch.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pitch [$m5 getPitch]
+set notch_clearance [expr {int(ceil([$m5 findV55Spacing $pitch $pitch] / double($pitch))) * $pitch}]
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -139,7 +144,8 @@ foreach bterm [$block getBTerms] {
       switch $side {
         west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
         east  {set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMax] <= $notch_y}]}
-        north {set on_edge [expr {[$box yMax] == $notch_y && [$box xMin] >= $notch_x}]}
+        north {set on_edge [expr {[$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_clearance &&
+                                  [$box xMin] >= $notch_x}]}
         south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
       }
       if {!$on_edge || $layer ne $layer_name} {

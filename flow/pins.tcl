@@ -105,9 +105,15 @@ spread $ports $::env(IO_PLACER_H) east $die_right \
 # ==============================================================================
 # Map input, notch floor
 # ==============================================================================
+# The router takes the notch beyond the die edge as a wide obstruction, so
+# the pins stop one wide-metal spacing, rounded up to pitches, below the
+# notch floor. Touching it gives a short and an end-of-line marker per pin.
+set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+set pitch [$layer getPitch]
+set clearance [expr {ceil([$layer findV55Spacing $pitch $pitch] / double($pitch)) * $pitch / $unit}]
 set ports [concat map_clk map_rst_n [bus map_tdata 24] [bus map_tid 3] \
   map_tuser map_tlast map_tvalid map_tready]
-spread $ports $::env(IO_PLACER_V) north $notch_y \
+spread $ports $::env(IO_PLACER_V) north [expr {$notch_y - $clearance}] \
   [expr {$notch_x + 4.0}] [expr {$notch_x + 0.6 * ($die_right - $notch_x)}]
 
 # ==============================================================================
