@@ -147,8 +147,15 @@ module aaf_tb;
     return low + int'(stimulus_state % (high - low + 1));
   endfunction
 
+  // Stimulus functions keep calls and ?: clamps out of larger expressions.
+  // With line coverage, Verilator wraps each of them in a lambda at every call
+  // site, and the run's single process then passes the C++ compiler's limit
+  // of 32768 lambdas in one function.
   function automatic bit random_percent(int percent);
-    return random_range(0, 99) < percent;
+    int value;
+
+    value = random_range(0, 99);
+    return value < percent;
   endfunction
 
   // ==========================================================================
@@ -759,13 +766,15 @@ module aaf_tb;
 
   function automatic int pixel_value(int pattern, int x, int y, int w, int h);
     real phase;
+    int noise;
     int luma;
     int chroma;
 
     case (pattern)
       PATTERN_ZONE: begin
         phase = 3.14159265 * (real'(x * x) / (2.0 * w) + real'(y * y) / (2.0 * h));
-        luma = 512 + int'(380.0 * $cos(phase)) + random_range(-6, 6);
+        noise = random_range(-6, 6);
+        luma = 512 + int'(380.0 * $cos(phase)) + noise;
         chroma = 512 + int'(((x % 2 == 1) ? 150.0 : -120.0) * $cos(6.2831853 * real'(x + 3 * y) / 97.0));
       end
       PATTERN_RAMP: begin
@@ -781,8 +790,14 @@ module aaf_tb;
         chroma = random_range(0, 1023);
       end
     endcase
-    luma = (luma < 0) ? 0 : (luma > 1023) ? 1023 : luma;
-    chroma = (chroma < 0) ? 0 : (chroma > 1023) ? 1023 : chroma;
+    if (luma < 0)
+      luma = 0;
+    if (luma > 1023)
+      luma = 1023;
+    if (chroma < 0)
+      chroma = 0;
+    if (chroma > 1023)
+      chroma = 1023;
     return (chroma << 10) | luma;
   endfunction
 
@@ -790,15 +805,25 @@ module aaf_tb;
   function automatic void send_line(int number, int y, int length, int w, int h, int pattern,
                                     bit start, bit tlast);
     int data;
+    int idle;
+    int noise;
+    bit gap;
 
     for (int x = 0; x < length; x++) begin
-      if (gap_percent > 0 && random_percent(gap_percent))
-        push_idle(random_range(1, gap_max));
+      if (gap_percent > 0) begin
+        gap = random_percent(gap_percent);
+        if (gap) begin
+          idle = random_range(1, gap_max);
+          push_idle(idle);
+        end
+      end
       data = pixel_value(pattern, x, y, w, h);
-      if (start && x == 0)
+      if (start && x == 0) begin
         data |= (number & 7) << 20;
-      else
-        data |= random_range(0, 7) << 20;
+      end else begin
+        noise = random_range(0, 7);
+        data |= noise << 20;
+      end
       push_beat(data, start && x == 0, tlast && x == length - 1);
       if (word_gap > 0 && x % 12 == 11)
         push_idle(word_gap);
@@ -813,13 +838,23 @@ module aaf_tb;
 
   // Video beats outside any frame: no start of frame, random end of line
   function automatic void send_junk(int count);
-    for (int n = 0; n < count; n++)
-      push_beat(random_range(0, 'h7fffff), 0, random_percent(20));
+    int data;
+    bit last;
+
+    for (int n = 0; n < count; n++) begin
+      last = random_percent(20);
+      data = random_range(0, 'h7fffff);
+      push_beat(data, 0, last);
+    end
   endfunction
 
   function automatic void cfg(int address, int data);
-    push_beat('h800000 | ((address & 'h7f) << 16) | (data & 'hffff), random_percent(30),
-              random_percent(30));
+    bit user;
+    bit last;
+
+    last = random_percent(30);
+    user = random_percent(30);
+    push_beat('h800000 | ((address & 'h7f) << 16) | (data & 'hffff), user, last);
   endfunction
 
   function automatic void set_geometry(int w, int h);
@@ -839,6 +874,7 @@ module aaf_tb;
   function automatic void make_kernel(int kind);
     real t;
     real value;
+    int sample;
 
     for (int n = 0; n < 64; n++) begin
       t = n / 32.0;
@@ -846,7 +882,10 @@ module aaf_tb;
         KERNEL_GAUSSIAN: value = $exp(-1.4 * t * t);
         KERNEL_OUTER:    value = (n == 0) ? 0.5 : (t < 1.0) ? 0.05 * t : 0.9 * $sin(3.14159265 * (t - 1.0));
         KERNEL_SHARP:    value = 1.6 * sinc(1.5 * t) * sinc(t / 2.0);
-        KERNEL_RANDOM:   value = real'(random_range(-8192, 8191)) / 4096.0;
+        KERNEL_RANDOM: begin
+          sample = random_range(-8192, 8191);
+          value = real'(sample) / 4096.0;
+        end
         default:         value = sinc(t) * sinc(t / 2.0);
       endcase
       kernel_samples[n] = int'(value * 4096.0);
@@ -896,20 +935,30 @@ module aaf_tb;
         bv = field_v;
       end
     endcase
-    bh = (bh < 0) ? 0 : (bh > 'hfff) ? 'hfff : bh;
-    bv = (bv < 0) ? 0 : (bv > 'hfff) ? 'hfff : bv;
+    if (bh < 0)
+      bh = 0;
+    if (bh > 'hfff)
+      bh = 'hfff;
+    if (bv < 0)
+      bv = 0;
+    if (bv > 'hfff)
+      bv = 'hfff;
     return (bv << 12) | bh;
   endfunction
 
   // Rows of given lengths; a negative length is a row cut off without tlast
   function automatic void send_map_rows(int number, int lengths[$], int columns, int field);
     int length;
+    int point;
 
     foreach (lengths[j]) begin
-      length = (lengths[j] < 0) ? -lengths[j] : lengths[j];
-      for (int i = 0; i < length; i++)
-        push_map(map_point(field, i, j, columns, lengths.size()), number, i == 0 && j == 0,
-                 lengths[j] > 0 && i == length - 1);
+      length = lengths[j];
+      if (length < 0)
+        length = -length;
+      for (int i = 0; i < length; i++) begin
+        point = map_point(field, i, j, columns, lengths.size());
+        push_map(point, number, i == 0 && j == 0, lengths[j] > 0 && i == length - 1);
+      end
     end
   endfunction
 
@@ -923,10 +972,14 @@ module aaf_tb;
 
   function automatic void send_map(int number, int w, int h, int field);
     int lengths[$];
+    int columns;
+    int rows;
 
-    for (int j = 0; j < map_rows(h); j++)
-      lengths.push_back(map_columns(w));
-    send_map_rows(number, lengths, map_columns(w), field);
+    columns = map_columns(w);
+    rows = map_rows(h);
+    for (int j = 0; j < rows; j++)
+      lengths.push_back(columns);
+    send_map_rows(number, lengths, columns, field);
   endfunction
 
   // Row j (j >= 2) is first needed for output row 16(j-1), which issues
@@ -937,6 +990,7 @@ module aaf_tb;
     int columns = map_columns(w);
     int rows = map_rows(h);
     int target;
+    int point;
 
     for (int j = 0; j < rows; j++) begin
       if (j >= 2) begin
@@ -945,8 +999,10 @@ module aaf_tb;
                ref_model.received(ref_model.current) < target)
           @(posedge clk);
       end
-      for (int i = 0; i < columns; i++)
-        push_map(map_point(field, i, j, columns, rows), number, i == 0 && j == 0, i == columns - 1);
+      for (int i = 0; i < columns; i++) begin
+        point = map_point(field, i, j, columns, rows);
+        push_map(point, number, i == 0 && j == 0, i == columns - 1);
+      end
     end
   endtask
 
