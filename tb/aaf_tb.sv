@@ -1276,6 +1276,7 @@ module aaf_tb;
   // Small frames, early ends, width and kernel changes between frames
   task automatic test_geometry();
     int number = 0;
+    int width;
 
     max_cycles = 200000;
     field_low = 'h180;
@@ -1299,6 +1300,21 @@ module aaf_tb;
     end
     send_map(number, 16, 16, FIELD_WARP);
     send_frame(number++, 16, 16, PATTERN_EXTREME);
+
+    // One-line frames, each cut by the next start of frame after a pause in
+    // which the generator runs into the second row. The sets beyond each
+    // frame are dropped at its end, and the one 18-wide frame shifts the
+    // horizontal set pointer so that the drop meets the pointer's wrap.
+    for (int n = 0; n < 15; n++) begin
+      width = (n == 7) ? 18 : 16;
+      cfg('h00, width);
+      send_map(number, width, 16, FIELD_RANDOM);
+      send_line(number++, 0, width, width, 16, PATTERN_RANDOM, 1, 1);
+      push_idle(100);
+    end
+    cfg('h00, 16);
+    send_map(number, 16, 16, FIELD_RANDOM);
+    send_frame(number++, 16, 16, PATTERN_RANDOM);
 
     // Width and kernel change between frames
     load_kernel(KERNEL_RANDOM);
