@@ -66,6 +66,25 @@ Taps  Standard cells  Registers  Kernel memories  Macros  Horizontal coverage
 The vertical pass covers 2:1 at full width at every tap count, so at 9 taps
 both passes cover 2:1. Deeper compression arrives pre-decimated.
 
+1.1  RTL freeze
+---------------
+
+The RTL was frozen at commit 9296c0f, with ``LUMA_TAPS`` at 9. The outline
+fixed with it is given in the following table, as the floorplan of that RTL
+builds it (core-relative notch corner). A later change to the RTL needs a
+reason from a report, a review or a failing test, named in its commit.
+
+==========================================  ==================================
+Item                                        Value
+==========================================  ==================================
+Die                                         375.84 x 235.44 um, six vertices
+Core                                        373.68 x 233.28 um
+Notch (north-east corner of the core)       131.76 x 92.88 um, from (241.92, 140.40) um
+Notch share, by the floorplan check          35.1% of the width, 39.4% of the height
+Notched core area                           74,934 um2
+Utilization at the floorplan                51.9%
+==========================================  ==================================
+
 ==============================================================================
 2  Function
 ==============================================================================
