@@ -85,7 +85,7 @@ $(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
 
 $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 	@rm -f $@ && mkdir -p $(CHECK_DIR)
-	$(SIGNOFF) run signoff/aaf.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/aaf.toml --only lock,design,bench,coverage,mutants
 	@touch $@
 
 # ----------------------------------------------------------------------------
