@@ -8,7 +8,11 @@ Runs of the aaf block
 
 Each run that decided something has a record in this folder. The runs are
 listed in the following table. WNS and TNS are setup at SS, hold at FF, in ps.
-Area is the utilization of the notched core.
+Area is the utilization of the notched core. From run 4 on, WNS and hold are
+the sign-off command's extracted slacks over all modes and corners, and DRC
+counts router markers (runs 4 to 15) or the sign-off deck's markers outside
+the stock rules (run 16). ``signoff.csv`` holds the figures that run 16
+recorded.
 
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
 Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC    Area    Record
@@ -16,4 +20,6 @@ Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC   
 1      synthesis       0368f13      +10     0       n/a        n/a        n/a    n/a     r01_synthesis_sizing
 2      global route    e30d0c7      +40.6   0       -13.0      16         n/a    55.2%   r02_placement_taps11
 3      global route    56bedb9      +36.5   0       -17.6      8          n/a    55.0%   r03_placement_taps9
+4-15   GDS             c7610ed      +32.7   0       +6.6       4          89     55.9%   r04_clock_tree_and_route
+16     sign-off        7131b3b      +25.6   0       +4.8       0          334    55.9%   r05_first_signoff
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
