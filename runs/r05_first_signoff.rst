@@ -82,13 +82,28 @@ script's via settings, not in routing.
 ``rtl``: each reciprocal keeps a seven-flop array of exact-power flags whose
 element 0 is a wire, and synthesis numbers the flops one index higher than
 the sign-off's RTL reading. The set FIFO words fed by the reciprocals then
-failed to pair as well. The arrays are now listed under ``[[retimed]]``. The
-placed netlist is proved equal to the RTL by the flow's equivalence job, and
-the sign-off's ``equiv`` check proves the final netlist equal to the
+failed to pair as well. The arrays are now listed under ``[[retimed]]``, and
+the check run again on the same layout (``--only rtl``) passes::
+
+    PASS  rtl          7 of 7 items passed, 412 s
+            note: not a full proof: 1373 of 42217 compare points rest on 20000 random cycles
+
+The placed netlist is also proved equal to the RTL by the flow's equivalence
+job, and the sign-off's ``equiv`` check proves the final netlist equal to the
 synthesized one.
 
 Hold repair added 6,940 cells against the plan's 2,500 (review finding
 R11). Most of them are on scan paths, which the flow times in shift mode.
 
-Left open: the IR drop, the DRC markers, the register match and the clock
-layer rule, each listed with its figure in ``signoff/pending``.
+Five mutants survive the bench (27 of 30 and 18 of 20 caught, above the
+bars). Each was run again against the added tests and still survives. None
+of them changes an output in zero-delay simulation, by the analysis in the
+mutant report: a shorter configuration settle count (``u_config.quiet``), a
+map FIFO synchronizer one flop shorter, a doubled read of one line-store
+memory, a sequencer row-select bit used only after the idle state, and a
+generator row count that the set FIFO bounds. The shorter synchronizer is a
+real weakness that only a crossing review or a timing-accurate simulation
+would show.
+
+Left open: the IR drop, the DRC markers and the clock layer rule, each
+listed with its figure in ``signoff/pending``.
