@@ -274,7 +274,7 @@ module filter_chain_tb;
   // Column issue and set FIFO
   // --------------------------------------------------------------------------
 
-  // Issue follows the contract: out_room is read in the clock in which the
+  // Issue follows the interface: out_room is read in the clock in which the
   // column register is loaded.
   int     next_column;
   int     gap_left;
