@@ -12,8 +12,8 @@ AAF prefilter design review
 
 Before RTL work the plan was checked by working concrete cases through it,
 and every fault that could be shown with a failing case was fixed in the
-plan. Cases C1 to C3 were found later, during detailed design, and were
-handled the same way. The following table keeps each fault with its failing
+plan. Cases C1 to C3 were found later by a second reading of the plan, and
+were handled the same way. The following table keeps each fault with its failing
 case, its severity, the fix and the testbench run (``+test=NAME``) or flow
 run that covers it.
 
@@ -130,7 +130,8 @@ run that covers it.
      - medium
      - Shared write-data nets, memory clocks up to about 30 ps early within
        the skew limit, and 2,500 cells added to the estimate.
-     - hold-repair cell count (against the 2,500 cells estimated)
+     - hold-repair cell count (against the 2,500 cells estimated). Run 16
+       added 6,940, most of them on scan paths, so the estimate was short.
    * - C1
      - A single reset on one side drops a frame or a map. With pairing by
        order alone, every later frame then uses the wrong map.
