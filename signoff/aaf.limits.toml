@@ -1,6 +1,9 @@
 # AAF prefilter: limits from the specification
 kind = "block"
 kit = "asap7"
+# cells is a ceiling at twice the 50,000-cell estimate, since synthesis
+# settings alone move the count by half; the estimate itself is held by the
+# sizing of LUMA_TAPS
 cells = 100000
 
 [limits]
@@ -80,3 +83,10 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_beyond_four_lines"
 max = 27
+
+# Outline fixed at RTL freeze: 375.84 x 235.44 um bounding box of the
+# notched die (1.6:1, notch 35% x 40%), 51.9% utilization at the floorplan
+[[goal]]
+figure = "die_area_um2"
+min = 88480
+max = 88495
