@@ -60,17 +60,28 @@ module aaf_reciprocal #(
   // subtracts unconditionally and finds bit 14, and the seven steps after it
   // find two bits each. A power-of-two divisor gives 2^16, which is flagged
   // and patched at the output.
-  logic [Width-1:0] stage_remainder     [Steps];
-  logic [Width-2:0] stage_divisor [Steps];
-  logic [2:0]       stage_shift   [Steps];
-  logic             stage_exact   [Steps];
 
-  assign stage_divisor[0] = norm_divisor_q;
-  assign stage_shift[0]   = norm_shift_q;
-  assign stage_exact[0]   = norm_exact_q;
-
+  // Each step's registers live in its own scope, so that no register array
+  // has a wire as its first element and every flop keeps its RTL name.
   for (genvar step = 0; step < Steps; step++) begin : g_step
     localparam int Bits = 2 * step + 1;
+
+    logic [Width-1:0] stage_remainder;
+    logic [Width-2:0] stage_divisor;
+    logic [2:0]       stage_shift;
+    logic             stage_exact;
+
+    if (step == 0) begin : g_head
+      assign stage_remainder = '0;
+      assign stage_divisor   = norm_divisor_q;
+      assign stage_shift     = norm_shift_q;
+      assign stage_exact     = norm_exact_q;
+    end else begin : g_body
+      assign stage_remainder = g_step[step-1].g_reg.remainder_q;
+      assign stage_divisor   = g_step[step-1].g_reg.divisor_q;
+      assign stage_shift     = g_step[step-1].g_reg.shift_q;
+      assign stage_exact     = g_step[step-1].g_reg.exact_q;
+    end
 
     logic [Width:0]   full_divisor;
     logic [Width:0]   remainder_a;
@@ -81,7 +92,7 @@ module aaf_reciprocal #(
     logic             bit_b;
     logic [Bits-1:0]  quotient;
 
-    assign full_divisor = {2'b01, stage_divisor[step]};
+    assign full_divisor = {2'b01, stage_divisor};
 
     always_comb begin
       if (step == 0) begin
@@ -89,7 +100,7 @@ module aaf_reciprocal #(
         bit_a  = 1'b1;
         remainder_a = {1'b1, {Width{1'b0}}} - full_divisor;
       end else begin
-        remainder_a  = {stage_remainder[step], 1'b0};
+        remainder_a  = {stage_remainder, 1'b0};
         difference_a = {1'b0, remainder_a} - {1'b0, full_divisor};
         bit_a  = !difference_a[Width+1];
         if (bit_a) begin
@@ -120,16 +131,21 @@ module aaf_reciprocal #(
 
     // The last step feeds the output directly
     if (step < Steps - 1) begin : g_reg
+      logic [Width-1:0] remainder_q;
+      logic [Width-2:0] divisor_q;
+      logic [2:0]       shift_q;
+      logic             exact_q;
+
       always_ff @(posedge clk) begin
-        stage_remainder[step+1]     <= remainder_b[Width-1:0];
-        stage_divisor[step+1] <= stage_divisor[step];
-        stage_shift[step+1]   <= stage_shift[step];
-        stage_exact[step+1]   <= stage_exact[step];
+        remainder_q <= remainder_b[Width-1:0];
+        divisor_q   <= stage_divisor;
+        shift_q     <= stage_shift;
+        exact_q     <= stage_exact;
       end
     end
   end
 
-  assign recip = stage_exact[Steps-1] ? 17'h10000 : {2'b01, g_step[Steps-1].quotient};
-  assign shift = stage_shift[Steps-1];
+  assign recip = g_step[Steps-1].stage_exact ? 17'h10000 : {2'b01, g_step[Steps-1].quotient};
+  assign shift = g_step[Steps-1].stage_shift;
 
 endmodule

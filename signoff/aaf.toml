@@ -93,12 +93,3 @@ reason = "Gray-coded pointers of the map FIFO, two flops on map_clk and three on
 scheme = "qualified"
 from   = ["u_map_fifo.storage"]
 reason = "map FIFO words, written on map_clk and read on clk only behind the synchronized write pointer"
-
-# ----------------------------------------------------------------------------
-# Register match against the RTL
-# ----------------------------------------------------------------------------
-# The placed netlist is proved equal to the RTL by the equivalence job of
-# the flow (make equiv), and the final netlist equal to the synthesized one.
-[[retimed]]
-registers = ["u_coef_gen.u_recip_v.stage_exact", "u_coef_gen.u_recip_hy.stage_exact", "u_coef_gen.u_recip_hc.stage_exact"]
-reason    = "element 0 of each reciprocal's exact-power array is a wire, so synthesis numbers the seven flops of the array one index higher than the RTL reading does"
