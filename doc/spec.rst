@@ -774,6 +774,12 @@ on ``clk``. Each is bounded by a maximum delay of one ``clk`` period with the
 clock latency ignored, and hold is not checked on it. Clock groups are not
 used, because they would leave these paths unbounded.
 
+The map FIFO's write pointer reaches ``clk`` through three flops and its read
+pointer reaches ``map_clk`` through two. A map point written into the FIFO at
+a ``map_clk`` edge is therefore seen on the read side after the third ``clk``
+edge that follows the write, and an entry read on ``clk`` is counted free
+after the second ``map_clk`` edge that follows the read.
+
 8.3  Clock tree
 ---------------
 
