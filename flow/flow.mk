@@ -84,6 +84,11 @@ $(RESULTS_DIR)/final.png: flow/image.tcl $(RESULTS_DIR)/final.def
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
 	  > $(LOG_DIR)/image_final.log 2>&1 || (tail -30 $(LOG_DIR)/image_final.log; exit 1)
 
+$(RESULTS_DIR)/floorplan.png: flow/image_floorplan.tcl $(RESULTS_DIR)/final.def
+	IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image_floorplan.tcl \
+	  > $(LOG_DIR)/image_floorplan.log 2>&1 || (tail -30 $(LOG_DIR)/image_floorplan.log; exit 1)
+
 .PHONY: floorplan place groute cts route eco final pnr-report check-floorplan check-def
 
 floorplan: $(RESULTS_DIR)/5_pins.odb

@@ -1,0 +1,151 @@
+# ------------------------------------------------------------------------------
+# image_floorplan.tcl  Floorplan picture with macros, cells and clock trunk
+# ------------------------------------------------------------------------------
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(ASAP7_USE_VT) {
+  set tag [string map {SLVT SL LVT L RVT R} $vt]
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+set block [ord::get_db_block]
+
+# ==============================================================================
+# Clock trunk
+# ==============================================================================
+# The clk tree is walked from its port through buffers and clock gates. A net
+# is trunk when a tree cell drives it and it feeds at least one more, which
+# leaves out the root stub and the leaf nets to the registers and memories.
+set tree_cell {^(BUF|HB|INV|ICG)}
+set queue [list [[$block findBTerm clk] getNet]]
+set trunk {}
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set driven 0
+  set feeds 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp $tree_cell [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+      continue
+    }
+    set feeds 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  if {$driven && $feeds} {
+    lappend trunk [$net getName]
+  }
+}
+puts "Clock trunk: [llength $trunk] nets"
+
+# ==============================================================================
+# Cells and macros
+# ==============================================================================
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros [$inst getName]
+  } elseif {[$master getType] eq "CORE"} {
+    lappend cells [$inst getName]
+  }
+}
+
+# ==============================================================================
+# Pin labels
+# ==============================================================================
+# One label an edge names the interfaces whose pins sit on it (s_axis_tdata
+# and map_clk give s_axis and map). A pin points into the die, so its long
+# side tells a vertical edge from a horizontal one, and the die centre tells
+# which of the two. The notch edge counts as top.
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set edges {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  if {[$box dx] > [$box dy]} {
+    set edge [expr {$x < [$die xCenter] ? "left" : "right"}]
+  } else {
+    set edge [expr {$y < [$die yCenter] ? "bottom" : "top"}]
+  }
+  set interface [regsub {_(t[a-z]+|in|out|en|clk|rst_n)$} [regsub {\[.*\]$} [$bterm getName] {}] {}]
+  dict lappend edges $edge [list $x $y $interface]
+}
+
+set labels {}
+dict for {edge pins} $edges {
+  set xs [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+  set ys [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0 / $dbu}]
+  set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2.0 / $dbu}]
+  switch $edge {
+    left   { set x [expr {$x - 10}]; set anchor "right center" }
+    right  { set x [expr {$x + 10}]; set anchor "left center" }
+    bottom { set y [expr {$y - 10}]; set anchor "top center" }
+    top    { set y [expr {$y + 10}]; set anchor "bottom center" }
+  }
+  set names [lsort -unique [lmap pin $pins {lindex $pin 2}]]
+  lappend labels [list $x $y $anchor [join $names ", "]]
+}
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+# Display controls, highlights and labels work only once the GUI runs, so the
+# drawing is a proc that gui::show calls. Cells, macros and trunk are the
+# highlight groups 0, 2 and 3 (green, cyan and magenta), because a higher
+# group is drawn over a lower one. Pin markers are drawn only where the pin
+# layers M4 and M5 are shown, and the trunk has no more than pin stubs there.
+set margin 50
+set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin / 2}] \
+  [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin / 2}]]
+
+proc draw_floorplan {cells macros trunk labels area picture} {
+  gui::set_display_controls "*" visible false
+  foreach layer {M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Shape Types/Pin Names" visible true
+  gui::set_display_controls "Misc/Labels" visible true
+
+  foreach name $cells {
+    gui::highlight_inst $name 0
+  }
+  foreach name $macros {
+    gui::highlight_inst $name 2
+  }
+  foreach name $trunk {
+    gui::highlight_net $name 3
+  }
+  foreach label $labels {
+    lassign $label x y anchor text
+    add_label -position [list $x $y] -anchor $anchor -color white $text
+  }
+
+  save_image -area $area -width 800 $picture
+}
+
+gui::show [list draw_floorplan $cells $macros $trunk $labels $area $::env(IMAGE_PNG)] false
