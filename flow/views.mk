@@ -1,0 +1,177 @@
+# ------------------------------------------------------------------------------
+# views.mk  Views of the routed block and their checks
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR        = build/views
+VIEWS_SRC        = $(VIEWS_DIR)/src
+VIEWS_LOG        = $(VIEWS_DIR)/logs
+VIEWS_COMMITTED  = views
+VIEWS_THREADS    = 4
+VIEWS_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
+
+# ==============================================================================
+# Corners and modes
+# ==============================================================================
+# The model is of the functional mode, one corner a session, each under its
+# own grade role
+VIEWS_CORNERS    = SS TT FF
+VIEWS_ROLE_SS    = slow
+VIEWS_ROLE_TT    = typical
+VIEWS_ROLE_FF    = fast
+VIEWS_MODES      = func shift
+VIEWS_MODEL_MODE = func
+
+# Port load of the sign-off, read from its limits
+VIEWS_LOAD_FF   := $(shell sed -n 's/^load_ff *= *//p' signoff/aaf.limits.toml)
+VIEWS_TOLERANCE  = 1.0
+
+# ==============================================================================
+# Inputs
+# ==============================================================================
+# The routed database is copied first, so that a new layout written
+# meanwhile cannot mix with this one. Nothing here depends on the layout
+# targets, so that make never rebuilds the layout from a view.
+VIEWS_INPUTS     = $(RESULTS_DIR)/12_eco.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/aaf.gds
+VIEWS_RUN        = $(PNR)
+
+VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers \
+                   $(addprefix views-model-,$(VIEWS_CORNERS)) check-views check-liberty check-lef \
+                   $(addprefix check-liberty-,$(VIEWS_CORNERS))
+$(VIEWS_TARGETS): NUM_CORES = $(VIEWS_THREADS)
+
+views-src:
+	@mkdir -p $(VIEWS_SRC) $(VIEWS_LOG)
+	@for file in $(VIEWS_INPUTS); do \
+	  [ -f $$file ] || { echo "FAIL views: no routed input '$$file'"; exit 1; }; \
+	  cp -p -u $$file $(VIEWS_SRC)/; \
+	done
+
+# ==============================================================================
+# Constraints
+# ==============================================================================
+views-sdc:
+	@mkdir -p $(VIEWS_DIR)/sdc
+	@for mode in $(VIEWS_MODES); do \
+	  tclsh flow/views_sdc.tcl constraints/aaf_$$mode.sdc $(VIEWS_DIR)/sdc/aaf_$$mode.sdc || exit 1; \
+	done
+	tclsh flow/views_sdc.tcl constraints/aaf_$(VIEWS_MODEL_MODE).sdc $(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc model
+
+# ==============================================================================
+# Parasitics
+# ==============================================================================
+# The newest sign-off run of this very DEF lends its extraction, one file a
+# corner. Without one, the router extracts with the platform's rules.
+views-spef: views-src
+	@mkdir -p $(VIEWS_DIR)/spef
+	@rm -f $(VIEWS_DIR)/spef/*
+	@digest=$$(sha256sum $(VIEWS_SRC)/final.def | cut -d' ' -f1); \
+	run=""; \
+	for report in $$(ls -t build/signoff/*/report.json 2>/dev/null); do \
+	  folder=$$(dirname $$report); \
+	  grep -q "$$digest" $$report || continue; \
+	  ready=1; for corner in $(VIEWS_CORNERS); do [ -f $$folder/parasitics/$$corner.spef ] || ready=0; done; \
+	  [ $$ready = 1 ] && { run=$$folder; break; }; \
+	done; \
+	if [ -n "$$run" ]; then \
+	  for corner in $(VIEWS_CORNERS); do cp $$run/parasitics/$$corner.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done; \
+	  echo "parasitics of the sign-off run $$run" | tee $(VIEWS_DIR)/spef/source.txt; \
+	else \
+	  VIEWS_DB=$(VIEWS_SRC)/12_eco.odb VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
+	    $(VIEWS_RUN) flow/views_extract.tcl > $(VIEWS_LOG)/extract.log 2>&1 \
+	    || { tail -20 $(VIEWS_LOG)/extract.log; echo "FAIL views: extraction"; exit 1; }; \
+	  for corner in $(VIEWS_CORNERS); do ln -f $(VIEWS_DIR)/spef/aaf.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done; \
+	  rm $(VIEWS_DIR)/spef/aaf.spef; \
+	  echo "parasitics extracted by flow/views_extract.tcl, no sign-off run of this DEF" | tee $(VIEWS_DIR)/spef/source.txt; \
+	fi
+
+# ==============================================================================
+# Layout views
+# ==============================================================================
+# The GDS is the flow's own, which DRC and LVS read, linked and never rebuilt
+views-layout: views-src
+	VIEWS_DB=$(VIEWS_SRC)/12_eco.odb VIEWS_NETLIST=$(VIEWS_DIR)/aaf.v VIEWS_PG_NETLIST=$(VIEWS_DIR)/aaf.pg.v \
+	  VIEWS_LEF=$(VIEWS_DIR)/aaf.lef $(VIEWS_RUN) flow/views_layout.tcl > $(VIEWS_LOG)/layout.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/layout.log; echo "FAIL views: netlists and LEF"; exit 1; }
+	@tail -1 $(VIEWS_LOG)/layout.log
+	ln -f $(VIEWS_SRC)/aaf.gds $(VIEWS_DIR)/aaf.gds
+
+# The clock layer report of this DEF. The check's verdict is its own
+# business, so only a missing report fails here.
+views-clock-layers: views-src
+	@rm -f $(VIEWS_DIR)/clock_layers.rpt
+	-@python3 scripts/checks/clock_layers.py $(VIEWS_SRC)/final.def --report $(VIEWS_DIR)/clock_layers.rpt \
+	  --min $(MIN_TRUNK_SHARE_PCT) --clocks $(CLOCK_NAMES) > $(VIEWS_LOG)/clock_layers.log 2>&1
+	@grep -h '^\(PASS\|FAIL\) clock_layers' $(VIEWS_LOG)/clock_layers.log
+	@[ -s $(VIEWS_DIR)/clock_layers.rpt ] || { echo "FAIL views: no clock layer report"; exit 1; }
+
+# ==============================================================================
+# Timing models
+# ==============================================================================
+define views_model
+views-model-$(1): views-src views-sdc views-spef
+	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_SRC)/12_eco.odb \
+	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
+	  VIEWS_MODEL=$(VIEWS_DIR)/aaf_$(1).lib $$(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/model_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/model_$(1).log; echo "FAIL views: model at $(1)"; exit 1; }
+	@grep -h '^worst slack' $(VIEWS_LOG)/model_$(1).log | sed 's/^/$(1) /'
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+.PHONY: views views-src views-sdc views-spef views-layout views-clock-layers views-update \
+        check-views check-liberty check-lef $(addprefix views-model-,$(VIEWS_CORNERS))
+
+views: views-src views-sdc views-spef views-layout views-clock-layers $(addprefix views-model-,$(VIEWS_CORNERS))
+	@ls $(VIEWS_DIR)
+
+# Copies the built LEF and Liberty into the repository, for a commit
+views-update:
+	@mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS_DIR)/aaf.lef $(addprefix $(VIEWS_DIR)/aaf_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_COMMITTED)/
+
+# ==============================================================================
+# Checks of the views
+# ==============================================================================
+# Each check is judged by its PASS line as well as by its exit status
+VIEWS_JUDGE = set -o pipefail; $(1) 2>&1 | tee $(2); \
+  status=$$?; grep -q '^PASS ' $(2) && [ $$status -eq 0 ] || { \
+    grep -q '^FAIL ' $(2) || echo "FAIL $(3) did not finish, see $(2)"; exit 1; }
+
+LIBERTY_CHECK_SDC = constraints/aaf_$(VIEWS_MODEL_MODE).sdc
+LIBERTY_CHECK_DB  = $(VIEWS_SRC)/12_eco.odb
+
+define liberty_check
+check-liberty-$(1):
+	@mkdir -p $(VIEWS_DIR)/checks
+	@[ -f $(LIBERTY_CHECK_DB) ] || { echo "FAIL liberty_check $(1): no database $(LIBERTY_CHECK_DB)"; exit 1; }
+	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL liberty_check $(1): no load_ff in the sign-off limits"; exit 1; }
+	@CHECK_CORNER=$(1) CHECK_ROLE=$(VIEWS_ROLE_$(1)) CHECK_DB=$(LIBERTY_CHECK_DB) \
+	  CHECK_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef CHECK_SDC=$(LIBERTY_CHECK_SDC) \
+	  CHECK_FIGURES=$(VIEWS_DIR)/checks/figures_$(1).tsv $$(VIEWS_RUN) scripts/checks/liberty_check.tcl \
+	  > $(VIEWS_DIR)/checks/figures_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/checks/figures_$(1).log; echo "FAIL liberty_check $(1): routed timing"; exit 1; }
+	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_check.py $(VIEWS_DIR)/aaf_$(1).lib \
+	  $(VIEWS_DIR)/checks/figures_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) --tolerance $(VIEWS_TOLERANCE),\
+	  $(VIEWS_DIR)/checks/liberty_$(1).log,liberty_check)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_check,$(corner))))
+
+check-liberty:
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) check-liberty-$$corner || status=1; done; exit $$status
+
+LEF_CHECK_LEF ?= $(VIEWS_DIR)/aaf.lef
+LEF_CHECK_DEF ?= $(VIEWS_SRC)/final.def
+
+check-lef:
+	@mkdir -p $(VIEWS_DIR)/checks
+	@$(call VIEWS_JUDGE,python3 scripts/checks/lef_check.py $(LEF_CHECK_LEF) $(LEF_CHECK_DEF),\
+	  $(VIEWS_DIR)/checks/lef.log,lef_check)
+
+check-views:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) check-lef || status=1; \
+	$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) check-liberty || status=1; \
+	exit $$status
