@@ -1,0 +1,118 @@
+# ------------------------------------------------------------------------------
+# test_views.py  The view checks fail on their bad cases
+# ------------------------------------------------------------------------------
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+CHECKS = os.path.join(ROOT, "scripts", "checks")
+sys.path.insert(0, CASES)
+sys.path.insert(0, CHECKS)
+
+import liberty_check  # noqa: E402
+import make_bad_views  # noqa: E402
+
+
+def run(script, *arguments):
+    return subprocess.run([sys.executable, os.path.join(CHECKS, script)] + [str(item) for item in arguments],
+                          cwd=ROOT, capture_output=True, text=True)
+
+
+def verdict(result, name):
+    lines = [line for line in result.stdout.splitlines() if line.startswith(("PASS ", "FAIL "))]
+    assert len(lines) == 1, result.stdout + result.stderr
+    assert lines[0].split()[1] == name
+    return lines[0]
+
+
+def case(name):
+    return os.path.join(CASES, name)
+
+
+# ==============================================================================
+# Cases match their generator
+# ==============================================================================
+def test_cases_are_current(tmp_path):
+    make_bad_views.write(str(tmp_path))
+    for name in make_bad_views.CASES:
+        with open(case(name)) as committed:
+            assert (tmp_path / name).read_text() == committed.read(), name
+
+
+# ==============================================================================
+# LEF
+# ==============================================================================
+def test_lef_check_fails():
+    result = run("lef_check.py", case("bad_views.lef"), case("bad_views.def"))
+    assert result.returncode != 0
+    assert verdict(result, "lef_check").startswith("FAIL lef_check 6 differences")
+    assert "pin din is on edge south y=0 in the LEF and west x=0 in the DEF" in result.stdout
+    assert "an obstruction on M6 reaches into the notch" in result.stdout
+
+
+def test_lef_check_passes_a_true_abstract():
+    result = run("lef_check.py", case("good_views.lef"), case("bad_views.def"))
+    assert result.returncode == 0
+    assert verdict(result, "lef_check").startswith("PASS lef_check 5 pins")
+
+
+def test_lef_check_fails_without_pins(tmp_path):
+    design = tmp_path / "nopins.def"
+    design.write_text("UNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 1000 1000 ) ;\n")
+    result = run("lef_check.py", case("good_views.lef"), design)
+    assert result.returncode != 0
+    assert "no PINS section" in verdict(result, "lef_check")
+
+
+# ==============================================================================
+# Liberty
+# ==============================================================================
+def test_liberty_check_fails():
+    result = run("liberty_check.py", case("bad_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    assert result.returncode != 0
+    assert "setup din rise against clk: model 52.00 ps, routed 55.00 ps" in result.stdout
+    assert verdict(result, "liberty_check").startswith("FAIL liberty_check SS: 1 faults")
+
+
+def test_liberty_check_passes_a_true_model():
+    result = run("liberty_check.py", case("good_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    assert result.returncode == 0
+    assert verdict(result, "liberty_check").startswith("PASS liberty_check SS: 8 figures")
+
+
+def test_liberty_check_fails_on_cut_figures(tmp_path):
+    figures = tmp_path / "cut.tsv"
+    figures.write_text("\n".join(open(case("bad_views.tsv")).read().splitlines()[:-1]) + "\n")
+    result = run("liberty_check.py", case("good_views.lib"), figures, "--corner", "SS", "--load", 5.5)
+    assert result.returncode != 0
+    assert "end early" in verdict(result, "liberty_check")
+
+
+def test_liberty_check_fails_on_a_missing_arc(tmp_path):
+    model = tmp_path / "no_hold.lib"
+    text = open(case("good_views.lib")).read().replace("hold_rising", "combinational")
+    model.write_text(text)
+    result = run("liberty_check.py", model, case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    assert result.returncode != 0
+    assert "no hold arc for din against clk" in result.stdout
+
+
+@pytest.mark.parametrize("points, expected", [
+    ({"related_pin_transition": 0.0, "constrained_pin_transition": 10.0}, 55.0),
+    ({"related_pin_transition": 20.0, "constrained_pin_transition": 20.0}, 65.0),
+    ({"related_pin_transition": 0.0, "constrained_pin_transition": 60.0}, 80.0),
+])
+def test_table_lookup(points, expected):
+    model = liberty_check.Model(open(case("good_views.lib")).read())
+    tables = model.arcs[("din", "clk", "setup_rising")][0]
+    assert tables["rise_constraint"].lookup(**points) == pytest.approx(expected)
+
+
+def test_liberty_reader_refuses_a_broken_file():
+    with pytest.raises(liberty_check.LibertyError):
+        liberty_check.parse("library (x) { cell (y) { area : 1 ; ")
