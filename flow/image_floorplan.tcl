@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # One label an edge names the interfaces whose pins sit on it (s_axis_tdata
 # and map_clk give s_axis and map). A pin points into the die, so its long
-# side tells a vertical edge from a horizontal one, and the die centre tells
+# side tells a vertical edge from a horizontal one, and the die center tells
 # which of the two. The notch edge counts as top.
 set die [$block getDieArea]
 set dbu [$block getDefUnits]
@@ -112,15 +112,17 @@ dict for {edge pins} $edges {
 # Display controls, highlights and labels work only once the GUI runs, so the
 # drawing is a proc that gui::show calls. Cells, macros and trunk are the
 # highlight groups 0, 2 and 3 (green, cyan and magenta), because a higher
-# group is drawn over a lower one. Pin markers are drawn only where the pin
-# layers M4 and M5 are shown, and the trunk has no more than pin stubs there.
+# group is drawn over a lower one. A highlighted net is drawn on every layer,
+# but the trunk leaves M6 and M7 only for pin stubs well under a pixel. Pin
+# markers are drawn only with pin names on and the pin layers (M4 and M5)
+# shown, and the names themselves are too small to appear.
 set margin 50
 set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin / 2}] \
   [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin / 2}]]
 
 proc draw_floorplan {cells macros trunk labels area picture} {
   gui::set_display_controls "*" visible false
-  foreach layer {M4 M5 M6 M7} {
+  foreach layer {M4 M5} {
     gui::set_display_controls "Layers/$layer" visible true
   }
   gui::set_display_controls "Nets/Signal" visible true
