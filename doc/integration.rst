@@ -1,0 +1,250 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Datasheet of the aaf block for the channel's top level
+.. ----------------------------------------------------------------------------
+
+###############################################################################
+aaf: integration datasheet
+###############################################################################
+
+The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
+as a hardened ASAP7 block with 21 fakeram7 memories and about 91,000 cells.
+It runs on ``clk`` from the channel and ``map_clk`` from the warp address
+engine. Figures marked run 16 come from the sign-off run of the current
+layout (``build/signoff/final1/report.json``) and will be replaced by those
+of the closing run.
+
+1  Outline
+==========
+
+The die is 375.84 by 235.44 um, with the core 1.08 um inside it. Its
+north-east corner is cut away for the warp address engine, which the top
+places there. The outline is given by the points in the following table, in
+block coordinates (um), clockwise from the origin.
+
+======  ======  =========================================
+x       y       Corner
+======  ======  =========================================
+0       0       south-west
+0       235.44  north-west
+244.08  235.44  notch wall, top
+244.08  142.56  notch, inner corner
+375.84  142.56  notch floor, east end
+375.84  0       south-east
+======  ======  =========================================
+
+The notch is 131.76 by 92.88 um, from (244.08, 142.56) to the die's box
+corner (375.84, 235.44). The block has no cell, wire, via or grid strap
+there. The ASAP7 technology LEF defines no OVERLAP layer, so the LEF cannot
+carry the rectilinear outline as an overlap shape. It gives the full box as
+``SIZE`` and states the outline in two macro properties, ``OUTLINE`` (the
+six points) and ``NOTCH`` (x0 y0 x1 y1). No obstruction of any layer reaches
+into the notch, so the top's placer and router can use it. A top-level tool
+that only reads ``SIZE`` must be given a placement and routing blockage
+over the notch by hand, or it will keep the notch empty.
+
+2  Pins
+=======
+
+Every signal pin is placed on an edge, on the layer of that edge, as the
+following table shows. Positions are in the LEF and match the routed DEF
+(``lef_check``).
+
+=============================================  ======  ===================  =====
+Pins                                           Shapes  Edge                 Layer
+=============================================  ======  ===================  =====
+``s_axis_*``                                   28      west, x = 0          M4
+``m_axis_*``                                   28      east, x = 375.84     M4
+``map_*``, ``map_clk``, ``map_rst_n``          33      notch floor          M5
+``clk``, ``rst_n``, ``scan_en``, ``scan_*``    19      south, y = 0         M5
+``VDD``, ``VSS``                               36      over the core        M9
+=============================================  ======  ===================  =====
+
+The map pins stop 0.096 um short of the notch floor (y = 142.464 um), one
+wide-metal spacing, which kept the block's router clear of the notch. The
+LEF leaves a lane free of obstruction from each of them to the floor, and
+the top's M5 wire must cover that gap.
+
+3  Supply
+=========
+
+``VDD`` and ``VSS`` are 18 straps each on M9, 1.6 um wide at a 21.6 um
+pitch, over the M8/M9 mesh of the block. The straps west of the notch run
+the full height of the core and those below it end at y = 141.56 um. The
+top's own M9 straps must land on them. The figures in the following table
+are those of run 16, on the workload test at TT.
+
+=======================================  ======================================
+Item                                     Value
+=======================================  ======================================
+Power on the workload                    196.1 mW, of which 160.9 mW memories
+Current per rail                         about 280 mA at 0.70 V
+Static drop inside the block, VDD        10.49% (73.4 mV), at the east kernel
+                                         memories
+Static drop inside the block, VSS        9.94% (69.6 mV)
+Drop limit of the whole chip             3%
+=======================================  ======================================
+
+The block's drop was taken with ideal supplies on its M9 straps, so the top's
+grid and bumps add to it. The block already exceeds the 3% that the chip
+allows, so it leaves the top no share at all until its own drop is mended
+(section 10).
+
+4  Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other in normal
+operation. Every crossing between them goes through a synchronizer or a Gray
+pointer, and the top needs no path between them. Insertion delays are the
+mean clock arrival at the block's registers from the pin, as listed in the
+following table (run 16).
+
+=============  =========================  ========  ========  ========  ========
+Clock          Source                     Period    SS        TT        FF
+=============  =========================  ========  ========  ========  ========
+``clk``        the channel                909 ps    288.7 ps  215.6 ps  176.0 ps
+``map_clk``    the warp address engine    1364 ps   112.4 ps  80.9 ps   63.9 ps
+=============  =========================  ========  ========  ========  ========
+
+The Liberty models carry the same trees as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin, and their port arcs count from
+the clock edge at the pin. The top's tree builder can read the insertion
+from there to balance the block against its own registers. The block's own
+clock skew at SS was 25.9 ps.
+
+5  Resets
+=========
+
+``rst_n`` and ``map_rst_n`` are active low. Each asserts its domain
+asynchronously and is released through a three-flop synchronizer on its own
+clock, so the top needs no reset synchronizer and no removal timing. Their
+spread inside the block is bounded to one ``clk`` period (909 ps) from the
+pin. Either may be asserted and released in any order. What each does alone
+is given in the following table.
+
+===============  ===============================================================
+Reset            Effect
+===============  ===============================================================
+``rst_n``        Clears the video pipeline, the output FIFO and the
+                 configuration, drops the frame in progress and its outputs,
+                 and resets the held factors. Maps for later frames are kept.
+``map_rst_n``    Resets the map port, the map FIFO and the loader, and drops
+                 every map not yet paired. A frame in progress continues with
+                 constant factors. Video, configuration and kernel are kept.
+===============  ===============================================================
+
+The ``map_clk`` side leaves reset first, and the ``clk`` side of the map
+logic only after it. A frame that starts 40 ``clk`` periods or more after
+``map_rst_n`` rises pairs with its map normally. The details are in
+``doc/spec.rst``, section 4.
+
+6  Scan
+=======
+
+All flops except the nine of the reset synchronizers are on eight full-scan
+chains of 1,627 or 1,628 flops, from ``scan_in[i]`` to ``scan_out[i]``.
+Chain 0 starts with the 279 ``map_clk`` flops, followed by a DLLx1 lockup
+latch on ``map_clk``, then ``clk`` flops. In shift mode the tester drives
+``clk`` and ``map_clk`` with one 10 ns waveform and holds ``scan_en`` at 1.
+``scan_en`` is also the test enable of every integrated clock gate, so with
+it high every gated register is clocked and shifts. In functional mode the
+top must hold ``scan_en`` at 0, and its paths are not timed.
+
+7  Port budgets
+===============
+
+The SDC views give each input an external delay and each output an external
+requirement, counted from the mean clock arrival at the block's registers.
+The budgets in the functional mode are listed in the following table. The
+top owns the input delay (its launch and wire to the pin) and the output
+delay (its wire and capture after the pin). The block keeps the rest of the
+period, less the clock uncertainty (27 ps setup on ``clk``, 40 ps on
+``map_clk``, 8 ps hold on both).
+
+================================================  ===========  ======  ======
+Ports                                             Clock        Input   Output
+================================================  ===========  ======  ======
+``s_axis_t*`` in, ``s_axis_tready`` out           ``clk``      410 ps  360 ps
+``m_axis_t*`` out, ``m_axis_tready`` in           ``clk``      410 ps  360 ps
+``scan_in``, ``scan_out``                         ``clk``      455 ps  455 ps
+``map_t*`` in, ``map_tready`` out                 ``map_clk``  680 ps  610 ps
+================================================  ===========  ======  ======
+
+Minimum delays are 0 on every port. In shift mode every port gets 5 ns of
+the 10 ns period. The sign-off timed each input from a BUFx4_ASAP7_75t_L
+driver and each port with a 5 fF load.
+
+8  Routing over the block
+=========================
+
+The top may route over the block on M8 and M9 only for power, by landing its
+M9 straps on ``VDD`` and ``VSS``. M1 to M7 are obstructed over the whole
+block outside the notch, less a spacing and a lane to the edge around each
+signal pin. M8 is obstructed likewise, and M9 everywhere outside the supply
+straps. Signal routes of the top must go round the block or through the
+notch.
+
+9  Views
+========
+
+The views are built from the routed database by ``make views NUM_CORES=4``
+into ``build/views/``. The LEF and the Liberty models are also committed in
+``views/``, refreshed by ``make views-update``, and the sign-off's rebuilt
+check holds them equal to the built ones. The files are listed in the
+following table.
+
+=======================  ==================================================  =========
+File                     Content                                             Committed
+=======================  ==================================================  =========
+``aaf.gds``              the flow's GDS, which DRC and LVS read (a link)      no
+``aaf.v``                routed netlist, fill and taps left out              no
+``aaf.pg.v``             the same with supply connections, for LVS           no
+``aaf.lef``              abstract with the notch, pins and obstructions      yes
+``aaf_SS.lib``           model at SS, slow grade                             yes
+``aaf_TT.lib``           model at TT, typical grade                          yes
+``aaf_FF.lib``           model at FF, fast grade                             yes
+``spef/aaf_*.spef``      parasitics for each corner                          no
+``sdc/aaf_func.sdc``     functional mode, the grade written in               no
+``sdc/aaf_shift.sdc``    shift mode, the grade written in                    no
+``clock_layers.rpt``     routed layers of each clock net above the leaves    no
+=======================  ==================================================  =========
+
+Each model comes from a session with its corner alone, in the functional
+mode, from the sign-off's SDC with the grade's derates and on-chip
+variation, but with no driving cell on the clock ports. The parasitics are
+those that the newest sign-off run of the same DEF extracted
+(``spef/source.txt`` names it), or, failing one, an extraction by the router
+with the platform's rules. One rule set serves all three corners, as in the
+sign-off. The model writer leaves the derates out of its clock-to-output
+arcs, so those tables are timed again at each of their points with the
+grade in force. Early delays stand in the timing groups that carry an
+``sdf_cond``, late ones in the others.
+
+``make check-views`` compares the views with the layout. ``lef_check``
+compares pins (name, layer, position, edge) and the outline with the DEF.
+``liberty_check`` times every port on the routed database at each corner,
+from the sign-off's driver and with its load, and compares every setup,
+hold and clock-to-output figure with the model, within 1 ps. The resets
+and ``scan_in[0]`` (whose chain starts on ``map_clk``) are bounded by path
+delays alone, which a model cannot hold, so they are listed and not
+compared. The model gives them setup arcs against the clock pin.
+
+10  Open items
+==============
+
+The open items of the block stand in ``signoff/pending`` with their figures.
+Those that touch the top are listed in the following table.
+
+===================  ============================================================
+Item                 State (run 16)
+===================  ============================================================
+IR drop              10.49% on VDD and 9.94% on VSS against 3%, at the eight
+                     kernel memories along the east edge
+DRC                  334 markers of two rules at the grid's via stacks between
+                     M5 and M8
+Clock layers         23 of 247 clock nets above the leaves have under 90% of
+                     their length on M6-M7 (``clock_layers.rpt``)
+Liberty at SS        4 of 392 setup figures (``s_axis_tdata[2]``,
+                     ``scan_in[7]``) are 1.03 to 1.14 ps more pessimistic in
+                     the model than in the routed timing, and the check fails
+                     there. TT (1.00 ps) and FF (0.73 ps) pass.
+===================  ============================================================
