@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks/checks.mk
+include flow/views.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF   ?= signoff
@@ -117,10 +118,15 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
-# The whole block from a clean checkout to GDS, then the own checks and the
-# sign-off command. Both run even when the other fails.
+# The whole block from a clean checkout to GDS and its views, then the own
+# checks, the checks of the views and the sign-off command, which records its
+# figures in runs/signoff.csv. Each runs even when another fails.
+SIGNOFF_RECORD ?= --record
+
 signoff: final
 	@status=0; \
+	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
-	$(SIGNOFF) run signoff/aaf.toml || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(SIGNOFF) run signoff/aaf.toml $(SIGNOFF_RECORD) || status=1; \
 	exit $$status

@@ -93,3 +93,16 @@ reason = "Gray-coded pointers of the map FIFO, two flops on map_clk and three on
 scheme = "qualified"
 from   = ["u_map_fifo.storage"]
 reason = "map FIFO words, written on map_clk and read on clk only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make views writes them from the routed database; the committed copies go
+# to the channel's integration and must equal the ones just built.
+[[rebuilt]]
+committed = "views/aaf.lef"
+built     = "build/views/aaf.lef"
+
+[[rebuilt]]
+committed = "views/aaf_*.lib"
+built     = "build/views/aaf_*.lib"
