@@ -202,31 +202,59 @@ File                     Content                                             Com
 ``aaf_SS.lib``           model at SS, slow grade                             yes
 ``aaf_TT.lib``           model at TT, typical grade                          yes
 ``aaf_FF.lib``           model at FF, fast grade                             yes
-``spef/aaf_*.spef``      parasitics for each corner                          no
+``spef/aaf_*.spef``      parasitics, one extraction linked for each corner   no
 ``sdc/aaf_func.sdc``     functional mode, the grade written in               no
 ``sdc/aaf_shift.sdc``    shift mode, the grade written in                    no
 ``clock_layers.rpt``     routed layers of each clock net above the leaves    no
 =======================  ==================================================  =========
 
 Each model comes from a session with its corner alone, in the functional
-mode, from the sign-off's SDC with the grade's derates and on-chip
-variation, but with no driving cell on the clock ports. The parasitics are
-those that the newest sign-off run of the same DEF extracted
-(``spef/source.txt`` names it), or, failing one, an extraction by the router
-with the platform's rules. One rule set serves all three corners, as in the
-sign-off. The model writer leaves the derates out of its clock-to-output
-arcs, so those tables are timed again at each of their points with the
-grade in force. Early delays stand in the timing groups that carry an
-``sdf_cond``, late ones in the others.
+mode, from the sign-off SDC with the grade's derates and on-chip variation,
+but with no driving cell on the clock ports. The parasitics are always the
+router's extraction of the routed database with the platform's RC rules, as
+in the flow. The views built from a clean checkout therefore equal those
+built in a work tree that holds sign-off runs. As in the sign-off, which has
+a single RC corner, one SPEF serves SS, TT and FF. The sign-off extracts
+with its own tool, which gave about 7% less net capacitance than the router
+on run 16, and the port figures on the two extractions differ by up to 7 ps
+at SS.
+
+The model writer leaves the derates out of its clock-to-output arcs, so
+those tables are timed again at each of their points with the grade in
+force. Early delays stand in the timing groups that carry an ``sdf_cond``,
+late ones in the others.
+
+The setup and hold tables are timed again as well, with a ramp at the pin
+at each index point. The slew that the sign-off driver gives at the port is
+added to each table as a data slew point of its own, and the table states
+its index. A ramp reaches the far end of a long port net up to 2 ps sooner
+than a driver of the same slew does. Every value of a table is therefore
+moved by the difference that the sign-off driver makes at its own slew.
+Ports bounded by a path delay alone keep the writer's tables.
 
 ``make check-views`` compares the views with the layout. ``lef_check``
 compares pins (name, layer, position, edge) and the outline with the DEF.
 ``liberty_check`` times every port on the routed database at each corner,
-from the sign-off's driver and with its load, and compares every setup,
-hold and clock-to-output figure with the model, within 1 ps. The resets
-and ``scan_in[0]`` (whose chain starts on ``map_clk``) are bounded by path
-delays alone, which a model cannot hold, so they are listed and not
-compared. The model gives them setup arcs against the clock pin.
+from the sign-off driver and with its load, on the same SPEF as the model,
+and compares every setup, hold and clock-to-output figure with the model,
+within 1 ps. The resets and ``scan_in[0]`` (whose chain starts on
+``map_clk``) are bounded by path delays alone, which a model cannot hold, so
+they are listed and not compared. The model gives them setup arcs against
+the clock pin. The results on the run 16 layout are given in the following
+table.
+
+======  =======  ===========  ==============================================
+Corner  Figures  Largest gap  Where
+======  =======  ===========  ==============================================
+SS      392      -0.48 ps     clock-to-output, ``s_axis_tready`` rising
+TT      392      -0.36 ps     clock-to-output, ``m_axis_tdata[4]`` rising
+FF      392      -0.28 ps     clock-to-output, ``m_axis_tdata[6]`` rising
+======  =======  ===========  ==============================================
+
+Every setup and hold figure is within 0.01 ps. With a BUFx2_ASAP7_75t_L or
+a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
+slews of 14 to 65 ps at SS, the setup and hold figures stayed within 0.33 ps
+of the model.
 
 10  Open items
 ==============
@@ -243,8 +271,4 @@ DRC                  334 markers of two rules at the grid's via stacks between
                      M5 and M8
 Clock layers         23 of 247 clock nets above the leaves have under 90% of
                      their length on M6-M7 (``clock_layers.rpt``)
-Liberty at SS        4 of 392 setup figures (``s_axis_tdata[2]``,
-                     ``scan_in[7]``) are 1.03 to 1.14 ps more pessimistic in
-                     the model than in the routed timing, and the check fails
-                     there. TT (1.00 ps) and FF (0.73 ps) pass.
 ===================  ============================================================

@@ -59,30 +59,17 @@ views-sdc:
 # ==============================================================================
 # Parasitics
 # ==============================================================================
-# The newest sign-off run of this very DEF lends its extraction, one file a
-# corner. Without one, the router extracts with the platform's rules.
+# The router extracts the routed database with the platform's rules, as the
+# flow does, to keep the views independent of any sign-off run in build/.
+# One file serves every corner, as sign-off has a single RC corner.
 views-spef: views-src
-	@mkdir -p $(VIEWS_DIR)/spef
+	@mkdir -p $(VIEWS_DIR)/spef $(VIEWS_LOG)
 	@rm -f $(VIEWS_DIR)/spef/*
-	@digest=$$(sha256sum $(VIEWS_SRC)/final.def | cut -d' ' -f1); \
-	run=""; \
-	for report in $$(ls -t build/signoff/*/report.json 2>/dev/null); do \
-	  folder=$$(dirname $$report); \
-	  grep -q "$$digest" $$report || continue; \
-	  ready=1; for corner in $(VIEWS_CORNERS); do [ -f $$folder/parasitics/$$corner.spef ] || ready=0; done; \
-	  [ $$ready = 1 ] && { run=$$folder; break; }; \
-	done; \
-	if [ -n "$$run" ]; then \
-	  for corner in $(VIEWS_CORNERS); do cp $$run/parasitics/$$corner.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done; \
-	  echo "parasitics of the sign-off run $$run" | tee $(VIEWS_DIR)/spef/source.txt; \
-	else \
-	  VIEWS_DB=$(VIEWS_SRC)/12_eco.odb VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
-	    $(VIEWS_RUN) flow/views_extract.tcl > $(VIEWS_LOG)/extract.log 2>&1 \
-	    || { tail -20 $(VIEWS_LOG)/extract.log; echo "FAIL views: extraction"; exit 1; }; \
-	  for corner in $(VIEWS_CORNERS); do ln -f $(VIEWS_DIR)/spef/aaf.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done; \
-	  rm $(VIEWS_DIR)/spef/aaf.spef; \
-	  echo "parasitics extracted by flow/views_extract.tcl, no sign-off run of this DEF" | tee $(VIEWS_DIR)/spef/source.txt; \
-	fi
+	VIEWS_DB=$(VIEWS_SRC)/12_eco.odb VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
+	  $(VIEWS_RUN) flow/views_extract.tcl > $(VIEWS_LOG)/extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/extract.log; echo "FAIL views: extraction"; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do ln -f $(VIEWS_DIR)/spef/aaf.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done
+	@rm $(VIEWS_DIR)/spef/aaf.spef
 
 # ==============================================================================
 # Layout views
@@ -107,13 +94,22 @@ views-clock-layers: views-src
 # ==============================================================================
 # Timing models
 # ==============================================================================
+# The input ports' slews and checks under the sign-off driver come first,
+# from a session of their own, because the model's session cannot take the
+# driving cell off again.
 define views_model
 views-model-$(1): views-src views-sdc views-spef
+	@mkdir -p $(VIEWS_DIR)/ports
 	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_SRC)/12_eco.odb \
 	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
-	  VIEWS_MODEL=$(VIEWS_DIR)/aaf_$(1).lib $$(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/model_$(1).log 2>&1 \
+	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv $$(VIEWS_RUN) flow/views_ports.tcl > $(VIEWS_LOG)/ports_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_LOG)/ports_$(1).log; echo "FAIL views: port checks at $(1)"; exit 1; }
+	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_SRC)/12_eco.odb \
+	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
+	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv VIEWS_MODEL=$(VIEWS_DIR)/aaf_$(1).lib \
+	  $$(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/model_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/model_$(1).log; echo "FAIL views: model at $(1)"; exit 1; }
-	@grep -h '^worst slack' $(VIEWS_LOG)/model_$(1).log | sed 's/^/$(1) /'
+	@grep -h '^worst slack\|^driver offsets' $(VIEWS_LOG)/model_$(1).log | sed 's/^/$(1) /'
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# views_extract.tcl  Parasitics of the routed block, when sign-off has none
+# views_extract.tcl  Parasitics of the routed block for the views
 # ------------------------------------------------------------------------------
 
 set_thread_count $::env(NUM_CORES)

@@ -24,6 +24,11 @@ read_spef $::env(VIEWS_SPEF)
 # ==============================================================================
 # Constraints as sign-off reads them
 # ==============================================================================
+# The data ports' driving cell is left out of this session, because it hides
+# set_input_transition on its port and cannot be taken off again. The model
+# writer gives the same output without it.
+proc set_driving_cell {args} {}
+
 # The role picks this corner's grade. The port budgets count from the tree's
 # mean arrival, so the tree counts as built.
 set ::SIGNOFF_ROLE $::env(VIEWS_ROLE)
@@ -59,6 +64,8 @@ proc index_values {line} {
 set templates {}
 lassign {"" 0 "" "" max} pin output type clock side
 set tables {}
+set checks {}
+set shapes {}
 set clock_slews {}
 set passes {}
 for {set at 0} {$at < [llength $lines]} {incr at} {
@@ -88,6 +95,10 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
       dict set passes $pin $loads [dict size [expr {[dict exists $passes $pin] ? [dict get $passes $pin] : {}}]]
     }
     lappend tables [list $at $pin $clock $edge $side $loads $slews [dict get $passes $pin $loads]]
+    dict set shapes $at [list $slews $loads 0]
+  } elseif {!$output && $type in {setup_rising hold_rising}
+            && [regexp {(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
+    lappend checks [list $at $pin $clock $edge [dict get {setup_rising setup hold_rising hold} $type] $template]
   }
 }
 
@@ -138,7 +149,108 @@ for {set round 0} {$round < $rounds} {incr round} {
   }
 }
 
-# Values go in by rows of clock slew, as the tables hold them
+# ==============================================================================
+# Setup and hold tables on the sign-off driver
+# ==============================================================================
+# Each setup and hold table is timed again with a ramp at the pin at each of
+# its points, the port's slew under the sign-off driver (views_ports.tcl)
+# added as a data slew point. A ramp reaches the far end of a long port net
+# up to 2 ps sooner than a driver of the same slew, and the writer's own
+# tables missed the driven ports by up to 1.1 ps at SS. Every value therefore
+# moves by the difference that the driver makes at its own slew. Ports
+# bounded by a path delay alone keep the writer's tables.
+set driven {}
+set ports [open $::env(VIEWS_PORTS)]
+foreach line [split [read $ports] \n] {
+  if {$line eq "" || [string match #* $line]} continue
+  lassign [split $line \t] port clock kind edge slew figure
+  dict set driven [list $port $clock $kind $edge] [list $slew $figure]
+}
+close $ports
+
+proc port_check {port clock edge side} {
+  set worst ""
+  foreach end [sta::find_timing_paths -${edge}_from [get_ports $port] -path_delay $side \
+                 -group_path_count 20 -endpoint_path_count 1] {
+    if {![$end is_check] || [$end is_path_delay] || [get_name [$end target_clk]] ne $clock} continue
+    set data [expr {[$end data_arrival_time] - [[lindex [$end points] 0] arrival]}]
+    if {$side eq "max"} {
+      set figure [expr {1e12 * ($data - [$end target_clk_delay] + [$end margin])}]
+    } else {
+      set figure [expr {1e12 * ([$end target_clk_delay] - $data + [$end margin])}]
+    }
+    if {$worst eq "" || $figure > $worst} {
+      set worst $figure
+    }
+  }
+  if {$worst eq ""} {
+    error "no check from $port to $clock"
+  }
+  return $worst
+}
+
+set retimed {}
+set check_slews {}
+foreach check $checks {
+  lassign $check at port clock edge kind template
+  if {![dict exists $driven [list $port $clock $kind $edge]]} continue
+  lassign [dict get $driven [list $port $clock $kind $edge]] slew figure
+  set slews [dict get $templates $template 1]
+  set points [lsort -real -unique [concat [dict get $templates $template 2] $slew]]
+  dict lappend check_slews $clock {*}$slews
+  lappend retimed [list $at $port $clock $edge [dict get {setup max hold min} $kind] $slews $points $slew $figure]
+  dict set shapes $at [list $slews $points 1]
+}
+dict for {clock slews} $check_slews {
+  dict set check_slews $clock [lsort -real -unique $slews]
+}
+
+set ramps {}
+set steps [tcl::mathfunc::max 0 {*}[lmap {clock slews} $check_slews {llength $slews}]]
+set columns [tcl::mathfunc::max 0 {*}[lmap table $retimed {llength [lindex $table 6]}]]
+for {set step 0} {$step < $steps} {incr step} {
+  set slew_now {}
+  dict for {clock slews} $check_slews {
+    dict set slew_now $clock [lindex $slews [expr {min($step, [llength $slews] - 1)}]]
+    set_input_transition [dict get $slew_now $clock] [get_ports $clock]
+  }
+  for {set column 0} {$column < $columns} {incr column} {
+    foreach table $retimed {
+      lassign $table at port clock edge side slews points
+      set_input_transition -$edge -$side [lindex $points [expr {min($column, [llength $points] - 1)}]] \
+        [get_ports $port]
+    }
+    foreach table $retimed {
+      lassign $table at port clock edge side slews points
+      set now [dict get $slew_now $clock]
+      if {[lsearch -real $slews $now] < 0 || $column >= [llength $points]} continue
+      if {$step > 0 && $now == [lindex [dict get $check_slews $clock] $step-1]} continue
+      dict lappend ramps $at [port_check $port $clock $edge $side]
+    }
+  }
+}
+
+# The driver's figure is taken with the clock port undriven, at the row of
+# zero clock slew
+set offsets {}
+foreach table $retimed {
+  lassign $table at port clock edge side slews points slew figure
+  set row [lsearch -real $slews 0]
+  if {$row < 0} {
+    error "no zero clock slew in the table of $port against $clock"
+  }
+  set ramp [lindex [dict get $ramps $at] [expr {$row * [llength $points] + [lsearch -real $points $slew]}]]
+  set offset [expr {$figure - $ramp}]
+  lappend offsets $offset
+  dict set figures $at [lmap value [dict get $ramps $at] {format %.2f [expr {$value + $offset}]}]
+}
+if {[llength $offsets]} {
+  puts [format "driver offsets %.2f to %.2f ps over %d of %d setup and hold tables" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $retimed] [llength $checks]]
+}
+
+# Values go in by rows of clock slew, as the tables hold them. A retimed
+# setup or hold table states its own index.
 set patched {}
 set skip 0
 for {set at 0} {$at < [llength $lines]} {incr at} {
@@ -152,10 +264,13 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
   lappend patched $line
   if {[dict exists $figures $at]} {
     set values [dict get $figures $at]
-    set table [lsearch -inline -index 0 $tables $at]
-    set width [llength [lindex $table 5]]
+    lassign [dict get $shapes $at] slews points stated
+    if {$stated} {
+      lappend patched " index_1(\"[join $slews ,]\");" " index_2(\"[join $points ,]\");"
+    }
+    set width [llength $points]
     set rows {}
-    for {set row 0} {$row < [llength [lindex $table 6]]} {incr row} {
+    for {set row 0} {$row < [llength $slews]} {incr row} {
       lappend rows "\"[join [lrange $values [expr {$row * $width}] [expr {($row + 1) * $width - 1}]] ,]\""
     }
     lappend patched " values([join $rows ",\\\n "]);"

@@ -113,6 +113,22 @@ def test_table_lookup(points, expected):
     assert tables["rise_constraint"].lookup(**points) == pytest.approx(expected)
 
 
+def test_table_states_its_own_index():
+    model = liberty_check.Model(open(case("good_views.lib")).read())
+    tables = model.arcs[("din", "clk", "hold_rising")][0]
+    lookup = tables["rise_constraint"].lookup
+    assert lookup(related_pin_transition=0.0, constrained_pin_transition=15.0) == pytest.approx(18.5)
+
+
+def test_liberty_check_fails_on_an_index_that_does_not_fit(tmp_path):
+    model = tmp_path / "short_index.lib"
+    text = open(case("good_views.lib")).read().replace('index_2("0,10,20,40")', 'index_2("0,20,40")', 1)
+    model.write_text(text)
+    result = run("liberty_check.py", model, case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    assert result.returncode != 0
+    assert "table has 8 values for 6 index points" in verdict(result, "liberty_check")
+
+
 def test_liberty_reader_refuses_a_broken_file():
     with pytest.raises(liberty_check.LibertyError):
         liberty_check.parse("library (x) { cell (y) { area : 1 ; ")

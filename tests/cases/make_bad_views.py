@@ -145,12 +145,16 @@ library (aaf_SS) {
         related_pin : "clk";
         timing_type : hold_rising;
         rise_constraint(check_2d) {
- values("20,18,16",\\
- "30,28,26");
+ index_1("0,40");
+ index_2("0,10,20,40");
+ values("20,19,18,16",\\
+ "30,29,28,26");
         }
         fall_constraint(check_2d) {
- values("22,20,18",\\
- "32,30,28");
+ index_1("0,40");
+ index_2("0,10,20,40");
+ values("22,21,20,18",\\
+ "32,31,30,28");
         }
       }
     }
