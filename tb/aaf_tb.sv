@@ -446,11 +446,17 @@ module aaf_tb;
   // pipeline-empty condition fails.
   localparam int TURNAROUND_LIMIT = 6;
 
+  // A beat held behind a draining frame waits for four calm clocks in a row
+  // after the last output beat leaves. The bound is that wait as built, so
+  // that a shorter settle count fails.
+  localparam int SETTLE_MINIMUM = 6;
+
   bit     turnaround_check;
   bit     config_pending;
   longint config_cycle;
   longint output_cycle;
   int     worst_turnaround;
+  int     least_settle;
 
   always @(posedge clk) begin
     longint since;
@@ -467,6 +473,13 @@ module aaf_tb;
         if (cycle - since > longint'(TURNAROUND_LIMIT))
           fail($sformatf("beat after a configuration beat taken %0d clocks after the pipeline emptied, limit %0d",
                          cycle - since, TURNAROUND_LIMIT));
+        if (output_cycle > config_cycle) begin
+          if (cycle - output_cycle < least_settle)
+            least_settle = int'(cycle - output_cycle);
+          if (cycle - output_cycle < longint'(SETTLE_MINIMUM))
+            fail($sformatf("beat after a configuration beat taken %0d clocks after the last output beat, at least %0d",
+                           cycle - output_cycle, SETTLE_MINIMUM));
+        end
       end
       config_pending = s_axis_tdata[23];
       config_cycle = cycle;
@@ -525,6 +538,81 @@ module aaf_tb;
         ref_model.map_beat(int'(map_tdata), int'(map_tid), map_tuser, map_tlast);
       end
     end
+  end
+
+  // ==========================================================================
+  // Map FIFO write crossing
+  // ==========================================================================
+
+  // A map beat is written into the FIFO on the map_clk edge after the port
+  // takes it, and is seen on clk after the third clk edge that follows the
+  // write. While a frame waits at a line start for its first two map rows,
+  // the input resumes a fixed number of clocks after the end of row 1 is seen.
+  // A write within 5 ps of a clk edge is not judged, because the order of the
+  // two edges is then the simulator's choice.
+  localparam int  MAP_RESUME_CLOCKS = 24;
+  localparam real EDGE_MARGIN_NS    = 0.005;
+
+  bit      resume_check;
+  int      resume_rows;
+  int      resume_count;
+  bit      row_end_taken;
+  bit      row_end_written;
+  bit      row_end_seen;
+  bit      row_end_clear;
+  realtime row_end_write_time;
+  realtime clk_edge_time;
+  int      row_end_edges;
+  longint  row_end_cycle;
+  bit      previous_ready;
+
+  always @(posedge map_clk) begin
+    if (row_end_taken) begin
+      row_end_taken = 0;
+      row_end_written = 1;
+      row_end_write_time = $realtime;
+      row_end_clear = ($realtime - clk_edge_time) >= EDGE_MARGIN_NS;
+      row_end_edges = 0;
+    end
+
+    if (resume_check && map_rst_n && map_tvalid && map_tready) begin
+      if (map_tuser)
+        resume_rows = 0;
+      if (map_tlast) begin
+        resume_rows++;
+        row_end_taken = (resume_rows == 2);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    longint delay;
+
+    if (row_end_written) begin
+      if ($realtime - row_end_write_time < EDGE_MARGIN_NS)
+        row_end_clear = 0;
+      row_end_edges++;
+      if (row_end_edges == 3) begin
+        row_end_written = 0;
+        row_end_seen = 1;
+        row_end_cycle = cycle;
+      end
+    end
+    clk_edge_time = $realtime;
+
+    // First rise of the input's ready after the row end is seen
+    if (resume_check && row_end_seen && s_axis_tready && !previous_ready) begin
+      row_end_seen = 0;
+      delay = cycle - row_end_cycle;
+      if (row_end_clear) begin
+        resume_count++;
+        note($sformatf("input resumed %0d clocks after the map row end was seen", delay));
+        if (delay != longint'(MAP_RESUME_CLOCKS))
+          fail($sformatf("input resumed %0d clocks after the third clk edge behind the map row end's write, expected %0d",
+                         delay, MAP_RESUME_CLOCKS));
+      end
+    end
+    previous_ready = s_axis_tready;
   end
 
   // ==========================================================================
@@ -1472,6 +1560,20 @@ module aaf_tb;
     join_none
     send_frame(7, 32, 144, PATTERN_RANDOM);
     wait_frames_done();
+
+    // Frames that wait at their fifth line for a late map, each with the map
+    // clock at another phase to clk
+    set_geometry(16, 16);
+    for (int n = 0; n < 8; n++) begin
+      send_frame(n, 16, 16, PATTERN_RANDOM);
+      wait_clocks(200 + 3 * n);
+      resume_check = 1;
+      send_map(n, 16, 16, FIELD_RANDOM);
+      wait_frames_done();
+      resume_check = 0;
+    end
+    if (resume_count < 4)
+      fail($sformatf("input resumed after a late map row in only %0d frames", resume_count));
   endtask
 
   // Restores geometry and kernel after a core reset; the kernel memories keep their words
@@ -1593,7 +1695,8 @@ module aaf_tb;
     end
     map_gap_percent = 0;
     turnaround_check = 0;
-    note($sformatf("worst configuration turnaround %0d clocks", worst_turnaround));
+    note($sformatf("configuration turnaround at most %0d clocks, settle after the last output at least %0d",
+                   worst_turnaround, least_settle));
   endtask
 
   task automatic test_map_reset();
@@ -1836,7 +1939,8 @@ module aaf_tb;
     send_frame(number++, 16, 16, PATTERN_RANDOM);
     wait_frames_done();
     turnaround_check = 0;
-    note($sformatf("worst configuration turnaround %0d clocks", worst_turnaround));
+    note($sformatf("configuration turnaround at most %0d clocks, settle after the last output at least %0d",
+                   worst_turnaround, least_settle));
   endtask
 
   // Random mix of geometry, kernels, line faults, gaps and back-pressure
@@ -1917,6 +2021,16 @@ module aaf_tb;
     config_cycle = 0;
     output_cycle = 0;
     worst_turnaround = 0;
+    least_settle = 1000;
+    resume_check = 0;
+    resume_rows = 0;
+    resume_count = 0;
+    row_end_taken = 0;
+    row_end_written = 0;
+    row_end_seen = 0;
+    row_end_clear = 0;
+    clk_edge_time = 0;
+    previous_ready = 0;
     previous_stalled = 0;
     video_flush = 0;
     video_hold = 0;
