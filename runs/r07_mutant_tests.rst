@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------------------
-.. r06_mutant_tests.rst  Testbench checks for the surviving mutants
+.. r07_mutant_tests.rst  Testbench checks for the surviving mutants
 .. ----------------------------------------------------------------------------
 
 ###############################################################################
