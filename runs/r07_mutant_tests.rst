@@ -3,7 +3,7 @@
 .. ----------------------------------------------------------------------------
 
 ###############################################################################
-Run 17: testbench checks for the surviving mutants
+Run 20: testbench checks for the surviving mutants
 ###############################################################################
 
 The first sign-off left five mutants that the testbench did not catch. Two
