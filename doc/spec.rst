@@ -689,32 +689,67 @@ memories below them.
 
 The grid is made of the layers in the following table. M6 and M7 carry no
 straps, only via stacks, to keep them for the clock trunk and the channel
-escapes. The M5 straps also meet the memories' M4 supply stripes and are
-kept out of the line-store channels.
+escapes. The core M5 straps also meet the line-store memories' M4 supply
+stripes and are kept out of the line-store channels. The kernel and map
+memories have grids of their own, which the core grid's M5 and M8 straps
+leave.
 
-======  ===================================  ==========  ==========
-Layer   Use                                  Width (um)  Pitch (um)
-======  ===================================  ==========  ==========
-M1, M2  rails along the rows                 0.018       0.27
-M5      straps                               0.12        5.4
-M8, M9  mesh, supply pins on M9              1.6         21.6
-======  ===================================  ==========  ==========
+======  ===========================================  ==========  ==========
+Layer   Use                                          Width (um)  Pitch (um)
+======  ===========================================  ==========  ==========
+M1, M2  rails along the rows                         0.018       0.27
+M5      core straps                                  0.12        5.4
+M5      straps over kernel and map memories          0.12        1.08
+M8      core mesh                                    1.6         21.6
+M8      one pair over each kernel memory             1.2         6.096
+M9      mesh and supply pins                         1.6         21.6
+======  ===========================================  ==========  ==========
 
-The static IR drop is judged with fixed macro powers. At 0.63 V a 3% drop is
-18.9 mV per rail, and the following table gives each macro's current and the
-supply resistance at which that macro alone would use the whole budget.
+The sign-off analysis feeds each rail at 0.70 V from the M9 straps and judges
+3% of it, 21 mV a rail. On the workload it takes 196 mW from the block, 280
+mA a rail. Its power analysis gives the split in the following table, with
+the current density that each part puts on the grid (run 18).
 
-==================  ============  ============  ==============  ===========
-Macro               Power (mW)    Count         Current (mA)    R max (ohm)
-==================  ============  ============  ==============  ===========
-fakeram7_256x256    8.0           10            12.7            1.49
-fakeram7_64x28      1.5           8             2.38            7.9
-fakeram7_256x32     1.0           3             1.59            11.9
-==================  ============  ============  ==============  ===========
+==================  =====  ============  ============  ===============
+Part                Count  Power (mW)    Current (mA)  Density (uA/um2)
+==================  =====  ============  ============  ===============
+standard cells             34.8          50            1.1
+fakeram7_256x256    10     11.2 each     16.0 each     5.7
+fakeram7_256x32     3      4.1 each      5.8 each      17
+fakeram7_64x28      8      4.6 each      6.6 each      74
+==================  =====  ============  ============  ===============
 
-The macros draw 95 mW (151 mA) in all, and a line-store row of five draws
-63.5 mA through the straps of its own half. Standard-cell power comes from
-the workload's activity and is added in the sign-off analysis.
+The core grid is sized for the logic and the line store. An M5 strap has
+3.9 ohm/um (0.463 ohm a square at 0.12 um). Each strap of a rail collects a
+5.4 um column between the M8 straps of its rail, 21.6 um apart. Over the line
+store, the densest part that the core grid carries, that is 0.67 mA, which
+drops I R / 8 = 7 mV in the middle of the strap. A via stack from M5 to M8
+has eight cuts a level (V5 11.8 ohm, V6 and V7 8.2 ohm a cut, 3.5 ohm for the
+stack) and adds about 1 mV, and the M8 strap (0.25 ohm/um) about 1 mV on its
+way of at most 10.8 um to an M9 strap of its rail. The line store therefore
+drops about 9 mV (1.3%) and the logic far less.
+
+A kernel memory draws 13 times the line store's density, and the eight of
+them stand in one column at the east edge. Fed by the core grid alone, three
+straps a rail carried up to three memories over 10 um to the M8 straps, and
+the column dropped 73 mV (run 16). Each kernel memory therefore has its own
+M8 pair, 1.2 um wide and 1.0 um apart (the least M8 spacing beside a long
+edge), which crosses the M9 straps of both rails above the column, and M5
+straps at 1.08 um a rail that join its eight M4 stripes a rail to it. Its
+6.6 mA then meets about 4 ohm on the way of up to 12 um along M8 to the M9
+strap, 13 mV at the far end, and about 1 ohm in the straps and stacks. The
+M8 pair is as wide as the memory's 6 um height allows with the spacing
+to its neighbours, so the kernel column stays the worst point of the block,
+at about 2.5%. A map memory is only 8.36 um wide, so the core straps cross it
+once or twice a rail. It gets the same 1.08 um M5 straps, joined to the core
+grid's M8 straps above it.
+
+A via stack from M5 to M8 holds eight rows of cuts at 78 nm. Its M6 piece
+then spans 578 nm across the direction of M6, inside the layer's 640 nm
+limit, and the V6 and V7 arrays have the same count and line up, so that the
+M7 piece, which encloses the V6 cuts by 11 nm at each end, encloses the V7
+cuts as well. With the full 1.6 um of the M8 strap in cuts, the M6 piece was
+1.5 um tall and the end cuts of V7 met the edge of M7 (run 16).
 
 7.6  Placement results
 ----------------------

@@ -42,6 +42,14 @@ export IO_PLACER_V               = M5
 export MAKE_TRACKS               = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # ==============================================================================
+# Power grid
+# ==============================================================================
+# Rows of cuts in an M5-to-M8 via stack, and the M5 strap pitch over the
+# kernel and map memories (doc/spec.rst, power grid)
+export PDN_STACK_ROWS            = 8
+export PDN_KERNEL_M5_PITCH       = 1.08
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 export SCAN_CHAINS               = 8

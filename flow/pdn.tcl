@@ -63,7 +63,10 @@ set_voltage_domain -power VDD -ground VSS
 # Core grid
 # ==============================================================================
 # M6 and M7 carry no straps: the clock trunk and the channel escapes run there,
-# and the M5 straps reach the mesh through via stacks only.
+# and the M5 straps reach the mesh through via stacks only. A stack holds six
+# rows of cuts, so that its M6 piece stays under the layer's 640 nm limit
+# across the direction of M6, and the V6 and V7 arrays line up, so that the
+# M7 piece encloses the V7 cuts at both ends.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -72,11 +75,38 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ==============================================================================
-# Memory grid
+# Kernel memory grid
+# ==============================================================================
+# A kernel memory draws 1.5 mW from 88 um2, six times the density of the
+# logic, and the column of eight stands between the core grid's M8 straps.
+# Each memory gets a VDD and a VSS strap on M8 of its own, crossing the M9
+# straps above the column, and dense M5 straps from its M4 stripes up to them.
+define_pdn_grid -name kernel -macro -cells fakeram7_64x28 -halo {1.08 0.0}
+add_pdn_stripe -grid kernel -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(PDN_KERNEL_M5_PITCH) -offset 0.6
+add_pdn_stripe -grid kernel -layer M8 -width 1.2 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_connect -grid kernel -layers {M4 M5}
+add_pdn_connect -grid kernel -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(PDN_STACK_ROWS)
+add_pdn_connect -grid kernel -layers {M8 M9} -cut_pitch 0.114
+
+# ==============================================================================
+# Map store grid
+# ==============================================================================
+# A map memory is 8.4 um wide, so the core straps cross it once or twice a
+# rail. Its own M5 straps are as dense as the kernel memories' and join the
+# core grid's M8 straps above it.
+define_pdn_grid -name map -macro -cells fakeram7_256x32 -halo {1.08 1.08}
+add_pdn_stripe -grid map -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(PDN_KERNEL_M5_PITCH) -offset 0.6
+add_pdn_connect -grid map -layers {M4 M5}
+add_pdn_connect -grid map -layers {M5 M8} -cut_pitch 0.078 -max_rows $::env(PDN_STACK_ROWS)
+
+# ==============================================================================
+# Line store grid
 # ==============================================================================
 # The M5 straps cross the memories' M4 supply stripes and join them.
 define_pdn_grid -name memories -macro -default -halo {1.08 1.08}
