@@ -122,6 +122,157 @@ foreach inst $trunk_cells {
 }
 
 # ==============================================================================
+# Short nets above the leaves
+# ==============================================================================
+# The tree builder puts the first buffer of a gated tree right beside its
+# gate, repeats its own top levels with a buffer beside a buffer, and drives
+# a cluster of gates from a buffer in their midst. Such a net is a few um of
+# pin access below M6 and cannot meet the trunk layer rule, so no two tree
+# cells are left within the distance below across a net above the leaves.
+# The buffer behind a clock gate is taken out and the gate drives its loads.
+# Any other buffer whose loads all lie that close moves halfway to its own
+# driver, and the one load of a trunk cell halfway to its loads, so that the
+# tree keeps its cells and the balance the tree builder gave it.
+proc tree_cell {inst kind} {
+  if {[regexp {^clk_(root|tap)} [$inst getName]]} {
+    return 0
+  }
+  string match $kind* [[$inst getMaster] getName]
+}
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "OUTPUT" && [[$term getMTerm] getSigType] eq "SIGNAL"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+proc distance {first second} {
+  lassign [place_location $first] x1 y1
+  lassign [place_location $second] x2 y2
+  expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# The trunk cells are dont_touch, so their pins move with that lifted
+proc move_loads {from to} {
+  foreach term [$from getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $term disconnect
+    $term connect $to
+    $inst setDoNotTouch $fixed
+  }
+}
+
+# Nets of the clock trees, from the clock ports through buffers and gates
+proc clock_nets {} {
+  global block
+  set found {}
+  set front {}
+  foreach port {clk map_clk} {
+    lappend front [[$block findBTerm $port] getNet]
+  }
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend found $net
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} continue
+      set next [[output_term $inst] getNet]
+      if {$next ne "NULL" && $next ni $found && $next ni $front} {
+        lappend front $next
+      }
+    }
+  }
+  return $found
+}
+
+# One change a sweep, so that no handle is used after its net is destroyed
+set shortest $::env(CTS_SHORTEST_NET)
+set removed 0
+set moved {}
+while {$removed < 1000} {
+  set changes 0
+  foreach net [clock_nets] {
+    set driver [driver_of $net]
+    if {$driver eq "" || (![tree_cell $driver BUF] && ![tree_cell $driver ICG])} continue
+    set loads {}
+    set clock_loads 0
+    set farthest 0.0
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set load [$term getInst]
+      lappend loads $load
+      if {[regexp {^(BUF|ICG)} [[$load getMaster] getName]]} {
+        incr clock_loads
+      }
+      set farthest [expr {max($farthest, [distance $driver $load])}]
+    }
+    if {$clock_loads == 0 || $farthest >= $shortest} continue
+
+    set load [lindex $loads 0]
+    if {[llength $loads] == 1 && [tree_cell $driver ICG] && [tree_cell $load BUF]} {
+      set far [[output_term $load] getNet]
+      move_loads $far $net
+      [$load findITerm A] disconnect
+      odb::dbInst_destroy $load
+      odb::dbNet_destroy $far
+      incr changes
+      break
+    }
+    if {[tree_cell $driver BUF] && $driver ni $moved} {
+      set parent [driver_of [[$driver findITerm A] getNet]]
+      if {$parent eq ""} continue
+      lassign [place_location $driver] x y
+      lassign [place_location $parent] target_x target_y
+      set mover $driver
+    } elseif {[llength $loads] == 1 && [tree_cell $load BUF] && $load ni $moved} {
+      set target_x 0.0
+      set target_y 0.0
+      set count 0
+      foreach term [[[output_term $load] getNet] getITerms] {
+        if {[$term getIoType] ne "INPUT"} continue
+        lassign [place_location [$term getInst]] sink_x sink_y
+        set target_x [expr {$target_x + $sink_x}]
+        set target_y [expr {$target_y + $sink_y}]
+        incr count
+      }
+      if {$count == 0} continue
+      set target_x [expr {$target_x / $count}]
+      set target_y [expr {$target_y / $count}]
+      lassign [place_location $load] x y
+      set mover $load
+    } else {
+      continue
+    }
+    $mover setLocation [expr {round(($x + $target_x) / 2 * $unit)}] \
+      [expr {round(($y + $target_y) / 2 * $unit)}]
+    lappend moved $mover
+    incr changes
+    break
+  }
+  incr removed $changes
+  if {$changes == 0} break
+}
+puts "Tree cells taken out of short nets or moved: $removed ([llength $moved] moved)"
+detailed_placement
+
+# ==============================================================================
 # Memory clock pins back on the tree
 # ==============================================================================
 # A memory clock pin loads 25 fF, as much as fifty flops, so each memory gets
