@@ -204,6 +204,7 @@ s2     as s1, chain ends kept                      1,706  86,476  not run
 d1     s1 and map_clk delayed by 8 BUFx2           984    85,729  +11.0 / +5.0
 d2     s2 and map_clk delayed by 8 BUFx2           982    85,718  +29.1 / +6.2
 d3     d2 as a change to cts.tcl and post_cts.tcl  968    85,683  not run [6]
+d4     d3 and idle repeaters taken out             997    84,181  not run [7]
 =====  ==========================================  =====  ======  ===============
 
 Notes on the table:
@@ -220,6 +221,8 @@ Notes on the table:
    insertion (map_clk 307.6 ps), and the clock layer check failed on 22
    short nets as in run 16 (233 of 255 pass, the eight delay nets at 90.1
    to 99.9%).
+7. Setup at the ECO's input +5.3 ps, against +22.1 ps in d3 and +17.1 ps
+   in v0.
 
 Grouping the chains by leaf takes the links across leaves from 9,922 to
 1,093 at the tree and removes 5,600 hold cells. The chains keep their flops,
@@ -235,6 +238,11 @@ repeaters from slew and load repair against 1,442 in run 16, 500 of them on
 flop outputs. Its 1,184 links across leaves are 20 um long on average, and
 the 11,830 within a leaf 5 um. Ordering the leaf groups by distance rather
 than by first appearance should win most of that back (not tried).
+
+Regrouping also leaves idle every repeater that drove scan inputs alone:
+d3 holds 1,320 of them without a load. Trial d4 takes them out right after
+the regrouping (1,515 at that point), which brings the routed block to
+84,181 cells, 7,367 under run 16.
 
 5  Proposed changes
 ===================
