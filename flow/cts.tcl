@@ -129,10 +129,11 @@ foreach inst $trunk_cells {
 # a cluster of gates from a buffer in their midst. Such a net is a few um of
 # pin access below M6 and cannot meet the trunk layer rule, so no two tree
 # cells are left within the distance below across a net above the leaves.
-# The buffer behind a clock gate is taken out and the gate drives its loads.
-# Any other buffer whose loads all lie that close moves halfway to its own
-# driver, and the one load of a trunk cell halfway to its loads, so that the
-# tree keeps its cells and the balance the tree builder gave it.
+# The buffer behind a clock gate is taken out where the gate can drive its
+# loads within the clock slew limit, and otherwise moves to the centre of its
+# loads, or halfway to the farthest one where the gate stands at that centre. Any other buffer whose loads all lie that close moves halfway to its
+# own driver, and the one load of a trunk cell halfway to its loads, so that
+# the tree keeps its cells and the balance it was built with.
 proc tree_cell {inst kind} {
   if {[regexp {^clk_(root|tap)} [$inst getName]]} {
     return 0
@@ -204,6 +205,7 @@ proc clock_nets {} {
 
 # One change a sweep, so that no handle is used after its net is destroyed
 set shortest $::env(CTS_SHORTEST_NET)
+set gate_loads $::env(CTS_GATE_LOADS)
 set removed 0
 set moved {}
 while {$removed < 1000} {
@@ -226,7 +228,8 @@ while {$removed < 1000} {
     if {$clock_loads == 0 || $farthest >= $shortest} continue
 
     set load [lindex $loads 0]
-    if {[llength $loads] == 1 && [tree_cell $driver ICG] && [tree_cell $load BUF]} {
+    set gate_buffer [expr {[llength $loads] == 1 && [tree_cell $driver ICG] && [tree_cell $load BUF]}]
+    if {$gate_buffer && [llength [[[output_term $load] getNet] getITerms]] <= $gate_loads + 1} {
       set far [[output_term $load] getNet]
       move_loads $far $net
       [$load findITerm A] disconnect
@@ -235,7 +238,8 @@ while {$removed < 1000} {
       incr changes
       break
     }
-    if {[tree_cell $driver BUF] && $driver ni $moved} {
+    set share 0.5
+    if {!$gate_buffer && [tree_cell $driver BUF] && $driver ni $moved} {
       set parent [driver_of [[$driver findITerm A] getNet]]
       if {$parent eq ""} continue
       lassign [place_location $driver] x y
@@ -257,11 +261,30 @@ while {$removed < 1000} {
       set target_y [expr {$target_y / $count}]
       lassign [place_location $load] x y
       set mover $load
+      if {$gate_buffer} {
+        set share 1.0
+        lassign [place_location $driver] gate_x gate_y
+        if {abs($target_x - $gate_x) + abs($target_y - $gate_y) < $shortest / 2} {
+          set farthest_load ""
+          set reach 0.0
+          foreach term [[[output_term $load] getNet] getITerms] {
+            if {[$term getIoType] ne "INPUT"} continue
+            set span [distance $driver [$term getInst]]
+            if {$span > $reach} {
+              set reach $span
+              set farthest_load [$term getInst]
+            }
+          }
+          lassign [place_location $farthest_load] far_x far_y
+          set target_x [expr {($gate_x + $far_x) / 2}]
+          set target_y [expr {($gate_y + $far_y) / 2}]
+        }
+      }
     } else {
       continue
     }
-    $mover setLocation [expr {round(($x + $target_x) / 2 * $unit)}] \
-      [expr {round(($y + $target_y) / 2 * $unit)}]
+    $mover setLocation [expr {round(($x + ($target_x - $x) * $share) * $unit)}] \
+      [expr {round(($y + ($target_y - $y) * $share) * $unit)}]
     lappend moved $mover
     incr changes
     break

@@ -21,6 +21,101 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ==============================================================================
+# Scan chains by clock leaf
+# ==============================================================================
+# The chains were stitched by location before the tree, so three links in
+# four join flops of different leaf buffers. Each such link sees the skew
+# and the derated clock path between the two leaves and needs a hold cell.
+# Within each chain the flops are grouped by leaf, the groups kept in chain
+# order, and the chain ends stay where they were.
+proc chain_next {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$net getName] in $seen} continue
+    lappend seen [$net getName]
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$term getMTerm] getName]
+      if {($pin eq "SI" && [string match SDF* $master]) || [string match DLL* $master]
+          || [string match scan_out_buffer_* [$inst getName]]} {
+        return $term
+      }
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "OUTPUT"} {
+        return ""
+      }
+    }
+  }
+  error "scan chain broken after [$net getName]"
+}
+
+set block [ord::get_db_block]
+set leaf_links 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net $head
+  set flops {}
+  while 1 {
+    set term [chain_next $net]
+    if {$term eq ""} break
+    set inst [$term getInst]
+    if {[string match scan_out_buffer_* [$inst getName]]} break
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set head [[$inst findITerm Q] getNet]
+      set net $head
+      set flops {}
+      continue
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set tail [[[[lindex $flops end] findITerm CLK] getNet] getName]
+  set order [concat {*}[dict values [dict remove $groups $tail]] [dict get $groups $tail]]
+
+  set net $head
+  foreach flop $order {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  incr leaf_links [expr {[dict size $groups] - 1}]
+}
+puts "Scan links across clock leaves  $leaf_links"
+
+# Repeaters that drove scan inputs alone are left without a load
+set idle 1
+set removed 0
+while {$idle} {
+  set idle 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set idle 1
+    }
+  }
+}
+puts "Repeaters left without a load   $removed removed"
+
+# ==============================================================================
 # Electrical and setup repair
 # ==============================================================================
 # Sign-off wants a buffer on every port that switches, and placement left
