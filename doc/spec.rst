@@ -72,7 +72,11 @@ both passes cover 2:1. Deeper compression arrives pre-decimated.
 The RTL was frozen at commit 9296c0f, with ``LUMA_TAPS`` at 9. The outline
 fixed with it is given in the following table, as the floorplan of that RTL
 builds it (core-relative notch corner). A later change to the RTL needs a
-reason from a report, a review or a failing test, named in its commit.
+reason from a report, a review or a failing test, named in its commit. One
+has been made since: commit 5de60d9 gives each reciprocal step its own
+register scope, because the sign-off's register match numbered the stage
+flops differently from synthesis (run 16). It changes no function and no
+outline.
 
 ==========================================  ==================================
 Item                                        Value
