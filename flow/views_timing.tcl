@@ -8,15 +8,7 @@ set_thread_count $::env(NUM_CORES)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEWS_CORNER)
 
-foreach vt $::env(ASAP7_USE_VT) {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    set pattern asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/$pattern]] 0]
-  }
-}
-foreach lib $::env(ADDITIONAL_LIBS) {
-  read_liberty $lib
-}
+source flow/corner_libs.tcl
 
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
