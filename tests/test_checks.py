@@ -101,6 +101,16 @@ def test_clock_tree_fails(tmp_path):
     assert skew > 80
 
 
+def test_clock_tree_fails_on_slew(tmp_path):
+    result = run_check("check-clock-tree", tmp_path, CHECKS_DB="tests/cases/bad_clock_tree.def",
+                       CLOCK_SDC="tests/cases/bad_clock_tree.sdc", MAX_CLOCK_SKEW_PS=100000,
+                       MAX_INSERTION_PS=100000, MAX_CLOCK_SLEW_PS=1)
+    assert result.returncode != 0
+    verdict(result.stdout, "clock_tree")
+    slew = [line for line in result.stdout.splitlines() if line.startswith("clock slew")]
+    assert len(slew) == 1 and " 0 over " not in slew[0], result.stdout
+
+
 def test_scan_shift_fails_on_one_chain(tmp_path):
     result = run_check("check-scan-shift", tmp_path, CHECKS_NETLIST="tests/cases/bad_scan_chain.v")
     assert result.returncode != 0

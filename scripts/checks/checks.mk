@@ -10,6 +10,7 @@ CHECKS_THREADS      = 4
 # ==============================================================================
 MAX_CLOCK_SKEW_PS   = 80
 MAX_INSERTION_PS    = 350
+MAX_CLOCK_SLEW_PS   = 60
 MIN_TRUNK_SHARE_PCT = 90
 MAX_SLVT_PCT        = 25
 
@@ -76,7 +77,8 @@ check-clock-tree: CHECK_NAME = clock_tree
 check-clock-tree: CHECK_COMMAND = CLOCK_DB=$(CHECKS_DB) CLOCK_SDC=$(CLOCK_SDC) \
   CLOCK_SPEF=$(CHECKS_SPEF) CLOCK_EXTRACTED=$(CHECKS_DIR)/$(CHECKS_NAME).spef \
   CLOCK_NAMES="$(CLOCK_NAMES)" CLOCK_MAX_SKEW=$(MAX_CLOCK_SKEW_PS) \
-  CLOCK_MAX_INSERTION=$(MAX_INSERTION_PS) $(PNR) scripts/checks/clock_tree.tcl
+  CLOCK_MAX_INSERTION=$(MAX_INSERTION_PS) CLOCK_MAX_SLEW=$(MAX_CLOCK_SLEW_PS) \
+  $(PNR) scripts/checks/clock_tree.tcl
 check-clock-tree:
 	$(JUDGE)
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# clock_tree.tcl  Clock skew and insertion delay at the slow corner
+# clock_tree.tcl  Clock skew, insertion and slew at the slow corner
 # ------------------------------------------------------------------------------
 
 set_thread_count $::env(NUM_CORES)
@@ -7,6 +7,7 @@ set platform $::env(PLATFORM_DIR)
 set database $::env(CLOCK_DB)
 set max_skew $::env(CLOCK_MAX_SKEW)
 set max_insertion $::env(CLOCK_MAX_INSERTION)
+set max_slew $::env(CLOCK_MAX_SLEW)
 
 proc fail {reason} {
   puts "FAIL clock_tree $reason"
@@ -184,10 +185,54 @@ if {$clock_count == 0} {
 }
 
 # ==============================================================================
+# Clock slew
+# ==============================================================================
+# Every pin of the clock networks, from the ports through buffers, inverters
+# and gates to the sinks. The grade's clock limit holds at every corner, and
+# the slow corner gives the slowest edges.
+set front [get_nets -of_objects [get_ports $::env(CLOCK_NAMES)]]
+set seen {}
+set worst_slew 0.0
+set worst_slew_pin ""
+set slow_pins 0
+set clock_pins 0
+while {[llength $front] > 0} {
+  set net [lindex $front 0]
+  set front [lrange $front 1 end]
+  foreach pin [get_pins -quiet -of_objects $net] {
+    incr clock_pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin [get_full_name $pin]
+    }
+    if {$slew > $max_slew} {
+      incr slow_pins
+    }
+    if {[get_property $pin direction] ne "input"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(BUF|INV|CKINV|ICG)} [get_property $cell ref_name]]} continue
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set next [get_nets -quiet -of_objects $output]
+      if {$next ne "" && [get_full_name $next] ni $seen} {
+        lappend seen [get_full_name $next]
+        lappend front $next
+      }
+    }
+  }
+}
+if {$clock_pins == 0} {
+  fail "no pin found on the clock networks"
+}
+puts [format "clock slew  %d pins, worst %.1f ps at %s, %d over %s ps" \
+  $clock_pins $worst_slew $worst_slew_pin $slow_pins $max_slew]
+
+# ==============================================================================
 # Verdict
 # ==============================================================================
-set passed [expr {$worst_skew <= $max_skew && $worst_insertion <= $max_insertion}]
+set passed [expr {$worst_skew <= $max_skew && $worst_insertion <= $max_insertion && $slow_pins == 0}]
 set marker [expr {$parasitics eq "extracted" || [string match "read*" $parasitics] ? "" : " (estimated parasitics)"}]
-puts [format "%s clock_tree skew %.1f ps (max %s), insertion %.1f ps (max %s)%s" \
-  [expr {$passed ? "PASS" : "FAIL"}] $worst_skew $max_skew $worst_insertion $max_insertion $marker]
+puts [format "%s clock_tree skew %.1f ps (max %s), insertion %.1f ps (max %s), slew %.1f ps (max %s)%s" \
+  [expr {$passed ? "PASS" : "FAIL"}] $worst_skew $max_skew $worst_insertion $max_insertion \
+  $worst_slew $max_slew $marker]
 exit [expr {$passed ? 0 : 1}]
