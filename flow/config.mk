@@ -82,10 +82,11 @@ export CTS_GATE_CELL             = ICGx5_ASAP7_75t_L
 export CTS_MAX_SKEW              = 40
 export CTS_MAX_SLEW              = 55
 export CTS_MEMORY_WINDOW         = 15
-# Tree cells closer than this across a net above the leaves are merged (um)
+# A memory clock pin loads 25 fF at the end of a long wire (span in um)
+export CTS_MEMORY_BUFFER         = BUFx24_ASAP7_75t_L
+export CTS_MEMORY_REPEAT_SPAN    = 60
+# Tree cells closer than this across a net above the leaves are moved apart (um)
 export CTS_SHORTEST_NET          = 10
-# Loads that an ICGx5 drives within the 60 ps clock slew limit
-export CTS_GATE_LOADS            = 16
 export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
                                    east_west 265 40 east_east 330 40 east_north 305 100
 

@@ -129,11 +129,12 @@ foreach inst $trunk_cells {
 # a cluster of gates from a buffer in their midst. Such a net is a few um of
 # pin access below M6 and cannot meet the trunk layer rule, so no two tree
 # cells are left within the distance below across a net above the leaves.
-# The buffer behind a clock gate is taken out where the gate can drive its
-# loads within the clock slew limit, and otherwise moves to the centre of its
-# loads, or halfway to the farthest one where the gate stands at that centre. Any other buffer whose loads all lie that close moves halfway to its
-# own driver, and the one load of a trunk cell halfway to its loads, so that
-# the tree keeps its cells and the balance it was built with.
+# The buffer behind a clock gate moves to the centre of its loads, or halfway
+# to the farthest one where the gate stands at that centre. Any other buffer
+# whose loads all lie that close moves halfway to its own driver, and the one
+# load of a trunk cell halfway to its loads. Every tree cell stays, because
+# the gates cannot drive their trees within the 60 ps clock slew limit and
+# the builder balanced the branches with these cells.
 proc tree_cell {inst kind} {
   if {[regexp {^clk_(root|tap)} [$inst getName]]} {
     return 0
@@ -165,19 +166,6 @@ proc distance {first second} {
   expr {abs($x1 - $x2) + abs($y1 - $y2)}
 }
 
-# The trunk cells are dont_touch, so their pins move with that lifted
-proc move_loads {from to} {
-  foreach term [$from getITerms] {
-    if {[$term getIoType] ne "INPUT"} continue
-    set inst [$term getInst]
-    set fixed [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $term disconnect
-    $term connect $to
-    $inst setDoNotTouch $fixed
-  }
-}
-
 # Nets of the clock trees, from the clock ports through buffers and gates
 proc clock_nets {} {
   global block
@@ -203,12 +191,10 @@ proc clock_nets {} {
   return $found
 }
 
-# One change a sweep, so that no handle is used after its net is destroyed
+# One move a sweep, since a move can make another net short
 set shortest $::env(CTS_SHORTEST_NET)
-set gate_loads $::env(CTS_GATE_LOADS)
-set removed 0
 set moved {}
-while {$removed < 1000} {
+while 1 {
   set changes 0
   foreach net [clock_nets] {
     set driver [driver_of $net]
@@ -229,15 +215,6 @@ while {$removed < 1000} {
 
     set load [lindex $loads 0]
     set gate_buffer [expr {[llength $loads] == 1 && [tree_cell $driver ICG] && [tree_cell $load BUF]}]
-    if {$gate_buffer && [llength [[[output_term $load] getNet] getITerms]] <= $gate_loads + 1} {
-      set far [[output_term $load] getNet]
-      move_loads $far $net
-      [$load findITerm A] disconnect
-      odb::dbInst_destroy $load
-      odb::dbNet_destroy $far
-      incr changes
-      break
-    }
     set share 0.5
     if {!$gate_buffer && [tree_cell $driver BUF] && $driver ni $moved} {
       set parent [driver_of [[$driver findITerm A] getNet]]
@@ -289,10 +266,9 @@ while {$removed < 1000} {
     incr changes
     break
   }
-  incr removed $changes
   if {$changes == 0} break
 }
-puts "Tree cells taken out of short nets or moved: $removed ([llength $moved] moved)"
+puts "Tree cells moved off short clock nets: [llength $moved]"
 detailed_placement
 
 # ==============================================================================
@@ -381,7 +357,7 @@ foreach {term clock_net} $memory_pins {
   lappend taken [$net getName]
   $term connect $net
   lassign [place_location $best] leaf_x leaf_y
-  set buffer [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) \
+  set buffer [insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) \
     -load_pins [get_pins [$memory getName]/clk] \
     -location [list [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]] \
     -buffer_name clk_memory -net_name clk_memory]
@@ -392,7 +368,9 @@ detailed_placement
 
 # A memory far from any leaf arrives late through its long wires. Its buffer
 # then moves one level up the tree, to the net that feeds its leaf, again
-# halfway between that net's driver and the memory.
+# halfway between that net's driver and the memory. Where that is farther
+# than CTS_MEMORY_REPEAT_SPAN, a repeater stands at a third of the way and the
+# buffer at two thirds, so that no wire of the clock exceeds its slew limit.
 estimate_parasitics -placement
 set arrivals {}
 foreach {inst port arrival} [join $leaves] {
@@ -415,13 +393,21 @@ foreach {buffer memory} $memory_buffers {
     }
   }
   set pin_box [[$memory findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
   lassign [place_location $driver] driver_x driver_y
-  set x [expr {round((([$pin_box xMin] + [$pin_box xMax]) / 2 + $driver_x * $unit) / 2)}]
-  set y [expr {round((([$pin_box yMin] + [$pin_box yMax]) / 2 + $driver_y * $unit) / 2)}]
+  set span [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  set share [expr {$span > $::env(CTS_MEMORY_REPEAT_SPAN) ? 2.0 / 3 : 0.5}]
   $input disconnect
   $input connect $parent
-  $buffer setLocation $x $y
-  puts [format "%-56s %6.1f ps, moved up to %s" [$memory getName] $arrival [$parent getName]]
+  $buffer setLocation [expr {round(($driver_x + ($pin_x - $driver_x) * $share) * $unit)}] \
+    [expr {round(($driver_y + ($pin_y - $driver_y) * $share) * $unit)}]
+  if {$share > 0.5} {
+    insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {$driver_x + ($pin_x - $driver_x) / 3}] [expr {$driver_y + ($pin_y - $driver_y) / 3}]] \
+      -buffer_name clk_memory_repeat -net_name clk_memory_repeat
+  }
+  puts [format "%-56s %6.1f ps, moved up to %s, %5.1f um" [$memory getName] $arrival [$parent getName] $span]
 }
 detailed_placement
 
