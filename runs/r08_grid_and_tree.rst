@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. r08_grid_and_tree.rst  Runs 17 to 22, power grid, clock tree, scan order
+.. r08_grid_and_tree.rst  Runs 17 to 26, power grid, clock tree, scan order
 .. ----------------------------------------------------------------------------
 
 ###############################################################################
-Runs 17 to 22: power grid, clock tree structure and scan order
+Runs 17 to 26: power grid, clock tree structure and scan order
 ###############################################################################
 
 Run 16 failed the static drop, the DRC and the clock layer rule, and its
@@ -70,25 +70,38 @@ and the taps), and from a leaf buffer to a cluster of gates around it. The
 rule now applied after the tree is built is that no two tree cells stand
 within 10 um across a net above the leaves. Three attempts were run.
 
-=====  ===============================================  ==========  =========  ==========
-Run    Change after the tree                            Nets        Skew (ps)  Insertion
-=====  ===============================================  ==========  =========  ==========
-16     none                                             224 of 247  35.8       331.2
-17     every such buffer taken out                      148 of 152  66.2       324.4
-18     as 17, and cluster drivers moved                 154 of 154  70.1       328.2
-19     only the buffer behind a gate taken out, others  165 of 165  42.5       322.5
+=====  ===============================================  ==========  =========  =========  ==========
+Run    Change after the tree                            Nets        Skew (ps)  Insertion  Slew (ps)
+=====  ===============================================  ==========  =========  =========  ==========
+16     none                                             224 of 247  35.8       331.2      52.7
+17     every such buffer taken out                      148 of 152  66.2       324.4      n/a
+18     as 17, and cluster drivers moved                 154 of 154  70.1       328.2      n/a
+19     only the buffer behind a gate taken out, others  165 of 165  42.5       322.5      n/a
        moved halfway to their driver
-22     as 19, gate buffers with over 16 loads moved to  194 of 194  49.8       329.4
+22     as 19, gate buffers with over 16 loads moved to  194 of 194  49.8       329.4      89.0
        the centre of their loads
-=====  ===============================================  ==========  =========  ==========
+23     every gate buffer moved, none taken out          236 of 236  52.7       334.0      62.4
+26     as 23, far memory buffers repeated               247 of 247  47.6       332.7      58.5
+=====  ===============================================  ==========  =========  =========  ==========
 
-Taking out the repeated buffers of the tree builder removed the delay it had
-used to balance the branches, which doubled the skew (runs 17 and 18).
-Moving them keeps that delay. In run 21 a gate that had lost its buffer drove
-53 map-store flops, and the sign-off's electrical check failed on their
-clock pins (107 ps against 100). Run 22 keeps the buffer behind any gate with
-more than 16 loads. The per-net report of the closing run is
-``r09_clock_layers.rpt``.
+Skew, insertion and slew are the project's clock tree check at SS on the
+extracted layout; the slew column is the worst clock-network pin, measured
+from run 22 on and, for run 16, afterwards on its saved database. Taking out
+the repeated buffers of the tree builder removed the delay it had used to
+balance the branches, which doubled the skew (runs 17 and 18). Moving them
+keeps that delay. Taking out the buffer behind a gate left the gate driving
+its tree: in run 21 one gate drove 53 map-store flops and the sign-off's
+electrical check failed on their clock pins (107 ps against 100), and in run
+22 the gates' trees ran at up to 89 ps against the grade's 60 ps for clock
+nets. The sign-off command judges clock slew at the typical corner only, so
+the project's clock tree check now measures every clock-network pin at SS,
+and it failed on run 22. From run 23 every gate buffer stays and moves to
+the centre of its loads, or halfway to the farthest one where the gate
+stands at that centre. Run 23 left two far memory clock pins at 62 ps: a
+memory buffer moved up the tree stood halfway along up to 154 um of wire. In
+run 26 such a buffer is a BUFx24 at two thirds of the way, behind a repeater
+at one third, where the way is longer than 60 um. The per-net report of the
+closing run is ``r09_clock_layers.rpt``.
 
 Scan order and hold cells
 =========================
@@ -99,21 +112,25 @@ location before the tree exists. Run 22 regroups each chain's flops by clock
 leaf after the tree, keeping the groups in chain order and the chain ends in
 place, and removes the 1,621 repeaters that only fed scan inputs.
 
-=================================  ===========  ===========
-Figure                             Run 16       Run 22
-=================================  ===========  ===========
-Scan links across clock leaves     10,013       976
-Hold cells (post-tree and route)   7,311        1,347
-Cells after routing                91,548       83,961
-Setup WNS, flow report (ps)        +25.6        +26.0
-Hold WNS, flow report (ps)         +4.8         +5.6
-SLVT share                         10.2%        10.9%
-=================================  ===========  ===========
+=================================  ===========  ===========  ===========
+Figure                             Run 16       Run 22       Run 26
+=================================  ===========  ===========  ===========
+Scan links across clock leaves     10,013       976          976
+Hold cells (post-tree and route)   7,311        1,347        1,266
+Cells after routing                91,548       83,961       84,007
+Setup WNS, flow report (ps)        +25.6        +26.0        +29.9
+Hold WNS, flow report (ps)         +4.8         +5.6         +6.4
+SLVT share                         10.2%        10.9%        11.1%
+=================================  ===========  ===========  ===========
 
-The project's checks on run 22 (``make checks``) pass: clock tree skew 49.8
-ps and insertion 329.4 ps, 194 of 194 clock nets, scan shift through all
-eight chains of 1,627 and 1,628 flops, reset, SLVT share and the floorplan.
-The sign-off's slack (42 of 42) and electrical (13 of 13) checks pass on it.
+The project's checks on run 26 (``make checks``) pass: clock tree skew 47.6
+ps, insertion 332.7 ps and slew 58.5 ps, 247 of 247 clock nets, scan shift
+through all eight chains of 1,627 and 1,628 flops, reset, SLVT share and the
+floorplan. On run 22 the sign-off's slack (42 of 42) and electrical (13 of
+13) checks passed, and a whole ``make signoff`` from a clean checkout of
+commit 3b0f441 gave SIGNOFF PASS with its drop at 1.99%, but the project's
+clock slew check, added afterwards, fails that layout. The closing run is
+``r09_release.rst``.
 
 Not done
 ========
