@@ -132,8 +132,8 @@ run that covers it.
        the skew limit, and 2,500 cells added to the estimate.
      - hold-repair cell count (against the 2,500 cells estimated). Run 16
        added 7,311, 6,108 of them on scan links between clock leaves. With
-       the chains regrouped by leaf after the tree, run 22 added 1,347
-       (runs/r08_grid_and_tree.rst).
+       the chains regrouped by leaf after the tree, the release run 27
+       added 1,266 (runs/r08_grid_and_tree.rst).
    * - C1
      - A single reset on one side drops a frame or a map. With pairing by
        order alone, every later frame then uses the wrong map.

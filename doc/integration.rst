@@ -7,11 +7,10 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 91,000 cells.
+as a hardened ASAP7 block with 21 fakeram7 memories and about 84,000 cells.
 It runs on ``clk`` from the channel and ``map_clk`` from the warp address
-engine. Figures marked run 16 come from the sign-off run of the current
-layout (``build/signoff/final1/report.json``) and will be replaced by those
-of the closing run.
+engine. The figures come from the release run (run 27, commit a4e23f1,
+``runs/r09_release.rst``), whose sign-off passed.
 
 1  Outline
 ==========
@@ -71,23 +70,24 @@ the top's M5 wire must cover that gap.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 16, on the workload test at TT.
+are those of run 27, on the workload test at TT.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    196.1 mW, of which 160.9 mW memories
+Power on the workload                    195.6 mW, of which 160.9 mW memories
 Current per rail                         about 280 mA at 0.70 V
-Static drop inside the block, VDD        10.49% (73.4 mV), at the east kernel
+Static drop inside the block, VDD        1.99% (13.9 mV), at the east kernel
                                          memories
-Static drop inside the block, VSS        9.94% (69.6 mV)
+Static drop inside the block, VSS        1.40% (9.8 mV), at the same place
 Drop limit of the whole chip             3%
 =======================================  ======================================
 
 The block's drop was taken with ideal supplies on its M9 straps, so the top's
-grid and bumps add to it. The block already exceeds the 3% that the chip
-allows, so it leaves the top no share at all until its own drop is mended
-(section 10).
+grid and bumps add to it. The block takes 1.99% of the 3% that the chip
+allows, which leaves the top 1.0% (7 mV) on VDD and 1.6% on VSS for its own
+grid and bumps, since the drops add. The drop rests on the memories'
+typical-only power views and is an estimate.
 
 4  Clocks
 =========
@@ -96,20 +96,21 @@ The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
 mean clock arrival at the block's registers from the pin, as listed in the
-following table (run 16).
+following table (run 27).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                909 ps    288.7 ps  215.6 ps  176.0 ps
-``map_clk``    the warp address engine    1364 ps   112.4 ps  80.9 ps   63.9 ps
+``clk``        the channel                909 ps    283.9 ps  209.2 ps  168.9 ps
+``map_clk``    the warp address engine    1364 ps   109.6 ps  78.8 ps   62.2 ps
 =============  =========================  ========  ========  ========  ========
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, and their port arcs count from
 the clock edge at the pin. The top's tree builder can read the insertion
 from there to balance the block against its own registers. The block's own
-clock skew at SS was 25.9 ps.
+clock skew at SS was 35.9 ps at its registers in the sign-off, and 47.6 ps
+with the memory clock pins included (the project's clock tree check).
 
 5  Resets
 =========
@@ -143,7 +144,9 @@ logic only after it. A frame that starts 40 ``clk`` periods or more after
 All flops except the nine of the reset synchronizers are on eight full-scan
 chains of 1,627 or 1,628 flops, from ``scan_in[i]`` to ``scan_out[i]``.
 Chain 0 starts with the 279 ``map_clk`` flops, followed by a DLLx1 lockup
-latch on ``map_clk``, then ``clk`` flops. In shift mode the tester drives
+latch on ``map_clk``, then ``clk`` flops. The order within each chain is
+set after the clock tree, by clock leaf, so test patterns must be generated
+from the routed netlist (``aaf.v`` of the views). In shift mode the tester drives
 ``clk`` and ``map_clk`` with one 10 ns waveform and holds ``scan_en`` at 1.
 ``scan_en`` is also the test enable of every integrated clock gate, so with
 it high every gated register is clocked and shifts. In functional mode the
@@ -216,8 +219,8 @@ in the flow. The views built from a clean checkout therefore equal those
 built in a work tree that holds sign-off runs. As in the sign-off, which has
 a single RC corner, one SPEF serves SS, TT and FF. The sign-off extracts
 with its own tool, which gave about 7% less net capacitance than the router
-on run 16, and the port figures on the two extractions differ by up to 7 ps
-at SS.
+on run 16, and the port figures on the two extractions differed by up to 7
+ps at SS.
 
 The model writer leaves the derates out of its clock-to-output arcs, so
 those tables are timed again at each of their points with the grade in
@@ -240,15 +243,15 @@ and compares every setup, hold and clock-to-output figure with the model,
 within 1 ps. The resets and ``scan_in[0]`` (whose chain starts on
 ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
 they are listed and not compared. The model gives them setup arcs against
-the clock pin. The results on the run 16 layout are given in the following
+the clock pin. The results on the run 27 layout are given in the following
 table.
 
 ======  =======  ===========  ==============================================
 Corner  Figures  Largest gap  Where
 ======  =======  ===========  ==============================================
-SS      392      -0.48 ps     clock-to-output, ``s_axis_tready`` rising
-TT      392      -0.36 ps     clock-to-output, ``m_axis_tdata[4]`` rising
-FF      392      -0.28 ps     clock-to-output, ``m_axis_tdata[6]`` rising
+SS      392      -0.48 ps     clock-to-output, ``m_axis_tlast`` rising
+TT      392      -0.36 ps     clock-to-output, ``m_axis_tuser`` rising
+FF      392      -0.28 ps     clock-to-output, ``m_axis_tuser`` rising
 ======  =======  ===========  ==============================================
 
 Every setup and hold figure is within 0.01 ps. With a BUFx2_ASAP7_75t_L or
@@ -259,16 +262,10 @@ of the model.
 10  Open items
 ==============
 
-The open items of the block stand in ``signoff/pending`` with their figures.
-Those that touch the top are listed in the following table.
-
-===================  ============================================================
-Item                 State (run 16)
-===================  ============================================================
-IR drop              10.49% on VDD and 9.94% on VSS against 3%, at the eight
-                     kernel memories along the east edge
-DRC                  334 markers of two rules at the grid's via stacks between
-                     M5 and M8
-Clock layers         23 of 247 clock nets above the leaves have under 90% of
-                     their length on M6-M7 (``clock_layers.rpt``)
-===================  ============================================================
+The block has no open item: ``signoff/pending`` is empty and the release
+run passed the sign-off and every project check. The points that the top
+should know are these. The memories' timing and power views are typical
+only, so paths through them and the drop are estimates. The views' Liberty
+models rest on the router's extraction, about 7% above the sign-off's in net
+capacitance. The skew of 47.6 ps leaves 32 ps of the 80 ps budget, and the
+insertion of 332.7 ps at SS leaves 17 ps.

@@ -11,8 +11,9 @@ listed in the following table. WNS and TNS are setup at SS, hold at FF, in ps.
 Area is the utilization of the notched core. From run 4 on, WNS and hold are
 the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
-the stock rules (run 16). ``signoff.csv`` holds the figures that run 16
-recorded.
+the stock rules (from run 16), except that rows marked with a star give the
+flow's own extracted report, where no sign-off timing ran on that layout.
+``signoff.csv`` holds the figures that run 27 recorded.
 
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
 Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC    Area    Record
@@ -22,4 +23,11 @@ Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC   
 3      global route    56bedb9      +36.5   0       -17.6      8          n/a    55.0%   r03_placement_taps9
 4-15   GDS             c7610ed      +32.7   0       +6.6       4          89     55.9%   r04_clock_tree_and_route
 16     sign-off        7131b3b      +25.6   0       +4.8       0          334    55.9%   r05_first_signoff
+17-19  GDS             b35b5ab      +26.5*  0       +7.0*      0          n/a    n/a     r08_grid_and_tree
+18     sign-off, part  ac3c165      n/a     n/a     n/a        0          0      n/a     r08_grid_and_tree
+20     bench           1fd94ac      n/a     n/a     n/a        n/a        n/a    n/a     r07_mutant_tests
+21     sign-off, part  b35b5ab      +34.7   0       +4.1       0          n/a    n/a     r08_grid_and_tree
+22     make signoff    3b0f441      +31.6   0       +6.4       0          0      55.0%   r08_grid_and_tree
+23-26  GDS             39e79b8      +29.9*  0       +6.4*      0          n/a    n/a     r08_grid_and_tree
+27     make signoff    a4e23f1      +39.2   0       +6.2       0          0      55.1%   r09_release
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
