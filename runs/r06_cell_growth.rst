@@ -273,3 +273,12 @@ d3 alone. DRC, LVS, IR drop and the equivalence and register checks were
 not run on any trial. The delay nets pass the clock layer rule with little
 to spare, being 1.6 to 2.4 um long. No change was tried on the adder or
 line-store buffering, whose savings are estimates.
+
+7  Follow-up
+============
+
+The first change, the chains grouped by clock leaf behind the tree with the
+repeaters left idle by it taken out, went into the flow from run 22 (commit
+33ab70f). In the release run 27 hold repair added 1,266 cells and the
+routed block holds 84,007 (``r09_release.rst``). The other four changes
+were not tried.
