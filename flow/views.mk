@@ -137,11 +137,13 @@ VIEWS_JUDGE = set -o pipefail; $(1) 2>&1 | tee $(2); \
 
 LIBERTY_CHECK_SDC = constraints/aaf_$(VIEWS_MODEL_MODE).sdc
 LIBERTY_CHECK_DB  = $(VIEWS_SRC)/12_eco.odb
+LIBERTY_CHECK_DEF = $(VIEWS_SRC)/final.def
 
 define liberty_check
 check-liberty-$(1):
 	@mkdir -p $(VIEWS_DIR)/checks
 	@[ -f $(LIBERTY_CHECK_DB) ] || { echo "FAIL liberty_check $(1): no database $(LIBERTY_CHECK_DB)"; exit 1; }
+	@[ -f $(LIBERTY_CHECK_DEF) ] || { echo "FAIL liberty_check $(1): no DEF $(LIBERTY_CHECK_DEF)"; exit 1; }
 	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL liberty_check $(1): no load_ff in the sign-off limits"; exit 1; }
 	@CHECK_CORNER=$(1) CHECK_ROLE=$(VIEWS_ROLE_$(1)) CHECK_DB=$(LIBERTY_CHECK_DB) \
 	  CHECK_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef CHECK_SDC=$(LIBERTY_CHECK_SDC) \
@@ -149,7 +151,8 @@ check-liberty-$(1):
 	  > $(VIEWS_DIR)/checks/figures_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/checks/figures_$(1).log; echo "FAIL liberty_check $(1): routed timing"; exit 1; }
 	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_check.py $(VIEWS_DIR)/aaf_$(1).lib \
-	  $(VIEWS_DIR)/checks/figures_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) --tolerance $(VIEWS_TOLERANCE),\
+	  $(VIEWS_DIR)/checks/figures_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) --tolerance $(VIEWS_TOLERANCE) \
+	  --outline $(LIBERTY_CHECK_DEF),\
 	  $(VIEWS_DIR)/checks/liberty_$(1).log,liberty_check)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_check,$(corner))))

@@ -270,6 +270,28 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
   }
 }
 
+# ==============================================================================
+# Area of the outline
+# ==============================================================================
+# The writer gives the sum of the instances' areas. The top reads the area
+# as the block's footprint, so the model carries that of the notched
+# outline instead.
+set block [ord::get_db_block]
+set outline [[$block getDieAreaPolygon] getPoints]
+set twice 0
+foreach point $outline next [concat [lrange $outline 1 end] [lrange $outline 0 0]] {
+  lassign $point x0 y0
+  lassign $next x1 y1
+  set twice [expr {$twice + wide($x0) * $y1 - wide($x1) * $y0}]
+}
+set area [format %.3f [expr {abs($twice) / 2.0 / double([$block getDefUnits]) ** 2}]]
+set areas [lsearch -all -regexp $patched {^\s*area : [0-9.eE+-]+;\s*$}]
+if {[llength $areas] != 1} {
+  error "the model has [llength $areas] area lines, not one"
+}
+lset patched [lindex $areas 0] [regsub {: [^;]+;} [lindex $patched [lindex $areas 0]] ": $area;"]
+puts "outline area $area um2, [llength $outline] points"
+
 # The writer's own comment lines give way to one header line that names the
 # generator, so that the committed copy names no tool.
 set model [open $::env(VIEWS_MODEL) w]

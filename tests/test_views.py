@@ -73,14 +73,16 @@ def test_lef_check_fails_without_pins(tmp_path):
 # Liberty
 # ==============================================================================
 def test_liberty_check_fails():
-    result = run("liberty_check.py", case("bad_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    result = run("liberty_check.py", case("bad_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5,
+                 "--outline", case("bad_views.def"))
     assert result.returncode != 0
     assert "setup din rise against clk: model 52.00 ps, routed 55.00 ps" in result.stdout
     assert verdict(result, "liberty_check").startswith("FAIL liberty_check SS: 1 faults")
 
 
 def test_liberty_check_passes_a_true_model():
-    result = run("liberty_check.py", case("good_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    result = run("liberty_check.py", case("good_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5,
+                 "--outline", case("bad_views.def"))
     assert result.returncode == 0
     assert verdict(result, "liberty_check").startswith("PASS liberty_check SS: 8 figures")
 
@@ -88,7 +90,8 @@ def test_liberty_check_passes_a_true_model():
 def test_liberty_check_fails_on_cut_figures(tmp_path):
     figures = tmp_path / "cut.tsv"
     figures.write_text("\n".join(open(case("bad_views.tsv")).read().splitlines()[:-1]) + "\n")
-    result = run("liberty_check.py", case("good_views.lib"), figures, "--corner", "SS", "--load", 5.5)
+    result = run("liberty_check.py", case("good_views.lib"), figures, "--corner", "SS", "--load", 5.5,
+                 "--outline", case("bad_views.def"))
     assert result.returncode != 0
     assert "end early" in verdict(result, "liberty_check")
 
@@ -97,9 +100,18 @@ def test_liberty_check_fails_on_a_missing_arc(tmp_path):
     model = tmp_path / "no_hold.lib"
     text = open(case("good_views.lib")).read().replace("hold_rising", "combinational")
     model.write_text(text)
-    result = run("liberty_check.py", model, case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    result = run("liberty_check.py", model, case("bad_views.tsv"), "--corner", "SS", "--load", 5.5,
+                 "--outline", case("bad_views.def"))
     assert result.returncode != 0
     assert "no hold arc for din against clk" in result.stdout
+
+
+def test_liberty_check_fails_on_the_box_area():
+    result = run("liberty_check.py", case("bad_area.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5,
+                 "--outline", case("bad_views.def"))
+    assert result.returncode != 0
+    assert "the model's area 1200.000 um2 is not the outline's 1050.000 um2" in result.stdout
+    assert verdict(result, "liberty_check").startswith("FAIL liberty_check SS: 1 faults")
 
 
 @pytest.mark.parametrize("points, expected", [
@@ -124,7 +136,8 @@ def test_liberty_check_fails_on_an_index_that_does_not_fit(tmp_path):
     model = tmp_path / "short_index.lib"
     text = open(case("good_views.lib")).read().replace('index_2("0,10,20,40")', 'index_2("0,20,40")', 1)
     model.write_text(text)
-    result = run("liberty_check.py", model, case("bad_views.tsv"), "--corner", "SS", "--load", 5.5)
+    result = run("liberty_check.py", model, case("bad_views.tsv"), "--corner", "SS", "--load", 5.5,
+                 "--outline", case("bad_views.def"))
     assert result.returncode != 0
     assert "table has 8 values for 6 index points" in verdict(result, "liberty_check")
 
@@ -132,3 +145,4 @@ def test_liberty_check_fails_on_an_index_that_does_not_fit(tmp_path):
 def test_liberty_reader_refuses_a_broken_file():
     with pytest.raises(liberty_check.LibertyError):
         liberty_check.parse("library (x) { cell (y) { area : 1 ; ")
+

@@ -11,6 +11,8 @@ import sys
 NAME = "liberty_check"
 CHECK_TYPES = {"setup": ("setup_rising", "recovery_rising"), "hold": ("hold_rising", "removal_rising")}
 DELAY_TYPES = ("rising_edge",)
+# The model states its area to 0.001 um2
+AREA_TOLERANCE = 0.001
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
 
@@ -243,9 +245,36 @@ def read_figures(text):
 
 
 # ==============================================================================
+# Outline
+# ==============================================================================
+def outline_area(path):
+    """Area of the DEF's die outline in um2, a box or a rectilinear polygon."""
+    units = None
+    with open(path) as design:
+        for line in design:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                values = [int(value) for value in re.findall(r"-?\d+", line)]
+                break
+        else:
+            raise LibertyError(f"{path} has no DIEAREA line")
+    if units is None:
+        raise LibertyError(f"{path} gives no UNITS ahead of its DIEAREA")
+    points = list(zip(values[0::2], values[1::2]))
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
+    if len(points) < 4:
+        raise LibertyError(f"{path} has a DIEAREA of {len(points)} points")
+    twice = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))
+    return abs(twice) / 2 / units ** 2
+
+
+# ==============================================================================
 # Comparison
 # ==============================================================================
-def compare(model, rows, load, tolerance):
+def compare(model, rows, load, tolerance, outline):
     faults = []
     worst = (0.0, None)
     compared = 0
@@ -277,8 +306,8 @@ def compare(model, rows, load, tolerance):
     for clock in sorted({row["clock"] for row in rows}):
         if not model.is_clock(clock):
             faults.append(f"clock pin {clock} is not marked as a clock")
-    if model.area <= 0:
-        faults.append("the model gives no area")
+    if abs(model.area - outline) > AREA_TOLERANCE:
+        faults.append(f"the model's area {model.area:.3f} um2 is not the outline's {outline:.3f} um2")
     return compared, worst, sorted(skipped), faults
 
 
@@ -289,6 +318,7 @@ def main():
     parser.add_argument("--corner", required=True)
     parser.add_argument("--load", type=float, required=True, help="output load in fF")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
+    parser.add_argument("--outline", required=True, help="routed DEF, whose outline gives the model's area")
     options = parser.parse_args()
 
     print(f"{NAME} {options.model} against {options.figures}, corner {options.corner}")
@@ -297,20 +327,22 @@ def main():
             model = Model(file.read())
         with open(options.figures) as file:
             rows = read_figures(file.read())
+        outline = outline_area(options.outline)
     except (OSError, LibertyError) as error:
         fail(f"{options.corner}: {error}")
     if not rows:
         fail(f"{options.corner}: no port figures")
 
-    compared, (gap, row), skipped, faults = compare(model, rows, options.load, options.tolerance)
+    compared, (gap, row), skipped, faults = compare(model, rows, options.load, options.tolerance, outline)
     for fault in faults:
         print(f"  {fault}")
     if skipped:
         print(f"  not compared, timed by a path delay alone: {' '.join(skipped)}")
     where = f"{row['kind']} {row['port']} {row['edge']}" if row else "none"
-    summary = f"{compared} figures, largest gap {gap:+.2f} ps ({where}), area {model.area:.1f} um2"
+    summary = f"{compared} figures, largest gap {gap:+.2f} ps ({where}), area {model.area:.3f} um2"
     if faults:
-        fail(f"{options.corner}: {len(faults)} faults over {options.tolerance:g} ps or missing; {summary}")
+        fail(f"{options.corner}: {len(faults)} faults (gaps over {options.tolerance:g} ps, missing arcs or area); "
+             f"{summary}")
     print(f"PASS {NAME} {options.corner}: {summary}")
 
 
