@@ -36,7 +36,7 @@ VIEWS_RUN        = $(PNR)
 
 VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers \
                    $(addprefix views-model-,$(VIEWS_CORNERS)) check-views check-liberty check-lef \
-                   $(addprefix check-liberty-,$(VIEWS_CORNERS))
+                   $(addprefix check-liberty-,$(VIEWS_CORNERS)) liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS))
 $(VIEWS_TARGETS): NUM_CORES = $(VIEWS_THREADS)
 
 views-src:
@@ -117,7 +117,8 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 # Targets
 # ==============================================================================
 .PHONY: views views-src views-sdc views-spef views-layout views-clock-layers views-update \
-        check-views check-liberty check-lef $(addprefix views-model-,$(VIEWS_CORNERS))
+        check-views check-liberty check-lef $(addprefix views-model-,$(VIEWS_CORNERS)) \
+        liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS))
 
 views: views-src views-sdc views-spef views-layout views-clock-layers $(addprefix views-model-,$(VIEWS_CORNERS))
 	@ls $(VIEWS_DIR)
@@ -168,6 +169,47 @@ check-lef:
 	@mkdir -p $(VIEWS_DIR)/checks
 	@$(call VIEWS_JUDGE,python3 scripts/checks/lef_check.py $(LEF_CHECK_LEF) $(LEF_CHECK_DEF),\
 	  $(VIEWS_DIR)/checks/lef.log,lef_check)
+
+# ==============================================================================
+# Models against a sign-off run
+# ==============================================================================
+# A measurement for the integration notes, not a check: each model's port
+# figures against the sign-off's own timing of the same layout, on its
+# database, SPEF and effective SDC. The session runs in the sign-off's own
+# timer, because the router's timer differs from it by up to 15 ps on the
+# same inputs.
+LIBERTY_GAP_RUN  ?= build/signoff/aaf
+LIBERTY_GAP_MODE  = $(VIEWS_MODEL_MODE)
+LIBERTY_GAP_TIMER = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+
+define liberty_gap
+liberty-gap-$(1):
+	@mkdir -p $(VIEWS_DIR)/checks
+	@rm -f $(VIEWS_DIR)/checks/signoff_$(1).tsv $(VIEWS_DIR)/checks/liberty_gap_$(1).tsv
+	@for file in $(LIBERTY_GAP_RUN)/report.json $(LIBERTY_GAP_RUN)/layout/final.odb \
+	    $(LIBERTY_GAP_RUN)/parasitics/$(1).spef $(addprefix $(LIBERTY_GAP_RUN)/timing/$(LIBERTY_GAP_MODE)/$(1)/,sta.tcl effective.sdc) \
+	    $(VIEWS_DIR)/aaf_$(1).lib $(VIEWS_SRC)/final.def; do \
+	  [ -f $$$$file ] || { echo "FAIL liberty_signoff $(1): no input '$$$$file'"; exit 1; }; \
+	done
+	@GAP_RUN=$(LIBERTY_GAP_RUN) GAP_MODE=$(LIBERTY_GAP_MODE) GAP_CORNER=$(1) \
+	  GAP_FIGURES=$(VIEWS_DIR)/checks/signoff_$(1).tsv $$(LIBERTY_GAP_TIMER) scripts/checks/liberty_signoff.tcl \
+	  > $(VIEWS_DIR)/checks/signoff_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/checks/signoff_$(1).log; echo "FAIL liberty_signoff $(1): sign-off timing"; exit 1; }
+	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_signoff.py $(VIEWS_DIR)/aaf_$(1).lib \
+	  $(VIEWS_DIR)/checks/signoff_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) \
+	  --report $(LIBERTY_GAP_RUN)/report.json --design $(VIEWS_SRC)/final.def \
+	  --table $(VIEWS_DIR)/checks/liberty_gap_$(1).tsv,$(VIEWS_DIR)/checks/liberty_gap_$(1).log,liberty_signoff)
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_gap,$(corner))))
+
+liberty-gap:
+	@status=0; for corner in $(VIEWS_CORNERS); do \
+	  $(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) liberty-gap-$$corner || status=1; done; \
+	[ $$status -eq 0 ] || exit 1; \
+	cat $(addprefix $(VIEWS_DIR)/checks/liberty_gap_,$(addsuffix .tsv,$(VIEWS_CORNERS))) \
+	  | awk '!/^#/ || !seen[$$0]++' > $(VIEWS_DIR)/checks/liberty_gap.tsv; \
+	head -1 $(VIEWS_DIR)/checks/liberty_gap.tsv; \
+	tail -n +2 $(VIEWS_DIR)/checks/liberty_gap.tsv | sed 's/^# //' | column -t -s "$$(printf '\t')"
 
 check-views:
 	@status=0; \

@@ -114,6 +114,13 @@ def test_liberty_check_fails_on_the_box_area():
     assert verdict(result, "liberty_check").startswith("FAIL liberty_check SS: 1 faults")
 
 
+def test_liberty_check_fails_on_a_nan_figure():
+    result = run("liberty_check.py", case("good_views.lib"), case("bad_signoff.tsv"), "--corner", "SS",
+                 "--load", 5.5, "--outline", case("bad_views.def"))
+    assert result.returncode != 0
+    assert "holds no finite figure" in verdict(result, "liberty_check")
+
+
 @pytest.mark.parametrize("points, expected", [
     ({"related_pin_transition": 0.0, "constrained_pin_transition": 10.0}, 55.0),
     ({"related_pin_transition": 20.0, "constrained_pin_transition": 20.0}, 65.0),
@@ -146,3 +153,53 @@ def test_liberty_reader_refuses_a_broken_file():
     with pytest.raises(liberty_check.LibertyError):
         liberty_check.parse("library (x) { cell (y) { area : 1 ; ")
 
+
+# ==============================================================================
+# Model against a sign-off run
+# ==============================================================================
+def gap(tmp_path, model, figures, design="bad_views.def"):
+    table = tmp_path / "gap.tsv"
+    result = run("liberty_signoff.py", case(model), figures, "--corner", "SS", "--load", 5.5,
+                 "--report", case("signoff_report.json"), "--design", case(design), "--table", table)
+    return result, table
+
+
+def test_liberty_signoff_fails_on_an_unread_line(tmp_path):
+    result, table = gap(tmp_path, "good_views.lib", case("bad_signoff.tsv"))
+    assert result.returncode != 0
+    assert "figures line 8 holds no finite figure" in verdict(result, "liberty_signoff")
+    assert not table.exists()
+
+
+def test_liberty_signoff_tables_the_gaps(tmp_path):
+    result, table = gap(tmp_path, "bad_views.lib", case("bad_views.tsv"))
+    assert result.returncode == 0, result.stdout
+    assert verdict(result, "liberty_signoff").startswith("PASS liberty_signoff SS: 8 figures read")
+    rows = [line.split("\t") for line in table.read_text().splitlines() if not line.startswith("#")]
+    assert [row[1] for row in rows] == ["setup", "hold", "output_max", "output_min"]
+    assert rows[0][2:] == ["2", "-3.00", "0.00", "-3.00", "din rise"]
+    assert "layout 8f79e71b8844" in table.read_text()
+
+
+def test_liberty_signoff_fails_on_another_layout(tmp_path):
+    result, _ = gap(tmp_path, "good_views.lib", case("bad_views.tsv"), design="good_views.lef")
+    assert result.returncode != 0
+    assert "timed another layout" in verdict(result, "liberty_signoff")
+
+
+def test_liberty_signoff_fails_on_a_missing_port(tmp_path):
+    figures = tmp_path / "no_hold.tsv"
+    lines = open(case("bad_views.tsv")).read().splitlines()
+    figures.write_text("\n".join(line for line in lines if not line.startswith("hold")) + "\n")
+    result, _ = gap(tmp_path, "good_views.lib", figures)
+    assert result.returncode != 0
+    assert "the sign-off run has no hold figure of din against clk" in result.stdout
+
+
+def test_liberty_signoff_fails_without_its_run(tmp_path):
+    table = tmp_path / "gap.tsv"
+    result = run("liberty_signoff.py", case("good_views.lib"), case("bad_views.tsv"), "--corner", "SS",
+                 "--load", 5.5, "--report", tmp_path / "report.json", "--design", case("bad_views.def"),
+                 "--table", table)
+    assert result.returncode != 0
+    assert "No such file" in verdict(result, "liberty_signoff")

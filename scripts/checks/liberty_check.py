@@ -5,6 +5,7 @@
 
 import argparse
 import bisect
+import math
 import re
 import sys
 
@@ -239,6 +240,9 @@ def read_figures(text):
                          "clock_slew": float(clock_slew)})
         except ValueError:
             raise LibertyError(f"figures line {number} cannot be read: {line}")
+        values = [rows[-1][key] for key in ("figure", "data_slew", "clock_slew") if rows[-1][key] is not None]
+        if not all(math.isfinite(value) for value in values):
+            raise LibertyError(f"figures line {number} holds no finite figure: {line}")
     if not ended:
         raise LibertyError("the figures end early (no '# end' line)")
     return rows

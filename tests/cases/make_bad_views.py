@@ -3,6 +3,9 @@
 # make_bad_views.py  Writes a small block with faulty LEF and Liberty views
 # ------------------------------------------------------------------------------
 
+import hashlib
+import io
+import json
 import os
 import sys
 
@@ -234,6 +237,23 @@ def write_figures(out):
     out.write("# end\n")
 
 
+def write_signoff_figures(out):
+    banner(out, "#", "bad_signoff.tsv", "sign-off port figures with an unread line")
+    out.write("# kind port clock edge figure_ps data_slew_ps clock_slew_ps\n")
+    for kind, port, clock, edge, figure, slew in FIGURES:
+        text = "nan" if (kind, edge) == ("hold", "fall") else f"{figure + 2.0:.3f}"
+        out.write("\t".join([kind, port, clock, edge, text, "-" if slew is None else f"{slew:.3f}", "0.000"]) + "\n")
+    out.write("# end\n")
+
+
+def write_signoff_report(out):
+    design = io.StringIO()
+    write_def(design)
+    digest = hashlib.sha256(design.getvalue().encode()).hexdigest()
+    report = {"name": "aaf", "verdict": "PASS", "inputs": {"build/pnr/final.def": digest}}
+    out.write(json.dumps(report, indent=1) + "\n")
+
+
 CASES = {
     "bad_views.def": write_def,
     "bad_views.lef": write_lef,
@@ -242,6 +262,8 @@ CASES = {
     "good_views.lib": write_good_liberty,
     "bad_area.lib": write_box_liberty,
     "bad_views.tsv": write_figures,
+    "bad_signoff.tsv": write_signoff_figures,
+    "signoff_report.json": write_signoff_report,
 }
 
 
