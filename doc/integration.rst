@@ -32,14 +32,16 @@ x       y       Corner
 ======  ======  =========================================
 
 The notch is 131.76 by 92.88 um, from (244.08, 142.56) to the die's box
-corner (375.84, 235.44). The block has no cell, wire, via or grid strap
-there. The ASAP7 technology LEF defines no OVERLAP layer, so the LEF cannot
-carry the rectilinear outline as an overlap shape. It gives the full box as
-``SIZE`` and states the outline in two macro properties, ``OUTLINE`` (the
-six points) and ``NOTCH`` (x0 y0 x1 y1). No obstruction of any layer reaches
-into the notch, so the top's placer and router can use it. A top-level tool
-that only reads ``SIZE`` must be given a placement and routing blockage
-over the notch by hand, or it will keep the notch empty.
+corner (375.84, 235.44). The outline therefore encloses 76,249.901 um2, the
+box's 88,487.770 um2 less the notch's 12,237.869 um2. The block has no cell,
+wire, via or grid strap there. The ASAP7 technology LEF defines no OVERLAP
+layer, so the LEF cannot carry the rectilinear outline as an overlap shape.
+It gives the full box as ``SIZE`` and states the outline in two macro
+properties, ``OUTLINE`` (the six points) and ``NOTCH`` (x0 y0 x1 y1). No
+obstruction of any layer reaches into the notch, so the top's placer and
+router can use it. A top-level tool that only reads ``SIZE`` must be given a
+placement and routing blockage over the notch by hand, or it will keep the
+notch empty.
 
 2  Pins
 =======
@@ -219,8 +221,14 @@ in the flow. The views built from a clean checkout therefore equal those
 built in a work tree that holds sign-off runs. As in the sign-off, which has
 a single RC corner, one SPEF serves SS, TT and FF. The sign-off extracts
 with its own tool, which gave about 7% less net capacitance than the router
-on run 16, and the port figures on the two extractions differed by up to 7
-ps at SS.
+on run 16. What this costs the models is measured in section 10.
+
+The ``area`` of the cell in each model is the area that the notched outline
+encloses (section 1), computed by ``flow/views_timing.tcl`` from the die
+polygon of the routed database and written to 0.001 um2. It is the block's
+footprint for the top's floorplan. The model writer's own figure, the sum of
+the instances' areas (40,733.801 um2 on run 27), is replaced, and neither
+the die's box nor the notch is counted.
 
 The model writer leaves the derates out of its clock-to-output arcs, so
 those tables are timed again at each of their points with the grade in
@@ -240,8 +248,9 @@ compares pins (name, layer, position, edge) and the outline with the DEF.
 ``liberty_check`` times every port on the routed database at each corner,
 from the sign-off driver and with its load, on the same SPEF as the model,
 and compares every setup, hold and clock-to-output figure with the model,
-within 1 ps. The resets and ``scan_in[0]`` (whose chain starts on
-``map_clk``) are bounded by path delays alone, which a model cannot hold, so
+within 1 ps. It also holds the model's area to the area of the DEF's
+outline, within 0.001 um2. The resets and ``scan_in[0]`` (whose chain
+starts on ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
 they are listed and not compared. The model gives them setup arcs against
 the clock pin. The results on the run 27 layout are given in the following
 table.
@@ -259,13 +268,65 @@ a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
 slews of 14 to 65 ps at SS, the setup and hold figures stayed within 0.33 ps
 of the model.
 
-10  Open items
+10  Model error against the sign-off
+====================================
+
+The models are timed on the router's extraction and in the router's timer,
+so that a clean checkout rebuilds them exactly. The sign-off extracts and
+times the same layout with its own tools. ``make liberty-gap`` times every
+port of a sign-off run again in the sign-off's timer (OpenROAD), on that
+run's database, SPEF and effective SDC, with the sign-off driver on the data
+ports, the clock ports undriven and the 5 fF load, exactly as
+``liberty_check`` does. It then looks up each figure in the model at the
+same slews and writes the difference, model less sign-off, to
+``build/views/checks/liberty_gap.tsv``. It fails if an input is missing, a
+line cannot be read, a port of the model has no figure in the run, or the
+run timed another layout than the views (the digest of ``final.def`` in its
+``report.json``). ``LIBERTY_GAP_RUN`` names the run folder, by default
+``build/signoff/aaf``.
+
+A positive setup, hold or latest clock-to-output difference means that the
+model asks more of the top than the sign-off does. For the earliest
+clock-to-output the model is pessimistic when the difference is negative.
+The differences on the release layout against the sign-off of run 27 are
+given in the following table. Each corner has 130 setup and 130 hold
+figures and 66 of each clock-to-output kind.
+
+======  ==========================  ===============  ========  ============================
+Corner  Figure                      Range (ps)       Largest   Where
+======  ==========================  ===============  ========  ============================
+SS      setup                       -1.02 to 18.33   18.33     ``s_axis_tdata[22]`` rising
+SS      hold                        -8.61 to 13.49   13.49     ``map_tid[0]`` falling
+SS      clock-to-output, latest     -9.20 to 6.41    -9.20     ``scan_out[3]`` falling
+SS      clock-to-output, earliest   -8.21 to 5.54    -8.21     ``scan_out[3]`` falling
+TT      setup                       -0.32 to 12.41   12.41     ``s_axis_tdata[22]`` rising
+TT      hold                        -6.92 to 9.32    9.32      ``map_tlast`` falling
+TT      clock-to-output, latest     -7.89 to 3.43    -7.89     ``scan_out[3]`` rising
+TT      clock-to-output, earliest   -7.13 to 3.25    -7.13     ``scan_out[3]`` rising
+FF      setup                       0.11 to 9.82     9.82      ``s_axis_tdata[22]`` rising
+FF      hold                        -6.00 to 6.67    6.67      ``map_tid[0]`` falling
+FF      clock-to-output, latest     -7.26 to 1.99    -7.26     ``scan_out[3]`` rising
+FF      clock-to-output, earliest   -6.54 to 1.79    -6.54     ``scan_out[3]`` rising
+======  ==========================  ===============  ========  ============================
+
+Where the model is optimistic, at SS it is so by up to 1.0 ps in setup,
+8.6 ps in hold, 9.2 ps on the latest and 5.5 ps on the earliest
+clock-to-output, and the top must keep that much margin at the block's
+ports. Only the extraction was expected to differ, but the two timers
+differ as well. At SS, the router's timer on the sign-off's own SPEF gave
+setup and hold figures up to 15 ps away from the sign-off's, in the delays
+of multi-input cells on the port paths, and clock-to-output figures within
+0.2 ps. An AO32x1_ASAP7_75t_R on the early path of ``s_axis_tdata[7]``, for
+example, took 23.8 ps in the router's timer and 39.0 ps in the sign-off's. The clock-to-output differences are
+therefore the extraction's.
+
+11  Open items
 ==============
 
 The block has no open item: ``signoff/pending`` is empty and the release
 run passed the sign-off and every project check. The points that the top
 should know are these. The memories' timing and power views are typical
 only, so paths through them and the drop are estimates. The views' Liberty
-models rest on the router's extraction, about 7% above the sign-off's in net
-capacitance. The skew of 47.6 ps leaves 32 ps of the 80 ps budget, and the
-insertion of 332.7 ps at SS leaves 17 ps.
+models rest on the router's extraction and timer, and differ from the
+sign-off's port timing as section 10 gives. The skew of 47.6 ps leaves 32
+ps of the 80 ps budget, and the insertion of 332.7 ps at SS leaves 17 ps.
