@@ -13,6 +13,16 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -random_seed $::env(OR_SEED)
 
 # ==============================================================================
+# Scan chains
+# ==============================================================================
+# The chains of the first placement are stitched again on this one, whose
+# flops stand elsewhere, and the repeaters that the placer put on the old
+# links go.
+source flow/scan_chains.tcl
+stitch_chains
+puts "Repeaters left without a load   [remove_idle_repeaters] removed"
+
+# ==============================================================================
 # Repair
 # ==============================================================================
 # scan_en is held by case analysis in the functional constraints, which

@@ -12,6 +12,7 @@ set ::env(SDC_FILE) $::env(FLOW_SDC_FILE)
 source flow/timing.tcl
 source flow/clock_skew.tcl
 source flow/repair.tcl
+source flow/scan_chains.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_TRUNK_LAYERS)
@@ -23,11 +24,11 @@ report_worst_slack -min -digits 1
 # ==============================================================================
 # Scan chains by clock leaf
 # ==============================================================================
-# The chains were stitched by location before the tree, so three links in
-# four join flops of different leaf buffers. Each such link sees the skew
-# and the derated clock path between the two leaves and needs a hold cell.
-# Within each chain the flops are grouped by leaf, the groups kept in chain
-# order, and the chain ends stay where they were.
+# The chains were stitched by location before the tree, so most links join
+# flops of different leaf buffers. Each such link sees the skew and the
+# derated clock path between the two leaves and needs a hold cell. Within
+# each chain the flops are grouped by leaf, the groups and their flops are
+# taken nearest first, and the chain ends stay where they were.
 proc chain_next {net} {
   set pending [list $net]
   set seen {}
@@ -79,12 +80,14 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  set groups [dict create]
-  foreach flop $flops {
-    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  set head_driver [driver $head]
+  if {[$head_driver getTypeName] eq "dbBTerm"} {
+    set box [$head_driver getBBox]
+    set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  } else {
+    set from [location [$head_driver getInst]]
   }
-  set tail [[[[lindex $flops end] findITerm CLK] getNet] getName]
-  set order [concat {*}[dict values [dict remove $groups $tail]] [dict get $groups $tail]]
+  lassign [leaf_order $flops $from] order links
 
   set net $head
   foreach flop $order {
@@ -93,26 +96,12 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     $input connect $net
     set net [[$flop findITerm QN] getNet]
   }
-  incr leaf_links [expr {[dict size $groups] - 1}]
+  incr leaf_links $links
 }
 puts "Scan links across clock leaves  $leaf_links"
 
 # Repeaters that drove scan inputs alone are left without a load
-set idle 1
-set removed 0
-while {$idle} {
-  set idle 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-      incr removed
-      set idle 1
-    }
-  }
-}
+set removed [remove_idle_repeaters]
 puts "Repeaters left without a load   $removed removed"
 
 # ==============================================================================
