@@ -62,6 +62,16 @@ export LOCKUP_CELL               = DLLx1_ASAP7_75t_L
 export PLACE_DENSITY             = 0.50
 export OR_SEED                   = 1
 
+# Inverter that takes the place of an inverting chain of the placer's
+# repeaters
+export RESET_INVERTER            = INVx2_ASAP7_75t_L
+
+# Line-store write data as the buffer at each channel mouth and the branch
+# buffer and inverter of each channel column, and the scan_en tree as cell
+# and loads a buffer, from the leaves up
+export WRITE_TREE                = BUFx8_ASAP7_75t_L {BUFx6f_ASAP7_75t_L INVx5_ASAP7_75t_L} BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_TREE          = BUFx6f_ASAP7_75t_L 40 BUFx8_ASAP7_75t_L 10 BUFx12f_ASAP7_75t_L 10
+
 # ==============================================================================
 # Routing
 # ==============================================================================

@@ -13,13 +13,19 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -random_seed $::env(OR_SEED)
 
 # ==============================================================================
-# Scan chains
+# Scan chains and planned trees
 # ==============================================================================
 # The chains of the first placement are stitched again on this one, whose
-# flops stand elsewhere, and the repeaters that the placer put on the old
-# links go.
+# flops stand elsewhere. The repeaters that the placer put in on its way are
+# taken out, so that repair buffers the final places. The line-store write
+# data and scan_en get their trees before repair sees them.
 source flow/scan_chains.tcl
+source flow/fanout_trees.tcl
 stitch_chains
+puts "Inverters for placer repeaters  [reset_repeater_trees $::env(RESET_INVERTER)]"
+puts "Repeaters left without a load   [remove_idle_repeaters] removed"
+puts "Write data channel buffers      [plan_write_trees fakeram7_256x256 {*}$::env(WRITE_TREE)]"
+puts "scan_en tree buffers            [plan_fanout_tree scan_en $::env(SCAN_ENABLE_TREE)]"
 puts "Repeaters left without a load   [remove_idle_repeaters] removed"
 
 # ==============================================================================
@@ -36,10 +42,12 @@ repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 # Detailed placement and setup repair
 # ==============================================================================
 # Setup is repaired here on ideal clocks, so that the stages of the RTL that
-# are too long show up now rather than after the tree.
+# are too long show up now rather than after the tree. It sizes and rebuilds
+# logic but adds no buffers: on ideal clocks it bought up to 13,000 of them,
+# and the repairs behind the tree buffer the paths that still need it.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffering
 detailed_placement
 optimize_mirroring
 check_placement -verbose
