@@ -32,3 +32,16 @@ set_false_path -from [get_ports scan_en]
 # set_max_delay, which the padding hardly touches.
 unset_path_exceptions -hold -from [get_clocks clk]     -to [get_clocks map_clk]
 unset_path_exceptions -hold -from [get_clocks map_clk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Input hold margin
+# ----------------------------------------------------------------------------
+
+# The port budgets count from the register whose clock arrives nearest the
+# mean over the corners that a session has loaded. Layout loads SS and FF
+# together and sign-off one corner at a time, so they count from different
+# registers, a few ps apart at FF, and the input registers missed hold by
+# 1.4 ps at sign-off. Layout takes the inputs 10 ps earlier, so that hold
+# repair leaves that much in hand there.
+set_input_delay {*}$core_reference -min -10 [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready scan_in*}]
+set_input_delay {*}$map_reference  -min -10 [get_ports {map_tdata* map_tid* map_tuser map_tlast map_tvalid}]
