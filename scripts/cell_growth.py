@@ -317,10 +317,14 @@ def kind_of(name, master):
         return "port buffers"
     if name.startswith(("scan_lockup", "scan_out_buffer")):
         return "scan"
+    if name.startswith(("write_leaf", "write_branch", "write_trunk", "scan_en_")):
+        return "planned trees"
     if name.startswith("load_slew"):
         return "transition and load"
-    if name.startswith("rebuffer"):
+    if name.startswith(("rebuffer", "placed_inverter")):
         return "placement and setup"
+    if name.startswith("remap"):
+        return "logic rebuilt by repair"
     if master.startswith("TIE"):
         return "tie cells"
     return "other"
@@ -390,6 +394,8 @@ def main():
             group = hold_group(final, added, name)
         elif kind == "port buffers":
             group = "inputs" if name.startswith("input") else "outputs"
+        elif kind == "planned trees":
+            group = "scan_en" if name.startswith("scan_en_") else "line-store write data"
         elif kind in ("transition and load", "placement and setup"):
             group = net_group(final, base, added, name)
         elif kind == "clock tree":
