@@ -93,7 +93,7 @@ $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth bench equiv early early-synth test ci signoff
+.PHONY: synth bench equiv early early-synth test ci signoff power-groups
 
 synth: $(SYNTH_DIR)/aaf.v
 bench: $(CHECK_DIR)/bench.pass
@@ -119,14 +119,25 @@ ci:
 	$(MAKE) early
 
 # The whole block from a clean checkout to GDS and its views, then the own
-# checks, the checks of the views and the sign-off command, which records its
-# figures in runs/signoff.csv. Each runs even when another fails.
-SIGNOFF_RECORD ?= --record
+# checks, the checks of the views and the sign-off command under the release
+# bars, which records its figures in runs/signoff.csv. The models are then
+# compared with the sign-off's port timing and its power is split by group.
+# Each runs even when another fails.
+SIGNOFF_FLAGS ?= --release --record
 
 signoff: final
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
-	$(SIGNOFF) run signoff/aaf.toml $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/aaf.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) liberty-gap || status=1; \
+	$(MAKE) power-groups || status=1; \
 	exit $$status
+
+# Power of the last sign-off run by group of cells
+SIGNOFF_DIR ?= build/signoff/aaf
+
+power-groups:
+	@set -o pipefail; python3 scripts/power_groups.py $(SIGNOFF_DIR)/power --limits signoff/aaf.limits.toml \
+	  | tee build/signoff/power_groups.txt
