@@ -42,9 +42,10 @@ repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 # Detailed placement and setup repair
 # ==============================================================================
 # Setup is repaired here on ideal clocks, so that the stages of the RTL that
-# are too long show up now rather than after the tree. It sizes and rebuilds
-# logic but adds no buffers: on ideal clocks it bought up to 13,000 of them,
-# and the repairs behind the tree buffer the paths that still need it.
+# are too long show up now rather than after the tree. Buffers are mostly
+# left to the repairs behind the tree, which see the clock. With buffering
+# barred this repair still inserts some in its own buffering steps, but far
+# fewer than with buffering allowed.
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering
