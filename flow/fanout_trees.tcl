@@ -62,7 +62,7 @@ proc insert_repeater {pins place cell inverting name} {
     incr index
   }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_$index]
-  set net [odb::dbNet_create $block ${name}_$index]
+  set net [odb::dbNet_create $block ${name}_out_$index]
   foreach pin $pins {
     set slash [string last / $pin]
     set term [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
