@@ -120,10 +120,12 @@ ci:
 
 # The whole block from a clean checkout to GDS and its views, then the own
 # checks, the checks of the views and the sign-off command under the release
-# bars, which records its figures in runs/signoff.csv. The models are then
+# bars, which compare the figures with runs/signoff.csv. The models are then
 # compared with the sign-off's port timing and its power is split by group.
-# Each runs even when another fails.
-SIGNOFF_FLAGS ?= --release --record
+# Each runs even when another fails. After a change that moves the figures,
+# SIGNOFF_FLAGS=--record writes that file anew, for a commit ahead of the
+# release run.
+SIGNOFF_FLAGS ?= --release
 
 signoff: final
 	@status=0; \
