@@ -202,6 +202,32 @@ proc plan_write_trees {master cell branch_cell trunk_cell} {
   return $inserted
 }
 
+# Load pins of a net and of the repeaters that layout added behind it, each
+# with the number of inverters on its way, and whether the repeaters reach a
+# port
+proc loads_behind {net} {
+  set pending [list $net 0]
+  set loads {}
+  set port 0
+  while {[llength $pending]} {
+    set pending [lassign $pending current inversions]
+    foreach term [$current getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      if {[added_repeater $inst]} {
+        set flip [string match *INV* [[$inst getMaster] getName]]
+        lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + $flip}]
+      } else {
+        lappend loads $term $inversions
+      }
+    }
+    if {$current ne $net && [llength [$current getBTerms]]} {
+      set port 1
+    }
+  }
+  list $loads $port
+}
+
 # ==============================================================================
 # Fanout trees
 # ==============================================================================
@@ -229,22 +255,12 @@ proc plan_fanout_tree {net_name levels} {
   set net [$block findNet $net_name]
 
   # Loads beyond repeaters that layout added, moved onto the net itself
-  set pending [list $net 0]
   set loads {}
-  while {[llength $pending]} {
-    set pending [lassign $pending current inversions]
-    foreach term [$current getITerms] {
-      if {[$term getIoType] ne "INPUT"} continue
-      set inst [$term getInst]
-      if {[added_repeater $inst]} {
-        set odd [string match *INV* [[$inst getMaster] getName]]
-        lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + $odd}]
-      } elseif {$inversions % 2} {
-        error "odd number of added inverters ahead of [$inst getName]"
-      } else {
-        lappend loads $term
-      }
+  foreach {term inversions} [lindex [loads_behind $net] 0] {
+    if {$inversions % 2} {
+      error "odd number of added inverters ahead of [[$term getInst] getName]"
     }
+    lappend loads $term
   }
   set entries {}
   foreach term $loads {
@@ -296,27 +312,15 @@ proc reset_repeater_trees {inverter} {
 
   set made 0
   foreach net [lsort -unique $roots] {
-    set pending [list $net 0]
+    lassign [loads_behind $net] found port
+    if {$port} continue
     set odd {}
     set even {}
-    set port 0
-    while {[llength $pending]} {
-      set pending [lassign $pending current inversions]
-      foreach term [$current getITerms] {
-        if {[$term getIoType] ne "INPUT"} continue
-        set inst [$term getInst]
-        if {[added_repeater $inst]} {
-          set flip [string match *INV* [[$inst getMaster] getName]]
-          lappend pending [[$inst findITerm Y] getNet] [expr {$inversions + $flip}]
-        } elseif {$current ne $net} {
-          lappend [expr {$inversions % 2 ? "odd" : "even"}] $term
-        }
-      }
-      if {$current ne $net && [llength [$current getBTerms]]} {
-        set port 1
+    foreach {term inversions} $found {
+      if {[$term getNet] ne $net} {
+        lappend [expr {$inversions % 2 ? "odd" : "even"}] $term
       }
     }
-    if {$port} continue
     foreach term [concat $even $odd] {
       $term disconnect
       $term connect $net
