@@ -7,10 +7,10 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 84,000 cells.
+as a hardened ASAP7 block with 21 fakeram7 memories and about 71,000 cells.
 It runs on ``clk`` from the channel and ``map_clk`` from the warp address
-engine. The figures come from the release run (run 27, commit a4e23f1,
-``runs/r09_release.rst``), whose sign-off passed.
+engine. The figures come from the run of release 1.1 (run 34, commit
+0d9ac23, ``runs/r11_release.rst``), whose sign-off passed.
 
 1  Outline
 ==========
@@ -72,13 +72,13 @@ the top's M5 wire must cover that gap.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 27, on the workload test at TT.
+are those of run 34, on the workload test at TT.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    195.6 mW, of which 160.9 mW memories
-Current per rail                         about 280 mA at 0.70 V
+Power on the workload                    193.8 mW, of which 160.8 mW memories
+Current per rail                         about 277 mA at 0.70 V
 Static drop inside the block, VDD        1.99% (13.9 mV), at the east kernel
                                          memories
 Static drop inside the block, VSS        1.40% (9.8 mV), at the same place
@@ -98,21 +98,23 @@ The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
 mean clock arrival at the block's registers from the pin, as listed in the
-following table (run 27).
+following table (run 34).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                909 ps    283.9 ps  209.2 ps  168.9 ps
-``map_clk``    the warp address engine    1364 ps   109.6 ps  78.8 ps   62.2 ps
+``clk``        the channel                909 ps    290.5 ps  213.4 ps  171.6 ps
+``map_clk``    the warp address engine    1364 ps   93.2 ps   65.8 ps   51.3 ps
 =============  =========================  ========  ========  ========  ========
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, and their port arcs count from
 the clock edge at the pin. The top's tree builder can read the insertion
 from there to balance the block against its own registers. The block's own
-clock skew at SS was 35.9 ps at its registers in the sign-off, and 47.6 ps
-with the memory clock pins included (the project's clock tree check).
+clock skew at SS is 50.7 ps with the memory clock pins included (the
+project's clock tree check), and its latest clock pin is reached 341.4 ps
+after the clock port at SS. The registers at the ports lie within 17.6 ps
+of the mean arrival at SS.
 
 5  Resets
 =========
@@ -252,15 +254,15 @@ within 1 ps. It also holds the model's area to the area of the DEF's
 outline, within 0.001 um2. The resets and ``scan_in[0]`` (whose chain
 starts on ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
 they are listed and not compared. The model gives them setup arcs against
-the clock pin. The results on the run 27 layout are given in the following
+the clock pin. The results on the run 34 layout are given in the following
 table.
 
 ======  =======  ===========  ==============================================
 Corner  Figures  Largest gap  Where
 ======  =======  ===========  ==============================================
-SS      392      -0.48 ps     clock-to-output, ``m_axis_tlast`` rising
-TT      392      -0.36 ps     clock-to-output, ``m_axis_tuser`` rising
-FF      392      -0.28 ps     clock-to-output, ``m_axis_tuser`` rising
+SS      392      -0.48 ps     clock-to-output, ``m_axis_tvalid`` rising
+TT      392      -0.35 ps     clock-to-output, ``s_axis_tready`` rising
+FF      392      -0.17 ps     earliest clock-to-output, ``scan_out[3]`` falling
 ======  =======  ===========  ==============================================
 
 Every setup and hold figure is within 0.01 ps. With a BUFx2_ASAP7_75t_L or
@@ -288,37 +290,39 @@ run timed another layout than the views (the digest of ``final.def`` in its
 A positive setup, hold or latest clock-to-output difference means that the
 model asks more of the top than the sign-off does. For the earliest
 clock-to-output the model is pessimistic when the difference is negative.
-The differences on the release layout against the sign-off of run 27 are
+The differences on the release layout against the sign-off of run 34 are
 given in the following table. Each corner has 130 setup and 130 hold
 figures and 66 of each clock-to-output kind.
 
 ======  ==========================  ===============  ========  ============================
 Corner  Figure                      Range (ps)       Largest   Where
 ======  ==========================  ===============  ========  ============================
-SS      setup                       -1.02 to 18.33   18.33     ``s_axis_tdata[22]`` rising
-SS      hold                        -8.61 to 13.49   13.49     ``map_tid[0]`` falling
-SS      clock-to-output, latest     -9.20 to 6.41    -9.20     ``scan_out[3]`` falling
-SS      clock-to-output, earliest   -8.21 to 5.54    -8.21     ``scan_out[3]`` falling
-TT      setup                       -0.32 to 12.41   12.41     ``s_axis_tdata[22]`` rising
-TT      hold                        -6.92 to 9.32    9.32      ``map_tlast`` falling
-TT      clock-to-output, latest     -7.89 to 3.43    -7.89     ``scan_out[3]`` rising
-TT      clock-to-output, earliest   -7.13 to 3.25    -7.13     ``scan_out[3]`` rising
-FF      setup                       0.11 to 9.82     9.82      ``s_axis_tdata[22]`` rising
-FF      hold                        -6.00 to 6.67    6.67      ``map_tid[0]`` falling
-FF      clock-to-output, latest     -7.26 to 1.99    -7.26     ``scan_out[3]`` rising
-FF      clock-to-output, earliest   -6.54 to 1.79    -6.54     ``scan_out[3]`` rising
+SS      setup                       -1.59 to 17.27   17.27     ``s_axis_tdata[22]`` rising
+SS      hold                        -7.73 to 16.17   16.17     ``map_tid[0]`` falling
+SS      clock-to-output, latest     -3.63 to 3.47    -3.63     ``m_axis_tdata[4]`` falling
+SS      clock-to-output, earliest   -3.08 to 3.13    3.13      ``map_tready`` falling
+TT      setup                       -0.81 to 12.19   12.19     ``s_axis_tdata[22]`` rising
+TT      hold                        -6.59 to 10.96   10.96     ``map_tid[0]`` falling
+TT      clock-to-output, latest     -2.96 to 2.07    -2.96     ``s_axis_tready`` rising
+TT      clock-to-output, earliest   -2.79 to 1.84    -2.79     ``s_axis_tready`` falling
+FF      setup                       -0.30 to 9.87    9.87      ``s_axis_tdata[22]`` rising
+FF      hold                        -5.93 to 8.03    8.03      ``map_tid[0]`` falling
+FF      clock-to-output, latest     -2.94 to 1.27    -2.94     ``s_axis_tready`` falling
+FF      clock-to-output, earliest   -2.72 to 1.22    -2.72     ``s_axis_tready`` falling
 ======  ==========================  ===============  ========  ============================
 
-Where the model is optimistic, at SS it is so by up to 1.0 ps in setup,
-8.6 ps in hold, 9.2 ps on the latest and 5.5 ps on the earliest
+The largest difference is 17.3 ps, a setup figure at SS, and 9.9 ps at FF.
+Where the model is optimistic, at SS it is so by up to 1.6 ps in setup,
+7.7 ps in hold, 3.6 ps on the latest and 3.1 ps on the earliest
 clock-to-output, and the top must keep that much margin at the block's
 ports. Only the extraction was expected to differ, but the two timers
-differ as well. At SS, the router's timer on the sign-off's own SPEF gave
-setup and hold figures up to 15 ps away from the sign-off's, in the delays
-of multi-input cells on the port paths, and clock-to-output figures within
-0.2 ps. An AO32x1_ASAP7_75t_R on the early path of ``s_axis_tdata[7]``, for
-example, took 23.8 ps in the router's timer and 39.0 ps in the sign-off's. The clock-to-output differences are
-therefore the extraction's.
+differ as well. At SS on run 27, the router's timer on the sign-off's own
+SPEF gave setup and hold figures up to 15 ps away from the sign-off's, in
+the delays of multi-input cells on the port paths, and clock-to-output
+figures within 0.2 ps. An AO32x1_ASAP7_75t_R on the early path of
+``s_axis_tdata[7]``, for example, took 23.8 ps in the router's timer and
+39.0 ps in the sign-off's. The clock-to-output differences are therefore
+the extraction's.
 
 11  Open items
 ==============
@@ -328,5 +332,5 @@ run passed the sign-off and every project check. The points that the top
 should know are these. The memories' timing and power views are typical
 only, so paths through them and the drop are estimates. The views' Liberty
 models rest on the router's extraction and timer, and differ from the
-sign-off's port timing as section 10 gives. The skew of 47.6 ps leaves 32
-ps of the 80 ps budget, and the insertion of 332.7 ps at SS leaves 17 ps.
+sign-off's port timing as section 10 gives. The skew of 50.7 ps leaves 29
+ps of the 80 ps budget, and the insertion of 341.4 ps at SS leaves 8.6 ps.

@@ -785,6 +785,34 @@ lies in the south part of the middle pair channel. No clock tree had been
 built and hold had not been repaired in either run, and the static IR drop
 has not been analysed.
 
+7.7  Buffering of wide nets
+---------------------------
+
+Two nets of the block reach far more pins, over a larger area, than repair
+buffers well on its own. Each is given a tree once the cells have their
+final places, and repair then buffers only what that tree leaves.
+
+Each of the 240 bits of the line-store write word goes to the same pin of
+all ten line-store memories. The pins face the channels, so a bit reaches
+three channels in each row, two memories to a channel side and the east
+memory alone. Placement estimates lead a wire from the band to such a pin
+round the memory rows, and repair on that estimate put about 30 repeaters
+on each bit. The planned tree has a buffer at each channel mouth for the
+pins of that channel side, a branch buffer between the two mouths of each
+channel column and a trunk buffer amid the branches. Where placement had
+moved the inversion of the packing register's output into its repeaters,
+the branch is an inverter. The trees take 2,739 cells and repair adds about
+4,000 more on the write data and address nets (run 33).
+
+``scan_en`` reaches 13,086 pins, the scan enables of every flop and the test
+enables of the clock gates. Its tree splits the pins in halves across the
+longer side of their box until each part holds at most 40 pins, with a
+BUFx6f at the centre of each part, and splits those buffers the same way
+into groups of ten for two more levels, of BUFx8 and BUFx12f. The tree takes
+584 cells, against about 1,590 repeaters that repair had put there. Its
+slew stays under 90 ps at SS, where repair had placed eight loads a
+repeater.
+
 ==============================================================================
 8  Clocking
 ==============================================================================
@@ -840,8 +868,10 @@ LVT integrated clock gate with its test enable on ``scan_en``.
 9  Scan
 ==============================================================================
 
-All flops are on full-scan chains, stitched by location after a first
-placement. ``scan_en`` selects shift and is also the clock gates' test
+All flops are on full-scan chains, stitched by location in a serpentine
+through 10 um stripes after a first placement, stitched again the same way
+on the final placement, and grouped by clock leaf behind the clock tree,
+with the groups and their flops taken nearest first. ``scan_en`` selects shift and is also the clock gates' test
 enable. The map-domain flops sit at the head of one chain, followed by a
 lockup latch, and no chain ends on the first stage of a synchronizer. In the
 RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, and the last flop of

@@ -13,7 +13,9 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that run 27 recorded.
+``signoff.csv`` holds the figures that run 33 recorded, against which run 34
+was compared. From run 28 on, overflow is that of the last global route,
+which detailed routing clears.
 
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
 Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC    Area    Record
@@ -30,4 +32,11 @@ Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC   
 22     make signoff    3b0f441      +31.6   0       +6.4       0          0      55.0%   r08_grid_and_tree
 23-26  GDS             39e79b8      +29.9*  0       +6.4*      0          n/a    n/a     r08_grid_and_tree
 27     make signoff    a4e23f1      +39.2   0       +6.2       0          0      55.1%   r09_release
+28     sign-off, part  work tree    +31.4   0       -1.7       n/a        n/a    n/a     r10_cell_recovery
+29     GDS             work tree    +22.4*  0       +2.0*      n/a        n/a    n/a     r10_cell_recovery
+30     sign-off, part  9a5515a      +38.4   0       -1.4       n/a        n/a    n/a     r10_cell_recovery
+31     sign-off, part  d208b6f      +32.5   0       +0.6       9          n/a    n/a     r10_cell_recovery
+32     sign-off, part  not kept     +33.5   0       +4.3       n/a        n/a    n/a     r10_cell_recovery
+33     sign-off        e48e26c      +32.5   0       +6.9       9          0      54.3%   r11_release
+34     make signoff    0d9ac23      +32.5   0       +6.9       9          0      54.3%   r11_release
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================

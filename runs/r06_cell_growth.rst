@@ -282,3 +282,8 @@ repeaters left idle by it taken out, went into the flow from run 22 (commit
 33ab70f). In the release run 27 hold repair added 1,266 cells and the
 routed block holds 84,007 (``r09_release.rst``). The other four changes
 were not tried.
+
+The line-store write data, the adders, ``scan_en``, the scan order and the
+placer's own repeaters were taken up in runs 28 to 32
+(``r10_cell_recovery.rst``), and release 1.1 (run 33) routes 71,410 cells.
+The map_clk delay and the 5 ps hold margin were not tried.
