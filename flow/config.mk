@@ -117,10 +117,10 @@ export FILL_CELLS                = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILL
                                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # ==============================================================================
-# ECO
+# Repair on the routed block
 # ==============================================================================
-export ECO_SETUP_MARGIN          = 5
-export ECO_HOLD_MARGIN           = 5
+export REPAIR_SETUP_MARGIN       = 5
+export REPAIR_HOLD_MARGIN        = 5
 
 # ==============================================================================
 # GDS

@@ -33,7 +33,7 @@ $(eval $(call pnr_stage,8_groute,groute,$(RESULTS_DIR)/7_place.odb))
 $(eval $(call pnr_stage,9_cts,cts,$(RESULTS_DIR)/7_place.odb flow/clock_skew.tcl tools/tools.mk))
 $(eval $(call pnr_stage,10_post_cts,post_cts,$(RESULTS_DIR)/9_cts.odb flow/clock_skew.tcl flow/repair.tcl flow/scan_chains.tcl $(FLOW_SDC_FILE) tools/tools.mk))
 $(eval $(call pnr_stage,11_route,route,$(RESULTS_DIR)/10_post_cts.odb flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk $(PNR_HOOKS)))
-$(eval $(call pnr_stage,12_eco,eco,$(RESULTS_DIR)/11_route.odb $(RESULTS_DIR)/11_route.spef flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk))
+$(eval $(call pnr_stage,12_repair,route_repair,$(RESULTS_DIR)/11_route.odb $(RESULTS_DIR)/11_route.spef flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk))
 
 # ==============================================================================
 # Reports, pictures and checks
@@ -60,17 +60,17 @@ FINAL_MODES     = aaf_func aaf_shift
 # Timing, markers, clocks and area of the routed block, one session a mode
 define final_report
 STAMP_pnr_final_$(1) = flow/report.tcl flow/clock_skew.tcl flow/repair.tcl constraints/$(1).sdc \
-  $(RESULTS_DIR)/12_eco.odb $(PNR_COMMON)
-$(STAMPS)/pnr_final_$(1).sha: | $(RESULTS_DIR)/12_eco.odb
-$(REPORTS_DIR)/12_eco/$(1)/timing.rpt: $(STAMPS)/pnr_final_$(1).sha
-	REPORT_STAGE=12_eco REPORT_SDC=constraints/$(1).sdc $(PNR) flow/report.tcl \
+  $(RESULTS_DIR)/12_repair.odb $(PNR_COMMON)
+$(STAMPS)/pnr_final_$(1).sha: | $(RESULTS_DIR)/12_repair.odb
+$(REPORTS_DIR)/12_repair/$(1)/timing.rpt: $(STAMPS)/pnr_final_$(1).sha
+	REPORT_STAGE=12_repair REPORT_SDC=constraints/$(1).sdc $(PNR) flow/report.tcl \
 	  > $(LOG_DIR)/13_report_$(1).log 2>&1 || (tail -30 $(LOG_DIR)/13_report_$(1).log; exit 1)
 endef
 $(foreach mode,$(FINAL_MODES),$(eval $(call final_report,$(mode))))
 
 # Files that a stage writes beside its database
 $(RESULTS_DIR)/11_route.def $(RESULTS_DIR)/11_route.spef: $(RESULTS_DIR)/11_route.odb ;
-$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/12_eco.odb ;
+$(RESULTS_DIR)/final.def: $(RESULTS_DIR)/12_repair.odb ;
 
 STAMP_pnr_gds = flow/gds.py flow/config.mk $(RESULTS_DIR)/final.def
 $(STAMPS)/pnr_gds.sha: | $(RESULTS_DIR)/final.def
@@ -89,16 +89,16 @@ $(RESULTS_DIR)/floorplan.png: flow/image_floorplan.tcl $(RESULTS_DIR)/final.def
 	  $(OPENROAD) -no_init -no_splash -exit flow/image_floorplan.tcl \
 	  > $(LOG_DIR)/image_floorplan.log 2>&1 || (tail -30 $(LOG_DIR)/image_floorplan.log; exit 1)
 
-.PHONY: floorplan place groute cts route eco final pnr-report check-floorplan check-def
+.PHONY: floorplan place groute cts route repair final pnr-report check-floorplan check-def
 
 floorplan: $(RESULTS_DIR)/5_pins.odb
 place: $(RESULTS_DIR)/7_place.odb
 groute: $(RESULTS_DIR)/8_groute.odb
 cts: $(RESULTS_DIR)/10_post_cts.odb
 route: $(RESULTS_DIR)/11_route.odb
-eco: $(RESULTS_DIR)/12_eco.odb
+repair: $(RESULTS_DIR)/12_repair.odb
 final: $(RESULTS_DIR)/aaf.gds $(RESULTS_DIR)/final.png \
-  $(foreach mode,$(FINAL_MODES),$(REPORTS_DIR)/12_eco/$(mode)/timing.rpt)
+  $(foreach mode,$(FINAL_MODES),$(REPORTS_DIR)/12_repair/$(mode)/timing.rpt)
 pnr-report: $(RESULTS_DIR)/aaf.def $(RESULTS_DIR)/aaf.png $(RESULTS_DIR)/congestion.png
 
 CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl

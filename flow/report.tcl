@@ -25,7 +25,7 @@ set unit [expr {double([$block getDefUnits])}]
 
 # Markers as the router left them at the end of the ECO stage
 if {$routed} {
-  set markers [regexp -all {violation type} [read [open $::env(REPORTS_DIR)/eco_drc.rpt]]]
+  set markers [regexp -all {violation type} [read [open $::env(REPORTS_DIR)/repair_drc.rpt]]]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $reports/$stage.spef
   foreach corner {SS FF} {

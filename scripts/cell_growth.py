@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-STAGES = ["2_scan_swap", "6_stitch", "7_place", "9_cts", "10_post_cts", "11_route", "12_eco"]
+STAGES = ["2_scan_swap", "6_stitch", "7_place", "9_cts", "10_post_cts", "11_route", "12_repair"]
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|ICG)")
@@ -348,13 +348,13 @@ def main():
     parser = argparse.ArgumentParser(description="Cells added after synthesis, from the stage dumps "
                                      "of scripts/cell_growth.tcl (7_gpl.tsv, right after global "
                                      "placement, is optional)")
-    parser.add_argument("dumps", help="folder of the stage dumps, 2_scan_swap.tsv to 12_eco.tsv")
+    parser.add_argument("dumps", help="folder of the stage dumps, 2_scan_swap.tsv to 12_repair.tsv")
     args = parser.parse_args()
 
     stages = {name: load(args.dumps, name) for name in STAGES}
     placed = load(args.dumps, "7_gpl", optional=True)
     base = stages["2_scan_swap"]
-    final = stages["12_eco"]
+    final = stages["12_repair"]
     synthesized = {name for name in base.cells if not base.is_memory(name)}
 
     # Stage by stage
@@ -416,7 +416,7 @@ def main():
         rows.append((kind, "all", "", f"{totals[kind]:,}"))
     rows.append(("all classes", "", "", f"{len(added):,}"))
     rows.append(("synthesized cells taken out", "", "", f"{len(synthesized - set(final.cells)):,}"))
-    print_table("Cells of 12_eco that synthesis did not make, by class, group and stage",
+    print_table("Cells of 12_repair that synthesis did not make, by class, group and stage",
                 ("Class", "Group", "Stage", "Cells"), rows)
 
     # Hold ends as hold repair found them behind the tree
@@ -467,7 +467,7 @@ def main():
     for key in ("same leaf", "other leaf"):
         mean = sum(lengths[key]) / len(lengths[key]) if lengths[key] else 0.0
         rows.append((key, f"{links[key]:,}", f"{mean:.1f}", f"{padded[key]:,}"))
-    print_table("Scan links of 12_eco by the clock leaves of their two flops",
+    print_table("Scan links of 12_repair by the clock leaves of their two flops",
                 ("Link", "Links", "Mean length (um)", "Hold cells on the link"), rows)
 
 

@@ -18,7 +18,7 @@ MAX_SLVT_PCT        = 25
 # Inputs
 # ==============================================================================
 # The newest layout database that exists, routed first
-CHECKS_DB_CHOICES   = 12_eco.odb 11_route.odb 10_post_cts.odb 9_cts.odb 8_groute.odb 7_place.odb
+CHECKS_DB_CHOICES   = 12_repair.odb 11_route.odb 10_post_cts.odb 9_cts.odb 8_groute.odb 7_place.odb
 CHECKS_DB          ?= $(firstword $(wildcard $(addprefix $(RESULTS_DIR)/,$(CHECKS_DB_CHOICES))))
 CHECKS_NAME         = $(basename $(notdir $(CHECKS_DB)))
 CHECKS_DEF         ?= $(CHECKS_DIR)/$(CHECKS_NAME).def

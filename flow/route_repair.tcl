@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl  Last setup, hold and limit repairs on the routed block
+# route_repair.tcl  Last setup, hold and limit repairs on the routed block
 # ------------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -17,7 +17,7 @@ foreach corner {SS FF} {
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/repair_limits_before.rpt
 
 # ==============================================================================
 # Repair round
@@ -32,9 +32,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
-repair_setup $::env(ECO_SETUP_MARGIN) {*}$::env(PNR_SETUP_ARGS)
-repair_hold $::env(ECO_HOLD_MARGIN) {*}$::env(PNR_HOLD_ARGS)
-repair_setup $::env(ECO_SETUP_MARGIN) {*}$::env(PNR_SETUP_ARGS)
+repair_setup $::env(REPAIR_SETUP_MARGIN) {*}$::env(PNR_SETUP_ARGS)
+repair_hold $::env(REPAIR_HOLD_MARGIN) {*}$::env(PNR_HOLD_ARGS)
+repair_setup $::env(REPAIR_SETUP_MARGIN) {*}$::env(PNR_SETUP_ARGS)
 
 # Only new and resized cells move: the rest is locked around the legalizer
 set locked {}
@@ -51,14 +51,14 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental
-puts "ECO added [expr {[llength [$block getInsts]] - $before}] cells"
+puts "Repair added [expr {[llength [$block getInsts]] - $before}] cells"
 
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $reports/eco_antenna.rpt
+detailed_route -output_drc $reports/repair_drc.rpt -verbose 1
+check_antennas -report_file $reports/repair_antenna.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-write_db $::env(RESULTS_DIR)/12_eco.odb
+write_db $::env(RESULTS_DIR)/12_repair.odb
 write_def $::env(RESULTS_DIR)/final.def
