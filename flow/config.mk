@@ -57,6 +57,22 @@ export SCAN_BALANCE              = 0.10
 export LOCKUP_CELL               = DLLx1_ASAP7_75t_L
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+# Clusters start from a square grid of this pitch (um) wherever the first
+# placement put logic, and are added until that logic lies within
+# SPARE_COVER of one, so that no placed cell lies further than SPARE_REACH
+# (um, centre to cluster centre) from one. Each cluster holds the cells
+# below as master and count, with its inputs on one tie cell.
+export SPARE_PITCH               = 20
+export SPARE_COVER               = 14
+export SPARE_REACH               = 20
+export SPARE_CELLS               = INVx2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 3 \
+                                   NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
+                                   XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+export SPARE_TIE                 = TIELOx1_ASAP7_75t_L
+
+# ==============================================================================
 # Placement
 # ==============================================================================
 export PLACE_DENSITY             = 0.50

@@ -371,35 +371,47 @@ detailed_placement
 # halfway between that net's driver and the memory. Where that is farther
 # than CTS_MEMORY_REPEAT_SPAN, a repeater stands at a third of the way and the
 # buffer at two thirds, so that no wire of the clock exceeds its slew limit.
-estimate_parasitics -placement
-set arrivals {}
-foreach {inst port arrival} [join $leaves] {
-  lappend arrivals [pin_arrival [get_pins [$inst getName]/Y] SS]
-}
-set latest [tcl::mathfunc::max {*}[lmap value $arrivals {expr {$value eq "" ? 0 : $value}}]]
-foreach {buffer memory} $memory_buffers {
-  set arrival [pin_arrival [get_pins [$memory getName]/clk] SS]
-  if {$arrival eq "" || $arrival <= $latest} continue
-  set input [$buffer findITerm A]
-  set net [$input getNet]
+# A memory still late after that goes up once more, in a second round, but
+# never above a tap of the trunk.
+proc output_driver {net} {
   foreach term [$net getITerms] {
     if {[$term getIoType] eq "OUTPUT"} {
-      set parent [[[$term getInst] findITerm A] getNet]
+      return [$term getInst]
     }
   }
-  foreach term [$parent getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} {
-      set driver [$term getInst]
-    }
+  return ""
+}
+
+proc hang_higher {buffer memory} {
+  global unit block
+  set repeater [output_driver [[$buffer findITerm A] getNet]]
+  if {![string match clk_memory_repeat* [$repeater getName]]} {
+    set repeater ""
   }
+  set head [expr {$repeater eq "" ? $buffer : $repeater}]
+  set leaf [output_driver [[$head findITerm A] getNet]]
+  if {[regexp {^clk_(tap|root)} [$leaf getName]]} {
+    return ""
+  }
+  set parent [[$leaf findITerm A] getNet]
+  set driver [output_driver $parent]
+
+  if {$repeater ne ""} {
+    set net [[$repeater findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  } else {
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect $parent
+
   set pin_box [[$memory findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
   lassign [place_location $driver] driver_x driver_y
   set span [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
   set share [expr {$span > $::env(CTS_MEMORY_REPEAT_SPAN) ? 2.0 / 3 : 0.5}]
-  $input disconnect
-  $input connect $parent
   $buffer setLocation [expr {round(($driver_x + ($pin_x - $driver_x) * $share) * $unit)}] \
     [expr {round(($driver_y + ($pin_y - $driver_y) * $share) * $unit)}]
   if {$share > 0.5} {
@@ -407,9 +419,25 @@ foreach {buffer memory} $memory_buffers {
       -location [list [expr {$driver_x + ($pin_x - $driver_x) / 3}] [expr {$driver_y + ($pin_y - $driver_y) / 3}]] \
       -buffer_name clk_memory_repeat -net_name clk_memory_repeat
   }
-  puts [format "%-56s %6.1f ps, moved up to %s, %5.1f um" [$memory getName] $arrival [$parent getName] $span]
+  return [list [$parent getName] $span]
 }
-detailed_placement
+
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach {inst port arrival} [join $leaves] {
+    lappend arrivals [pin_arrival [get_pins [$inst getName]/Y] SS]
+  }
+  set latest [tcl::mathfunc::max {*}[lmap value $arrivals {expr {$value eq "" ? 0 : $value}}]]
+  foreach {buffer memory} $memory_buffers {
+    set arrival [pin_arrival [get_pins [$memory getName]/clk] SS]
+    if {$arrival eq "" || $arrival <= $latest} continue
+    set moved [hang_higher $buffer $memory]
+    if {$moved eq ""} continue
+    puts [format "%-56s %6.1f ps, round %d, moved up to %s, %5.1f um" [$memory getName] $arrival $round {*}$moved]
+  }
+  detailed_placement
+}
 
 estimate_parasitics -placement
 clock_skew

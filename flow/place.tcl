@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/load.tcl
-read_db $::env(RESULTS_DIR)/6_stitch.odb
+read_db $::env(RESULTS_DIR)/6_spares.odb
 source flow/timing.tcl
 
 # ==============================================================================

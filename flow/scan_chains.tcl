@@ -82,6 +82,15 @@ proc serpentine {insts stripe} {
 # ==============================================================================
 # Stitching
 # ==============================================================================
+# Net on a flop's QN, made for a spare flop whose output has no other load
+proc scan_output {flop} {
+  set term [$flop findITerm QN]
+  if {[$term getNet] eq "NULL"} {
+    $term connect [odb::dbNet_create [ord::get_db_block] "[$flop getName]_qn"]
+  }
+  return [$term getNet]
+}
+
 # Every scan flop is put on one of the chains by its place. A flop whose data
 # comes straight from the other clock domain, or from an asynchronous reset
 # port, is a synchronizer's first stage and never ends a chain, so that the
@@ -184,7 +193,7 @@ proc stitch_chains {} {
     if {$chain == 0} {
       foreach flop $map_order {
         [$flop findITerm SI] connect $net
-        set net [[$flop findITerm QN] getNet]
+        set net [scan_output $flop]
       }
       set lockup [$block findInst scan_lockup_0]
       if {$lockup eq "NULL"} {
@@ -208,7 +217,7 @@ proc stitch_chains {} {
 
     foreach flop $piece {
       [$flop findITerm SI] connect $net
-      set net [[$flop findITerm QN] getNet]
+      set net [scan_output $flop]
     }
 
     # The tie that drove scan_out in the netlist gives way to a buffer from
@@ -250,6 +259,7 @@ proc remove_idle_repeaters {} {
     foreach inst [$block getInsts] {
       if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
       if {[string match scan_out_buffer_* [$inst getName]]} continue
+      if {[$inst isDoNotTouch]} continue
       set net [[$inst findITerm Y] getNet]
       if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
         odb::dbInst_destroy $inst
