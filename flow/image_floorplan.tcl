@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# image_floorplan.tcl  Floorplan picture with macros, cells and clock trunk
+# image_floorplan.tcl  Floorplan picture with macros, cells, trunk and spares
 # ------------------------------------------------------------------------------
 
 set platform $::env(PLATFORM_DIR)
@@ -51,18 +51,32 @@ while {[llength $queue] > 0} {
 puts "Clock trunk: [llength $trunk] nets"
 
 # ==============================================================================
-# Cells and macros
+# Cells, macros and spares
 # ==============================================================================
 set cells {}
 set macros {}
+set spares {}
+set clusters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set name [$inst getName]
   if {[$master isBlock]} {
-    lappend macros [$inst getName]
+    lappend macros $name
+  } elseif {[regexp {^spare_([0-9]{3})_} $name -> cluster]} {
+    lappend spares $name
+    set box [$inst getBBox]
+    if {[dict exists $clusters $cluster]} {
+      lassign [dict get $clusters $cluster] low_x low_y high_x high_y
+      dict set clusters $cluster [list [expr {min($low_x, [$box xMin])}] [expr {min($low_y, [$box yMin])}] \
+        [expr {max($high_x, [$box xMax])}] [expr {max($high_y, [$box yMax])}]]
+    } else {
+      dict set clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   } elseif {[$master getType] eq "CORE"} {
-    lappend cells [$inst getName]
+    lappend cells $name
   }
 }
+puts "Spare cells: [llength $spares] in [dict size $clusters] clusters"
 
 # ==============================================================================
 # Pin labels
@@ -110,17 +124,26 @@ dict for {edge pins} $edges {
 # Picture
 # ==============================================================================
 # Display controls, highlights and labels work only once the GUI runs, so the
-# drawing is a proc that gui::show calls. Cells, macros and trunk are the
-# highlight groups 0, 2 and 3 (green, cyan and magenta), because a higher
-# group is drawn over a lower one. A highlighted net is drawn on every layer,
-# but the trunk leaves M6 and M7 only for pin stubs well under a pixel. Pin
-# markers are drawn only with pin names on and the pin layers (M4 and M5)
-# shown, and the names themselves are too small to appear.
+# drawing is a proc that gui::show calls. Cells, macros, trunk and spares
+# are the highlight groups 0, 2, 3 and 4 (green, cyan, magenta and red),
+# because a higher group is drawn over a lower one. A highlighted net is
+# drawn on every layer, but the trunk leaves M6 and M7 only for pin stubs
+# well under a pixel. Pin markers are drawn only with pin names on and the
+# pin layers (M4 and M5) shown, and the names themselves are too small to
+# appear.
 set margin 50
 set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu - $margin / 2}] \
   [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin / 2}]]
 
-proc draw_floorplan {cells macros trunk labels area picture} {
+# A cluster is one row high, under a pixel in the picture, so a marker is
+# drawn on its center as well
+set markers {}
+dict for {cluster box} $clusters {
+  lassign $box low_x low_y high_x high_y
+  lappend markers [list [expr {($low_x + $high_x) / 2.0 / $dbu}] [expr {($low_y + $high_y) / 2.0 / $dbu}]]
+}
+
+proc draw_floorplan {cells macros trunk spares markers labels area picture} {
   gui::set_display_controls "*" visible false
   foreach layer {M4 M5} {
     gui::set_display_controls "Layers/$layer" visible true
@@ -142,6 +165,12 @@ proc draw_floorplan {cells macros trunk labels area picture} {
   foreach name $trunk {
     gui::highlight_net $name 3
   }
+  foreach name $spares {
+    gui::highlight_inst $name 4
+  }
+  foreach marker $markers {
+    add_label -position $marker -anchor center -color red -size 10 "+"
+  }
   foreach label $labels {
     lassign $label x y anchor text
     add_label -position [list $x $y] -anchor $anchor -color white $text
@@ -150,4 +179,4 @@ proc draw_floorplan {cells macros trunk labels area picture} {
   save_image -area $area -width 800 $picture
 }
 
-gui::show [list draw_floorplan $cells $macros $trunk $labels $area $::env(IMAGE_PNG)] false
+gui::show [list draw_floorplan $cells $macros $trunk $spares $markers $labels $area $::env(IMAGE_PNG)] false

@@ -34,7 +34,7 @@ VIEWS_TOLERANCE  = 1.0
 VIEWS_INPUTS     = $(RESULTS_DIR)/12_repair.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/aaf.gds
 VIEWS_RUN        = $(PNR)
 
-VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers \
+VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers views-spares \
                    $(addprefix views-model-,$(VIEWS_CORNERS)) check-views check-liberty check-lef \
                    $(addprefix check-liberty-,$(VIEWS_CORNERS)) liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS))
 $(VIEWS_TARGETS): NUM_CORES = $(VIEWS_THREADS)
@@ -91,6 +91,14 @@ views-clock-layers: views-src
 	@grep -h '^\(PASS\|FAIL\) clock_layers' $(VIEWS_LOG)/clock_layers.log
 	@[ -s $(VIEWS_DIR)/clock_layers.rpt ] || { echo "FAIL views: no clock layer report"; exit 1; }
 
+# The spare cells with their places and clocks, for changes in the metal
+# layers alone
+views-spares: views-src
+	@mkdir -p $(VIEWS_LOG)
+	python3 scripts/spare_map.py $(VIEWS_SRC)/final.def --lef $(CELL_LEFS) --output $(VIEWS_DIR)/aaf_spares.txt \
+	  > $(VIEWS_LOG)/spares.log 2>&1 || { cat $(VIEWS_LOG)/spares.log; echo "FAIL views: spare map"; exit 1; }
+	@tail -1 $(VIEWS_LOG)/spares.log
+
 # ==============================================================================
 # Timing models
 # ==============================================================================
@@ -116,17 +124,19 @@ $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 # ==============================================================================
 # Targets
 # ==============================================================================
-.PHONY: views views-src views-sdc views-spef views-layout views-clock-layers views-update \
+.PHONY: views views-src views-sdc views-spef views-layout views-clock-layers views-spares views-update \
         check-views check-liberty check-lef $(addprefix views-model-,$(VIEWS_CORNERS)) \
         liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS))
 
-views: views-src views-sdc views-spef views-layout views-clock-layers $(addprefix views-model-,$(VIEWS_CORNERS))
+views: views-src views-sdc views-spef views-layout views-clock-layers views-spares \
+       $(addprefix views-model-,$(VIEWS_CORNERS))
 	@ls $(VIEWS_DIR)
 
-# Copies the built LEF and Liberty into the repository, for a commit
+# Copies the built LEF, Liberty and spare map into the repository, for a commit
 views-update:
 	@mkdir -p $(VIEWS_COMMITTED)
-	cp $(VIEWS_DIR)/aaf.lef $(addprefix $(VIEWS_DIR)/aaf_,$(addsuffix .lib,$(VIEWS_CORNERS))) $(VIEWS_COMMITTED)/
+	cp $(VIEWS_DIR)/aaf.lef $(addprefix $(VIEWS_DIR)/aaf_,$(addsuffix .lib,$(VIEWS_CORNERS))) \
+	  $(VIEWS_DIR)/aaf_spares.txt $(VIEWS_COMMITTED)/
 
 # ==============================================================================
 # Checks of the views

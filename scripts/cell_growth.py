@@ -309,6 +309,8 @@ def hold_group(stage, added, name):
 # Classes
 # =============================================================================
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare cells"
     if name.startswith("hold"):
         return "hold"
     if name.startswith(("clkbuf", "clk_root", "clk_tap", "clk_memory", "clkload", "map_clk_delay")):
@@ -328,6 +330,10 @@ def kind_of(name, master):
     if master.startswith("TIE"):
         return "tie cells"
     return "other"
+
+
+def spares_in(stage):
+    return sum(1 for name in stage.cells if name.startswith("spare_"))
 
 
 def print_table(title, header, rows):
@@ -359,19 +365,19 @@ def main():
 
     # Stage by stage
     origin = {}
-    rows = [("2_scan_swap", f"{len(synthesized):,}", "", "")]
+    rows = [("2_scan_swap", f"{len(synthesized):,}", f"{len(synthesized) - spares_in(base):,}", "", "")]
     previous = base
     for name in STAGES[1:]:
         stage = stages[name]
         new = set(stage.cells) - set(previous.cells)
         gone = set(previous.cells) - set(stage.cells)
         cells = sum(1 for cell in stage.cells if not stage.is_memory(cell))
-        rows.append((name, f"{cells:,}", f"{len(new):,}", f"{len(gone):,}"))
+        rows.append((name, f"{cells:,}", f"{cells - spares_in(stage):,}", f"{len(new):,}", f"{len(gone):,}"))
         for cell in new:
             origin.setdefault(cell, name)
         previous = stage
     print_table("Standard cells of each stage database, taps and fill left out",
-                ("Stage", "Cells", "Added", "Removed"), rows)
+                ("Stage", "Cells", "Without spares", "Added", "Removed"), rows)
 
     # Placement split by step, where the database after global placement is given
     if placed is not None:
@@ -398,6 +404,8 @@ def main():
             group = "scan_en" if name.startswith("scan_en_") else "line-store write data"
         elif kind in ("transition and load", "placement and setup"):
             group = net_group(final, base, added, name)
+        elif kind == "spare cells":
+            group = "tie" if name.endswith("_tie") else name.split("_")[2]
         elif kind == "clock tree":
             group = "memory clock pins" if name.startswith("clk_memory") else \
                 "trunk" if name.startswith(("clk_root", "clk_tap")) else \

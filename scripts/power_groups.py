@@ -10,11 +10,12 @@ import re
 import sys
 import tomllib
 
-GROUPS = ["memories", "clock network", "registers", "combinational logic", "repeaters"]
+GROUPS = ["memories", "clock network", "registers", "combinational logic", "repeaters", "spare cells"]
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MEMORY = re.compile(r"^fakeram7_")
 SYNTHESIZED = re.compile(r"^_\d+_$")
+SPARE = re.compile(r"^spare_\d{3}_")
 
 
 # =============================================================================
@@ -62,6 +63,11 @@ def group_of(instance, cell, clock, sequential):
         return "memories"
     if PHYSICAL.match(cell):
         return None
+    # A spare flop's own row holds the internal power of its clock pin, so
+    # the whole flop goes here. The leaf net's switching power stays with the
+    # clock buffer that drives it.
+    if SPARE.match(instance):
+        return "spare cells"
     if instance in clock:
         return "clock network"
     if instance in sequential:

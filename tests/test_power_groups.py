@@ -27,6 +27,8 @@ def test_groups_add_up():
     assert rows["registers"] == "3.00"
     assert rows["combinational logic"] == "0.75"
     assert rows["repeaters"] == "0.12"
+    assert rows["spare cells"] == "0.50"
+    assert rows["total"] == "8.88"
     assert result.stdout.splitlines()[-1] == "PASS power_groups"
 
 

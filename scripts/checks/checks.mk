@@ -13,6 +13,7 @@ MAX_INSERTION_PS    = 350
 MAX_CLOCK_SLEW_PS   = 60
 MIN_TRUNK_SHARE_PCT = 90
 MAX_SLVT_PCT        = 25
+MAX_SPARE_SPREAD_UM = 5
 
 # ==============================================================================
 # Inputs
@@ -32,9 +33,14 @@ SLVT_DESIGN        ?= $(CHECKS_DEF)
 RESET_FILES        ?= $(RTL_FILES)
 MACRO_MODELS        = $(wildcard models/fakeram7_*.sv)
 SLOW_LIBERTY        = $(foreach vt,$(ASAP7_USE_VT),'$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*')
+CELL_LEFS           = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                      $(ADDITIONAL_LEFS)
+SPARES_REPORT      ?= $(CHECKS_DIR)/spares.rpt
+# Spares that an ECO took into use, one name a line, for a layout after it
+SPARES_USED        ?=
 
 CHECK_TARGETS       = check-clock-tree check-clock-layers check-scan-shift check-reset-x \
-                      check-slvt check-layout
+                      check-slvt check-spares check-layout
 
 .PHONY: checks checks-always $(CHECK_TARGETS)
 
@@ -104,6 +110,13 @@ check-reset-x:
 check-slvt: CHECK_NAME = slvt_share
 check-slvt: CHECK_COMMAND = python3 scripts/checks/slvt_share.py $(SLVT_DESIGN) --max $(MAX_SLVT_PCT)
 check-slvt: $(SLVT_DESIGN)
+	$(JUDGE)
+
+check-spares: CHECK_NAME = spares
+check-spares: CHECK_COMMAND = python3 scripts/checks/spares.py $(CHECKS_DEF) --lef $(CELL_LEFS) \
+  --cells $(SPARE_CELLS) --tie $(SPARE_TIE) --reach $(SPARE_REACH) --spread $(MAX_SPARE_SPREAD_UM) \
+  --report $(SPARES_REPORT) $(if $(SPARES_USED),--used $(SPARES_USED))
+check-spares: $(CHECKS_DEF)
 	$(JUDGE)
 
 # Utilization on the notched core and chain balance, from the floorplan check

@@ -9,7 +9,8 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 
 # One cell of each group, in watts: memory 2 mW, clock 1, register 3,
-# synthesized inverter 0.5, logic 0.25, added repeater 0.125
+# synthesized inverter 0.5, logic 0.25, added repeater 0.125, and spares
+# of 0.5 in all, the flop listed among the registers
 INSTANCES = [
     ("u_mem", "fakeram7_64x28", 0.002),
     ("clkbuf_1", "BUFx8_ASAP7_75t_L", 0.001),
@@ -18,8 +19,11 @@ INSTANCES = [
     ("_13_", "NAND2x1_ASAP7_75t_L", 0.00025),
     ("rebuffer7", "BUFx2_ASAP7_75t_L", 0.000125),
     ("FILLER_1", "FILLER_ASAP7_75t_L", 0.0),
+    ("spare_000_flop_0", "SDFHx1_ASAP7_75t_L", 0.0004),
+    ("spare_000_inv_0", "INVx2_ASAP7_75t_L", 0.00005),
+    ("spare_000_tie", "TIELOx1_ASAP7_75t_L", 0.00005),
 ]
-GROUPS = ["GROUP clock clkbuf_1", "GROUP sequential u_reg"]
+GROUPS = ["GROUP clock clkbuf_1", "GROUP sequential u_reg", "GROUP sequential spare_000_flop_0"]
 
 
 def write(folder, broken=False):
