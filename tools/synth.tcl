@@ -48,6 +48,12 @@ if {[info exists env(LUMA_TAPS)]} {
 }
 read_rtl -top aaf {*}$parameters -ignore_assertions $sources
 
+# Modules named in SYNTH_KEEP_MODULES stay as modules with their RTL ports,
+# so that a change made later by spare cells can find their nets.
+if {[info exists env(SYNTH_KEEP_MODULES)]} {
+    set_keep_hierarchy -ports {*}$env(SYNTH_KEEP_MODULES)
+}
+
 set_reset_inputs {rst_n map_rst_n}
 
 # Registers keep their RTL names and polarity so that the sign-off register

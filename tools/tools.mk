@@ -11,6 +11,10 @@ SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_INPUTS  = $(SYNTH_SCRIPT) tools/tools.mk
 
+# A gate patch mapped onto the spare cells: patch, netlist, then the cells
+ECO_MAP_SCRIPT = tools/eco_map.tcl
+ECO_MAP_RUN    = $(SYNTH) $(ECO_MAP_SCRIPT)
+
 # ----------------------------------------------------------------------------
 # Place and route
 # ----------------------------------------------------------------------------
