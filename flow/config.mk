@@ -67,9 +67,9 @@ export LOCKUP_CELL               = DLLx1_ASAP7_75t_L
 export SPARE_PITCH               = 20
 export SPARE_COVER               = 14
 export SPARE_REACH               = 20
-export SPARE_CELLS               = INVx2_ASAP7_75t_L 1 BUFx4f_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 3 \
-                                   NOR2x1_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
-                                   XOR2x1_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+export SPARE_CELLS               = INVx3_ASAP7_75t_L 1 BUFx12f_ASAP7_75t_L 1 NAND2x2_ASAP7_75t_L 2 \
+                                   NOR2x2_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
+                                   XOR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
 export SPARE_TIE                 = TIELOx1_ASAP7_75t_L
 
 # ==============================================================================

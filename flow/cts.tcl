@@ -63,14 +63,37 @@ set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $unit}]
 set root [insert_buffer -buffer_cell $trunk_cell -net clk -location [list $root_x 3.0] \
   -buffer_name clk_root -net_name clk_trunk]
 
-# Taps over the line-store band and the east logic. Every register and clock
-# gate goes to its nearest tap.
+# Taps over the line-store band and the east logic. Every register goes to
+# its nearest tap, and every clock gate to the tap nearest the centre of its
+# registers, where the tree builder moves the gate.
+proc gated_centre {gate} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    lassign [place_location [$term getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    return [place_location $gate]
+  }
+  list [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+}
+
 set taps $::env(CTS_TAPS)
 set sinks [dict create]
 set trunk_net [[[$block findInst [get_full_name $root]] findITerm Y] getNet]
 foreach term [$trunk_net getITerms] {
   if {[$term getIoType] ne "INPUT"} continue
-  lassign [place_location [$term getInst]] x y
+  set inst [$term getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lassign [gated_centre $inst] x y
+  } else {
+    lassign [place_location $inst] x y
+  }
   set best ""
   set best_distance 1e12
   foreach {name tap_x tap_y} $taps {
@@ -191,9 +214,15 @@ proc clock_nets {} {
   return $found
 }
 
-# One move a sweep, since a move can make another net short
+# One move a sweep, since a move can make another net short. A cell moves
+# at most three times. A gate whose driver has moved that often, and is
+# still beside it, moves towards its registers.
 set shortest $::env(CTS_SHORTEST_NET)
 set moved {}
+proc moves {inst} {
+  global moved
+  llength [lsearch -all -exact $moved $inst]
+}
 while 1 {
   set changes 0
   foreach net [clock_nets] {
@@ -216,13 +245,17 @@ while 1 {
     set load [lindex $loads 0]
     set gate_buffer [expr {[llength $loads] == 1 && [tree_cell $driver ICG] && [tree_cell $load BUF]}]
     set share 0.5
-    if {!$gate_buffer && [tree_cell $driver BUF] && $driver ni $moved} {
+    if {[llength $loads] == 1 && [tree_cell $load ICG] && [moves $driver] >= 3 && [moves $load] == 0} {
+      lassign [place_location $load] x y
+      lassign [gated_centre $load] target_x target_y
+      set mover $load
+    } elseif {!$gate_buffer && [tree_cell $driver BUF] && [moves $driver] < 3} {
       set parent [driver_of [[$driver findITerm A] getNet]]
       if {$parent eq ""} continue
       lassign [place_location $driver] x y
       lassign [place_location $parent] target_x target_y
       set mover $driver
-    } elseif {[llength $loads] == 1 && [tree_cell $load BUF] && $load ni $moved} {
+    } elseif {[llength $loads] == 1 && [tree_cell $load BUF] && [moves $load] < 3} {
       set target_x 0.0
       set target_y 0.0
       set count 0
@@ -268,7 +301,7 @@ while 1 {
   }
   if {$changes == 0} break
 }
-puts "Tree cells moved off short clock nets: [llength $moved]"
+puts "Tree cells moved off short clock nets: [llength [lsort -unique $moved]] in [llength $moved] moves"
 detailed_placement
 
 # ==============================================================================

@@ -45,10 +45,11 @@ repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 # are too long show up now rather than after the tree. Buffers are mostly
 # left to the repairs behind the tree, which see the clock. With buffering
 # barred this repair still inserts some in its own buffering steps, but far
-# fewer than with buffering allowed.
+# fewer than with buffering allowed. A margin below zero ends it once every
+# end meets its aim, rather than buffering on for slack in hand.
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -skip_buffering
+repair_timing -setup -skip_buffering -setup_margin -1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

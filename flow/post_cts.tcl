@@ -105,6 +105,37 @@ set removed [remove_idle_repeaters]
 puts "Repeaters left without a load   $removed removed"
 
 # ==============================================================================
+# Clock network held in place
+# ==============================================================================
+# Setup repair moves cells along late paths. It took a clock gate 90 um
+# towards the driver of its enable, away from its tap, and put a tree
+# buffer against its load, which leaves a net of 0.2 um that cannot reach
+# M6 and M7. Every cell of the clock network is therefore held where the
+# tree left it.
+set block [ord::get_db_block]
+set pending {}
+foreach port {clk map_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+set held 0
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|ICG)} $master]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+    lappend pending [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+  }
+}
+puts "Clock cells held in place       $held"
+
+# ==============================================================================
 # Electrical and setup repair
 # ==============================================================================
 # Sign-off wants a buffer on every port that switches, and placement left

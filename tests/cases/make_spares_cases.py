@@ -15,13 +15,13 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # spares stage places it, from its lower left corner in DEF units, with
 # the width and tied inputs of each cell
 MIX = [
-    ("inv", "INVx2_ASAP7_75t_L", 1, 216, ["A"]),
-    ("buf", "BUFx4f_ASAP7_75t_L", 1, 432, ["A"]),
-    ("nand2", "NAND2x1_ASAP7_75t_L", 3, 324, ["A", "B"]),
-    ("nor2", "NOR2x1_ASAP7_75t_L", 2, 324, ["A", "B"]),
+    ("inv", "INVx3_ASAP7_75t_L", 1, 270, ["A"]),
+    ("buf", "BUFx12f_ASAP7_75t_L", 1, 972, ["A"]),
+    ("nand2", "NAND2x2_ASAP7_75t_L", 2, 540, ["A", "B"]),
+    ("nor2", "NOR2x2_ASAP7_75t_L", 2, 540, ["A", "B"]),
     ("aoi21", "AOI21x1_ASAP7_75t_L", 1, 432, ["A1", "A2", "B"]),
     ("oai21", "OAI21x1_ASAP7_75t_L", 1, 432, ["A1", "A2", "B"]),
-    ("xor2", "XOR2x1_ASAP7_75t_L", 1, 648, ["A", "B"]),
+    ("xor2", "XOR2x2_ASAP7_75t_L", 1, 594, ["A", "B"]),
     ("flop", "SDFHx1_ASAP7_75t_L", 1, 1350, ["D"]),
 ]
 TIE = ("TIELOx1_ASAP7_75t_L", 162)
