@@ -174,8 +174,9 @@ out:
 5  Not checked
 ==============
 
-The runs up to 32 ran the sign-off's slack, electrical and clock checks only,
-and the project's clock tree, clock layer, scan shift, reset, SLVT and
-floorplan checks. DRC, LVS, IR drop, power and the equivalence checks ran in
-run 33 alone. The adder variants were not checked for equivalence, and ran
+Runs 28 to 31 ran the sign-off's slack, electrical and clock checks only,
+and run 32 its slack check alone, as its report lists (setup +33.5 ps,
+hold +4.3 ps, no other check run). The project's clock tree, clock layer,
+scan shift, reset, SLVT and floorplan checks ran on each. DRC, LVS, IR
+drop, power and the equivalence checks ran in run 33 alone. The adder variants were not checked for equivalence, and ran
 with one placement seed.
