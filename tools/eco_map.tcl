@@ -34,7 +34,15 @@ read_rtl -top aaf_eco_patch $patch
 set_port_buffer -none
 set_layout_estimate -no_port_buffers
 
-synthesize -goal area
+# A virtual clock of 100 ps maps the patch for delay. Mapped for area
+# alone, it came out twice as deep, and its wires between the clusters
+# cost more than the path had in hand.
+link_design aaf_eco_patch
+create_clock -name patch -period 100
+set_input_delay 0 -clock patch [all_inputs]
+set_output_delay 0 -clock patch [all_outputs]
+
+synthesize
 write_netlist $out
 
 report_cell_usage
