@@ -19,6 +19,9 @@ CHECK_DIR  = build/synth/checks
 PLACED_DB  = $(RESULTS_DIR)/7_place.odb
 PLACED_DEF = $(RESULTS_DIR)/7_place.def
 
+# The metal-only ECO on the spare cells, with its patched copy of the block
+include eco/eco.mk
+
 # ----------------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------------

@@ -23,9 +23,10 @@ source flow/repair.tcl
 set block [ord::get_db_block]
 set unit [expr {double([$block getDefUnits])}]
 
-# Markers as the router left them at the end of the ECO stage
+# Markers as the router left them at the end of the last routing stage
 if {$routed} {
-  set markers [regexp -all {violation type} [read [open $::env(REPORTS_DIR)/repair_drc.rpt]]]
+  set drc_report [expr {[info exists ::env(REPORT_DRC)] ? $::env(REPORT_DRC) : "$::env(REPORTS_DIR)/repair_drc.rpt"}]
+  set markers [regexp -all {violation type} [read [open $drc_report]]]
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $reports/$stage.spef
   foreach corner {SS FF} {

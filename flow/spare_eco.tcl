@@ -1,0 +1,799 @@
+# ------------------------------------------------------------------------------
+# spare_eco.tcl  Metal-only ECO on the spare cells
+# ------------------------------------------------------------------------------
+
+source flow/load.tcl
+read_db $::env(ECO_BASE_DB)
+
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(FLOW_SDC_FILE)
+source flow/timing.tcl
+source $::env(PNR_HOOKS)
+source flow/scan_chains.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set unit [expr {double([$block getDefUnits])}]
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+set started [clock milliseconds]
+
+# ==============================================================================
+# Patch
+# ==============================================================================
+# The ports of the patch are pins of the base, and its gates are spare
+# functions. A port on a register that the base lacks is a spare flop.
+proc read_lines {path} {
+  set channel [open $path]
+  set lines [lmap line [split [read $channel] "\n"] {
+    expr {[string match "#*" $line] || [string trim $line] eq "" ? [continue] : $line}
+  }]
+  close $channel
+  return $lines
+}
+
+set inputs [dict create]
+set outputs [dict create]
+set registers {}
+foreach line [read_lines $::env(ECO_PORTS)] {
+  set words [regexp -all -inline {\S+} $line]
+  switch [lindex $words 0] {
+    input    { dict set inputs [lindex $words 1] [lrange $words 2 end] }
+    output   { dict set outputs [lindex $words 1] [lrange $words 2 end] }
+    register { lappend registers [lindex $words 1] }
+    default  { error "unknown line in $::env(ECO_PORTS): $line" }
+  }
+}
+
+set gates {}
+set aliases [dict create]
+foreach line [read_lines $::env(ECO_GATES)] {
+  set words [regexp -all -inline {\S+} $line]
+  switch [lindex $words 0] {
+    gate {
+      set pins [dict create]
+      foreach pair [lrange $words 2 end] {
+        lassign [split $pair =] pin signal
+        dict set pins $pin $signal
+      }
+      lappend gates [list [lindex $words 1] $pins]
+    }
+    wire    { dict set aliases [lindex $words 1] [lindex $words 2] }
+    default { error "unknown line in $::env(ECO_GATES): $line" }
+  }
+}
+puts "Patch          [llength $gates] gates, [dict size $inputs] inputs, [dict size $outputs] outputs, [llength $registers] new registers"
+
+# ==============================================================================
+# Free spares
+# ==============================================================================
+# A spare is free while its output is open, and a spare flop while its D
+# pin is on its cluster's tie net. The new registers are on clk, so only
+# the spare flops of clk are offered.
+proc centre {inst} {
+  global unit
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+}
+
+# Driver of a net: an output pin, or an input port
+proc driver_term {net} {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return $term
+    }
+  }
+  foreach term [$net getBTerms] {
+    if {[$term getIoType] eq "INPUT"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+# A scan input, which keeps its chain wherever the patch goes
+proc scan_input {term} {
+  set inst [$term getInst]
+  set master [[$inst getMaster] getName]
+  expr {([string match SDF* $master] && [[$term getMTerm] getName] eq "SI")
+        || [string match DLL* $master] || [string match scan_out_buffer_* [$inst getName]]}
+}
+
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_(\w+?)_\d+$} [$inst getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    if {![string match spare_*_low [[[$inst findITerm D] getNet] getName]]} continue
+    if {[clock_port [[$inst findITerm CLK] getNet]] ne "clk"} continue
+  } else {
+    set output [$inst findITerm [expr {[string match TIE* $master] ? "L" : "Y"}]]
+    if {[$output getNet] ne "NULL"} continue
+  }
+  dict lappend free $master $inst
+}
+
+proc take_spare {master x y} {
+  global free
+  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    error "no free spare $master left"
+  }
+  set best ""
+  set best_distance 1e12
+  foreach inst [dict get $free $master] {
+    lassign [centre $inst] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+  return $best
+}
+
+# ==============================================================================
+# Places of the patch
+# ==============================================================================
+# Each signal lists the nodes (gates by index, new registers by name) and
+# the fixed pins of the base that it joins, and its driver. An inverter may
+# also be built from a free NAND2 or NOR2 with both inputs joined.
+proc signal_of {name} {
+  global aliases
+  while {[dict exists $aliases $name]} {
+    set name [dict get $aliases $name]
+  }
+  return $name
+}
+
+proc reference_term {reference} {
+  global block
+  lassign $reference kind name pin
+  switch $kind {
+    pin   { return [[$block findInst $name] findITerm $pin] }
+    loads { return [[$block findInst $name] findITerm $pin] }
+    port  { return [$block findBTerm $name] }
+    new   { return "" }
+  }
+  error "unknown reference $reference"
+}
+
+proc term_centre {term} {
+  global unit
+  if {[$term getTypeName] eq "dbBTerm"} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+  }
+  return [centre [$term getInst]]
+}
+
+set nodes {}
+set fixed [dict create]
+set members [dict create]
+set drivers [dict create]
+set node_signals [dict create]
+for {set index 0} {$index < [llength $gates]} {incr index} {
+  lappend nodes gate$index
+  dict for {pin signal} [lindex $gates $index 1] {
+    set signal [signal_of $signal]
+    dict lappend members $signal gate$index
+    dict lappend node_signals gate$index $signal
+    if {$pin eq "Y"} {
+      dict set drivers $signal gate$index
+    }
+  }
+}
+foreach register $registers {
+  lappend nodes $register
+}
+dict for {port reference} $inputs {
+  set signal [signal_of $port]
+  lassign $reference kind name pin
+  if {$kind eq "new"} {
+    dict lappend members $signal $name
+    dict lappend node_signals $name $signal
+    dict set drivers $signal $name
+  } else {
+    set term [reference_term $reference]
+    dict lappend fixed $signal [term_centre $term]
+    dict set drivers $signal fixed
+  }
+}
+dict for {port reference} $outputs {
+  set signal [signal_of $port]
+  lassign $reference kind name pin
+  if {$kind eq "new"} {
+    dict lappend members $signal $name
+    dict lappend node_signals $name $signal
+  } elseif {$kind eq "loads"} {
+    foreach term [[[reference_term $reference] getNet] getITerms] {
+      if {[$term getIoType] eq "INPUT" && ![scan_input $term]} {
+        dict lappend fixed $signal [term_centre $term]
+      }
+    }
+  } else {
+    dict lappend fixed $signal [term_centre [reference_term $reference]]
+  }
+}
+foreach signal [dict keys $members] {
+  dict set members $signal [lsort -unique [dict get $members $signal]]
+}
+foreach node [dict keys $node_signals] {
+  dict set node_signals $node [lsort -unique [dict get $node_signals $node]]
+}
+
+# Taps: the base often carries a value the patch reads on several nets,
+# behind the repeaters that repair put in. Every net that carries it in the
+# same polarity, through buffers and pairs of inverters, is a tap, and each
+# gate pin reads the tap whose driver stands nearest to it.
+proc taps_of {net} {
+  global unit
+  set found {}
+  set pending [list $net 0]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current inverted]
+    if {[$current getName] in $seen} continue
+    lappend seen [$current getName]
+    if {!$inverted} {
+      set source [driver_term $current]
+      if {$source ne ""} {
+        lappend found [list $current {*}[term_centre $source]]
+      }
+    }
+    foreach term [$current getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match spare_* [$inst getName]]} continue
+      if {[regexp {^(BUF|HB)} $master]} {
+        lappend pending [[$inst findITerm Y] getNet] $inverted
+      } elseif {[regexp {^INV} $master]} {
+        lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      }
+    }
+  }
+  return $found
+}
+
+proc nearest_tap {signal x y} {
+  global taps
+  set best ""
+  set best_distance 1e12
+  foreach tap [dict get $taps $signal] {
+    lassign $tap net tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set taps [dict create]
+dict for {port reference} $inputs {
+  lassign $reference kind name pin
+  if {$kind ne "pin"} continue
+  set signal [signal_of $port]
+  dict set taps $signal [taps_of [[reference_term $reference] getNet]]
+  dict unset fixed $signal
+}
+set tap_count [tcl::mathop::+ {*}[lmap list [dict values $taps] {llength $list}]]
+puts "Patch taps     $tap_count nets for [dict size $taps] inputs of the base"
+
+proc node_masters {node} {
+  global gates spare_flop spare_masters
+  if {![string match gate* $node]} {
+    return [list $spare_flop]
+  }
+  set master [lindex $gates [string range $node 4 end] 0]
+  if {[string match INV* $master]} {
+    return [concat [list $master] [lsearch -all -inline -glob $spare_masters NAND2*] \
+      [lsearch -all -inline -glob $spare_masters NOR2*]]
+  }
+  return [list $master]
+}
+set spare_flop [lindex [dict keys $free] [lsearch -glob [dict keys $free] SDFH*]]
+set spare_masters [dict keys $free]
+
+# Cost of a signal: its half perimeter, and a heavy price on the stretch of
+# wire beyond ECO_BUFFER_SPAN that a spare of the smallest drive would have
+# to drive
+proc signal_cost {signal} {
+  global members fixed place drivers taps
+  if {[dict exists $taps $signal]} {
+    set cost 0.0
+    foreach node [dict get $members $signal] {
+      lassign [dict get $place $node] x y
+      lassign [nearest_tap $signal $x $y] net tap_x tap_y
+      set reach [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set cost [expr {$cost + $reach + 10.0 * max(0.0, $reach - $::env(ECO_BUFFER_SPAN))}]
+    }
+    return $cost
+  }
+  set points {}
+  foreach node [dict get $members $signal] {
+    lappend points [dict get $place $node]
+  }
+  if {[dict exists $fixed $signal]} {
+    lappend points {*}[dict get $fixed $signal]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set cost [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set driver [expr {[dict exists $drivers $signal] ? [dict get $drivers $signal] : "fixed"}]
+  if {$driver ne "fixed" && [string match gate* $driver]} {
+    lassign [dict get $place $driver] driver_x driver_y
+    foreach point $points {
+      set reach [expr {abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y)}]
+      if {$reach > $::env(ECO_BUFFER_SPAN)} {
+        set cost [expr {$cost + 10.0 * ($reach - $::env(ECO_BUFFER_SPAN))}]
+      }
+    }
+  }
+  return $cost
+}
+
+proc node_cost {node} {
+  global node_signals
+  set cost 0.0
+  foreach signal [dict get $node_signals $node] {
+    set cost [expr {$cost + [signal_cost $signal]}]
+  }
+  return $cost
+}
+
+# Start: every node on the mean place of the fixed pins
+set place [dict create]
+set all_fixed [concat {*}[dict values $fixed]]
+foreach list [dict values $taps] {
+  foreach tap $list {
+    lappend all_fixed [lrange $tap 1 2]
+  }
+}
+set start_x [expr {[tcl::mathop::+ {*}[lmap point $all_fixed {lindex $point 0}]] / [llength $all_fixed]}]
+set start_y [expr {[tcl::mathop::+ {*}[lmap point $all_fixed {lindex $point 1}]] / [llength $all_fixed]}]
+foreach node $nodes {
+  dict set place $node [list $start_x $start_y]
+}
+
+# Pull: each node to the weighted mean of what its signals join, a signal of
+# n pins weighing 1/(n-1) as in a clique
+proc relax {rounds} {
+  global nodes members fixed place chosen node_signals taps
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach node $nodes {
+      if {[dict exists $chosen $node]} continue
+      set sum_x 0.0
+      set sum_y 0.0
+      set weight_sum 0.0
+      foreach signal [dict get $node_signals $node] {
+        set points {}
+        if {[dict exists $taps $signal]} {
+          lassign [dict get $place $node] x y
+          set tap [nearest_tap $signal $x $y]
+          set sum_x [expr {$sum_x + [lindex $tap 1]}]
+          set sum_y [expr {$sum_y + [lindex $tap 2]}]
+          set weight_sum [expr {$weight_sum + 1.0}]
+          continue
+        }
+        foreach other [dict get $members $signal] {
+          if {$other ne $node} {
+            lappend points [dict get $place $other]
+          }
+        }
+        if {[dict exists $fixed $signal]} {
+          lappend points {*}[dict get $fixed $signal]
+        }
+        if {[llength $points] == 0} continue
+        set weight [expr {1.0 / [llength $points]}]
+        foreach point $points {
+          set sum_x [expr {$sum_x + $weight * [lindex $point 0]}]
+          set sum_y [expr {$sum_y + $weight * [lindex $point 1]}]
+          set weight_sum [expr {$weight_sum + $weight}]
+        }
+      }
+      if {$weight_sum > 0} {
+        dict set place $node [list [expr {$sum_x / $weight_sum}] [expr {$sum_y / $weight_sum}]]
+      }
+    }
+  }
+}
+
+proc nearest_free {masters x y} {
+  global free
+  set best ""
+  set best_distance 1e12
+  foreach master $masters {
+    if {![dict exists $free $master]} continue
+    foreach inst [dict get $free $master] {
+      lassign [centre $inst] spare_x spare_y
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  list $best $best_distance
+}
+
+proc claim {inst} {
+  global free
+  set master [[$inst getMaster] getName]
+  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $inst]
+}
+
+proc release {inst} {
+  global free
+  dict lappend free [[$inst getMaster] getName] $inst
+}
+
+# Choice: the unplaced node nearest to a free spare that fits takes it, and
+# the rest are pulled again
+set chosen [dict create]
+relax 40
+while {[dict size $chosen] < [llength $nodes]} {
+  set best ""
+  set best_distance 1e12
+  foreach node $nodes {
+    if {[dict exists $chosen $node]} continue
+    lassign [dict get $place $node] x y
+    lassign [nearest_free [node_masters $node] $x $y] inst distance
+    if {$inst ne "" && $distance < $best_distance} {
+      set best $node
+      set best_inst $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare left for the patch"
+  }
+  claim $best_inst
+  dict set chosen $best $best_inst
+  dict set place $best [centre $best_inst]
+  relax 10
+}
+
+# Improvement: each node tries the free spares that fit within ECO_SEARCH of
+# its place, and moves where its signals cost least
+set moves 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  set moved 0
+  foreach node $nodes {
+    set current [dict get $chosen $node]
+    set best_cost [node_cost $node]
+    set best $current
+    lassign [dict get $place $node] x y
+    foreach master [node_masters $node] {
+      if {![dict exists $free $master]} continue
+      foreach inst [dict get $free $master] {
+        lassign [centre $inst] spare_x spare_y
+        if {abs($spare_x - $x) + abs($spare_y - $y) > $::env(ECO_SEARCH)} continue
+        dict set place $node [list $spare_x $spare_y]
+        set cost [node_cost $node]
+        if {$cost < $best_cost - 0.01} {
+          set best_cost $cost
+          set best $inst
+        }
+      }
+    }
+    dict set place $node [centre $best]
+    if {$best ne $current} {
+      release $current
+      claim $best
+      dict set chosen $node $best
+      incr moved
+    }
+  }
+  incr moves $moved
+  if {$moved == 0} break
+}
+set total 0.0
+foreach signal [dict keys $members] {
+  set total [expr {$total + [signal_cost $signal]}]
+}
+puts [format "Patch places   %d moves, cost %.0f" $moves $total]
+
+# Gate pins of the spare that a gate takes: an inverter on a NAND2 or NOR2
+# has both inputs on its one signal
+proc spare_pins {gate inst} {
+  set pins [lindex $gate 1]
+  set master [[$inst getMaster] getName]
+  if {[string match INV* [lindex $gate 0]] && ![string match INV* $master]} {
+    return [dict create A [dict get $pins A] B [dict get $pins A] Y [dict get $pins Y]]
+  }
+  return $pins
+}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+# The clock nets above the leaves keep their layers, and the incremental
+# global route follows every change from here on. Only the nets whose pins
+# changed lose their wires.
+set trunk_nets {}
+set pending {}
+foreach port {clk map_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set leaf 0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      lappend pending [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    } else {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    lappend trunk_nets [$net getName]
+  }
+}
+keep_nets_on_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
+
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers -clock $::env(CTS_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+
+global_route -start_incremental
+
+# ==============================================================================
+# Connections
+# ==============================================================================
+# Nets of the base that the patch reads keep their driver. Each register pin
+# that the patch drives leaves its old net for a new one. A spare's inputs
+# leave the tie net of its cluster.
+# The spares and their tie nets carry dont_touch against repair, which the
+# ECO lifts for its own edits and puts back at the end.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+set nets [dict create]
+dict for {port reference} $inputs {
+  lassign $reference kind name pin
+  if {$kind eq "new"} {
+    set flop [dict get $chosen $name]
+    set net [[$flop findITerm $pin] getNet]
+  } else {
+    set net [[reference_term $reference] getNet]
+  }
+  if {$net eq "NULL"} {
+    error "patch input $port: no net on $reference"
+  }
+  dict set nets [signal_of $port] $net
+}
+
+proc signal_net {signal} {
+  global nets block
+  set signal [signal_of $signal]
+  if {![dict exists $nets $signal]} {
+    dict set nets $signal [odb::dbNet_create $block "eco_$signal"]
+  }
+  return [dict get $nets $signal]
+}
+
+# An output on a register's loads takes every functional load of that
+# register's output, which then feeds the patch and the scan chain alone.
+set moved_loads {}
+dict for {port reference} $outputs {
+  lassign $reference kind name pin
+  set net [signal_net $port]
+  if {$kind eq "loads"} {
+    set old [[reference_term $reference] getNet]
+    foreach term [$old getITerms] {
+      if {[$term getIoType] ne "INPUT" || [scan_input $term]} continue
+      $term disconnect
+      $term connect $net
+      lappend moved_loads $term
+    }
+    touch $old
+    touch $net
+    continue
+  }
+  if {$kind eq "new"} {
+    set term [[dict get $chosen $name] findITerm $pin]
+  } else {
+    set term [reference_term $reference]
+  }
+  touch [$term getNet]
+  $term disconnect
+  $term connect $net
+  touch $net
+}
+
+set used {}
+set tap_nets [dict create]
+for {set index 0} {$index < [llength $gates]} {incr index} {
+  set inst [dict get $chosen gate$index]
+  lappend used [$inst getName]
+  dict for {pin signal} [spare_pins [lindex $gates $index] $inst] {
+    set term [$inst findITerm $pin]
+    touch [$term getNet]
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    set signal [signal_of $signal]
+    if {[dict exists $taps $signal]} {
+      lassign [centre $inst] x y
+      set net [lindex [nearest_tap $signal $x $y] 0]
+      dict set tap_nets [$net getName] $net
+    } else {
+      set net [signal_net $signal]
+    }
+    $term connect $net
+    touch $net
+  }
+}
+foreach register $registers {
+  lappend used [[dict get $chosen $register] getName]
+}
+
+# ==============================================================================
+# Long wires
+# ==============================================================================
+# A spare gate reaches the data slew limit at SS after some ECO_BUFFER_SPAN
+# of wire. A signal whose new loads lie further than that from its driver is
+# carried to them by a chain of spare buffers, the first beside the driver
+# and one every ECO_REPEAT_SPAN along the way, the last of which takes those
+# loads over. On a net that a spare drives, every load counts as new.
+
+set buffer_master [lindex [dict keys $free] [lsearch -glob [dict keys $free] BUF*]]
+set patch_terms [dict create]
+set used_insts {}
+foreach inst_name $used {
+  set inst [$block findInst $inst_name]
+  lappend used_insts $inst
+  foreach term [$inst getITerms] {
+    dict set patch_terms $term 1
+  }
+}
+dict for {port reference} $outputs {
+  lassign $reference kind name pin
+  if {$kind eq "pin"} {
+    dict set patch_terms [reference_term $reference] 1
+  }
+}
+foreach term $moved_loads {
+  dict set patch_terms $term 1
+}
+
+
+set buffered 0
+set chains 0
+set carried [dict create]
+dict for {signal net} $nets {
+  dict set carried [$net getName] [list $signal $net]
+}
+dict for {name net} $tap_nets {
+  dict set carried $name [list "tap_$name" $net]
+}
+foreach {name entry} $carried {
+  lassign $entry signal net
+  regsub -all {[^A-Za-z0-9_]} $signal _ signal
+  set source [driver_term $net]
+  if {$source eq ""} {
+    error "signal $signal has no driver"
+  }
+  lassign [term_centre $source] driver_x driver_y
+  set far {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT" || ![dict exists $patch_terms $term]} continue
+    lassign [term_centre $term] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(ECO_BUFFER_SPAN)} {
+      lappend far $term
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} continue
+  set target_x [expr {$sum_x / [llength $far]}]
+  set target_y [expr {$sum_y / [llength $far]}]
+  set length [expr {abs($target_x - $driver_x) + abs($target_y - $driver_y)}]
+  set count [expr {max(1, int(ceil($length / $::env(ECO_REPEAT_SPAN))))}]
+
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    set buffer [take_spare $buffer_master [expr {$driver_x + ($target_x - $driver_x) * $share}] \
+      [expr {$driver_y + ($target_y - $driver_y) * $share}]]
+    lappend used [$buffer getName]
+    set output [odb::dbNet_create $block "eco_${signal}_far_$index"]
+    foreach term [$buffer getITerms] {
+      if {[$term getSigType] in {POWER GROUND}} continue
+      touch [$term getNet]
+      $term disconnect
+      $term connect [expr {[$term getIoType] eq "OUTPUT" ? $output : $input}]
+    }
+    touch $output
+    set input $output
+    incr buffered
+  }
+  foreach term $far {
+    $term disconnect
+    $term connect $input
+  }
+  incr chains
+}
+puts "Buffers        $buffered in $chains chains on long signals"
+
+# Slew of the patch on placement estimates, for the log
+estimate_parasitics -placement
+report_check_types -max_slew -violators > $reports/eco_slew_estimate.rpt
+
+foreach object $held {
+  $object setDoNotTouch 1
+}
+
+# ==============================================================================
+# Spares used
+# ==============================================================================
+set channel [open $reports/spares_used.txt w]
+puts $channel "# spare cells that the ECO uses, written by flow/spare_eco.tcl"
+foreach name [lsort $used] {
+  set inst [$block findInst $name]
+  lassign [centre $inst] x y
+  puts $channel [format "%-24s %-22s %8.2f %8.2f" $name [[$inst getMaster] getName] $x $y]
+}
+close $channel
+set by_master [dict create]
+foreach name $used {
+  dict incr by_master [[[$block findInst $name] getMaster] getName]
+}
+dict for {master count} $by_master {
+  puts [format "Spares used    %-24s %3d" $master $count]
+}
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antenna.rpt
+global_connect
+
+set channel [open $reports/nets_touched.txt w]
+puts $channel "# nets whose pins the ECO changed, written by flow/spare_eco.tcl"
+foreach name [lsort [dict keys $touched]] {
+  puts $channel $name
+}
+close $channel
+puts "Nets touched   [dict size $touched]"
+puts [format "ECO wall time  %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
+
+write_db $::env(ECO_RESULTS)/eco.odb
+write_def $::env(ECO_RESULTS)/final.def

@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# aaf_eco.toml  Sign-off configuration of the patched copy
+# ----------------------------------------------------------------------------
+include = "signoff/aaf.limits.toml"
+design  = "build/eco/src/design.json"
+
+# make eco-src writes the copy, make eco-synth its netlist and make
+# eco-layout the changed layout on the base's routed database
+[files]
+synth = "build/eco/synth/aaf.v"
+def   = "build/eco/pnr/final.def"
+gds   = "build/eco/pnr/aaf.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen
+# ----------------------------------------------------------------------------
+# The change is made in the metal layers alone, on spare cells placed in the
+# base. Signal wires on M1 to M7 and their vias may change; the power grid on
+# M8 and M9 may not.
+[frozen]
+start  = "build/pnr/final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V8"]
+reason = "metal-only ECO on the spare cells of the released base layout"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["build/eco/src/constraints/aaf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco/src/constraints/aaf_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["build/eco/src/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["build/eco/src/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["build/eco/src/models/fakeram7_256x32.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch between the map_clk head and the clk tail of scan chain 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]"]
+reason = "bits 23:20 of an output beat are zero by the interface; only 20 of the 24 bits carry a pixel"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.sync_q"]
+modes  = ["func"]
+reason = "core reset pin; asserts asynchronously and is released through three flops on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["map_rst_n"]
+to     = ["u_map_reset.sync_q", "u_mapc_reset.sync_q"]
+modes  = ["func"]
+reason = "map reset pin; released through three flops on map_clk, and on clk for the read side of the map FIFO"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_map_reset.logic_rst_q", "u_map_reset.sync_q[2]"]
+modes  = ["func"]
+reason = "the map domain's own release enters the clk-side map reset synchronizer, so the FIFO read side leaves reset only after the write pointer has cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_map_fifo.read_gray", "u_map_fifo.write_gray"]
+reason = "Gray-coded pointers of the map FIFO, two flops on map_clk and three on clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_map_fifo.storage"]
+reason = "map FIFO words, written on map_clk and read on clk only behind the synchronized write pointer"
