@@ -125,7 +125,8 @@ ci:
 # checks, the checks of the views and the sign-off command under the release
 # bars, which compare the figures with runs/signoff.csv. The models are then
 # compared with the sign-off's port timing and its power is split by group.
-# Each runs even when another fails. After a change that moves the figures,
+# Last, the metal-only ECO is built on the routed block and signed off with
+# the same flags. Each runs even when another fails. After a change that moves the figures,
 # SIGNOFF_FLAGS=--record writes that file anew, for a commit ahead of the
 # release run.
 SIGNOFF_FLAGS ?= --release
@@ -138,6 +139,7 @@ signoff: final
 	$(SIGNOFF) run signoff/aaf.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) liberty-gap || status=1; \
 	$(MAKE) power-groups || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # Power of the last sign-off run by group of cells

@@ -106,3 +106,7 @@ built     = "build/views/aaf.lef"
 [[rebuilt]]
 committed = "views/aaf_*.lib"
 built     = "build/views/aaf_*.lib"
+
+[[rebuilt]]
+committed = "views/aaf_spares.txt"
+built     = "build/views/aaf_spares.txt"
