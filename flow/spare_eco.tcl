@@ -272,12 +272,26 @@ proc nearest_tap {signal x y} {
   return $best
 }
 
+# A register whose loads the patch takes over carries the new value behind
+# them, so its own output net is its only tap.
+set spliced {}
+dict for {port reference} $outputs {
+  lassign $reference kind name pin
+  if {$kind eq "loads"} {
+    lappend spliced [[[reference_term $reference] getNet] getName]
+  }
+}
 set taps [dict create]
 dict for {port reference} $inputs {
   lassign $reference kind name pin
   if {$kind ne "pin"} continue
   set signal [signal_of $port]
-  dict set taps $signal [taps_of [[reference_term $reference] getNet]]
+  set net [[reference_term $reference] getNet]
+  if {[$net getName] in $spliced} {
+    dict set taps $signal [list [list $net {*}[term_centre [driver_term $net]]]]
+  } else {
+    dict set taps $signal [taps_of $net]
+  }
   dict unset fixed $signal
 }
 set tap_count [tcl::mathop::+ {*}[lmap list [dict values $taps] {llength $list}]]
@@ -299,8 +313,10 @@ set spare_flop [lindex [dict keys $free] [lsearch -glob [dict keys $free] SDFH*]
 set spare_masters [dict keys $free]
 
 # Cost of a signal: its half perimeter, and a heavy price on the stretch of
-# wire beyond ECO_BUFFER_SPAN that a spare of the smallest drive would have
-# to drive
+# wire beyond ECO_BUFFER_SPAN that a spare gate or flop would have to drive.
+# The price puts a new register beside the loads of its output, since they
+# are many, and leaves the one long wire on its data input, which has a
+# whole clock to arrive.
 proc signal_cost {signal} {
   global members fixed place drivers taps
   if {[dict exists $taps $signal]} {
@@ -325,7 +341,7 @@ proc signal_cost {signal} {
   set cost [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
                   + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set driver [expr {[dict exists $drivers $signal] ? [dict get $drivers $signal] : "fixed"}]
-  if {$driver ne "fixed" && [string match gate* $driver]} {
+  if {$driver ne "fixed"} {
     lassign [dict get $place $driver] driver_x driver_y
     foreach point $points {
       set reach [expr {abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y)}]
@@ -432,6 +448,133 @@ proc release {inst} {
   dict lappend free [[$inst getMaster] getName] $inst
 }
 
+# ==============================================================================
+# Routing
+# ==============================================================================
+# The clock nets above the leaves keep their layers, and the incremental
+# global route follows every change from here on. Only the nets whose pins
+# changed lose their wires.
+set trunk_nets {}
+set pending {}
+foreach port {clk map_clk} {
+  lappend pending [[$block findBTerm $port] getNet]
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set leaf 0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      lappend pending [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+    } else {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    lappend trunk_nets [$net getName]
+  }
+}
+keep_nets_on_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
+
+set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $signal_layers -clock $::env(CTS_TRUNK_LAYERS)
+set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+
+global_route -start_incremental
+
+# The spares and their tie nets carry dont_touch against repair, which the
+# ECO lifts for its own edits and puts back at the end.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && [string match spare_*_low [$net getName]]} {
+    $net setDoNotTouch 0
+    lappend held $net
+  }
+}
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+# Reach of a driver before its slew passes the limit: a spare or a larger
+# repeater of the base carries ECO_BUFFER_SPAN, and a flop or a gate of the
+# base only ECO_WEAK_SPAN, since the base sized those for their own loads.
+proc driver_span {source} {
+  if {[$source getTypeName] ne "dbITerm"} {
+    return $::env(ECO_WEAK_SPAN)
+  }
+  set inst [$source getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]
+      || [regexp {^(BUF|INV)x([2-9]|1[0-9]|2[0-9])} $master]} {
+    return $::env(ECO_BUFFER_SPAN)
+  }
+  return $::env(ECO_WEAK_SPAN)
+}
+
+# A repeater from input to output near a point: the nearest free spare
+# buffer, or where that lies further than ECO_PAIR_REACH and a cluster
+# nearer has an inverter and a free NAND2 or NOR2, the two as a pair
+proc repeat {input output x y middle_name} {
+  global free buffer_master block used
+  lassign [nearest_free [list $buffer_master] $x $y] buffer buffer_distance
+  lassign [nearest_free [lsearch -all -inline -glob [dict keys $free] INV*] $x $y] inverter inverter_distance
+  set pair ""
+  if {$inverter ne "" && ($buffer eq "" || $buffer_distance > $::env(ECO_PAIR_REACH))
+      && $inverter_distance < $buffer_distance} {
+    lassign [centre $inverter] inverter_x inverter_y
+    set masters [concat [lsearch -all -inline -glob [dict keys $free] NAND2*] \
+      [lsearch -all -inline -glob [dict keys $free] NOR2*]]
+    lassign [nearest_free $masters $inverter_x $inverter_y] pair pair_distance
+    if {$pair ne "" && $pair_distance > $::env(ECO_PAIR_REACH)} {
+      set pair ""
+    }
+  }
+  if {$pair eq ""} {
+    if {$buffer eq ""} {
+      error "no free spare buffer left for a repeater"
+    }
+    claim $buffer
+    lappend used [$buffer getName]
+    connect_cell $buffer [dict create A $input Y $output]
+    return
+  }
+  claim $inverter
+  claim $pair
+  lappend used [$inverter getName] [$pair getName]
+  set middle [odb::dbNet_create $block $middle_name]
+  connect_cell $inverter [dict create A $input Y $middle]
+  connect_cell $pair [dict create A $middle B $middle Y $output]
+}
+
+proc connect_cell {inst pins} {
+  dict for {pin net} $pins {
+    set term [$inst findITerm $pin]
+    touch [$term getNet]
+    if {[$term getNet] ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $net
+    touch $net
+  }
+}
+
+set buffer_master [lindex [dict keys $free] [lsearch -glob [dict keys $free] BUF*]]
+set used {}
+
 # Choice: the unplaced node nearest to a free spare that fits takes it, and
 # the rest are pulled again
 set chosen [dict create]
@@ -509,42 +652,6 @@ proc spare_pins {gate inst} {
   return $pins
 }
 
-# ==============================================================================
-# Routing
-# ==============================================================================
-# The clock nets above the leaves keep their layers, and the incremental
-# global route follows every change from here on. Only the nets whose pins
-# changed lose their wires.
-set trunk_nets {}
-set pending {}
-foreach port {clk map_clk} {
-  lappend pending [[$block findBTerm $port] getNet]
-}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
-  foreach term [$net getITerms] {
-    if {[$term getIoType] ne "INPUT"} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG)} $master]} {
-      lappend pending [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-    } else {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    lappend trunk_nets [$net getName]
-  }
-}
-keep_nets_on_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
-
-set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $signal_layers -clock $::env(CTS_TRUNK_LAYERS)
-set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
-
-global_route -start_incremental
 
 # ==============================================================================
 # Connections
@@ -552,29 +659,7 @@ global_route -start_incremental
 # Nets of the base that the patch reads keep their driver. Each register pin
 # that the patch drives leaves its old net for a new one. A spare's inputs
 # leave the tie net of its cluster.
-# The spares and their tie nets carry dont_touch against repair, which the
-# ECO lifts for its own edits and puts back at the end.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [string match spare_*_low [$net getName]]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
 
-set touched [dict create]
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} {
-    dict set touched [$net getName] $net
-  }
-}
 
 set nets [dict create]
 dict for {port reference} $inputs {
@@ -602,6 +687,7 @@ proc signal_net {signal} {
 
 # An output on a register's loads takes every functional load of that
 # register's output, which then feeds the patch and the scan chain alone.
+# The patch's own repeaters on that output stay.
 set moved_loads {}
 dict for {port reference} $outputs {
   lassign $reference kind name pin
@@ -609,7 +695,8 @@ dict for {port reference} $outputs {
   if {$kind eq "loads"} {
     set old [[reference_term $reference] getNet]
     foreach term [$old getITerms] {
-      if {[$term getIoType] ne "INPUT" || [scan_input $term]} continue
+      if {[$term getIoType] ne "INPUT" || [scan_input $term]
+          || [string match spare_* [[$term getInst] getName]]} continue
       $term disconnect
       $term connect $net
       lappend moved_loads $term
@@ -629,7 +716,6 @@ dict for {port reference} $outputs {
   touch $net
 }
 
-set used {}
 set tap_nets [dict create]
 for {set index 0} {$index < [llength $gates]} {incr index} {
   set inst [dict get $chosen gate$index]
@@ -665,7 +751,6 @@ foreach register $registers {
 # and one every ECO_REPEAT_SPAN along the way, the last of which takes those
 # loads over. On a net that a spare drives, every load counts as new.
 
-set buffer_master [lindex [dict keys $free] [lsearch -glob [dict keys $free] BUF*]]
 set patch_terms [dict create]
 set used_insts {}
 foreach inst_name $used {
@@ -703,13 +788,14 @@ foreach {name entry} $carried {
     error "signal $signal has no driver"
   }
   lassign [term_centre $source] driver_x driver_y
+  set span [driver_span $source]
   set far {}
   set sum_x 0.0
   set sum_y 0.0
   foreach term [$net getITerms] {
     if {[$term getIoType] ne "INPUT" || ![dict exists $patch_terms $term]} continue
     lassign [term_centre $term] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(ECO_BUFFER_SPAN)} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $span} {
       lappend far $term
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -724,17 +810,9 @@ foreach {name entry} $carried {
   set input $net
   for {set index 0} {$index < $count} {incr index} {
     set share [expr {double($index) / $count}]
-    set buffer [take_spare $buffer_master [expr {$driver_x + ($target_x - $driver_x) * $share}] \
-      [expr {$driver_y + ($target_y - $driver_y) * $share}]]
-    lappend used [$buffer getName]
     set output [odb::dbNet_create $block "eco_${signal}_far_$index"]
-    foreach term [$buffer getITerms] {
-      if {[$term getSigType] in {POWER GROUND}} continue
-      touch [$term getNet]
-      $term disconnect
-      $term connect [expr {[$term getIoType] eq "OUTPUT" ? $output : $input}]
-    }
-    touch $output
+    repeat $input $output [expr {$driver_x + ($target_x - $driver_x) * $share}] \
+      [expr {$driver_y + ($target_y - $driver_y) * $share}] "eco_${signal}_far_${index}_mid"
     set input $output
     incr buffered
   }
@@ -744,7 +822,7 @@ foreach {name entry} $carried {
   }
   incr chains
 }
-puts "Buffers        $buffered in $chains chains on long signals"
+puts "Repeaters      $buffered in $chains chains on long signals"
 
 # Slew of the patch on placement estimates, for the log
 estimate_parasitics -placement
