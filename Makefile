@@ -87,6 +87,15 @@ $(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
 	$(SIGNOFF) run signoff/aaf.toml --early $(PLACED_DEF)
 	@touch $@
 
+# The structure of the placed netlist, spare cells included, as the
+# sign-off judges it, before any routing
+$(CHECK_DIR)/structure.pass: $(STAMPS)/early.sha
+	@rm -f $@ && mkdir -p $(CHECK_DIR)/placed_layout
+	@cp $(PLACED_DEF) $(CHECK_DIR)/placed_layout/final.def
+	$(SIGNOFF) run signoff/aaf.toml -D layout=$(CHECK_DIR)/placed_layout --only structure \
+	    --out $(CHECK_DIR)/structure
+	@touch $@
+
 $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 	@rm -f $@ && mkdir -p $(CHECK_DIR)
 	$(SIGNOFF) run signoff/aaf.toml --only lock,design,bench,coverage,mutants
@@ -96,12 +105,13 @@ $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth bench equiv early early-synth test ci signoff power-groups
+.PHONY: synth bench equiv early structure early-synth test ci signoff power-groups
 
 synth: $(SYNTH_DIR)/aaf.v
 bench: $(CHECK_DIR)/bench.pass
 equiv: $(CHECK_DIR)/equiv.pass
 early: $(CHECK_DIR)/early.pass
+structure: $(CHECK_DIR)/structure.pass
 
 # Constraints against the synthesized netlist, before any layout
 early-synth: $(SYNTH_DIR)/aaf.v
@@ -119,6 +129,7 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
+	$(MAKE) structure
 	$(MAKE) early
 
 # The whole block from a clean checkout to GDS and its views, then the own
