@@ -77,21 +77,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
 }
 
-# Driver of a net: an output pin, or an input port
-proc driver_term {net} {
-  foreach term [$net getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} {
-      return $term
-    }
-  }
-  foreach term [$net getBTerms] {
-    if {[$term getIoType] eq "INPUT"} {
-      return $term
-    }
-  }
-  return ""
-}
-
 # A scan input, which keeps its chain wherever the patch goes
 proc scan_input {term} {
   set inst [$term getInst]
@@ -112,25 +97,6 @@ foreach inst [$block getInsts] {
     if {[$output getNet] ne "NULL"} continue
   }
   dict lappend free $master $inst
-}
-
-proc take_spare {master x y} {
-  global free
-  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
-    error "no free spare $master left"
-  }
-  set best ""
-  set best_distance 1e12
-  foreach inst [dict get $free $master] {
-    lassign [centre $inst] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
-    }
-  }
-  dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-  return $best
 }
 
 # ==============================================================================
@@ -237,7 +203,7 @@ proc taps_of {net} {
     if {[$current getName] in $seen} continue
     lappend seen [$current getName]
     if {!$inverted} {
-      set source [driver_term $current]
+      set source [driver $current]
       if {$source ne ""} {
         lappend found [list $current {*}[term_centre $source]]
       }
@@ -288,7 +254,7 @@ dict for {port reference} $inputs {
   set signal [signal_of $port]
   set net [[reference_term $reference] getNet]
   if {[$net getName] in $spliced} {
-    dict set taps $signal [list [list $net {*}[term_centre [driver_term $net]]]]
+    dict set taps $signal [list [list $net {*}[term_centre [driver $net]]]]
   } else {
     dict set taps $signal [taps_of $net]
   }
@@ -783,7 +749,7 @@ dict for {name net} $tap_nets {
 foreach {name entry} $carried {
   lassign $entry signal net
   regsub -all {[^A-Za-z0-9_]} $signal _ signal
-  set source [driver_term $net]
+  set source [driver $net]
   if {$source eq ""} {
     error "signal $signal has no driver"
   }

@@ -446,9 +446,10 @@ def read_used(path, spares):
     used = set()
     with open(path) as names:
         for number, line in enumerate(names, 1):
-            name = line.split("#", 1)[0].strip()
-            if not name:
+            words = line.split("#", 1)[0].split()
+            if not words:
                 continue
+            name = words[0]
             if name not in spares:
                 raise DefError(f"{path}:{number}: {name} is no spare cell of the DEF")
             used.add(name)
@@ -479,7 +480,7 @@ def main():
     parser.add_argument("--reach", type=float, required=True, help="largest distance from a cell to a cluster, um")
     parser.add_argument("--spread", type=float, required=True,
                         help="largest distance from a cluster's centre to its cells, um")
-    parser.add_argument("--used", help="file of the spares that an ECO took into use, one name a line")
+    parser.add_argument("--used", help="file of the spares that an ECO took into use, one a line, name first")
     parser.add_argument("--report", help="cluster table to write")
     args = parser.parse_args()
 
