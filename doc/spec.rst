@@ -813,6 +813,54 @@ into groups of ten for two more levels, of BUFx8 and BUFx12f. The tree takes
 slew stays under 90 ps at SS, where repair had placed eight loads a
 repeater.
 
+7.8  Spare cells
+----------------
+
+Clusters of spare cells are placed in the base layers, so that a functional
+change after tape-out can be made in the metal layers alone. A cluster is
+one row of the cells in the following table, with every input on one tie
+cell and every output open. The mix follows what such changes are built
+of: decodes and compares (NAND2 and NOR2), polarity (INV), multiplexers and
+and-or terms (AOI21, OAI21), parity and counts (XOR2), a new register
+(SDFH) and a buffer that carries a signal across clusters. The gates are of
+double drive, because a gate of the smallest drive reaches the 100 ps data
+slew limit at SS after about 30 um of wire, less than the distance between
+two clusters.
+
+==================  =====  ======================================================
+Cell                Count  Use
+==================  =====  ======================================================
+INVx3               1      inversion, or a repeater pair with a tied NAND2/NOR2
+BUFx12f             1      repeater, about 60 um of wire at SS
+NAND2x2             2      decodes, and an inverter with both inputs joined
+NOR2x2              2      decodes, and an inverter with both inputs joined
+AOI21x1             1      multiplexers and and-or terms
+OAI21x1             1      multiplexers and or-and terms
+XOR2x2              1      compares, parity and counters
+SDFHx1              1      a new register, clocked and in a scan chain
+TIELOx1             1      holds every input of the cluster low
+==================  =====  ======================================================
+
+The clusters are spread from the data flow. A first placement gives the
+places of the logic and the pins those of the port buffers. Every 20 um
+square that holds some of them gets a cluster on their centroid, unless
+another stands within 10 um, and clusters are then added on the point
+furthest from any until each lies within 14 um of one. The final placement
+moves some cells by up to 6 um against the first, so every placed cell then
+lies within 20 um of a cluster centre, measured centre to centre in a
+straight line. The memories, the channels and the notch get no cluster.
+The clusters are placed before the final global placement and fixed, so
+the placer plans round them. Repair never sizes or removes a spare, and
+the combinational spares and their tie nets are dont_touch.
+
+Each spare flop is a sink of the clock tree on an ungated leaf, of
+``map_clk`` where the nearest flop of the first placement is a map flop.
+Its D pin is on the tie net and its SE pin on ``scan_en``, and it is
+stitched into the scan chains like every other flop, so a new register
+built from it is scanned without any change to the chains. The spares are
+listed by name, function, place and clock in the spare map among the
+views, and the ECO guide (``doc/eco_guide.rst``) gives the steps of a change.
+
 ==============================================================================
 8  Clocking
 ==============================================================================
@@ -879,15 +927,16 @@ each chain drives ``scan_out`` after stitching.
 
 The nine flops of the three reset synchronizers have an asynchronous clear,
 for which the library has no scan twin, so they stay off the chains. The
-chains of the placement run on the 9-tap netlist are given in the following
-table.
+146 spare flops (section 7.8) are on the chains like every other flop. The
+chains of release 1.2 are given in the following table.
 
 ==========================================  ======================================
 Item                                        Value
 ==========================================  ======================================
-Scan flops                                  13,022 (12,743 on clk, 279 on map_clk)
-Chains                                      8, of 1,627 or 1,628 flops
-Chain 0                                     279 map_clk flops, a DLLx1 lockup
+Scan flops                                  13,168 (12,886 on clk, 282 on map_clk),
+                                            146 of them spares
+Chains                                      8, of 1,646 flops each
+Chain 0                                     282 map_clk flops, a DLLx1 lockup
                                             latch on map_clk, then clk flops
 Synchronizer first stages kept off ends     8
 ==========================================  ======================================

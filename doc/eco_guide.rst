@@ -1,0 +1,139 @@
+.. ----------------------------------------------------------------------------
+.. eco_guide.rst  Metal-only changes on the spare cells
+.. ----------------------------------------------------------------------------
+
+###############################################################################
+aaf: ECO guide
+###############################################################################
+
+The routed ``aaf`` block carries 146 clusters of spare cells in its base
+layers (specification, section 7.8). A functional change after tape-out is
+made by wiring some of them into the design in the metal layers alone, with
+no cell added, removed, moved or resized. This guide gives what the spares
+can build, the steps from an RTL change to a signed-off layout, and what
+such a change cannot do. The first change made this way, the legal output
+range of ``KERNEL_CONTROL`` bit 1, serves as the example.
+
+==============================================================================
+1  Spares by region
+==============================================================================
+
+Every cluster holds one INVx3, one BUFx12f, two NAND2x2, two NOR2x2, one
+AOI21x1, one OAI21x1, one XOR2x2 and one SDFHx1 on its own tie cell. The
+clusters of each region of the floorplan are counted in the following
+table, from the spare map of release 1.2 (``views/aaf_spares.txt``).
+
+=============================================================  ========  =========================
+Region                                                         Clusters  Spare flops
+=============================================================  ========  =========================
+Middle band (pixel input, line staging, vertical pass)         84        84 on clk
+East, low (horizontal pass, normalization, output)             40        40 on clk
+East, below the notch floor (map store, coefficients)          18        15 on clk, 3 on map_clk
+Channels of the south memory row                               4         4 on clk
+=============================================================  ========  =========================
+
+Clusters stand about 20 um apart. Within 30 um of a cluster stand 8 others
+at the median (6 to 13 for the middle half of the clusters, in the spare
+map of release 1.2), which is room for a patch of some 50 to 80 gates,
+with one new register and one repeater to a cluster. A patch that needs
+more gates of one kind than the region offers spreads further, and its
+wires then need repeaters.
+
+==============================================================================
+2  Steps
+==============================================================================
+
+The base's RTL and scripts stay as they are, so that make rebuilds the
+base database unchanged. The change is written as patches in ``eco/`` and
+built on a copy of the block under ``build/eco/``.
+
+1. Write the change to the RTL, the reference model, the testbench and the
+   documents in a copy of the tree, and save it as unified diffs in
+   ``eco/`` (``diff -ruN``, paths ``a/`` and ``b/``), applied in name order.
+   Put the new logic in a module of its own, whose inputs are signals that
+   exist in the base (register outputs, ports, clock gate enables), and
+   keep every register name. A new register may hold a combination of
+   bits written together, which saves gates and wire behind it.
+2. ``make eco-src`` builds the copy and applies the patches, and fails on
+   any fuzz or reject. ``make eco-sim`` runs the copy's bench in the
+   simulator, and ``make eco-bench`` the sign-off's design and bench checks
+   on the copy (at most twelve runs and 40 s).
+3. ``make eco-synth`` synthesizes the copy as the base is synthesized, with
+   the change's module kept whole (``ECO_KEEP`` in ``eco/eco.mk``). Its
+   netlist is the reference of the ECO's equivalence check.
+4. ``make eco-patch`` derives the gate patch (section 3) and maps it onto
+   the spare functions. ``build/eco/patch/ports.txt`` names the pins of the
+   base that the patch reads and drives, and ``gates.txt`` its gates.
+5. ``make eco-layout`` runs the ECO on the base's routed database
+   (``flow/spare_eco.tcl``), writes ``build/eco/pnr/final.def`` and its GDS,
+   and times both modes. ``build/eco/pnr/reports/spares_used.txt`` lists
+   the spares taken.
+6. ``make eco-signoff`` runs the project's checks on the changed layout, the
+   spare check with the used spares named, and the sign-off with
+   ``signoff/aaf_eco.toml``, whose ``[frozen]`` table holds the base layers,
+   placement, ports, pins and outline against the base's DEF. ``make
+   signoff`` runs it after the base's sign-off.
+
+==============================================================================
+3  Gate patch
+==============================================================================
+
+No tool computes a functional patch here, so the patch is taken from the
+copy's synthesis as follows.
+
+* Registers are matched by name. A register of the copy that the base
+  lacks is a new register, and takes a spare flop.
+* Each kept module of the change is copied gate by gate. An input that a
+  register drives, through buffers and inverters, reads that register's
+  output in the base. An output bit that only passes its input through is
+  left out. Any other output takes the place of its input's register at
+  every functional load of that register (``--after code=clipped``), with
+  the register's polarity.
+* A new register's fan-in is copied back to registers, ports and clock gate
+  enables. A spare flop has no clock gate, so a register behind a gate gets
+  a hold multiplexer on the gate's enable.
+* The result is written as plain logic and mapped by synthesis onto the
+  spare functions alone, for delay under a virtual clock of 100 ps.
+
+The ECO's equivalence check then proves the changed layout equal to the
+copy's netlist, register by register, so a wrong correspondence fails
+there.
+
+==============================================================================
+4  Layout of the patch
+==============================================================================
+
+``flow/spare_eco.tcl`` places the patch on free spares and wires it.
+
+* Each gate and the new register are drawn to the weighted mean of what
+  their signals join, and take the nearest free spare that fits, one at a
+  time. An inverter may take a NAND2 or NOR2 with both inputs joined.
+  Moves to other free spares within ``ECO_SEARCH`` then shorten the wires.
+* A value of the base is read from the nearest net that carries it, behind
+  the repeaters of the base, rather than from its register alone.
+* A signal whose loads lie further than ``ECO_BUFFER_SPAN`` from its driver
+  is carried by a chain of spare buffers, one every ``ECO_REPEAT_SPAN``.
+* Only the nets whose pins changed lose their wires. They are routed again
+  by an incremental global route and a detailed route on the signal layers
+  M2 to M7, with the clock trunk nets held on M6 and M7. Power and fill are
+  not touched.
+
+==============================================================================
+5  Limits
+==============================================================================
+
+A metal-only change here cannot do the following.
+
+* Add, remove, move or resize a cell. A patch larger than the free spares
+  of its region, or one that needs more of a function than the region
+  offers, cannot be built there.
+* Pad hold beyond the spares. Hold repair adds cells, so a path that misses
+  hold can only take spare buffers or inverter pairs as delay.
+* Change a clock or the power grid. Spare flops are already sinks on
+  ungated leaves, and no clock gate, tree branch, strap or via of M8 and M9
+  can be added. A new register behind a clock gate takes a hold multiplexer
+  instead.
+* Add or move a port or pin, or change the outline.
+* Drive a long wire or a heavy load from one spare. Every spare has a
+  fixed size, and the repeaters are one buffer per cluster.
+* Repair antennas with diodes. Only the router's layer changes are left.
