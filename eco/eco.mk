@@ -214,6 +214,12 @@ $(ECO_PNR)/final.png: $(ECO_PNR)/final.def flow/image.tcl
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl > $(ECO_PNR)/image.log 2>&1 \
 	  || (tail -30 $(ECO_PNR)/image.log; exit 1)
 
+# The floorplan picture with the clusters whose spares the ECO uses marked
+$(ECO_PNR)/floorplan.png: $(ECO_PNR)/final.def flow/image_floorplan.tcl
+	IMAGE_DEF=$(ECO_PNR)/final.def IMAGE_PNG=$@ IMAGE_USED=$(ECO_REPORTS)/spares_used.txt \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/image_floorplan.tcl \
+	  > $(ECO_PNR)/image_floorplan.log 2>&1 || (tail -30 $(ECO_PNR)/image_floorplan.log; exit 1)
+
 # ----------------------------------------------------------------------------
 # Checks and sign-off
 # ----------------------------------------------------------------------------
@@ -228,7 +234,8 @@ eco-checks: $(ECO_PNR)/eco.odb
 .PHONY: eco-patch eco-layout eco-checks eco eco-signoff
 
 eco-patch: $(ECO_PATCH)/gates.txt
-eco-layout: $(ECO_PNR)/aaf.gds $(foreach mode,$(FINAL_MODES),$(ECO_REPORTS)/eco/$(mode)/timing.rpt)
+eco-layout: $(ECO_PNR)/aaf.gds $(foreach mode,$(FINAL_MODES),$(ECO_REPORTS)/eco/$(mode)/timing.rpt) \
+            $(ECO_PNR)/floorplan.png
 eco: eco-layout
 
 # The ECO's sign-off after the base's. The ECO misses its data transition

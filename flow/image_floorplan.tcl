@@ -56,6 +56,17 @@ puts "Clock trunk: [llength $trunk] nets"
 set cells {}
 set macros {}
 set spares {}
+set used {}
+set taken {}
+if {[info exists ::env(IMAGE_USED)]} {
+  set channel [open $::env(IMAGE_USED)]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^(spare_\S+)} $line -> name]} {
+      lappend taken $name
+    }
+  }
+  close $channel
+}
 set clusters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -63,7 +74,11 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     lappend macros $name
   } elseif {[regexp {^spare_([0-9]{3})_} $name -> cluster]} {
-    lappend spares $name
+    if {$name in $taken} {
+      lappend used $name
+    } else {
+      lappend spares $name
+    }
     set box [$inst getBBox]
     if {[dict exists $clusters $cluster]} {
       lassign [dict get $clusters $cluster] low_x low_y high_x high_y
@@ -76,7 +91,7 @@ foreach inst [$block getInsts] {
     lappend cells $name
   }
 }
-puts "Spare cells: [llength $spares] in [dict size $clusters] clusters"
+puts "Spare cells: [llength $spares] free and [llength $used] used, in [dict size $clusters] clusters"
 
 # ==============================================================================
 # Pin labels
@@ -124,8 +139,9 @@ dict for {edge pins} $edges {
 # Picture
 # ==============================================================================
 # Display controls, highlights and labels work only once the GUI runs, so the
-# drawing is a proc that gui::show calls. Cells, macros, trunk and spares
-# are the highlight groups 0, 2, 3 and 4 (green, cyan, magenta and red),
+# drawing is a proc that gui::show calls. Cells, macros, trunk, spares and
+# used spares are the highlight groups 0, 2, 3, 4 and 5 (green, cyan,
+# magenta, red and yellow),
 # because a higher group is drawn over a lower one. A highlighted net is
 # drawn on every layer, but the trunk leaves M6 and M7 only for pin stubs
 # well under a pixel. Pin markers are drawn only with pin names on and the
@@ -136,14 +152,20 @@ set area [list [expr {[$die xMin] / $dbu - $margin}] [expr {[$die yMin] / $dbu -
   [expr {[$die xMax] / $dbu + $margin}] [expr {[$die yMax] / $dbu + $margin / 2}]]
 
 # A cluster is one row high, under a pixel in the picture, so a marker is
-# drawn on its center as well
+# drawn on its center as well, a yellow one where an ECO uses its spares
+set in_use {}
+foreach name $used {
+  regexp {^spare_([0-9]{3})_} $name -> cluster
+  lappend in_use $cluster
+}
 set markers {}
 dict for {cluster box} $clusters {
   lassign $box low_x low_y high_x high_y
-  lappend markers [list [expr {($low_x + $high_x) / 2.0 / $dbu}] [expr {($low_y + $high_y) / 2.0 / $dbu}]]
+  set colour [expr {$cluster in $in_use ? "yellow" : "red"}]
+  lappend markers [list [expr {($low_x + $high_x) / 2.0 / $dbu}] [expr {($low_y + $high_y) / 2.0 / $dbu}] $colour]
 }
 
-proc draw_floorplan {cells macros trunk spares markers labels area picture} {
+proc draw_floorplan {cells macros trunk spares used markers labels area picture} {
   gui::set_display_controls "*" visible false
   foreach layer {M4 M5} {
     gui::set_display_controls "Layers/$layer" visible true
@@ -168,8 +190,12 @@ proc draw_floorplan {cells macros trunk spares markers labels area picture} {
   foreach name $spares {
     gui::highlight_inst $name 4
   }
+  foreach name $used {
+    gui::highlight_inst $name 5
+  }
   foreach marker $markers {
-    add_label -position $marker -anchor center -color red -size 10 "+"
+    lassign $marker x y colour
+    add_label -position [list $x $y] -anchor center -color $colour -size 10 "+"
   }
   foreach label $labels {
     lassign $label x y anchor text
@@ -179,4 +205,4 @@ proc draw_floorplan {cells macros trunk spares markers labels area picture} {
   save_image -area $area -width 800 $picture
 }
 
-gui::show [list draw_floorplan $cells $macros $trunk $spares $markers $labels $area $::env(IMAGE_PNG)] false
+gui::show [list draw_floorplan $cells $macros $trunk $spares $used $markers $labels $area $::env(IMAGE_PNG)] false
