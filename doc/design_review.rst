@@ -158,3 +158,71 @@ run that covers it.
        release has been seen through three flops.
      - map_reset (reset about one ``map_clk`` period long while the map
        FIFO is backed up)
+
+==============================================================================
+2  Review of release 1.2
+==============================================================================
+
+The plan of release 1.2, spare cells in the base layers and a first
+metal-only ECO on them, was checked the same way before it was issued. The
+following table keeps its five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare flops with the clock pin on a tie cell are about 115 unclocked
+       registers, whose D, SI and SE are unconstrained ends. Hanging one on
+       a leaf later moves a tree with 8.6 ps of insertion and 2.9 ps of
+       clock slew in hand, and no cell may be resized then.
+     - high
+     - Spare flops are sinks of the tree in the base, on ungated leaves
+       (``map_clk`` beside the map logic), with D on the tie net, SE on
+       ``scan_en`` and SI and QN in the chains.
+     - runs 54 and 57, base sign-off (constrained and clocks checks); the
+       clock tree check counts 12,913 clk sinks with the 143 spare flops
+       on clk
+   * - E2
+     - A change behind a define in the base's RTL, model and bench edits
+       signed-off and locked files, and never tests the path that a change
+       after tape-out takes.
+     - high
+     - The base's RTL and scripts stay as they are. The RTL, model, bench
+       and specification changes are patches in ``eco/`` that make applies
+       to a copy, which is synthesized for the gate patch and for the
+       ECO's equivalence.
+     - run 57, ``make signoff`` from a clean checkout, which builds the
+       copy and signs off the ECO against it (equivalence passed)
+   * - E3
+     - ``make signoff`` builds the ECO too and runs under the release bars,
+       so an ECO miss in pending fails the release run that the plan
+       accepted beside a signed-off base.
+     - medium
+     - The ECO's pass is part of done. A miss after three well-founded
+       attempts stays in pending with its best figure, and the README says
+       the ECO is not signed off.
+     - run 57, verdicts of both configurations
+       (``runs/r12_spares_eco.rst``)
+   * - E4
+     - The bench has 11 runs, and the sign-off allows twelve and 40 s
+       together, so several new runs would fail the design check.
+     - medium
+     - One added run in the patched bench copy hits both clip bounds of
+       each component, the reset value of the new bit and pass-through
+       with the bit set.
+     - runs 56 and 57, the ECO's design and bench checks: twelve runs,
+       9.3 s in the sign-off's bench
+   * - E5
+     - Leaving the new flop out of the chains gives up full scan while the
+       chain check still passes.
+     - medium
+     - The new register is a spare flop that is already in a chain, so
+       the chains keep their lengths.
+     - runs 56 and 57, scan shift check on the ECO layout (eight chains of
+       1,646 flops)

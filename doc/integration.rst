@@ -7,10 +7,11 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 71,000 cells.
+as a hardened ASAP7 block with 21 fakeram7 memories and about 71,000 cells,
+146 clusters of spare cells among them.
 It runs on ``clk`` from the channel and ``map_clk`` from the warp address
-engine. The figures come from the run of release 1.1 (run 34, commit
-0d9ac23, ``runs/r11_release.rst``), whose sign-off passed.
+engine. The figures come from the run of release 1.2 (run 57, commit
+a1463d8, ``runs/r12_spares_eco.rst``), whose sign-off passed.
 
 1  Outline
 ==========
@@ -72,12 +73,13 @@ the top's M5 wire must cover that gap.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 34, on the workload test at TT.
+are those of run 57, on the workload test at TT.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    193.8 mW, of which 160.8 mW memories
+Power on the workload                    194.4 mW, of which 160.8 mW memories
+                                         and 0.2 mW spare cells
 Current per rail                         about 277 mA at 0.70 V
 Static drop inside the block, VDD        1.99% (13.9 mV), at the east kernel
                                          memories
@@ -98,22 +100,22 @@ The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
 mean clock arrival at the block's registers from the pin, as listed in the
-following table (run 34).
+following table (run 57).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                909 ps    290.5 ps  213.4 ps  171.6 ps
-``map_clk``    the warp address engine    1364 ps   93.2 ps   65.8 ps   51.3 ps
+``clk``        the channel                909 ps    287.5 ps  211.4 ps  170.1 ps
+``map_clk``    the warp address engine    1364 ps   109.6 ps  79.2 ps   62.8 ps
 =============  =========================  ========  ========  ========  ========
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, and their port arcs count from
 the clock edge at the pin. The top's tree builder can read the insertion
 from there to balance the block against its own registers. The block's own
-clock skew at SS is 50.7 ps with the memory clock pins included (the
-project's clock tree check), and its latest clock pin is reached 341.4 ps
-after the clock port at SS. The registers at the ports lie within 17.6 ps
+clock skew at SS is 47.2 ps with the memory clock pins included (the
+project's clock tree check), and its latest clock pin is reached 339.0 ps
+after the clock port at SS. The registers at the ports lie within 13.7 ps
 of the mean arrival at SS.
 
 5  Resets
@@ -146,8 +148,8 @@ logic only after it. A frame that starts 40 ``clk`` periods or more after
 =======
 
 All flops except the nine of the reset synchronizers are on eight full-scan
-chains of 1,627 or 1,628 flops, from ``scan_in[i]`` to ``scan_out[i]``.
-Chain 0 starts with the 279 ``map_clk`` flops, followed by a DLLx1 lockup
+chains of 1,646 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 146
+spare flops among them. Chain 0 starts with the 282 ``map_clk`` flops, followed by a DLLx1 lockup
 latch on ``map_clk``, then ``clk`` flops. The order within each chain is
 set after the clock tree, by clock leaf, so test patterns must be generated
 from the routed netlist (``aaf.v`` of the views). In shift mode the tester drives
@@ -254,15 +256,15 @@ within 1 ps. It also holds the model's area to the area of the DEF's
 outline, within 0.001 um2. The resets and ``scan_in[0]`` (whose chain
 starts on ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
 they are listed and not compared. The model gives them setup arcs against
-the clock pin. The results on the run 34 layout are given in the following
+the clock pin. The results on the run 57 layout are given in the following
 table.
 
 ======  =======  ===========  ==============================================
 Corner  Figures  Largest gap  Where
 ======  =======  ===========  ==============================================
-SS      392      -0.48 ps     clock-to-output, ``m_axis_tvalid`` rising
-TT      392      -0.35 ps     clock-to-output, ``s_axis_tready`` rising
-FF      392      -0.17 ps     earliest clock-to-output, ``scan_out[3]`` falling
+SS      392      -0.36 ps     clock-to-output, ``m_axis_tlast`` falling
+TT      392      -0.21 ps     clock-to-output, ``m_axis_tdata[15]`` falling
+FF      392      -0.17 ps     clock-to-output, ``scan_out[7]`` falling
 ======  =======  ===========  ==============================================
 
 Every setup and hold figure is within 0.01 ps. With a BUFx2_ASAP7_75t_L or
@@ -290,30 +292,30 @@ run timed another layout than the views (the digest of ``final.def`` in its
 A positive setup, hold or latest clock-to-output difference means that the
 model asks more of the top than the sign-off does. For the earliest
 clock-to-output the model is pessimistic when the difference is negative.
-The differences on the release layout against the sign-off of run 34 are
+The differences on the release layout against the sign-off of run 54 are
 given in the following table. Each corner has 130 setup and 130 hold
 figures and 66 of each clock-to-output kind.
 
 ======  ==========================  ===============  ========  ============================
 Corner  Figure                      Range (ps)       Largest   Where
 ======  ==========================  ===============  ========  ============================
-SS      setup                       -1.59 to 17.27   17.27     ``s_axis_tdata[22]`` rising
-SS      hold                        -7.73 to 16.17   16.17     ``map_tid[0]`` falling
-SS      clock-to-output, latest     -3.63 to 3.47    -3.63     ``m_axis_tdata[4]`` falling
-SS      clock-to-output, earliest   -3.08 to 3.13    3.13      ``map_tready`` falling
-TT      setup                       -0.81 to 12.19   12.19     ``s_axis_tdata[22]`` rising
-TT      hold                        -6.59 to 10.96   10.96     ``map_tid[0]`` falling
-TT      clock-to-output, latest     -2.96 to 2.07    -2.96     ``s_axis_tready`` rising
-TT      clock-to-output, earliest   -2.79 to 1.84    -2.79     ``s_axis_tready`` falling
-FF      setup                       -0.30 to 9.87    9.87      ``s_axis_tdata[22]`` rising
-FF      hold                        -5.93 to 8.03    8.03      ``map_tid[0]`` falling
-FF      clock-to-output, latest     -2.94 to 1.27    -2.94     ``s_axis_tready`` falling
-FF      clock-to-output, earliest   -2.72 to 1.22    -2.72     ``s_axis_tready`` falling
+SS      setup                       -0.07 to 18.43   18.43     ``s_axis_tdata[22]`` rising
+SS      hold                        -9.20 to 16.62   16.62     ``s_axis_tdata[22]`` falling
+SS      clock-to-output, latest     -5.02 to 2.98    -5.02     ``scan_out[4]`` falling
+SS      clock-to-output, earliest   -4.52 to 2.47    -4.52     ``scan_out[4]`` falling
+TT      setup                       0.03 to 12.76    12.76     ``s_axis_tdata[22]`` rising
+TT      hold                        -7.47 to 10.46   10.46     ``map_tid[2]`` falling
+TT      clock-to-output, latest     -4.55 to 1.31    -4.55     ``scan_out[4]`` falling
+TT      clock-to-output, earliest   -4.07 to 1.29    -4.07     ``scan_out[4]`` falling
+FF      setup                       0.07 to 10.33    10.33     ``s_axis_tdata[22]`` rising
+FF      hold                        -6.09 to 7.48    7.48      ``map_tid[2]`` falling
+FF      clock-to-output, latest     -4.28 to 0.70    -4.28     ``scan_out[4]`` falling
+FF      clock-to-output, earliest   -3.93 to 0.64    -3.93     ``scan_out[4]`` falling
 ======  ==========================  ===============  ========  ============================
 
-The largest difference is 17.3 ps, a setup figure at SS, and 9.9 ps at FF.
-Where the model is optimistic, at SS it is so by up to 1.6 ps in setup,
-7.7 ps in hold, 3.6 ps on the latest and 3.1 ps on the earliest
+The largest difference is 18.4 ps, a setup figure at SS, and 10.3 ps at
+FF. Where the model is optimistic, at SS it is so by up to 0.1 ps in setup,
+9.2 ps in hold, 5.0 ps on the latest and 2.5 ps on the earliest
 clock-to-output, and the top must keep that much margin at the block's
 ports. Only the extraction was expected to differ, but the two timers
 differ as well. At SS on run 27, the router's timer on the sign-off's own
@@ -324,13 +326,37 @@ figures within 0.2 ps. An AO32x1_ASAP7_75t_R on the early path of
 39.0 ps in the sign-off's. The clock-to-output differences are therefore
 the extraction's.
 
-11  Open items
+11  Spare cells and changes in metal
+====================================
+
+The block carries 146 clusters of spare cells in its base layers, each of
+an INVx3, a BUFx12f, two NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1, an
+XOR2x2 and an SDFHx1 on one tie cell, so that a functional change after
+tape-out can be made in the metal layers alone. Every placed cell lies
+within 20 um of a cluster. The spare flops are clock sinks of the block's
+own tree and sit in the scan chains, so a change that uses them moves no
+clock and no chain. The spare map among the views (``aaf_spares.txt``)
+lists every spare with its function, place and clock. The spares take 2.2%
+of the cell area and 0.20 mW of the power, the spare flops' clock pins
+included.
+
+A metal-only change leaves the block's outline, pins, LEF, Liberty ports
+and supply as they are, and changes its timing only on the paths it
+touches. ``doc/eco_guide.rst`` gives the spares by region, the steps from an
+RTL change to a signed-off layout and the limits of such a change. The
+first such change, the legal output range of ``KERNEL_CONTROL`` bit 1, is
+built on release 1.2 and is not signed off (section 12).
+
+12  Open items
 ==============
 
-The block has no open item: ``signoff/pending`` is empty and the release
-run passed the sign-off and every project check. The points that the top
-should know are these. The memories' timing and power views are typical
-only, so paths through them and the drop are estimates. The views' Liberty
-models rest on the router's extraction and timer, and differ from the
-sign-off's port timing as section 10 gives. The skew of 50.7 ps leaves 29
-ps of the 80 ps budget, and the insertion of 341.4 ps at SS leaves 8.6 ps.
+The base block has no open item of its own, and its release run passed the
+sign-off and every project check. The metal-only ECO of the legal output
+range passes equivalence, the frozen check and setup and hold, and misses
+the data transition limit at 67 pins (worst 160.8 ps at SS), which
+``signoff/pending`` keeps open. The points that the top should know are
+these. The memories' timing and power views are typical only, so paths
+through them and the drop are estimates. The views' Liberty models rest on
+the router's extraction and timer, and differ from the sign-off's port
+timing as section 10 gives. The skew of 47.2 ps leaves 32.8 ps of the 80 ps
+budget, and the insertion of 339.0 ps at SS leaves 11.0 ps.

@@ -13,8 +13,9 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that run 33 recorded, against which run 34
-was compared. From run 28 on, overflow is that of the last global route,
+``signoff.csv`` holds the figures that runs 54 (the base) and 56 (the ECO)
+recorded, against which run 57 was compared. Rows of runs 47 to 53 give
+the best ECO attempt, run 51. From run 28 on, overflow is that of the last global route,
 which detailed routing clears.
 
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
@@ -39,4 +40,14 @@ Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC   
 32     sign-off, part  not kept     +33.5   0       +4.3       n/a        n/a    n/a     r10_cell_recovery
 33     sign-off        e48e26c      +32.5   0       +6.9       9          0      54.3%   r11_release
 34     make signoff    0d9ac23      +32.5   0       +6.9       9          0      54.3%   r11_release
+35     sign-off, part  work tree    +30.9   0       n/a        n/a        n/a    n/a     r12_spares_eco
+36     GDS             work tree    n/a     n/a     n/a        n/a        n/a    n/a     r12_spares_eco
+37     sign-off, part  work tree    +24.0   0       +5.9       n/a        n/a    n/a     r12_spares_eco
+38-45  GDS             not kept     n/a     n/a     n/a        n/a        n/a    n/a     r12_spares_eco
+46     sign-off, part  7f2549b      +33.5   0       +6.9       n/a        n/a    n/a     r12_spares_eco
+47-53  ECO, part       not kept     +10.4   0       +6.9       n/a        n/a    n/a     r12_spares_eco
+54     sign-off        37f189d      +33.5   0       +6.9       n/a        0      54.8%   r12_spares_eco
+55     ECO, part       not kept     -164.3  -2224   +6.9       n/a        n/a    n/a     r12_spares_eco
+56     ECO sign-off    d943977      +10.4   0       +6.9       n/a        0      54.8%   r12_spares_eco
+57     make signoff    a1463d8      +33.5   0       +6.9       n/a        0      54.8%   r12_spares_eco
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
