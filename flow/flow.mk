@@ -33,7 +33,7 @@ $(eval $(call pnr_stage,7_place,place,$(RESULTS_DIR)/6_spares.odb flow/scan_chai
 $(eval $(call pnr_stage,8_groute,groute,$(RESULTS_DIR)/7_place.odb))
 $(eval $(call pnr_stage,9_cts,cts,$(RESULTS_DIR)/7_place.odb flow/clock_skew.tcl tools/tools.mk))
 $(eval $(call pnr_stage,10_post_cts,post_cts,$(RESULTS_DIR)/9_cts.odb flow/clock_skew.tcl flow/repair.tcl flow/scan_chains.tcl $(FLOW_SDC_FILE) tools/tools.mk))
-$(eval $(call pnr_stage,11_route,route,$(RESULTS_DIR)/10_post_cts.odb flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk $(PNR_HOOKS)))
+$(eval $(call pnr_stage,11_route,route,$(RESULTS_DIR)/10_post_cts.odb flow/repair.tcl flow/clock_trunk.tcl $(FLOW_SDC_FILE) tools/tools.mk $(PNR_HOOKS)))
 $(eval $(call pnr_stage,12_repair,route_repair,$(RESULTS_DIR)/11_route.odb $(RESULTS_DIR)/11_route.spef flow/repair.tcl $(FLOW_SDC_FILE) tools/tools.mk))
 
 # ==============================================================================

@@ -10,6 +10,7 @@ set ::env(SDC_FILE) $::env(FLOW_SDC_FILE)
 source flow/timing.tcl
 source flow/repair.tcl
 source $::env(PNR_HOOKS)
+source flow/clock_trunk.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set reports $::env(REPORTS_DIR)
 
@@ -21,30 +22,7 @@ set reports $::env(REPORTS_DIR)
 # the clock network that drives no register or memory clock pin is given
 # M6 and M7 by name.
 set block [ord::get_db_block]
-set pending {}
-foreach port {clk map_clk} {
-  lappend pending [[$block findBTerm $port] getNet]
-}
-set trunk_nets {}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
-  foreach term [$net getITerms] {
-    if {[$term getIoType] ne "INPUT"} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG)} $master]} {
-      set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
-      lappend pending [$output getNet]
-    } else {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    lappend trunk_nets [$net getName]
-  }
-}
+set trunk_nets [clock_trunk_nets $block {clk map_clk}]
 keep_nets_on_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
 puts "[llength $trunk_nets] clock nets above the leaves kept on $::env(CTS_TRUNK_LAYERS)"
 
