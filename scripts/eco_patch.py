@@ -17,6 +17,7 @@ import argparse
 import glob
 import gzip
 import os
+import random
 import re
 import sys
 
@@ -194,6 +195,176 @@ def verilog_function(function, pins):
 
 
 # ============================================================================
+# Signatures
+# ============================================================================
+
+class Signatures:
+    """Values of nets under random words on the registers, ports and macro
+    outputs, so that nets of two netlists with the same leaves compare. The
+    words of a leaf follow from its name alone. Equal words are a strong
+    hint, not a proof; the ECO's equivalence check proves what is used."""
+
+    WIDTH = 4096
+
+    def __init__(self, module, functions, forced=None, width=WIDTH):
+        self.module = module
+        self.functions = functions
+        self.drivers = drivers_of(module)
+        self.pins = {name: (cell, pins) for cell, name, pins in module.instances}
+        self.width = width
+        self.mask = (1 << width) - 1
+        self.values = {"1'b0": 0, "1'b1": self.mask}
+        self.forced = forced or {}
+        self.compiled = {}
+
+    @classmethod
+    def exhaustive(cls, module, functions):
+        """Every value of a small module's inputs, one bit of the word each."""
+        inputs = [bit for port in module.ports if module.directions[port] == "input" for bit in bits(port, module)]
+        if len(inputs) > 16:
+            raise PatchError(f"module {module.name} has {len(inputs)} input bits, too many to enumerate")
+        width = 1 << len(inputs)
+        forced = {}
+        for position, bit in enumerate(inputs):
+            word = 0
+            for index in range(width):
+                if (index >> position) & 1:
+                    word |= 1 << index
+            forced[f"port.{bit}"] = word
+        return cls(module, functions, forced, width)
+
+    def leaf(self, key):
+        if key in self.forced:
+            return self.forced[key]
+        return random.Random(key).getrandbits(self.width)
+
+    @staticmethod
+    def leaf_key(cell, name, pin):
+        return f"{name}.{pin}"
+
+    def evaluator(self, cell, pin):
+        key = (cell, pin)
+        if key not in self.compiled:
+            function = self.functions.get(cell, {}).get(pin)
+            if function is None:
+                self.compiled[key] = None
+            elif function.strip() in ("0", "1"):
+                constant = -1 if function.strip() == "1" else 0
+                self.compiled[key] = (lambda values, constant=constant: constant, [])
+            else:
+                names = sorted(set(re.findall(r"\b[A-Z][A-Z0-9]*\b", function)))
+                text = function.replace("!", "~").replace("*", "&").replace("+", "|")
+                code = compile(text, f"{cell}.{pin}", "eval")
+                self.compiled[key] = (lambda values, code=code: eval(code, {}, values), names)
+        return self.compiled[key]
+
+    def is_leaf(self, net):
+        driver = self.drivers.get(net)
+        if driver is None:
+            return True
+        cell, name, pin = driver
+        if cell == "assign":
+            return False
+        return REGISTER.match(cell) is not None or self.evaluator(cell, pin) is None
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            driver = self.drivers.get(current)
+            if driver is None:
+                self.values[current] = self.leaf(f"port.{current}")
+                stack.pop()
+                continue
+            cell, name, pin = driver
+            if cell == "assign":
+                if name in self.values:
+                    self.values[current] = self.values[name]
+                    stack.pop()
+                else:
+                    stack.append(name)
+                continue
+            compiled = None if REGISTER.match(cell) else self.evaluator(cell, pin)
+            if compiled is None:
+                self.values[current] = self.leaf(self.leaf_key(cell, name, pin))
+                stack.pop()
+                continue
+            function, inputs = compiled
+            instance_pins = self.pins[name][1]
+            missing = [instance_pins[input_pin][0] for input_pin in inputs
+                       if instance_pins[input_pin][0] not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values = {input_pin: self.values[instance_pins[input_pin][0]] for input_pin in inputs}
+            self.values[current] = function(values) & self.mask
+            stack.pop()
+        return self.values[net]
+
+
+class BaseNets:
+    """Nets of the base netlist by signature, each with the gate output that
+    drives it. A net behind a buffer or an inverter pair is found by the
+    layout from its driver, so the first net of a value is kept. Nets that
+    depend on a changed leaf (a register whose loads the patch takes over)
+    carry the new value in the changed layout and are left out, and so are
+    gates that the layout no longer has."""
+
+    def __init__(self, module, functions, changed=(), placed=None):
+        self.signatures = Signatures(module, functions)
+        moved = {key: random.Random("moved " + key).getrandbits(Signatures.WIDTH) for key in changed}
+        self.mask = self.signatures.mask
+        shifted = Signatures(module, functions, moved)
+        self.by_value = {}
+        for cell, name, pins in module.instances:
+            if REGISTER.match(cell) or (placed is not None and name not in placed):
+                continue
+            for pin, nets in pins.items():
+                if pin not in OUTPUT_PINS or self.signatures.evaluator(cell, pin) is None:
+                    continue
+                value = self.signatures.value(nets[0])
+                if value in (0, self.mask) or (moved and shifted.value(nets[0]) != value):
+                    continue
+                function = self.signatures.functions[cell][pin].strip("() ")
+                rank = 1 if function in ("A", "!A") else 0
+                entry = (rank, name, pin, nets[0])
+                if value not in self.by_value or entry < self.by_value[value]:
+                    self.by_value[value] = entry
+
+    def find(self, value):
+        """The base gate output that carries a value, and whether it carries
+        its complement, or None."""
+        if value in self.by_value:
+            return self.by_value[value], False
+        complement = ~value & self.mask
+        if complement in self.by_value:
+            return self.by_value[complement], True
+        return None
+
+
+def read_components(path):
+    """Instance names of a DEF, unescaped as the netlist writes them."""
+    names = set()
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s", line)
+                if match:
+                    names.add(match.group(1).replace("\\", ""))
+    if not names:
+        raise PatchError(f"no components in {path}")
+    return names
+
+
+# ============================================================================
 # Derivation
 # ============================================================================
 
@@ -239,6 +410,10 @@ class Patch:
         self.outputs[reference] = port
         self.lines.append(f"  assign {port} = {signal};")
 
+    def signal(self, name, expression):
+        self.lines.append(f"  assign {name} = {expression};")
+        return name
+
     def gate(self, cell, pins, net_of):
         outputs = [pin for pin in pins if pin in OUTPUT_PINS]
         if len(outputs) != 1 or outputs[0] not in self.functions.get(cell, {}):
@@ -281,50 +456,64 @@ def derive(arguments):
     loads = loads_of(top, set(copy))
     patch = Patch(functions)
     internal = {}
+    copy_values = Signatures(top, functions)
+    base_nets = None
+    read = []
 
-    def net_of(net):
-        if net not in internal:
-            internal[net] = f"n_{len(internal)}"
-        return internal[net]
+    def namer(cache, prefix):
+        def net_of(net):
+            if net not in cache:
+                cache[net] = f"{prefix}n_{len(cache)}"
+            return cache[net]
+        return net_of
 
-    # A net of the changed design as a net of the base, or as patch logic
-    def source(net, depth=0):
-        if net in internal:
-            return internal[net]
+    # A net of the changed design as a net of the base, or as patch logic.
+    # A gate's output that the base already computes is read from the base.
+    def source(net, depth=0, cache=internal, prefix=""):
+        if net in cache:
+            return cache[net]
         if net in ("1'b0", "1'b1"):
             return net
         if depth > arguments.depth:
             raise PatchError(f"fan-in of {net} runs deeper than {arguments.depth} gates")
         if net in top.directions and top.directions[net] == "input":
-            internal[net] = patch.input(("port", net))
-            return internal[net]
+            cache[net] = patch.input(("port", net))
+            return cache[net]
         driver = drivers.get(net)
         if driver is None:
             raise PatchError(f"net {net} has no driver")
         cell, name, pin = driver
         if cell == "assign":
-            internal[net] = source(name, depth + 1)
-            return internal[net]
+            cache[net] = source(name, depth + 1, cache, prefix)
+            return cache[net]
         if cell in kept_modules:
             raise PatchError(f"net {net} comes from the kept module instance {name}")
         if REGISTER.match(cell):
             if name in new_registers:
-                internal[net] = patch.input(("new", name, pin))
+                cache[net] = patch.input(("new", name, pin))
             else:
-                internal[net] = patch.input(("pin", name, pin))
-            return internal[net]
+                cache[net] = patch.input(("pin", name, pin))
+            return cache[net]
         if cell.startswith("ICG") or cell.startswith("fakeram"):
-            internal[net] = patch.input(("pin", name, pin))
-            return internal[net]
+            cache[net] = patch.input(("pin", name, pin))
+            return cache[net]
+        if base_nets is not None:
+            found = base_nets.find(copy_values.value(net))
+            if found is not None:
+                (_, base_name, base_pin, base_net), inverted = found
+                port = patch.input(("pin", base_name, base_pin))
+                cache[net] = f"(~{port})" if inverted else port
+                read.append((net, base_name, base_pin, base_net, inverted))
+                return cache[net]
         instance_pins = next(pins for c, n, pins in top.instances if n == name)
         if functions.get(cell, {}).get(pin) == "A":
-            internal[net] = source(instance_pins["A"][0], depth + 1)
-            return internal[net]
+            cache[net] = source(instance_pins["A"][0], depth + 1, cache, prefix)
+            return cache[net]
         for other, nets in instance_pins.items():
             if other not in OUTPUT_PINS:
-                source(nets[0], depth + 1)
-        patch.gate(cell, instance_pins, net_of)
-        return internal[net]
+                source(nets[0], depth + 1, cache, prefix)
+        patch.gate(cell, instance_pins, namer(cache, prefix))
+        return cache[net]
 
     # Register whose output a net carries, through buffers and inverters,
     # and whether the net is that register's QN value
@@ -357,6 +546,25 @@ def derive(arguments):
     instances = [(cell, name, pins) for cell, name, pins in top.instances if cell in kept_modules]
     if not instances:
         raise PatchError(f"no instance of {sorted(kept)} in {arguments.netlist}")
+
+    # Registers whose loads an output takes over, where the output differs
+    # from its input. The base's nets behind them are not read.
+    changed = set()
+    for cell, name, pins in instances:
+        module = copy[cell]
+        module_values = Signatures.exhaustive(module, functions)
+        for key, value_port in arguments.after.items():
+            for index_bit in bits(value_port, module):
+                index = index_bit[len(value_port):]
+                before = pins[key][bits(key, module).index(key + index)]
+                if module_values.value(index_bit) != module_values.value(key + index):
+                    register, _ = register_behind(before)
+                    changed.add(Signatures.leaf_key("", register, "QN"))
+    if arguments.read_base:
+        placed = read_components(arguments.layout) if arguments.layout else None
+        base_nets = BaseNets(base_top, functions, changed, placed)
+        for key in sorted(changed):
+            print(f"  reads no net behind {key}, whose loads the patch takes over")
 
     instances_done = []
     for cell, name, pins in instances:
@@ -436,19 +644,41 @@ def derive(arguments):
                         raise PatchError(f"{name}.{bit} drives a new register")
                     patch.output(("pin", load_name, load_pin), value)
 
-    # New registers: their fan-in, with the clock gate's enable as a hold
-    # mux, since the spare flop is clocked without a gate
+    # New registers: a spare flop is clocked without a gate, so the register
+    # loads its value where the clock gate's enable is high and its input
+    # differs from holding. The load condition and the value are each built
+    # from the base's nets, with the register's own output fixed at 0 and at
+    # 1, and only the multiplexer reads the register.
     for register in new_registers:
         cell, pins = copy_registers[register]
-        value = source(pins["D"][0])
+        if "QN" not in pins:
+            raise PatchError(f"{register}: no QN output")
+        data = pins["D"][0]
+        output = pins["QN"][0]
         clock = drivers.get(pins["CLK"][0])
         if clock and clock[0].startswith("ICG"):
             enable = patch.input(("pin", clock[1], "ENA"))
-            held = patch.input(("new", register, "QN"))
-            value = f"(({enable}) ? ({value}) : ~({held}))"
-        elif pins["CLK"][0] not in top.directions:
+        elif pins["CLK"][0] in top.directions:
+            enable = "1'b1"
+        else:
             raise PatchError(f"{register}: clock from {clock}, neither a port nor a clock gate")
-        patch.output(("new", register, "D"), value)
+
+        key = Signatures.leaf_key(cell, register, "QN")
+        ones = (1 << Signatures.WIDTH) - 1
+        low = Signatures(top, functions, {key: ones}).value(data)
+        high = Signatures(top, functions, {key: 0}).value(data)
+        if low & ~high:
+            raise PatchError(f"{register}: its input inverts its output, so it is no load-or-hold register")
+
+        cofactors = []
+        for held_value, prefix in (("1'b1", "low_"), ("1'b0", "high_")):
+            cache = {output: held_value}
+            cofactors.append(source(data, cache=cache, prefix=prefix))
+        when_low, when_high = cofactors
+        held = patch.input(("new", register, "QN"))
+        load = patch.signal(f"load_{len(patch.outputs)}", f"({enable}) & (({when_low}) | ~({when_high}))")
+        value = patch.signal(f"value_{len(patch.outputs)}", when_low)
+        patch.output(("new", register, "D"), f"(({load}) ? ({value}) : ~({held}))")
 
     os.makedirs(os.path.dirname(arguments.patch) or ".", exist_ok=True)
     with open(arguments.patch, "w") as handle:
@@ -464,6 +694,8 @@ def derive(arguments):
             handle.write(f"register {register} {copy_registers[register][0]}\n")
     print(f"patch: {patch.count} gates of the changed design, {len(patch.inputs)} inputs, "
           f"{len(patch.outputs)} outputs, {len(new_registers)} new registers")
+    for net, base_name, base_pin, base_net, inverted in sorted(set(read)):
+        print(f"  reads {base_name}.{base_pin} ({base_net}){' inverted' if inverted else ''} for {net}")
     for register in new_registers:
         print(f"  new register {register}")
     for reference in patch.outputs:
@@ -508,6 +740,9 @@ def main():
     first.add_argument("--library-dir", required=True)
     first.add_argument("--spare-flops", type=int, default=1)
     first.add_argument("--depth", type=int, default=12)
+    first.add_argument("--read-base", action="store_true",
+                       help="read a value of the fan-in from the base's net that carries it")
+    first.add_argument("--layout", help="DEF of the base layout, whose cells alone are read")
     first.add_argument("--patch", required=True)
     first.add_argument("--ports", required=True)
     second = commands.add_parser("gates")
