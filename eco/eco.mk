@@ -158,13 +158,13 @@ ECO_PATCH        = $(ECO_DIR)/patch
 ECO_SPARE_GATES  = $(filter-out SDFH% TIE%,$(filter %_ASAP7_75t_L,$(SPARE_CELLS)))
 ECO_LIBRARY_DIR  = $(PLATFORM_DIR)/lib/NLDM
 
-STAMP_eco_patch  = $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v scripts/eco_patch.py $(ECO_MAP_SCRIPT) flow/config.mk eco/eco.mk
-$(ECO_STAMPS)/eco_patch.sha: | $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v
+STAMP_eco_patch  = $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v $(RESULTS_DIR)/final.def scripts/eco_patch.py $(ECO_MAP_SCRIPT) flow/config.mk eco/eco.mk
+$(ECO_STAMPS)/eco_patch.sha: | $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v $(RESULTS_DIR)/final.def
 
 $(ECO_PATCH)/gates.txt: $(ECO_STAMPS)/eco_patch.sha
 	@mkdir -p $(ECO_PATCH)
 	python3 scripts/eco_patch.py derive $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v --module $(ECO_KEEP) \
-	  --after code=clipped --library-dir $(ECO_LIBRARY_DIR) \
+	  --after code=clipped --read-base --layout $(RESULTS_DIR)/final.def --library-dir $(ECO_LIBRARY_DIR) \
 	  --patch $(ECO_PATCH)/patch.v --ports $(ECO_PATCH)/ports.txt
 	$(ECO_MAP_RUN) $(ECO_PATCH)/patch.v $(ECO_PATCH)/mapped.v $(ECO_SPARE_GATES) \
 	  > $(ECO_PATCH)/map.log 2>&1 || (tail -20 $(ECO_PATCH)/map.log; exit 1)
@@ -183,19 +183,36 @@ ECO_REPORTS      = $(ECO_PNR)/reports
 export ECO_BUFFER_SPAN = 25
 export ECO_SEARCH      = 40
 export ECO_REPEAT_SPAN = 60
-export ECO_WEAK_SPAN   = 8
+export ECO_WEAK_SPAN   = 20
 export ECO_PAIR_REACH  = 8
+export ECO_TAP_LEVEL   = 20
+export ECO_GATE_LENGTH = 15
+export ECO_PATH_WEIGHT = 10
 
-STAMP_eco_layout = flow/spare_eco.tcl flow/scan_chains.tcl $(RESULTS_DIR)/12_repair.odb \
-                   $(ECO_PATCH)/gates.txt $(ECO_PATCH)/ports.txt $(PNR_COMMON) $(PNR_HOOKS)
+STAMP_eco_layout = eco/eco.mk flow/spare_eco.tcl flow/scan_chains.tcl flow/clock_trunk.tcl flow/eco_classes.tcl \
+                   $(RESULTS_DIR)/12_repair.odb $(ECO_PATCH)/gates.txt $(ECO_PATCH)/ports.txt $(PNR_COMMON) $(PNR_HOOKS)
 $(ECO_STAMPS)/eco_layout.sha: | $(RESULTS_DIR)/12_repair.odb $(ECO_PATCH)/gates.txt
 
-$(ECO_PNR)/eco.odb: $(ECO_STAMPS)/eco_layout.sha
+$(ECO_PNR)/patch.odb: $(ECO_STAMPS)/eco_layout.sha
 	@mkdir -p $(ECO_REPORTS)
 	ECO_BASE_DB=$(RESULTS_DIR)/12_repair.odb ECO_PORTS=$(ECO_PATCH)/ports.txt ECO_GATES=$(ECO_PATCH)/gates.txt \
-	ECO_RESULTS=$(ECO_PNR) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_PATCH_DB=$@ ECO_REPORTS=$(ECO_REPORTS) \
 	  $(PNR) flow/spare_eco.tcl > $(ECO_PNR)/eco.log 2>&1 || (tail -30 $(ECO_PNR)/eco.log; exit 1)
-	@grep -E '^(Patch|Spares used|Buffers|Nets touched|ECO wall)' $(ECO_PNR)/eco.log
+	@grep -E '^(Patch|Spares used|Buffers|Repeaters|Nets touched|ECO wall)' $(ECO_PNR)/eco.log
+
+# Transition repair of the routed patch on the remaining spares, judged by
+# the timer on extracted wires
+export ECO_REPAIR_REACH  = 40
+export ECO_REPAIR_ROUNDS = 6
+
+STAMP_eco_repair = eco/eco.mk flow/eco_repair.tcl flow/scan_chains.tcl flow/clock_trunk.tcl flow/eco_classes.tcl flow/repair.tcl \
+                   $(ECO_PNR)/patch.odb $(PNR_COMMON) $(PNR_HOOKS) $(FLOW_SDC_FILE)
+$(ECO_STAMPS)/eco_repair.sha: | $(ECO_PNR)/patch.odb
+
+$(ECO_PNR)/eco.odb: $(ECO_STAMPS)/eco_repair.sha
+	ECO_PATCH_DB=$(ECO_PNR)/patch.odb ECO_RESULTS=$(ECO_PNR) ECO_REPORTS=$(ECO_REPORTS) \
+	  $(PNR) flow/eco_repair.tcl > $(ECO_PNR)/repair.log 2>&1 || (tail -30 $(ECO_PNR)/repair.log; exit 1)
+	@grep -E '^(Repair|Round|Left|Spares used)' $(ECO_PNR)/repair.log
 
 $(ECO_PNR)/final.def: $(ECO_PNR)/eco.odb ;
 

@@ -10,6 +10,8 @@ set ::env(SDC_FILE) $::env(FLOW_SDC_FILE)
 source flow/timing.tcl
 source $::env(PNR_HOOKS)
 source flow/scan_chains.tcl
+source flow/clock_trunk.tcl
+source flow/eco_classes.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 set db [ord::get_db]
@@ -77,13 +79,6 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
 }
 
-# A scan input, which keeps its chain wherever the patch goes
-proc scan_input {term} {
-  set inst [$term getInst]
-  set master [[$inst getMaster] getName]
-  expr {([string match SDF* $master] && [[$term getMTerm] getName] eq "SI")
-        || [string match DLL* $master] || [string match scan_out_buffer_* [$inst getName]]}
-}
 
 set free [dict create]
 foreach inst [$block getInsts] {
@@ -139,14 +134,20 @@ set fixed [dict create]
 set members [dict create]
 set drivers [dict create]
 set node_signals [dict create]
+set node_inputs [dict create]
+set node_output [dict create]
 for {set index 0} {$index < [llength $gates]} {incr index} {
   lappend nodes gate$index
+  dict set node_inputs gate$index {}
   dict for {pin signal} [lindex $gates $index 1] {
     set signal [signal_of $signal]
     dict lappend members $signal gate$index
     dict lappend node_signals gate$index $signal
     if {$pin eq "Y"} {
       dict set drivers $signal gate$index
+      dict set node_output gate$index $signal
+    } else {
+      dict lappend node_inputs gate$index $signal
     }
   }
 }
@@ -160,6 +161,7 @@ dict for {port reference} $inputs {
     dict lappend members $signal $name
     dict lappend node_signals $name $signal
     dict set drivers $signal $name
+    dict set node_output $name $signal
   } else {
     set term [reference_term $reference]
     dict lappend fixed $signal [term_centre $term]
@@ -191,21 +193,23 @@ foreach node [dict keys $node_signals] {
 
 # Taps: the base often carries a value the patch reads on several nets,
 # behind the repeaters that repair put in. Every net that carries it in the
-# same polarity, through buffers and pairs of inverters, is a tap, and each
-# gate pin reads the tap whose driver stands nearest to it.
+# same polarity, through buffers and pairs of inverters, is a tap. Each gate
+# pin reads the tap that costs least, counting ECO_TAP_LEVEL um for every
+# repeater between the value's first net and the tap, since each adds some
+# 50 ps at SS to the patch's path.
 proc taps_of {net} {
   global unit
   set found {}
-  set pending [list $net 0]
+  set pending [list $net 0 0]
   set seen {}
   while {[llength $pending]} {
-    set pending [lassign $pending current inverted]
+    set pending [lassign $pending current inverted depth]
     if {[$current getName] in $seen} continue
     lappend seen [$current getName]
     if {!$inverted} {
       set source [driver $current]
       if {$source ne ""} {
-        lappend found [list $current {*}[term_centre $source]]
+        lappend found [list $current {*}[term_centre $source] $depth]
       }
     }
     foreach term [$current getITerms] {
@@ -214,25 +218,29 @@ proc taps_of {net} {
       set master [[$inst getMaster] getName]
       if {[string match spare_* [$inst getName]]} continue
       if {[regexp {^(BUF|HB)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet] $inverted
+        lappend pending [[$inst findITerm Y] getNet] $inverted [expr {$depth + 1}]
       } elseif {[regexp {^INV} $master]} {
-        lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+        lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]
       }
     }
   }
   return $found
 }
 
+proc tap_cost {tap x y} {
+  lassign $tap net tap_x tap_y depth
+  expr {abs($tap_x - $x) + abs($tap_y - $y) + $::env(ECO_TAP_LEVEL) * $depth}
+}
+
 proc nearest_tap {signal x y} {
   global taps
   set best ""
-  set best_distance 1e12
+  set best_cost 1e12
   foreach tap [dict get $taps $signal] {
-    lassign $tap net tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$distance < $best_distance} {
+    set cost [tap_cost $tap $x $y]
+    if {$cost < $best_cost} {
       set best $tap
-      set best_distance $distance
+      set best_cost $cost
     }
   }
   return $best
@@ -254,7 +262,7 @@ dict for {port reference} $inputs {
   set signal [signal_of $port]
   set net [[reference_term $reference] getNet]
   if {[$net getName] in $spliced} {
-    dict set taps $signal [list [list $net {*}[term_centre [driver $net]]]]
+    dict set taps $signal [list [list $net {*}[term_centre [driver $net]] 0]]
   } else {
     dict set taps $signal [taps_of $net]
   }
@@ -289,8 +297,7 @@ proc signal_cost {signal} {
     set cost 0.0
     foreach node [dict get $members $signal] {
       lassign [dict get $place $node] x y
-      lassign [nearest_tap $signal $x $y] net tap_x tap_y
-      set reach [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      set reach [tap_cost [nearest_tap $signal $x $y] $x $y]
       set cost [expr {$cost + $reach + 10.0 * max(0.0, $reach - $::env(ECO_BUFFER_SPAN))}]
     }
     return $cost
@@ -326,6 +333,111 @@ proc node_cost {node} {
     set cost [expr {$cost + [signal_cost $signal]}]
   }
   return $cost
+}
+
+# Longest path of the patch in um: wire from a tap or a new register's
+# output through the gates to the loads, with ECO_GATE_LENGTH for each gate.
+# A new register's input has a whole clock and is left out. The improvement
+# below weighs it with ECO_PATH_WEIGHT, since the cost of the signals alone
+# lets a path wander from cluster to cluster.
+set order {}
+set visiting [dict create]
+proc visit {node} {
+  global order visiting node_inputs drivers
+  if {[dict exists $visiting $node]} return
+  dict set visiting $node 1
+  if {[dict exists $node_inputs $node]} {
+    foreach signal [dict get $node_inputs $node] {
+      if {[dict exists $drivers $signal] && [dict get $drivers $signal] ne "fixed"} {
+        visit [dict get $drivers $signal]
+      }
+    }
+  }
+  lappend order $node
+}
+foreach node $nodes {
+  visit $node
+}
+
+# Gates in a new register's fan-in and not behind its output, which the
+# longest path leaves out and takes as launched at time 0
+set register_output [dict create]
+set pending {}
+foreach register $registers {
+  lappend pending [dict get $node_output $register]
+}
+while {[llength $pending]} {
+  set pending [lassign $pending signal]
+  foreach node [dict get $members $signal] {
+    if {![string match gate* $node] || [dict exists $register_output $node]} continue
+    if {[dict get $node_output $node] eq $signal} continue
+    dict set register_output $node 1
+    lappend pending [dict get $node_output $node]
+  }
+}
+set register_side [dict create]
+set pending {}
+foreach register $registers {
+  foreach signal [dict get $node_signals $register] {
+    if {$signal ne [dict get $node_output $register]} {
+      lappend pending $signal
+    }
+  }
+}
+while {[llength $pending]} {
+  set pending [lassign $pending signal]
+  if {![dict exists $drivers $signal] || [dict get $drivers $signal] eq "fixed"} continue
+  set source [dict get $drivers $signal]
+  if {[dict exists $register_side $source] || ![string match gate* $source]} continue
+  if {[dict exists $register_output $source]} {
+    lappend pending {*}[dict get $node_inputs $source]
+    continue
+  }
+  dict set register_side $source 1
+  lappend pending {*}[dict get $node_inputs $source]
+}
+
+proc path_length {} {
+  global order node_inputs node_output drivers place taps fixed members register_side
+  set arrival [dict create]
+  set longest 0.0
+  foreach node $order {
+    if {[dict exists $register_side $node]} continue
+    lassign [dict get $place $node] x y
+    set latest 0.0
+    if {[dict exists $node_inputs $node]} {
+      foreach signal [dict get $node_inputs $node] {
+        if {[dict exists $taps $signal]} {
+          set at [tap_cost [nearest_tap $signal $x $y] $x $y]
+        } elseif {[dict exists $drivers $signal] && [dict get $drivers $signal] ne "fixed"} {
+          set source [dict get $drivers $signal]
+          lassign [dict get $place $source] source_x source_y
+          set launched [expr {[dict exists $arrival $source] ? [dict get $arrival $source] : 0.0}]
+          set at [expr {$launched + abs($source_x - $x) + abs($source_y - $y)}]
+        } else {
+          set at 0.0
+        }
+        set latest [expr {max($latest, $at)}]
+      }
+      set latest [expr {$latest + $::env(ECO_GATE_LENGTH)}]
+    }
+    dict set arrival $node $latest
+    if {![dict exists $node_output $node]} continue
+    set signal [dict get $node_output $node]
+    set reach 0.0
+    foreach other [dict get $members $signal] {
+      if {$other eq $node || ![string match gate* $other]} continue
+      lassign [dict get $place $other] other_x other_y
+      set reach [expr {max($reach, abs($other_x - $x) + abs($other_y - $y))}]
+    }
+    if {[dict exists $fixed $signal]} {
+      foreach point [dict get $fixed $signal] {
+        set reach [expr {max($reach, abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y))}]
+      }
+    }
+    set longest [expr {max($longest, $latest + $reach)}]
+  }
+  return $longest
 }
 
 # Start: every node on the mean place of the fixed pins
@@ -420,29 +532,7 @@ proc release {inst} {
 # The clock nets above the leaves keep their layers, and the incremental
 # global route follows every change from here on. Only the nets whose pins
 # changed lose their wires.
-set trunk_nets {}
-set pending {}
-foreach port {clk map_clk} {
-  lappend pending [[$block findBTerm $port] getNet]
-}
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set leaf 0
-  foreach term [$net getITerms] {
-    if {[$term getIoType] ne "INPUT"} continue
-    set inst [$term getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG)} $master]} {
-      lappend pending [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
-    } else {
-      set leaf 1
-    }
-  }
-  if {!$leaf} {
-    lappend trunk_nets [$net getName]
-  }
-}
+set trunk_nets [clock_trunk_nets $block {clk map_clk}]
 keep_nets_on_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
 
 set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -574,7 +664,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set moved 0
   foreach node $nodes {
     set current [dict get $chosen $node]
-    set best_cost [node_cost $node]
+    set best_cost [expr {[node_cost $node] + $::env(ECO_PATH_WEIGHT) * [path_length]}]
     set best $current
     lassign [dict get $place $node] x y
     foreach master [node_masters $node] {
@@ -583,7 +673,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         lassign [centre $inst] spare_x spare_y
         if {abs($spare_x - $x) + abs($spare_y - $y) > $::env(ECO_SEARCH)} continue
         dict set place $node [list $spare_x $spare_y]
-        set cost [node_cost $node]
+        set cost [expr {[node_cost $node] + $::env(ECO_PATH_WEIGHT) * [path_length]}]
         if {$cost < $best_cost - 0.01} {
           set best_cost $cost
           set best $inst
@@ -605,7 +695,7 @@ set total 0.0
 foreach signal [dict keys $members] {
   set total [expr {$total + [signal_cost $signal]}]
 }
-puts [format "Patch places   %d moves, cost %.0f" $moves $total]
+puts [format "Patch places   %d moves, cost %.0f, longest path %.0f um" $moves $total [path_length]]
 
 # Gate pins of the spare that a gate takes: an inverter on a NAND2 or NOR2
 # has both inputs on its one signal
@@ -839,5 +929,4 @@ close $channel
 puts "Nets touched   [dict size $touched]"
 puts [format "ECO wall time  %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
-write_db $::env(ECO_RESULTS)/eco.odb
-write_def $::env(ECO_RESULTS)/final.def
+write_db $::env(ECO_PATCH_DB)
