@@ -188,6 +188,8 @@ export ECO_PAIR_REACH  = 8
 export ECO_TAP_LEVEL   = 20
 export ECO_GATE_LENGTH = 15
 export ECO_PATH_WEIGHT = 10
+export ECO_LONG_BUFFER = BUFx12f_ASAP7_75t_L
+export ECO_TAP_BUFFER  = BUFx4_ASAP7_75t_L
 
 STAMP_eco_layout = eco/eco.mk flow/spare_eco.tcl flow/scan_chains.tcl flow/clock_trunk.tcl flow/eco_classes.tcl \
                    $(RESULTS_DIR)/12_repair.odb $(ECO_PATCH)/gates.txt $(ECO_PATCH)/ports.txt $(PNR_COMMON) $(PNR_HOOKS)

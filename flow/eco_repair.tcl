@@ -122,7 +122,7 @@ proc distance {first second} {
 
 set free [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_\d+_(buf|inv|nand2|nor2)_\d+$} [$inst getName] -> kind]} continue
+  if {![regexp {^spare_\d+_(buf|bufx4|inv|nand2|nor2)_\d+$} [$inst getName] -> kind]} continue
   if {[[$inst findITerm Y] getNet] ne "NULL"} continue
   dict lappend free $kind $inst
 }
@@ -154,7 +154,7 @@ proc take {inst} {
 
 proc give_back {inst} {
   global free
-  regexp {^spare_\d+_(buf|inv|nand2|nor2)_\d+$} [$inst getName] -> kind
+  regexp {^spare_\d+_(buf|bufx4|inv|nand2|nor2)_\d+$} [$inst getName] -> kind
   dict lappend free $kind $inst
 }
 
@@ -205,11 +205,14 @@ proc plan_split {net} {
   set centroid [list [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]]
   set near_driver [expr {$base_driver || [weak_driver $source]}]
 
-  # Best free repeater by the longer of its two wires
+  # Best free repeater by the longer of its two wires. A weak driver takes
+  # the small buffer first, a long wire the large one, and a pair of
+  # inverters costs ECO_PAIR_REACH more.
   global free
   set best ""
   set best_cost 1e12
-  foreach kind {buf inv} {
+  set penalties [expr {$near_driver ? {bufx4 0 buf 4 inv 8} : {buf 0 bufx4 4 inv 8}}]
+  foreach {kind penalty} $penalties {
     if {![dict exists $free $kind]} continue
     foreach inst [dict get $free $kind] {
       set place [centre $inst]
@@ -219,10 +222,7 @@ proc plan_split {net} {
       foreach term $moved {
         set to_loads [expr {max($to_loads, [distance $place [term_centre $term]])}]
       }
-      set cost [expr {$near_driver ? 3.0 * $to_driver + $to_loads : max($to_driver, $to_loads)}]
-      if {$kind eq "inv"} {
-        set cost [expr {$cost + $::env(ECO_PAIR_REACH)}]
-      }
+      set cost [expr {($near_driver ? 3.0 * $to_driver + $to_loads : max($to_driver, $to_loads)) + $penalty}]
       if {$cost < $best_cost} {
         set best $inst
         set best_cost $cost

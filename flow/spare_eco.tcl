@@ -582,11 +582,19 @@ proc driver_span {source} {
 }
 
 # A repeater from input to output near a point: the nearest free spare
-# buffer, or where that lies further than ECO_PAIR_REACH and a cluster
-# nearer has an inverter and a free NAND2 or NOR2, the two as a pair
-proc repeat {input output x y middle_name} {
-  global free buffer_master block used
-  lassign [nearest_free [list $buffer_master] $x $y] buffer buffer_distance
+# buffer of the masters given, or where that lies further than
+# ECO_PAIR_REACH and a cluster nearer has an inverter and a free NAND2 or
+# NOR2, the two as a pair. A base without the tap buffer uses the long one.
+proc repeat {input output x y middle_name masters} {
+  global free block used
+  set buffer ""
+  foreach master $masters {
+    lassign [nearest_free [list $master] $x $y] buffer buffer_distance
+    if {$buffer ne "" && $buffer_distance <= $::env(ECO_PAIR_REACH)} break
+  }
+  if {$buffer eq ""} {
+    lassign [nearest_free $masters $x $y] buffer buffer_distance
+  }
   lassign [nearest_free [lsearch -all -inline -glob [dict keys $free] INV*] $x $y] inverter inverter_distance
   set pair ""
   if {$inverter ne "" && ($buffer eq "" || $buffer_distance > $::env(ECO_PAIR_REACH))
@@ -628,7 +636,6 @@ proc connect_cell {inst pins} {
   }
 }
 
-set buffer_master [lindex [dict keys $free] [lsearch -glob [dict keys $free] BUF*]]
 set used {}
 
 # Choice: the unplaced node nearest to a free spare that fits takes it, and
@@ -867,8 +874,12 @@ foreach {name entry} $carried {
   for {set index 0} {$index < $count} {incr index} {
     set share [expr {double($index) / $count}]
     set output [odb::dbNet_create $block "eco_${signal}_far_$index"]
+    set masters [list $::env(ECO_LONG_BUFFER)]
+    if {$index == 0 && $span < $::env(ECO_BUFFER_SPAN)} {
+      set masters [list $::env(ECO_TAP_BUFFER) $::env(ECO_LONG_BUFFER)]
+    }
     repeat $input $output [expr {$driver_x + ($target_x - $driver_x) * $share}] \
-      [expr {$driver_y + ($target_y - $driver_y) * $share}] "eco_${signal}_far_${index}_mid"
+      [expr {$driver_y + ($target_y - $driver_y) * $share}] "eco_${signal}_far_${index}_mid" $masters
     set input $output
     incr buffered
   }
