@@ -9,6 +9,8 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from fanout import fanout_ends
+
 NAME = "spares"
 SPARE = re.compile(r"^spare_(\d{3})_(?:([a-z]+\d*)_(\d+)|tie)$")
 TIE_NET = re.compile(r"^spare_\d{3}_low$")
@@ -342,27 +344,24 @@ def percentile(values, share):
 # ==============================================================================
 def chain_ends(design, macros, net):
     """Loads at the end of a scan link, through repeaters and lockup latches."""
-    ends = []
-    pending = [net]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net is None or net in seen:
-            continue
-        seen.add(net)
-        for instance, pin in design.nets.get(net, []):
-            if instance == "PIN":
-                if design.ports.get(pin) != "INPUT":
-                    ends.append(("PIN", pin))
-                continue
-            macro = macros[design.components[instance].master]
-            if pin in macro.outputs:
-                continue
-            if REPEATER.match(macro.name) or (LOCKUP.match(macro.name) and pin == "D"):
-                pending.extend(design.pins[instance].get(output) for output in macro.outputs)
-            else:
-                ends.append((instance, pin))
-    return ends
+    def through(load):
+        instance, pin = load
+        if instance == "PIN":
+            return None
+        macro = macros[design.components[instance].master]
+        if pin in macro.outputs:
+            return None
+        if REPEATER.match(macro.name) or (LOCKUP.match(macro.name) and pin == "D"):
+            return [design.pins[instance].get(output) for output in macro.outputs]
+        return None
+
+    def keep(load):
+        instance, pin = load
+        if instance == "PIN":
+            return design.ports.get(pin) != "INPUT"
+        return pin not in macros[design.components[instance].master].outputs
+
+    return fanout_ends([net], lambda name: design.nets.get(name, []), through, keep)
 
 
 def is_tie_net(design, macros, net):
