@@ -9,6 +9,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
+from fanout import fanout_ends  # noqa: E402
+
 STAGES = ["2_scan_swap", "6_stitch", "7_place", "9_cts", "10_post_cts", "11_route", "12_repair"]
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
@@ -169,20 +172,11 @@ def root_of(stage, added, name):
 
 def leaves_of(stage, added, name):
     """Loads beyond a tree of added repeaters."""
-    result = []
-    pending = [stage.output_net(name)]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net is None or net in seen:
-            continue
-        seen.add(net)
-        for cell, pin in stage.loads.get(net, []):
-            if is_added_repeater(stage, added, cell):
-                pending.append(stage.output_net(cell))
-            else:
-                result.append((cell, pin))
-    return result
+    def through(load):
+        cell = load[0]
+        return [stage.output_net(cell)] if is_added_repeater(stage, added, cell) else None
+
+    return fanout_ends([stage.output_net(name)], lambda net: stage.loads.get(net, []), through)
 
 
 def net_group(stage, base, added, name):
