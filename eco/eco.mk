@@ -267,3 +267,5 @@ eco-signoff: eco-layout
 	$(MAKE) eco-checks || status=1; \
 	$(SIGNOFF) run signoff/aaf_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
 	exit $$status
+
+include eco/eco_views.mk

@@ -30,8 +30,14 @@ VIEWS_TOLERANCE  = 1.0
 # ==============================================================================
 # The routed database is copied first, so that a new layout written
 # meanwhile cannot mix with this one. Nothing here depends on the layout
-# targets, so that make never rebuilds the layout from a view.
-VIEWS_INPUTS     = $(RESULTS_DIR)/12_repair.odb $(RESULTS_DIR)/final.def $(RESULTS_DIR)/aaf.gds
+# targets, so that make never rebuilds the layout from a view. Another
+# layout, such as the ECO's (eco/eco_views.mk), is taken by setting
+# VIEWS_RESULTS, VIEWS_DB_NAME, VIEWS_DIR and VIEWS_COMMITTED on the make
+# command line.
+VIEWS_RESULTS    = $(RESULTS_DIR)
+VIEWS_DB_NAME    = 12_repair.odb
+VIEWS_INPUTS     = $(VIEWS_RESULTS)/$(VIEWS_DB_NAME) $(VIEWS_RESULTS)/final.def $(VIEWS_RESULTS)/aaf.gds
+VIEWS_DB         = $(VIEWS_SRC)/$(VIEWS_DB_NAME)
 VIEWS_RUN        = $(PNR)
 
 VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers views-spares \
@@ -65,7 +71,7 @@ views-sdc:
 views-spef: views-src
 	@mkdir -p $(VIEWS_DIR)/spef $(VIEWS_LOG)
 	@rm -f $(VIEWS_DIR)/spef/*
-	VIEWS_DB=$(VIEWS_SRC)/12_repair.odb VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
 	  $(VIEWS_RUN) flow/views_extract.tcl > $(VIEWS_LOG)/extract.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/extract.log; echo "FAIL views: extraction"; exit 1; }
 	@for corner in $(VIEWS_CORNERS); do ln -f $(VIEWS_DIR)/spef/aaf.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done
@@ -76,7 +82,7 @@ views-spef: views-src
 # ==============================================================================
 # The GDS is the flow's own, which DRC and LVS read, linked and never rebuilt
 views-layout: views-src
-	VIEWS_DB=$(VIEWS_SRC)/12_repair.odb VIEWS_NETLIST=$(VIEWS_DIR)/aaf.v VIEWS_PG_NETLIST=$(VIEWS_DIR)/aaf.pg.v \
+	VIEWS_DB=$(VIEWS_DB) VIEWS_NETLIST=$(VIEWS_DIR)/aaf.v VIEWS_PG_NETLIST=$(VIEWS_DIR)/aaf.pg.v \
 	  VIEWS_LEF=$(VIEWS_DIR)/aaf.lef $(VIEWS_RUN) flow/views_layout.tcl > $(VIEWS_LOG)/layout.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/layout.log; echo "FAIL views: netlists and LEF"; exit 1; }
 	@tail -1 $(VIEWS_LOG)/layout.log
@@ -108,11 +114,11 @@ views-spares: views-src
 define views_model
 views-model-$(1): views-src views-sdc views-spef
 	@mkdir -p $(VIEWS_DIR)/ports
-	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_SRC)/12_repair.odb \
+	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
 	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv $$(VIEWS_RUN) flow/views_ports.tcl > $(VIEWS_LOG)/ports_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/ports_$(1).log; echo "FAIL views: port checks at $(1)"; exit 1; }
-	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_SRC)/12_repair.odb \
+	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_DB) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
 	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv VIEWS_MODEL=$(VIEWS_DIR)/aaf_$(1).lib \
 	  $$(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/model_$(1).log 2>&1 \
@@ -147,7 +153,7 @@ VIEWS_JUDGE = set -o pipefail; $(1) 2>&1 | tee $(2); \
     grep -q '^FAIL ' $(2) || echo "FAIL $(3) did not finish, see $(2)"; exit 1; }
 
 LIBERTY_CHECK_SDC = constraints/aaf_$(VIEWS_MODEL_MODE).sdc
-LIBERTY_CHECK_DB  = $(VIEWS_SRC)/12_repair.odb
+LIBERTY_CHECK_DB  = $(VIEWS_DB)
 LIBERTY_CHECK_DEF = $(VIEWS_SRC)/final.def
 
 define liberty_check

@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# eco_views.mk  Views of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The rules of flow/views.mk run again on the ECO's layout, with its folder,
+# database and output folders given on the command line. The patches leave
+# the constraints alone, so the ECO's views take the base's SDC.
+ECO_VIEWS      = $(ECO_DIR)/views
+ECO_SIGNOFF    = $(ECO_DIR)/signoff
+ECO_VIEWS_ARGS = --no-print-directory -f $(VIEWS_MAKEFILE) \
+                 VIEWS_RESULTS=$(ECO_PNR) VIEWS_DB_NAME=eco.odb VIEWS_DIR=$(ECO_VIEWS) \
+                 VIEWS_COMMITTED=views/eco LIBERTY_GAP_RUN=$(ECO_SIGNOFF)
+
+# ----------------------------------------------------------------------------
+# Views and checks
+# ----------------------------------------------------------------------------
+
+ECO_VIEWS_TARGETS = eco-views eco-views-update eco-check-lef eco-check-liberty eco-liberty-gap
+
+$(ECO_VIEWS_TARGETS):
+	@$(MAKE) $(ECO_VIEWS_ARGS) $(patsubst eco-%,%,$@)
+
+# The gap to the sign-off needs the ECO's own sign-off run, which only
+# make eco-signoff writes, so it is left out with a note until that exists
+eco-check-views:
+	@status=0; \
+	$(MAKE) $(ECO_VIEWS_ARGS) check-views || status=1; \
+	if [ -d $(ECO_SIGNOFF) ]; then \
+	  $(MAKE) $(ECO_VIEWS_ARGS) liberty-gap || status=1; \
+	else \
+	  echo "liberty-gap not run: no ECO sign-off run in $(ECO_SIGNOFF)"; \
+	fi; \
+	exit $$status
+
+.PHONY: $(ECO_VIEWS_TARGETS) eco-check-views
