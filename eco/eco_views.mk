@@ -32,4 +32,17 @@ eco-check-views:
 	fi; \
 	exit $$status
 
-.PHONY: $(ECO_VIEWS_TARGETS) eco-check-views
+# ----------------------------------------------------------------------------
+# Port moves
+# ----------------------------------------------------------------------------
+
+# The committed base models against the ECO's built ones, every corner
+ECO_PORT_MOVES = $(ECO_VIEWS)/port_moves.txt
+
+eco-port-moves:
+	@mkdir -p $(ECO_VIEWS)
+	@rm -f $(ECO_PORT_MOVES)
+	python3 scripts/liberty_compare.py $(VIEWS_COMMITTED) $(ECO_VIEWS) --corners $(VIEWS_CORNERS) \
+	  --output $(ECO_PORT_MOVES)
+
+.PHONY: $(ECO_VIEWS_TARGETS) eco-check-views eco-port-moves
