@@ -10,9 +10,10 @@ The routed ``aaf`` block carries 146 clusters of spare cells in its base
 layers (specification, section 7.8). A functional change after tape-out is
 made by wiring some of them into the design in the metal layers alone, with
 no cell added, removed, moved or resized. This guide gives what the spares
-can build, the steps from an RTL change to a signed-off layout, and what
-such a change cannot do. The first change made this way, the legal output
-range of ``KERNEL_CONTROL`` bit 1, serves as the example.
+can build, the steps from an RTL change to a signed-off layout, what such a
+change cannot do and the views of the changed layout. The first change made
+this way, the legal output range of ``KERNEL_CONTROL`` bit 1, serves as the
+example.
 
 ==============================================================================
 1  Spares by region
@@ -73,6 +74,11 @@ built on a copy of the block under ``build/eco/``.
    ``signoff/aaf_eco.toml``, whose ``[frozen]`` table holds the base layers,
    placement, ports, pins and outline against the base's DEF. ``make
    signoff`` runs it after the base's sign-off.
+7. ``make eco-views`` builds the views of the changed layout into
+   ``build/eco/views``, ``make eco-check-views`` checks them, and ``make
+   eco-port-moves`` lists the port timing that the change moved (section
+   6). ``make eco-views-update`` copies the LEF, Liberty and spare map into
+   ``views/eco/`` for a commit.
 
 ==============================================================================
 3  Gate patch
@@ -137,3 +143,73 @@ A metal-only change here cannot do the following.
 * Drive a long wire or a heavy load from one spare. Every spare has a
   fixed size, and the repeaters are one buffer per cluster.
 * Repair antennas with diodes. Only the router's layer changes are left.
+
+==============================================================================
+6  Views of the changed layout
+==============================================================================
+
+The changed layout gets the same views as the base (integration notes,
+section 9), built by the rules of ``flow/views.mk`` from ``eco.odb``,
+``final.def`` and ``aaf.gds`` of ``build/eco/pnr``. ``eco/eco_views.mk``
+runs those rules with the variables in the following table set on the make
+command line.
+
+===================  ======================  ======================
+Variable             Base                    ECO
+===================  ======================  ======================
+``VIEWS_RESULTS``    ``build/pnr``           ``build/eco/pnr``
+``VIEWS_DB_NAME``    ``12_repair.odb``       ``eco.odb``
+``VIEWS_DIR``        ``build/views``         ``build/eco/views``
+``VIEWS_COMMITTED``  ``views``               ``views/eco``
+``LIBERTY_GAP_RUN``  ``build/signoff/aaf``   ``build/eco/signoff``
+===================  ======================  ======================
+
+The patches leave ``constraints/`` alone, so both sets are timed under the
+same SDC. ``make eco-check-views`` runs the LEF and Liberty checks of the
+base's views on the ECO's, and also measures the models against the ECO's
+sign-off (``make liberty-gap``) when ``build/eco/signoff`` exists. Without
+that run it prints that the gap was not measured. ``eco-check-lef``,
+``eco-check-liberty`` and ``eco-liberty-gap`` run one check each. On the
+ECO layout in ``views/eco`` the views took 64 s at four threads and their
+checks 12 s, and both checks passed at SS, TT and FF (largest gap 0.36 ps).
+
+A change in the metal layers leaves the LEF as it is, but its rerouted
+nets move the port timing. ``scripts/liberty_compare.py`` compares the
+base's models in ``views/`` with the ECO's in ``build/eco/views``, corner by
+corner, and ``make eco-port-moves`` writes its report to
+``build/eco/views/port_moves.txt``. Each timing arc is matched by pin,
+related pin, timing type and, for clock-to-output, early or late. Each table
+is evaluated at the union of both tables' index points, because the model
+adds the sign-off driver's slew to every setup and hold table as a point
+of its own. Every arc whose value moved is listed with its largest change,
+the table and point of that change and the share of points that moved. The
+pin capacitances and transition limits that moved follow, and one summary
+line per corner ends the report. The script fails when a model is missing
+or cannot be read, or when the two models differ in units or cell.
+
+The moves of the ECO layout in ``views/eco`` (59 gates on 111 spares, 172
+nets rerouted, not signed off) are given in the following table by kind of
+arc. Each of the 209 arcs of a model is counted once, and a positive change
+is later or larger in the ECO.
+
+===================  ====  ===========  ========  ========  ========
+Kind                 Arcs  Moved at     Largest   Largest   Largest
+                           SS, TT, FF   at SS     at TT     at FF
+                                        (ps)      (ps)      (ps)
+===================  ====  ===========  ========  ========  ========
+Setup                69    38, 38, 38   -0.27     -0.24     -0.18
+Hold                 66    36, 36, 36   +0.47     +0.31     +0.25
+Clock-to-output      66    64, 64, 64   +1.92     +1.27     +0.90
+Clock tree           4     3, 2, 2      +0.21     +0.15     +0.11
+Minimum period       2     2, 2, 2      +58.35    +11.71    -0.06
+Minimum pulse width  2     1, 1, 1      +0.01     +0.04     +0.04
+===================  ====  ===========  ========  ========  ========
+
+The setup and hold moves are largest at ``m_axis_tready``, and the
+clock-to-output moves at ``m_axis_tdata[0]`` (SS and TT) and ``scan_out[5]``
+(FF). The minimum period of ``clk`` at SS is 938.45 ps against the base's
+880.10 ps, which is the layout's own setup miss of 29.4 ps at SS against
+the 909 ps clock. Of the 469 pin values, 68 moved at each corner, all on
+``clk``, ``rst_n``, ``scan_en`` and the scan ports. The largest is 0.012 fF
+of capacitance on ``clk``, and no transition limit moved by more than
+0.0015 ps.
