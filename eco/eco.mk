@@ -185,7 +185,7 @@ export ECO_SEARCH      = 40
 export ECO_REPEAT_SPAN = 60
 export ECO_WEAK_SPAN   = 20
 export ECO_PAIR_REACH  = 8
-export ECO_TAP_LEVEL   = 20
+export ECO_TAP_LEVEL   = 50
 export ECO_GATE_LENGTH = 15
 export ECO_PATH_WEIGHT = 10
 export ECO_LONG_BUFFER = BUFx12f_ASAP7_75t_L

@@ -191,16 +191,43 @@ foreach node [dict keys $node_signals] {
   dict set node_signals $node [lsort -unique [dict get $node_signals $node]]
 }
 
-# Taps: the base often carries a value the patch reads on several nets,
-# behind the repeaters that repair put in. Every net that carries it in the
-# same polarity, through buffers and pairs of inverters, is a tap. Each gate
-# pin reads the tap that costs least, counting ECO_TAP_LEVEL um for every
-# repeater between the value's first net and the tap, since each adds some
+# Taps: the base often carries a value the patch reads on several nets of
+# one tree of buffers and inverters, which repair put in. The tree is taken
+# from its root, the output of the logic gate or register ahead of it, and
+# every net of it that carries the value in the same polarity is a tap.
+# Each gate pin reads the tap that costs least, counting ECO_TAP_LEVEL um
+# for every repeater between the root and the tap, since each adds some
 # 50 ps at SS to the patch's path.
+proc repeater_kind {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return ""
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return buffer
+  }
+  if {[regexp {^INV} $master]} {
+    return inverter
+  }
+  return ""
+}
+
 proc taps_of {net} {
-  global unit
+  set root $net
+  set inverted 0
+  while 1 {
+    set source [driver $root]
+    if {$source eq "NULL" || [$source getTypeName] ne "dbITerm"} break
+    set kind [repeater_kind [$source getInst]]
+    if {$kind eq ""} break
+    set root [[[$source getInst] findITerm A] getNet]
+    if {$kind eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+  }
+
   set found {}
-  set pending [list $net 0 0]
+  set pending [list $root $inverted 0]
   set seen {}
   while {[llength $pending]} {
     set pending [lassign $pending current inverted depth]
@@ -208,19 +235,17 @@ proc taps_of {net} {
     lappend seen [$current getName]
     if {!$inverted} {
       set source [driver $current]
-      if {$source ne ""} {
+      if {$source ne "NULL"} {
         lappend found [list $current {*}[term_centre $source] $depth]
       }
     }
     foreach term [$current getITerms] {
       if {[$term getIoType] ne "INPUT"} continue
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match spare_* [$inst getName]]} continue
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend pending [[$inst findITerm Y] getNet] $inverted [expr {$depth + 1}]
-      } elseif {[regexp {^INV} $master]} {
-        lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]
+      set kind [repeater_kind [$term getInst]]
+      if {$kind eq "buffer"} {
+        lappend pending [[[$term getInst] findITerm Y] getNet] $inverted [expr {$depth + 1}]
+      } elseif {$kind eq "inverter"} {
+        lappend pending [[[$term getInst] findITerm Y] getNet] [expr {!$inverted}] [expr {$depth + 1}]
       }
     }
   }
