@@ -63,13 +63,26 @@ export LOCKUP_CELL               = DLLx1_ASAP7_75t_L
 # placement put logic, and are added until that logic lies within
 # SPARE_COVER of one, so that no placed cell lies further than SPARE_REACH
 # (um, centre to cluster centre) from one. Each cluster holds the cells
-# below as master and count, with its inputs on one tie cell.
+# below as master and count, with its inputs on one tie cell. BUFx4 is the
+# buffer that a flop or gate of drive 1 can feed, with a quarter of the
+# input load of BUFx12f.
 export SPARE_PITCH               = 20
 export SPARE_COVER               = 14
 export SPARE_REACH               = 20
-export SPARE_CELLS               = INVx3_ASAP7_75t_L 1 BUFx12f_ASAP7_75t_L 1 NAND2x2_ASAP7_75t_L 2 \
-                                   NOR2x2_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 \
-                                   XOR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+export SPARE_CELLS               = INVx3_ASAP7_75t_L 1 BUFx12f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
+                                   NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 \
+                                   OAI21x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1 SDFHx1_ASAP7_75t_L 1
+
+# Where a change of the output format or of a configuration bit lands, the
+# registers below get a combinational cluster on every square of
+# SPARE_DENSE_PITCH that holds them, unless a cluster stands within half of
+# it. No cluster centre stands within SPARE_SPACING (um) of another.
+export SPARE_DENSE_PITCH         = 10
+export SPARE_DENSE_REGISTERS     = u_normalize.norm_* u_pixel_out.* u_config.*
+export SPARE_DENSE_CELLS         = INVx3_ASAP7_75t_L 2 BUFx12f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 2 \
+                                   NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 \
+                                   OAI21x1_ASAP7_75t_L 1 XOR2x2_ASAP7_75t_L 1
+export SPARE_SPACING             = 5
 export SPARE_TIE                 = TIELOx1_ASAP7_75t_L
 
 # ==============================================================================

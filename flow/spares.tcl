@@ -97,6 +97,40 @@ while 1 {
   }
 }
 
+# Dense clusters: the registers where a change of the output format or of a
+# configuration bit lands, by square of the dense pitch
+set dense_pitch [expr {round($::env(SPARE_DENSE_PITCH) * $unit)}]
+set dense_sums [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set wanted 0
+  foreach pattern $::env(SPARE_DENSE_REGISTERS) {
+    if {[string match $pattern $name]} {
+      set wanted 1
+      break
+    }
+  }
+  if {!$wanted} continue
+  lassign [location $inst] x y
+  set square [list [expr {($x - $origin_x) / $dense_pitch}] [expr {($y - $origin_y) / $dense_pitch}]]
+  if {[dict exists $dense_sums $square]} {
+    lassign [dict get $dense_sums $square] sum_x sum_y count
+    dict set dense_sums $square [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+  } else {
+    dict set dense_sums $square [list $x $y 1]
+  }
+}
+set standard_count [expr {[llength $centres] / 2}]
+foreach square [lsort -dictionary [dict keys $dense_sums]] {
+  lassign [dict get $dense_sums $square] sum_x sum_y count
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  if {[nearest_distance $x $y] > $dense_pitch / 2} {
+    lappend centres $x $y
+  }
+}
+
 # A cluster's flop takes the clock of the flop placed nearest to it, so the
 # clusters beside the map logic get map_clk
 proc nearest_clock {x y} {
@@ -126,6 +160,23 @@ set clock_nets [dict create clk [[$block findBTerm clk] getNet] map_clk [[$block
 set scan_enable [[$block findBTerm scan_en] getNet]
 set functions {INV inv BUF buf NAND2 nand2 NOR2 nor2 AOI21 aoi21 OAI21 oai21 XOR2 xor2 SDFH flop}
 
+# The word of a spare in its name is its function, and a second master of
+# one function adds its drive (BUFx4 beside BUFx12f gives bufx4)
+proc function_word {name} {
+  global functions
+  regexp {^([A-Z]+[0-9]*)} $name -> stem
+  set word [dict get $functions $stem]
+  foreach {other count} [concat $::env(SPARE_CELLS) $::env(SPARE_DENSE_CELLS)] {
+    if {$other eq $name} break
+    regexp {^([A-Z]+[0-9]*)} $other -> other_stem
+    if {$other_stem eq $stem} {
+      regexp {^[A-Z]+[0-9]*(x[0-9a-z]+)_} $name -> drive
+      return $word[string tolower $drive]
+    }
+  }
+  return $word
+}
+
 # Free stretches of row: the rows less the taps and the placement blockages
 # of the channels and the notch. The logic is placed again by global
 # placement round the clusters, so it is not in the way here.
@@ -153,6 +204,18 @@ foreach blockage [$block getBlockages] {
 
 # Left edge and orientation of the free stretch nearest to a point, searched
 # row by row outwards from it
+set spacing [expr {$::env(SPARE_SPACING) * $unit}]
+set placed_centres {}
+proc far_from_clusters {x y} {
+  global placed_centres spacing
+  foreach {other_x other_y} $placed_centres {
+    if {hypot($other_x - $x, $other_y - $y) < $spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc free_place {centre_x centre_y width} {
   global stretches taken site_width
   set candidates [lsort -real -index 0 [lmap y [dict keys $stretches] {list [expr {abs($y - $centre_y)}] $y}]]
@@ -173,7 +236,7 @@ proc free_place {centre_x centre_y width} {
               }
             }
           }
-          if {$free} {
+          if {$free && [far_from_clusters [expr {$x + $width / 2}] $y]} {
             dict lappend taken $y [list $x [expr {$x + $width}]]
             return [list $x $y $orient]
           }
@@ -188,16 +251,16 @@ set spares {}
 set cluster 0
 foreach {centre_x centre_y} $centres {
   set prefix [format spare_%03d $cluster]
+  set mix [expr {$cluster < $standard_count ? $::env(SPARE_CELLS) : $::env(SPARE_DENSE_CELLS)}]
 
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
   set low [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $low
   set members [list $tie]
 
-  foreach {name number} $::env(SPARE_CELLS) {
+  foreach {name number} $mix {
     set master [$db findMaster $name]
-    regexp {^([A-Z]+[0-9]*)} $name -> stem
-    set function [dict get $functions $stem]
+    set function [function_word $name]
     for {set index 0} {$index < $number} {incr index} {
       set inst [odb::dbInst_create $block $master ${prefix}_${function}_$index]
       foreach term [$inst getITerms] {
@@ -218,6 +281,7 @@ foreach {centre_x centre_y} $centres {
     incr width [[$inst getMaster] getWidth]
   }
   lassign [free_place $centre_x $centre_y $width] x y orient
+  lappend placed_centres [expr {$x + $width / 2}] $y
   foreach inst $members {
     $inst setOrient $orient
     $inst setLocation $x $y
@@ -227,7 +291,7 @@ foreach {centre_x centre_y} $centres {
   lappend spares {*}$members
   incr cluster
 }
-puts "Spare clusters [format %6d $cluster]"
+puts "Spare clusters [format %6d $cluster], [expr {$cluster - $standard_count}] of them dense"
 puts "Spare cells    [format %6d [expr {[llength $spares] - $cluster}]] and $cluster tie cells"
 
 # ==============================================================================
