@@ -114,7 +114,8 @@ check-slvt: $(SLVT_DESIGN)
 
 check-spares: CHECK_NAME = spares
 check-spares: CHECK_COMMAND = python3 scripts/checks/spares.py $(CHECKS_DEF) --lef $(CELL_LEFS) \
-  --cells $(SPARE_CELLS) --tie $(SPARE_TIE) --reach $(SPARE_REACH) --spread $(MAX_SPARE_SPREAD_UM) \
+  --cells $(SPARE_CELLS) --dense-cells $(SPARE_DENSE_CELLS) --tie $(SPARE_TIE) --reach $(SPARE_REACH) \
+  --spread $(MAX_SPARE_SPREAD_UM) --spacing $(SPARE_SPACING) \
   --report $(SPARES_REPORT) $(if $(SPARES_USED),--used $(SPARES_USED))
 check-spares: $(CHECKS_DEF)
 	$(JUDGE)
