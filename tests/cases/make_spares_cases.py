@@ -13,10 +13,12 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # ==============================================================================
 # A cluster is one row of the tie cell and the mix of SPARE_CELLS, as the
 # spares stage places it, from its lower left corner in DEF units, with
-# the width and tied inputs of each cell
+# the width and tied inputs of each cell. Dense clusters hold the mix of
+# SPARE_DENSE_CELLS and are numbered after the others.
 MIX = [
     ("inv", "INVx3_ASAP7_75t_L", 1, 270, ["A"]),
     ("buf", "BUFx12f_ASAP7_75t_L", 1, 972, ["A"]),
+    ("bufx4", "BUFx4_ASAP7_75t_L", 1, 378, ["A"]),
     ("nand2", "NAND2x2_ASAP7_75t_L", 2, 540, ["A", "B"]),
     ("nor2", "NOR2x2_ASAP7_75t_L", 2, 540, ["A", "B"]),
     ("aoi21", "AOI21x1_ASAP7_75t_L", 1, 432, ["A1", "A2", "B"]),
@@ -24,8 +26,24 @@ MIX = [
     ("xor2", "XOR2x2_ASAP7_75t_L", 1, 594, ["A", "B"]),
     ("flop", "SDFHx1_ASAP7_75t_L", 1, 1350, ["D"]),
 ]
+DENSE_MIX = [
+    ("inv", "INVx3_ASAP7_75t_L", 2, 270, ["A"]),
+    ("buf", "BUFx12f_ASAP7_75t_L", 1, 972, ["A"]),
+    ("bufx4", "BUFx4_ASAP7_75t_L", 2, 378, ["A"]),
+    ("nand2", "NAND2x2_ASAP7_75t_L", 2, 540, ["A", "B"]),
+    ("nor2", "NOR2x2_ASAP7_75t_L", 2, 540, ["A", "B"]),
+    ("aoi21", "AOI21x1_ASAP7_75t_L", 1, 432, ["A1", "A2", "B"]),
+    ("oai21", "OAI21x1_ASAP7_75t_L", 1, 432, ["A1", "A2", "B"]),
+    ("xor2", "XOR2x2_ASAP7_75t_L", 1, 594, ["A", "B"]),
+]
 TIE = ("TIELOx1_ASAP7_75t_L", 162)
 CLUSTERS = [(13392, 10800), (45360, 27000)]
+DENSE_CLUSTERS = [(54000, 12150)]
+
+# The dense cluster moved to 3.65 um from cluster 001, and a BUFx2 in place
+# of one of its BUFx4, for two more bad cases
+CROWDED = (44712, 23490)
+WRONG = ("spare_002_bufx4_1", "BUFx2_ASAP7_75t_L", 270)
 
 # A third cluster away from the logic, and a logic cell moved away from
 # both clusters, for two of the bad cases
@@ -102,32 +120,39 @@ WIRING = {
 }
 
 VARIANTS = {
-    "good_spares.def": "two complete clusters as placed",
+    "good_spares.def": "two complete clusters and a dense one as placed",
     "bad_spares_far.def": "one cell far from both clusters",
     "bad_spares_incomplete.def": "a cluster without its XOR2",
     "bad_spares_tie.def": "a NAND2 input off the tie net",
     "bad_spares_lonely.def": "a cluster with no logic nearby",
+    "bad_spares_dense.def": "a dense cluster with a BUFx2 for a BUFx4",
+    "bad_spares_spacing.def": "two cluster centres 3.65 um apart",
 }
 USED = "spares_used.txt"
 
 
 def clusters(variant):
     """Spare cells and tie nets of every cluster."""
-    places = CLUSTERS + ([LONELY] if variant == "bad_spares_lonely.def" else [])
+    places = [(place, MIX) for place in CLUSTERS + ([LONELY] if variant == "bad_spares_lonely.def" else [])]
+    dense = [CROWDED] if variant == "bad_spares_spacing.def" else DENSE_CLUSTERS
+    places += [(place, DENSE_MIX) for place in dense]
     cells = []
     nets = []
-    for number, (x, y) in enumerate(places):
+    for number, ((x, y), mix) in enumerate(places):
         prefix = f"spare_{number:03d}"
         loads = []
         cells.append((f"{prefix}_tie", TIE[0], x, y))
         x += TIE[1]
-        for function, master, count, width, inputs in MIX:
+        for function, master, count, width, inputs in mix:
             for index in range(count):
                 name = f"{prefix}_{function}_{index}"
                 if variant == "bad_spares_incomplete.def" and name == "spare_001_xor2_0":
                     continue
-                cells.append((name, master, x, y))
-                x += width
+                cell_master, cell_width = master, width
+                if variant == "bad_spares_dense.def" and name == WRONG[0]:
+                    cell_master, cell_width = WRONG[1:]
+                cells.append((name, cell_master, x, y))
+                x += cell_width
                 loads += [f"{name} {pin}" for pin in inputs]
         nets.append((f"{prefix}_low", [f"{prefix}_tie L"] + loads))
     return cells, nets
