@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "che
 from spares import DefError, read_design, spare_parts  # noqa: E402
 
 CLOCK_CELL = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
-ORDER = ["tie", "inv", "buf", "nand2", "nor2", "aoi21", "oai21", "xor2", "flop"]
+ORDER = ["tie", "inv", "buf", "bufx4", "nand2", "nor2", "aoi21", "oai21", "xor2", "flop"]
 
 
 def clock_of(design, macros, name):
