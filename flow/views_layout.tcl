@@ -82,10 +82,20 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A wire's box can reach over the notch's corner while its shapes pass
+  # round it, so the shapes decide
   set wire [$net getWire]
   if {$wire ne "NULL" && [llength [set bounds [$wire getBBox]]] && [inside $bounds]} {
-    puts "in the notch: wire of [$net getName]"
-    incr intruders
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[inside [$shape getBox]]} {
+        puts "in the notch: wire of [$net getName]"
+        incr intruders
+        break
+      }
+    }
   }
 }
 if {$intruders} {
