@@ -335,6 +335,7 @@ set pins [slow_pins]
 set first_count [dict size $pins]
 puts "Repair start   [dict size $pins] pins over the limit at SS"
 set kept_total 0
+set rerouted [dict create]
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
   set count_before [dict size $pins]
   if {$count_before == 0} break
@@ -396,6 +397,13 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     }
   }
   incr kept_total $kept
+  foreach entry $applied {
+    if {[lindex $entry 0 0] ni $undone} {
+      foreach net [lindex $entry 1] {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
   if {[llength $undone]} {
     reroute $undone ${round}_undo
     time_layout
@@ -459,6 +467,22 @@ close $channel
 dict for {master count} $by_master {
   puts [format "Spares used    %-24s %3d" $master $count]
 }
+
+# Nets rerouted, the patch's and the repair's
+set channel [open $reports/nets_touched.txt]
+foreach line [split [read $channel] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    dict set rerouted $line 1
+  }
+}
+close $channel
+set channel [open $reports/nets_touched.txt w]
+puts $channel "# nets whose pins the ECO changed, written by flow/spare_eco.tcl and flow/eco_repair.tcl"
+foreach name [lsort [dict keys $rerouted]] {
+  puts $channel $name
+}
+close $channel
+puts "Nets touched   [dict size $rerouted]"
 
 check_antennas -report_file $reports/eco_repair_antenna.rpt
 global_connect
