@@ -214,7 +214,7 @@ $(ECO_STAMPS)/eco_repair.sha: | $(ECO_PNR)/patch.odb
 $(ECO_PNR)/eco.odb: $(ECO_STAMPS)/eco_repair.sha
 	ECO_PATCH_DB=$(ECO_PNR)/patch.odb ECO_RESULTS=$(ECO_PNR) ECO_REPORTS=$(ECO_REPORTS) \
 	  $(PNR) flow/eco_repair.tcl > $(ECO_PNR)/repair.log 2>&1 || (tail -30 $(ECO_PNR)/repair.log; exit 1)
-	@grep -E '^(Repair|Round|Left|Spares used)' $(ECO_PNR)/repair.log
+	@grep -E '^(Repair|Round|Left|Spares used|Nets touched)' $(ECO_PNR)/repair.log
 
 $(ECO_PNR)/final.def: $(ECO_PNR)/eco.odb ;
 
@@ -257,15 +257,19 @@ eco-layout: $(ECO_PNR)/aaf.gds $(foreach mode,$(FINAL_MODES),$(ECO_REPORTS)/eco/
             $(ECO_PNR)/floorplan.png
 eco: eco-layout
 
-# The ECO's sign-off after the base's. The ECO misses its data transition
-# limit (signoff/pending), so it runs without the release bars, which an
-# open item would fail; the record is written as for the base.
-ECO_SIGNOFF_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+# The ECO's sign-off after the base's, with the same flags, so that a
+# release run holds it to the release bars and a recording run writes its
+# rows of the record
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 eco-signoff: eco-layout
 	@status=0; \
+	$(MAKE) eco-views || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) eco-check-views || status=1; \
 	$(SIGNOFF) run signoff/aaf_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff || status=1; \
+	$(MAKE) eco-liberty-gap || status=1; \
+	$(MAKE) eco-port-moves || status=1; \
 	exit $$status
 
 include eco/eco_views.mk

@@ -20,17 +20,10 @@ ECO_VIEWS_TARGETS = eco-views eco-views-update eco-check-lef eco-check-liberty e
 $(ECO_VIEWS_TARGETS):
 	@$(MAKE) $(ECO_VIEWS_ARGS) $(patsubst eco-%,%,$@)
 
-# The gap to the sign-off needs the ECO's own sign-off run, which only
-# make eco-signoff writes, so it is left out with a note until that exists
+# The gap to the sign-off needs the ECO's own sign-off run, so make
+# eco-signoff runs eco-liberty-gap after it
 eco-check-views:
-	@status=0; \
-	$(MAKE) $(ECO_VIEWS_ARGS) check-views || status=1; \
-	if [ -d $(ECO_SIGNOFF) ]; then \
-	  $(MAKE) $(ECO_VIEWS_ARGS) liberty-gap || status=1; \
-	else \
-	  echo "liberty-gap not run: no ECO sign-off run in $(ECO_SIGNOFF)"; \
-	fi; \
-	exit $$status
+	@$(MAKE) $(ECO_VIEWS_ARGS) check-views
 
 # ----------------------------------------------------------------------------
 # Port moves

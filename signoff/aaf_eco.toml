@@ -103,3 +103,21 @@ reason = "Gray-coded pointers of the map FIFO, two flops on map_clk and three on
 scheme = "qualified"
 from   = ["u_map_fifo.storage"]
 reason = "map FIFO words, written on map_clk and read on clk only behind the synchronized write pointer"
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make eco-views writes them from the ECO's routed database; the committed
+# copies go to the channel's integration with this revision and must equal
+# the ones just built.
+[[rebuilt]]
+committed = "views/eco/aaf.lef"
+built     = "build/eco/views/aaf.lef"
+
+[[rebuilt]]
+committed = "views/eco/aaf_*.lib"
+built     = "build/eco/views/aaf_*.lib"
+
+[[rebuilt]]
+committed = "views/eco/aaf_spares.txt"
+built     = "build/eco/views/aaf_spares.txt"
