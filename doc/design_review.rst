@@ -226,3 +226,77 @@ following table keeps its five cases.
        the chains keep their lengths.
      - runs 56 and 57, scan shift check on the ECO layout (eight chains of
        1,646 flops)
+
+==============================================================================
+3  Review of release 1.3
+==============================================================================
+
+The plan of release 1.3, which closes the metal-only ECO, was read against
+the requirements, the record of release 1.2 (runs 47 to 57) and the ECO's
+scripts. Four faults were shown with a failing case and fixed in the plan
+before the work began. The following table keeps them with the run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A transition repair that keeps each spare split while the count of
+       slow pins falls can take the patch's worst path (``norm_y[4]`` to
+       ``m_axis_tdata[2]``, +10.4 ps at SS in run 51) below zero, since a
+       spare 10 to 20 um off the wire adds a cell and a detour of some 20
+       to 40 ps (run 53 lost 115 ps so). A split that puts base loads
+       behind a spare also slows base paths.
+     - high
+     - A split is kept only if its nets get fewer slow pins and setup at
+       SS and hold at FF through them stay at zero or above, or no worse
+       where they were below, in the flow's constraints, which time the
+       functional and the shift paths together. It is undone otherwise.
+       The base's own loads stay on their driver.
+     - ``flow/eco_repair.tcl``, runs 58, 59, 61 and 62 (splits and their
+       slacks in the repair log), with setup and hold of both modes in the
+       ECO's sign-off
+   * - F2
+     - With the new register in the configuration bank, its output
+       crosses 150 to 300 um to the clip on spare buffer chains, from the
+       drive-1 output of a spare flop that also drives the next scan
+       input, and must arrive in the cycle that the clip's code inputs (at
+       0.42 ns) share.
+     - medium
+     - The new register's input is split into a load condition and a
+       value, built beside their inputs from the base's nets. The
+       longest-path weight of the placement leaves the register's input
+       side out, so the register goes beside the clip and only those two
+       nets cross the die, with the whole period.
+     - runs 61 and 62, the new register beside the clip (its paths
+       in the ECO's slack check)
+   * - F3
+     - If the spare scripts are revised in place, the ECO's frozen start
+       follows the new base, the ECO passes against a base that was never
+       released, the 1.2 base has no fix that the checkout builds, and a
+       revision that misses a base figure leaves a release worse than 1.2.
+     - high
+     - The revised spare plan was built as a trial in a folder of its own
+       beside the released base (run 60) and adopted as the 1.3 base only
+       after the ECO signed off on it. The README and the integration
+       notes say that the ECO applies to the 1.3 base, and the 1.2 base's
+       ECO stays open with its best figure. The 1.2 base stays buildable
+       from its commit (a1463d8).
+     - runs 60, 61 and 63 (base and ECO under the release bars)
+   * - F4
+     - Larger or denser clusters with their own spare flops add sinks to
+       the ``clk`` leaves of the output stage and the configuration bank,
+       on a tree whose latest pin is at 339.0 ps of 350 ps and that moved
+       by up to 30 ps with each layout change of runs 35 to 45.
+     - medium
+     - The revision adds combinational spares only. The 146 spare flops
+       stay on their leaves, and the trial's insertion and skew were
+       judged at the clock tree stage before routing.
+     - run 60: 356.6 ps and 56.1 ps after the tree against the 1.2 base's
+       355.8 ps and 48.5 ps at that stage, 338.6 ps and 53.0 ps routed

@@ -6,8 +6,9 @@
 aaf: ECO guide
 ###############################################################################
 
-The routed ``aaf`` block carries 146 clusters of spare cells in its base
-layers (specification, section 7.8). A functional change after tape-out is
+The routed ``aaf`` block carries 163 clusters of spare cells in its base
+layers, 146 standard clusters and 17 dense ones (specification, section
+7.8). A functional change after tape-out is
 made by wiring some of them into the design in the metal layers alone, with
 no cell added, removed, moved or resized. This guide gives what the spares
 can build, the steps from an RTL change to a signed-off layout, what such a
@@ -19,26 +20,30 @@ example.
 1  Spares by region
 ==============================================================================
 
-Every cluster holds one INVx3, one BUFx12f, two NAND2x2, two NOR2x2, one
-AOI21x1, one OAI21x1, one XOR2x2 and one SDFHx1 on its own tie cell. The
-clusters of each region of the floorplan are counted in the following
-table, from the spare map of release 1.2 (``views/aaf_spares.txt``).
+A standard cluster holds one INVx3, one BUFx12f, one BUFx4, two NAND2x2,
+two NOR2x2, one AOI21x1, one OAI21x1, one XOR2x2 and one SDFHx1 on its own
+tie cell. A dense cluster holds two INVx3, one BUFx12f, two BUFx4, two
+NAND2x2, two NOR2x2, one AOI21x1, one OAI21x1 and one XOR2x2, and no flop.
+The clusters of each region of the floorplan are counted in the following
+table, from the spare map of release 1.3 (``views/aaf_spares.txt``). The
+middle band lies west of x = 243.0 between y = 85.1 and 150.4, the east
+region below the notch floor is that east of x = 243.0 from y = 93.5 up,
+the low east region the rest east of x = 243.0, and the channels the rest.
 
-=============================================================  ========  =========================
-Region                                                         Clusters  Spare flops
-=============================================================  ========  =========================
-Middle band (pixel input, line staging, vertical pass)         84        84 on clk
-East, low (horizontal pass, normalization, output)             40        40 on clk
-East, below the notch floor (map store, coefficients)          18        15 on clk, 3 on map_clk
-Channels of the south memory row                               4         4 on clk
-=============================================================  ========  =========================
+=============================================================  ========  =====  =========================
+Region                                                         Standard  Dense  Spare flops
+=============================================================  ========  =====  =========================
+Middle band (pixel input, line staging, vertical pass)         84        2      84 on clk
+East, low (horizontal pass, normalization, output)             40        12     40 on clk
+East, below the notch floor (map store, coefficients)          18        3      15 on clk, 3 on map_clk
+Channels of the south memory row                               4         0      4 on clk
+=============================================================  ========  =====  =========================
 
-Clusters stand about 20 um apart. Within 30 um of a cluster stand 8 others
-at the median (6 to 13 for the middle half of the clusters, in the spare
-map of release 1.2), which is room for a patch of some 50 to 80 gates,
-with one new register and one repeater to a cluster. A patch that needs
-more gates of one kind than the region offers spreads further, and its
-wires then need repeaters.
+Standard clusters stand about 20 um apart, and no two cluster centres
+closer than 5 um. A patch of some 50 gates and one new register fits
+within 30 um where dense clusters stand, around the output code registers,
+the output FIFO and the configuration bank. Elsewhere it spreads over some
+eight clusters to each side, and its wires then need repeaters.
 
 ==============================================================================
 2  Steps
@@ -66,14 +71,15 @@ built on a copy of the block under ``build/eco/``.
    the spare functions. ``build/eco/patch/ports.txt`` names the pins of the
    base that the patch reads and drives, and ``gates.txt`` its gates.
 5. ``make eco-layout`` runs the ECO on the base's routed database
-   (``flow/spare_eco.tcl``), writes ``build/eco/pnr/final.def`` and its GDS,
-   and times both modes. ``build/eco/pnr/reports/spares_used.txt`` lists
-   the spares taken.
-6. ``make eco-signoff`` runs the project's checks on the changed layout, the
-   spare check with the used spares named, and the sign-off with
-   ``signoff/aaf_eco.toml``, whose ``[frozen]`` table holds the base layers,
-   placement, ports, pins and outline against the base's DEF. ``make
-   signoff`` runs it after the base's sign-off.
+   (``flow/spare_eco.tcl`` and ``flow/eco_repair.tcl``, section 4), writes
+   ``build/eco/pnr/final.def`` and its GDS, and times both modes.
+   ``build/eco/pnr/reports/spares_used.txt`` lists the spares taken.
+6. ``make eco-signoff`` builds and checks the changed layout's views, runs
+   the project's checks on it, the spare check with the used spares named,
+   and the sign-off with ``signoff/aaf_eco.toml``, whose ``[frozen]`` table
+   holds the base layers, placement, ports, pins and outline against the
+   base's DEF. ``make signoff`` runs it after the base's sign-off, with the
+   same flags.
 7. ``make eco-views`` builds the views of the changed layout into
    ``build/eco/views``, ``make eco-check-views`` checks them, and ``make
    eco-port-moves`` lists the port timing that the change moved (section
@@ -85,44 +91,86 @@ built on a copy of the block under ``build/eco/``.
 ==============================================================================
 
 No tool computes a functional patch here, so the patch is taken from the
-copy's synthesis as follows.
+copy's synthesis as follows (``scripts/eco_patch.py``).
 
 * Registers are matched by name. A register of the copy that the base
   lacks is a new register, and takes a spare flop.
-* Each kept module of the change is copied gate by gate. An input that a
-  register drives, through buffers and inverters, reads that register's
-  output in the base. An output bit that only passes its input through is
-  left out. Any other output takes the place of its input's register at
-  every functional load of that register (``--after code=clipped``), with
-  the register's polarity.
-* A new register's fan-in is copied back to registers, ports and clock gate
-  enables. A spare flop has no clock gate, so a register behind a gate gets
-  a hold multiplexer on the gate's enable.
+* Each kept module of the change is copied gate by gate. An output bit that
+  only passes its input through is left out. Any other output takes the
+  place of its input's register at every functional load of that register
+  (``--after code=clipped``), with the register's polarity.
+* A new register is loaded where its clock gate's enable is high and its
+  next value differs from holding. Its fan-in is copied twice, with the
+  register's own output fixed at 0 and at 1, which gives the load
+  condition and the value. Only the multiplexer between the value and the
+  register's output reads the register, so the load condition and the
+  value can be built where their inputs lie and cross the die as two nets
+  with the whole clock period.
 * The result is written as plain logic and mapped by synthesis onto the
   spare functions alone, for delay under a virtual clock of 100 ps.
 
-The ECO's equivalence check then proves the changed layout equal to the
-copy's netlist, register by register, so a wrong correspondence fails
-there.
+The patch reads what the base already computes (``--read-base``). Every
+net of the copy's fan-in and of the kept module's inputs is given a
+signature, its values under 4,096 random words on the registers, ports and
+memory outputs, which both netlists share by name. A net whose signature,
+or its complement, equals that of a gate output of the base's netlist that
+the routed layout still holds is read from that gate. The address decode
+and the reset of the configuration write are found so, and the output
+codes behind the base's inverters. A net of the base that depends on a
+register whose loads the patch takes over carries the new value once the
+patch is in, so such nets are left out of the match. A signature is a
+strong hint, not a proof. The ECO's equivalence check proves the changed
+layout equal to the copy's netlist, register by register, so a wrong match
+fails there.
 
 ==============================================================================
 4  Layout of the patch
 ==============================================================================
 
-``flow/spare_eco.tcl`` places the patch on free spares and wires it.
+``flow/spare_eco.tcl`` places the patch on free spares and wires it, and
+``flow/eco_repair.tcl`` then repairs its transitions on the routed layout.
 
+* A value of the base is read from any net of its tree of buffers and
+  inverters in the same polarity, counted from the tree's root, the output
+  of the gate or register ahead of it. Each repeater between the root and
+  a tap costs ``ECO_TAP_LEVEL`` (50 um), since it adds some 50 ps at SS.
+  Read at the end of the base's repeaters, the decode of the configuration
+  write arrived 380 ps late in a trial.
 * Each gate and the new register are drawn to the weighted mean of what
   their signals join, and take the nearest free spare that fits, one at a
   time. An inverter may take a NAND2 or NOR2 with both inputs joined.
-  Moves to other free spares within ``ECO_SEARCH`` then shorten the wires.
-* A value of the base is read from the nearest net that carries it, behind
-  the repeaters of the base, rather than from its register alone.
-* A signal whose loads lie further than ``ECO_BUFFER_SPAN`` from its driver
-  is carried by a chain of spare buffers, one every ``ECO_REPEAT_SPAN``.
+  Moves to other free spares within ``ECO_SEARCH`` then shorten the wires,
+  and the longest path of the patch, from a tap through its gates to their
+  loads, is weighed with ``ECO_PATH_WEIGHT``. The new register's input
+  side is left out of that path, so the new register goes beside the
+  module that reads it, and its load condition and value beside their
+  inputs.
+* A signal whose loads lie further than its driver can carry is given a
+  chain of spare buffers, one every ``ECO_REPEAT_SPAN``. The first, beside
+  a flop or gate of drive 1, is a BUFx4, and the rest are BUFx12f.
 * Only the nets whose pins changed lose their wires. They are routed again
   by an incremental global route and a detailed route on the signal layers
   M2 to M7, with the clock trunk nets held on M6 and M7. Power and fill are
   not touched.
+
+The transition repair times the routed patch on extracted wires, with
+setup at SS and hold at FF under the flow's constraints, which time the
+functional and the shift paths together at the functional clock. Each net
+with a pin over 100 ps at SS is split once a round. The loads of the patch
+on it move to the nearest free repeater that fits. Beside a weak driver or
+a driver of the base that is a BUFx4 beside the driver, and on a long wire
+of a spare a BUFx12f half way to the loads. An inverter with a joined NAND2
+or NOR2 serves where no buffer is free. The base's own loads and scan
+inputs stay on their driver. The round is routed and timed, and a split is
+kept only where its nets have fewer slow pins than before and setup and
+hold through them stay at zero or above, or no worse where they were below.
+The rest are undone and rerouted. Rounds go on while the count falls and
+stop when no free repeater lies within ``ECO_REPAIR_REACH`` (40 um) of a
+slow net's driver. What is left is written by cause to
+``build/eco/pnr/reports/eco_repair_left.txt``, in the classes of
+``flow/eco_classes.tcl``: a base driver that carries a new tap, a wire
+between clusters, a segment of a repeater chain and the fan-out of one
+spare.
 
 ==============================================================================
 5  Limits
@@ -141,7 +189,11 @@ A metal-only change here cannot do the following.
   instead.
 * Add or move a port or pin, or change the outline.
 * Drive a long wire or a heavy load from one spare. Every spare has a
-  fixed size, and the repeaters are one buffer per cluster.
+  fixed size, and the repeaters are two or three buffers per cluster.
+* Buffer a register of drive 1 where no BUFx4 is free within some 10 um.
+  Such a register reaches the slew limit with a new load 30 to 60 um away
+  (run 59), so a change that reads many of them needs dense clusters
+  beside them.
 * Repair antennas with diodes. Only the router's layer changes are left.
 
 ==============================================================================

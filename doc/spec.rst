@@ -818,20 +818,21 @@ repeater.
 
 Clusters of spare cells are placed in the base layers, so that a functional
 change after tape-out can be made in the metal layers alone. A cluster is
-one row of the cells in the following table, with every input on one tie
-cell and every output open. The mix follows what such changes are built
-of: decodes and compares (NAND2 and NOR2), polarity (INV), multiplexers and
-and-or terms (AOI21, OAI21), parity and counts (XOR2), a new register
-(SDFH) and a buffer that carries a signal across clusters. The gates are of
-double drive, because a gate of the smallest drive reaches the 100 ps data
-slew limit at SS after about 30 um of wire, less than the distance between
-two clusters.
+one row of cells with every input on one tie cell and every output open.
+The mix follows what such changes are built of: decodes and compares
+(NAND2 and NOR2), polarity (INV), multiplexers and and-or terms (AOI21,
+OAI21), parity and counts (XOR2), a new register (SDFH) and buffers that
+carry a signal across clusters. The gates are of double drive, because a
+gate of the smallest drive reaches the 100 ps data slew limit at SS after
+about 30 um of wire, less than the distance between two clusters. A
+standard cluster holds the cells in the following table.
 
 ==================  =====  ======================================================
 Cell                Count  Use
 ==================  =====  ======================================================
 INVx3               1      inversion, or a repeater pair with a tied NAND2/NOR2
 BUFx12f             1      repeater, about 60 um of wire at SS
+BUFx4               1      repeater beside a flop or gate of drive 1
 NAND2x2             2      decodes, and an inverter with both inputs joined
 NOR2x2              2      decodes, and an inverter with both inputs joined
 AOI21x1             1      multiplexers and and-or terms
@@ -841,14 +842,51 @@ SDFHx1              1      a new register, clocked and in a scan chain
 TIELOx1             1      holds every input of the cluster low
 ==================  =====  ======================================================
 
-The clusters are spread from the data flow. A first placement gives the
-places of the logic and the pins those of the port buffers. Every 20 um
-square that holds some of them gets a cluster on their centroid, unless
-another stands within 10 um, and clusters are then added on the point
-furthest from any until each lies within 14 um of one. The final placement
-moves some cells by up to 6 um against the first, so every placed cell then
-lies within 20 um of a cluster centre, measured centre to centre in a
-straight line. The memories, the channels and the notch get no cluster.
+The standard clusters are spread from the data flow. A first placement
+gives the places of the logic and the pins those of the port buffers. Every
+20 um square that holds some of them gets a cluster on their centroid,
+unless another stands within 10 um, and clusters are then added on the
+point furthest from any until each lies within 14 um of one. The final
+placement moves some cells by up to 6 um against the first, so every placed
+cell then lies within 20 um of a cluster centre, measured centre to centre
+in a straight line. The memories, the channels and the notch get no
+cluster.
+
+Changes of the output format and of the configuration bits land where the
+output codes, the output FIFO and the configuration bank lie (the
+registers of ``u_normalize.norm_*``, ``u_pixel_out`` and ``u_config``).
+There, every 10 um square that holds such registers gets a dense cluster on
+their centroid, unless another cluster stands within 5 um. A dense cluster
+is combinational and holds the cells of the following table. No cluster
+centre stands within 5 um of another, so that two clusters never compete
+for the same wires and a change can reach both.
+
+==================  =====  ======================================================
+Cell                Count  Use
+==================  =====  ======================================================
+INVx3               2      inversion and repeater pairs
+BUFx12f             1      repeater across clusters
+BUFx4               2      repeaters beside the registers of drive 1
+NAND2x2             2      decodes and inverters
+NOR2x2              2      decodes and inverters
+AOI21x1             1      multiplexers and and-or terms
+OAI21x1             1      multiplexers and or-and terms
+XOR2x2              1      compares
+TIELOx1             1      holds every input of the cluster low
+==================  =====  ======================================================
+
+The dense clusters and BUFx4 come from the first change made on the
+spares, the legal-range clip of ``KERNEL_CONTROL`` bit 1 (release 1.3).
+The clip reads the twenty output code registers, which are SDFHx1 of drive
+1 packed into 50 by 7 um, where the plan of release 1.2 had five clusters
+within 30 um. Its 59 gates therefore spread to clusters 40 to 100 um away,
+and no free buffer was left within reach of the registers that feed it.
+On that plan the change kept 11 pins over the slew limit, all on registers
+of drive 1 and on one long gate output (run 59). BUFx12f loads such a
+register with 2.3 fF of input capacitance, and BUFx4 with 0.53 fF. The
+dense clusters add no spare flop, because every added sink would move a
+clock tree whose latest pin stands close to the insertion limit.
+
 The clusters are placed before the final global placement and fixed, so
 the placer plans round them. Repair never sizes or removes a spare, and
 the combinational spares and their tie nets are dont_touch.
