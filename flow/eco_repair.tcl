@@ -120,9 +120,10 @@ proc distance {first second} {
   expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
+set repeater_name {^spare_\d+_(buf|bufx4|inv|nand2|nor2)_\d+$}
 set free [dict create]
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_\d+_(buf|bufx4|inv|nand2|nor2)_\d+$} [$inst getName] -> kind]} continue
+  if {![regexp $repeater_name [$inst getName] -> kind]} continue
   if {[[$inst findITerm Y] getNet] ne "NULL"} continue
   dict lappend free $kind $inst
 }
@@ -153,8 +154,8 @@ proc take {inst} {
 }
 
 proc give_back {inst} {
-  global free
-  regexp {^spare_\d+_(buf|bufx4|inv|nand2|nor2)_\d+$} [$inst getName] -> kind
+  global free repeater_name
+  regexp $repeater_name [$inst getName] -> kind
   dict lappend free $kind $inst
 }
 
@@ -449,7 +450,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_(buf|inv|nand2|nor2)_\d+$} [$inst getName]]
+  if {[regexp $repeater_name [$inst getName]]
       && [[$inst findITerm Y] getNet] ne "NULL"} {
     dict set used [$inst getName] 1
   }
