@@ -214,7 +214,7 @@ $(ECO_STAMPS)/eco_repair.sha: | $(ECO_PNR)/patch.odb
 $(ECO_PNR)/eco.odb: $(ECO_STAMPS)/eco_repair.sha
 	ECO_PATCH_DB=$(ECO_PNR)/patch.odb ECO_RESULTS=$(ECO_PNR) ECO_REPORTS=$(ECO_REPORTS) \
 	  $(PNR) flow/eco_repair.tcl > $(ECO_PNR)/repair.log 2>&1 || (tail -30 $(ECO_PNR)/repair.log; exit 1)
-	@grep -E '^(Repair|Round|Left|Spares used|Nets touched)' $(ECO_PNR)/repair.log
+	@grep -E '^(Repair|Round|Left|Spares used|Nets touched|Patch paths)' $(ECO_PNR)/repair.log
 
 $(ECO_PNR)/final.def: $(ECO_PNR)/eco.odb ;
 

@@ -440,6 +440,7 @@ puts [format "Repair hold    %.1f ps (FF)" [expr {1e12 * [sta::worst_slack_cmd m
 grade_role all
 puts [format "Repair wall    %.1f s" [expr {([clock milliseconds] - $started) / 1000.0}]]
 
+
 # Spares in use, the patch's and the repair's
 set used [dict create]
 set channel [open $reports/spares_used.txt]
@@ -484,6 +485,29 @@ foreach name [lsort [dict keys $rerouted]] {
 }
 close $channel
 puts "Nets touched   [dict size $rerouted]"
+
+# The patch's own paths: every net that the ECO rerouted
+set patch_nets {}
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend patch_nets $net
+  }
+}
+lassign [slack_through $patch_nets] setup hold
+set worst_slew 0.0
+set worst_pin ""
+grade_role slow
+foreach net $patch_nets {
+  with_output_to_variable text {report_check_types -max_slew -scenes SS -net [$net getName] -digits 2}
+  if {[regexp -line {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $text -> pin slew] && $slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin $pin
+  }
+}
+grade_role all
+puts [format "Patch paths    setup %.1f ps (SS), hold %.1f ps (FF), worst transition %.1f ps at %s, %d nets" \
+  $setup $hold $worst_slew $worst_pin [llength $patch_nets]]
 
 check_antennas -report_file $reports/eco_repair_antenna.rpt
 global_connect
