@@ -17,6 +17,35 @@ proc eco_driver_term {net} {
   return ""
 }
 
+# The spares and their tie nets carry dont_touch against repair, which an
+# ECO lifts for its own edits and puts back at the end. Returns what was
+# lifted.
+proc eco_lift_holds {block} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [string match spare_*_low [$net getName]]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# Layers of an ECO's routing: the clock nets above the leaves stay on the
+# trunk layers, and the signal nets keep the base's range and adjustment
+proc eco_routing_layers {block} {
+  keep_nets_on_layers [clock_trunk_nets $block {clk map_clk}] $::env(CTS_TRUNK_LAYERS)
+  set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $signal_layers -clock $::env(CTS_TRUNK_LAYERS)
+  set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+}
+
 # A scan input, which keeps its chain wherever a patch goes
 proc scan_input {term} {
   set inst [$term getInst]

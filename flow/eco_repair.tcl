@@ -23,10 +23,7 @@ set started [clock milliseconds]
 # ==============================================================================
 # Routing
 # ==============================================================================
-keep_nets_on_layers [clock_trunk_nets $block {clk map_clk}] $::env(CTS_TRUNK_LAYERS)
-set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $signal_layers -clock $::env(CTS_TRUNK_LAYERS)
-set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
+eco_routing_layers $block
 
 # Only the nets whose pins changed lose their wires
 proc reroute {nets round} {
@@ -317,19 +314,7 @@ proc undo_split {applied} {
 # keeps a split only where its nets have fewer slow pins than before and
 # setup and hold through them stay at zero or above, or no worse where they
 # were below. The rest are undone. Rounds go on while the count falls.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [string match spare_*_low [$net getName]]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
+set held [eco_lift_holds $block]
 
 time_layout
 set pins [slow_pins]

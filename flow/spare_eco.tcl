@@ -557,30 +557,9 @@ proc release {inst} {
 # The clock nets above the leaves keep their layers, and the incremental
 # global route follows every change from here on. Only the nets whose pins
 # changed lose their wires.
-set trunk_nets [clock_trunk_nets $block {clk map_clk}]
-keep_nets_on_layers $trunk_nets $::env(CTS_TRUNK_LAYERS)
-
-set signal_layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $signal_layers -clock $::env(CTS_TRUNK_LAYERS)
-set_global_routing_layer_adjustment $signal_layers $::env(ROUTING_LAYER_ADJUSTMENT)
-
+eco_routing_layers $block
 global_route -start_incremental
-
-# The spares and their tie nets carry dont_touch against repair, which the
-# ECO lifts for its own edits and puts back at the end.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [string match spare_* [$inst getName]]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && [string match spare_*_low [$net getName]]} {
-    $net setDoNotTouch 0
-    lappend held $net
-  }
-}
+set held [eco_lift_holds $block]
 
 set touched [dict create]
 proc touch {net} {
