@@ -40,15 +40,25 @@ foreach port [$block getBTerms] {
   lappend points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set sums [dict create]
-foreach {x y} $points {
-  set square [list [expr {($x - $origin_x) / $pitch}] [expr {($y - $origin_y) / $pitch}]]
-  if {[dict exists $sums $square]} {
-    lassign [dict get $sums $square] sum_x sum_y count
-    dict set sums $square [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
-  } else {
-    dict set sums $square [list $x $y 1]
+# Centroid of the points in each square of a pitch, squares in order
+proc square_centroids {points pitch} {
+  global origin_x origin_y
+  set sums [dict create]
+  foreach {x y} $points {
+    set square [list [expr {($x - $origin_x) / $pitch}] [expr {($y - $origin_y) / $pitch}]]
+    if {[dict exists $sums $square]} {
+      lassign [dict get $sums $square] sum_x sum_y count
+      dict set sums $square [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    } else {
+      dict set sums $square [list $x $y 1]
+    }
   }
+  set centroids {}
+  foreach square [lsort -dictionary [dict keys $sums]] {
+    lassign [dict get $sums $square] sum_x sum_y count
+    lappend centroids [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  return $centroids
 }
 
 proc nearest_distance {x y} {
@@ -61,10 +71,7 @@ proc nearest_distance {x y} {
 }
 
 set centres {}
-foreach square [lsort -dictionary [dict keys $sums]] {
-  lassign [dict get $sums $square] sum_x sum_y count
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+foreach {x y} [square_centroids $points $pitch] {
   if {[nearest_distance $x $y] > $pitch / 2} {
     lappend centres $x $y
   }
@@ -100,32 +107,19 @@ while 1 {
 # Dense clusters: the registers where a change of the output format or of a
 # configuration bit lands, by square of the dense pitch
 set dense_pitch [expr {round($::env(SPARE_DENSE_PITCH) * $unit)}]
-set dense_sums [dict create]
+set dense_points {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced] || ![string match SDFH* [[$inst getMaster] getName]]} continue
   set name [$inst getName]
-  set wanted 0
   foreach pattern $::env(SPARE_DENSE_REGISTERS) {
     if {[string match $pattern $name]} {
-      set wanted 1
+      lappend dense_points {*}[location $inst]
       break
     }
   }
-  if {!$wanted} continue
-  lassign [location $inst] x y
-  set square [list [expr {($x - $origin_x) / $dense_pitch}] [expr {($y - $origin_y) / $dense_pitch}]]
-  if {[dict exists $dense_sums $square]} {
-    lassign [dict get $dense_sums $square] sum_x sum_y count
-    dict set dense_sums $square [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
-  } else {
-    dict set dense_sums $square [list $x $y 1]
-  }
 }
 set standard_count [expr {[llength $centres] / 2}]
-foreach square [lsort -dictionary [dict keys $dense_sums]] {
-  lassign [dict get $dense_sums $square] sum_x sum_y count
-  set x [expr {$sum_x / $count}]
-  set y [expr {$sum_y / $count}]
+foreach {x y} [square_centroids $dense_points $dense_pitch] {
   if {[nearest_distance $x $y] > $dense_pitch / 2} {
     lappend centres $x $y
   }
