@@ -9,7 +9,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "checks"))
-from liberty_check import LibertyError, Table, parse  # noqa: E402
+from liberty_check import LibertyError, Table, block_cell, parse  # noqa: E402
 
 NAME = "liberty_compare"
 TIME_VALUES = ("max_transition",)
@@ -64,13 +64,8 @@ class Model:
         if len(load) != 2:
             raise LibertyError("no capacitive_load_unit")
         self.load_unit = unit(load[0] + load[1], "capacitive_load_unit")
-        templates = {group.name: group for group in library.children("lu_table_template")}
-        cells = library.children("cell")
-        if len(cells) != 1:
-            raise LibertyError(f"the model holds {len(cells)} cells, not one")
-        cell = cells[0]
+        cell, templates, pins = block_cell(library)
         self.cell = cell.name
-        pins = cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]
         self.values = {}
         self.arcs = {}
         for pin in pins:

@@ -170,18 +170,26 @@ def span(index, value):
 # ==============================================================================
 # Model
 # ==============================================================================
+def block_cell(library):
+    """The one cell of a block's model, its table templates and its pins,
+    bus bits included."""
+    templates = {group.name: group for group in library.children("lu_table_template")}
+    cells = library.children("cell")
+    if len(cells) != 1:
+        raise LibertyError(f"the model holds {len(cells)} cells, not one")
+    cell = cells[0]
+    pins = cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]
+    return cell, templates, pins
+
+
 class Model:
     def __init__(self, text):
         library = parse(text)
-        templates = {group.name: group for group in library.children("lu_table_template")}
-        cells = library.children("cell")
-        if len(cells) != 1:
-            raise LibertyError(f"the model holds {len(cells)} cells, not one")
-        cell = cells[0]
+        cell, templates, pins = block_cell(library)
         self.cell = cell.name
         self.area = float(cell.attributes.get("area", 0.0))
         self.pins = {}
-        for pin in cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]:
+        for pin in pins:
             self.pins[pin.name] = pin
         self.arcs = {}
         for name, pin in self.pins.items():
