@@ -158,13 +158,23 @@ ECO_PATCH        = $(ECO_DIR)/patch
 ECO_SPARE_GATES  = $(filter-out SDFH% TIE%,$(filter %_ASAP7_75t_L,$(SPARE_CELLS)))
 ECO_LIBRARY_DIR  = $(PLATFORM_DIR)/lib/NLDM
 
-STAMP_eco_patch  = $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v $(RESULTS_DIR)/final.def scripts/eco_patch.py $(ECO_MAP_SCRIPT) flow/config.mk eco/eco.mk
-$(ECO_STAMPS)/eco_patch.sha: | $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v $(RESULTS_DIR)/final.def
+# The patch reads gate outputs of the routed base, named as its own netlist
+# names them
+STAMP_eco_base = $(RESULTS_DIR)/12_repair.odb scripts/export_placed.tcl
+$(ECO_STAMPS)/eco_base.sha: | $(RESULTS_DIR)/12_repair.odb
+
+$(ECO_PATCH)/layout.v: $(ECO_STAMPS)/eco_base.sha
+	@mkdir -p $(ECO_PATCH)
+	PLACED_DB=$(RESULTS_DIR)/12_repair.odb PLACED_NETLIST=$@ \
+	  $(PNR) scripts/export_placed.tcl > $(ECO_PATCH)/layout.log 2>&1 || (tail -30 $(ECO_PATCH)/layout.log; exit 1)
+
+STAMP_eco_patch  = $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v $(ECO_PATCH)/layout.v scripts/eco_patch.py $(ECO_MAP_SCRIPT) flow/config.mk eco/eco.mk
+$(ECO_STAMPS)/eco_patch.sha: | $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v $(ECO_PATCH)/layout.v
 
 $(ECO_PATCH)/gates.txt: $(ECO_STAMPS)/eco_patch.sha
 	@mkdir -p $(ECO_PATCH)
 	python3 scripts/eco_patch.py derive $(ECO_SYNTH)/aaf.v $(SYNTH_DIR)/aaf.v --module $(ECO_KEEP) \
-	  --after code=clipped --read-base --layout $(RESULTS_DIR)/final.def --library-dir $(ECO_LIBRARY_DIR) \
+	  --after code=clipped --read-base --layout-netlist $(ECO_PATCH)/layout.v --library-dir $(ECO_LIBRARY_DIR) \
 	  --patch $(ECO_PATCH)/patch.v --ports $(ECO_PATCH)/ports.txt
 	$(ECO_MAP_RUN) $(ECO_PATCH)/patch.v $(ECO_PATCH)/mapped.v $(ECO_SPARE_GATES) \
 	  > $(ECO_PATCH)/map.log 2>&1 || (tail -20 $(ECO_PATCH)/map.log; exit 1)

@@ -310,17 +310,19 @@ class BaseNets:
     drives it. A net behind a buffer or an inverter pair is found by the
     layout from its driver, so the first net of a value is kept. Nets that
     depend on a changed leaf (a register whose loads the patch takes over)
-    carry the new value in the changed layout and are left out, and so are
-    gates that the layout no longer has."""
+    carry the new value in the changed layout and are left out. The netlist
+    must be the routed layout's own: repair keeps a gate's name where it
+    moves an inversion across it, so a synthesized netlist can give a gate
+    the opposite polarity."""
 
-    def __init__(self, module, functions, changed=(), placed=None):
+    def __init__(self, module, functions, changed=()):
         self.signatures = Signatures(module, functions)
         moved = {key: random.Random("moved " + key).getrandbits(Signatures.WIDTH) for key in changed}
         self.mask = self.signatures.mask
         shifted = Signatures(module, functions, moved)
         self.by_value = {}
         for cell, name, pins in module.instances:
-            if REGISTER.match(cell) or (placed is not None and name not in placed):
+            if REGISTER.match(cell):
                 continue
             for pin, nets in pins.items():
                 if pin not in OUTPUT_PINS or self.signatures.evaluator(cell, pin) is None:
@@ -343,25 +345,6 @@ class BaseNets:
         if complement in self.by_value:
             return self.by_value[complement], True
         return None
-
-
-def read_components(path):
-    """Instance names of a DEF, unescaped as the netlist writes them."""
-    names = set()
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-            elif line.startswith("END COMPONENTS"):
-                break
-            elif inside:
-                match = re.match(r"\s*-\s+(\S+)\s", line)
-                if match:
-                    names.add(match.group(1).replace("\\", ""))
-    if not names:
-        raise PatchError(f"no components in {path}")
-    return names
 
 
 # ============================================================================
@@ -561,8 +544,12 @@ def derive(arguments):
                     register, _ = register_behind(before)
                     changed.add(Signatures.leaf_key("", register, "QN"))
     if arguments.read_base:
-        placed = read_components(arguments.layout) if arguments.layout else None
-        base_nets = BaseNets(base_top, functions, changed, placed)
+        if not arguments.layout_netlist:
+            raise PatchError("--read-base needs the routed layout's netlist (--layout-netlist)")
+        layout = read_netlist(arguments.layout_netlist)
+        if arguments.top not in layout:
+            raise PatchError(f"no module {arguments.top} in {arguments.layout_netlist}")
+        base_nets = BaseNets(layout[arguments.top], functions, changed)
         for key in sorted(changed):
             print(f"  reads no net behind {key}, whose loads the patch takes over")
 
@@ -742,7 +729,7 @@ def main():
     first.add_argument("--depth", type=int, default=12)
     first.add_argument("--read-base", action="store_true",
                        help="read a value of the fan-in from the base's net that carries it")
-    first.add_argument("--layout", help="DEF of the base layout, whose cells alone are read")
+    first.add_argument("--layout-netlist", help="netlist of the routed base, whose gate outputs are read")
     first.add_argument("--patch", required=True)
     first.add_argument("--ports", required=True)
     second = commands.add_parser("gates")
