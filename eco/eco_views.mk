@@ -9,7 +9,7 @@ ECO_VIEWS      = $(ECO_DIR)/views
 ECO_SIGNOFF    = $(ECO_DIR)/signoff
 ECO_VIEWS_ARGS = --no-print-directory -f $(VIEWS_MAKEFILE) \
                  VIEWS_RESULTS=$(ECO_PNR) VIEWS_DB_NAME=eco.odb VIEWS_DIR=$(ECO_VIEWS) \
-                 VIEWS_COMMITTED=views/eco LIBERTY_GAP_RUN=$(ECO_SIGNOFF)
+                 VIEWS_COMMITTED=views/eco LIBERTY_GAP_RUN=$(ECO_SIGNOFF) LIBERTY_GAP_DEF=$(ECO_PNR)/final.def
 
 # ----------------------------------------------------------------------------
 # Views and checks

@@ -214,6 +214,7 @@ liberty-gap-$(1):
 	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_signoff.py $(VIEWS_DIR)/aaf_$(1).lib \
 	  $(VIEWS_DIR)/checks/signoff_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) \
 	  --report $(LIBERTY_GAP_RUN)/report.json --design $(VIEWS_SRC)/final.def \
+	  $(if $(LIBERTY_GAP_DEF),--run-def $(LIBERTY_GAP_DEF)) \
 	  --table $(VIEWS_DIR)/checks/liberty_gap_$(1).tsv,$(VIEWS_DIR)/checks/liberty_gap_$(1).log,liberty_signoff)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_gap,$(corner))))

@@ -2,6 +2,7 @@
 # test_views.py  The view checks fail on their bad cases
 # ------------------------------------------------------------------------------
 
+import json
 import os
 import subprocess
 import sys
@@ -203,3 +204,29 @@ def test_liberty_signoff_fails_without_its_run(tmp_path):
                  "--table", table)
     assert result.returncode != 0
     assert "No such file" in verdict(result, "liberty_signoff")
+
+
+def eco_report(tmp_path):
+    """A report of a run that read a frozen start besides its own layout."""
+    report = tmp_path / "report.json"
+    digest = json.load(open(case("signoff_report.json")))["inputs"]["build/pnr/final.def"]
+    report.write_text(json.dumps({"name": "aaf_eco", "verdict": "PASS", "inputs": {
+        "build/pnr/final.def": "0" * 64, "build/eco/pnr/final.def": digest}}))
+    return report
+
+
+def test_liberty_signoff_needs_the_run_def_where_two_were_read(tmp_path):
+    table = tmp_path / "gap.tsv"
+    common = [case("bad_views.lib"), case("bad_views.tsv"), "--corner", "SS", "--load", 5.5,
+              "--report", eco_report(tmp_path), "--design", case("bad_views.def"), "--table", table]
+    result = run("liberty_signoff.py", *common)
+    assert result.returncode != 0
+    assert "names 2 layout DEFs, not one" in verdict(result, "liberty_signoff")
+    result = run("liberty_signoff.py", *common, "--run-def", "build/eco/pnr/final.def")
+    assert result.returncode == 0, result.stdout
+    result = run("liberty_signoff.py", *common, "--run-def", "build/pnr/final.def")
+    assert result.returncode != 0
+    assert "timed another layout" in verdict(result, "liberty_signoff")
+    result = run("liberty_signoff.py", *common, "--run-def", "build/other/final.def")
+    assert result.returncode != 0
+    assert "names no input build/other/final.def" in verdict(result, "liberty_signoff")

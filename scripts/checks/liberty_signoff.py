@@ -23,12 +23,19 @@ def fail(message):
 # ==============================================================================
 # Sign-off run
 # ==============================================================================
-def layout_of(report_path, design_path):
-    """The run's digest of its layout DEF, which must be the design's own."""
+def layout_of(report_path, design_path, run_def=None):
+    """The run's digest of its layout DEF, which must be the design's own. A
+    run that also read another DEF (an ECO's frozen start) names its own
+    layout by the path given."""
     with open(report_path) as file:
         report = json.load(file)
     inputs = report.get("inputs", {})
-    layouts = [name for name in inputs if name.endswith("final.def")]
+    if run_def is not None:
+        layouts = [name for name in inputs if name == run_def]
+        if not layouts:
+            raise LibertyError(f"{report_path} names no input {run_def}")
+    else:
+        layouts = [name for name in inputs if name.endswith("final.def")]
     if len(layouts) != 1:
         raise LibertyError(f"{report_path} names {len(layouts)} layout DEFs, not one")
     digest = hashlib.sha256()
@@ -88,12 +95,13 @@ def main():
     parser.add_argument("--load", type=float, required=True, help="output load in fF")
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--design", required=True, help="layout DEF that the model was built from")
+    parser.add_argument("--run-def", help="the run's own layout DEF, as its report names it, where it read more than one")
     parser.add_argument("--table", required=True, help="table to write")
     options = parser.parse_args()
 
     print(f"{NAME} {options.model} against {options.figures}, corner {options.corner}")
     try:
-        verdict, digest = layout_of(options.report, options.design)
+        verdict, digest = layout_of(options.report, options.design, options.run_def)
         with open(options.model) as file:
             model = Model(file.read())
         with open(options.figures) as file:
