@@ -260,7 +260,18 @@ eco-checks: $(ECO_PNR)/eco.odb
 	$(MAKE) checks CHECKS_DB=$(ECO_PNR)/eco.odb CHECKS_DIR=$(ECO_CHECKS) \
 	  SPARES_USED=$(ECO_REPORTS)/spares_used.txt RESET_FILES="$(ECO_FILES)"
 
-.PHONY: eco-patch eco-layout eco-checks eco eco-signoff
+# Slow pins of the ECO layout by cause, from the slew report of its
+# sign-off at SS in the functional mode. It is a diagnosis of a miss, so a
+# report with no slow pin fails it as well as a missing one.
+ECO_SLOW_PINS = $(ECO_DIR)/slow_pins.txt
+
+eco-diagnose:
+	DIAGNOSE_DB=$(ECO_PNR)/eco.odb DIAGNOSE_SLEW_REPORT=$(ECO_DIR)/signoff/timing/func/SS/max_slew.rpt \
+	DIAGNOSE_TABLE=$(ECO_SLOW_PINS) $(PNR) flow/eco_diagnose.tcl > $(ECO_DIR)/diagnose.log 2>&1 \
+	  || (tail -5 $(ECO_DIR)/diagnose.log; exit 1)
+	@grep -E '^(Pins over|Class)' $(ECO_DIR)/diagnose.log
+
+.PHONY: eco-patch eco-layout eco-checks eco eco-signoff eco-diagnose
 
 eco-patch: $(ECO_PATCH)/gates.txt
 eco-layout: $(ECO_PNR)/aaf.gds $(foreach mode,$(FINAL_MODES),$(ECO_REPORTS)/eco/$(mode)/timing.rpt) \
