@@ -259,7 +259,7 @@ covers each.
        where they were below, in the flow's constraints, which time the
        functional and the shift paths together. It is undone otherwise.
        The base's own loads stay on their driver.
-     - ``flow/eco_repair.tcl``, runs 58, 59, 61 and 62 (splits and their
+     - ``flow/eco_repair.tcl``, runs 58, 59, 61 and 63 (splits and their
        slacks in the repair log), with setup and hold of both modes in the
        ECO's sign-off
    * - F2
@@ -274,7 +274,7 @@ covers each.
        longest-path weight of the placement leaves the register's input
        side out, so the register goes beside the clip and only those two
        nets cross the die, with the whole period.
-     - runs 61 and 62, the new register beside the clip (its paths
+     - runs 61 and 63, the new register beside the clip (its paths
        in the ECO's slack check)
    * - F3
      - If the spare scripts are revised in place, the ECO's frozen start
@@ -283,12 +283,13 @@ covers each.
        revision that misses a base figure leaves a release worse than 1.2.
      - high
      - The revised spare plan was built as a trial in a folder of its own
-       beside the released base (run 60) and adopted as the 1.3 base only
-       after the ECO signed off on it. The README and the integration
-       notes say that the ECO applies to the 1.3 base, and the 1.2 base's
-       ECO stays open with its best figure. The 1.2 base stays buildable
-       from its commit (a1463d8).
-     - runs 60, 61 and 63 (base and ECO under the release bars)
+       beside the released base (runs 60 and 61), and released as the 1.3
+       base only once the base held every 1.2 figure (run 62) and the ECO
+       signed off on it (run 63). The README and the integration notes say
+       that the ECO applies to the 1.3 base, and the 1.2 base's ECO stays
+       open with its best figure. The 1.2 base stays buildable from its
+       commit (a1463d8).
+     - runs 60 to 63, and run 64 (base and ECO under the release bars)
    * - F4
      - Larger or denser clusters with their own spare flops add sinks to
        the ``clk`` leaves of the output stage and the configuration bank,

@@ -40,10 +40,11 @@ Channels of the south memory row                               4         0      
 =============================================================  ========  =====  =========================
 
 Standard clusters stand about 20 um apart, and no two cluster centres
-closer than 5 um. A patch of some 50 gates and one new register fits
-within 30 um where dense clusters stand, around the output code registers,
-the output FIFO and the configuration bank. Elsewhere it spreads over some
-eight clusters to each side, and its wires then need repeaters.
+closer than 5 um. The dense clusters stand around the output code
+registers, the output FIFO and the configuration bank, 10 um apart. The
+legal-range clip, 58 gates and one new register, took 102 spares of 33
+clusters, 45 of them from 10 dense clusters (run 63). A patch elsewhere
+spreads further, and its wires then need more repeaters.
 
 ==============================================================================
 2  Steps
@@ -113,8 +114,12 @@ The patch reads what the base already computes (``--read-base``). Every
 net of the copy's fan-in and of the kept module's inputs is given a
 signature, its values under 4,096 random words on the registers, ports and
 memory outputs, which both netlists share by name. A net whose signature,
-or its complement, equals that of a gate output of the base's netlist that
-the routed layout still holds is read from that gate. The address decode
+or its complement, equals that of a gate output of the routed base is read
+from that gate. The routed base's own netlist is written from its database
+for this (``build/eco/patch/layout.v``), because repair can move an
+inversion across a gate that keeps its synthesized name: read by the
+synthesized netlist, the new register took a flop's inverted output for its
+true value (run 62). The address decode
 and the reset of the configuration write are found so, and the output
 codes behind the base's inverters. A net of the base that depends on a
 register whose loads the patch takes over carries the new value once the
@@ -170,7 +175,8 @@ slow net's driver. What is left is written by cause to
 ``build/eco/pnr/reports/eco_repair_left.txt``, in the classes of
 ``flow/eco_classes.tcl``: a base driver that carries a new tap, a wire
 between clusters, a segment of a repeater chain and the fan-out of one
-spare.
+spare. ``make eco-diagnose`` classes the slow pins of the ECO's sign-off
+the same way, into ``build/eco/slow_pins.txt``.
 
 ==============================================================================
 5  Limits
@@ -218,12 +224,11 @@ Variable             Base                    ECO
 
 The patches leave ``constraints/`` alone, so both sets are timed under the
 same SDC. ``make eco-check-views`` runs the LEF and Liberty checks of the
-base's views on the ECO's, and also measures the models against the ECO's
-sign-off (``make liberty-gap``) when ``build/eco/signoff`` exists. Without
-that run it prints that the gap was not measured. ``eco-check-lef``,
-``eco-check-liberty`` and ``eco-liberty-gap`` run one check each. On the
-ECO layout in ``views/eco`` the views took 64 s at four threads and their
-checks 12 s, and both checks passed at SS, TT and FF (largest gap 0.36 ps).
+base's views on the ECO's, and ``make eco-liberty-gap`` measures the
+models against the ECO's own sign-off run, which reads the base's DEF as
+its frozen start as well and is therefore given the ECO's own DEF by name.
+``make eco-signoff`` runs the views, their checks, the sign-off, the gap
+and the port moves in that order.
 
 A change in the metal layers leaves the LEF as it is, but its rerouted
 nets move the port timing. ``scripts/liberty_compare.py`` compares the
@@ -237,31 +242,6 @@ of its own. Every arc whose value moved is listed with its largest change,
 the table and point of that change and the share of points that moved. The
 pin capacitances and transition limits that moved follow, and one summary
 line per corner ends the report. The script fails when a model is missing
-or cannot be read, or when the two models differ in units or cell.
-
-The moves of the ECO layout in ``views/eco`` (59 gates on 111 spares, 172
-nets rerouted, not signed off) are given in the following table by kind of
-arc. Each of the 209 arcs of a model is counted once, and a positive change
-is later or larger in the ECO.
-
-===================  ====  ===========  ========  ========  ========
-Kind                 Arcs  Moved at     Largest   Largest   Largest
-                           SS, TT, FF   at SS     at TT     at FF
-                                        (ps)      (ps)      (ps)
-===================  ====  ===========  ========  ========  ========
-Setup                69    38, 38, 38   -0.27     -0.24     -0.18
-Hold                 66    36, 36, 36   +0.47     +0.31     +0.25
-Clock-to-output      66    64, 64, 64   +1.92     +1.27     +0.90
-Clock tree           4     3, 2, 2      +0.21     +0.15     +0.11
-Minimum period       2     2, 2, 2      +58.35    +11.71    -0.06
-Minimum pulse width  2     1, 1, 1      +0.01     +0.04     +0.04
-===================  ====  ===========  ========  ========  ========
-
-The setup and hold moves are largest at ``m_axis_tready``, and the
-clock-to-output moves at ``m_axis_tdata[0]`` (SS and TT) and ``scan_out[5]``
-(FF). The minimum period of ``clk`` at SS is 938.45 ps against the base's
-880.10 ps, which is the layout's own setup miss of 29.4 ps at SS against
-the 909 ps clock. Of the 469 pin values, 68 moved at each corner, all on
-``clk``, ``rst_n``, ``scan_en`` and the scan ports. The largest is 0.012 fF
-of capacitance on ``clk``, and no transition limit moved by more than
-0.0015 ps.
+or cannot be read, or when the two models differ in units or cell. The
+moves of the legal-range ECO on the 1.3 base (run 63) are given in the
+integration notes, section 11. The largest is 0.81 ps.

@@ -7,11 +7,14 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 71,000 cells,
-146 clusters of spare cells among them.
-It runs on ``clk`` from the channel and ``map_clk`` from the warp address
-engine. The figures come from the run of release 1.2 (run 57, commit
-a1463d8, ``runs/r12_spares_eco.rst``), whose sign-off passed.
+as a hardened ASAP7 block with 21 fakeram7 memories and about 72,000 cells,
+163 clusters of spare cells among them. It runs on ``clk`` from the channel
+and ``map_clk`` from the warp address engine. It comes in two revisions of
+release 1.3: the base, and the base with its first metal-only change, the
+legal output range of ``KERNEL_CONTROL`` bit 1 (section 11). The figures
+come from the run of release 1.3 (run 64, commit 1f2f6c4,
+``runs/r13_eco_closure.rst``), whose sign-off passed for both revisions.
+They are the base's unless a section names the ECO.
 
 1  Outline
 ==========
@@ -73,7 +76,7 @@ the top's M5 wire must cover that gap.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 57, on the workload test at TT.
+are those of run 64, on the workload test at TT.
 
 =======================================  ======================================
 Item                                     Value
@@ -99,23 +102,23 @@ typical-only power views and is an estimate.
 The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
-mean clock arrival at the block's registers from the pin, as listed in the
-following table (run 57).
+mean clock arrival at the block's port registers from the pin, as listed
+in the following table (run 64).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                909 ps    287.5 ps  211.4 ps  170.1 ps
-``map_clk``    the warp address engine    1364 ps   109.6 ps  79.2 ps   62.8 ps
+``clk``        the channel                909 ps    285.1 ps  209.2 ps  168.0 ps
+``map_clk``    the warp address engine    1364 ps   108.8 ps  77.6 ps   61.1 ps
 =============  =========================  ========  ========  ========  ========
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, and their port arcs count from
 the clock edge at the pin. The top's tree builder can read the insertion
 from there to balance the block against its own registers. The block's own
-clock skew at SS is 47.2 ps with the memory clock pins included (the
-project's clock tree check), and its latest clock pin is reached 339.0 ps
-after the clock port at SS. The registers at the ports lie within 13.7 ps
+clock skew at SS is 53.0 ps with the memory clock pins included (the
+project's clock tree check), and its latest clock pin is reached 338.6 ps
+after the clock port at SS. The registers at the ports lie within 21.1 ps
 of the mean arrival at SS.
 
 5  Resets
@@ -149,7 +152,8 @@ logic only after it. A frame that starts 40 ``clk`` periods or more after
 
 All flops except the nine of the reset synchronizers are on eight full-scan
 chains of 1,646 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 146
-spare flops among them. Chain 0 starts with the 282 ``map_clk`` flops, followed by a DLLx1 lockup
+spare flops among them. The ECO's new register is one of those spare
+flops, so both revisions have the same chains. Chain 0 starts with the 282 ``map_clk`` flops, followed by a DLLx1 lockup
 latch on ``map_clk``, then ``clk`` flops. The order within each chain is
 set after the clock tree, by clock leaf, so test patterns must be generated
 from the routed netlist (``aaf.v`` of the views). In shift mode the tester drives
@@ -198,8 +202,21 @@ notch.
 The views are built from the routed database by ``make views NUM_CORES=4``
 into ``build/views/``. The LEF and the Liberty models are also committed in
 ``views/``, refreshed by ``make views-update``, and the sign-off's rebuilt
-check holds them equal to the built ones. The files are listed in the
-following table.
+check holds them equal to the built ones. The ECO's revision gets the same
+views from its own routed database by ``make eco-views`` into
+``build/eco/views/``, committed in ``views/eco/`` (``make
+eco-views-update``) and held equal by the ECO's sign-off. The revisions and
+their views are given in the following table.
+
+=========================================  =====================  ================  ===========
+Revision                                   Built by               Views             Committed
+=========================================  =====================  ================  ===========
+1.3 base                                   ``make final``         ``build/views``   ``views/``
+1.3 base with the legal-range ECO          ``make eco-layout``    ``build/eco/      ``views/eco/``
+                                                                  views``
+=========================================  =====================  ================  ===========
+
+The files of each set are listed in the following table.
 
 =======================  ==================================================  =========
 File                     Content                                             Committed
@@ -256,16 +273,19 @@ within 1 ps. It also holds the model's area to the area of the DEF's
 outline, within 0.001 um2. The resets and ``scan_in[0]`` (whose chain
 starts on ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
 they are listed and not compared. The model gives them setup arcs against
-the clock pin. The results on the run 57 layout are given in the following
+the clock pin. The results on the run 64 layouts are given in the following
 table.
 
-======  =======  ===========  ==============================================
-Corner  Figures  Largest gap  Where
-======  =======  ===========  ==============================================
-SS      392      -0.36 ps     clock-to-output, ``m_axis_tlast`` falling
-TT      392      -0.21 ps     clock-to-output, ``m_axis_tdata[15]`` falling
-FF      392      -0.17 ps     clock-to-output, ``scan_out[7]`` falling
-======  =======  ===========  ==============================================
+==========  ======  =======  ===========  ==============================================
+Revision    Corner  Figures  Largest gap  Where
+==========  ======  =======  ===========  ==============================================
+Base        SS      392      -0.48 ps     clock-to-output, ``m_axis_tlast`` rising
+Base        TT      392      -0.22 ps     clock-to-output, ``scan_out[2]`` falling
+Base        FF      392      -0.18 ps     clock-to-output, ``scan_out[2]`` falling
+ECO         SS      392      -0.48 ps     clock-to-output, ``m_axis_tdata[15]`` rising
+ECO         TT      392      -0.21 ps     clock-to-output, ``scan_out[2]`` falling
+ECO         FF      392      -0.18 ps     clock-to-output, ``scan_out[2]`` falling
+==========  ======  =======  ===========  ==============================================
 
 Every setup and hold figure is within 0.01 ps. With a BUFx2_ASAP7_75t_L or
 a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
@@ -292,32 +312,34 @@ run timed another layout than the views (the digest of ``final.def`` in its
 A positive setup, hold or latest clock-to-output difference means that the
 model asks more of the top than the sign-off does. For the earliest
 clock-to-output the model is pessimistic when the difference is negative.
-The differences on the release layout against the sign-off of run 54 are
-given in the following table. Each corner has 130 setup and 130 hold
+The differences on the base of release 1.3 against the sign-off of run 62
+are given in the following table. Each corner has 130 setup and 130 hold
 figures and 66 of each clock-to-output kind.
 
 ======  ==========================  ===============  ========  ============================
 Corner  Figure                      Range (ps)       Largest   Where
 ======  ==========================  ===============  ========  ============================
-SS      setup                       -0.07 to 18.43   18.43     ``s_axis_tdata[22]`` rising
-SS      hold                        -9.20 to 16.62   16.62     ``s_axis_tdata[22]`` falling
-SS      clock-to-output, latest     -5.02 to 2.98    -5.02     ``scan_out[4]`` falling
-SS      clock-to-output, earliest   -4.52 to 2.47    -4.52     ``scan_out[4]`` falling
-TT      setup                       0.03 to 12.76    12.76     ``s_axis_tdata[22]`` rising
-TT      hold                        -7.47 to 10.46   10.46     ``map_tid[2]`` falling
-TT      clock-to-output, latest     -4.55 to 1.31    -4.55     ``scan_out[4]`` falling
-TT      clock-to-output, earliest   -4.07 to 1.29    -4.07     ``scan_out[4]`` falling
-FF      setup                       0.07 to 10.33    10.33     ``s_axis_tdata[22]`` rising
-FF      hold                        -6.09 to 7.48    7.48      ``map_tid[2]`` falling
-FF      clock-to-output, latest     -4.28 to 0.70    -4.28     ``scan_out[4]`` falling
-FF      clock-to-output, earliest   -3.93 to 0.64    -3.93     ``scan_out[4]`` falling
+SS      setup                       -0.17 to 19.22   19.22     ``s_axis_tdata[22]`` rising
+SS      hold                        -8.23 to 16.00   16.00     ``map_tid[0]`` falling
+SS      clock-to-output, latest     -7.64 to 5.67    -7.64     ``scan_out[5]`` rising
+SS      clock-to-output, earliest   -6.80 to 4.86    -6.80     ``scan_out[5]`` rising
+TT      setup                       -0.06 to 12.80   12.80     ``s_axis_tdata[22]`` rising
+TT      hold                        -6.40 to 10.98   10.98     ``map_tid[0]`` falling
+TT      clock-to-output, latest     -5.62 to 3.15    -5.62     ``scan_out[5]`` falling
+TT      clock-to-output, earliest   -5.09 to 2.80    -5.09     ``scan_out[5]`` falling
+FF      setup                       0.00 to 9.93     9.93      ``s_axis_tdata[22]`` rising
+FF      hold                        -5.39 to 7.90    7.90      ``map_tid[0]`` falling
+FF      clock-to-output, latest     -4.97 to 1.93    -4.97     ``scan_out[5]`` falling
+FF      clock-to-output, earliest   -4.52 to 1.81    -4.52     ``scan_out[5]`` falling
 ======  ==========================  ===============  ========  ============================
 
-The largest difference is 18.4 ps, a setup figure at SS, and 10.3 ps at
-FF. Where the model is optimistic, at SS it is so by up to 0.1 ps in setup,
-9.2 ps in hold, 5.0 ps on the latest and 2.5 ps on the earliest
+The largest difference is 19.2 ps, a setup figure at SS, and 9.9 ps at
+FF. Where the model is optimistic, at SS it is so by up to 0.2 ps in setup,
+8.2 ps in hold, 7.6 ps on the latest and 4.9 ps on the earliest
 clock-to-output, and the top must keep that much margin at the block's
-ports. Only the extraction was expected to differ, but the two timers
+ports. The ECO's models against its own sign-off are measured the same way
+by ``make eco-liberty-gap``, and their moves against the base's models are
+given in section 11. Only the extraction was expected to differ, but the two timers
 differ as well. At SS on run 27, the router's timer on the sign-off's own
 SPEF gave setup and hold figures up to 15 ps away from the sign-off's, in
 the delays of multi-input cells on the port paths, and clock-to-output
@@ -329,34 +351,60 @@ the extraction's.
 11  Spare cells and changes in metal
 ====================================
 
-The block carries 146 clusters of spare cells in its base layers, each of
-an INVx3, a BUFx12f, two NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1, an
-XOR2x2 and an SDFHx1 on one tie cell, so that a functional change after
-tape-out can be made in the metal layers alone. Every placed cell lies
-within 20 um of a cluster. The spare flops are clock sinks of the block's
-own tree and sit in the scan chains, so a change that uses them moves no
-clock and no chain. The spare map among the views (``aaf_spares.txt``)
-lists every spare with its function, place and clock. The spares take 2.2%
-of the cell area and 0.20 mW of the power, the spare flops' clock pins
-included.
+The block carries 163 clusters of spare cells in its base layers, so that a
+functional change after tape-out can be made in the metal layers alone.
+The 146 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two
+NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2 and an SDFHx1 on one
+tie cell. The 17 dense clusters beside the output code registers, the
+output FIFO and the configuration bank hold two INVx3, a BUFx12f, two
+BUFx4, two NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1 and an XOR2x2. Every
+placed cell lies within 20 um of a cluster. The spare flops are clock sinks
+of the block's own tree and sit in the scan chains, so a change that uses
+them moves no clock and no chain. The spare map among the views
+(``aaf_spares.txt``) lists every spare with its function, place and clock.
+The spares take 2.6% of the cell area (293.8 um2) and 0.20 mW of the power,
+the spare flops' clock pins included.
 
-A metal-only change leaves the block's outline, pins, LEF, Liberty ports
-and supply as they are, and changes its timing only on the paths it
-touches. ``doc/eco_guide.rst`` gives the spares by region, the steps from an
-RTL change to a signed-off layout and the limits of such a change. The
-first such change, the legal output range of ``KERNEL_CONTROL`` bit 1, is
-built on release 1.2 and is not signed off (section 12).
+A metal-only change leaves the block's outline, pins, LEF and supply as they
+are, and changes its timing only on the paths it touches.
+``doc/eco_guide.rst`` gives the spares by region, the steps from an RTL
+change to a signed-off layout and the limits of such a change. The first
+such change, the legal output range of ``KERNEL_CONTROL`` bit 1, applies to
+parts built from the 1.3 base and is signed off on it. It uses 102 spares
+of 33 clusters (10 of them dense) and reroutes 162 nets. On the base of
+release 1.2, which had no dense clusters, the same change stays open with
+67 pins over the data transition limit at SS (run 51). A part built from
+the 1.2 base takes the 1.2 views and cannot take this change.
+
+The ECO's models differ from the base's in port timing as the following
+table gives, by kind of arc, from ``make eco-port-moves`` on run 63. Each
+of the 209 arcs of a model is counted once, and a positive change is later
+or larger in the ECO. The largest move is 0.81 ps, on the latest
+clock-to-output of ``scan_out[5]`` at SS, and the top needs no new margin
+for it. The LEF does not move, and 12 of the 469 pin values moved at each
+corner, all on the scan outputs, by 0.0063 fF at most.
+
+===================  ====  ===========  ========  ========  ========
+Kind                 Arcs  Moved at     Largest   Largest   Largest
+                           SS, TT, FF   at SS     at TT     at FF
+                                        (ps)      (ps)      (ps)
+===================  ====  ===========  ========  ========  ========
+Setup                69    38, 38, 38   +0.40     +0.23     +0.14
+Hold                 66    36, 36, 36   +0.20     +0.14     +0.10
+Clock-to-output      66    64, 64, 64   +0.81     +0.49     +0.39
+Clock tree           4     3, 3, 2      +0.02     +0.02     +0.02
+Minimum period       2     2, 2, 2      +0.01     +0.01     +0.01
+Minimum pulse width  2     1, 1, 1      +0.01     +0.01     +0.01
+===================  ====  ===========  ========  ========  ========
 
 12  Open items
 ==============
 
-The base block has no open item of its own, and its release run passed the
-sign-off and every project check. The metal-only ECO of the legal output
-range passes equivalence, the frozen check and setup and hold, and misses
-the data transition limit at 67 pins (worst 160.8 ps at SS), which
-``signoff/pending`` keeps open. The points that the top should know are
-these. The memories' timing and power views are typical only, so paths
-through them and the drop are estimates. The views' Liberty models rest on
-the router's extraction and timer, and differ from the sign-off's port
-timing as section 10 gives. The skew of 47.2 ps leaves 32.8 ps of the 80 ps
-budget, and the insertion of 339.0 ps at SS leaves 11.0 ps.
+The base block and its ECO have no open item, and the release run passed
+the sign-off and every project check on both. The points that the top
+should know are these. The memories' timing and power views are typical
+only, so paths through them and the drop are estimates. The views' Liberty
+models rest on the router's extraction and timer, and differ from the
+sign-off's port timing as section 10 gives. The skew of 53.0 ps leaves
+27.0 ps of the 80 ps budget, and the insertion of 338.6 ps at SS leaves
+11.4 ps.
