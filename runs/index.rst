@@ -13,9 +13,10 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that runs 54 (the base) and 56 (the ECO)
-recorded, against which run 57 was compared. Rows of runs 47 to 53 give
-the best ECO attempt, run 51. From run 28 on, overflow is that of the last global route,
+``signoff.csv`` holds the figures that runs 62 (the base) and 63 (the ECO)
+recorded, against which run 64 was compared. Rows of runs 47 to 53 give
+the best ECO attempt, run 51. Runs 58 to 63 are the ECO and base runs of
+release 1.3 and ran the sign-off's checks named in their record. From run 28 on, overflow is that of the last global route,
 which detailed routing clears.
 
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
@@ -50,4 +51,11 @@ Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC   
 55     ECO, part       not kept     -164.3  -2224   +6.9       n/a        n/a    n/a     r12_spares_eco
 56     ECO sign-off    d943977      +10.4   0       +6.9       n/a        0      54.8%   r12_spares_eco
 57     make signoff    a1463d8      +33.5   0       +6.9       n/a        0      54.8%   r12_spares_eco
+58     ECO, part       c5e7ad0      +24.6   0       +6.9       n/a        n/a    n/a     r13_eco_closure
+59     ECO, part       903b5ca      +24.7   0       +6.8       n/a        n/a    n/a     r13_eco_closure
+60     GDS, trial      trial tree   +20.9*  0       +7.9*      n/a        n/a    n/a     r13_eco_closure
+61     ECO, part       trial tree   +29.9   0       +7.5       n/a        n/a    n/a     r13_eco_closure
+62     make signoff    work tree    +29.9   0       +7.4       n/a        0      54.4%   r13_eco_closure
+63     ECO sign-off    3aedc74      +29.9   0       +7.3       n/a        0      54.4%   r13_eco_closure
+64     make signoff    1f2f6c4      +29.9   0       +7.4       n/a        0      54.4%   r13_eco_closure
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
