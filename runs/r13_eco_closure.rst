@@ -294,7 +294,7 @@ folder with an empty build folder, and ``make signoff`` ran there (run
 64) at commit 1f2f6c4: synthesis to GDS, the views and their checks, the
 project's checks, the base's whole sign-off under the release bars, the
 model gap and the power split, and then the ECO from its patches to its
-sign-off under the same bars (83 minutes of wall time, eight threads for the layout). Its base and ECO layouts equal those of runs 62 and 63, DEF for DEF, and both sign-offs passed under the release bars (``SIGNOFF PASS aaf: 30 passed``, ``SIGNOFF PASS aaf_eco: 31 passed``), with the record check 17 of 17 for each.
+sign-off under the same bars (83 minutes of wall time, eight threads for the layout). Its base and ECO layouts equal those of runs 62 and 63, DEF for DEF, and both sign-offs passed under the release bars (``SIGNOFF PASS aaf: 30 passed``, ``SIGNOFF PASS aaf_eco: 31 passed``), with the record check 17 of 17 for each. The commits after 1f2f6c4 add only ``make eco-diagnose`` and the documents of the release.
 
 5  Figures before and after
 ===========================
