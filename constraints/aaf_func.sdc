@@ -8,8 +8,12 @@ set constraints_dir [file dirname [info script]]
 # Clocks
 # ----------------------------------------------------------------------------
 
-create_clock -name clk     -period 909  [get_ports clk]
-create_clock -name map_clk -period 1364 [get_ports map_clk]
+# Every bound below that follows the core clock is derived from clk_period
+set clk_period 833
+set map_period 1364
+
+create_clock -name clk     -period $clk_period [get_ports clk]
+create_clock -name map_clk -period $map_period [get_ports map_clk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  8  [get_clocks clk]
@@ -59,9 +63,10 @@ set_input_delay  {*}$core_reference -min 0   [get_ports m_axis_tready]
 # clk: scan chains
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$core_reference -max 455 [get_ports scan_in*]
+set scan_port_delay [expr {$clk_period / 2.0}]
+set_input_delay  {*}$core_reference -max $scan_port_delay [get_ports scan_in*]
 set_input_delay  {*}$core_reference -min 0   [get_ports scan_in*]
-set_output_delay {*}$core_reference -max 455 [get_ports scan_out*]
+set_output_delay {*}$core_reference -max $scan_port_delay [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0   [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
@@ -81,7 +86,7 @@ set_output_delay {*}$map_reference -min 0   [get_ports map_tready]
 # rst_n and map_rst_n assert the reset synchronizers asynchronously and are
 # released through them, so only their spread across the die is bounded,
 # to one clk period. Removal is settled by the synchronizers, not by hold.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n map_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n map_rst_n}]
 set_false_path -hold -from [get_ports {rst_n map_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -92,7 +97,7 @@ set_false_path -hold -from [get_ports {rst_n map_rst_n}]
 # aaf_sync chain or is a Gray pointer or FIFO word qualified by one, so the
 # data path is bounded to one clk period to keep pointer bits in step, and
 # hold is not checked.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks map_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks map_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]     -to [get_clocks map_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks map_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]     -to [get_clocks map_clk]
 set_false_path -hold -from [get_clocks map_clk] -to [get_clocks clk]

@@ -66,5 +66,6 @@ set_output_delay {*}$map_reference -min 0    [get_ports map_tready]
 # rst_n and map_rst_n assert the reset synchronizers asynchronously and are
 # released through them, so only their spread across the die is bounded,
 # to one functional clk period. Removal is settled by the synchronizers.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n map_rst_n}]
+set functional_clk_period 833
+set_max_delay $functional_clk_period -ignore_clock_latency -from [get_ports {rst_n map_rst_n}]
 set_false_path -hold -from [get_ports {rst_n map_rst_n}]

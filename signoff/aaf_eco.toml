@@ -121,3 +121,16 @@ built     = "build/eco/views/aaf_*.lib"
 [[rebuilt]]
 committed = "views/eco/aaf_spares.txt"
 built     = "build/eco/views/aaf_spares.txt"
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The block is closed at clk = 833 ps (1.2 GHz). The locked periods are
+# longest values, so the grade's own bar stands here: the clock's period and
+# the longest set_max_delay, which bounds the crossings and the resets.
+[timing]
+max_delay_ns = 0.833
+
+[[goal]]
+figure = "period_ns"
+max = 0.833

@@ -6,7 +6,7 @@
 
 module reset_x_tb;
 
-  localparam real CLK_NS     = 0.909;
+  localparam real CLK_NS     = 0.833;
   localparam real MAP_CLK_NS = 1.364;
   localparam int  OUTPUTS    = 5;
 
