@@ -25,8 +25,14 @@ export DONT_USE_CELLS            = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* D
 # ==============================================================================
 # Floorplan
 # ==============================================================================
+# Core and notch corner (core-relative) as fixed at RTL freeze, in um. The
+# floorplan check holds the starting utilization to CORE_UTILIZATION.
+export CORE_WIDTH                = 373.68
+export CORE_HEIGHT               = 233.28
+export NOTCH_X                   = 241.92
+export NOTCH_Y                   = 140.40
 export CORE_UTILIZATION          = 52
-export CORE_ASPECT_RATIO         = 0.625
+# Notch as shares of the core, as the floorplan check holds it
 export NOTCH_WIDTH_SHARE         = 0.35
 export NOTCH_HEIGHT_SHARE        = 0.40
 export PLACE_SITE                = asap7sc7p5t

@@ -47,26 +47,21 @@ set tap_share [expr {[$tap getWidth] / $unit / $::env(TAP_DISTANCE)}]
 # ==============================================================================
 # Outline
 # ==============================================================================
-# notched core  = (cells + taps + macros) / utilization
-#               = width * height * (1 - notch_w * notch_h)
-# height        = width * aspect
-# The sides are rounded to 2.16 um, a common multiple of the row height and
-# the M4 pitch, so pins and mirrored memories stay on track.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set notch_w $::env(NOTCH_WIDTH_SHARE)
-set notch_h $::env(NOTCH_HEIGHT_SHARE)
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
-set outline_area [expr {$core_area / (1.0 - $notch_w * $notch_h)}]
-set grain 2.16
-set width [expr {$grain * round(sqrt($outline_area / $aspect) / $grain)}]
-set height [expr {$grain * round($width * $aspect / $grain)}]
-set notch_x [expr {$grain * round($width * (1.0 - $notch_w) / $grain)}]
-set notch_y [expr {$grain * round($height * (1.0 - $notch_h) / $grain)}]
+# The core and its notch corner are those fixed at RTL freeze, so a netlist
+# that maps larger or smaller keeps the die, the macros and the pins. The
+# cell area only sets the starting utilization, which the floorplan check
+# holds to its band.
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
+set notch_x $::env(NOTCH_X)
+set notch_y $::env(NOTCH_Y)
+set notched_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+set utilization [expr {($cell_area + $macro_area) / $notched_area + $tap_share}]
 
 puts [format "Cells          %10.1f um2" $cell_area]
 puts [format "Macros         %10.1f um2" $macro_area]
-puts [format "Notched core   %10.1f um2" [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
+puts [format "Notched core   %10.1f um2" $notched_area]
+puts [format "Utilization    %10.1f %%" [expr {100.0 * $utilization}]]
 puts [format "Outline        %8.2f x %8.2f um" $width $height]
 puts [format "Notch from     %8.2f , %8.2f um" $notch_x $notch_y]
 
