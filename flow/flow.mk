@@ -111,3 +111,35 @@ check-floorplan: $(RESULTS_DIR)/7_place.odb
 # The same check on any DEF, as the test cases use it
 check-def:
 	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_RUN)
+
+# ==============================================================================
+# Path profile
+# ==============================================================================
+# Endpoints under PROFILE_SLACK (ps) by unit and path kind, with the worst
+# paths, for the placed block (ideal clocks) and the routed one (behind its
+# tree, on the final report's extraction), one table a mode
+PROFILE_DIR   = build/profile
+PROFILE_SLACK ?= 0
+PROFILE_RUN   = PROFILE_SLACK=$(PROFILE_SLACK) $(PNR) flow/profile.tcl
+PROFILE_TABLE = python3 scripts/profile_paths.py --slack-max $(PROFILE_SLACK)
+
+.PHONY: profile-placed profile-routed
+
+profile-placed: $(RESULTS_DIR)/7_place.odb
+	@mkdir -p $(PROFILE_DIR)
+	PROFILE_LAYOUT=$< PROFILE_SDC=$(SDC_FILE) PROFILE_OUT=$(PROFILE_DIR)/placed \
+	  $(PROFILE_RUN) > $(PROFILE_DIR)/placed.log 2>&1 || (tail -30 $(PROFILE_DIR)/placed.log; exit 1)
+	@set -o pipefail; $(PROFILE_TABLE) $(PROFILE_DIR)/placed.setup.json --title "Placed, setup at SS" \
+	  | tee $(PROFILE_DIR)/placed.rst
+
+profile-routed: $(foreach mode,$(FINAL_MODES),$(REPORTS_DIR)/12_repair/$(mode)/timing.rpt)
+	@mkdir -p $(PROFILE_DIR)
+	@set -o pipefail; for mode in $(FINAL_MODES); do \
+	  PROFILE_LAYOUT=$(RESULTS_DIR)/12_repair.odb PROFILE_SDC=constraints/$$mode.sdc \
+	  PROFILE_SPEF=$(REPORTS_DIR)/12_repair/$$mode/12_repair.spef PROFILE_OUT=$(PROFILE_DIR)/routed_$$mode \
+	    $(PROFILE_RUN) > $(PROFILE_DIR)/routed_$$mode.log 2>&1 || { tail -30 $(PROFILE_DIR)/routed_$$mode.log; exit 1; }; \
+	  for check in setup hold; do \
+	    $(PROFILE_TABLE) $(PROFILE_DIR)/routed_$$mode.$$check.json --title "Routed, $$mode, $$check" || exit 1; \
+	    echo; \
+	  done; \
+	done | tee $(PROFILE_DIR)/routed.rst
