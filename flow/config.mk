@@ -156,6 +156,8 @@ export FILL_CELLS                = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILL
 # ==============================================================================
 export REPAIR_SETUP_MARGIN       = 5
 export REPAIR_HOLD_MARGIN        = 5
+# Slew margin (%) of the repair behind hold repair
+export REPAIR_SLEW_MARGIN        = 10
 
 # ==============================================================================
 # GDS

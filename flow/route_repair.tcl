@@ -34,6 +34,11 @@ global_route -start_incremental
 repair_design
 repair_setup $::env(REPAIR_SETUP_MARGIN) {*}$::env(PNR_SETUP_ARGS)
 repair_hold $::env(REPAIR_HOLD_MARGIN) {*}$::env(PNR_HOLD_ARGS)
+
+# A hold buffer can land at the end of a long wire. Sign-off's extraction
+# read one such net 5 ps over the 100 ps limit where this one read it just
+# under, so the nets are repaired again with a margin once hold is done.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 repair_setup $::env(REPAIR_SETUP_MARGIN) {*}$::env(PNR_SETUP_ARGS)
 
 # Only new and resized cells move: the rest is locked around the legalizer
