@@ -94,6 +94,8 @@ def path_kind(check, share, span, start, end):
         return "memory input"
     if CLOCK_GATE.match(end.get("cell", "")):
         return "clock gate enable"
+    if check["endpoint"].endswith("/SI"):
+        return "scan chain"
     if share >= WIRE_SHARE or span >= WIRE_SPAN:
         return "cross-die wire"
     name = register_name(check["endpoint"])
