@@ -22,9 +22,9 @@ its own coefficients, so the gain stays at one whatever the factor.
 The vertical pass has 9 taps. The horizontal pass has ``LUMA_TAPS`` luma taps
 (odd, 9 to 13, default 9), and chroma reuses the kernel at the even offsets
 of the same window. The block accepts and emits one pixel per clock within a
-frame. It is implemented flat on ASAP7, with SRAM macros for the line
-store, the kernel and the map rows. The ports, stream formats and registers
-are given in ``doc/interface.rst``.
+frame, at any ``clk`` up to 1.2 GHz (section 2.5). It is implemented flat on
+ASAP7, with SRAM macros for the line store, the kernel and the map rows. The
+ports, stream formats and registers are given in ``doc/interface.rst``.
 
 The block is made of the units in the following table. The cell estimates
 were made before synthesis at 11 luma taps. The macros and registers are
@@ -207,6 +207,12 @@ There is no global stall. A column enters the vertical pass only when the
 output FIFO has room for every pixel in flight plus this one (section 5.4),
 and when its vertical coefficient set is available. Otherwise the input
 stalls. Both ``s_axis_tready`` and ``m_axis_tvalid`` are registers.
+
+The block is closed at ``clk`` = 833 ps (1.2 GHz) and serves any ``clk`` up
+to 1.2 GHz, a rate of up to 1.2 Gpixel/s. Release 1.3 was closed at 909 ps
+and served 1.1 GHz. The speed grade is set by 2160p at 120 Hz with standard
+blanking, which takes 4,400 by 2,250 clocks a frame, or 1,188 Mpixel/s, more
+than one pixel per clock carries at 1.1 GHz.
 
 ==============================================================================
 3  Arithmetic
@@ -399,7 +405,7 @@ Clock    Stage                                               Unit
 =======  ==================================================  ============
 
 Each stage holds at most one 14 by 17 bit partial-product reduction or one
-20-bit carry-propagate add, which fits the clock at the slow corner with the
+20-bit carry-propagate add, which fits the budget of section 8.5 with the
 grade applied. The coefficient generator runs ahead of the data on position
 alone and fills two set FIFOs. Its latency plus the vertical FIFO depth must
 stay under 64 clocks, which is four lines of the smallest frame and the
@@ -558,10 +564,14 @@ rectangle. The notch is kept free for the channel's warp address engine,
 and no rows, cells, wires or straps lie in it. Utilization is counted as
 standard cells, taps and macros over the notched core area.
 
-The floorplan script sizes the core from the synthesized netlist. Flops are
+The core was sized at RTL freeze from the synthesized netlist, and the
+floorplan script has since taken the core and notch corner from the table
+of section 1.1, so that a netlist mapped for another clock keeps the die,
+the macros and the pins. It reports the starting utilization of the netlist
+it reads, which the floorplan check holds within one point of 52%. Flops are
 counted at the area of their scan twins, which replace them before
 placement, and taps as one tap width (0.108 um) per 25 um of row, which is
-0.43% of the core. The areas of the 9-tap netlist are given in the
+0.43% of the core. The areas of the 9-tap netlist at freeze are given in the
 following table.
 
 ============================================  ==============
@@ -911,7 +921,7 @@ The block has two clocks and two modes, as the following table shows.
 =====  ==========  ==========================  ============================
 Mode   clk         map_clk                     Use
 =====  ==========  ==========================  ============================
-func   909 ps      1364 ps, asynchronous       operation
+func   833 ps      1364 ps, asynchronous       operation
 shift  10 ns       10 ns, same waveform        scan shift from the tester
 =====  ==========  ==========================  ============================
 
@@ -923,9 +933,12 @@ side of the map FIFO (Gray pointers, 8 entries). Everything else runs on
 --------------
 
 Every crossing goes through ``aaf_sync``, two flops on ``map_clk`` and three
-on ``clk``. Each is bounded by a maximum delay of one ``clk`` period with the
-clock latency ignored, and hold is not checked on it. Clock groups are not
-used, because they would leave these paths unbounded.
+on ``clk``. Each is bounded by a maximum delay of one ``clk`` period, 833 ps,
+with the clock latency ignored, and hold is not checked on it. Clock groups
+are not used, because they would leave these paths unbounded. The reset
+ports ``rst_n`` and ``map_rst_n`` are released through their synchronizers,
+so only their spread across the die is bounded, to the same 833 ps in both
+modes.
 
 The map FIFO's write pointer reaches ``clk`` through three flops and its read
 pointer reaches ``map_clk`` through two. A map point written into the FIFO at
@@ -949,6 +962,44 @@ corner).
 Register banks that share an enable (line packing, staging loads, window
 loads, configuration, map store) are clocked through ``aaf_clock_gate``, an
 LVT integrated clock gate with its test enable on ``scan_en``.
+
+8.5  Timing budgets at 833 ps
+-----------------------------
+
+The following table derives, in ps, the budgets that the constraints and
+the grade leave at the slow corner, with T the ``clk`` period of 833 ps
+beside the 909 ps of release 1.3.
+
+============================================  ========================  ======  ======
+Budget                                        Derivation                909 ps  833 ps
+============================================  ========================  ======  ======
+Crossings, either direction                   T, clock latency ignored  909.0   833.0
+rst_n and map_rst_n spread, both modes        T, clock latency ignored  909.0   833.0
+Inside, s_axis inputs and m_axis_tready       T - 410 - 27              472.0   396.0
+Inside, m_axis outputs and s_axis_tready      T - 360 - 27              522.0   446.0
+Inside, map inputs on map_clk                 1364 - 680 - 40           644.0   644.0
+Inside, map_tready on map_clk                 1364 - 610 - 40           714.0   714.0
+Flop clock-to-QN at SS, derated               77.5 x 1.1025             85.5    85.5
+Flop setup at SS                              25.0, not derated         25.0    25.0
+Memory clock-to-output, derated               218 x 1.155               251.8   251.8
+Memory input setup                            50, not derated           50.0    50.0
+Register to register, logic after derate      T - 27 - 85.5 - 25.0      771.5   695.5
+Register to register, raw gate delay          logic / 1.1025            699.8   630.8
+Memory read to register, logic after derate   T - 27 - 251.8 - 25.0     605.2   529.2
+Memory read to register, raw gate delay       logic / 1.1025            548.9   480.0
+Register to memory input, logic after derate  T - 27 - 50 - 85.5        746.5   670.5
+Register to memory input, raw gate delay      logic / 1.1025            677.1   608.2
+============================================  ========================  ======  ======
+
+The figures are derived, not measured, with ideal clocks. The setup
+uncertainty is 27 ps on ``clk`` and 40 ps on ``map_clk`` (1,364 ps), port
+delays count from the mean clock arrival, and a port budget includes the
+setup or clock-to-output of the port register. The flop figures are those
+of SDFHx1_ASAP7_75t_L in the slow-corner LVT view, the worse of rise and
+fall at 40 ps of clock and data slew and 2.88 fF of load. The three fakeram7
+views give 218 ps from clock to output and 50 ps of setup on every input,
+at any slew and load. Memory clock pins clocked early (section 8.3) move up
+to 30 ps from the paths into a memory to its reads.
 
 ==============================================================================
 9  Scan
@@ -1020,6 +1071,7 @@ corner. Port delays count from the mean clock arrival.
 =========================================  ==========================================
 Target                                     Value
 =========================================  ==========================================
+Clock periods                              clk 833 ps (1.2 GHz), map_clk 1,364 ps
 Throughput                                 1 pixel per clock within a frame
 Latency                                    at most 4 lines + 27 clocks
 Setup uncertainty, clk                     27 ps
