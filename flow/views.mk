@@ -233,3 +233,21 @@ check-views:
 	$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) check-lef || status=1; \
 	$(MAKE) --no-print-directory -f $(VIEWS_MAKEFILE) check-liberty || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Port timing against an earlier release
+# ------------------------------------------------------------------------------
+# The committed models against those of the release named, read from its
+# commit, as the integration notes quote them
+PREVIOUS_RELEASE ?= 1f2f6c4
+PREVIOUS_VIEWS    = $(VIEWS_DIR)/previous
+
+.PHONY: release-port-moves
+
+release-port-moves:
+	@rm -rf $(PREVIOUS_VIEWS) && mkdir -p $(PREVIOUS_VIEWS)
+	@for corner in $(VIEWS_CORNERS); do \
+	  git show $(PREVIOUS_RELEASE):views/aaf_$$corner.lib > $(PREVIOUS_VIEWS)/aaf_$$corner.lib || exit 1; \
+	done
+	python3 scripts/liberty_compare.py $(PREVIOUS_VIEWS) $(VIEWS_COMMITTED) --corners $(VIEWS_CORNERS) \
+	  --output $(VIEWS_DIR)/release_port_moves.txt
