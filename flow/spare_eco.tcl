@@ -752,10 +752,69 @@ proc signal_net {signal} {
   return [dict get $nets $signal]
 }
 
+# Repeater trees of the base below a register output, as far as they carry
+# the scan chain
+proc base_repeater {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+
+proc repeater_output {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+proc scan_loads {net only} {
+  set found 0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    if {[scan_input $term]} {
+      set found 1
+    } elseif {[base_repeater $inst] && [repeater_output $inst] ne "NULL"
+              && [scan_loads [repeater_output $inst] $only]} {
+      set found 1
+    } elseif {$only} {
+      return 0
+    }
+  }
+  return $found
+}
+
+# Inputs below a moved repeater that lead to scan inputs alone, each with
+# the number of inverters on its way from the register output
+proc scan_branches {net inverters} {
+  set branches {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set inst [$term getInst]
+    if {[scan_input $term]} {
+      lappend branches [list $term $inverters]
+      continue
+    }
+    if {![base_repeater $inst] || [repeater_output $inst] eq "NULL"} continue
+    set output [repeater_output $inst]
+    if {[scan_loads $output 1]} {
+      lappend branches [list $term $inverters]
+    } elseif {[scan_loads $output 0]} {
+      set turns [expr {$inverters + [string match INV* [[$inst getMaster] getName]]}]
+      lappend branches {*}[scan_branches $output $turns]
+    }
+  }
+  return $branches
+}
+
 # An output on a register's loads takes every functional load of that
 # register's output, which then feeds the patch and the scan chain alone.
-# The patch's own repeaters on that output stay.
+# The patch's own repeaters on that output stay. A repeater of the base that
+# also carries the chain is moved with its functional loads, and the part of
+# its tree that leads to the next scan input alone goes back on the register
+# output, so that the chain keeps its old value and no patch gate.
 set moved_loads {}
+set scan_rejoined 0
 dict for {port reference} $outputs {
   lassign $reference kind name pin
   set net [signal_net $port]
@@ -764,9 +823,27 @@ dict for {port reference} $outputs {
     foreach term [$old getITerms] {
       if {[$term getIoType] ne "INPUT" || [scan_input $term]
           || [string match spare_* [[$term getInst] getName]]} continue
+      set inst [$term getInst]
+      set output [expr {[base_repeater $inst] ? [repeater_output $inst] : "NULL"}]
+      if {$output ne "NULL" && [scan_loads $output 1]} continue
+      set branches {}
+      if {$output ne "NULL" && [scan_loads $output 0]} {
+        set turns [string match INV* [[$inst getMaster] getName]]
+        set branches [scan_branches $output $turns]
+      }
       $term disconnect
       $term connect $net
       lappend moved_loads $term
+      foreach branch $branches {
+        lassign $branch branch_term turns
+        if {$turns % 2} {
+          error "scan chain below [$inst getName] reaches [[$branch_term getInst] getName] through an odd number of inverters"
+        }
+        touch [$branch_term getNet]
+        $branch_term disconnect
+        $branch_term connect $old
+        incr scan_rejoined
+      }
     }
     touch $old
     touch $net
@@ -894,6 +971,7 @@ foreach {name entry} $carried {
   incr chains
 }
 puts "Repeaters      $buffered in $chains chains on long signals"
+puts "Scan rejoined  $scan_rejoined chain inputs put back on their register"
 
 # Slew of the patch on placement estimates, for the log
 estimate_parasitics -placement
