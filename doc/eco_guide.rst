@@ -153,6 +153,13 @@ fails there.
 * A signal whose loads lie further than its driver can carry is given a
   chain of spare buffers, one every ``ECO_REPEAT_SPAN``. The first, beside
   a flop or gate of drive 1, is a BUFx4, and the rest are BUFx12f.
+* Where the patch takes over a register's loads, its scan input stays on
+  the register. A repeater of the base that carries both functional loads
+  and the next scan input (on the 2.0 base, a repair buffer and a hold cell
+  behind ``norm_c[1]``) moves with its functional loads, and the part of its
+  tree that leads to scan inputs alone goes back on the register's output.
+  That keeps the value at the scan input where the way holds an even count
+  of inverters, and an odd count stops the layout with an error.
 * Only the nets whose pins changed lose their wires. They are routed again
   by an incremental global route and a detailed route on the signal layers
   M2 to M7, with the clock trunk nets held on M6 and M7. Power and fill are
