@@ -4,28 +4,15 @@
 
 source flow/load.tcl
 
-# A database or a DEF, with the mode's constraints. A routed layout is timed
-# behind its tree on the SPEF given; a placed one on placement wires with
-# ideal clocks.
+# A database with the mode's constraints. A routed layout is timed behind its
+# tree on the SPEF given, a placed one on placement wires with ideal clocks.
 set out $::env(PROFILE_OUT)
 file mkdir [file dirname $out]
 set spef [expr {[info exists ::env(PROFILE_SPEF)] ? $::env(PROFILE_SPEF) : ""}]
 if {$spef ne ""} {
   set ::clock_tree_built 1
 }
-if {[string match *.odb $::env(PROFILE_LAYOUT)]} {
-  read_db $::env(PROFILE_LAYOUT)
-} else {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach vt $::env(ASAP7_USE_VT) {
-    set tag [string map {SLVT SL LVT L RVT R} $vt]
-    read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
-  }
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-  read_def $::env(PROFILE_LAYOUT)
-}
+read_db $::env(PROFILE_LAYOUT)
 set ::env(SDC_FILE) $::env(PROFILE_SDC)
 source flow/timing.tcl
 source flow/repair.tcl

@@ -7,6 +7,8 @@ import os
 import subprocess
 import sys
 
+import pytest
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "profile_paths.py")
 CASE = os.path.join(ROOT, "tests", "cases", "profile", "failing_paths.json")
@@ -49,24 +51,18 @@ def test_counts_hold_cells_and_depth():
 # ==============================================================================
 # Bad input
 # ==============================================================================
-def test_fails_on_a_passing_path(tmp_path):
+@pytest.mark.parametrize("change, message", [
+    (lambda report: report["checks"][0].update(slack=1.0e-12), "no failing slack"),
+    (lambda report: report["checks"][1].pop("source_path"), "without a source path"),
+])
+def test_fails_on_a_bad_path(tmp_path, change, message):
     report = json.load(open(CASE))
-    report["checks"][0]["slack"] = 1.0e-12
-    bad = tmp_path / "passing.json"
+    change(report)
+    bad = tmp_path / "bad.json"
     bad.write_text(json.dumps(report))
     result = profile(bad)
     assert result.returncode != 0
-    assert "no failing slack" in result.stderr
-
-
-def test_fails_on_a_path_without_points(tmp_path):
-    report = json.load(open(CASE))
-    del report["checks"][1]["source_path"]
-    bad = tmp_path / "cut.json"
-    bad.write_text(json.dumps(report))
-    result = profile(bad)
-    assert result.returncode != 0
-    assert "without a source path" in result.stderr
+    assert message in result.stderr
 
 
 def test_fails_on_an_empty_report(tmp_path):
