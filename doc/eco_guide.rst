@@ -6,9 +6,9 @@
 aaf: ECO guide
 ###############################################################################
 
-The routed ``aaf`` block carries 163 clusters of spare cells in its base
-layers, 146 standard clusters and 17 dense ones (specification, section
-7.8). A functional change after tape-out is
+The routed ``aaf`` block of release 2.0 carries 162 clusters of spare cells
+in its base layers, 140 standard clusters and 22 dense ones (specification,
+section 7.8). A functional change after tape-out is
 made by wiring some of them into the design in the metal layers alone, with
 no cell added, removed, moved or resized. This guide gives what the spares
 can build, the steps from an RTL change to a signed-off layout, what such a
@@ -25,7 +25,7 @@ two NOR2x2, one AOI21x1, one OAI21x1, one XOR2x2 and one SDFHx1 on its own
 tie cell. A dense cluster holds two INVx3, one BUFx12f, two BUFx4, two
 NAND2x2, two NOR2x2, one AOI21x1, one OAI21x1 and one XOR2x2, and no flop.
 The clusters of each region of the floorplan are counted in the following
-table, from the spare map of release 1.3 (``views/aaf_spares.txt``). The
+table, from the spare map of release 2.0 (``views/aaf_spares.txt``). The
 middle band lies west of x = 243.0 between y = 85.1 and 150.4, the east
 region below the notch floor is that east of x = 243.0 from y = 93.5 up,
 the low east region the rest east of x = 243.0, and the channels the rest.
@@ -33,17 +33,18 @@ the low east region the rest east of x = 243.0, and the channels the rest.
 =============================================================  ========  =====  =========================
 Region                                                         Standard  Dense  Spare flops
 =============================================================  ========  =====  =========================
-Middle band (pixel input, line staging, vertical pass)         84        2      84 on clk
-East, low (horizontal pass, normalization, output)             40        12     40 on clk
-East, below the notch floor (map store, coefficients)          18        3      15 on clk, 3 on map_clk
+Middle band (pixel input, line staging, vertical pass)         82        3      82 on clk
+East, low (horizontal pass, normalization, output)             37        15     37 on clk
+East, below the notch floor (map store, coefficients)          17        4      13 on clk, 4 on map_clk
 Channels of the south memory row                               4         0      4 on clk
 =============================================================  ========  =====  =========================
 
 Standard clusters stand about 20 um apart, and no two cluster centres
 closer than 5 um. The dense clusters stand around the output code
 registers, the output FIFO and the configuration bank, 10 um apart. The
-legal-range clip, 58 gates and one new register, took 102 spares of 33
-clusters, 45 of them from 10 dense clusters (run 63). A patch elsewhere
+legal-range clip, 54 gates and one new register, took 91 spares of 33
+clusters, 36 of them from 9 dense clusters, on the 2.0 base (run 68), and
+102 spares of 33 clusters on the 1.3 base (run 63). A patch elsewhere
 spreads further, and its wires then need more repeaters.
 
 ==============================================================================
@@ -250,5 +251,6 @@ the table and point of that change and the share of points that moved. The
 pin capacitances and transition limits that moved follow, and one summary
 line per corner ends the report. The script fails when a model is missing
 or cannot be read, or when the two models differ in units or cell. The
-moves of the legal-range ECO on the 1.3 base (run 63) are given in the
-integration notes, section 11. The largest is 0.81 ps.
+moves of the legal-range ECO on the 2.0 base (run 68) are given in the
+integration notes, section 11. The largest is 0.65 ps (0.81 ps on the 1.3
+base, run 63).

@@ -899,7 +899,10 @@ clock tree whose latest pin stands close to the insertion limit.
 
 The clusters are placed before the final global placement and fixed, so
 the placer plans round them. Repair never sizes or removes a spare, and
-the combinational spares and their tie nets are dont_touch.
+the combinational spares and their tie nets are dont_touch. Since the
+clusters follow the placement, the count differs between layouts of the
+same rules: release 1.3 placed 163 clusters (17 dense, 146 spare flops),
+and release 2.0, laid out for 833 ps, 162 (22 dense, 140 spare flops).
 
 Each spare flop is a sink of the clock tree on an ungated leaf, of
 ``map_clk`` where the nearest flop of the first placement is a map flop.
@@ -1016,16 +1019,16 @@ each chain drives ``scan_out`` after stitching.
 
 The nine flops of the three reset synchronizers have an asynchronous clear,
 for which the library has no scan twin, so they stay off the chains. The
-146 spare flops (section 7.8) are on the chains like every other flop. The
-chains of release 1.2 are given in the following table.
+spare flops (section 7.8) are on the chains like every other flop. The
+chains of release 2.0 are given in the following table.
 
 ==========================================  ======================================
 Item                                        Value
 ==========================================  ======================================
-Scan flops                                  13,168 (12,886 on clk, 282 on map_clk),
-                                            146 of them spares
-Chains                                      8, of 1,646 flops each
-Chain 0                                     282 map_clk flops, a DLLx1 lockup
+Scan flops                                  13,162 (12,879 on clk, 283 on map_clk),
+                                            140 of them spares
+Chains                                      8, of 1,645 or 1,646 flops
+Chain 0                                     283 map_clk flops, a DLLx1 lockup
                                             latch on map_clk, then clk flops
 Synchronizer first stages kept off ends     8
 ==========================================  ======================================
