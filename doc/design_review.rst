@@ -301,3 +301,82 @@ covers each.
        judged at the clock tree stage before routing.
      - run 60: 356.6 ps and 56.1 ps after the tree against the 1.2 base's
        355.8 ps and 48.5 ps at that stage, 338.6 ps and 53.0 ps routed
+
+==============================================================================
+4  Review of release 2.0
+==============================================================================
+
+The plan of release 2.0, which closes the same block at ``clk`` = 833 ps
+(1.2 GHz), was read against the requirements, the record of release 1.3
+(run 64), the specification, the constraints, the floorplan script and the
+sign-off's help, and its budgets were recomputed at 833 ps. Five faults were
+shown with a failing case and fixed in the plan before the work began. The
+port delays (floors), the memory read at SS (251.8 ps with 50 ps of setup)
+and the latency (21 clocks, limit 27) were found sound. The following table
+keeps the faults with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The floorplan script sized the core from the cell and macro area at
+       52%, rounding the sides to 2.16 um. The 373.68 um core width of 1.3
+       held only up to 38,928 um2, so about 480 added flops, or 2% more
+       area from mapping at 833 ps, give a 378.00 x 237.60 um die, outside
+       the die area goal, and move every macro and pin.
+     - high
+     - The floorplan takes the core and notch corner from the RTL freeze
+       table (specification, section 1.1) and reports the starting
+       utilization of the netlist it reads. The floorplan check holds that
+       within one point of 52%.
+     - ``make check-floorplan`` (52.0% at 833 ps, run 66), the die area
+       goal and the unchanged LEF view (runs 68 and 69)
+   * - G2
+     - ``set_max_delay 909`` on the reset ports and on both crossing
+       directions would stay in both modes' constraints, and a goal on the
+       period reads only the clock's definition. The map FIFO's read
+       pointer then steps on 833 ps edges while its bits may arrive 909 ps
+       apart, so the writer can see a place that the reader has not
+       reached.
+     - high
+     - Each mode's constraints hold one period, from which the crossing and
+       reset bounds and the scan port delays are derived. Both sign-off
+       configurations carry a goal on ``period_ns`` (at most 0.833) and
+       ``max_delay_ns = 0.833`` under ``[timing]``.
+     - the sign-off's goals and constrained checks (runs 68 and 69)
+   * - G3
+     - ``design.json`` would give the bench and the power workload the
+       909 ps period, which the power check compares with the constraints'
+       833 ps, so no run could pass, and power would be read at 1.1 GHz.
+     - medium
+     - ``period_ns`` and ``target_ns`` are 0.833 in ``design.json``, and the
+       four-state reset bench runs at 833 ps.
+     - the sign-off's power check and ``make checks`` (reset_x) (runs 67
+       to 69)
+   * - G4
+     - The 350 ps insertion limit holds routed (1.3: 338.6 ps). After the
+       tree, on placement wires, the same tree reads about 17 ps more, so a
+       350 ps bar at that stage fails every trial and a loose one lets added
+       sinks through to routing.
+     - medium
+     - Each trial is judged after the tree against 1.3's reading there, at
+       most 366 ps, and 350 ps is confirmed routed.
+     - run 66: 338.6 ps and 40.8 ps after the tree, 321.8 ps and 45.0 ps
+       routed (no register added)
+   * - G5
+     - The sign-off adds the specification's 95 mW for the memories to
+       their clock-pin power from Liberty (65.8 mW in run 64), which grows
+       with the clock, so the 1.3 aim of 195.6 mW and the integration
+       notes' rail current and drop share no longer hold at 1.2 GHz.
+     - medium
+     - The aims at 1.2 GHz are 40 mW for the standard cells and 207 mW in
+       all. The rail current, the static drop and the top's share of the
+       drop are brought up to date in the integration notes.
+     - runs 68 and 69: 203.5 mW in all, 37.0 mW of standard cells and
+       166.6 mW of memories at 833 ps, drop 2.10% and 1.48%

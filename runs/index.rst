@@ -13,10 +13,13 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that runs 62 (the base) and 63 (the ECO)
-recorded, against which run 64 was compared. Rows of runs 47 to 53 give
+``signoff.csv`` holds the figures that run 68 recorded for the base and
+the ECO at 833 ps, against which run 69 was compared. Runs 62 and 63 had
+recorded those of release 1.3, against which run 64 was compared. Rows of runs 47 to 53 give
 the best ECO attempt, run 51. Runs 58 to 63 are the ECO and base runs of
-release 1.3 and ran the sign-off's checks named in their record. From run 28 on, overflow is that of the last global route,
+release 1.3 and ran the sign-off's checks named in their record, as do
+runs 65 to 67 for release 2.0 (run 65 timed the 1.3 layout at 833 ps with
+the flow's timer, a star giving its figures). From run 28 on, overflow is that of the last global route,
 which detailed routing clears.
 
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
@@ -58,4 +61,9 @@ Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC   
 62     make signoff    work tree    +29.9   0       +7.4       n/a        0      54.4%   r13_eco_closure
 63     ECO sign-off    3aedc74      +29.9   0       +7.3       n/a        0      54.4%   r13_eco_closure
 64     make signoff    1f2f6c4      +29.9   0       +7.4       n/a        0      54.4%   r13_eco_closure
+65     STA, placement  816e4eb      -46.6*  -4669   +7.4*      n/a        n/a    n/a     r20_speed_grade
+66     sign-off, part  816e4eb      +13.3   0       +4.2       n/a        n/a    55.0%   r20_speed_grade
+67     sign-off, part  9f73a05      +13.3   0       +4.2       n/a        n/a    55.0%   r20_speed_grade
+68     make signoff    work tree    +13.3   0       +4.2       n/a        0      55.0%   r20_speed_grade
+69     make signoff    6f88a78      +13.3   0       +4.2       n/a        0      55.0%   r20_speed_grade
 =====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
