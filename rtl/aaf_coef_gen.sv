@@ -269,6 +269,7 @@ module aaf_coef_gen #(
     aaf_kernel_tap #(.OFFSET(k)) u_tap (
       .clk          (clk),
       .pipe_clk     (gen_clk),
+      .scan_en      (scan_en),
       .advance      (advance),
       .valid_t1     (valid[2]),
       .valid_t2     (valid[3]),
@@ -287,6 +288,7 @@ module aaf_coef_gen #(
     aaf_kernel_tap #(.OFFSET(k)) u_tap (
       .clk          (clk),
       .pipe_clk     (gen_clk),
+      .scan_en      (scan_en),
       .advance      (advance),
       .valid_t1     (valid[2]),
       .valid_t2     (valid[3]),

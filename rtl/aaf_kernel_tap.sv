@@ -7,6 +7,7 @@ module aaf_kernel_tap #(
 ) (
   input  logic        clk,
   input  logic        pipe_clk,
+  input  logic        scan_en,
   input  logic        advance,
   input  logic        valid_t1,
   input  logic        valid_t2,
@@ -58,19 +59,37 @@ module aaf_kernel_tap #(
     end
   end
 
+  // The clock enable covers both items, since advance is known too late
+  // in the clock for a gate
+  logic clock_en;
+
+  assign clock_en = kern_we || (!pass_through && ((valid_t1 && (argument_t1 < 14'd4096)) ||
+                                                 (valid_t2 && (argument_t2 < 14'd4096))));
+
   aaf_sram_64x28 u_kernel_mem (
-    .clk   (clk),
-    .ce    (mem_ce),
-    .we    (mem_we),
-    .addr  (mem_addr),
-    .wdata (kern_wdata),
-    .rdata (mem_rdata)
+    .clk      (clk),
+    .scan_en  (scan_en),
+    .clock_en (clock_en),
+    .ce       (mem_ce),
+    .we       (mem_we),
+    .addr     (mem_addr),
+    .wdata    (kern_wdata),
+    .rdata    (mem_rdata)
   );
 
   logic [27:0] t3_word;
 
   always_ff @(posedge pipe_clk) begin
     t3_word <= mem_rdata;
+  end
+
+  // A gated memory holds its output through idle clocks, so this check
+  // stands in for the model's unknown data: the word of an item in T2 is
+  // taken only in the clock after it was read.
+  always_ff @(posedge clk) begin
+    if (advance && valid_t2 && !pass_through && (argument_t2 < 14'd4096)) begin
+      assert ($past(mem_ce && !mem_we) && ($past(mem_addr) == argument_t2[11:6]));
+    end
   end
 
   // ---------------------------------------------------------------------------

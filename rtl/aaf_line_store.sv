@@ -268,12 +268,14 @@ module aaf_line_store (
 
   for (genvar j = 0; j < MEMORIES; j++) begin : g_mem
     aaf_sram_256x256 u_sram (
-      .clk     (clk),
-      .ce_in   (mem_ce[j]),
-      .we_in   (mem_write),
-      .addr_in (mem_addr[j]),
-      .wd_in   ({16'd0, pack}),
-      .rd_out  (mem_rdata[j])
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .clock_en (mem_ce[j]),
+      .ce_in    (mem_ce[j]),
+      .we_in    (mem_write),
+      .addr_in  (mem_addr[j]),
+      .wd_in    ({16'd0, pack}),
+      .rd_out   (mem_rdata[j])
     );
   end
 
@@ -312,6 +314,16 @@ module aaf_line_store (
     end
 
     assign staging[k] = shifter;
+
+    // A gated memory holds its output through idle clocks, so this check
+    // stands in for the model's unknown data: a word is loaded only in the
+    // clock after its memory was read.
+    always_ff @(posedge clk) begin
+      if (step & at_last) begin
+        assert (($past(mem_ce) & (MEMORIES'(1) << (read_upper[k % 4] ? BASE + 1 : BASE))) != '0
+                && !$past(mem_write));
+      end
+    end
   end
 
   // --------------------------------------------------------------------------

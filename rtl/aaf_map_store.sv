@@ -275,23 +275,41 @@ module aaf_map_store (
   // ---------------------------------------------------------------------------
 
   logic [31:0] mem_rdata [3];
+  logic [2:0]  row_read;
+  logic [2:0]  row_write;
+
+  // Clock enables from registers alone. The chip enable meets the frame
+  // controls and the FIFO late in the clock, too late for a gate, so each
+  // enable leaves out the terms that only ever turn an access off.
+  logic       load_open;
+  logic       read_open;
+  logic [1:0] load_target;
+
+  assign load_open   = point_valid && (!head_active || row_free);
+  assign load_target = head_active ? load_mem : 2'd0;
+  assign read_open   = frame_mapped && head_paired && !mapc_rst && rows_ready && fetch_room
+                    && (fetch_y < frame_height);
 
   for (genvar mem = 0; mem < 3; mem++) begin : g_row_mem
-    logic       read;
-    logic       write;
+    logic       clock_en;
     logic [7:0] addr;
 
-    assign write = load_write && (write_mem == 2'(mem));
-    assign read  = fetch_issue && (mem_top == 2'(mem) || mem_bottom == 2'(mem));
-    assign addr  = write ? write_addr : ((mem_top == 2'(mem)) ? addr_top : addr_bottom);
+    assign row_write[mem] = load_write && (write_mem == 2'(mem));
+    assign row_read[mem]  = fetch_issue && (mem_top == 2'(mem) || mem_bottom == 2'(mem));
+    assign addr           = row_write[mem] ? write_addr :
+                            ((mem_top == 2'(mem)) ? addr_top : addr_bottom);
+    assign clock_en       = (load_open && load_target == 2'(mem))
+                         || (read_open && (mem_top == 2'(mem) || mem_bottom == 2'(mem)));
 
     aaf_sram_256x32 u_row_mem (
-      .clk   (clk),
-      .ce    (write || read),
-      .we    (write),
-      .addr  (addr),
-      .wdata ({8'd0, entry_point}),
-      .rdata (mem_rdata[mem])
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .clock_en (clock_en),
+      .ce       (row_write[mem] || row_read[mem]),
+      .we       (row_write[mem]),
+      .addr     (addr),
+      .wdata    ({8'd0, entry_point}),
+      .rdata    (mem_rdata[mem])
     );
   end
 
@@ -338,6 +356,15 @@ module aaf_map_store (
     pair_top    <= mem_rdata[read_mem_top][23:0];
     pair_bottom <= mem_rdata[read_mem_bottom][23:0];
     pair_fy     <= read_fy;
+  end
+
+  // A gated memory holds its output through idle clocks, so this check
+  // stands in for the model's unknown data: a pair is taken only in the
+  // clock after both of its rows were read.
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      assert ($past(row_read) == ((3'd1 << read_mem_top) | (3'd1 << read_mem_bottom)));
+    end
   end
 
 endmodule
