@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------------------
 
 import io
+import json
 import os
 import subprocess
 import sys
@@ -49,14 +50,15 @@ def committed(name):
 # ==============================================================================
 # Cases match their generators
 # ==============================================================================
-@pytest.mark.parametrize("module, name", [
-    (make_bad_clock_layers, "bad_clock_layers.def"),
-    (make_bad_reset, "bad_reset.sv"),
-    (make_bad_scan_chain, "bad_scan_chain.v"),
-    (make_bad_slvt, "bad_slvt.v"),
+@pytest.mark.parametrize("writer, name", [
+    (make_bad_clock_layers.write, "bad_clock_layers.def"),
+    (make_bad_reset.write, "bad_reset.sv"),
+    (make_bad_reset.write_gate, "bad_gate_reset.sv"),
+    (make_bad_scan_chain.write, "bad_scan_chain.v"),
+    (make_bad_slvt.write, "bad_slvt.v"),
 ])
-def test_case_is_current(module, name):
-    assert generated(module.write) == committed(name)
+def test_case_is_current(writer, name):
+    assert generated(writer) == committed(name)
 
 
 def test_clock_tree_case_is_current(tmp_path):
@@ -123,6 +125,42 @@ def test_reset_x_fails(tmp_path):
     result = run_check("check-reset-x", tmp_path, RESET_FILES="tests/cases/bad_reset.sv")
     assert result.returncode != 0
     assert verdict(result.stdout, "reset_x").endswith("X or Z on m_axis_tvalid")
+
+
+def test_reset_x_fails_on_gate(tmp_path):
+    result = run_check("check-reset-x", tmp_path, RESET_FILES="tests/cases/bad_gate_reset.sv")
+    assert result.returncode != 0
+    assert verdict(result.stdout, "reset_x").endswith("X or Z on u_coef_gen.g_tap_h[3].u_tap.u_kernel_mem")
+    assert "1 of 21 enables and 1 of 21 clock pins unknown" in result.stdout
+
+
+def test_late_capture_fails_without_stalls(tmp_path):
+    result = run_check("check-late-capture", tmp_path, CAPTURE_RUN="+test=lines")
+    assert result.returncode != 0
+    assert "line_store not caught" in verdict(result.stdout, "late_capture")
+
+
+def test_late_capture_fails_on_stale_edit(tmp_path):
+    with open(os.path.join(ROOT, "design.json")) as design_file:
+        design = json.load(design_file)
+    tap = os.path.join(ROOT, "rtl", "aaf_kernel_tap.sv")
+    with open(tap) as source:
+        text = source.read().replace("mem_ce   = valid_t2", "mem_ce   = (valid_t2)")
+    changed = tmp_path / "aaf_kernel_tap.sv"
+    changed.write_text(text)
+    design["files"] = [str(changed) if path == "rtl/aaf_kernel_tap.sv" else path
+                       for path in design["files"]]
+    design_path = tmp_path / "design.json"
+    design_path.write_text(json.dumps(design))
+    result = run_check("check-late-capture", tmp_path, CAPTURE_DESIGN=str(design_path))
+    assert result.returncode != 0
+    assert "kernel_tap edit of aaf_kernel_tap.sv matches 0 times" in verdict(result.stdout, "late_capture")
+
+
+def test_late_capture_fails_on_unknown_run(tmp_path):
+    result = run_check("check-late-capture", tmp_path, CAPTURE_RUN="+test=none")
+    assert result.returncode != 0
+    assert "is not a bench run" in verdict(result.stdout, "late_capture")
 
 
 # ==============================================================================

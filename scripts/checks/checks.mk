@@ -31,6 +31,8 @@ CLOCK_NAMES        ?= clk map_clk
 LAYER_REPORT       ?= $(CHECKS_DIR)/clock_layers.rpt
 SLVT_DESIGN        ?= $(CHECKS_DEF)
 RESET_FILES        ?= $(RTL_FILES)
+CAPTURE_DESIGN     ?= design.json
+CAPTURE_RUN        ?= +test=stalls
 MACRO_MODELS        = $(wildcard models/fakeram7_*.sv)
 SLOW_LIBERTY        = $(foreach vt,$(ASAP7_USE_VT),'$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*')
 CELL_LEFS           = $(foreach vt,$(patsubst %VT,%,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -40,7 +42,7 @@ SPARES_REPORT      ?= $(CHECKS_DIR)/spares.rpt
 SPARES_USED        ?=
 
 CHECK_TARGETS       = check-clock-tree check-clock-layers check-scan-shift check-reset-x \
-                      check-slvt check-spares check-layout
+                      check-late-capture check-slvt check-spares check-layout
 
 .PHONY: checks checks-always $(CHECK_TARGETS)
 
@@ -107,6 +109,15 @@ check-reset-x: CHECK_COMMAND = python3 scripts/checks/reset_x.py --files $(RESET
 check-reset-x:
 	$(JUDGE)
 
+# The stall run is used because a late read in the line store shows only
+# while the stream is held at the end of a word
+check-late-capture: CHECK_NAME = late_capture
+check-late-capture: CHECK_COMMAND = python3 scripts/checks/late_capture.py --design $(CAPTURE_DESIGN) \
+  --run $(CAPTURE_RUN) --models $(wildcard models/*.sv) --simulator '$(SIM_CHECK)' \
+  --work $(CHECKS_DIR)/late_capture
+check-late-capture:
+	$(JUDGE)
+
 check-slvt: CHECK_NAME = slvt_share
 check-slvt: CHECK_COMMAND = python3 scripts/checks/slvt_share.py $(SLVT_DESIGN) --max $(MAX_SLVT_PCT)
 check-slvt: $(SLVT_DESIGN)
@@ -128,3 +139,22 @@ check-layout: $(CHECKS_DEF)
 checks:
 	@status=0; for target in $(CHECK_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target CHECKS_DB=$(CHECKS_DB) || status=1; done; exit $$status
+
+# ==============================================================================
+# Power profile
+# ==============================================================================
+# Power of a sign-off run by memory kind, unit and cell class. The target
+# has no prerequisites, so it never starts the layout, and POWER_DEF must be
+# the routed DEF of the layout that the run signed off.
+POWER_RUN          ?= build/signoff/aaf
+POWER_DEF          ?= build/pnr/final.def
+POWER_LIMITS       ?= signoff/aaf.limits.toml
+POWER_PROFILE      ?= $(CHECKS_DIR)/power_profile.rst
+
+.PHONY: power-profile
+
+power-profile: CHECK_NAME = power_profile
+power-profile: CHECK_COMMAND = python3 scripts/power_profile.py $(POWER_RUN) --def $(POWER_DEF) \
+  --limits $(POWER_LIMITS) --output $(POWER_PROFILE)
+power-profile:
+	$(JUDGE)

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// reset_x_tb.sv  Control outputs known after reset, four states
+// reset_x_tb.sv  Control outputs and memory clocks known after reset
 // ----------------------------------------------------------------------------
 
 `timescale 1ns/1ps
@@ -83,6 +83,69 @@ module reset_x_tb;
   always @(negedge map_clk) sample();
 
   // ----------------------------------------------------------------------------
+  // Memory clock gates
+  // ----------------------------------------------------------------------------
+
+  // The gated clock is sampled while clk is high, because a gate's output is
+  // low through the low phase whatever its enable holds.
+  localparam int LINE_MEMORIES = 10;
+  localparam int ROW_MEMORIES  = 3;
+  localparam int TAP_PAIRS     = 4;
+  localparam int GATES         = LINE_MEMORIES + ROW_MEMORIES + 2 * TAP_PAIRS;
+
+  wire [GATES-1:0] gate_enable;
+  wire [GATES-1:0] gate_clock;
+  string gate_names [GATES];
+  int    enable_unknown [GATES];
+  int    clock_unknown [GATES];
+  real   gate_first [GATES];
+  int    gate_samples = 0;
+
+  for (genvar j = 0; j < LINE_MEMORIES; j++) begin : g_line_gate
+    assign gate_enable[j] = dut.u_line_store.g_mem[j].u_sram.u_clock_gate.enable;
+    assign gate_clock[j]  = dut.u_line_store.g_mem[j].u_sram.u_clock_gate.gated_clk;
+    initial gate_names[j] = $sformatf("u_line_store.g_mem[%0d].u_sram", j);
+  end
+
+  for (genvar j = 0; j < ROW_MEMORIES; j++) begin : g_row_gate
+    localparam int INDEX = LINE_MEMORIES + j;
+    assign gate_enable[INDEX] = dut.u_coef_gen.u_map_store.g_row_mem[j].u_row_mem.u_clock_gate.enable;
+    assign gate_clock[INDEX]  = dut.u_coef_gen.u_map_store.g_row_mem[j].u_row_mem.u_clock_gate.gated_clk;
+    initial gate_names[INDEX] = $sformatf("u_coef_gen.u_map_store.g_row_mem[%0d].u_row_mem", j);
+  end
+
+  for (genvar k = 1; k <= TAP_PAIRS; k++) begin : g_tap_gate
+    localparam int VERTICAL   = LINE_MEMORIES + ROW_MEMORIES + k - 1;
+    localparam int HORIZONTAL = VERTICAL + TAP_PAIRS;
+    assign gate_enable[VERTICAL]   = dut.u_coef_gen.g_tap_v[k].u_tap.u_kernel_mem.u_clock_gate.enable;
+    assign gate_clock[VERTICAL]    = dut.u_coef_gen.g_tap_v[k].u_tap.u_kernel_mem.u_clock_gate.gated_clk;
+    assign gate_enable[HORIZONTAL] = dut.u_coef_gen.g_tap_h[k].u_tap.u_kernel_mem.u_clock_gate.enable;
+    assign gate_clock[HORIZONTAL]  = dut.u_coef_gen.g_tap_h[k].u_tap.u_kernel_mem.u_clock_gate.gated_clk;
+    initial begin
+      gate_names[VERTICAL]   = $sformatf("u_coef_gen.g_tap_v[%0d].u_tap.u_kernel_mem", k);
+      gate_names[HORIZONTAL] = $sformatf("u_coef_gen.g_tap_h[%0d].u_tap.u_kernel_mem", k);
+    end
+  end
+
+  task automatic sample_gates();
+    if (checking) begin
+      gate_samples++;
+      for (int index = 0; index < GATES; index++) begin
+        if ($isunknown(gate_enable[index]) || $isunknown(gate_clock[index])) begin
+          if (enable_unknown[index] + clock_unknown[index] == 0) gate_first[index] = $realtime;
+          if ($isunknown(gate_enable[index])) enable_unknown[index]++;
+          if ($isunknown(gate_clock[index])) clock_unknown[index]++;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    #(CLK_NS / 4);
+    sample_gates();
+  end
+
+  // ----------------------------------------------------------------------------
   // Sequence
   // ----------------------------------------------------------------------------
 
@@ -94,6 +157,11 @@ module reset_x_tb;
       unknown[index] = 0;
       first[index] = -1.0;
     end
+    for (int index = 0; index < GATES; index++) begin
+      enable_unknown[index] = 0;
+      clock_unknown[index] = 0;
+      gate_first[index] = -1.0;
+    end
     repeat (8) @(posedge clk);
     checking = 1'b1;
     repeat (24) @(posedge clk);
@@ -103,7 +171,12 @@ module reset_x_tb;
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("output %s unknown %0d first %0.3f", names[index], unknown[index], first[index]);
     end
+    for (int index = 0; index < GATES; index++) begin
+      $display("gate %s enable unknown %0d clock unknown %0d first %0.3f", gate_names[index],
+               enable_unknown[index], clock_unknown[index], gate_first[index]);
+    end
     $display("sampled %0d edges", samples);
+    $display("sampled %0d gate edges", gate_samples);
     $finish;
   end
 

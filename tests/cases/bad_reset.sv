@@ -52,4 +52,89 @@ module aaf (
     map_tready <= map_rst_n;
   end
 
+  stub_line_store u_line_store (.clk (clk), .rst_n (rst_n));
+  stub_coef_gen   u_coef_gen   (.clk (clk), .rst_n (rst_n));
+
+endmodule
+
+module stub_line_store (
+  input logic clk,
+  input logic rst_n
+);
+
+  for (genvar j = 0; j < 10; j++) begin : g_mem
+    stub_memory u_sram (.clk (clk), .rst_n (rst_n));
+  end
+
+endmodule
+
+module stub_coef_gen (
+  input logic clk,
+  input logic rst_n
+);
+
+  stub_map_store u_map_store (.clk (clk), .rst_n (rst_n));
+
+  for (genvar k = 1; k <= 4; k++) begin : g_tap_v
+    stub_tap u_tap (.clk (clk), .rst_n (rst_n));
+  end
+
+  for (genvar k = 1; k <= 4; k++) begin : g_tap_h
+    stub_tap #(.RESET(1'b1)) u_tap (.clk (clk), .rst_n (rst_n));
+  end
+
+endmodule
+
+module stub_map_store (
+  input logic clk,
+  input logic rst_n
+);
+
+  for (genvar mem = 0; mem < 3; mem++) begin : g_row_mem
+    stub_memory u_row_mem (.clk (clk), .rst_n (rst_n));
+  end
+
+endmodule
+
+module stub_tap #(
+  parameter bit RESET = 1'b1
+) (
+  input logic clk,
+  input logic rst_n
+);
+
+  stub_memory #(.RESET(RESET)) u_kernel_mem (.clk (clk), .rst_n (rst_n));
+
+endmodule
+
+module stub_memory #(
+  parameter bit RESET = 1'b1
+) (
+  input logic clk,
+  input logic rst_n
+);
+
+  logic clock_en;
+  logic macro_clk;
+
+  always_ff @(posedge clk) begin
+    if (RESET && !rst_n) begin
+      clock_en <= 1'b0;
+    end else begin
+      clock_en <= ~clock_en;
+    end
+  end
+
+  stub_clock_gate u_clock_gate (.clk (clk), .enable (clock_en), .gated_clk (macro_clk));
+
+endmodule
+
+module stub_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (.CLK (clk), .ENA (enable), .SE (1'b0), .GCLK (gated_clk));
+
 endmodule
