@@ -73,7 +73,7 @@ export LOCKUP_CELL               = DLLx1_ASAP7_75t_L
 # buffer that a flop or gate of drive 1 can feed, with a quarter of the
 # input load of BUFx12f.
 export SPARE_PITCH               = 20
-export SPARE_COVER               = 14
+export SPARE_COVER               = 13
 export SPARE_REACH               = 20
 export SPARE_CELLS               = INVx3_ASAP7_75t_L 1 BUFx12f_ASAP7_75t_L 1 BUFx4_ASAP7_75t_L 1 \
                                    NAND2x2_ASAP7_75t_L 2 NOR2x2_ASAP7_75t_L 2 AOI21x1_ASAP7_75t_L 1 \
@@ -124,12 +124,14 @@ export CTS_TRUNK_LAYERS          = M6-M7
 export CTS_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS               = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export CTS_GATE_CELL             = ICGx5_ASAP7_75t_L
+export CTS_MEMORY_GATE_CELL      = ICGx8DC_ASAP7_75t_L
 export CTS_MAX_SKEW              = 40
 export CTS_MAX_SLEW              = 55
 export CTS_MEMORY_WINDOW         = 15
-# A memory clock pin loads 25 fF at the end of a long wire (span in um)
-export CTS_MEMORY_BUFFER         = BUFx24_ASAP7_75t_L
-export CTS_MEMORY_REPEAT_SPAN    = 60
+# Memory clock gates stand this far outside the macro's edge, and a longer
+# span than the next one from the tree to the gate gets a repeater (um)
+export CTS_MEMORY_GATE_OFFSET    = 1.0
+export CTS_MEMORY_REPEAT_SPAN    = 50
 # Tree cells closer than this across a net above the leaves are moved apart (um)
 export CTS_SHORTEST_NET          = 10
 export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \

@@ -18,18 +18,29 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_TRUNK_LAYERS)
 
 # ==============================================================================
-# Memory clock pins
+# Memory clock gates
 # ==============================================================================
-# The tree builder would give the memories a tree of their own, clocked well
-# apart from the registers around them. They are taken off the clock here and
-# hung on the register tree once it is built.
-set memory_pins {}
+# Every memory is clocked through a gate of its own. The tree builder would
+# balance these gates as the roots of one-sink trees, clocked well apart from
+# the registers around them. Their clock pins are taken off the clock here
+# and hung on the register tree once it is built.
+set memory_gates {}
+set memory_gate_master [[ord::get_db] findMaster $::env(CTS_MEMORY_GATE_CELL)]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set term [$inst findITerm clk]
-    lappend memory_pins $term [[$term getNet] getName]
-    $term disconnect
+  if {![[$inst getMaster] isBlock]} continue
+  set gate ""
+  foreach term [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$term getIoType] eq "OUTPUT" && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set gate [$term getInst]
+    }
   }
+  if {$gate eq ""} {
+    error "memory [$inst getName] has no clock gate of its own"
+  }
+  set term [$gate findITerm CLK]
+  lappend memory_gates $gate $inst [[$term getNet] getName]
+  $term disconnect
+  $gate swapMaster $memory_gate_master
 }
 
 # ==============================================================================
@@ -40,7 +51,7 @@ foreach inst [$block getInsts] {
 # which are the latest in the tree.
 set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $memory_gates} {
     $inst swapMaster $gate_master
   }
 }
@@ -305,14 +316,32 @@ puts "Tree cells moved off short clock nets: [llength [lsort -unique $moved]] in
 detailed_placement
 
 # ==============================================================================
-# Memory clock pins back on the tree
+# Memory clock gates on the tree
 # ==============================================================================
-# A memory clock pin loads 25 fF, as much as fifty flops, so each memory gets
-# a buffer of its own, halfway between the pin and its leaf, so that neither
-# wire is long. It hangs on the input net of the
-# nearest leaf buffer of the ungated tree, which puts the memory level with
-# the registers around it. Leaves right under a tap are early and are passed
-# over, and no net takes two memories.
+# A memory clock pin loads 25 fF, as much as fifty flops, so its gate is the
+# kit's strongest and stands beside the pin, outside the macro's edge, and
+# drives no long wire. The gate
+# hangs on the input net of the nearest leaf buffer of the ungated tree, one
+# level above the registers around the memory, which makes up for the gate's
+# own delay. A gate farther than CTS_MEMORY_REPEAT_SPAN from its leaf gets a
+# repeater halfway, which keeps the long wire off the leaf's net. Leaves
+# right under a tap are early and are passed over, and no net takes two
+# memories.
+proc place_gate {gate memory} {
+  global unit
+  set pin_box [[$memory findITerm clk] getBBox]
+  set macro_box [$memory getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set offset [expr {round($::env(CTS_MEMORY_GATE_OFFSET) * $unit)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $offset}]
+  } else {
+    set x [expr {[$macro_box xMax] + $offset}]
+  }
+  $gate setLocation $x $pin_y
+}
+
 proc is_clock_sink {term} {
   set master [[$term getInst] getMaster]
   expr {[[$term getMTerm] getName] eq "CLK" && [$master isSequential]}
@@ -359,10 +388,8 @@ proc median {values} {
 }
 
 set taken {}
-set memory_buffers {}
-foreach {term clock_net} $memory_pins {
-  set memory [$term getInst]
-  set pin_box [$term getBBox]
+foreach {gate memory clock_net} $memory_gates {
+  set pin_box [[$memory findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $unit}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / $unit}]
   set arrivals {}
@@ -388,22 +415,22 @@ foreach {term clock_net} $memory_pins {
   }
   set net [[$best findITerm A] getNet]
   lappend taken [$net getName]
-  $term connect $net
-  lassign [place_location $best] leaf_x leaf_y
-  set buffer [insert_buffer -buffer_cell $::env(CTS_MEMORY_BUFFER) \
-    -load_pins [get_pins [$memory getName]/clk] \
-    -location [list [expr {($pin_x + $leaf_x) / 2}] [expr {($pin_y + $leaf_y) / 2}]] \
-    -buffer_name clk_memory -net_name clk_memory]
-  lappend memory_buffers [$block findInst [get_full_name $buffer]] $memory
+  [$gate findITerm CLK] connect $net
+  place_gate $gate $memory
+  if {$best_distance > $::env(CTS_MEMORY_REPEAT_SPAN)} {
+    lassign [place_location $best] leaf_x leaf_y
+    insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]] \
+      -buffer_name clk_memory_repeat -net_name clk_memory_repeat
+  }
   puts [format "%-56s from %-40s %6.1f um" [$memory getName] [$net getName] $best_distance]
 }
 detailed_placement
 
-# A memory far from any leaf arrives late through its long wires. Its buffer
-# then moves one level up the tree, to the net that feeds its leaf, again
-# halfway between that net's driver and the memory. Where that is farther
-# than CTS_MEMORY_REPEAT_SPAN, a repeater stands at a third of the way and the
-# buffer at two thirds, so that no wire of the clock exceeds its slew limit.
+# A memory far from any leaf arrives late through its long wires. Its gate
+# then moves one level up the tree, to the net that feeds its leaf. Where
+# that net's driver is farther than CTS_MEMORY_REPEAT_SPAN from the memory, a
+# repeater stands halfway, so that no wire of the clock exceeds its slew limit.
 # A memory still late after that goes up once more, in a second round, but
 # never above a tap of the trunk.
 proc output_driver {net} {
@@ -415,14 +442,14 @@ proc output_driver {net} {
   return ""
 }
 
-proc hang_higher {buffer memory} {
+proc hang_higher {gate memory} {
   global unit block
-  set repeater [output_driver [[$buffer findITerm A] getNet]]
+  set repeater [output_driver [[$gate findITerm CLK] getNet]]
   if {![string match clk_memory_repeat* [$repeater getName]]} {
     set repeater ""
   }
-  set head [expr {$repeater eq "" ? $buffer : $repeater}]
-  set leaf [output_driver [[$head findITerm A] getNet]]
+  set head_input [expr {$repeater eq "" ? [$gate findITerm CLK] : [$repeater findITerm A]}]
+  set leaf [output_driver [$head_input getNet]]
   if {[regexp {^clk_(tap|root)} [$leaf getName]]} {
     return ""
   }
@@ -431,28 +458,47 @@ proc hang_higher {buffer memory} {
 
   if {$repeater ne ""} {
     set net [[$repeater findITerm Y] getNet]
-    [$buffer findITerm A] disconnect
+    [$gate findITerm CLK] disconnect
     odb::dbInst_destroy $repeater
     odb::dbNet_destroy $net
   } else {
-    [$buffer findITerm A] disconnect
+    [$gate findITerm CLK] disconnect
   }
-  [$buffer findITerm A] connect $parent
+  [$gate findITerm CLK] connect $parent
 
   set pin_box [[$memory findITerm clk] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $unit}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
   lassign [place_location $driver] driver_x driver_y
   set span [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
-  set share [expr {$span > $::env(CTS_MEMORY_REPEAT_SPAN) ? 2.0 / 3 : 0.5}]
-  $buffer setLocation [expr {round(($driver_x + ($pin_x - $driver_x) * $share) * $unit)}] \
-    [expr {round(($driver_y + ($pin_y - $driver_y) * $share) * $unit)}]
-  if {$share > 0.5} {
-    insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [$buffer getName]/A] \
-      -location [list [expr {$driver_x + ($pin_x - $driver_x) / 3}] [expr {$driver_y + ($pin_y - $driver_y) / 3}]] \
+  if {$span > $::env(CTS_MEMORY_REPEAT_SPAN)} {
+    insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
+      -location [list [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]] \
       -buffer_name clk_memory_repeat -net_name clk_memory_repeat
   }
   return [list [$parent getName] $span]
+}
+
+# A move saves the delay of the buffer that the gate's net feeds. A memory
+# moves only where that brings it nearer the latest leaf, since an early
+# memory clock costs the setup of the paths into the memory.
+proc step_gain {gate} {
+  set input [$gate findITerm CLK]
+  set repeater [output_driver [$input getNet]]
+  if {[string match clk_memory_repeat* [$repeater getName]]} {
+    set input [$repeater findITerm A]
+  }
+  set leaf [output_driver [$input getNet]]
+  if {[regexp {^clk_(tap|root)} [$leaf getName]]} {
+    return ""
+  }
+  set name [$leaf getName]
+  set before [pin_arrival [get_pins $name/A] SS]
+  set after [pin_arrival [get_pins $name/Y] SS]
+  if {$before eq "" || $after eq ""} {
+    return ""
+  }
+  expr {$after - $before}
 }
 
 for {set round 1} {$round <= 2} {incr round} {
@@ -462,12 +508,14 @@ for {set round 1} {$round <= 2} {incr round} {
     lappend arrivals [pin_arrival [get_pins [$inst getName]/Y] SS]
   }
   set latest [tcl::mathfunc::max {*}[lmap value $arrivals {expr {$value eq "" ? 0 : $value}}]]
-  foreach {buffer memory} $memory_buffers {
+  foreach {gate memory clock_net} $memory_gates {
     set arrival [pin_arrival [get_pins [$memory getName]/clk] SS]
-    if {$arrival eq "" || $arrival <= $latest} continue
-    set moved [hang_higher $buffer $memory]
+    set gain [step_gain $gate]
+    if {$arrival eq "" || $gain eq "" || $arrival - $latest <= $gain / 2} continue
+    set moved [hang_higher $gate $memory]
     if {$moved eq ""} continue
-    puts [format "%-56s %6.1f ps, round %d, moved up to %s, %5.1f um" [$memory getName] $arrival $round {*}$moved]
+    puts [format "%-56s %6.1f ps, round %d, moved up %4.1f ps to %s, %5.1f um" [$memory getName] $arrival $round \
+      $gain {*}$moved]
   }
   detailed_placement
 }
