@@ -134,3 +134,12 @@ max_delay_ns = 0.833
 [[goal]]
 figure = "period_ns"
 max = 0.833
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 2.1 gates every memory clock and holds the workload's power at
+# 1.2 GHz to this bar, against 203.5 mW in release 2.0.
+[[goal]]
+figure = "power_mw"
+max = 170
