@@ -361,10 +361,13 @@ proc node_cost {node} {
 }
 
 # Longest path of the patch in um: wire from a tap or a new register's
-# output through the gates to the loads, with ECO_GATE_LENGTH for each gate.
-# A new register's input has a whole clock and is left out. The improvement
-# below weighs it with ECO_PATH_WEIGHT, since the cost of the signals alone
-# lets a path wander from cluster to cluster.
+# output through the gates to the loads or to a new register's input, with
+# ECO_GATE_LENGTH for each gate. A new register's input counts like any
+# other end, because a tap on its fan-in can arrive late in the base (the
+# 2.1 base's write decode reached the patch at 857 ps, and the path back to
+# the new register then wandered 359 um). The improvement below weighs the
+# path with ECO_PATH_WEIGHT, since the cost of the signals alone lets a path
+# wander from cluster to cluster.
 set order {}
 set visiting [dict create]
 proc visit {node} {
@@ -384,50 +387,11 @@ foreach node $nodes {
   visit $node
 }
 
-# Gates in a new register's fan-in and not behind its output, which the
-# longest path leaves out and takes as launched at time 0
-set register_output [dict create]
-set pending {}
-foreach register $registers {
-  lappend pending [dict get $node_output $register]
-}
-while {[llength $pending]} {
-  set pending [lassign $pending signal]
-  foreach node [dict get $members $signal] {
-    if {![string match gate* $node] || [dict exists $register_output $node]} continue
-    if {[dict get $node_output $node] eq $signal} continue
-    dict set register_output $node 1
-    lappend pending [dict get $node_output $node]
-  }
-}
-set register_side [dict create]
-set pending {}
-foreach register $registers {
-  foreach signal [dict get $node_signals $register] {
-    if {$signal ne [dict get $node_output $register]} {
-      lappend pending $signal
-    }
-  }
-}
-while {[llength $pending]} {
-  set pending [lassign $pending signal]
-  if {![dict exists $drivers $signal] || [dict get $drivers $signal] eq "fixed"} continue
-  set source [dict get $drivers $signal]
-  if {[dict exists $register_side $source] || ![string match gate* $source]} continue
-  if {[dict exists $register_output $source]} {
-    lappend pending {*}[dict get $node_inputs $source]
-    continue
-  }
-  dict set register_side $source 1
-  lappend pending {*}[dict get $node_inputs $source]
-}
-
 proc path_length {} {
-  global order node_inputs node_output drivers place taps fixed members register_side
+  global order node_inputs node_output drivers place taps fixed members registers
   set arrival [dict create]
   set longest 0.0
   foreach node $order {
-    if {[dict exists $register_side $node]} continue
     lassign [dict get $place $node] x y
     set latest 0.0
     if {[dict exists $node_inputs $node]} {
@@ -444,7 +408,13 @@ proc path_length {} {
         }
         set latest [expr {max($latest, $at)}]
       }
-      set latest [expr {$latest + $::env(ECO_GATE_LENGTH)}]
+      if {$node ni $registers} {
+        set latest [expr {$latest + $::env(ECO_GATE_LENGTH)}]
+      }
+    }
+    if {$node in $registers} {
+      set longest [expr {max($longest, $latest)}]
+      set latest 0.0
     }
     dict set arrival $node $latest
     if {![dict exists $node_output $node]} continue

@@ -338,12 +338,16 @@ class BaseNets:
 
     def find(self, value):
         """The base gate output that carries a value, and whether it carries
-        its complement, or None."""
-        if value in self.by_value:
-            return self.by_value[value], False
-        complement = ~value & self.mask
-        if complement in self.by_value:
-            return self.by_value[complement], True
+        its complement, or None. A repeater's output is taken only where no
+        logic gate carries the value or its complement, because the layout
+        can tap a gate's value anywhere along its repeater tree but a
+        repeater's only where that repeater stands."""
+        exact = self.by_value.get(value)
+        complement = self.by_value.get(~value & self.mask)
+        if exact is not None and (exact[0] == 0 or complement is None or complement[0] != 0):
+            return exact, False
+        if complement is not None:
+            return complement, True
         return None
 
 
