@@ -239,7 +239,7 @@ check-views:
 # ------------------------------------------------------------------------------
 # The committed models against those of the release named, read from its
 # commit, as the integration notes quote them
-PREVIOUS_RELEASE ?= 1f2f6c4
+PREVIOUS_RELEASE ?= 6f88a78
 PREVIOUS_VIEWS    = $(VIEWS_DIR)/previous
 
 .PHONY: release-port-moves
