@@ -135,7 +135,8 @@ ci:
 # The whole block from a clean checkout to GDS and its views, then the own
 # checks, the checks of the views and the sign-off command under the release
 # bars, which compare the figures with runs/signoff.csv. The models are then
-# compared with the sign-off's port timing and its power is split by group.
+# compared with the sign-off's port timing and its power is split by group
+# and profiled by memory kind, unit and cell class.
 # Last, the metal-only ECO is built on the routed block and signed off with
 # the same flags. Each runs even when another fails. After a change that moves the figures,
 # SIGNOFF_FLAGS=--record writes that file anew, for a commit ahead of the
@@ -150,6 +151,7 @@ signoff: final
 	$(SIGNOFF) run signoff/aaf.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) liberty-gap || status=1; \
 	$(MAKE) power-groups || status=1; \
+	$(MAKE) power-profile || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
