@@ -380,3 +380,94 @@ keeps the faults with the run or test that covers each.
        drop are brought up to date in the integration notes.
      - runs 68 and 69: 203.5 mW in all, 37.0 mW of standard cells and
        166.6 mW of memories at 833 ps, drop 2.10% and 1.48%
+
+==============================================================================
+5  Review of release 2.1
+==============================================================================
+
+The plan of release 2.1, which gates the memory clocks of the 2.0 block to
+recover power at ``clk`` = 833 ps, was read against the requirements, the
+record of release 2.0 (run 69), the specification, the RTL of the memory
+wrappers, line store, map store and kernel tap, the clock tree script and
+the memories' Liberty, and its budgets were recomputed. Five faults were
+shown with a failing case and fixed in the plan before the work began. The
+memories' clock pins take 1.345 pJ an edge whatever ``ce_in`` holds (3.2 mW
+a macro at 1.2 GHz), the expected saving of about 44 mW leaves some 10 mW
+of margin under the 170 mW goal, the line store's enables are already
+register outputs, and the gates do not move the starting utilization. The
+following table keeps the faults with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The tree script hung each memory clock pin on a BUFx24 leaf that it
+       matched by net name to an ungated leaf. Behind a gate the pin's net
+       is the gate's output, no leaf matches, and the stage stops. A gate
+       kept behind the BUFx24 adds about 55 ps at SS (memory pins near
+       353 to 394 ps, over the 366 ps bar after the tree, skew near 96 ps)
+       and about 28 ps at FF, which undoes the early memory clocking.
+     - high
+     - The gate replaces the BUFx24. Its clock pin is taken off the clock
+       before the tree and hung on the input net of the nearest ungated
+       leaf, one level above the registers around the memory, and it
+       stands beside the memory pin. The tree and skew scripts time
+       through the gate.
+     - run 71: 340.2 ps and 41.6 ps after the tree, 323.8 ps and 43.4 ps
+       routed, clock slew 57.4 ps; runs 75 and 76 (make checks)
+   * - H2
+     - The map rows' chip enable (``write || read`` in ``aaf_map_store``) is
+       combinational and lies in the cone of 2.0's closest endpoints
+       (+10.2 ps). A gate's clock arrives about 54 ps before the macro pin
+       and its enable needs 54 ps of setup at SS, so a gate on that enable
+       fails by about 40 ps. The kernel tap's enable depends on
+       ``advance``, known only late in its own clock.
+     - high
+     - Each gate's enable is a superset of the chip enable built from
+       registers and shallow logic on them, without the frame controls,
+       the FIFO pop or ``advance``. The exact chip enable stays on
+       ``ce_in``, and each wrapper asserts that every access finds its gate
+       open. No register was added.
+     - the gating checks of the sign-off's slack (runs 70, 75, 76), the
+       wrappers' assertions in every bench run, and the late-capture check
+   * - H3
+     - Bank gates on the input pixel valid would stop the frame-end drain
+       (four rows with no input) and the horizontal pass's line tails,
+       which leave on idle clocks. Gated on the vertical valid, the tails
+       would wait through the line blanking, about 100 clocks after their
+       input.
+     - medium
+     - Banks are gated only on their own stage's valid, and only where the
+       profile shows a share worth a gate.
+     - ``doc/spec.rst`` section 12 (about 6 mW of ungated register clock
+       pins and 8.5% idle clocks, run 69); no bank gate was added, and the
+       bench's latency figure stays 21 (runs 70, 75, 76)
+   * - H4
+     - Memory gates closed in shift would leave the layout's repair, which
+       frees ``scan_en``, and the shift constraints at odds. With the
+       gated clocks constant in shift, some 2,900 memory input pins have no
+       clocked check, which the sign-off's constrained check rejects.
+     - medium
+     - The memory gates take ``scan_en`` as test enable like every other
+       gate and open in shift, so the shift mode times the memory inputs
+       as in 2.0.
+     - the sign-off's constrained and slack checks in the shift mode
+       (runs 70, 75, 76)
+   * - H5
+     - The line store's duty was read from the specification (one read and
+       one write a word period, 7.5% of clocks) and not from the RTL, which
+       reads every slot word at positions 10 and 11 and again on each
+       stalled clock there, about 14.2% at full rate.
+     - medium
+     - Duties are taken from ``mem_ce`` in the workload simulation, and
+       section 6.2 of the specification gives the RTL's schedule. The rule
+       that no memory output is assumed to hold stays, so the repeat reads
+       stay, knowingly (about 2 mW).
+     - the power profile of run 69 (line store chip enable 13.8% of
+       clocks, the same in run 75)

@@ -6,8 +6,8 @@
 aaf: ECO guide
 ###############################################################################
 
-The routed ``aaf`` block of release 2.0 carries 162 clusters of spare cells
-in its base layers, 140 standard clusters and 22 dense ones (specification,
+The routed ``aaf`` block of release 2.1 carries 181 clusters of spare cells
+in its base layers, 163 standard clusters and 18 dense ones (specification,
 section 7.8). A functional change after tape-out is
 made by wiring some of them into the design in the metal layers alone, with
 no cell added, removed, moved or resized. This guide gives what the spares
@@ -25,7 +25,7 @@ two NOR2x2, one AOI21x1, one OAI21x1, one XOR2x2 and one SDFHx1 on its own
 tie cell. A dense cluster holds two INVx3, one BUFx12f, two BUFx4, two
 NAND2x2, two NOR2x2, one AOI21x1, one OAI21x1 and one XOR2x2, and no flop.
 The clusters of each region of the floorplan are counted in the following
-table, from the spare map of release 2.0 (``views/aaf_spares.txt``). The
+table, from the spare map of release 2.1 (``views/aaf_spares.txt``). The
 middle band lies west of x = 243.0 between y = 85.1 and 150.4, the east
 region below the notch floor is that east of x = 243.0 from y = 93.5 up,
 the low east region the rest east of x = 243.0, and the channels the rest.
@@ -33,18 +33,19 @@ the low east region the rest east of x = 243.0, and the channels the rest.
 =============================================================  ========  =====  =========================
 Region                                                         Standard  Dense  Spare flops
 =============================================================  ========  =====  =========================
-Middle band (pixel input, line staging, vertical pass)         82        3      82 on clk
-East, low (horizontal pass, normalization, output)             37        15     37 on clk
-East, below the notch floor (map store, coefficients)          17        4      13 on clk, 4 on map_clk
+Middle band (pixel input, line staging, vertical pass)         91        2      91 on clk
+East, low (horizontal pass, normalization, output)             47        12     47 on clk
+East, below the notch floor (map store, coefficients)          21        4      16 on clk, 5 on map_clk
 Channels of the south memory row                               4         0      4 on clk
 =============================================================  ========  =====  =========================
 
 Standard clusters stand about 20 um apart, and no two cluster centres
 closer than 5 um. The dense clusters stand around the output code
 registers, the output FIFO and the configuration bank, 10 um apart. The
-legal-range clip, 54 gates and one new register, took 91 spares of 33
-clusters, 36 of them from 9 dense clusters, on the 2.0 base (run 68), and
-102 spares of 33 clusters on the 1.3 base (run 63). A patch elsewhere
+legal-range clip, 56 gates and one new register, took 98 spares of 29
+clusters, 21 of them from 6 dense clusters, on the 2.1 base (run 75), 91
+spares of 33 clusters on the 2.0 base (run 68) and 102 spares of 33
+clusters on the 1.3 base (run 63). A patch elsewhere
 spreads further, and its wires then need more repeaters.
 
 ==============================================================================
@@ -120,7 +121,12 @@ from that gate. The routed base's own netlist is written from its database
 for this (``build/eco/patch/layout.v``), because repair can move an
 inversion across a gate that keeps its synthesized name: read by the
 synthesized netlist, the new register took a flop's inverted output for its
-true value (run 62). The address decode
+true value (run 62). A logic gate that carries the value or its complement
+is read in preference to a buffer or inverter that carries the value,
+because the layout can tap a gate's value anywhere along its repeater tree
+but a repeater's value only where that repeater stands. On the 2.1 base the
+configuration write decode was otherwise read from the one inverter at the
+east end of its 300 ps repeater chain (run 72). The address decode
 and the reset of the configuration write are found so, and the output
 codes behind the base's inverters. A net of the base that depends on a
 register whose loads the patch takes over carries the new value once the
@@ -147,10 +153,11 @@ fails there.
   time. An inverter may take a NAND2 or NOR2 with both inputs joined.
   Moves to other free spares within ``ECO_SEARCH`` then shorten the wires,
   and the longest path of the patch, from a tap through its gates to their
-  loads, is weighed with ``ECO_PATH_WEIGHT``. The new register's input
-  side is left out of that path, so the new register goes beside the
-  module that reads it, and its load condition and value beside their
-  inputs.
+  loads or to the new register's input, is weighed with
+  ``ECO_PATH_WEIGHT``. The new register's input counts like any other end,
+  because a tap on its fan-in can arrive late in the base. Left out, as up
+  to release 2.0, it let the patch on the 2.1 base wander 359 um from the
+  east to the west and back (run 72).
 * A signal whose loads lie further than its driver can carry is given a
   chain of spare buffers, one every ``ECO_REPEAT_SPAN``. The first, beside
   a flop or gate of drive 1, is a BUFx4, and the rest are BUFx12f.
@@ -251,6 +258,6 @@ the table and point of that change and the share of points that moved. The
 pin capacitances and transition limits that moved follow, and one summary
 line per corner ends the report. The script fails when a model is missing
 or cannot be read, or when the two models differ in units or cell. The
-moves of the legal-range ECO on the 2.0 base (run 68) are given in the
-integration notes, section 11. The largest is 0.65 ps (0.81 ps on the 1.3
-base, run 63).
+moves of the legal-range ECO on the 2.1 base (run 75) are given in the
+integration notes, section 11. The largest is 1.34 ps (0.65 ps on the 2.0
+base, run 68, and 0.81 ps on the 1.3 base, run 63).

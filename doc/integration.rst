@@ -7,18 +7,20 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 78,000 cells,
-162 clusters of spare cells among them. It runs on ``clk`` from the channel
-and ``map_clk`` from the warp address engine. Release 2.0 is closed at
-``clk`` = 833 ps and serves any ``clk`` up to 1.2 GHz. Release 1.3, closed
-at 909 ps, serves up to 1.1 GHz, and the two have the same ports, outline,
-function and latency: an output pixel leaves four lines plus 21 clocks
-after its input at any ``clk``, within the specification's 27 clocks. The
-power at 1.2 GHz is given in section 3. Release 2.0 comes in two revisions: the base, and the
-base with its first metal-only change, the legal output range of
-``KERNEL_CONTROL`` bit 1 (section 11). The figures come from the run of
-release 2.0 (``runs/r20_speed_grade.rst``), whose sign-off passed for both
-revisions. They are the base's unless a section names the ECO.
+as a hardened ASAP7 block with 21 fakeram7 memories and about 79,000 cells,
+181 clusters of spare cells among them. It runs on ``clk`` from the channel
+and ``map_clk`` from the warp address engine. Release 2.1 is closed at
+``clk`` = 833 ps and serves any ``clk`` up to 1.2 GHz, as release 2.0 does,
+with every memory clocked through a gate of its own, which takes the
+power at 1.2 GHz from 203.5 mW to 160.2 mW (section 3). Release 1.3,
+closed at 909 ps, serves up to 1.1 GHz. The three have the same ports,
+outline, function and latency: an output pixel leaves four lines plus 21
+clocks after its input at any ``clk``, within the specification's 27
+clocks. Release 2.1 comes in two revisions: the base, and the base with its
+first metal-only change, the legal output range of ``KERNEL_CONTROL`` bit 1
+(section 11). The figures come from the record run of release 2.1 (run 75,
+``runs/r21_power_recovery.rst``), whose sign-off passed for both revisions.
+They are the base's unless a section names the ECO.
 
 1  Outline
 ==========
@@ -80,28 +82,32 @@ the top's M5 wire must cover that gap.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 68, on the workload test at TT with ``clk`` at 833 ps.
+are those of run 75, on the workload test at TT with ``clk`` at 833 ps.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    203.5 mW, of which 166.6 mW memories
-                                         and 0.21 mW spare cells
-Current per rail                         about 291 mA at 0.70 V
-Static drop inside the block, VDD        2.10% (14.7 mV), at the east kernel
+Power on the workload                    160.2 mW, of which 123.2 mW memories
+                                         and 0.23 mW spare cells
+Current per rail                         about 229 mA at 0.70 V
+Static drop inside the block, VDD        2.09% (14.6 mV), at the east kernel
                                          memories
-Static drop inside the block, VSS        1.48% (10.4 mV), at the same place
+Static drop inside the block, VSS        1.47% (10.3 mV), at the same place
 Drop limit of the whole chip             3%
 =======================================  ======================================
 
 The block's drop was taken with ideal supplies on its M9 straps, so the top's
-grid and bumps add to it. The block takes 2.10% of the 3% that the chip
-allows, which leaves the top 0.90% (6.3 mV) on VDD and 1.52% (10.6 mV) on
+grid and bumps add to it. The block takes 2.09% of the 3% that the chip
+allows, which leaves the top 0.91% (6.4 mV) on VDD and 1.53% (10.7 mV) on
 VSS for its own grid and bumps, since the drops add. The memories' power is
-the specification's fixed 95 mW plus the clock-pin power of their views,
-which grows with the clock (65.8 mW at 909 ps, 71.6 mW at 833 ps). The
-2.0 layout's power at 1.1 GHz was not measured. The drop rests on
-the memories' typical-only power views and is an estimate.
+the specification's fixed 95 mW plus the power of their views. Their clock
+pins took 67.8 mW in release 2.0, since every macro was clocked on every
+edge, and take 24.9 mW behind their gates: 4.5 mW for the line store, 19.6
+mW for the kernel memories and 0.8 mW for the map rows. The views are
+typical only and charge the same clock energy with ``ce_in`` low or high,
+so the saving is an estimate, and a compiled memory with its own idle
+gating would save less. The drop rests on the same views and is an estimate
+too. The 2.1 layout's power at 1.1 GHz was not measured.
 
 4  Clocks
 =========
@@ -110,23 +116,25 @@ The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
 mean clock arrival at the block's port registers from the pin, as listed
-in the following table (run 68).
+in the following table (run 75).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                833 ps    275.3 ps  202.7 ps  163.4 ps
-``map_clk``    the warp address engine    1364 ps   117.8 ps  85.8 ps   68.4 ps
+``clk``        the channel                833 ps    274.1 ps  202.5 ps  163.5 ps
+``map_clk``    the warp address engine    1364 ps   107.4 ps  77.6 ps   61.8 ps
 =============  =========================  ========  ========  ========  ========
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, and their port arcs count from
 the clock edge at the pin. The top's tree builder can read the insertion
 from there to balance the block against its own registers. The block's own
-clock skew at SS is 45.0 ps with the memory clock pins included (the
-project's clock tree check), and its latest clock pin is reached 321.8 ps
-after the clock port at SS. The registers at the ports lie within 12.0 ps
-of the mean arrival at SS.
+clock skew at SS is 43.4 ps with the memory clock pins included (the
+project's clock tree check), and its latest clock pin is reached 323.8 ps
+after the clock port at SS. The registers at the ports lie within 12.9 ps
+of the mean arrival at SS. Each memory is clocked through its own gate,
+which stands beside the memory and hangs one level above the registers
+around it, so the memories stay within the same skew.
 
 5  Resets
 =========
@@ -158,7 +166,7 @@ logic only after it. A frame that starts 40 ``clk`` periods or more after
 =======
 
 All flops except the nine of the reset synchronizers are on eight full-scan
-chains of 1,645 or 1,646 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 140
+chains of 1,648 or 1,649 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 163
 spare flops among them. The ECO's new register is one of those spare
 flops, so both revisions have the same chains. Chain 0 starts with the 283 ``map_clk`` flops, followed by a DLLx1 lockup
 latch on ``map_clk``, then ``clk`` flops. The order within each chain is
@@ -221,8 +229,8 @@ their views are given in the following table.
 =========================================  =====================  ================  ===========
 Revision                                   Built by               Views             Committed
 =========================================  =====================  ================  ===========
-2.0 base                                   ``make final``         ``build/views``   ``views/``
-2.0 base with the legal-range ECO          ``make eco-layout``    ``build/eco/      ``views/eco/``
+2.1 base                                   ``make final``         ``build/views``   ``views/``
+2.1 base with the legal-range ECO          ``make eco-layout``    ``build/eco/      ``views/eco/``
                                                                   views``
 =========================================  =====================  ================  ===========
 
@@ -283,22 +291,23 @@ within 1 ps. It also holds the model's area to the area of the DEF's
 outline, within 0.001 um2. The resets and ``scan_in[0]`` (whose chain
 starts on ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
 they are listed and not compared. The model gives them setup arcs against
-the clock pin. The results on the run 68 layouts are given in the following
+the clock pin. The results on the run 75 layouts are given in the following
 table.
 
 ==========  ======  =======  ===========  ==============================================
 Revision    Corner  Figures  Largest gap  Where
 ==========  ======  =======  ===========  ==============================================
-Base        SS      392      -0.48 ps     clock-to-output, ``s_axis_tready`` rising
-Base        TT      392      -0.21 ps     clock-to-output, ``scan_out[0]`` falling
-Base        FF      392      -0.16 ps     clock-to-output, ``scan_out[2]`` falling
-ECO         SS      392      -0.48 ps     clock-to-output, ``s_axis_tready`` rising
-ECO         TT      392      -0.21 ps     clock-to-output, ``scan_out[0]`` falling
-ECO         FF      392      -0.16 ps     clock-to-output, ``scan_out[2]`` falling
+Base        SS      392      -0.47 ps     clock-to-output, ``s_axis_tready`` rising
+Base        TT      392      -0.35 ps     clock-to-output, ``s_axis_tready`` rising
+Base        FF      392      -0.28 ps     clock-to-output, ``s_axis_tready`` rising
+ECO         SS      392      -0.46 ps     clock-to-output, ``s_axis_tready`` rising
+ECO         TT      392      -0.35 ps     clock-to-output, ``s_axis_tready`` rising
+ECO         FF      392      -0.27 ps     clock-to-output, ``s_axis_tready`` rising
 ==========  ======  =======  ===========  ==============================================
 
-Every setup and hold figure is within 0.01 ps. With a BUFx2_ASAP7_75t_L or
-a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
+The check prints its largest gap only, which on run 75 is a clock-to-output
+figure. On the layouts of run 68 every setup and hold figure was within
+0.01 ps. With a BUFx2_ASAP7_75t_L or a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
 slews of 14 to 65 ps at SS, the setup and hold figures stayed within 0.33 ps
 of the model.
 
@@ -322,30 +331,30 @@ run timed another layout than the views (the digest of ``final.def`` in its
 A positive setup, hold or latest clock-to-output difference means that the
 model asks more of the top than the sign-off does. For the earliest
 clock-to-output the model is pessimistic when the difference is negative.
-The differences on the base of release 2.0 against the sign-off of run 68
+The differences on the base of release 2.1 against the sign-off of run 75
 are given in the following table. Each corner has 130 setup and 130 hold
 figures and 66 of each clock-to-output kind.
 
 ======  ==========================  ===============  ========  ============================
 Corner  Figure                      Range (ps)       Largest   Where
 ======  ==========================  ===============  ========  ============================
-SS      setup                       -2.84 to 19.40   19.40     ``s_axis_tdata[13]`` rising
-SS      hold                        -9.35 to 11.92   11.92     ``s_axis_tdata[11]`` falling
-SS      clock-to-output, latest     -3.18 to 1.38    -3.18     ``scan_out[5]`` rising
-SS      clock-to-output, earliest   -2.78 to 1.22    -2.78     ``scan_out[5]`` falling
-TT      setup                       -1.44 to 13.44   13.44     ``s_axis_tdata[13]`` rising
-TT      hold                        -8.75 to 7.16    -8.75     ``s_axis_tdata[0]`` rising
-TT      clock-to-output, latest     -3.18 to 0.71    -3.18     ``scan_out[5]`` rising
-TT      clock-to-output, earliest   -2.83 to 0.63    -2.83     ``scan_out[5]`` falling
-FF      setup                       -0.74 to 11.35   11.35     ``s_axis_tdata[0]`` rising
-FF      hold                        -8.20 to 4.57    -8.20     ``s_axis_tdata[0]`` rising
-FF      clock-to-output, latest     -3.11 to 0.37    -3.11     ``scan_out[5]`` rising
-FF      clock-to-output, earliest   -2.83 to 0.33    -2.83     ``scan_out[5]`` rising
+SS      setup                       -0.13 to 17.44   17.44     ``s_axis_tdata[22]`` rising
+SS      hold                        -10.33 to 13.42  13.42     ``map_tid[2]`` falling
+SS      clock-to-output, latest     -6.25 to 4.02    -6.25     ``scan_out[4]`` falling
+SS      clock-to-output, earliest   -5.72 to 3.34    -5.72     ``scan_out[4]`` falling
+TT      setup                       0.01 to 12.59    12.59     ``s_axis_tdata[21]`` rising
+TT      hold                        -8.92 to 9.33    9.33      ``map_tid[2]`` falling
+TT      clock-to-output, latest     -5.17 to 2.14    -5.17     ``s_axis_tready`` rising
+TT      clock-to-output, earliest   -4.60 to 2.05    -4.60     ``s_axis_tready`` rising
+FF      setup                       0.08 to 10.63    10.63     ``s_axis_tdata[2]`` rising
+FF      hold                        -8.27 to 6.79    -8.27     ``s_axis_tdata[2]`` rising
+FF      clock-to-output, latest     -5.17 to 1.26    -5.17     ``s_axis_tready`` rising
+FF      clock-to-output, earliest   -4.47 to 1.20    -4.47     ``s_axis_tready`` rising
 ======  ==========================  ===============  ========  ============================
 
-The largest difference is 19.4 ps, a setup figure at SS, and 11.4 ps at
-FF. Where the model is optimistic, at SS it is so by up to 2.8 ps in setup,
-9.4 ps in hold, 3.2 ps on the latest and 1.2 ps on the earliest
+The largest difference is 17.4 ps, a setup figure at SS, and 10.6 ps at
+FF. Where the model is optimistic, at SS it is so by up to 0.1 ps in setup,
+10.3 ps in hold, 6.3 ps on the latest and 3.3 ps on the earliest
 clock-to-output, and the top must keep that much margin at the block's
 ports. The ECO's models against its own sign-off are measured the same way
 by ``make eco-liberty-gap``, and their moves against the base's models are
@@ -361,87 +370,97 @@ the extraction's.
 11  Spare cells and changes in metal
 ====================================
 
-The block carries 162 clusters of spare cells in its base layers, so that a
+The block carries 181 clusters of spare cells in its base layers, so that a
 functional change after tape-out can be made in the metal layers alone.
-The 140 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two
+The 163 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two
 NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2 and an SDFHx1 on one
-tie cell. The 22 dense clusters beside the output code registers, the
+tie cell. The 18 dense clusters beside the output code registers, the
 output FIFO and the configuration bank hold two INVx3, a BUFx12f, two
 BUFx4, two NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1 and an XOR2x2. The
-clusters are placed by the rules of release 1.3 and follow the placement,
-so 2.0 has one cluster less than 1.3, five more dense ones and six fewer
-spare flops. Every placed cell lies within 20 um of a cluster. The spare
-flops are clock sinks of the block's own tree and sit in the scan chains,
-so a change that uses them moves no clock and no chain. The spare map among
-the views (``aaf_spares.txt``) lists every spare with its function, place
-and clock. The spares take 2.5% of the cell area (291.1 um2) and 0.21 mW of
-the power, the spare flops' clock pins included.
+clusters are placed by the rules of release 1.3, with the first placement
+covered within 13 um instead of 14 um since release 2.1, and follow the
+placement, so 2.1 has 19 clusters more than 2.0, four fewer dense ones and
+23 more spare flops. Every placed cell lies within 20 um of a cluster. The
+spare flops are clock sinks of the block's own tree and sit in the scan
+chains, so a change that uses them moves no clock and no chain. The spare
+map among the views (``aaf_spares.txt``) lists every spare with its
+function, place and clock. The spares take 2.8% of the cells and 0.25 mW
+of the power, the spare flops' clock pins included.
 
 A metal-only change leaves the block's outline, pins, LEF and supply as they
 are, and changes its timing only on the paths it touches.
 ``doc/eco_guide.rst`` gives the spares by region, the steps from an RTL
 change to a signed-off layout and the limits of such a change. The first
 such change, the legal output range of ``KERNEL_CONTROL`` bit 1, is built
-on the 2.0 base by the same scripts as on 1.3 and is signed off on it. It
-uses 91 spares of 33 clusters (9 of them dense), the new register on
-``spare_091_flop_0``, and reroutes 155 nets. A part built from the 1.3
-base takes the 1.3 ECO and its views from commit 1f2f6c4. On the base of
-release 1.2, which had no dense clusters, the same change stays open with
-67 pins over the data transition limit at SS (run 51).
+on the 2.1 base by the scripts of 2.0, whose patch reader and placement
+were improved for it (``doc/eco_guide.rst``), and is signed off on it. It
+uses 98 spares of 29 clusters (6 of them dense), the new register on
+``spare_102_flop_0``, and reroutes 152 nets. A part built from the 2.0 or
+1.3 base takes that release's ECO and views from its commit (6f88a78 or
+1f2f6c4). On the base of release 1.2, which had no dense clusters, the same
+change stays open with 67 pins over the data transition limit at SS (run
+51).
 
 The ECO's models differ from the base's in port timing as the following
-table gives, by kind of arc, from ``make eco-port-moves`` on run 68. Each
+table gives, by kind of arc, from ``make eco-port-moves`` on run 75. Each
 of the 209 arcs of a model is counted once, and a positive change is later
-or larger in the ECO. The largest move is 0.65 ps, on the latest
+or larger in the ECO. The largest move is 1.34 ps, on the latest
 clock-to-output of ``scan_out[0]`` at SS, and the top needs no new margin
-for it. The LEF and the 469 pin values do not move.
+for it. The LEF does not move, and of the 469 pin values only the
+capacitance of ``scan_out[0]`` moves, by 0.007 fF.
 
 ===================  ====  ===========  ========  ========  ========
 Kind                 Arcs  Moved at     Largest   Largest   Largest
                            SS, TT, FF   at SS     at TT     at FF
                                         (ps)      (ps)      (ps)
 ===================  ====  ===========  ========  ========  ========
-Setup                69    69, 69, 69   +0.28     -0.21     -0.16
-Hold                 66    66, 66, 66   +0.28     +0.19     +0.15
-Clock-to-output      66    66, 66, 66   +0.65     +0.43     +0.32
-Clock tree           4     4, 4, 4      +0.07     +0.05     +0.05
-Minimum period       2     2, 2, 2      +0.01     +0.01     +0.01
-Minimum pulse width  2     1, 1, 2      +0.01     +0.01     +0.02
+Setup                69    57, 54, 45   +0.62     +0.58     +0.49
+Hold                 66    40, 47, 39   -0.52     -0.39     -0.31
+Clock-to-output      66    64, 65, 64   +1.34     +0.84     +0.60
+Clock tree           4     3, 3, 3      +0.03     +0.02     +0.02
+Minimum period       2     2, 1, 1      +0.01     +0.01     +0.02
+Minimum pulse width  2     1, 1, 1      +0.01     +0.01     +0.01
 ===================  ====  ===========  ========  ========  ========
 
-12  Port timing against release 1.3
+12  Port timing against release 2.0
 ===================================
 
-The 2.0 base was synthesized for 833 ps and laid out again, so every port
-arc of its models differs from 1.3's, and a top that takes release 2.0 must
-be timed again on the 2.0 views. ``make release-port-moves`` compares the
-committed models with those of the release that ``PREVIOUS_RELEASE`` names
-(by default 1f2f6c4, release 1.3), read from its commit. The largest moves
-over every point of each table are given in the following table, by kind
-of arc, with a positive change later or larger in 2.0.
+The 2.1 base was synthesized from the changed RTL and laid out again, so
+every port arc of its models differs from 2.0's, and a top that takes
+release 2.1 must be timed again on the 2.1 views. ``make
+release-port-moves`` compares the committed models with those of the
+release that ``PREVIOUS_RELEASE`` names (by default 6f88a78, release 2.0),
+read from its commit. The largest moves over every point of each table are
+given in the following table, by kind of arc, with a positive change later
+or larger in 2.1.
 
 ===================  ====  ================  ================  ================
 Kind                 Arcs  SS (ps)           TT (ps)           FF (ps)
 ===================  ====  ================  ================  ================
-Setup                69    -58.9 to +99.5    -36.8 to +65.2    -28.0 to +45.3
-Hold                 66    -41.6 to +34.5    -30.7 to +29.0    -20.8 to +23.1
-Clock-to-output      66    -94.1 to +22.8    -57.9 to +23.7    -40.6 to +24.2
-Clock tree           4     -17.9 to +5.3     -14.2 to +5.7     -10.8 to +6.4
-Minimum period       2     -65.8 to -41.7    -32.1 to -20.6    -28.1 to -14.8
+Setup                69    -71.4 to +63.2    -48.5 to +41.3    -34.3 to +28.3
+Hold                 66    -36.6 to +48.8    -34.1 to +34.6    -27.2 to +23.6
+Clock-to-output      66    -42.5 to +52.2    -23.7 to +32.9    -15.6 to +28.0
+Clock tree           4     -7.3 to +2.5      -6.0 to +4.9      -5.3 to +5.2
+Minimum period       2     -13.7 to +19.9    -14.6 to +10.4    +6.7 to +24.6
+Minimum pulse width  2     -2.5 to +38.2     -1.7 to +22.8     -2.3 to +14.2
 ===================  ====  ================  ================  ================
 
 The largest moves lie at the tables' far corners (100 ps of data slew, or
-92 fF on an output). The pins' capacitance moved by -1.4 to +6.2 fF and their maximum
-transition by -6.8 to +1.8 ps. The LEF is unchanged.
+92 fF on an output). The pins' capacitance moved by -6.2 to +3.1 fF and
+their maximum transition by -4.0 to +6.9 ps. The LEF is unchanged. Against
+release 1.3 the 2.0 views had moved by as much (up to +99.5 ps of setup at
+SS), so every release is timed on its own views.
 
 13  Open items
 ================
 
-The base block and its ECO have no open item, and the release run passed
+The base block and its ECO have no open item, and the record run passed
 the sign-off and every project check on both. The points that the top
 should know are these. The memories' timing and power views are typical
-only, so paths through them and the drop are estimates. The views' Liberty
-models rest on the router's extraction and timer, and differ from the
-sign-off's port timing as section 10 gives. The skew of 45.0 ps leaves
-35.0 ps of the 80 ps budget, and the insertion of 321.8 ps at SS leaves
-28.2 ps. Setup leaves 13.3 ps and hold 4.2 ps at 833 ps.
+only, so paths through them, the memories' power saving and the drop are
+estimates. The views' Liberty models rest on the router's extraction and
+timer, and differ from the sign-off's port timing as section 10 gives. The
+skew of 43.4 ps leaves 36.6 ps of the 80 ps budget, and the insertion of
+323.8 ps at SS leaves 26.2 ps. Setup leaves 26.5 ps and hold 4.8 ps at
+833 ps. The power of 160.2 mW leaves 9.8 mW under the 170 mW goal of
+release 2.1.

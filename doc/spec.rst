@@ -89,6 +89,12 @@ Notched core area                           74,934 um2
 Utilization at the floorplan                51.9%
 ==========================================  ==================================
 
+Release 2.1 adds a clock gate to every memory wrapper, because the power
+profile of release 2.0 (run 69, memory clock pins 67.8 mW at full rate
+against chip-enable duties of 3.8% to 99%) called for it. That change, with
+the gates' enables and the readers' assertions, is described in sections
+6.1 and 8.4, and changes no function, port, latency or outline.
+
 ==============================================================================
 2  Function
 ==============================================================================
@@ -507,12 +513,23 @@ Map rows         fakeram7_256x32     3      256 x 32          one grid row each,
 
 Each macro has the pins ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``
 and ``rd_out`` and sits behind an ``aaf_sram_*`` wrapper that instantiates it
-directly. Every macro clock is on ``clk``. Read data is used only in the
-clock after the read, when it is captured, and is never taken from a memory
-output that is assumed to hold. The project's own simulation model of each
-macro (``models/``) overwrites the word on a write and drives ``rd_out`` to X
-after a write or after a clock with ``ce_in`` low. The models are not part of
-the synthesis file list.
+with a clock gate of its own (section 8.4). Every macro clock comes from
+``clk`` through that gate. Read data is used only in the clock after the
+read, when it is captured, and is never taken from a memory output that is
+assumed to hold. The project's own simulation model of each macro
+(``models/``) overwrites the word on a write and drives ``rd_out`` to X
+after a write or after a clock edge with ``ce_in`` low. The models are not
+part of the synthesis file list.
+
+A gated macro sees no edge while its gate is closed, so its output holds
+where the model would have given X. The rule is therefore kept by
+assertions in the readers, which the simulations run: the line store's
+staging load, the map store's pair capture and the kernel tap's segment
+capture each check that the memory they take data from was read at the
+clock edge before. Each wrapper also checks that every access finds its
+gate open (or ``scan_en`` high). The late-capture check (``make
+check-late-capture``) takes the data a clock late in each of the three
+readers in turn and expects the reader's assertion to fail.
 
 6.2  Line store
 ---------------
@@ -526,8 +543,13 @@ the slots are 320 words apart, the eight words of one column group always
 lie in eight different memories, and slots 0 to 3 use memories 0 to 4 while
 slots 4 to 7 use memories 5 to 9.
 
-In each 12-clock word period every memory sees at most one read and one
-write, and never both in the same clock. The input line is packed into the
+In each 12-clock word period every memory sees at most one word read and
+one write, and never both in the same clock. Each slot's word is read at
+positions 10 and 11 of the word, and again on every clock that the stream
+stalls there, because the read data is valid for one clock only. A memory's
+chip enable is therefore high on about 14% of clocks at full rate (13.8%
+of the workload in run 69), not the 7.5% of one read and one write a word
+period. The input line is packed into the
 oldest slot after that slot's word has been read. Each slot's word is loaded
 into a 240-bit shift register that moves one pixel a clock, so the read
 staging is 8 x 240 = 1,920 bits and needs no 12:1 select. The slots rotate
@@ -856,10 +878,12 @@ The standard clusters are spread from the data flow. A first placement
 gives the places of the logic and the pins those of the port buffers. Every
 20 um square that holds some of them gets a cluster on their centroid,
 unless another stands within 10 um, and clusters are then added on the
-point furthest from any until each lies within 14 um of one. The final
-placement moves some cells by up to 6 um against the first, so every placed
-cell then lies within 20 um of a cluster centre, measured centre to centre
-in a straight line. The memories, the channels and the notch get no
+point furthest from any until each lies within 13 um of one. The final
+placement and its repair buffers move some cells by up to 7 um against the
+first, so every placed cell then lies within 20 um of a cluster centre,
+measured centre to centre in a straight line. Release 2.1 took the cover
+from 14 um to 13 um, because repair buffers of the west write trees landed
+21.1 um from a cluster on its first layout (run 70). The memories, the channels and the notch get no
 cluster.
 
 Changes of the output format and of the configuration bits land where the
@@ -902,7 +926,8 @@ the placer plans round them. Repair never sizes or removes a spare, and
 the combinational spares and their tie nets are dont_touch. Since the
 clusters follow the placement, the count differs between layouts of the
 same rules: release 1.3 placed 163 clusters (17 dense, 146 spare flops),
-and release 2.0, laid out for 833 ps, 162 (22 dense, 140 spare flops).
+release 2.0, laid out for 833 ps, 162 (22 dense, 140 spare flops), and
+release 2.1, with the 13 um cover, 181 (18 dense, 163 spare flops).
 
 Each spare flop is a sink of the clock tree on an ungated leaf, of
 ``map_clk`` where the nearest flop of the first placement is a map flop.
@@ -954,17 +979,47 @@ after the second ``map_clk`` edge that follows the read.
 
 The ``clk`` trunk runs from the south pin on M6 and M7 to tap points over the
 line-store band and the east logic, and the tree builder drives the leaves.
-Memory clock pins join the register tree. They may be clocked up to about
-30 ps early within the skew limit, which saves hold buffers at the memory
-inputs (about 55 ps of hold against 36 ps of flop clock-to-output at the fast
-corner).
+Memory clock pins join the register tree through their gates. Before the
+tree is built each memory gate's clock pin is taken off the clock, and
+afterwards it is hung on the input net of the nearest ungated leaf buffer,
+one level above the registers around the memory, which makes up for the
+gate's own delay. The gate (ICGx8DC, the kit's strongest) stands beside the
+memory's clock pin, outside the macro edge, and drives its 25 fF within the
+60 ps clock slew limit. A memory later than the latest leaf by more than
+half the delay of the buffer above its net moves one level up, at most
+twice, and a span longer than 50 um gets a repeater halfway. A memory may
+be clocked early within the skew limit, which saves hold buffers at its
+inputs (about 55 ps of hold against 36 ps of flop clock-to-output at the
+fast corner) but costs the setup of the paths into it.
 
 8.4  Clock gating
 -----------------
 
 Register banks that share an enable (line packing, staging loads, window
 loads, configuration, map store) are clocked through ``aaf_clock_gate``, an
-LVT integrated clock gate with its test enable on ``scan_en``.
+LVT integrated clock gate with its test enable on ``scan_en``. Every memory
+is clocked through a gate of its own inside its wrapper. A memory gate's
+enable (``clock_en``) is a superset of the macro's chip enable, built from
+registers, while the exact chip enable stays on ``ce_in``. The enables are
+given in the following table.
+
+==========  ========================================================  =============
+Memories    Gate enable                                               Chip enable
+==========  ========================================================  =============
+Line store  ``mem_ce`` (a register)                                   the same
+Map rows    FIFO point present and (loader idle, or a row free), on   ``write ||
+            the loading row; or frame mapped, paired, rows ready,     read``
+            room for a pair and rows left, on the two rows read
+Kernel      kernel write, or the T1 or T2 item valid and inside the   ``advance``
+            kernel, unless the frame passes through                   selects T1 or
+                                                                      T2
+==========  ========================================================  =============
+
+The enables leave out the frame controls, the FIFO pop and ``advance``,
+which arrive late in the clock. A gate's clock arrives one tree level
+before the macro pin and its enable needs about 54 ps of setup at SS, so
+those terms would not time. In shift mode ``scan_en`` opens every memory
+gate, and the shift mode times the memory inputs as for any register.
 
 8.5  Timing budgets at 833 ps
 -----------------------------
@@ -1012,7 +1067,8 @@ All flops are on full-scan chains, stitched by location in a serpentine
 through 10 um stripes after a first placement, stitched again the same way
 on the final placement, and grouped by clock leaf behind the clock tree,
 with the groups and their flops taken nearest first. ``scan_en`` selects shift and is also the clock gates' test
-enable. The map-domain flops sit at the head of one chain, followed by a
+enable, the memory gates' included, so every memory is clocked in shift.
+The map-domain flops sit at the head of one chain, followed by a
 lockup latch, and no chain ends on the first stage of a synchronizer. In the
 RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, and the last flop of
 each chain drives ``scan_out`` after stitching.
@@ -1020,14 +1076,14 @@ each chain drives ``scan_out`` after stitching.
 The nine flops of the three reset synchronizers have an asynchronous clear,
 for which the library has no scan twin, so they stay off the chains. The
 spare flops (section 7.8) are on the chains like every other flop. The
-chains of release 2.0 are given in the following table.
+chains of release 2.1 are given in the following table.
 
 ==========================================  ======================================
 Item                                        Value
 ==========================================  ======================================
-Scan flops                                  13,162 (12,879 on clk, 283 on map_clk),
-                                            140 of them spares
-Chains                                      8, of 1,645 or 1,646 flops
+Scan flops                                  13,185 (12,902 on clk, 283 on map_clk),
+                                            163 of them spares
+Chains                                      8, of 1,648 or 1,649 flops
 Chain 0                                     283 map_clk flops, a DLLx1 lockup
                                             latch on map_clk, then clk flops
 Synchronizer first stages kept off ends     8
@@ -1091,4 +1147,42 @@ Starting utilization                       52%
 Static IR drop                             at most 3% per rail
 Clock nets above the leaf level            at least 90% of routed length on M6 and M7
 Scan chains                                8, within 10% of each other in length
+Power on the workload at 1.2 GHz           at most 170 mW (release 2.1)
 =========================================  ==========================================
+
+==============================================================================
+12  Power
+==============================================================================
+
+Power is read by the sign-off on the bench's workload (a full-rate frame
+and a frame with line blanking and random gaps, both 3,840 wide) at TT with
+``clk`` at 833 ps. Each memory adds the specification's fixed figure (8 mW
+a 256x256, 1.5 mW a 64x28, 1 mW a 256x32, 95 mW in all) to the power of its
+Liberty view, which charges 1.345 pJ on every clock edge at the macro pin
+whatever ``ce_in`` holds. Release 2.0 clocked every macro on every edge,
+and its memory clock pins took 67.8 mW. Release 2.1 gates each memory
+clock (section 8.4), so a macro is clocked only where its gate enable is
+high. The duties on the workload are given in the following table, from
+the profile of the sign-off's power (``make power-profile``).
+
+==========  ======  ==============  ===========  =================
+Memories    Macros  Chip enable     Gate enable  Clock pins, 2.0
+==========  ======  ==============  ===========  =================
+Line store  10      13.8%           13.8%        32.3 mW
+Kernel      8       34.1% to 99.0%  75.9% mean   25.8 mW
+Map rows    3       3.8% to 3.9%    8.7% mean    9.7 mW
+==========  ======  ==============  ===========  =================
+
+The kernel memories are enabled while their tap's argument lies inside the
+kernel, so the outer taps are idle most often. The map rows' gate enable
+is wider than their chip enable, because it opens on every clock that a
+pair could be fetched and on every clock that the loader holds a point for
+a free row. The memories' views are typical only and give the same clock
+energy with ``ce_in`` low or high, so the saving is an estimate, and a
+compiled memory that gates its own idle clocks would save less.
+
+Pipeline banks are not gated on their stages' valid. The workload idles
+about 8.5% of its clocks (``s_axis_tvalid`` high 91.5%), and the ungated
+registers' clock pins take about 6 mW in all (run 69), so no bank would
+save the 1 mW that a gate of its own is worth.
+
