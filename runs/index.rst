@@ -13,57 +13,67 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that run 68 recorded for the base and
-the ECO at 833 ps, against which run 69 was compared. Runs 62 and 63 had
-recorded those of release 1.3, against which run 64 was compared. Rows of runs 47 to 53 give
+``signoff.csv`` holds the figures that run 75 recorded for the base and
+the ECO of release 2.1, against which run 76 was compared. Run 68 had
+recorded those of release 2.0, against which run 69 was compared, and runs
+62 and 63 those of release 1.3, against which run 64 was compared. Run 70
+ran the whole sign-off without the release bars, and runs 71 to 73 only the
+layout, the flow's report and the project's checks. Rows of runs 47 to 53 give
 the best ECO attempt, run 51. Runs 58 to 63 are the ECO and base runs of
 release 1.3 and ran the sign-off's checks named in their record, as do
 runs 65 to 67 for release 2.0 (run 65 timed the 1.3 layout at 833 ps with
 the flow's timer, a star giving its figures). From run 28 on, overflow is that of the last global route,
 which detailed routing clears.
 
-=====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
-Run    Stage reached   Commit       WNS     TNS     Hold WNS   Overflow   DRC    Area    Record
-=====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
-1      synthesis       0368f13      +10     0       n/a        n/a        n/a    n/a     r01_synthesis_sizing
-2      global route    e30d0c7      +40.6   0       -13.0      16         n/a    55.2%   r02_placement_taps11
-3      global route    56bedb9      +36.5   0       -17.6      8          n/a    55.0%   r03_placement_taps9
-4-15   GDS             c7610ed      +32.7   0       +6.6       4          89     55.9%   r04_clock_tree_and_route
-16     sign-off        7131b3b      +25.6   0       +4.8       0          334    55.9%   r05_first_signoff
-17-19  GDS             b35b5ab      +26.5*  0       +7.0*      0          n/a    n/a     r08_grid_and_tree
-18     sign-off, part  ac3c165      n/a     n/a     n/a        0          0      n/a     r08_grid_and_tree
-20     bench           1fd94ac      n/a     n/a     n/a        n/a        n/a    n/a     r07_mutant_tests
-21     sign-off, part  b35b5ab      +34.7   0       +4.1       0          n/a    n/a     r08_grid_and_tree
-22     make signoff    3b0f441      +31.6   0       +6.4       0          0      55.0%   r08_grid_and_tree
-23-26  GDS             39e79b8      +29.9*  0       +6.4*      0          n/a    n/a     r08_grid_and_tree
-27     make signoff    a4e23f1      +39.2   0       +6.2       0          0      55.1%   r09_release
-28     sign-off, part  work tree    +31.4   0       -1.7       n/a        n/a    n/a     r10_cell_recovery
-29     GDS             work tree    +22.4*  0       +2.0*      n/a        n/a    n/a     r10_cell_recovery
-30     sign-off, part  9a5515a      +38.4   0       -1.4       n/a        n/a    n/a     r10_cell_recovery
-31     sign-off, part  d208b6f      +32.5   0       +0.6       9          n/a    n/a     r10_cell_recovery
-32     sign-off, part  not kept     +33.5   0       +4.3       n/a        n/a    n/a     r10_cell_recovery
-33     sign-off        e48e26c      +32.5   0       +6.9       9          0      54.3%   r11_release
-34     make signoff    0d9ac23      +32.5   0       +6.9       9          0      54.3%   r11_release
-35     sign-off, part  work tree    +30.9   0       n/a        n/a        n/a    n/a     r12_spares_eco
-36     GDS             work tree    n/a     n/a     n/a        n/a        n/a    n/a     r12_spares_eco
-37     sign-off, part  work tree    +24.0   0       +5.9       n/a        n/a    n/a     r12_spares_eco
-38-45  GDS             not kept     n/a     n/a     n/a        n/a        n/a    n/a     r12_spares_eco
-46     sign-off, part  7f2549b      +33.5   0       +6.9       n/a        n/a    n/a     r12_spares_eco
-47-53  ECO, part       not kept     +10.4   0       +6.9       n/a        n/a    n/a     r12_spares_eco
-54     sign-off        37f189d      +33.5   0       +6.9       n/a        0      54.8%   r12_spares_eco
-55     ECO, part       not kept     -164.3  -2224   +6.9       n/a        n/a    n/a     r12_spares_eco
-56     ECO sign-off    d943977      +10.4   0       +6.9       n/a        0      54.8%   r12_spares_eco
-57     make signoff    a1463d8      +33.5   0       +6.9       n/a        0      54.8%   r12_spares_eco
-58     ECO, part       c5e7ad0      +24.6   0       +6.9       n/a        n/a    n/a     r13_eco_closure
-59     ECO, part       903b5ca      +24.7   0       +6.8       n/a        n/a    n/a     r13_eco_closure
-60     GDS, trial      trial tree   +20.9*  0       +7.9*      n/a        n/a    n/a     r13_eco_closure
-61     ECO, part       trial tree   +29.9   0       +7.5       n/a        n/a    n/a     r13_eco_closure
-62     make signoff    work tree    +29.9   0       +7.4       n/a        0      54.4%   r13_eco_closure
-63     ECO sign-off    3aedc74      +29.9   0       +7.3       n/a        0      54.4%   r13_eco_closure
-64     make signoff    1f2f6c4      +29.9   0       +7.4       n/a        0      54.4%   r13_eco_closure
-65     STA, placement  816e4eb      -46.6*  -4669   +7.4*      n/a        n/a    n/a     r20_speed_grade
-66     sign-off, part  816e4eb      +13.3   0       +4.2       n/a        n/a    55.0%   r20_speed_grade
-67     sign-off, part  9f73a05      +13.3   0       +4.2       n/a        n/a    55.0%   r20_speed_grade
-68     make signoff    work tree    +13.3   0       +4.2       n/a        0      55.0%   r20_speed_grade
-69     make signoff    6f88a78      +13.3   0       +4.2       n/a        0      55.0%   r20_speed_grade
-=====  ==============  ===========  ======  ======  =========  =========  =====  ======  ======================
+=====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
+Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Area   Record
+=====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
+1      synthesis       0368f13     +10      0       n/a       n/a       n/a  n/a    r01_synthesis_sizing
+2      global route    e30d0c7     +40.6    0       -13.0     16        n/a  55.2%  r02_placement_taps11
+3      global route    56bedb9     +36.5    0       -17.6     8         n/a  55.0%  r03_placement_taps9
+4-15   GDS             c7610ed     +32.7    0       +6.6      4         89   55.9%  r04_clock_tree_and_route
+16     sign-off        7131b3b     +25.6    0       +4.8      0         334  55.9%  r05_first_signoff
+17-19  GDS             b35b5ab     +26.5*   0       +7.0*     0         n/a  n/a    r08_grid_and_tree
+18     sign-off, part  ac3c165     n/a      n/a     n/a       0         0    n/a    r08_grid_and_tree
+20     bench           1fd94ac     n/a      n/a     n/a       n/a       n/a  n/a    r07_mutant_tests
+21     sign-off, part  b35b5ab     +34.7    0       +4.1      0         n/a  n/a    r08_grid_and_tree
+22     make signoff    3b0f441     +31.6    0       +6.4      0         0    55.0%  r08_grid_and_tree
+23-26  GDS             39e79b8     +29.9*   0       +6.4*     0         n/a  n/a    r08_grid_and_tree
+27     make signoff    a4e23f1     +39.2    0       +6.2      0         0    55.1%  r09_release
+28     sign-off, part  work tree   +31.4    0       -1.7      n/a       n/a  n/a    r10_cell_recovery
+29     GDS             work tree   +22.4*   0       +2.0*     n/a       n/a  n/a    r10_cell_recovery
+30     sign-off, part  9a5515a     +38.4    0       -1.4      n/a       n/a  n/a    r10_cell_recovery
+31     sign-off, part  d208b6f     +32.5    0       +0.6      9         n/a  n/a    r10_cell_recovery
+32     sign-off, part  not kept    +33.5    0       +4.3      n/a       n/a  n/a    r10_cell_recovery
+33     sign-off        e48e26c     +32.5    0       +6.9      9         0    54.3%  r11_release
+34     make signoff    0d9ac23     +32.5    0       +6.9      9         0    54.3%  r11_release
+35     sign-off, part  work tree   +30.9    0       n/a       n/a       n/a  n/a    r12_spares_eco
+36     GDS             work tree   n/a      n/a     n/a       n/a       n/a  n/a    r12_spares_eco
+37     sign-off, part  work tree   +24.0    0       +5.9      n/a       n/a  n/a    r12_spares_eco
+38-45  GDS             not kept    n/a      n/a     n/a       n/a       n/a  n/a    r12_spares_eco
+46     sign-off, part  7f2549b     +33.5    0       +6.9      n/a       n/a  n/a    r12_spares_eco
+47-53  ECO, part       not kept    +10.4    0       +6.9      n/a       n/a  n/a    r12_spares_eco
+54     sign-off        37f189d     +33.5    0       +6.9      n/a       0    54.8%  r12_spares_eco
+55     ECO, part       not kept    -164.3   -2224   +6.9      n/a       n/a  n/a    r12_spares_eco
+56     ECO sign-off    d943977     +10.4    0       +6.9      n/a       0    54.8%  r12_spares_eco
+57     make signoff    a1463d8     +33.5    0       +6.9      n/a       0    54.8%  r12_spares_eco
+58     ECO, part       c5e7ad0     +24.6    0       +6.9      n/a       n/a  n/a    r13_eco_closure
+59     ECO, part       903b5ca     +24.7    0       +6.8      n/a       n/a  n/a    r13_eco_closure
+60     GDS, trial      trial tree  +20.9*   0       +7.9*     n/a       n/a  n/a    r13_eco_closure
+61     ECO, part       trial tree  +29.9    0       +7.5      n/a       n/a  n/a    r13_eco_closure
+62     make signoff    work tree   +29.9    0       +7.4      n/a       0    54.4%  r13_eco_closure
+63     ECO sign-off    3aedc74     +29.9    0       +7.3      n/a       0    54.4%  r13_eco_closure
+64     make signoff    1f2f6c4     +29.9    0       +7.4      n/a       0    54.4%  r13_eco_closure
+65     STA, placement  816e4eb     -46.6*   -4669   +7.4*     n/a       n/a  n/a    r20_speed_grade
+66     sign-off, part  816e4eb     +13.3    0       +4.2      n/a       n/a  55.0%  r20_speed_grade
+67     sign-off, part  9f73a05     +13.3    0       +4.2      n/a       n/a  55.0%  r20_speed_grade
+68     make signoff    work tree   +13.3    0       +4.2      n/a       0    55.0%  r20_speed_grade
+69     make signoff    6f88a78     +13.3    0       +4.2      n/a       0    55.0%  r20_speed_grade
+70     make signoff    work tree   +28.9    0       +6.6      n/a       0    55.1%  r21_power_recovery
+71     GDS, checks     work tree   +24.3*   0       +6.0*     n/a       0*   55.1%  r21_power_recovery
+72     ECO layout      work tree   -310.1*  -310.1  +6.0*     n/a       0*   55.1%  r21_power_recovery
+73     ECO layout      work tree   -246.1*  -246.1  +6.0*     n/a       0*   55.1%  r21_power_recovery
+74     ECO, part       work tree   +26.5    0       +4.8      n/a       n/a  55.1%  r21_power_recovery
+75     make signoff    4c59db3     +26.5    0       +4.8      n/a       0    55.1%  r21_power_recovery
+76     make signoff    335c086     +26.5    0       +4.8      n/a       0    55.1%  r21_power_recovery
+=====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
