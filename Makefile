@@ -13,9 +13,10 @@ include flow/views.mk
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF   ?= signoff
 STAMP      = python3 scripts/stamp.py
-STAMPS     = build/stamps
+STAMPS     = $(BUILD_DIR)/stamps
 SYNTH_DIR  = build/synth
-CHECK_DIR  = build/synth/checks
+SYNTH_STAMP = build/stamps/synth.sha
+CHECK_DIR  = $(BUILD_DIR)/synth/checks
 PLACED_DB  = $(RESULTS_DIR)/7_place.odb
 PLACED_DEF = $(RESULTS_DIR)/7_place.def
 
@@ -37,6 +38,10 @@ STAMP_bench   = design.json $(RTL_FILES) $(wildcard tb/* models/* signoff/*.toml
 $(STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(STAMP_$*)
 
+# Both outlines share the synthesized netlist and its stamp
+$(SYNTH_STAMP): FORCE
+	@$(STAMP) $@ $(STAMP_synth)
+
 .PHONY: FORCE
 
 # Inputs that are built must be up to date before they are hashed
@@ -50,7 +55,7 @@ $(STAMPS)/early.sha: | $(PLACED_DB)
 
 # Synthesis writes into run/. The netlist is copied up only when it differs,
 # so that the layout is not redone for a netlist that came out the same.
-$(SYNTH_DIR)/run/done: $(STAMPS)/synth.sha
+$(SYNTH_DIR)/run/done: $(SYNTH_STAMP)
 	@rm -f $@ && mkdir -p $(SYNTH_DIR)/run
 	$(SYNTH_RUN) $(SYNTH_DIR)/run $(RTL_FILES) > $(SYNTH_DIR)/run/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/run/synth.log; exit 1)
 	@cat $(SYNTH_DIR)/run/aaf.cells.txt
@@ -84,7 +89,7 @@ $(CHECK_DIR)/equiv.pass: $(STAMPS)/equiv.sha
 
 $(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
 	@rm -f $@
-	$(SIGNOFF) run signoff/aaf.toml --early $(PLACED_DEF)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 	@touch $@
 
 # The structure of the placed netlist, spare cells included, as the
@@ -105,7 +110,7 @@ $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth bench equiv early structure early-synth test ci signoff power-groups
+.PHONY: synth bench equiv early structure early-synth test ci signoff signoff-level signoff-compact power-groups
 
 synth: $(SYNTH_DIR)/aaf.v
 bench: $(CHECK_DIR)/bench.pass
@@ -115,13 +120,14 @@ structure: $(CHECK_DIR)/structure.pass
 
 # Constraints against the synthesized netlist, before any layout
 early-synth: $(SYNTH_DIR)/aaf.v
-	$(SIGNOFF) run signoff/aaf.toml --early $(SYNTH_DIR)/aaf.v
+	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(SYNTH_DIR)/aaf.v
 
 # Exit status 5 means the folder holds no test yet
 test:
 	python3 -m pytest -q tests || [ $$? -eq 5 ]
 
-# Cheapest first, so that a broken model or bench stops the run early
+# Cheapest first, so that a broken model or bench stops the run early. The
+# compact derivative is placed from the same netlist and checked after.
 ci:
 	$(MAKE) test
 	$(MAKE) bench
@@ -131,33 +137,46 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) structure
 	$(MAKE) early
+	$(MAKE) OUTLINE=compact place
+	$(MAKE) OUTLINE=compact check-floorplan
+	$(MAKE) OUTLINE=compact early
 
-# The whole block from a clean checkout to GDS and its views, then the own
-# checks, the checks of the views and the sign-off command under the release
-# bars, which compare the figures with runs/signoff.csv. The models are then
+# One level from a clean checkout to GDS and its views, then the own checks,
+# the checks of the views and the sign-off command under the release bars,
+# which compare the figures with runs/signoff.csv. The models are then
 # compared with the sign-off's port timing and its power is split by group
-# and profiled by memory kind, unit and cell class.
-# Last, the metal-only ECO is built on the routed block and signed off with
-# the same flags. Each runs even when another fails. After a change that moves the figures,
-# SIGNOFF_FLAGS=--record writes that file anew, for a commit ahead of the
-# release run.
+# and profiled by memory kind, unit and cell class. Each runs even when
+# another fails.
 SIGNOFF_FLAGS ?= --release
 
-signoff: final
+signoff-level: final
 	@status=0; \
 	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) check-views || status=1; \
-	$(SIGNOFF) run signoff/aaf.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/$(LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) liberty-gap || status=1; \
 	$(MAKE) power-groups || status=1; \
 	$(MAKE) power-profile || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
+# Every level with the same flags: the notched block, its metal-only ECO on
+# the routed block and the compact derivative. After a change that moves the
+# figures, SIGNOFF_FLAGS=--record writes runs/signoff.csv anew, for a commit
+# ahead of the release run.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-level || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) signoff-compact || status=1; \
+	exit $$status
+
+signoff-compact:
+	$(MAKE) OUTLINE=compact signoff-level
+
 # Power of the last sign-off run by group of cells
-SIGNOFF_DIR ?= build/signoff/aaf
+SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 
 power-groups:
 	@set -o pipefail; python3 scripts/power_groups.py $(SIGNOFF_DIR)/power --limits signoff/aaf.limits.toml \
-	  | tee build/signoff/power_groups.txt
+	  | tee $(SIGNOFF_DIR)_power_groups.txt

@@ -34,31 +34,42 @@ proc um {value} {
 # ==============================================================================
 # Outline
 # ==============================================================================
-# The notch corner is the one die vertex inside the bounding box
+# The notch corner is the one die vertex inside the bounding box. The
+# rectangle has four vertices and none inside.
 set die [$block getDieArea]
 set points [[$block getDieAreaPolygon] getPoints]
 set notch_x {}
+set corners {}
 for {set index 0} {$index < [$points size]} {incr index} {
   set point [$points get $index]
+  dict set corners "[$point x] [$point y]" 1
   if {[$point x] > [$die xMin] && [$point x] < [$die xMax] &&
       [$point y] > [$die yMin] && [$point y] < [$die yMax]} {
     set notch_x [$point x]
     set notch_y [$point y]
   }
 }
-result outline [expr {$notch_x ne ""}] "die has a notch corner"
-if {$notch_x eq ""} {
-  exit 1
+set notched [expr {$::env(OUTLINE_SHAPE) eq "notched"}]
+if {$notched} {
+  result outline [expr {$notch_x ne ""}] "die has a notch corner"
+  if {$notch_x eq ""} {
+    exit 1
+  }
+  set width_share [expr {double([$die xMax] - $notch_x) / [$die dx]}]
+  set height_share [expr {double([$die yMax] - $notch_y) / [$die dy]}]
+  result notch_size [expr {abs($width_share - $::env(NOTCH_WIDTH_SHARE)) < 0.02 &&
+                           abs($height_share - $::env(NOTCH_HEIGHT_SHARE)) < 0.02}] \
+    [format "notch %.3f of the width, %.3f of the height" $width_share $height_share]
+} else {
+  set vertices [dict size $corners]
+  result outline [expr {$notch_x eq "" && $vertices == 4}] \
+    [format "die of %d vertices, %.2f x %.2f um" $vertices [um [$die dx]] [um [$die dy]]]
+  set notch_x [$die xMax]
+  set notch_y [$die yMax]
 }
 
-set width_share [expr {double([$die xMax] - $notch_x) / [$die dx]}]
-set height_share [expr {double([$die yMax] - $notch_y) / [$die dy]}]
-result notch_size [expr {abs($width_share - $::env(NOTCH_WIDTH_SHARE)) < 0.02 &&
-                         abs($height_share - $::env(NOTCH_HEIGHT_SHARE)) < 0.02}] \
-  [format "notch %.3f of the width, %.3f of the height" $width_share $height_share]
-
 # ==============================================================================
-# Utilization on the notched core
+# Utilization on the core
 # ==============================================================================
 # The core lies one margin inside the die all round, the notch included
 set margin [expr {$::env(CORE_MARGIN) * $unit}]
@@ -80,37 +91,39 @@ if {$stage eq "floorplan"} {
 # ==============================================================================
 # Nothing in the notch
 # ==============================================================================
-set intruders {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
-    lappend intruders "row [$row getName]"
+if {$notched} {
+  set intruders {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+      lappend intruders "row [$row getName]"
+    }
   }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
-    lappend intruders "cell [$inst getName]"
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+      lappend intruders "cell [$inst getName]"
+    }
   }
-}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach wire [$swire getWires] {
-      if {[$wire xMax] > $notch_x && [$wire yMax] > $notch_y} {
-        lappend intruders "strap of [$net getName]"
-        break
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire xMax] > $notch_x && [$wire yMax] > $notch_y} {
+          lappend intruders "strap of [$net getName]"
+          break
+        }
       }
     }
   }
+  result notch [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] objects in the notch [lrange $intruders 0 2]"
 }
-result notch [expr {[llength $intruders] == 0}] \
-  "[llength $intruders] objects in the notch [lrange $intruders 0 2]"
 
 # ==============================================================================
 # Pins
 # ==============================================================================
 # Each port lies on its edge and layer. West and east are the die's sides,
-# the notch floor is the inner edge facing north, south is the bottom.
+# north is the notch floor or the rectangle's top edge, south is the bottom.
 set rules {
   {s_axis_*}                    west  M4
   {m_axis_*}                    east  M4
@@ -144,8 +157,9 @@ foreach bterm [$block getBTerms] {
       switch $side {
         west  {set on_edge [expr {[$box xMin] == [$die xMin]}]}
         east  {set on_edge [expr {[$box xMax] == [$die xMax] && [$box yMax] <= $notch_y}]}
-        north {set on_edge [expr {[$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_clearance &&
-                                  [$box xMin] >= $notch_x}]}
+        north {set on_edge [expr {$notched ?
+                                  [$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_clearance &&
+                                  [$box xMin] >= $notch_x : [$box yMax] == [$die yMax]}]}
         south {set on_edge [expr {[$box yMin] == [$die yMin]}]}
       }
       if {!$on_edge || $layer ne $layer_name} {
@@ -169,6 +183,20 @@ foreach inst [$block getInsts] {
     dict lappend rows $row [list [[$inst getBBox] xMin] $inst]
   }
 }
+# The east channel ends at the notch wall, the die edge or the first other
+# memory beside the row
+proc east_limit {box limit} {
+  global block
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$other xMin] >= [$box xMax] &&
+        [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      set limit [expr {min($limit, [$other xMin])}]
+    }
+  }
+  return $limit
+}
+
 set wrong {}
 set channel [expr {0.8 * $::env(CHANNEL_WIDTH) * $unit}]
 foreach row {north south} {
@@ -189,8 +217,11 @@ foreach row {north south} {
       set left [expr {$index == 0 ? [$die xMin] : [[[lindex $members [expr {$index - 1}]] getBBox] xMax]}]
       set gap [expr {[$box xMin] - $left}]
     } else {
-      set right [expr {$index == 4 ? ($row eq "north" ? $notch_x : [$die xMax]) : \
-        [[[lindex $members [expr {$index + 1}]] getBBox] xMin]}]
+      if {$index < 4} {
+        set right [[[lindex $members [expr {$index + 1}]] getBBox] xMin]
+      } else {
+        set right [east_limit $box [expr {$row eq "north" ? $notch_x : [$die xMax]}]]
+      }
       set gap [expr {$right - [$box xMax]}]
     }
     if {$gap < $channel} {
@@ -199,6 +230,53 @@ foreach row {north south} {
   }
 }
 result memories [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 2]"
+
+# ==============================================================================
+# Supply of the memories with their own grid
+# ==============================================================================
+# Such a memory's grid joins the mesh only where straps of the mesh cross it,
+# so vias of both rails onto the given layer must lie over each one
+set grid_layers $::env(GRID_MEMORY_LAYERS)
+set grid_memories {}
+foreach inst [$block getInsts] {
+  if {[dict exists $grid_layers [[$inst getMaster] getName]]} {
+    lappend grid_memories $inst
+  }
+}
+set unfed {}
+foreach rail {VDD VSS} {
+  set net [$block findNet $rail]
+  set vias {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} continue
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lappend vias [list [[$via getTopLayer] getName] \
+          [expr {([$wire xMin] + [$wire xMax]) / 2}] [expr {([$wire yMin] + [$wire yMax]) / 2}]]
+      }
+    }
+  }
+  foreach inst $grid_memories {
+    set layer [dict get $grid_layers [[$inst getMaster] getName]]
+    set box [$inst getBBox]
+    set count 0
+    foreach via $vias {
+      lassign $via top x y
+      if {$top eq $layer && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        incr count
+      }
+    }
+    if {$count == 0} {
+      lappend unfed "[$inst getName] $rail"
+    }
+  }
+}
+result memory_supply [expr {[llength $grid_memories] > 0 && [llength $unfed] == 0}] \
+  "[llength $grid_memories] memories, [llength $unfed] without a rail's vias [lrange $unfed 0 2]"
 
 # ==============================================================================
 # Scan chains

@@ -3,6 +3,16 @@
 # ------------------------------------------------------------------------------
 
 # ==============================================================================
+# Outline
+# ==============================================================================
+# Each outline has its settings file and build folder: the notched block
+# (aaf) and the compact rectangle (aaf_compact). Both are laid out from the
+# same netlist.
+OUTLINE                         ?= notched
+export OUTLINE
+include flow/outline_$(OUTLINE).mk
+
+# ==============================================================================
 # Design and platform
 # ==============================================================================
 export DESIGN_NAME               = aaf
@@ -11,9 +21,9 @@ export PLATFORM_DIR              = $(FLOW_HOME)/platforms/asap7
 export SYNTH_NETLIST_FILES       = build/synth/aaf.v
 export SDC_FILE                  = constraints/aaf_func.sdc
 export GRADE_FILE                = constraints/aaf_grade.tcl
-export RESULTS_DIR               = build/pnr
-export REPORTS_DIR               = build/pnr/reports
-export LOG_DIR                   = build/pnr/logs
+export RESULTS_DIR               = $(BUILD_DIR)/pnr
+export REPORTS_DIR               = $(BUILD_DIR)/pnr/reports
+export LOG_DIR                   = $(BUILD_DIR)/pnr/logs
 export NUM_CORES                 = 8
 
 # LVT is the base flavour and gives flops and clock buffers
@@ -25,16 +35,6 @@ export DONT_USE_CELLS            = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* D
 # ==============================================================================
 # Floorplan
 # ==============================================================================
-# Core and notch corner (core-relative) as fixed at RTL freeze, in um. The
-# floorplan check holds the starting utilization to CORE_UTILIZATION.
-export CORE_WIDTH                = 373.68
-export CORE_HEIGHT               = 233.28
-export NOTCH_X                   = 241.92
-export NOTCH_Y                   = 140.40
-export CORE_UTILIZATION          = 52
-# Notch as shares of the core, as the floorplan check holds it
-export NOTCH_WIDTH_SHARE         = 0.35
-export NOTCH_HEIGHT_SHARE        = 0.40
 export PLACE_SITE                = asap7sc7p5t
 export CORE_MARGIN               = 1.08
 export TAP_CELL_NAME             = TAPCELL_ASAP7_75t_L
@@ -54,6 +54,15 @@ export MAKE_TRACKS               = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # kernel and map memories (doc/spec.rst, power grid)
 export PDN_STACK_ROWS            = 8
 export PDN_KERNEL_M5_PITCH       = 1.08
+# M8 and M9 mesh straps as width, spacing between the rails and pitch (um).
+# The outline sets the offset of the first VDD strap's centre from the core
+# edge, so that an M9 pair crosses the kernel memories.
+export PDN_MESH_WIDTH            = 1.6
+export PDN_MESH_SPACING          = 1.6
+export PDN_MESH_PITCH            = 21.6
+# Memories with a grid of their own, and the layer that its vias to the mesh
+# reach, as the floorplan check holds them
+export GRID_MEMORY_LAYERS        = fakeram7_64x28 M9 fakeram7_256x32 M8
 
 # ==============================================================================
 # Scan
@@ -94,7 +103,6 @@ export SPARE_TIE                 = TIELOx1_ASAP7_75t_L
 # ==============================================================================
 # Placement
 # ==============================================================================
-export PLACE_DENSITY             = 0.50
 export OR_SEED                   = 1
 
 # Inverter that takes the place of an inverting chain of the placer's
@@ -118,7 +126,6 @@ export ROUTING_LAYER_ADJUSTMENT  = 0.25
 # ==============================================================================
 # Clock tree
 # ==============================================================================
-# Taps are name, x and y in um
 export CTS_WIRE_LAYER            = M5
 export CTS_TRUNK_LAYERS          = M6-M7
 export CTS_TRUNK_BUFFER          = BUFx16f_ASAP7_75t_L
@@ -134,8 +141,6 @@ export CTS_MEMORY_GATE_OFFSET    = 1.0
 export CTS_MEMORY_REPEAT_SPAN    = 50
 # Tree cells closer than this across a net above the leaves are moved apart (um)
 export CTS_SHORTEST_NET          = 10
-export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
-                                   east_west 265 40 east_east 330 40 east_north 305 100
 
 # ==============================================================================
 # Timing repair after the tree

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# floorplan.tcl  Notched outline, rows and notch blockages
+# floorplan.tcl  Outline, rows and notch blockages
 # ------------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -47,35 +47,46 @@ set tap_share [expr {[$tap getWidth] / $unit / $::env(TAP_DISTANCE)}]
 # ==============================================================================
 # Outline
 # ==============================================================================
-# The core and its notch corner are those fixed at RTL freeze, so a netlist
-# that maps larger or smaller keeps the die, the macros and the pins. The
-# cell area only sets the starting utilization, which the floorplan check
-# holds to its band.
+# The core, and the notch corner of the notched outline, are those of the
+# outline's settings, so a netlist that maps larger or smaller keeps the die,
+# the macros and the pins. The cell area only sets the starting utilization,
+# which the floorplan check holds to its band.
 set width $::env(CORE_WIDTH)
 set height $::env(CORE_HEIGHT)
-set notch_x $::env(NOTCH_X)
-set notch_y $::env(NOTCH_Y)
-set notched_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
-set utilization [expr {($cell_area + $macro_area) / $notched_area + $tap_share}]
+set notched [expr {$::env(OUTLINE_SHAPE) eq "notched"}]
+if {$notched} {
+  set notch_x $::env(NOTCH_X)
+  set notch_y $::env(NOTCH_Y)
+  set core_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]
+} else {
+  set core_area [expr {$width * $height}]
+}
+set utilization [expr {($cell_area + $macro_area) / $core_area + $tap_share}]
 
 puts [format "Cells          %10.1f um2" $cell_area]
 puts [format "Macros         %10.1f um2" $macro_area]
-puts [format "Notched core   %10.1f um2" $notched_area]
+puts [format "Core           %10.1f um2" $core_area]
 puts [format "Utilization    %10.1f %%" [expr {100.0 * $utilization}]]
 puts [format "Outline        %8.2f x %8.2f um" $width $height]
-puts [format "Notch from     %8.2f , %8.2f um" $notch_x $notch_y]
 
 # The die leaves a margin around the core, so rails on the core edge and on
 # the notch floor stay inside it.
 set margin $::env(CORE_MARGIN)
-set core [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
-set outline {}
-foreach {x y} $core {
-  lappend outline [expr {$x > 0 ? $x + 2 * $margin : 0}] \
-                  [expr {$y > 0 ? $y + 2 * $margin : 0}]
+if {$notched} {
+  puts [format "Notch from     %8.2f , %8.2f um" $notch_x $notch_y]
+  set core [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+  set outline {}
+  foreach {x y} $core {
+    lappend outline [expr {$x > 0 ? $x + 2 * $margin : 0}] \
+                    [expr {$y > 0 ? $y + 2 * $margin : 0}]
+  }
+  initialize_floorplan -site $::env(PLACE_SITE) -die_area $outline \
+    -core_area [lmap value $core {expr {$value + $margin}}]
+} else {
+  initialize_floorplan -site $::env(PLACE_SITE) \
+    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
 }
-initialize_floorplan -site $::env(PLACE_SITE) -die_area $outline \
-  -core_area [lmap value $core {expr {$value + $margin}}]
 source $::env(MAKE_TRACKS)
 
 # ==============================================================================
@@ -85,16 +96,18 @@ source $::env(MAKE_TRACKS)
 # placer, the power grid and the router out of it as well. The routing
 # blockages stand two tracks off the die edge, so pins on the notch floor do
 # not touch them.
-set top_x [expr {$width + 2 * $margin}]
-set top_y [expr {$height + 2 * $margin}]
-set notch [list [lindex $outline 6] [lindex $outline 5] $top_x $top_y]
-create_blockage -region $notch
-lassign [lmap value $notch {expr {round($value * $unit)}}] left bottom right top
-foreach layer [[$db getTech] getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    set pitch [$layer getPitch]
-    odb::dbObstruction_create $block $layer \
-      [expr {$left + 2 * $pitch}] [expr {$bottom + 2 * $pitch}] $right $top
+if {$notched} {
+  set top_x [expr {$width + 2 * $margin}]
+  set top_y [expr {$height + 2 * $margin}]
+  set notch [list [lindex $outline 6] [lindex $outline 5] $top_x $top_y]
+  create_blockage -region $notch
+  lassign [lmap value $notch {expr {round($value * $unit)}}] left bottom right top
+  foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      set pitch [$layer getPitch]
+      odb::dbObstruction_create $block $layer \
+        [expr {$left + 2 * $pitch}] [expr {$bottom + 2 * $pitch}] $right $top
+    }
   }
 }
 

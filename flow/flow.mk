@@ -6,7 +6,7 @@ include flow/config.mk
 
 OPENROAD   ?= openroad
 STAMPS     ?= build/stamps
-PNR_COMMON  = flow/config.mk flow/load.tcl flow/timing.tcl $(SDC_FILE) $(GRADE_FILE)
+PNR_COMMON  = flow/config.mk flow/outline_$(OUTLINE).mk flow/load.tcl flow/timing.tcl $(SDC_FILE) $(GRADE_FILE)
 
 # ==============================================================================
 # Stages

@@ -16,15 +16,18 @@ set top_y [expr {[$core yMax] / $unit}]
 
 # The notch blockage reaches the die's top right corner, and starts one
 # margin beyond the core's inner corner
-set die [$block getDieArea]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set notch $box
+set notched [expr {$::env(OUTLINE_SHAPE) eq "notched"}]
+if {$notched} {
+  set die [$block getDieArea]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch $box
+    }
   }
+  set notch_x [expr {[$notch xMin] / $unit - $::env(CORE_MARGIN)}]
+  set notch_y [expr {[$notch yMin] / $unit - $::env(CORE_MARGIN)}]
 }
-set notch_x [expr {[$notch xMin] / $unit - $::env(CORE_MARGIN)}]
-set notch_y [expr {[$notch yMin] / $unit - $::env(CORE_MARGIN)}]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {[$site getWidth] / $unit}]
 proc snap {length} {
@@ -105,8 +108,17 @@ foreach {x orientation} $columns memory [lrange $line_store 5 9] {
   place $memory $x $bottom_y $orientation above
 }
 
-set east_channel [expr {$notch_x - $left_x - $row_end}]
-puts [format "East channel   %8.2f um" $east_channel]
+# The north east channel of the notched outline runs on to the notch wall.
+# In the rectangle both east channels have the planned width, and the strip
+# beyond them holds the map and kernel memories.
+if {$notched} {
+  set north_east [expr {$notch_x - $left_x - $row_end}]
+} else {
+  set north_east $channel
+  set strip_x [expr {$left_x + $row_end + $channel}]
+  puts [format "East strip     %8.2f um" [expr {$right_x - $strip_x}]]
+}
+puts [format "East channel   %8.2f um" $north_east]
 
 # Channels
 # The channels carry the memory pins and get no cells, so no rails or straps.
@@ -128,10 +140,9 @@ foreach {left right} [list \
   create_blockage -region [list $left $north_bottom $right $top_y]
 }
 
-# The north east channel runs on to the notch wall
 set left [expr {$left_x + $row_end}]
 create_blockage -region [list $left $bottom_y [expr {$left + $channel}] $south_top]
-create_blockage -region [list $left $north_bottom $notch_x $top_y]
+create_blockage -region [list $left $north_bottom [expr {$left + $north_east}] $top_y]
 
 # Mouths
 # The wires of a channel fan out into the middle band at its mouth. A soft
@@ -151,15 +162,28 @@ foreach left [list $line_width $second_channel] {
 # ==============================================================================
 # A row hanging from the notch floor, each memory with its own west channel.
 # The map pins above them reach down on M5, which the memories leave free.
+# In the rectangle's east strip the row stands level with the north
+# line-store row, between the map logic under the top edge's pins and the
+# kernel column, and the channels share what the memories leave of the
+# strip's width.
 set map_store [memories fakeram7_256x32]
 set map_master [[lindex $map_store 0] getMaster]
 set map_width [snap [expr {[$map_master getWidth] / $unit}]]
 set map_height [expr {[$map_master getHeight] / $unit}]
-set map_channel [snap 18.0]
+if {$notched} {
+  set map_channel [snap 18.0]
+  set x [snap [expr {$notch_x + $map_channel}]]
+  set map_top $notch_y
+} else {
+  set map_count [llength $map_store]
+  set map_channel [expr {floor(($right_x - $strip_x - $map_count * $map_width) / $map_count / $site_width) * $site_width}]
+  set x [expr {$strip_x + $map_channel}]
+  set map_top [expr {[[[lindex $line_store 0] getBBox] yMin] / $unit + $map_height}]
+}
+puts [format "Map channels   %8.2f um" $map_channel]
 
-set x [snap [expr {$notch_x + $map_channel}]]
 foreach memory $map_store {
-  place $memory $x [expr {$notch_y - $map_height}] R0 below
+  place $memory $x [expr {$map_top - $map_height}] R0 below
   set x [expr {$x + $map_width + $map_channel}]
 }
 
@@ -177,9 +201,32 @@ set kernel_height [expr {[$kernel_master getHeight] / $unit}]
 set kernel_gap [expr {ceil($wide_spacing / $m4_pitch - 1e-6) * $m4_pitch}]
 set kernel_count [llength $kernel]
 
-set y [expr {$notch_y - $kernel_count * $kernel_height - ($kernel_count - 1) * $kernel_gap}]
+set column_height [expr {$kernel_count * $kernel_height + ($kernel_count - 1) * $kernel_gap}]
+set kernel_x [expr {$right_x - [snap $kernel_width]}]
+if {$notched} {
+  set y [expr {$notch_y - $column_height}]
+} else {
+  set band_middle [expr {($south_top + $north_bottom) / 2}]
+  set y [expr {$band_middle - $column_height / 2}]
+}
+
+# A kernel memory's grid reaches the supply only through the M9 straps that
+# cross its own M8 pair, so the column must lie under a VDD and a VSS strap
+set mesh_first [expr {$left_x + $::env(PDN_MESH_OFFSET) - $::env(PDN_MESH_WIDTH) / 2}]
+set mesh_pair [expr {2 * $::env(PDN_MESH_WIDTH) + $::env(PDN_MESH_SPACING)}]
+set pair [expr {floor(($kernel_x - $mesh_first) / $::env(PDN_MESH_PITCH))}]
+set pairs {}
+foreach step {0 1} {
+  set pair_left [expr {$mesh_first + ($pair + $step) * $::env(PDN_MESH_PITCH)}]
+  if {$pair_left >= $kernel_x && $pair_left + $mesh_pair <= $kernel_x + $kernel_width} {
+    lappend pairs [format %.2f $pair_left]
+  }
+}
+puts [format "Kernel column  %8.2f to %8.2f um, M9 pairs from %s" $kernel_x \
+  [expr {$kernel_x + $kernel_width}] [expr {[llength $pairs] ? $pairs : "none"}]]
+
 foreach memory $kernel {
-  place $memory [expr {$right_x - [snap $kernel_width]}] $y R0 below
+  place $memory $kernel_x $y R0 below
   set y [expr {$y + $kernel_height + $kernel_gap}]
 }
 

@@ -13,15 +13,28 @@ set die_right [expr {[$die xMax] / $unit}]
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / $unit}]
 
-# The notch blockage reaches the die's top right corner
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set notch $box
+# The notch blockage reaches the die's top right corner. The rectangle's
+# east strip starts at the first map memory's channel.
+set notched [expr {$::env(OUTLINE_SHAPE) eq "notched"}]
+if {$notched} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch $box
+    }
   }
+  set notch_x [expr {[$notch xMin] / $unit}]
+  set notch_y [expr {[$notch yMin] / $unit}]
+} else {
+  set line_right 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+      set line_right [expr {max($line_right, [[$inst getBBox] xMax] / $unit)}]
+    }
+  }
+  set strip_x [expr {$line_right + $::env(CHANNEL_WIDTH)}]
+  set die_top [expr {[$die yMax] / $unit}]
 }
-set notch_x [expr {[$notch xMin] / $unit}]
-set notch_y [expr {[$notch yMin] / $unit}]
 
 # Spreads the ports evenly over a stretch of one edge, each on a track and
 # half a pin length inside the die. Side is the direction the edge faces.
@@ -91,7 +104,7 @@ spread $ports $::env(IO_PLACER_H) west 0 \
 # Pixel output, east edge
 # ==============================================================================
 # Below the kernel memories that stand against the east edge
-set east_bottom $notch_y
+set east_bottom [expr {$notched ? $notch_y : $die_top}]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box xMax] / $unit > $die_right - 2.0} {
@@ -103,25 +116,34 @@ spread $ports $::env(IO_PLACER_H) east $die_right \
   [expr {$core_bottom + 8.0}] [expr {$east_bottom - 8.0}]
 
 # ==============================================================================
-# Map input, notch floor
+# Map input, north
 # ==============================================================================
-# The router takes the notch beyond the die edge as a wide obstruction, so
-# the pins stop one wide-metal spacing, rounded up to pitches, below the
-# notch floor. Touching it gives a short and an end-of-line marker per pin.
-set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
-set pitch [$layer getPitch]
-set clearance [expr {ceil([$layer findV55Spacing $pitch $pitch] / double($pitch)) * $pitch / $unit}]
+# On the notch floor, the router takes the notch beyond the die edge as a
+# wide obstruction, so the pins stop one wide-metal spacing, rounded up to
+# pitches, below it. Touching it gives a short and an end-of-line marker per
+# pin. In the rectangle they lie on the top edge over the east strip.
 set ports [concat map_clk map_rst_n [bus map_tdata 24] [bus map_tid 3] \
   map_tuser map_tlast map_tvalid map_tready]
-spread $ports $::env(IO_PLACER_V) north [expr {$notch_y - $clearance}] \
-  [expr {$notch_x + 4.0}] [expr {$notch_x + 0.6 * ($die_right - $notch_x)}]
+if {$notched} {
+  set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+  set pitch [$layer getPitch]
+  set clearance [expr {ceil([$layer findV55Spacing $pitch $pitch] / double($pitch)) * $pitch / $unit}]
+  spread $ports $::env(IO_PLACER_V) north [expr {$notch_y - $clearance}] \
+    [expr {$notch_x + 4.0}] [expr {$notch_x + 0.6 * ($die_right - $notch_x)}]
+} else {
+  spread $ports $::env(IO_PLACER_V) north $die_top [expr {$strip_x + 2.0}] [expr {$die_right - 2.0}]
+}
 
 # ==============================================================================
 # Clock, reset and scan, south edge
 # ==============================================================================
 # East of the south line-store row, with clk in the middle of the group
 set ports [concat [lreverse [bus scan_in 8]] scan_en clk rst_n [bus scan_out 8]]
-spread $ports $::env(IO_PLACER_V) south 0 [expr {$notch_x + 2.0}] [expr {$notch_x + 52.0}]
+if {$notched} {
+  spread $ports $::env(IO_PLACER_V) south 0 [expr {$notch_x + 2.0}] [expr {$notch_x + 52.0}]
+} else {
+  spread $ports $::env(IO_PLACER_V) south 0 [expr {$strip_x - 14.0}] [expr {$strip_x + 36.0}]
+}
 
 write_db $::env(RESULTS_DIR)/5_pins.odb
 write_def $::env(RESULTS_DIR)/5_pins.def

@@ -121,20 +121,24 @@ foreach inst [$block getInsts] {
 # corner and starts one margin beyond the core's inner corner.
 set core [$block getCoreArea]
 set die [$block getDieArea]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
-    set notch $box
+set notch_width 0
+set notch_height 0
+if {$::env(OUTLINE_SHAPE) eq "notched"} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+      set notch $box
+    }
   }
+  set margin [expr {$::env(CORE_MARGIN) * $unit}]
+  set notch_width [expr {[$core xMax] - [$notch xMin] + $margin}]
+  set notch_height [expr {[$core yMax] - [$notch yMin] + $margin}]
 }
-set margin [expr {$::env(CORE_MARGIN) * $unit}]
-set notch_width [expr {[$core xMax] - [$notch xMin] + $margin}]
-set notch_height [expr {[$core yMax] - [$notch yMin] + $margin}]
 set core_area [expr {([$core dx] * [$core dy] - $notch_width * $notch_height) / $unit / $unit}]
 set used [expr {[dict get $areas cells] + [dict get $areas tap] + [dict get $areas macro]}]
 
 set area [open $reports/area.rpt w]
-puts $area [format "%-28s %10.1f um2" "Notched core" $core_area]
+puts $area [format "%-28s %10.1f um2" [expr {$notch_width > 0 ? "Notched core" : "Core"}] $core_area]
 foreach kind {cells tap macro} {
   puts $area [format "%-28s %10.1f um2" $kind [dict get $areas $kind]]
 }

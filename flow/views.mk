@@ -2,10 +2,10 @@
 # views.mk  Views of the routed block and their checks
 # ------------------------------------------------------------------------------
 
-VIEWS_DIR        = build/views
+VIEWS_DIR        = $(BUILD_DIR)/views
 VIEWS_SRC        = $(VIEWS_DIR)/src
 VIEWS_LOG        = $(VIEWS_DIR)/logs
-VIEWS_COMMITTED  = views
+VIEWS_COMMITTED  = $(VIEWS_FOLDER)
 VIEWS_THREADS    = 4
 VIEWS_MAKEFILE  := $(firstword $(MAKEFILE_LIST))
 
@@ -194,7 +194,7 @@ check-lef:
 # database, SPEF and effective SDC. The session runs in the sign-off's own
 # timer, because the router's timer differs from it by up to 15 ps on the
 # same inputs.
-LIBERTY_GAP_RUN  ?= build/signoff/aaf
+LIBERTY_GAP_RUN  ?= build/signoff/$(LEVEL)
 LIBERTY_GAP_MODE  = $(VIEWS_MODEL_MODE)
 LIBERTY_GAP_TIMER = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 

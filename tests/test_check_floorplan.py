@@ -16,9 +16,9 @@ sys.path.insert(0, CASES)
 import make_bad_floorplan  # noqa: E402
 
 
-def run_check(definition, stage):
+def run_check(definition, stage, outline="notched"):
     return subprocess.run(
-        ["make", "-s", "check-def", f"CHECK_DEF={definition}", f"CHECK_STAGE={stage}"],
+        ["make", "-s", "check-def", f"OUTLINE={outline}", f"CHECK_DEF={definition}", f"CHECK_STAGE={stage}"],
         cwd=ROOT, capture_output=True, text=True)
 
 
@@ -38,7 +38,17 @@ def test_case_is_current(tmp_path):
 def test_placed_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed")
     assert result.returncode != 0
-    assert failed_checks(result.stdout) == {"notch", "pins", "memories", "scan_chains", "routing_layers"}
+    assert failed_checks(result.stdout) == {"notch", "pins", "memories", "memory_supply", "scan_chains",
+                                            "routing_layers"}
+
+
+@pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")
+def test_compact_checks_fail():
+    result = run_check("tests/cases/bad_floorplan.def", "placed", "compact")
+    assert result.returncode != 0
+    assert failed_checks(result.stdout) == {"outline", "pins", "memories", "memory_supply", "scan_chains",
+                                            "routing_layers"}
+    assert "kernel_0 VSS" in result.stdout
 
 
 @pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")

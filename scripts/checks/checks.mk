@@ -2,7 +2,7 @@
 # checks.mk  Layout, scan and reset checks beside sign-off
 # ------------------------------------------------------------------------------
 
-CHECKS_DIR         ?= build/checks
+CHECKS_DIR         ?= $(BUILD_DIR)/checks
 CHECKS_THREADS      = 4
 
 # ==============================================================================
@@ -146,9 +146,9 @@ checks:
 # Power of a sign-off run by memory kind, unit and cell class. The target
 # has no prerequisites, so it never starts the layout, and POWER_DEF must be
 # the routed DEF of the layout that the run signed off.
-POWER_RUN          ?= build/signoff/aaf
-POWER_DEF          ?= build/pnr/final.def
-POWER_LIMITS       ?= signoff/aaf.limits.toml
+POWER_RUN          ?= build/signoff/$(LEVEL)
+POWER_DEF          ?= $(RESULTS_DIR)/final.def
+POWER_LIMITS       ?= signoff/$(LEVEL).limits.toml
 POWER_PROFILE      ?= $(CHECKS_DIR)/power_profile.rst
 
 .PHONY: power-profile

@@ -11,6 +11,8 @@ NOTCH_X = 240000
 NOTCH_Y = 137000
 MEMORY_WIDTH = 33250
 MEMORY_HEIGHT = 84000
+KERNEL_X = 300000
+KERNEL_Y = 20000
 CHAINS = 8
 
 
@@ -60,7 +62,7 @@ def write(out):
 
     flops = [flop for chain in chains() for flop in chain]
     components = memories()
-    out.write(f"COMPONENTS {len(components) + len(flops) + CHAINS + 1} ;\n")
+    out.write(f"COMPONENTS {len(components) + len(flops) + CHAINS + 2} ;\n")
     for name, x, y, orient in components:
         out.write(f"    - {name} fakeram7_256x256 + FIXED ( {x} {y} ) {orient} ;\n")
     for index, flop in enumerate(flops):
@@ -71,6 +73,8 @@ def write(out):
         out.write(f"    - out_{chain} BUFx2_ASAP7_75t_L + PLACED ( {60000 + 540 * chain} 110000 ) N ;\n")
     # A tap cell in the notch
     out.write(f"    - notch_tap TAPCELL_ASAP7_75t_L + PLACED ( 300000 200000 ) N ;\n")
+    # A kernel memory that only VDD's mesh reaches
+    out.write(f"    - kernel_0 fakeram7_64x28 + FIXED ( {KERNEL_X} {KERNEL_Y} ) N ;\n")
     out.write("END COMPONENTS\n")
 
     pin_list = list(pins())
@@ -83,6 +87,13 @@ def write(out):
         out.write(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL\n"
                   f"      + LAYER {layer} {shape} + PLACED ( {x} {y} ) N ;\n")
     out.write("END PINS\n")
+
+    # VDD has an M8 to M9 via over the kernel memory, VSS only beside it
+    out.write("SPECIALNETS 2 ;\n")
+    for net, x, use in (("VDD", KERNEL_X + 5000, "POWER"), ("VSS", KERNEL_X + 20000, "GROUND")):
+        out.write(f"    - {net} + ROUTED M9 1600 ( {x} 10000 ) ( {x} 40000 )\n"
+                  f"      NEW M8 0 ( {x} {KERNEL_Y + 3000} ) VIA89 + USE {use} ;\n")
+    out.write("END SPECIALNETS\n")
 
     nets = []
     for chain, members in enumerate(chains()):

@@ -1,0 +1,43 @@
+# ------------------------------------------------------------------------------
+# outline_notched.mk  Notched outline of the aaf block
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Level and build folder
+# ==============================================================================
+LEVEL                            = aaf
+BUILD_DIR                        = build
+VIEWS_FOLDER                     = views
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+# Core and notch corner (core-relative) as fixed at RTL freeze, in um. The
+# floorplan check holds the starting utilization to CORE_UTILIZATION.
+export OUTLINE_SHAPE             = notched
+export CORE_WIDTH                = 373.68
+export CORE_HEIGHT               = 233.28
+export NOTCH_X                   = 241.92
+export NOTCH_Y                   = 140.40
+export CORE_UTILIZATION          = 52
+# Notch as shares of the core, as the floorplan check holds it
+export NOTCH_WIDTH_SHARE         = 0.35
+export NOTCH_HEIGHT_SHARE        = 0.40
+
+# ==============================================================================
+# Power grid
+# ==============================================================================
+# Offset of the M8 and M9 mesh from the core edge (um)
+export PDN_MESH_OFFSET           = 2.0
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+export PLACE_DENSITY             = 0.50
+
+# ==============================================================================
+# Clock trunk
+# ==============================================================================
+# Taps are name, x and y in um
+export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
+                                   east_west 265 40 east_east 330 40 east_north 305 100
