@@ -135,10 +135,10 @@ export CTS_MEMORY_GATE_CELL      = ICGx8DC_ASAP7_75t_L
 export CTS_MAX_SKEW              = 40
 export CTS_MAX_SLEW              = 55
 export CTS_MEMORY_WINDOW         = 15
-# Memory clock gates stand this far outside the macro's edge, and a longer
-# span than the next one from the tree to the gate gets a repeater (um)
+# Memory clock gates stand this far outside the macro's edge (um). The
+# outline sets the span from the tree to the gate beyond which the gate's
+# clock gets repeaters.
 export CTS_MEMORY_GATE_OFFSET    = 1.0
-export CTS_MEMORY_REPEAT_SPAN    = 50
 # Tree cells closer than this across a net above the leaves are moved apart (um)
 export CTS_SHORTEST_NET          = 10
 

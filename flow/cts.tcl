@@ -163,8 +163,9 @@ foreach inst $trunk_cells {
 # a cluster of gates from a buffer in their midst. Such a net is a few um of
 # pin access below M6 and cannot meet the trunk layer rule, so no two tree
 # cells are left within the distance below across a net above the leaves.
-# The buffer behind a clock gate moves to the centre of its loads, or halfway
-# to the farthest one where the gate stands at that centre. Any other buffer
+# The buffer behind a clock gate moves the share CTS_GATE_BUFFER_SHARE of the
+# way to the centre of its loads, or to halfway to the farthest one where
+# the gate stands at that centre. Any other buffer
 # whose loads all lie that close moves halfway to its own driver, and the one
 # load of a trunk cell halfway to its loads. Every tree cell stays, because
 # the gates cannot drive their trees within the 60 ps clock slew limit and
@@ -226,8 +227,8 @@ proc clock_nets {} {
 }
 
 # One move a sweep, since a move can make another net short. A cell moves
-# at most three times. A gate whose driver has moved that often, and is
-# still beside it, moves towards its registers.
+# at most three times. The gates of a driver that has moved that often, and
+# are still beside it, move towards their registers one at a time.
 set shortest $::env(CTS_SHORTEST_NET)
 set moved {}
 proc moves {inst} {
@@ -256,10 +257,37 @@ while 1 {
     set load [lindex $loads 0]
     set gate_buffer [expr {[llength $loads] == 1 && [tree_cell $driver ICG] && [tree_cell $load BUF]}]
     set share 0.5
-    if {[llength $loads] == 1 && [tree_cell $load ICG] && [moves $driver] >= 3 && [moves $load] == 0} {
-      lassign [place_location $load] x y
-      lassign [gated_centre $load] target_x target_y
-      set mover $load
+    set gate_load ""
+    if {[moves $driver] >= 3} {
+      foreach candidate $loads {
+        if {[tree_cell $candidate ICG] && [moves $candidate] < 3} {
+          set gate_load $candidate
+          break
+        }
+      }
+    }
+    if {$gate_load ne ""} {
+      lassign [place_location $gate_load] x y
+      lassign [gated_centre $gate_load] target_x target_y
+      set mover $gate_load
+      # A driver at the centre of the gate's registers sends the gate halfway
+      # to the farthest of them instead
+      lassign [place_location $driver] driver_x driver_y
+      if {abs($target_x - $driver_x) + abs($target_y - $driver_y) < $shortest / 2} {
+        set reach 0.0
+        foreach term [[[$gate_load findITerm GCLK] getNet] getITerms] {
+          if {[$term getIoType] ne "INPUT"} continue
+          set span [distance $driver [$term getInst]]
+          if {$span > $reach} {
+            set reach $span
+            lassign [place_location [$term getInst]] far_x far_y
+          }
+        }
+        if {$reach > 0} {
+          set target_x [expr {($x + $far_x) / 2}]
+          set target_y [expr {($y + $far_y) / 2}]
+        }
+      }
     } elseif {!$gate_buffer && [tree_cell $driver BUF] && [moves $driver] < 3} {
       set parent [driver_of [[$driver findITerm A] getNet]]
       if {$parent eq ""} continue
@@ -283,7 +311,7 @@ while 1 {
       lassign [place_location $load] x y
       set mover $load
       if {$gate_buffer} {
-        set share 1.0
+        set share $::env(CTS_GATE_BUFFER_SHARE)
         lassign [place_location $driver] gate_x gate_y
         if {abs($target_x - $gate_x) + abs($target_y - $gate_y) < $shortest / 2} {
           set farthest_load ""
@@ -323,10 +351,10 @@ detailed_placement
 # drives no long wire. The gate
 # hangs on the input net of the nearest leaf buffer of the ungated tree, one
 # level above the registers around the memory, which makes up for the gate's
-# own delay. A gate farther than CTS_MEMORY_REPEAT_SPAN from its leaf gets a
-# repeater halfway, which keeps the long wire off the leaf's net. Leaves
-# right under a tap are early and are passed over, and no net takes two
-# memories.
+# own delay. A gate farther than CTS_MEMORY_REPEAT_SPAN from its leaf gets
+# repeaters along the way, which keep the long wire off the leaf's net. Leaves
+# right under a tap are early and are passed over, and no net takes more than
+# CTS_MEMORY_NET_SHARE memories.
 proc place_gate {gate memory} {
   global unit
   set pin_box [[$memory findITerm clk] getBBox]
@@ -367,6 +395,43 @@ proc ungated_port {inst} {
   }
 }
 
+# Repeaters on a span longer than CTS_MEMORY_REPEAT_SPAN, evenly spaced and
+# at most CTS_MEMORY_REPEATERS of them, the first one beside the gate
+proc repeat_memory_clock {gate from_x from_y to_x to_y span} {
+  if {$span <= $::env(CTS_MEMORY_REPEAT_SPAN)} return
+  set count [expr {min($::env(CTS_MEMORY_REPEATERS), int(ceil($span / $::env(CTS_MEMORY_REPEAT_SPAN))) - 1)}]
+  set load [get_pins [$gate getName]/CLK]
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set x [expr {($from_x * ($count + 1 - $index) + $to_x * $index) / ($count + 1)}]
+    set y [expr {($from_y * ($count + 1 - $index) + $to_y * $index) / ($count + 1)}]
+    set repeater [insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins $load \
+      -location [list $x $y] -buffer_name clk_memory_repeat -net_name clk_memory_repeat]
+    set load [get_pins [get_full_name $repeater]/A]
+  }
+}
+
+# The repeaters between a memory gate and the tree, from the gate back
+proc memory_repeaters {gate} {
+  set repeaters {}
+  set input [$gate findITerm CLK]
+  while 1 {
+    set driver [output_driver [$input getNet]]
+    if {$driver eq "" || ![string match clk_memory_repeat* [$driver getName]]} break
+    lappend repeaters $driver
+    set input [$driver findITerm A]
+  }
+  return $repeaters
+}
+
+proc output_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term getIoType] eq "OUTPUT"} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
 estimate_parasitics -placement
 set leaves {}
 foreach inst [$block getInsts] {
@@ -404,7 +469,8 @@ foreach {gate memory clock_net} $memory_gates {
   foreach leaf $leaves {
     lassign $leaf inst port arrival
     set net [[$inst findITerm A] getNet]
-    if {$port ne $clock_net || [$net getName] in $taken} continue
+    if {$port ne $clock_net} continue
+    if {[llength [lsearch -all -exact $taken [$net getName]]] >= $::env(CTS_MEMORY_NET_SHARE)} continue
     if {$arrival < $middle - $::env(CTS_MEMORY_WINDOW)} continue
     lassign [place_location $inst] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
@@ -417,38 +483,23 @@ foreach {gate memory clock_net} $memory_gates {
   lappend taken [$net getName]
   [$gate findITerm CLK] connect $net
   place_gate $gate $memory
-  if {$best_distance > $::env(CTS_MEMORY_REPEAT_SPAN)} {
-    lassign [place_location $best] leaf_x leaf_y
-    insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [expr {($leaf_x + $pin_x) / 2}] [expr {($leaf_y + $pin_y) / 2}]] \
-      -buffer_name clk_memory_repeat -net_name clk_memory_repeat
-  }
+  lassign [place_location $best] leaf_x leaf_y
+  repeat_memory_clock $gate $leaf_x $leaf_y $pin_x $pin_y $best_distance
   puts [format "%-56s from %-40s %6.1f um" [$memory getName] [$net getName] $best_distance]
 }
 detailed_placement
 
 # A memory far from any leaf arrives late through its long wires. Its gate
 # then moves one level up the tree, to the net that feeds its leaf. Where
-# that net's driver is farther than CTS_MEMORY_REPEAT_SPAN from the memory, a
-# repeater stands halfway, so that no wire of the clock exceeds its slew limit.
+# that net's driver is farther than CTS_MEMORY_REPEAT_SPAN from the memory,
+# repeaters stand along the way, so that no wire of the clock exceeds its
+# slew limit.
 # A memory still late after that goes up once more, in a second round, but
 # never above a tap of the trunk.
-proc output_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term getIoType] eq "OUTPUT"} {
-      return [$term getInst]
-    }
-  }
-  return ""
-}
-
 proc hang_higher {gate memory} {
   global unit block
-  set repeater [output_driver [[$gate findITerm CLK] getNet]]
-  if {![string match clk_memory_repeat* [$repeater getName]]} {
-    set repeater ""
-  }
-  set head_input [expr {$repeater eq "" ? [$gate findITerm CLK] : [$repeater findITerm A]}]
+  set repeaters [memory_repeaters $gate]
+  set head_input [expr {[llength $repeaters] ? [[lindex $repeaters end] findITerm A] : [$gate findITerm CLK]}]
   set leaf [output_driver [$head_input getNet]]
   if {[regexp {^clk_(tap|root)} [$leaf getName]]} {
     return ""
@@ -456,13 +507,11 @@ proc hang_higher {gate memory} {
   set parent [[$leaf findITerm A] getNet]
   set driver [output_driver $parent]
 
-  if {$repeater ne ""} {
+  [$gate findITerm CLK] disconnect
+  foreach repeater $repeaters {
     set net [[$repeater findITerm Y] getNet]
-    [$gate findITerm CLK] disconnect
     odb::dbInst_destroy $repeater
     odb::dbNet_destroy $net
-  } else {
-    [$gate findITerm CLK] disconnect
   }
   [$gate findITerm CLK] connect $parent
 
@@ -471,11 +520,7 @@ proc hang_higher {gate memory} {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $unit}]
   lassign [place_location $driver] driver_x driver_y
   set span [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
-  if {$span > $::env(CTS_MEMORY_REPEAT_SPAN)} {
-    insert_buffer -buffer_cell $::env(CTS_TRUNK_BUFFER) -load_pins [get_pins [$gate getName]/CLK] \
-      -location [list [expr {($driver_x + $pin_x) / 2}] [expr {($driver_y + $pin_y) / 2}]] \
-      -buffer_name clk_memory_repeat -net_name clk_memory_repeat
-  }
+  repeat_memory_clock $gate $driver_x $driver_y $pin_x $pin_y $span
   return [list [$parent getName] $span]
 }
 
@@ -483,11 +528,8 @@ proc hang_higher {gate memory} {
 # moves only where that brings it nearer the latest leaf, since an early
 # memory clock costs the setup of the paths into the memory.
 proc step_gain {gate} {
-  set input [$gate findITerm CLK]
-  set repeater [output_driver [$input getNet]]
-  if {[string match clk_memory_repeat* [$repeater getName]]} {
-    set input [$repeater findITerm A]
-  }
+  set repeaters [memory_repeaters $gate]
+  set input [expr {[llength $repeaters] ? [[lindex $repeaters end] findITerm A] : [$gate findITerm CLK]}]
   set leaf [output_driver [$input getNet]]
   if {[regexp {^clk_(tap|root)} [$leaf getName]]} {
     return ""

@@ -5,7 +5,7 @@
 include flow/config.mk
 
 OPENROAD   ?= openroad
-STAMPS     ?= build/stamps
+STAMPS     ?= $(BUILD_DIR)/stamps
 PNR_COMMON  = flow/config.mk flow/outline_$(OUTLINE).mk flow/load.tcl flow/timing.tcl $(SDC_FILE) $(GRADE_FILE)
 
 # ==============================================================================

@@ -183,7 +183,7 @@ if {$notched} {
 puts [format "Map channels   %8.2f um" $map_channel]
 
 foreach memory $map_store {
-  place $memory $x [expr {$map_top - $map_height}] R0 below
+  place $memory $x [expr {$map_top - $map_height}] $::env(MAP_ORIENTATION) below
   set x [expr {$x + $map_width + $map_channel}]
 }
 

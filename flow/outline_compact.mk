@@ -22,6 +22,12 @@ export NOTCH_Y                   =
 export CORE_UTILIZATION          = 62
 
 # ==============================================================================
+# Macros
+# ==============================================================================
+# Orientation of the map row memories, whose pins are on the west edge in R0
+export MAP_ORIENTATION           = R0
+
+# ==============================================================================
 # Power grid
 # ==============================================================================
 # Offset of the M8 and M9 mesh from the core edge (um). At the core width of
@@ -38,7 +44,28 @@ export PLACE_DENSITY             = 0.58
 # ==============================================================================
 # Clock trunk
 # ==============================================================================
+# Memories at most on one leaf net. The map row's east memory has no free
+# ungated leaf within 100 um, because the map port's logic above it runs on
+# map_clk and the coefficient generator's below it behind its slot gates.
+export CTS_MEMORY_NET_SHARE      = 2
+
+# Span from the tree to a memory gate beyond which its clock is repeated
+# (um). Spans of 43 and 45 um without a repeater gave 65.7 ps at the gates'
+# clock pins here, where leaf nets carry more loads than the notched block's.
+export CTS_MEMORY_REPEAT_SPAN    = 35
+
+# Repeaters at most on a memory gate's clock span longer than
+# CTS_MEMORY_REPEAT_SPAN
+export CTS_MEMORY_REPEATERS      = 2
+
+# Share of the way from a clock gate to the centre of its loads that the
+# first buffer of its tree moves. Half the way keeps the gate's wire within
+# the clock slew limit in the denser east strip, where the whole way left
+# 29 um between an ICGx5 and its buffer and 63 ps at the buffer.
+export CTS_GATE_BUFFER_SHARE     = 0.5
+
 # Taps are name, x and y in um: three over the band between the line-store
-# rows and three over the east strip
+# rows and three over the east strip, south of, beside and north of the
+# kernel column and map row
 export CTS_TAPS                  = band_west 40 113 band_middle 110 113 band_east 185 113 \
-                                   east_south 255 35 east_middle 245 105 east_north 255 160
+                                   east_south 255 35 east_middle 240 105 east_north 255 205

@@ -25,6 +25,12 @@ export NOTCH_WIDTH_SHARE         = 0.35
 export NOTCH_HEIGHT_SHARE        = 0.40
 
 # ==============================================================================
+# Macros
+# ==============================================================================
+# Orientation of the map row memories, whose pins are on the west edge in R0
+export MAP_ORIENTATION           = R0
+
+# ==============================================================================
 # Power grid
 # ==============================================================================
 # Offset of the M8 and M9 mesh from the core edge (um)
@@ -38,6 +44,20 @@ export PLACE_DENSITY             = 0.50
 # ==============================================================================
 # Clock trunk
 # ==============================================================================
+# Share of the way from a clock gate to the centre of its loads that the
+# first buffer of its tree moves
+export CTS_GATE_BUFFER_SHARE     = 1.0
+
+# Memories at most on one leaf net
+export CTS_MEMORY_NET_SHARE      = 1
+
+# Span from the tree to a memory gate beyond which its clock is repeated (um)
+export CTS_MEMORY_REPEAT_SPAN    = 50
+
+# Repeaters at most on a memory gate's clock span longer than
+# CTS_MEMORY_REPEAT_SPAN
+export CTS_MEMORY_REPEATERS      = 1
+
 # Taps are name, x and y in um
 export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
                                    east_west 265 40 east_east 330 40 east_north 305 100

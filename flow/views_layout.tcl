@@ -61,7 +61,7 @@ if {!$notched} {
   if {[llength $outline] != 4 || $notch ne ""} {
     error "the outline has [llength $outline] points; a plain rectangle is expected"
   }
-  set outline [list [lindex $corners 0] [lindex $corners 3] [lindex $corners 2] [lindex $corners 1]]
+  set outline $corners
 } elseif {[llength $outline] != 6 || $notch eq ""} {
   error "the outline has [llength $outline] points; one notched corner (six points) is expected"
 }
