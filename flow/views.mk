@@ -251,3 +251,14 @@ release-port-moves:
 	done
 	python3 scripts/liberty_compare.py $(PREVIOUS_VIEWS) $(VIEWS_COMMITTED) --corners $(VIEWS_CORNERS) \
 	  --output $(VIEWS_DIR)/release_port_moves.txt
+
+# The compact derivative's committed models against the notched block's,
+# port by port, as the integration notes quote them
+COMPACT_PORT_MOVES = build/compact/views/port_moves.txt
+
+.PHONY: compact-port-moves
+
+compact-port-moves:
+	@mkdir -p $(dir $(COMPACT_PORT_MOVES))
+	python3 scripts/liberty_compare.py views views/compact --corners $(VIEWS_CORNERS) \
+	  --output $(COMPACT_PORT_MOVES)
