@@ -471,3 +471,84 @@ following table keeps the faults with the run or test that covers each.
        stay, knowingly (about 2 mW).
      - the power profile of run 69 (line store chip enable 13.8% of
        clocks, the same in run 75)
+
+==============================================================================
+6  Review of release 3.0
+==============================================================================
+
+The plan of release 3.0, which adds the compact derivative ``aaf_compact``
+in a plain rectangle beside the released notched block, was read against
+the requirements, the floorplan sections of the specification, the
+floorplan, macro, pin, grid, trunk, tree and spare scripts, the sign-off
+configurations and limits, and the record of release 2.1 (runs 75 and 76),
+and its budgets were recomputed. Five faults were shown with a failing case
+and fixed in the plan. The fixed area at the 2.1 floorplan is about 38,640
+um2 by the plan's reckoning (38,879 um2 by the floorplan script), so the
+core at 62% is about 62,800 um2 and the die about 63,900 um2. A row of five
+line-store memories and three channels is 235.25 um, and each pair channel
+keeps 1,476 tracks for its 740 nets. The following table keeps the faults
+with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - The memories stay upright, so the band between the line-store rows
+       is the core height less 168 um. At 62% a 1.6:1 outline (317.5 by
+       198.7 um) leaves a 30.7 um band against 2.1's 65.3 um, 3.8 um
+       between the two mouth blockages, and about 840 M4 and M6 tracks
+       after the router's reduction against some 880 nets crossing between
+       the first pair channels.
+     - high
+     - The height is the two rows plus the band that the crossing nets
+       need, and the width follows from the area. Three outlines near
+       1.2:1 to 1.3:1 were placed and globally routed before the choice.
+     - runs 77 to 79 (``doc/spec.rst`` section 13.2): bands of 63.1, 50.2
+       and 56.6 um, 6, 29 and 14 overflowing gcell edges
+   * - I2
+     - The M9 straps repeat every 21.6 um from core x = 2.0 um. At a core
+       width of 280.8 um the last pair ends about 15 um short of the east
+       edge, so a kernel column against that edge is crossed by neither
+       rail and its own M8 pairs have no via to M9.
+     - medium
+     - The mesh offset is a setting of the outline, 10.8 um in the
+       derivative, which puts a pair over the kernel column. The floorplan
+       check holds every memory with its own grid to vias of both rails.
+     - the floorplan check (``memory_supply``) in CI and in every
+       ``make signoff``; the bad case fails it in both outlines
+       (``tests/test_check_floorplan.py``); the derivative's static IR
+       drop in its sign-off
+   * - I3
+     - The floorplan check held utilization to 52 +- 1 and a notch, so a
+       derivative at 62%, or a fallback outline at another density, fails
+       every landing whatever its pending list says.
+     - medium
+     - The floorplan check takes its targets (shape, utilization) from the
+       outline's settings file.
+     - the floorplan check on both outlines in ``make ci``; the
+       derivative's outline passes at 61.7%, and the notched block's
+       check is unchanged at 52.0%
+   * - I4
+     - A check in ``make signoff`` that builds a bad base and passes only
+       when the ECO script stops is a test of a build script, out of
+       scope, and adds a base build to every release run.
+     - medium
+     - Dropped. The stop was seen failing once on a bad base, with its
+       error text, in the record of release 2.1.
+     - ``runs/r21_power_recovery.rst`` section 4 (runs 72 to 74)
+   * - I5
+     - A limits file of the project's own would let the derivative pass
+       sign-off with limits that nobody locked, and a test comparing it
+       with the notched block's would copy the lock check.
+     - medium
+     - The derivative's limits are the locked
+       ``signoff/aaf_compact.limits.toml``, which its configuration
+       includes. No comparison test was written.
+     - the sign-off's lock check on both configurations (every CI run and
+       every ``make signoff``)

@@ -16,6 +16,12 @@ change cannot do and the views of the changed layout. The first change made
 this way, the legal output range of ``KERNEL_CONTROL`` bit 1, serves as the
 example.
 
+The metal-only ECO is built on the notched block only. The compact
+derivative of release 3.0 (``aaf_compact``, specification section 13)
+carries spare clusters by the same rules, listed in
+``views/compact/aaf_spares.txt``, but no ECO script, patch or sign-off
+configuration serves it, and a change on it would need its own.
+
 ==============================================================================
 1  Spares by region
 ==============================================================================

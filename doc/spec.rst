@@ -1186,3 +1186,182 @@ about 8.5% of its clocks (``s_axis_tvalid`` high 91.5%), and the ungated
 registers' clock pins take about 6 mW in all (run 69), so no bank would
 save the 1 mW that a gate of its own is worth.
 
+
+==============================================================================
+13  Compact derivative
+==============================================================================
+
+13.1  Outline and size
+----------------------
+
+A second floorplan of the channel sets the warp address engine beside the
+block, so release 3.0 adds the level ``aaf_compact``: the netlist of the
+notched block laid out in a plain rectangle, as small as closes at the
+grade and at ``clk`` = 833 ps. It has the same RTL, constraints, ports,
+latency and modes, and its own sign-off configuration, whose locked limits
+are the notched block's with a ceiling of 65,000 um2 on the die in place of
+the notched outline. ``make OUTLINE=compact`` builds it into
+``build/compact`` with the settings of ``flow/outline_compact.mk``, and
+the notched block keeps its own settings and folder.
+
+The outline is sized for a starting utilization of 62%, counted as in
+section 7.1. The 2.1 netlist holds 9,193 um2 of cells (flops as scan twins)
+and 29,686 um2 of macros, so the core needs 38,879 / (0.62 - 0.0043) =
+63,150 um2. The line store keeps its two rows of five upright memories,
+because their pins are on M4 at the side, so the height is the two rows
+(168 um) plus the band between them. Width and height are multiples of
+2.16 um and the die adds a margin of 1.08 um on every side, as in 7.1.
+
+The band carries the nets that cross between the first pair channels, about
+880 (the write word, two slots' read data and the staging outputs). Its
+horizontal tracks are M4 at 0.048 um and M6 at 0.064 um, 36.5 tracks a um,
+or 27.3 after the router's 25% reduction. In the notched block's 65.3 um
+band these nets took 49% of them. A band of 56.6 um gives 1,546 tracks, of
+which the crossing nets take 57%, close to the 67% that the pair channels
+carry without cells (section 7.3), and leaves the east strip beside the
+rows wide enough for the kernel column and the map row. The outline is
+given in the following table.
+
+==========================================  ==================================
+Item                                        Value
+==========================================  ==================================
+Core                                        280.80 x 224.64 um (aspect 1.25)
+Die                                         282.96 x 226.80 um, 64,175 um2
+Band between the line-store rows            56.6 um
+East strip beside the rows                  45.25 um
+Core area                                   63,079 um2
+Utilization at the floorplan                62.1% by the floorplan script,
+                                            61.7% by the floorplan check
+==========================================  ==================================
+
+The die is 27.5% below the bounding box of the notched block (88,488 um2)
+and 15.8% below the 76,250 um2 that the notched block owns.
+
+13.2  Choice of outline
+-----------------------
+
+Three outlines at the same utilization were placed and globally routed with
+``clk`` at 833 ps, scan flops, clock gates, OCV and uncertainty in, before
+one was chosen (runs 77 to 79, ``runs/r30_compact.rst``). Their results are
+given in the following table.
+
+=======================================  ==============  ==============  ==============
+Item                                     A               B               C (chosen)
+=======================================  ==============  ==============  ==============
+Core (um)                                274.32 x 231.12 287.28 x 218.16 280.80 x 224.64
+Band, east strip (um)                    63.1, 38.8      50.2, 51.8      56.6, 45.3
+Setup WNS at SS, placed (ps)             +17.9           +38.6           +35.6
+Setup WNS at SS, global route (ps)       +15.2           +28.9           +34.9
+Overflowing gcell edges                  6               29              14
+Wire length after global route (um)      1,006,823       1,019,185       1,018,608
+=======================================  ==============  ==============  ==============
+
+Outline A keeps the notched block's band, and its narrow east strip
+stretched the horizontal pass over the strip's height, so that its
+multiplier stages were the closest paths. Outline B leaves the east logic
+room, but its band overflowed at the mouths of the pair channels and in the
+middle of the band. Outline C has the best timing and half of B's overflow,
+all of it single tracks. Its width is a whole number of mesh pitches, which
+needs the mesh offset of section 13.5.
+
+13.3  Macro placement
+---------------------
+
+The line store is placed as in section 7.2, each row flush with its core
+edge, with three channels of 23 um in each row. Both east channels have the
+planned width, and the east strip beyond them holds the map row and the
+kernel column. The regions are given in the following table (die
+coordinates in um).
+
+===============================================  ==========================================================
+Region                                           Contents
+===============================================  ==========================================================
+West edge, middle band                           pixel input pins, input stage, line packing
+North row, y 141.7 to 225.7, x 1.1 to 213.6      line-store memories 0 to 4 (slots 0 to 3)
+Middle band, y 85.1 to 141.7                     read staging, column assembly, vertical pass, and at its
+                                                 east end the coefficient generator
+South row, y 1.1 to 85.1, x 1.1 to 213.6         line-store memories 5 to 9 (slots 4 to 7)
+East strip, north, y 183.7 to 225.7              map port, map FIFO and map store logic, under the map pins
+East strip, y 141.7 to 183.7, x 243.3 to 281.8   map row memories, level with the north row, each with a
+                                                 6.7 um channel to its west
+East edge, y 89.0 to 137.7, x 267.2 to 281.9     kernel memories in one column, pins to the west, centred
+                                                 on the band
+East strip, south                                horizontal pass, normalization, output pins
+===============================================  ==========================================================
+
+The map row follows the data flow from the map port above it to the
+coefficient generator below it. Hung from the top edge instead, as the
+notched block hangs it from the notch floor, its memories had no logic
+above them, and their clock gates found the nearest free leaf of the
+ungated tree 130 to 170 um away (run 80).
+
+13.4  Pins
+----------
+
+The pins lie on the edges of the following table, spread evenly over their
+stretch on the layer's tracks, as in section 7.4.
+
+==========================================  =====  ============================================  =====
+Pins                                        Count  Edge and stretch                              Layer
+==========================================  =====  ============================================  =====
+s_axis_*                                    28     west, y 95.2 to 131.6, the inner two          M4
+                                                   thirds of the middle band
+m_axis_*                                    28     east, y 10.4 to 79.7, below the kernel        M4
+                                                   memories
+map_*, map_clk, map_rst_n                   33     north, x 239.2 to 280.3, over the east strip  M5
+clk, rst_n, scan_en, scan_in, scan_out      19     south, x 223.9 to 271.3, clk at 247.6         M5
+VDD, VSS                                    2      over the core                                 M9
+==========================================  =====  ============================================  =====
+
+13.5  Power grid
+----------------
+
+The grid is that of section 7.5, with the M8 and M9 mesh shifted. A kernel
+memory's own M8 pair reaches the supply only through the M9 straps that
+cross it. The mesh repeats every 21.6 um, and the core is 13 pitches wide,
+so with the notched block's offset of 2.0 um the last pair ends 15 um short
+of the east edge and the kernel column there is crossed by neither rail.
+The compact derivative sets the offset to 10.8 um, which puts the VDD and
+VSS straps of one pair 3 and 6.2 um inside the column's west edge (die x
+270.3 to 275.1). The floorplan check holds every memory with its own grid
+to vias of both rails onto the layer that its grid joins (M9 for the kernel
+memories, M8 for the map row).
+
+13.6  Clock tree
+----------------
+
+The trunk runs from the south pin on M6 and M7 to the six taps of the
+following table, and the tree builder drives the leaves, as in section 8.3.
+
+============  =========  =========================================
+Tap           x, y (um)  Region
+============  =========  =========================================
+band_west     40, 113    west third of the band
+band_middle   110, 113   middle of the band
+band_east     185, 113   east third of the band
+east_south    255, 35    south of the east strip
+east_middle   240, 105   east end of the band, beside the kernel
+                         column
+east_north    255, 205   map logic, north of the map row
+============  =========  =========================================
+
+Three settings differ from the notched block's. The logic around the
+kernel column and the map row runs behind the coefficient generator's slot
+gates or on ``map_clk``, so few ungated leaves stand near them, and up to
+two memory gates may share one leaf net. A memory gate farther than 35 um
+from its leaf gets up to two repeaters, because spans of 43 and 45 um gave
+65.7 ps at the gates' clock pins (run 81). The first buffer behind a
+register bank's gate moves halfway to the centre of the bank rather than
+all the way, since the whole way left 29 um between an ICGx5 and its
+buffer and 63 ps at the buffer (runs 80 and 81).
+
+13.7  Spare cells
+-----------------
+
+The spare clusters follow the rules of section 7.8 on the derivative's own
+first placement: standard clusters within 13 um of every placed cell,
+dense clusters on the output codes, output FIFO and configuration bank,
+and a spare flop in each standard cluster. Their places and clocks are
+listed in ``views/compact/aaf_spares.txt``. The metal-only ECO of the
+notched block is built on the notched block only; a change on the
+derivative would need its own ECO script and sign-off configuration.
