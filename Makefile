@@ -88,7 +88,7 @@ $(CHECK_DIR)/equiv.pass: $(STAMPS)/equiv.sha
 	@touch $@
 
 $(CHECK_DIR)/early.pass: $(STAMPS)/early.sha
-	@rm -f $@
+	@rm -f $@ && mkdir -p $(CHECK_DIR)
 	$(SIGNOFF) run signoff/$(LEVEL).toml --early $(PLACED_DEF)
 	@touch $@
 
