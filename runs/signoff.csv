@@ -14,6 +14,21 @@ aaf,setup_slack_ns,0.026478
 aaf,synth_cells,54463
 aaf,timed_endpoints,58464
 aaf,wire_length_um,885936
+aaf_compact,bench_latency_beyond_four_lines,21
+aaf_compact,bench_pixels_per_clock,1
+aaf_compact,cell_area_um2,11561.4
+aaf_compact,core_area_um2,63078.9
+aaf_compact,die_area_um2,64175.3
+aaf_compact,excepted_endpoints,372
+aaf_compact,exceptions,10
+aaf_compact,hold_slack_ns,0.007382
+aaf_compact,max_delays_ns,0.833
+aaf_compact,period_ns,0.833
+aaf_compact,power_mw,160.739
+aaf_compact,setup_slack_ns,0.030761
+aaf_compact,synth_cells,54463
+aaf_compact,timed_endpoints,58486
+aaf_compact,wire_length_um,869884
 aaf_eco,bench_latency_beyond_four_lines,21
 aaf_eco,bench_pixels_per_clock,1
 aaf_eco,cell_area_um2,11505.5
