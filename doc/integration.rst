@@ -451,11 +451,159 @@ their maximum transition by -4.0 to +6.9 ps. The LEF is unchanged. Against
 release 1.3 the 2.0 views had moved by as much (up to +99.5 ps of setup at
 SS), so every release is timed on its own views.
 
-13  Open items
+13  Compact derivative
+======================
+
+Release 3.0 adds ``aaf_compact``, the same netlist in a plain rectangle,
+for a channel floorplan that sets the warp address engine beside the block
+rather than in its corner. Function, ports, clocks, modes, resets, scan,
+port budgets and latency are those of the notched block, and so are the
+rules of sections 4 to 8. The figures of this section come from the
+derivative's sign-off (run 90, ``runs/r30_compact.rst``) and its views in
+``views/compact/``. The two builds serve the processor as the following
+table gives.
+
+==================  ==========================================  =====================
+Build               Channel floorplan                           Views
+==================  ==========================================  =====================
+``aaf`` (2.1)       warp address engine in the block's notch    ``views/``
+``aaf`` with ECO    the same, with the legal-range change       ``views/eco/``
+``aaf_compact``     warp address engine beside the block        ``views/compact/``
+==================  ==========================================  =====================
+
+The metal-only ECO of section 11 is built on the notched block only.
+
+13.1  Outline and pins
+----------------------
+
+The die is a rectangle of 282.96 by 226.80 um (64,175 um2), with the core
+1.08 um inside it. Its pins lie on the edges of the following table.
+
+=============================================  ======  =========================================  =====
+Pins                                           Shapes  Edge                                       Layer
+=============================================  ======  =========================================  =====
+``s_axis_*``                                   28      west, x = 0, y 95.2 to 131.6               M4
+``m_axis_*``                                   28      east, x = 282.96, y 10.4 to 79.7           M4
+``map_*``, ``map_clk``, ``map_rst_n``          33      north, y = 226.80, x 239.2 to 280.3        M5
+``clk``, ``rst_n``, ``scan_en``, ``scan_*``    19      south, y = 0, x 223.9 to 271.3             M5
+``VDD``, ``VSS``                               26      over the core                              M9
+=============================================  ======  =========================================  =====
+
+The map pins reach the top edge itself, since the rectangle has no notch to
+keep clear of. M1 to M8 are obstructed over the whole die, less a spacing
+and a lane to the edge around each signal pin, as in section 8.
+
+13.2  Supply
+------------
+
+``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a 21.6 um
+pitch, running the full height of the core. The mesh starts 10.8 um from
+the core's west edge, 8.8 um further east than the notched block's, so that
+a pair crosses the kernel column at the east edge. The figures on the
+workload at TT with ``clk`` at 833 ps are given in the following table.
+
+=======================================  ======================================
+Item                                     Value
+=======================================  ======================================
+Power on the workload                    160.7 mW, of which 123.2 mW memories
+                                         and 0.27 mW spare cells
+Current per rail                         about 230 mA at 0.70 V
+Static drop inside the block, VDD        1.87% (13.1 mV), in the map logic
+                                         under the top edge
+Static drop inside the block, VSS        2.37% (16.6 mV), at the same place
+Drop limit of the whole chip             3%
+=======================================  ======================================
+
+The block's drop leaves the top 1.13% (7.9 mV) on VDD and 0.63% (4.4 mV)
+on VSS for its own grid and bumps. The VSS share is smaller than the
+notched block's, so a top that takes the derivative needs its VSS bumps
+closer to the block's north-east corner. The power and drop rest on the
+memories' typical-only views and are estimates.
+
+13.3  Clocks
+------------
+
+The derivative's clock skew at SS is 39.1 ps with the memory clock pins
+included, and its latest clock pin is reached 325.8 ps after the clock port
+(the project's clock tree check). Its models carry the clock tree paths of
+the following table, at the smallest clock slew of their tables.
+
+===========  ======  =================  =================
+Clock        Corner  Notched, min-max   Compact, min-max
+===========  ======  =================  =================
+``clk``      SS      225.8-276.2 ps     230.0-278.4 ps
+``clk``      TT      171.8-209.9 ps     174.3-215.9 ps
+``clk``      FF      139.8-172.3 ps     142.2-180.8 ps
+``map_clk``  SS      72.2-82.2 ps       83.7-93.5 ps
+``map_clk``  TT      55.0-63.7 ps       63.7-71.0 ps
+``map_clk``  FF      45.4-53.4 ps       52.5-59.1 ps
+===========  ======  =================  =================
+
+13.4  Port timing against the notched block
+-------------------------------------------
+
+The derivative is laid out anew, so every port arc of its models differs
+from the notched block's, and a top that takes it must be timed on its own
+views. ``make compact-port-moves`` compares the committed models of the two
+port by port. The largest moves over every point of each table are given
+in the following table, by kind of arc, with a positive change later or
+larger in the derivative.
+
+===================  ====  ================  ================  ================
+Kind                 Arcs  SS (ps)           TT (ps)           FF (ps)
+===================  ====  ================  ================  ================
+Setup                69    -90.8 to +74.2    -52.2 to +49.4    -32.5 to +33.5
+Hold                 66    -45.7 to +73.2    -27.0 to +46.1    -19.9 to +30.8
+Clock-to-output      66    -73.0 to +369.1   -50.4 to +210.5   -50.4 to +130.0
+Clock tree           4     +6.4 to +12.1     +3.2 to +9.9      +3.0 to +9.1
+Minimum period       2     +2.6 to +135.8    +7.3 to +90.5     -3.6 to +69.5
+Minimum pulse width  2     -4.4 to +8.7      -1.2 to +3.0      -1.8 to +2.5
+===================  ====  ================  ================  ================
+
+The largest moves lie at the tables' far corners. The +369.1 ps is the
+output transition of ``m_axis_tdata[5]`` into 92 fF (700.5 ps against
+331.4 ps), whose driver in the derivative is weaker, and at the sign-off's
+5 fF the port meets its budget. The largest setup move of the map port,
+-68.7 ps on ``map_tvalid``, is a gain. The minimum period of ``map_clk``
+rose from 689 to 825 ps, within its 1,364 ps period. The pins' capacitance
+moved by up to +9.8 fF (``s_axis_tdata[18]``, 10.5 fF against 0.7 fF),
+where the input's first cell stands further from its pin.
+
+13.5  Model error against the sign-off
+--------------------------------------
+
+``make OUTLINE=compact liberty-gap`` measures the derivative's models
+against its own sign-off as section 10 describes. The differences against
+the record run (run 91) are given in the following table.
+
+======  ==========================  ===============  ========  ============================
+Corner  Figure                      Range (ps)       Largest   Where
+======  ==========================  ===============  ========  ============================
+SS      setup                       0.29 to 22.81    22.81     ``s_axis_tdata[21]`` rising
+SS      hold                        -11.95 to 13.79  13.79     ``map_tid[2]`` falling
+SS      clock-to-output, latest     -12.49 to 2.25   -12.49    ``scan_out[4]`` falling
+SS      clock-to-output, earliest   -11.12 to 2.17   -11.12    ``scan_out[4]`` falling
+TT      setup                       0.31 to 17.54    17.54     ``s_axis_tdata[21]`` rising
+TT      hold                        -11.24 to 9.31   -11.24    ``s_axis_tdata[18]`` rising
+TT      clock-to-output, latest     -11.08 to 1.18   -11.08    ``scan_out[4]`` falling
+TT      clock-to-output, earliest   -9.89 to 1.13    -9.89     ``scan_out[4]`` falling
+FF      setup                       0.37 to 15.04    15.04     ``s_axis_tdata[21]`` rising
+FF      hold                        -10.69 to 6.75   -10.69    ``s_axis_tdata[18]`` rising
+FF      clock-to-output, latest     -10.24 to 0.56   -10.24    ``scan_out[4]`` falling
+FF      clock-to-output, earliest   -9.28 to 0.60    -9.28     ``scan_out[4]`` falling
+======  ==========================  ===============  ========  ============================
+
+The derivative's models are never optimistic in setup, and where they are
+optimistic it is by up to 12.0 ps in hold, 12.5 ps on the latest and 2.2
+ps on the earliest clock-to-output at SS, against 10.3, 6.3 and 3.3 ps for
+the notched block, so the top must keep that much at the derivative's
+ports.
+
+14  Open items
 ================
 
-The base block and its ECO have no open item, and the record run passed
-the sign-off and every project check on both. The points that the top
+The base block, its ECO and the compact derivative have no open item, and
+the record runs passed the sign-off and every project check on each. The points that the top
 should know are these. The memories' timing and power views are typical
 only, so paths through them, the memories' power saving and the drop are
 estimates. The views' Liberty models rest on the router's extraction and

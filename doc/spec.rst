@@ -95,6 +95,10 @@ against chip-enable duties of 3.8% to 99%) called for it. That change, with
 the gates' enables and the readers' assertions, is described in sections
 6.1 and 8.4, and changes no function, port, latency or outline.
 
+Release 3.0 adds the compact derivative of section 13, laid out from the
+same netlist in a plain rectangle. No report of the derivative called for
+an RTL change, and none was made.
+
 ==============================================================================
 2  Function
 ==============================================================================
@@ -1150,6 +1154,9 @@ Scan chains                                8, within 10% of each other in length
 Power on the workload at 1.2 GHz           at most 170 mW (release 2.1)
 =========================================  ==========================================
 
+The compact derivative takes a starting utilization of 62% and a die of
+at most 65,000 um2 in place of the notched outline (section 13).
+
 ==============================================================================
 12  Power
 ==============================================================================
@@ -1245,24 +1252,23 @@ Three outlines at the same utilization were placed and globally routed with
 one was chosen (runs 77 to 79, ``runs/r30_compact.rst``). Their results are
 given in the following table.
 
-=======================================  ==============  ==============  ==============
-Item                                     A               B               C (chosen)
-=======================================  ==============  ==============  ==============
-Core (um)                                274.32 x 231.12 287.28 x 218.16 280.80 x 224.64
-Band, east strip (um)                    63.1, 38.8      50.2, 51.8      56.6, 45.3
-Setup WNS at SS, placed (ps)             +17.9           +38.6           +35.6
-Setup WNS at SS, global route (ps)       +15.2           +28.9           +34.9
-Overflowing gcell edges                  6               29              14
-Wire length after global route (um)      1,006,823       1,019,185       1,018,608
-=======================================  ==============  ==============  ==============
+=======================================  ================  ================  ================
+Item                                     A                 B                 C (chosen)
+=======================================  ================  ================  ================
+Core (um)                                274.32 x 231.12   287.28 x 218.16   280.80 x 224.64
+Band, east strip (um)                    63.1, 38.8        50.2, 51.8        56.6, 45.3
+Setup WNS at SS, placed (ps)             +17.9             +38.6             +35.6
+Setup WNS at SS, global route (ps)       +15.2             +28.9             +34.9
+Overflowing gcell edges                  6                 29                14
+Wire length after global route (um)      1,006,823         1,019,185         1,018,608
+=======================================  ================  ================  ================
 
-Outline A keeps the notched block's band, and its narrow east strip
-stretched the horizontal pass over the strip's height, so that its
-multiplier stages were the closest paths. Outline B leaves the east logic
+Outline A keeps the notched block's band, and the horizontal pass's
+multiplier stages in its narrow east strip were its closest paths. Outline B leaves the east logic
 room, but its band overflowed at the mouths of the pair channels and in the
-middle of the band. Outline C has the best timing and half of B's overflow,
-all of it single tracks. Its width is a whole number of mesh pitches, which
-needs the mesh offset of section 13.5.
+middle of the band. Outline C has the best timing and half of B's overflow.
+Its width is a whole number of mesh pitches, which needs the mesh offset of
+section 13.5.
 
 13.3  Macro placement
 ---------------------
@@ -1322,8 +1328,8 @@ cross it. The mesh repeats every 21.6 um, and the core is 13 pitches wide,
 so with the notched block's offset of 2.0 um the last pair ends 15 um short
 of the east edge and the kernel column there is crossed by neither rail.
 The compact derivative sets the offset to 10.8 um, which puts the VDD and
-VSS straps of one pair 3 and 6.2 um inside the column's west edge (die x
-270.3 to 275.1). The floorplan check holds every memory with its own grid
+VSS straps of one pair over the column, from 3.0 um inside its west edge to
+7.8 um (die x 270.3 to 275.1). The floorplan check holds every memory with its own grid
 to vias of both rails onto the layer that its grid joins (M9 for the kernel
 memories, M8 for the map row).
 
@@ -1345,15 +1351,37 @@ east_middle   240, 105   east end of the band, beside the kernel
 east_north    255, 205   map logic, north of the map row
 ============  =========  =========================================
 
-Three settings differ from the notched block's. The logic around the
-kernel column and the map row runs behind the coefficient generator's slot
-gates or on ``map_clk``, so few ungated leaves stand near them, and up to
-two memory gates may share one leaf net. A memory gate farther than 35 um
-from its leaf gets up to two repeaters, because spans of 43 and 45 um gave
-65.7 ps at the gates' clock pins (run 81). The first buffer behind a
-register bank's gate moves halfway to the centre of the bank rather than
-all the way, since the whole way left 29 um between an ICGx5 and its
-buffer and 63 ps at the buffer (runs 80 and 81).
+Four settings of the tree differ from the notched block's, as given in
+the following table. The logic around the kernel column and the map row
+runs behind the coefficient generator's slot gates or on ``map_clk``, so
+few ungated leaves stand near those memories.
+
+=========================  =======  ========  =============================================
+Setting                    Notched  Compact   Reason in the derivative
+=========================  =======  ========  =============================================
+Memory gates a leaf net    1        2         the map row's east memory found no free leaf
+                                              within 100 um (run 84)
+Memory repeat span         50 um    35 um     spans of 43 and 45 um gave 65.7 ps at the
+                                              gates' clock pins (run 87)
+Repeaters on one span      1        2         a 123 um span left 65.8 ps at its repeater
+                                              (run 84)
+Bank gate buffer move      all the  half the  the whole way left 29 um between an ICGx5
+                           way      way       and its buffer, 61 to 63 ps (runs 81, 83)
+=========================  =======  ========  =============================================
+
+The sweep that keeps tree cells apart across nets above the leaves also
+moves the gates of a driver that has already moved three times, sending a
+gate whose driver stands at the centre of its bank halfway to the bank's
+farthest register. Two such nets of under 2 um were otherwise left off M6
+and M7 (run 88). The notched block's tree has no such net and is
+unchanged.
+
+The window for early memory clocks (15 ps before the median leaf) and the
+hold margins stay the notched block's. On placement wires the memories
+arrive at 300 to 325 ps at SS, inside the spread of 289 to 331 ps of all
+clock pins, so no memory is clocked early enough to shift hold repair to
+its inputs, and the routed layout holds 1,622 hold cells against the
+notched block's 1,511. The tree on the routed layout is given in section 13.8.
 
 13.7  Spare cells
 -----------------
@@ -1365,3 +1393,30 @@ and a spare flop in each standard cluster. Their places and clocks are
 listed in ``views/compact/aaf_spares.txt``. The metal-only ECO of the
 notched block is built on the notched block only; a change on the
 derivative would need its own ECO script and sign-off configuration.
+
+13.8  Results
+-------------
+
+The derivative is held to every target of section 11, with the starting
+utilization of 62% and the die ceiling of 65,000 um2 in place of the
+notched outline. The sign-off of its record run gives the figures of the
+following table (run 91), beside the notched block's (run 75).
+
+=============================================  ===============  ===============  ===============
+Figure                                         Limit            Compact          Notched
+=============================================  ===============  ===============  ===============
+Die                                            <= 65,000 um2    64,175 um2       88,488 um2 box
+Starting utilization                           62% +- 1         61.7%            52.0%
+Setup, hold slack, all modes and corners       >= 0             +30.8, +7.4 ps   +26.5, +4.8 ps
+Cells, routed, besides the spares              <= 76,500        74,743           75,013
+Clock skew, insertion at SS                    80, 350 ps       39.1, 325.8 ps   43.4, 323.8 ps
+Clock-network transition at SS                 <= 60 ps         59.2 ps          57.4 ps
+Clock nets above the leaf, 90% on M6-M7        every net        269 of 269       222 of 222
+Static IR drop VDD, VSS                        <= 3%            1.87, 2.37%      2.09, 1.47%
+SLVT share                                     <= 25%           13.4%            13.4%
+Scan chains                                    8, within 10%    8 x 1,649-1,650  8 x 1,648-1,649
+Power on the workload                          <= 170 mW        160.7 mW         160.2 mW
+=============================================  ===============  ===============  ===============
+
+The power and drop figures rest on the memories' typical-only views and are
+estimates.

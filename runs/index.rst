@@ -14,7 +14,12 @@ counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
 ``signoff.csv`` holds the figures that run 75 recorded for the base and
-the ECO of release 2.1, against which run 76 was compared. Run 68 had
+the ECO of release 2.1, against which runs 76 and 92 were compared, and
+those that run 91 recorded for the compact derivative of release 3.0.
+Rows 77 to 91 are the compact derivative, whose area is the utilization of
+its rectangular core; the figures of runs 82 to 85 are the worst of their
+layouts, and runs 86 to 88 were overwritten before their reports were
+kept. Run 68 had
 recorded those of release 2.0, against which run 69 was compared, and runs
 62 and 63 those of release 1.3, against which run 64 was compared. Run 70
 ran the whole sign-off without the release bars, and runs 71 to 73 only the
@@ -76,4 +81,15 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 74     ECO, part       work tree   +26.5    0       +4.8      n/a       n/a  55.1%  r21_power_recovery
 75     make signoff    4c59db3     +26.5    0       +4.8      n/a       0    55.1%  r21_power_recovery
 76     make signoff    335c086     +26.5    0       +4.8      n/a       0    55.1%  r21_power_recovery
+77     global route    work tree   +15.2*   0       n/a       6         n/a  64.5%  r30_compact
+78     global route    work tree   +28.9*   0       n/a       29        n/a  65.3%  r30_compact
+79     global route    work tree   +34.9*   0       n/a       14        n/a  64.5%  r30_compact
+80     GDS, checks     work tree   n/a      n/a     n/a       9         n/a  n/a    r30_compact
+81     GDS, checks     work tree   +15.6*   0       +5.3*     27        n/a  n/a    r30_compact
+82-85  GDS, checks     work tree   +14.1*   0       +5.4*     23-38     n/a  n/a    r30_compact
+86-88  GDS, checks     work tree   n/a      n/a     n/a       n/a       n/a  n/a    r30_compact
+89     GDS, checks     work tree   +21.8*   0       +7.1*     36        0*   65.5%  r30_compact
+90     sign-off        work tree   +30.8    0       +7.4      36        0    65.5%  r30_compact
+91     make signoff-   a2e1d30     +30.8    0       +7.4      36        0    65.5%  r30_compact
+       compact
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
