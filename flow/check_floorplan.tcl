@@ -232,6 +232,52 @@ foreach row {north south} {
 result memories [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 2]"
 
 # ==============================================================================
+# Macros on the site grid and their pins on the M4 tracks
+# ==============================================================================
+# Every macro lies in the core, starts on a site of the rows, and each of its
+# signal pins is centred on an M4 track, as the macro script places them
+set inset [expr {round($margin)}]
+lassign [list [expr {[$die xMin] + $inset}] [expr {[$die yMin] + $inset}] \
+  [expr {[$die xMax] - $inset}] [expr {[$die yMax] - $inset}]] core_x0 core_y0 core_x1 core_y1
+set rows [$block getRows]
+set site_width [expr {[llength $rows] ? [[[lindex $rows 0] getSite] getWidth] : 0}]
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin ""
+if {$m4_grid ne "NULL" && [$m4_grid getNumGridPatternsY] > 0} {
+  lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+}
+set off_grid {}
+set placed_macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  incr placed_macros
+  set box [$inst getBBox]
+  if {[$box xMin] < $core_x0 || [$box yMin] < $core_y0 || [$box xMax] > $core_x1 || [$box yMax] > $core_y1} {
+    lappend off_grid "[$inst getName] outside the core"
+    continue
+  }
+  if {$site_width == 0 || ([$box xMin] - $core_x0) % $site_width != 0} {
+    lappend off_grid "[$inst getName] off the site grid"
+    continue
+  }
+  if {$m4_origin eq ""} {
+    lappend off_grid "no M4 tracks"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set centre [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {($centre - $m4_origin) % $m4_pitch != 0} {
+      lappend off_grid "[$inst getName]/[[$iterm getMTerm] getName] off the M4 tracks"
+      break
+    }
+  }
+}
+result macros [expr {$placed_macros > 0 && [llength $off_grid] == 0}] \
+  "$placed_macros macros, [llength $off_grid] off the core, sites or tracks [lrange $off_grid 0 2]"
+
+# ==============================================================================
 # Supply of the memories with their own grid
 # ==============================================================================
 # Such a memory's grid joins the mesh only where straps of the mesh cross it,

@@ -38,7 +38,7 @@ def test_case_is_current(tmp_path):
 def test_placed_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed")
     assert result.returncode != 0
-    assert failed_checks(result.stdout) == {"notch", "pins", "memories", "memory_supply", "scan_chains",
+    assert failed_checks(result.stdout) == {"notch", "pins", "memories", "macros", "memory_supply", "scan_chains",
                                             "routing_layers"}
 
 
@@ -46,7 +46,7 @@ def test_placed_checks_fail():
 def test_compact_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed", "compact")
     assert result.returncode != 0
-    assert failed_checks(result.stdout) == {"outline", "pins", "memories", "memory_supply", "scan_chains",
+    assert failed_checks(result.stdout) == {"outline", "pins", "memories", "macros", "memory_supply", "scan_chains",
                                             "routing_layers"}
     assert "kernel_0 VSS" in result.stdout
 
