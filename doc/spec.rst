@@ -1295,8 +1295,10 @@ East edge, y 89.0 to 137.7, x 267.2 to 281.9     kernel memories in one column, 
 East strip, south                                horizontal pass, normalization, output pins
 ===============================================  ==========================================================
 
-The map row follows the data flow from the map port above it to the
-coefficient generator below it. Hung from the top edge instead, as the
+The floorplan check holds every macro of either outline to the core, to
+the rows' site grid and, for each signal pin, to an M4 track. The map row
+follows the data flow from the map port above it to the coefficient
+generator below it. Hung from the top edge instead, as the
 notched block hangs it from the notch floor, its memories had no logic
 above them, and their clock gates found the nearest free leaf of the
 ungated tree 130 to 170 um away (run 80).

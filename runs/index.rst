@@ -16,10 +16,11 @@ flow's own extracted report, where no sign-off timing ran on that layout.
 ``signoff.csv`` holds the figures that run 75 recorded for the base and
 the ECO of release 2.1, against which runs 76 and 92 were compared, and
 those that run 91 recorded for the compact derivative of release 3.0.
-Rows 77 to 91 are the compact derivative, whose area is the utilization of
-its rectangular core; the figures of runs 82 to 85 are the worst of their
-layouts, and runs 86 to 88 were overwritten before their reports were
-kept. Run 68 had
+Rows 77 to 92 are the compact derivative, whose area is the utilization
+of its rectangular core. Run 92 also signed off the notched block and its
+ECO again, with the figures of run 75. The row of runs 82 to 85 gives the
+worst figures of runs 83 to 85, and the reports of runs 82 and 86 to 88
+were overwritten before they were kept. Run 68 had
 recorded those of release 2.0, against which run 69 was compared, and runs
 62 and 63 those of release 1.3, against which run 64 was compared. Run 70
 ran the whole sign-off without the release bars, and runs 71 to 73 only the
@@ -92,4 +93,5 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 90     sign-off        work tree   +30.8    0       +7.4      36        0    65.5%  r30_compact
 91     make signoff-   a2e1d30     +30.8    0       +7.4      36        0    65.5%  r30_compact
        compact
+92     make signoff    d21d346     +30.8    0       +7.4      36        0    65.5%  r30_compact
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================

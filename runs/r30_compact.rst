@@ -205,7 +205,29 @@ worst drop, on both rails, lies in the map logic under the top edge.
 5  Release run (run 92)
 =======================
 
-To be run from a clean clone of the release commit.
+Run 92 is ``make signoff`` from a clean clone of d21d346 beside the locked
+files, with an empty build folder, in 114 minutes. It rebuilt the notched
+block, its ECO and the derivative from the same netlist, and their
+``final.def`` files equal release 2.1's (MD5 aacdcb99 and f0ea184a) and
+run 91's (900be761). Every project check and view check passed on each
+layout, the floorplan check's new macro item among them, and the three
+sign-offs read::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aaf: 30 passed; not applicable: frozen, antenna, levels, faults
+    PASS  frozen       9 of 9 items passed, 289 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aaf_eco: 31 passed; not applicable: antenna, levels, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS aaf_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record checks compared the notched block and the ECO with the rows
+of run 75 and the derivative with those of run 91. CI (``.ci/run`` with an
+empty HOME) passed on d21d346 in 14 minutes, beside the release run. A
+first release attempt had stopped when the disk filled with build copies of
+earlier sessions, which were removed.
 
 6  Not done or not checked
 ==========================
