@@ -20,7 +20,9 @@ clocks. Release 2.1 comes in two revisions: the base, and the base with its
 first metal-only change, the legal output range of ``KERNEL_CONTROL`` bit 1
 (section 11). The figures come from the record run of release 2.1 (run 75,
 ``runs/r21_power_recovery.rst``), whose sign-off passed for both revisions.
-They are the base's unless a section names the ECO.
+They are the base's unless a section names the ECO. Release 3.0 keeps both
+revisions unchanged and adds the compact derivative ``aaf_compact``, the
+same netlist in a plain rectangle, described in section 13.
 
 1  Outline
 ==========
