@@ -69,6 +69,7 @@ set_design_rules -same_polarity
 set SIGNOFF_MODE   func
 set SIGNOFF_CORNER SS
 set SIGNOFF_ROLE   slow
+set port_environment netlist
 read_sdc -read_dir /opt/signoff constraints/aaf_func.sdc
 
 # ----------------------------------------------------------------------------
@@ -96,7 +97,7 @@ report_cell_usage              > $out_dir/aaf.usage.txt
 report_self_check              > $out_dir/aaf.self_check.txt
 
 # Constraints as read
-foreach name {aaf_func.sdc aaf_grade.tcl} {
+foreach name {aaf_func.sdc aaf_grade.tcl aaf_ports.tcl} {
     set channel [open constraints/$name]
     set text [netlist_names [read $channel]]
     close $channel
