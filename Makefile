@@ -29,7 +29,7 @@ include eco/eco.mk
 
 # Each stamp holds a digest of its inputs and is rewritten only when that
 # digest changes, so a fresh checkout with new file dates redoes nothing.
-STAMP_synth   = design.json $(RTL_FILES) constraints/aaf_func.sdc constraints/aaf_grade.tcl $(SYNTH_INPUTS)
+STAMP_synth   = design.json $(RTL_FILES) constraints/aaf_func.sdc constraints/aaf_grade.tcl constraints/aaf_ports.tcl $(SYNTH_INPUTS)
 STAMP_placed  = $(PLACED_DB) scripts/export_placed.tcl flow/load.tcl
 STAMP_equiv = design.json $(RTL_FILES) $(SYNTH_DIR)/aaf.v $(CHECK_DIR)/placed.v $(EQUIV_INPUTS)
 STAMP_early   = $(PLACED_DEF) $(wildcard constraints/* signoff/*.toml) design.json
@@ -63,7 +63,7 @@ $(SYNTH_DIR)/run/done: $(SYNTH_STAMP)
 
 $(SYNTH_DIR)/aaf.v: $(SYNTH_DIR)/run/done
 	@cmp -s $(SYNTH_DIR)/run/aaf.v $@ || cp $(SYNTH_DIR)/run/aaf.v $@
-	@cp $(addprefix $(SYNTH_DIR)/run/,aaf_func.sdc aaf_grade.tcl aaf.cells.txt) $(SYNTH_DIR)/
+	@cp $(addprefix $(SYNTH_DIR)/run/,aaf_func.sdc aaf_grade.tcl aaf_ports.tcl aaf.cells.txt) $(SYNTH_DIR)/
 
 # ----------------------------------------------------------------------------
 # Placed netlist

@@ -27,9 +27,7 @@ set_case_analysis 1 [get_ports scan_en]
 # Port environment and grade
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-set_load 5 [all_inputs]
-set_load 5 [all_outputs]
+source [file join $constraints_dir aaf_ports.tcl]
 
 source [file join $constraints_dir aaf_grade.tcl]
 

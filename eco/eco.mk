@@ -17,7 +17,7 @@ ECO_COPIED  = design.json $(shell find rtl tb model models doc constraints tests
 # Synthesis reads the constraints from the project's root, so they are
 # hashed there as well as in the copy.
 STAMP_eco_src   = eco/eco.mk $(ECO_PATCHES) $(ECO_COPIED)
-STAMP_eco_synth = $(ECO_STAMPS)/eco_src.sha constraints/aaf_func.sdc constraints/aaf_grade.tcl $(SYNTH_INPUTS)
+STAMP_eco_synth = $(ECO_STAMPS)/eco_src.sha constraints/aaf_func.sdc constraints/aaf_grade.tcl constraints/aaf_ports.tcl $(SYNTH_INPUTS)
 
 $(ECO_STAMPS)/%.sha: FORCE
 	@$(STAMP) $@ $(STAMP_$*)
@@ -87,7 +87,7 @@ $(ECO_SYNTH)/run/done: $(ECO_STAMPS)/eco_synth.sha
 
 $(ECO_SYNTH)/aaf.v: $(ECO_SYNTH)/run/done
 	@cmp -s $(ECO_SYNTH)/run/aaf.v $@ || cp $(ECO_SYNTH)/run/aaf.v $@
-	@cp $(addprefix $(ECO_SYNTH)/run/,aaf_func.sdc aaf_grade.tcl aaf.cells.txt) $(ECO_SYNTH)/
+	@cp $(addprefix $(ECO_SYNTH)/run/,aaf_func.sdc aaf_grade.tcl aaf_ports.tcl aaf.cells.txt) $(ECO_SYNTH)/
 
 # ----------------------------------------------------------------------------
 # Testbench

@@ -6,7 +6,7 @@ include flow/config.mk
 
 OPENROAD   ?= openroad
 STAMPS     ?= $(BUILD_DIR)/stamps
-PNR_COMMON  = flow/config.mk flow/outline_$(OUTLINE).mk flow/load.tcl flow/timing.tcl $(SDC_FILE) $(GRADE_FILE)
+PNR_COMMON  = flow/config.mk flow/outline_$(OUTLINE).mk flow/load.tcl flow/timing.tcl $(SDC_FILE) $(GRADE_FILE) constraints/aaf_ports.tcl
 
 # ==============================================================================
 # Stages
