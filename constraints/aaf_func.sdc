@@ -42,9 +42,9 @@ set map_reference  [at_mean_arrival map_clk]
 # ----------------------------------------------------------------------------
 
 set pixel_inputs [get_ports {s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid}]
-set_input_delay  {*}$core_reference -max [expr {410 + $port_wire_delay}] $pixel_inputs
+set_input_delay  {*}$core_reference -max 410 $pixel_inputs
 set_input_delay  {*}$core_reference -min 0   $pixel_inputs
-set_output_delay {*}$core_reference -max [expr {360 + $port_wire_delay}] [get_ports s_axis_tready]
+set_output_delay {*}$core_reference -max 360 [get_ports s_axis_tready]
 set_output_delay {*}$core_reference -min 0   [get_ports s_axis_tready]
 
 # ----------------------------------------------------------------------------
@@ -52,9 +52,9 @@ set_output_delay {*}$core_reference -min 0   [get_ports s_axis_tready]
 # ----------------------------------------------------------------------------
 
 set pixel_outputs [get_ports {m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid}]
-set_output_delay {*}$core_reference -max [expr {360 + $port_wire_delay}] $pixel_outputs
+set_output_delay {*}$core_reference -max 360 $pixel_outputs
 set_output_delay {*}$core_reference -min 0   $pixel_outputs
-set_input_delay  {*}$core_reference -max [expr {410 + $port_wire_delay}] [get_ports m_axis_tready]
+set_input_delay  {*}$core_reference -max 410 [get_ports m_axis_tready]
 set_input_delay  {*}$core_reference -min 0   [get_ports m_axis_tready]
 
 # ----------------------------------------------------------------------------
@@ -72,9 +72,9 @@ set_output_delay {*}$core_reference -min 0   [get_ports scan_out*]
 # ----------------------------------------------------------------------------
 
 set map_inputs [get_ports {map_tdata* map_tid* map_tuser map_tlast map_tvalid}]
-set_input_delay  {*}$map_reference -max [expr {680 + $port_wire_delay}] $map_inputs
+set_input_delay  {*}$map_reference -max 680 $map_inputs
 set_input_delay  {*}$map_reference -min 0   $map_inputs
-set_output_delay {*}$map_reference -max [expr {610 + $port_wire_delay}] [get_ports map_tready]
+set_output_delay {*}$map_reference -max 610 [get_ports map_tready]
 set_output_delay {*}$map_reference -min 0   [get_ports map_tready]
 
 # ----------------------------------------------------------------------------

@@ -7,20 +7,18 @@
 # ----------------------------------------------------------------------------
 
 # Every data port faces a neighbour's BUFx4 across at most 100 um of M4,
-# 18.9 fF and 2.03 kOhm by the platform's layer RC. The wire's capacitance
-# loads the driver at the pin, and its resistance adds its Elmore delay,
-# about 22 ps into the far pin, to the late port budgets.
-set port_wire_cap   18.9
-set port_cell_cap   0.53
-set port_wire_delay 22
+# 18.9 fF and 2.03 kOhm by the platform's layer RC. Its capacitance loads the
+# driver at the pin. The port budgets count at the pin, so the wire's own
+# delay lies in the neighbour's share of them (doc/spec.rst, port boundary).
+set port_wire_cap 18.9
+set port_cell_cap 0.6
 
 # Synthesis builds the logic behind the boundary buffers that layout puts
 # at every port, so it keeps the bare BUFx4 and 5 fF that the netlist was
 # built for.
 if {[info exists port_environment] && $port_environment eq "netlist"} {
-  set port_wire_cap   5
-  set port_cell_cap   0
-  set port_wire_delay 0
+  set port_wire_cap 5
+  set port_cell_cap 0
 }
 
 # ----------------------------------------------------------------------------

@@ -72,6 +72,30 @@ export SCAN_BALANCE              = 0.10
 export LOCKUP_CELL               = DLLx1_ASAP7_75t_L
 
 # ==============================================================================
+# Port boundary
+# ==============================================================================
+# Every port but the clocks has one buffer of the stated cell within
+# BOUNDARY_REACH of its pin (um, cell centre to pin centre, along x and y).
+# BUFx4 presents 0.53 fF with its stub under the pin limit of 1.5 fF, and
+# drives the 19.5 fF of the port environment within 100 ps.
+export CLOCK_PORTS               = clk map_clk
+export RESET_PORTS               = rst_n map_rst_n
+export BOUNDARY_INPUT_CELL       = BUFx4_ASAP7_75t_L
+export BOUNDARY_OUTPUT_CELL      = BUFx4_ASAP7_75t_L
+export BOUNDARY_REACH            = 5
+# Pins on the north and south edges keep this far (um) from the sides of
+# the memories that stand against them
+export PIN_MACRO_CLEARANCE       = 1.5
+
+# Port registers are those that a port reaches through at most
+# PORT_REGISTER_DEPTH logic cells. They and the scan chain ends are held
+# PORT_REGISTER_INSET into the core from their pins, within the reach.
+export PORT_REGISTER_DEPTH       = 2
+export PORT_REGISTER_INSET       = 6
+export PORT_REGISTER_REACH       = 30
+export SCAN_END_REACH            = 30
+
+# ==============================================================================
 # Spare cells
 # ==============================================================================
 # Clusters start from a square grid of this pitch (um) wherever the first

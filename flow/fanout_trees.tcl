@@ -19,7 +19,7 @@ proc added_repeater {inst} {
   set name [$inst getName]
   expr {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
         && ![string match _* $name] && [string first . $name] < 0
-        && ![regexp {^(scan_|write_|spare_)} $name]}
+        && ![regexp {^(scan_|write_|spare_|boundary_)} $name]}
 }
 
 # Moves a load pin from behind added repeaters onto the net that they hang

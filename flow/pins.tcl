@@ -36,9 +36,10 @@ if {$notched} {
   set die_top [expr {[$die yMax] / $unit}]
 }
 
-# Spreads the ports evenly over a stretch of one edge, each on a track and
-# half a pin length inside the die. Side is the direction the edge faces.
-proc spread {ports layer_name side edge from to} {
+# Spreads the ports evenly over stretches of one edge, each on a track and
+# half a pin length inside the die. Side is the direction the edge faces,
+# and the stretches are lists of from and to.
+proc spread_over {ports layer_name side edge stretches} {
   global block unit
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
@@ -54,18 +55,76 @@ proc spread {ports layer_name side edge from to} {
   set origin [expr {$origin / $unit}]
   set pitch [expr {$pitch / $unit}]
   set inset [expr {[dict get {west 1 south 1 east -1 north -1} $side] * $length / 2}]
-  set step [expr {($to - $from) / [llength $ports]}]
-  set position [expr {$from + $step / 2}]
+  set total 0.0
+  foreach stretch $stretches {
+    set total [expr {$total + [lindex $stretch 1] - [lindex $stretch 0]}]
+  }
+  set step [expr {$total / [llength $ports]}]
+  set along [expr {$step / 2}]
   foreach port $ports {
-    set track [expr {$origin + round(($position - $origin) / $pitch) * $pitch}]
+    set left $along
+    foreach stretch $stretches {
+      lassign $stretch from to
+      if {$left <= $to - $from} break
+      set left [expr {$left - ($to - $from)}]
+    }
+    set track [expr {$origin + round(($from + $left - $origin) / $pitch) * $pitch}]
     if {$side in {west east}} {
       set location [list [expr {$edge + $inset}] $track]
     } else {
       set location [list $track [expr {$edge + $inset}]]
     }
     place_pin -pin_name $port -layer $layer_name -location $location -pin_size $size
-    set position [expr {$position + $step}]
+    set along [expr {$along + $step}]
   }
+}
+
+proc spread {ports layer_name side edge from to} {
+  spread_over $ports $layer_name $side $edge [list [list $from $to]]
+}
+
+# Stretches of a north or south edge between from and to that keep
+# PIN_MACRO_CLEARANCE (um) from the sides of every memory within reach below
+# or above the edge, and stay off the placement blockages there, so that
+# each pin's buffer finds a row near it
+proc clear_stretches {side edge from to} {
+  global block unit
+  set clearance $::env(PIN_MACRO_CLEARANCE)
+  set reach [expr {2 * $::env(BOUNDARY_REACH)}]
+  set stretches [list [list $from $to]]
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near [expr {$side eq "north" ? $edge - [$box yMax] / $unit : [$box yMin] / $unit - $edge}]
+    if {$near < 0 || $near > $reach} continue
+    lappend spans [list [expr {[$box xMin] / $unit - $clearance}] [expr {[$box xMax] / $unit + $clearance}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set near [expr {$side eq "north" ? $edge - [$box yMax] / $unit : [$box yMin] / $unit - $edge}]
+    if {$near < 0 || $near > $reach} continue
+    lappend spans [list [expr {[$box xMin] / $unit}] [expr {[$box xMax] / $unit}]]
+  }
+  foreach span $spans {
+    lassign $span west east
+    set cut {}
+    foreach stretch $stretches {
+      lassign $stretch a b
+      if {$east <= $a || $west >= $b} {
+        lappend cut $stretch
+        continue
+      }
+      if {$west > $a} {
+        lappend cut [list $a $west]
+      }
+      if {$east < $b} {
+        lappend cut [list $east $b]
+      }
+    }
+    set stretches $cut
+  }
+  lsort -real -index 0 $stretches
 }
 
 proc bus {name width} {
@@ -128,11 +187,13 @@ if {$notched} {
   set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
   set pitch [$layer getPitch]
   set clearance [expr {ceil([$layer findV55Spacing $pitch $pitch] / double($pitch)) * $pitch / $unit}]
-  spread $ports $::env(IO_PLACER_V) north [expr {$notch_y - $clearance}] \
-    [expr {$notch_x + 4.0}] [expr {$notch_x + 0.6 * ($die_right - $notch_x)}]
+  set edge [expr {$notch_y - $clearance}]
+  set stretches [clear_stretches north $edge [expr {$notch_x + 4.0}] [expr {$notch_x + 0.6 * ($die_right - $notch_x)}]]
 } else {
-  spread $ports $::env(IO_PLACER_V) north $die_top [expr {$strip_x + 2.0}] [expr {$die_right - 2.0}]
+  set edge $die_top
+  set stretches [clear_stretches north $edge [expr {$strip_x + 2.0}] [expr {$die_right - 2.0}]]
 }
+spread_over $ports $::env(IO_PLACER_V) north $edge $stretches
 
 # ==============================================================================
 # Clock, reset and scan, south edge
@@ -140,10 +201,18 @@ if {$notched} {
 # East of the south line-store row, with clk in the middle of the group
 set ports [concat [lreverse [bus scan_in 8]] scan_en clk rst_n [bus scan_out 8]]
 if {$notched} {
-  spread $ports $::env(IO_PLACER_V) south 0 [expr {$notch_x + 2.0}] [expr {$notch_x + 52.0}]
+  set stretches [clear_stretches south 0 [expr {$notch_x + 2.0}] [expr {$notch_x + 52.0}]]
 } else {
-  spread $ports $::env(IO_PLACER_V) south 0 [expr {$strip_x - 14.0}] [expr {$strip_x + 36.0}]
+  set stretches [clear_stretches south 0 [expr {$strip_x - 14.0}] [expr {$strip_x + 36.0}]]
 }
+spread_over $ports $::env(IO_PLACER_V) south 0 $stretches
+
+# ==============================================================================
+# Port buffers
+# ==============================================================================
+source flow/boundary.tcl
+puts "Port buffers  [insert_port_buffers]"
+global_connect
 
 write_db $::env(RESULTS_DIR)/5_pins.odb
 write_def $::env(RESULTS_DIR)/5_pins.def

@@ -7,6 +7,12 @@ read_db $::env(RESULTS_DIR)/6_spares.odb
 source flow/timing.tcl
 
 # ==============================================================================
+# Port registers
+# ==============================================================================
+source flow/boundary.tcl
+puts "Port registers held  [place_port_registers]"
+
+# ==============================================================================
 # Global placement
 # ==============================================================================
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
@@ -25,7 +31,7 @@ stitch_chains
 puts "Inverters for placer repeaters  [reset_repeater_trees $::env(RESET_INVERTER)]"
 puts "Repeaters left without a load   [remove_idle_repeaters] removed"
 puts "Write data channel buffers      [plan_write_trees fakeram7_256x256 {*}$::env(WRITE_TREE)]"
-puts "scan_en tree buffers            [plan_fanout_tree scan_en $::env(SCAN_ENABLE_TREE)]"
+puts "scan_en tree buffers            [plan_fanout_tree [[port_inner_net scan_en] getName] $::env(SCAN_ENABLE_TREE)]"
 puts "Repeaters left without a load   [remove_idle_repeaters] removed"
 
 # ==============================================================================

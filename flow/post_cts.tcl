@@ -13,6 +13,7 @@ source flow/timing.tcl
 source flow/clock_skew.tcl
 source flow/repair.tcl
 source flow/scan_chains.tcl
+source flow/boundary.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(CTS_TRUNK_LAYERS)
@@ -59,10 +60,14 @@ proc chain_next {net} {
   error "scan chain broken after [$net getName]"
 }
 
+# A chain's head flop, held by its scan pin, stays first.
 set block [ord::get_db_block]
 set leaf_links 0
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set head [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set net [port_inner_net "scan_in\[$chain\]"]
+  set term [chain_next $net]
+  set first [$term getInst]
+  set head [scan_output $first]
   set net $head
   set flops {}
   while 1 {
@@ -71,6 +76,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set inst [$term getInst]
     if {[string match scan_out_buffer_* [$inst getName]]} break
     if {[string match DLL* [[$inst getMaster] getName]]} {
+      set first $inst
       set head [[$inst findITerm Q] getNet]
       set net $head
       set flops {}
@@ -80,14 +86,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  set head_driver [driver $head]
-  if {[$head_driver getTypeName] eq "dbBTerm"} {
-    set box [$head_driver getBBox]
-    set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  } else {
-    set from [location [$head_driver getInst]]
-  }
-  lassign [leaf_order $flops $from] order links
+  lassign [leaf_order $flops [location $first]] order links
 
   set net $head
   foreach flop $order {
@@ -138,31 +137,7 @@ puts "Clock cells held in place       $held"
 # ==============================================================================
 # Electrical and setup repair
 # ==============================================================================
-# Sign-off wants a buffer on every port that switches, and placement left
-# 24 ports on logic
-buffer_ports -inputs -outputs
-
-# A port buffer that stands by its driver leaves the long wire to the pin
-# unbuffered, which repair does not take on (the scan outputs reached 180 ps
-# of slew). Such buffers move beside their pins first.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "OUTPUT"} continue
-  set pin_box [$port getBBox]
-  foreach term [[$port getNet] getITerms] {
-    if {[$term getIoType] ne "OUTPUT"} continue
-    set buffer [$term getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    lassign [$buffer getLocation] x y
-    set distance [expr {(abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])) / double([$block getDefUnits])}]
-    if {$distance > $::env(PORT_BUFFER_DISTANCE)} {
-      $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-      puts [format "%-24s %6.1f um from %s, moved to the pin" [$buffer getName] $distance [$port getName]]
-    }
-  }
-}
-detailed_placement
-
+# Every port but the clocks already has its fixed buffer
 repair_design
 repair_setup $::env(SETUP_SLACK_MARGIN) {*}$::env(PNR_SETUP_ARGS)
 

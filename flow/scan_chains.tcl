@@ -149,44 +149,49 @@ proc stitch_chains {} {
   puts "Scan flops     [llength $core_flops] on clk, [llength $map_flops] on map_clk"
   puts "First stages   [llength $first_stages]"
 
+  # Ends first, held by the scan pins, and the rest in a serpentine
+  set ends [chain_ends $core_flops $first_stages]
+  set chains $::env(SCAN_CHAINS)
+  set heads [lrange $ends 0 [expr {$chains - 1}]]
+  set tails [lrange $ends $chains end]
+  set middle {}
+  foreach inst $core_flops {
+    if {$inst ni $ends} {
+      lappend middle $inst
+    }
+  }
   set stripe [expr {round(10.0 * [$block getDefUnits])}]
   set map_order [serpentine $map_flops $stripe]
-  set core_order [serpentine $core_flops $stripe]
+  set core_order [serpentine $middle $stripe]
 
-  # Chain 0 takes fewer clk flops for its map_clk head
-  set chains $::env(SCAN_CHAINS)
-  set total [expr {[llength $map_order] + [llength $core_order]}]
+  # Chain 0 takes fewer clk flops for its map_clk segment
+  set total [expr {[llength $map_order] + [llength $core_flops]}]
   set pieces {}
   set start 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set size [expr {($total * ($chain + 1)) / $chains - ($total * $chain) / $chains}]
+    set size [expr {($total * ($chain + 1)) / $chains - ($total * $chain) / $chains - 2}]
     if {$chain == 0} {
       set size [expr {$size - [llength $map_order]}]
     }
-    set piece [lrange $core_order $start [expr {$start + $size - 1}]]
+    lappend pieces [list [lindex $heads $chain] {*}[lrange $core_order $start [expr {$start + $size - 1}]]]
     set start [expr {$start + $size}]
-
-    # A first stage at the tail swaps places with the nearest flop before it
-    set last [expr {[llength $piece] - 1}]
-    set index $last
-    while {$index > 0 && [lindex $piece $index] in $first_stages} {
-      incr index -1
-    }
-    if {$index != $last} {
-      set tail [lindex $piece $index]
-      set piece [lreplace $piece $index $index]
-      lappend piece $tail
-    }
-    lappend pieces $piece
   }
 
   set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
-  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set net [port_inner_net "scan_in\[$chain\]"]
     set piece [lindex $pieces $chain]
-    set length [llength $piece]
+    set length [expr {[llength $piece] + 1}]
+
+    # Chain 0 starts on its clk head, and the map_clk flops follow. In
+    # shift map_clk reaches its flops before clk, so the step needs no latch.
+    if {$chain == 0} {
+      set head [lindex $piece 0]
+      set piece [lrange $piece 1 end]
+      [$head findITerm SI] connect $net
+      set net [scan_output $head]
+    }
 
     # The latch holds the last map_clk bit for half a cycle, so the first clk
     # flop captures it whatever the skew between the two trees.
@@ -215,32 +220,18 @@ proc stitch_chains {} {
       incr length [llength $map_order]
     }
 
-    foreach flop $piece {
+    foreach flop [concat $piece [list [lindex $tails $chain]]] {
       [$flop findITerm SI] connect $net
       set net [scan_output $flop]
     }
 
-    # The tie that drove scan_out in the netlist gives way to a buffer from
-    # the last flop
+    # The port buffer of scan_out takes the last flop from the tie that
+    # held it in the netlist
     set buffer [$block findInst "scan_out_buffer_$chain"]
     if {$buffer eq "NULL"} {
-      set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-      set tie [driver $out_net]
-      if {$tie ne "NULL" && [$tie getTypeName] eq "dbITerm"} {
-        if {[llength [$out_net getITerms]] == 1} {
-          odb::dbInst_destroy [$tie getInst]
-        } else {
-          $tie disconnect
-        }
-      }
-      set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-      [$buffer findITerm Y] connect $out_net
-      lassign [location [lindex $piece end]] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    } else {
-      [$buffer findITerm A] disconnect
+      error "scan_out\[$chain\] has no port buffer"
     }
+    [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
     lappend lengths $length
   }

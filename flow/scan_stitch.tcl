@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(OR_SEED)
 
 source flow/scan_chains.tcl
+source flow/boundary.tcl
 stitch_chains
 
 # Tie cells left without a load
@@ -26,6 +27,9 @@ foreach inst [$block getInsts] {
     set net [$out getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
       odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
     }
   }
 }

@@ -6,6 +6,7 @@ source flow/load.tcl
 read_db $::env(RESULTS_DIR)/6_stitch.odb
 source flow/timing.tcl
 source flow/scan_chains.tcl
+source flow/boundary.tcl
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -151,7 +152,7 @@ proc nearest_clock {x y} {
 # placement stitches them again.
 set tie_master [$db findMaster $::env(SPARE_TIE)]
 set clock_nets [dict create clk [[$block findBTerm clk] getNet] map_clk [[$block findBTerm map_clk] getNet]]
-set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_enable [port_inner_net scan_en]
 set functions {INV inv BUF buf NAND2 nand2 NOR2 nor2 AOI21 aoi21 OAI21 oai21 XOR2 xor2 SDFH flop}
 
 # The word of a spare in its name is its function, and a second master of
