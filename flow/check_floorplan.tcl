@@ -31,6 +31,38 @@ proc um {value} {
   return [expr {$value / $unit}]
 }
 
+proc note {name detail} {
+  puts [format "       %-20s %s" $name $detail]
+}
+
+# A setting of the port boundary. The check cannot run without it.
+proc setting {name} {
+  if {![info exists ::env($name)]} {
+    result settings 0 "$name is not set"
+    puts "$::failures checks failed"
+    exit 1
+  }
+  return $::env($name)
+}
+
+# Centre of a port's pin or of a cell, in um
+proc centre {object} {
+  set box [$object getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc span {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+proc fixed {inst} {
+  expr {[$inst getPlacementStatus] in {FIXED FIRM LOCKED}}
+}
+
+proc repeater {master} {
+  regexp {^(BUF|INV|HB|CKINV)} [$master getName]
+}
+
 # ==============================================================================
 # Outline
 # ==============================================================================
@@ -170,6 +202,163 @@ foreach bterm [$block getBTerms] {
 }
 result pins [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 2]"
+
+# ==============================================================================
+# Port buffers
+# ==============================================================================
+# Every port but the clocks drives or is driven by exactly one buffer of the
+# stated cell, fixed within BOUNDARY_REACH of its pin. An output that a tie
+# cell drives stays on it.
+set clock_ports [setting CLOCK_PORTS]
+set boundary_reach [setting BOUNDARY_REACH]
+set boundary_cells [dict create INPUT [setting BOUNDARY_INPUT_CELL] OUTPUT [setting BOUNDARY_OUTPUT_CELL]]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+    lappend ports [list [$bterm getName] $bterm]
+  }
+}
+set ports [lmap entry [lsort -dictionary -index 0 $ports] {lindex $entry 1}]
+
+# Source of a net behind any buffers and inverters
+proc source_cell {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![repeater [$driver getMaster]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set faults {}
+set tied {}
+set constant {}
+set buffers 0
+set farthest 0.0
+set farthest_port ""
+foreach bterm $ports {
+  set name [$bterm getName]
+  set direction [$bterm getIoType]
+  set net [$bterm getNet]
+  set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+  if {[llength $iterms] == 0} {
+    lappend faults "$name has no buffer"
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  set cell [[$inst getMaster] getName]
+  if {$direction eq "OUTPUT" && [llength $iterms] == 1 && [string match TIE* $cell]} {
+    lappend tied $name
+    continue
+  }
+  if {[llength $iterms] > 1} {
+    set names [lmap iterm $iterms {
+      format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend faults "$name has [llength $iterms] cells on its net ([join [lrange $names 0 2]])"
+    continue
+  }
+  set want [dict get $boundary_cells $direction]
+  if {$cell ne $want || [[lindex $iterms 0] getIoType] ne $direction} {
+    lappend faults "$name on [$inst getName]/[[[lindex $iterms 0] getMTerm] getName] ($cell), not a $want"
+    continue
+  }
+  incr buffers
+  set distance [span [centre $bterm] [centre $inst]]
+  if {$distance > $farthest} {
+    set farthest $distance
+    set farthest_port $name
+  }
+  if {![fixed $inst]} {
+    lappend faults "$name buffer [$inst getName] is [$inst getPlacementStatus]"
+  }
+  if {$distance > $boundary_reach} {
+    lappend faults [format "%s buffer %s at %.2f um" $name [$inst getName] $distance]
+  }
+  if {$direction eq "OUTPUT"} {
+    set source [source_cell [[$inst findITerm A] getNet]]
+    if {$source ne "" && [string match TIE* [[$source getMaster] getName]]} {
+      lappend constant $name
+    }
+  }
+}
+result port_buffers [expr {[llength $ports] > 0 && [llength $faults] == 0}] \
+  [format "%d ports, %d buffers, %d on tie cells, largest %.2f um (%s), reach %s um" \
+     [llength $ports] $buffers [llength $tied] $farthest $farthest_port $boundary_reach]
+foreach fault $faults {
+  note port_buffers $fault
+}
+if {[llength $tied]} {
+  note port_buffers "on tie cells: [join $tied]"
+}
+if {[llength $constant]} {
+  note port_buffers "buffered, behind a tie cell: [join $constant]"
+}
+
+# ==============================================================================
+# Pin clearance from the memories
+# ==============================================================================
+# A north or south pin keeps PIN_MACRO_CLEARANCE from the sides of each
+# memory whose near edge lies within twice BOUNDARY_REACH of the pin's edge,
+# so that no pin stands over a memory
+set clearance [setting PIN_MACRO_CLEARANCE]
+set band [expr {2 * $boundary_reach}]
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+  }
+}
+set crowded {}
+set edge_pins 0
+set nearest ""
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$box yMin] == [$die yMin]} {
+    set side south
+    set line [$box yMin]
+  } elseif {[$box yMax] == [$die yMax] || ($notched && [$box xMin] >= $notch_x &&
+            [$box yMax] <= $notch_y && [$box yMax] >= $notch_y - $notch_clearance)} {
+    set side north
+    set line [$box yMax]
+  } else {
+    continue
+  }
+  incr edge_pins
+  set x [lindex [centre $bterm] 0]
+  foreach inst $memories {
+    set body [$inst getBBox]
+    set gap [um [expr {$side eq "south" ? [$body yMin] - $line : $line - [$body yMax]}]]
+    if {$gap < 0 || $gap > $band} continue
+    set offset [expr {max([um [$body xMin]] - $x, $x - [um [$body xMax]])}]
+    if {$nearest eq "" || $offset < [lindex $nearest 0]} {
+      set nearest [list $offset [$bterm getName] [$inst getName]]
+    }
+    if {$offset < 0} {
+      lappend crowded "[$bterm getName] over [$inst getName]"
+    } elseif {$offset < $clearance} {
+      lappend crowded [format "%s %.2f um from the side of %s" [$bterm getName] $offset [$inst getName]]
+    }
+  }
+}
+if {$nearest eq ""} {
+  set nearest_text "no memory within $band um of a north or south pin"
+} elseif {[lindex $nearest 0] < 0} {
+  set nearest_text "[lindex $nearest 1] over [lindex $nearest 2]"
+} else {
+  set nearest_text [format "nearest %.2f um (%s, %s)" {*}$nearest]
+}
+result pin_clearance [expr {$edge_pins > 0 && [llength $crowded] == 0}] \
+  "$edge_pins north and south pins, $nearest_text, clearance $clearance um"
+foreach fault $crowded {
+  note pin_clearance $fault
+}
 
 # ==============================================================================
 # Memories

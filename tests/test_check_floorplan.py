@@ -26,6 +26,10 @@ def failed_checks(output):
     return {line.split()[1] for line in output.splitlines() if line.startswith("FAIL ")}
 
 
+def notes(output, check):
+    return [line.split(None, 1)[1] for line in output.splitlines() if line.startswith(" ") and line.split()[0] == check]
+
+
 def test_case_is_current(tmp_path):
     fresh = tmp_path / "bad_floorplan.def"
     with open(fresh, "w") as out:
@@ -38,16 +42,17 @@ def test_case_is_current(tmp_path):
 def test_placed_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed")
     assert result.returncode != 0
-    assert failed_checks(result.stdout) == {"notch", "pins", "memories", "macros", "memory_supply", "scan_chains",
-                                            "routing_layers"}
+    assert failed_checks(result.stdout) == {"notch", "pins", "port_buffers", "pin_clearance", "memories", "macros",
+                                            "memory_supply", "scan_chains", "routing_layers"}
+    assert notes(result.stdout, "pin_clearance") == ["rst_n over line_7"]
 
 
 @pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")
 def test_compact_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed", "compact")
     assert result.returncode != 0
-    assert failed_checks(result.stdout) == {"outline", "pins", "memories", "macros", "memory_supply", "scan_chains",
-                                            "routing_layers"}
+    assert failed_checks(result.stdout) == {"outline", "pins", "port_buffers", "pin_clearance", "memories", "macros",
+                                            "memory_supply", "scan_chains", "routing_layers"}
     assert "kernel_0 VSS" in result.stdout
 
 

@@ -42,6 +42,8 @@ def pins():
     yield "map_tdata[0]", "INPUT", "M5", (260000, NOTCH_Y - 42)
     # clk on M4 instead of M5
     yield "clk", "INPUT", "M4", (250000, 42)
+    # rst_n over the third memory of the south row
+    yield "rst_n", "INPUT", "M5", (100000, 42)
     for chain in range(CHAINS):
         yield f"scan_in[{chain}]", "INPUT", "M5", (252000 + 960 * chain, 42)
         yield f"scan_out[{chain}]", "OUTPUT", "M5", (270000 + 960 * chain, 42)
@@ -107,7 +109,7 @@ def write(out):
         nets.append((f"scan_out[{chain}]", f"( out_{chain} Y ) ( PIN scan_out[{chain}] )"))
     # A signal wire on M8, above the signal layers
     nets.append(("s_axis_tdata[0]", "( PIN s_axis_tdata[0] ) + ROUTED M8 ( 1000 110000 ) ( 20000 * )"))
-    for name in ("m_axis_tdata[0]", "map_tdata[0]", "clk"):
+    for name in ("m_axis_tdata[0]", "map_tdata[0]", "clk", "rst_n"):
         nets.append((name, f"( PIN {name} )"))
     out.write(f"NETS {len(nets)} ;\n")
     for name, connections in nets:
