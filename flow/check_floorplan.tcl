@@ -59,6 +59,10 @@ proc fixed {inst} {
   expr {[$inst getPlacementStatus] in {FIXED FIRM LOCKED}}
 }
 
+proc register {master} {
+  regexp {^(SDF|DFF|DHL|DLL|ASYNC)} [$master getName]
+}
+
 proc repeater {master} {
   regexp {^(BUF|INV|HB|CKINV)} [$master getName]
 }
@@ -534,7 +538,7 @@ proc next_link {net} {
         set pin [[$iterm getMTerm] getName]
         set master [[$inst getMaster] getName]
         if {$pin eq "SI"} {
-          return [list flop [[$inst findITerm QN] getNet]]
+          return [list flop [[$inst findITerm QN] getNet] $inst]
         } elseif {$pin eq "D" && [string match DLL* $master]} {
           return [list latch [[$inst findITerm Q] getNet]]
         } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV)} $master]} {
@@ -547,18 +551,27 @@ proc next_link {net} {
   return {end ""}
 }
 
+# Length, end port, and first and last flop of a chain
 proc follow {net} {
   set flops 0
+  set first ""
+  set last ""
   while {$flops < 100000} {
-    lassign [next_link $net] kind net
+    lassign [next_link $net] kind net inst
     switch $kind {
-      flop  {incr flops}
+      flop  {
+        incr flops
+        if {$first eq ""} {
+          set first $inst
+        }
+        set last $inst
+      }
       latch {}
-      port  {return [list $flops $net]}
-      end   {return [list $flops ""]}
+      port  {return [list $flops $net $first $last]}
+      end   {return [list $flops "" $first $last]}
     }
   }
-  return [list $flops ""]
+  return [list $flops "" $first $last]
 }
 
 if {$stage ne "floorplan"} {
@@ -577,6 +590,183 @@ if {$stage ne "floorplan"} {
   set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
   result scan_chains [expr {[llength $broken] == 0 && $spread <= $::env(SCAN_BALANCE)}] \
     [format "lengths %s, spread %.1f%% %s" $lengths [expr {100 * $spread}] $broken]
+}
+
+# ==============================================================================
+# Port registers
+# ==============================================================================
+# A data input's registers are those whose D pin it reaches through at most
+# PORT_REGISTER_DEPTH logic cells, a reset port's those whose any input it
+# reaches through repeaters alone, and an output's those that drive it
+# through at most as many cells. Repeaters are not counted, and memories and
+# clock gates end the search. Each register stands within
+# PORT_REGISTER_REACH of the nearest pin among its ports.
+proc port_registers {bterm limit reset} {
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  set toward [expr {$output ? "OUTPUT" : "INPUT"}]
+  set found {}
+  set seen [dict create]
+  set level [list [$bterm getNet]]
+  for {set depth 0} {$depth <= $limit && [llength $level]} {incr depth} {
+    set deeper {}
+    while {[llength $level]} {
+      set level [lassign $level net]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net $depth
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne $toward} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        if {[register $master]} {
+          if {$output || $reset || [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+          }
+          continue
+        }
+        set passes [repeater $master]
+        if {$reset && !$passes} continue
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] ni {SIGNAL CLOCK} || [$other getNet] eq "NULL"} continue
+          if {[$other getIoType] eq ($output ? "INPUT" : "OUTPUT")} {
+            if {$passes} {
+              lappend level [$other getNet]
+            } else {
+              lappend deeper [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set level $deeper
+  }
+  lsort -unique $found
+}
+
+if {$stage ne "floorplan"} {
+  set depth_limit [setting PORT_REGISTER_DEPTH]
+  set register_reach [setting PORT_REGISTER_REACH]
+  set reset_ports [setting RESET_PORTS]
+  set nearest [dict create]
+  foreach bterm $ports {
+    set name [$bterm getName]
+    if {[string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+    set pin [centre $bterm]
+    foreach inst [port_registers $bterm $depth_limit [expr {$name in $reset_ports}]] {
+      set distance [span $pin [centre $inst]]
+      set key [$inst getName]
+      if {![dict exists $nearest $key] || $distance < [lindex [dict get $nearest $key] 0]} {
+        dict set nearest $key [list $distance $name]
+      }
+    }
+  }
+  set farthest 0.0
+  set farthest_register ""
+  set beyond {}
+  foreach key [lsort -dictionary [dict keys $nearest]] {
+    lassign [dict get $nearest $key] distance name
+    if {$distance > $farthest} {
+      set farthest $distance
+      set farthest_register "$key from $name"
+    }
+    if {$distance > $register_reach} {
+      lappend beyond [format "%s %.2f um from %s" $key $distance $name]
+    }
+  }
+  result port_registers [expr {[dict size $nearest] > 0 && [llength $beyond] == 0}] \
+    [format "%d registers, largest %.2f um (%s), reach %s um" \
+       [dict size $nearest] $farthest $farthest_register $register_reach]
+  foreach fault $beyond {
+    note port_registers $fault
+  }
+}
+
+# ==============================================================================
+# Scan chain ends
+# ==============================================================================
+# Each chain starts and ends on a clk scan flop, fixed within SCAN_END_REACH
+# of its scan_in and scan_out pins. A clock is followed back through buffers
+# and clock gates to its port.
+proc clock_port {iterm} {
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[repeater [$driver getMaster]]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+if {$stage ne "floorplan"} {
+  set end_reach [setting SCAN_END_REACH]
+  set wrong {}
+  set summaries {}
+  set farthest 0.0
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+      lappend wrong "chain $chain has no scan_in or scan_out port"
+      continue
+    }
+    lassign [follow [$scan_in getNet]] flops end head tail
+    set summary "chain $chain"
+    foreach flop [list $head $tail] bterm [list $scan_in $scan_out] role {head tail} {
+      if {$flop eq ""} {
+        lappend wrong "chain $chain has no $role flop"
+        continue
+      }
+      set distance [span [centre $bterm] [centre $flop]]
+      set farthest [expr {max($farthest, $distance)}]
+      set clock [clock_port [$flop findITerm CLK]]
+      set cell [[$flop getMaster] getName]
+      set status [$flop getPlacementStatus]
+      append summary [format ", %s %s %.2f um %s %s" $role [$flop getName] $distance $status \
+                        [expr {$clock eq "" ? "off any clock port" : "on $clock"}]]
+      set problems {}
+      if {![string match SDFH* $cell]} {
+        lappend problems "a $cell"
+      }
+      if {$clock ne "clk"} {
+        lappend problems "not on clk"
+      }
+      if {![fixed $flop]} {
+        lappend problems $status
+      }
+      if {$distance > $end_reach} {
+        lappend problems [format "%.2f um from %s" $distance [$bterm getName]]
+      }
+      if {[llength $problems]} {
+        lappend wrong "chain $chain $role [$flop getName] [join $problems {, }]"
+      }
+    }
+    lappend summaries $summary
+  }
+  result scan_ends [expr {[llength $summaries] == $::env(SCAN_CHAINS) && [llength $wrong] == 0}] \
+    [format "%d chains, largest %.2f um, reach %s um" [llength $summaries] $farthest $end_reach]
+  foreach line [concat $summaries $wrong] {
+    note scan_ends $line
+  }
 }
 
 # ==============================================================================

@@ -43,8 +43,10 @@ def test_placed_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed")
     assert result.returncode != 0
     assert failed_checks(result.stdout) == {"notch", "pins", "port_buffers", "pin_clearance", "memories", "macros",
-                                            "memory_supply", "scan_chains", "routing_layers"}
+                                            "memory_supply", "scan_chains", "port_registers", "scan_ends",
+                                            "routing_layers"}
     assert notes(result.stdout, "pin_clearance") == ["rst_n over line_7"]
+    assert "chain 0 head flop_0_0 not on clk, PLACED, 311.42 um from scan_in[0]" in notes(result.stdout, "scan_ends")
 
 
 @pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not installed")
@@ -52,7 +54,8 @@ def test_compact_checks_fail():
     result = run_check("tests/cases/bad_floorplan.def", "placed", "compact")
     assert result.returncode != 0
     assert failed_checks(result.stdout) == {"outline", "pins", "port_buffers", "pin_clearance", "memories", "macros",
-                                            "memory_supply", "scan_chains", "routing_layers"}
+                                            "memory_supply", "scan_chains", "port_registers", "scan_ends",
+                                            "routing_layers"}
     assert "kernel_0 VSS" in result.stdout
 
 
