@@ -110,8 +110,8 @@ proc place_fixed {inst x y orient} {
 # ==============================================================================
 # Every port but the clocks gets one buffer of the stated cell at its pin,
 # fixed there and kept from repair, so that each pin presents the same load
-# and drive in every build. Outputs on tie cells keep them. A scan output's
-# buffer takes its chain's last flop when the chains are stitched.
+# and drive in every build. Outputs on tie cells stay on them. A scan
+# output's buffer takes its chain's last flop when the chains are stitched.
 proc boundary_name {port} {
   string map {[ _ ] ""} "boundary_$port"
 }
@@ -123,6 +123,47 @@ proc source_of {net} {
     }
   }
   return NULL
+}
+
+# Whether a net is driven by a tie cell, through buffers
+proc tied {net} {
+  while {$net ne "NULL"} {
+    set source [source_of $net]
+    if {$source eq "NULL"} {
+      return 0
+    }
+    set master [[$source getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      return 1
+    }
+    if {![string match BUF* [$master getName]]} {
+      return 0
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# A constant output hangs on its tie cell itself. The buffers that
+# synthesis put between them would drive the port's load for nothing.
+proc tie_port {port} {
+  set net [$port getNet]
+  while 1 {
+    set source [source_of $net]
+    set inst [$source getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  set old [$port getNet]
+  $port disconnect
+  $port connect $net
+  while {$old ne $net && [llength [$old getITerms]] == 1} {
+    set buffer [[source_of $old] getInst]
+    set next [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $next
+  }
 }
 
 proc insert_port_buffers {} {
@@ -140,15 +181,16 @@ proc insert_port_buffers {} {
       $port connect $net
     }
     set output [expr {[$port getIoType] eq "OUTPUT"}]
-    set source [source_of $net]
     set scan_out [regexp {^scan_out\[(\d+)\]$} $name -> chain]
-    if {$output && !$scan_out && $source ne "NULL"
-        && [string match TIE* [[[$source getInst] getMaster] getName]]} continue
+    if {$output && !$scan_out && [tied $net]} {
+      tie_port $port
+      continue
+    }
 
     set master [expr {$output ? $output_master : $input_master}]
     set inst_name [expr {$scan_out ? "scan_out_buffer_$chain" : [boundary_name $name]}]
     set buffer [odb::dbInst_create $block $master $inst_name]
-    set inner [odb::dbNet_create $block [boundary_name $name]]
+    set inner [odb::dbNet_create $block "[boundary_name $name]_net"]
     foreach term [$net getITerms] {
       $term disconnect
       $term connect $inner

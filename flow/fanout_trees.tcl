@@ -296,8 +296,8 @@ proc plan_fanout_tree {net_name levels} {
 # what it put in. Every net's loads are taken from behind those repeaters
 # and put back on the net, or on one new inverter where the placer had
 # taken over the inversion, so that repair buffers the final placement
-# afresh. Trees that reach an output port keep their port buffers. Returns
-# the inverters made.
+# afresh. Trees that reach an output port keep their port buffers, and a
+# fixed port buffer stays where it hangs. Returns the inverters made.
 proc reset_repeater_trees {inverter} {
   set block [ord::get_db_block]
   set roots {}
@@ -317,7 +317,7 @@ proc reset_repeater_trees {inverter} {
     set odd {}
     set even {}
     foreach {term inversions} $found {
-      if {[$term getNet] ne $net} {
+      if {[$term getNet] ne $net && ![[$term getInst] isDoNotTouch]} {
         lappend [expr {$inversions % 2 ? "odd" : "even"}] $term
       }
     }

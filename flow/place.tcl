@@ -56,6 +56,10 @@ repair_tie_fanout -separation 2.0 TIELOx1_ASAP7_75t_L/L
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering -setup_margin -1
+
+# Repair can bring a register within reach of a port by merging the cells
+# between them, so the port registers are looked up again
+puts "Port registers held  [place_port_registers] more"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

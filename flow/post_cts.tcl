@@ -147,6 +147,7 @@ repair_setup $::env(SETUP_SLACK_MARGIN) {*}$::env(PNR_SETUP_ARGS)
 set hold_cells [repair_hold $::env(HOLD_SLACK_MARGIN) {*}$::env(PNR_HOLD_ARGS)]
 puts "Hold repair added $hold_cells cells"
 repair_setup $::env(SETUP_SLACK_MARGIN) {*}$::env(PNR_SETUP_ARGS)
+puts "Port registers held  [place_port_registers] more"
 
 detailed_placement
 optimize_mirroring
