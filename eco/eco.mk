@@ -190,16 +190,17 @@ $(ECO_PATCH)/ports.txt: $(ECO_PATCH)/gates.txt ;
 # places and fill stay as they are; only spare pins and wires change.
 ECO_PNR          = $(ECO_DIR)/pnr
 ECO_REPORTS      = $(ECO_PNR)/reports
-export ECO_BUFFER_SPAN = 25
-export ECO_SEARCH      = 40
-export ECO_REPEAT_SPAN = 60
-export ECO_WEAK_SPAN   = 20
-export ECO_PAIR_REACH  = 8
-export ECO_TAP_LEVEL   = 50
-export ECO_GATE_LENGTH = 15
-export ECO_PATH_WEIGHT = 10
-export ECO_LONG_BUFFER = BUFx12f_ASAP7_75t_L
-export ECO_TAP_BUFFER  = BUFx4_ASAP7_75t_L
+export ECO_BUFFER_SPAN        = 25
+export ECO_SEARCH             = 40
+export ECO_REPEAT_SPAN        = 60
+export ECO_WEAK_SPAN          = 20
+export ECO_PAIR_REACH         = 8
+export ECO_TAP_LEVEL          = 50
+export ECO_GATE_LENGTH        = 15
+export ECO_PATH_WEIGHT        = 10
+export ECO_TAP_ARRIVAL_WEIGHT = 1.0
+export ECO_LONG_BUFFER        = BUFx12f_ASAP7_75t_L
+export ECO_TAP_BUFFER         = BUFx4_ASAP7_75t_L
 
 STAMP_eco_layout = eco/eco.mk flow/spare_eco.tcl flow/scan_chains.tcl flow/clock_trunk.tcl flow/eco_classes.tcl \
                    $(RESULTS_DIR)/12_repair.odb $(ECO_PATCH)/gates.txt $(ECO_PATCH)/ports.txt $(PNR_COMMON) $(PNR_HOOKS)

@@ -294,6 +294,33 @@ dict for {port reference} $inputs {
   dict unset fixed $signal
 }
 set tap_count [tcl::mathop::+ {*}[lmap list [dict values $taps] {llength $list}]]
+
+# A value of the base that reaches its tap late leaves the patch less of the
+# cycle. Each signal's lateness is the base's latest arrival at its nearest
+# tap to the root, less the clock's arrival at the free spare flops, and is
+# counted as ECO_TAP_ARRIVAL_WEIGHT um a ps in the patch's longest path. On
+# the 3.1 base the configuration decode behind the held input registers
+# reached its tap 325 ps after the clock, and a patch that ignored it put the
+# new register 230 um away at the far end of the path.
+estimate_parasitics -placement
+set latencies {}
+foreach inst [concat {*}[lmap master [dict keys $free] {
+    expr {[string match SDFH* $master] ? [dict get $free $master] : {}}}]] {
+  lappend latencies [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+}
+set latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set lateness [dict create]
+dict for {signal list} $taps {
+  set root [lindex [lsort -integer -index 3 $list] 0]
+  set source [driver [lindex $root 0]]
+  set late 0.0
+  if {[$source getTypeName] eq "dbITerm"} {
+    set pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    set late [expr {max(0.0, [get_property $pin arrival_max] - $latency)}]
+  }
+  dict set lateness $signal [expr {$::env(ECO_TAP_ARRIVAL_WEIGHT) * $late}]
+}
+puts [format "Patch lateness latest tap %.0f ps after the clock" [tcl::mathfunc::max {*}[dict values $lateness]]]
 puts "Patch taps     $tap_count nets for [dict size $taps] inputs of the base"
 
 proc node_masters {node} {
@@ -388,7 +415,7 @@ foreach node $nodes {
 }
 
 proc path_length {} {
-  global order node_inputs node_output drivers place taps fixed members registers
+  global order node_inputs node_output drivers place taps fixed members registers lateness
   set arrival [dict create]
   set longest 0.0
   foreach node $order {
@@ -397,7 +424,7 @@ proc path_length {} {
     if {[dict exists $node_inputs $node]} {
       foreach signal [dict get $node_inputs $node] {
         if {[dict exists $taps $signal]} {
-          set at [tap_cost [nearest_tap $signal $x $y] $x $y]
+          set at [expr {[tap_cost [nearest_tap $signal $x $y] $x $y] + [dict get $lateness $signal]}]
         } elseif {[dict exists $drivers $signal] && [dict get $drivers $signal] ne "fixed"} {
           set source [dict get $drivers $signal]
           lassign [dict get $place $source] source_x source_y
