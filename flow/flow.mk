@@ -85,12 +85,18 @@ $(RESULTS_DIR)/final.png: flow/image.tcl $(RESULTS_DIR)/final.def
 	  $(OPENROAD) -no_init -no_splash -exit flow/image.tcl \
 	  > $(LOG_DIR)/image_final.log 2>&1 || (tail -30 $(LOG_DIR)/image_final.log; exit 1)
 
+# The pins of one port group with their buffers and registers
+$(RESULTS_DIR)/final_ports.png: flow/image_ports.tcl $(RESULTS_DIR)/final.def
+	IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_AREA="$(PORT_IMAGE_AREA)" IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/image_ports.tcl \
+	  > $(LOG_DIR)/image_ports.log 2>&1 || (tail -30 $(LOG_DIR)/image_ports.log; exit 1)
+
 $(RESULTS_DIR)/floorplan.png: flow/image_floorplan.tcl $(RESULTS_DIR)/final.def
 	IMAGE_DEF=$(RESULTS_DIR)/final.def IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -exit flow/image_floorplan.tcl \
 	  > $(LOG_DIR)/image_floorplan.log 2>&1 || (tail -30 $(LOG_DIR)/image_floorplan.log; exit 1)
 
-.PHONY: floorplan place groute cts route repair final pnr-report check-floorplan check-def
+.PHONY: floorplan place groute cts route repair final pnr-report check-floorplan check-def ports-image
 
 floorplan: $(RESULTS_DIR)/5_pins.odb
 place: $(RESULTS_DIR)/7_place.odb
@@ -101,6 +107,7 @@ repair: $(RESULTS_DIR)/12_repair.odb
 final: $(RESULTS_DIR)/aaf.gds $(RESULTS_DIR)/final.png \
   $(foreach mode,$(FINAL_MODES),$(REPORTS_DIR)/12_repair/$(mode)/timing.rpt)
 pnr-report: $(RESULTS_DIR)/aaf.def $(RESULTS_DIR)/aaf.png $(RESULTS_DIR)/congestion.png
+ports-image: $(RESULTS_DIR)/final_ports.png
 
 CHECK_RUN = $(OPENROAD) -no_init -no_splash -exit flow/check_floorplan.tcl
 

@@ -69,3 +69,6 @@ export CTS_GATE_BUFFER_SHARE     = 0.5
 # kernel column and map row
 export CTS_TAPS                  = band_west 40 113 band_middle 110 113 band_east 185 113 \
                                    east_south 255 35 east_middle 240 105 east_north 255 205
+
+# Close view of the pixel input pins on the west edge (um)
+PORT_IMAGE_AREA                  = 0 88 40 140
