@@ -2,11 +2,15 @@
 # aaf.toml  Sign-off configuration of the aaf block
 # ----------------------------------------------------------------------------
 include = "signoff/aaf.limits.toml"
-design  = "design.json"
+design  = "$design"
 
-# The layout folder can be pointed at a snapshot: -D layout=build/snapshot
+# The layout folder can be pointed at a snapshot: -D layout=build/snapshot.
+# The design file and the constraints folder can be pointed at copies with
+# clk at another period, as make power-1100 does.
 [vars]
-layout = "build/pnr"
+layout      = "build/pnr"
+design      = "design.json"
+constraints = "constraints"
 
 [files]
 synth = "build/synth/aaf.v"
@@ -18,11 +22,11 @@ gds   = "$layout/aaf.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/aaf_func.sdc"]
+sdc  = ["$constraints/aaf_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/aaf_shift.sdc"]
+sdc  = ["$constraints/aaf_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -2,12 +2,16 @@
 # aaf_compact.toml  Sign-off configuration of the compact derivative
 # ----------------------------------------------------------------------------
 include = "signoff/aaf_compact.limits.toml"
-design  = "design.json"
+design  = "$design"
 
 # The same netlist as the notched block's, laid out in a plain rectangle by
-# make OUTLINE=compact. The layout folder can be pointed at a snapshot.
+# make OUTLINE=compact. The layout folder can be pointed at a snapshot, and
+# the design file and constraints folder at copies with clk at another
+# period, as make OUTLINE=compact power-1100 does.
 [vars]
-layout = "build/compact/pnr"
+layout      = "build/compact/pnr"
+design      = "design.json"
+constraints = "constraints"
 
 [files]
 synth = "build/synth/aaf.v"
@@ -19,11 +23,11 @@ gds   = "$layout/aaf.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/aaf_func.sdc"]
+sdc  = ["$constraints/aaf_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/aaf_shift.sdc"]
+sdc  = ["$constraints/aaf_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories

@@ -2,10 +2,16 @@
 # aaf_eco.toml  Sign-off configuration of the patched copy
 # ----------------------------------------------------------------------------
 include = "signoff/aaf.limits.toml"
-design  = "build/eco/src/design.json"
+design  = "$design"
 
 # make eco-src writes the copy, make eco-synth its netlist and make
-# eco-layout the changed layout on the base's routed database
+# eco-layout the changed layout on the base's routed database. The design
+# file and the constraints folder can be pointed at copies with clk at
+# another period, as make eco-power-1100 does.
+[vars]
+design      = "build/eco/src/design.json"
+constraints = "build/eco/src/constraints"
+
 [files]
 synth = "build/eco/synth/aaf.v"
 def   = "build/eco/pnr/final.def"
@@ -28,11 +34,11 @@ reason = "metal-only ECO on the spare cells of the released base layout"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["build/eco/src/constraints/aaf_func.sdc"]
+sdc  = ["$constraints/aaf_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["build/eco/src/constraints/aaf_shift.sdc"]
+sdc  = ["$constraints/aaf_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Memories
