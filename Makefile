@@ -110,7 +110,7 @@ $(CHECK_DIR)/bench.pass: $(STAMPS)/bench.sha
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: synth bench equiv early structure early-synth test ci signoff signoff-level signoff-compact power-groups
+.PHONY: synth bench equiv early structure early-synth test ci signoff signoff-level signoff-compact power-groups power-1100
 
 synth: $(SYNTH_DIR)/aaf.v
 bench: $(CHECK_DIR)/bench.pass
@@ -180,3 +180,24 @@ SIGNOFF_DIR ?= build/signoff/$(LEVEL)
 power-groups:
 	@set -o pipefail; python3 scripts/power_groups.py $(SIGNOFF_DIR)/power --limits signoff/aaf.limits.toml \
 	  | tee $(SIGNOFF_DIR)_power_groups.txt
+
+# ----------------------------------------------------------------------------
+# Power at 1.1 GHz
+# ----------------------------------------------------------------------------
+
+# The mission clocks clk at 909 ps. The power check runs the workload at the
+# SDC's clk period and the testbench takes its period from design.json, so
+# both are copied with clk at 909 ps and the power group alone is run on the
+# released layout with them. Its figures are printed beside those of the
+# last sign-off run at 833 ps.
+MISSION_PERIOD_PS = 909
+MISSION_DIR       = $(BUILD_DIR)/power_1100
+MISSION_RUN       = build/signoff/$(LEVEL)_power_1100
+PERIOD_COPY       = python3 scripts/period_copy.py --clock clk --variable clk_period --period-ps $(MISSION_PERIOD_PS)
+POWER_FIGURES     = python3 scripts/power_figures.py
+
+power-1100:
+	$(PERIOD_COPY) --design design.json --constraints constraints --out $(MISSION_DIR)
+	$(SIGNOFF) run signoff/$(LEVEL).toml --only power -j $(NUM_CORES) --out $(MISSION_RUN) \
+	  -D design=$(MISSION_DIR)/design.json -D constraints=$(MISSION_DIR)/constraints
+	$(POWER_FIGURES) $(MISSION_RUN)/report.json --beside $(SIGNOFF_DIR)/report.json

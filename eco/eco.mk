@@ -272,7 +272,7 @@ eco-diagnose:
 	  || (tail -5 $(ECO_DIR)/diagnose.log; exit 1)
 	@grep -E '^(Pins over|Class)' $(ECO_DIR)/diagnose.log
 
-.PHONY: eco-patch eco-layout eco-checks eco eco-signoff eco-diagnose
+.PHONY: eco-patch eco-layout eco-checks eco eco-signoff eco-diagnose eco-power-1100
 
 eco-patch: $(ECO_PATCH)/gates.txt
 eco-layout: $(ECO_PNR)/aaf.gds $(foreach mode,$(FINAL_MODES),$(ECO_REPORTS)/eco/$(mode)/timing.rpt) \
@@ -293,5 +293,16 @@ eco-signoff: eco-layout
 	$(MAKE) eco-liberty-gap || status=1; \
 	$(MAKE) eco-port-moves || status=1; \
 	exit $$status
+
+# The power group on the ECO layout with clk at 909 ps, from copies of the
+# patched design file and constraints, as make power-1100 runs it on the base
+ECO_MISSION_DIR = $(ECO_DIR)/power_1100
+ECO_MISSION_RUN = $(ECO_DIR)/signoff_power_1100
+
+eco-power-1100: $(ECO_DIR)/src.done
+	$(PERIOD_COPY) --design $(ECO_DESIGN) --constraints $(ECO_SRC)/constraints --out $(ECO_MISSION_DIR)
+	$(SIGNOFF) run signoff/aaf_eco.toml --only power -j $(NUM_CORES) --out $(ECO_MISSION_RUN) \
+	  -D design=$(ECO_MISSION_DIR)/design.json -D constraints=$(ECO_MISSION_DIR)/constraints
+	$(POWER_FIGURES) $(ECO_MISSION_RUN)/report.json --beside $(ECO_DIR)/signoff/report.json
 
 include eco/eco_views.mk
