@@ -552,3 +552,74 @@ with the run or test that covers each.
        includes. No comparison test was written.
      - the sign-off's lock check on both configurations (every CI run and
        every ``make signoff``)
+
+==============================================================================
+7  Review of release 3.1
+==============================================================================
+
+The plan of release 3.1, which gives both builds one fixed port boundary,
+was read against the requirements, the constraints, the port-buffer, pin,
+placement, scan and view scripts, the interface, the budgets and scan
+sections of the specification, the integration notes and the record of
+release 3.0, and its budgets were recomputed. Three faults were shown with a
+failing case and fixed in the plan. 100 um of M4 is 18.9 fF and 2.03 kOhm.
+At 833 ps the budgets inside the block are 396 ps for pixel inputs, 446 ps
+for pixel outputs, 644 ps for map inputs and 714 ps for ``map_tready``,
+against about 110 to 150 ps for a port path at SS with its register within
+30 um. A BUFx2 or BUFx4 input with 5 um of M4 stub presents about 1.47 fF,
+which no "f" buffer meets (BUFx4f 1.93 fF). The following table keeps the
+faults with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The chain ends counted among the port registers, but chain 0 starts
+       with the 283 ``map_clk`` flops, which the same rule holds within
+       30 um of the map pins, far from ``scan_in[0]``. Before stitching the
+       scan ports are unloaded and tied, so a query from the ports finds no
+       end, and the serpentine split put chain 4's head mid-die and chain
+       7's tail about 230 um from ``scan_out``.
+     - high
+     - After the first placement the stitcher takes each chain's head and
+       tail from the ``clk`` flops nearest its scan pins, holds them
+       there, and keeps them for later stitches. Chain 0 runs from a
+       ``clk`` head through the ``map_clk`` segment and its lockup latch.
+       ``map_clk`` reaches its flops before ``clk`` in shift, so the step
+       into the map segment needs no latch.
+     - the floorplan check (``scan_ends``) in CI and on the routed
+       layouts, with the bad case in ``tests/test_check_floorplan.py``;
+       the sign-off's shift-mode hold check and the scan shift simulation
+       (``make checks``) on every build
+   * - J2
+     - The gap between the models and the sign-off comes from the two
+       timers' delays of multi-input cells on the port paths (an AO32x1 on
+       the early path of ``s_axis_tdata[7]``, 23.8 ps in the router's
+       timer and 39.0 ps in the sign-off's), which moving registers does
+       not remove. A 5 ps allowance would leave 12.0 ps of hold optimism
+       and let setup optimism grow fiftyfold.
+     - medium
+     - No arc of a model may be optimistic against the sign-off, and none
+       pessimistic by more than 10 ps, at any corner. The models are
+       extracted and timed as the sign-off does it, in OpenROAD.
+     - ``make liberty-gap`` and ``make eco-liberty-gap`` in every
+       ``make signoff``, which fail on either, with the bad case in
+       ``tests/``
+   * - J3
+     - The 33 notch-floor pins spread from x = 247.0 to 322.7 um over the
+       three 8.36 um wide map memories, so about 11 stood over memory
+       bodies, where the nearest site is 5.47 um from a memory's middle
+       and a buffer cannot stand within 5 um.
+     - medium
+     - The pins are spread over the stretches of the notch floor west of
+       and between the map memories, 1.5 um clear of each memory's sides
+       and off the placement blockages. The notched LEF moves.
+     - the floorplan check (``pin_clearance``, ``port_buffers``) on both
+       outlines in CI, with the bad case in
+       ``tests/test_check_floorplan.py``; the LEF check on the views

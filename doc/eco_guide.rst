@@ -164,6 +164,15 @@ fails there.
   because a tap on its fan-in can arrive late in the base. Left out, as up
   to release 2.0, it let the patch on the 2.1 base wander 359 um from the
   east to the west and back (run 72).
+* A value of the base that reaches its tap late leaves the patch less of
+  the cycle. Each input of the patch therefore adds its lateness to the
+  longest path, at ``ECO_TAP_ARRIVAL_WEIGHT`` (1 um a ps): the base's latest
+  arrival at its tap nearest the root, on the placement's estimate, less
+  the clock's arrival at the free spare flops. On the 3.1 base the
+  configuration decode behind the held input registers reaches its tap
+  423 ps after the clock. Without the lateness the new register stood
+  230 um from that tap, at the far end of the path, and missed setup by
+  5.7 ps in the sign-off (run 96).
 * A signal whose loads lie further than its driver can carry is given a
   chain of spare buffers, one every ``ECO_REPEAT_SPAN``. The first, beside
   a flop or gate of drive 1, is a BUFx4, and the rest are BUFx12f.

@@ -715,14 +715,19 @@ s_axis_*                                    28     west, y 96.8 to 138.7, the in
                                                    thirds of the middle band
 m_axis_*                                    28     east, y 10.4 to 84.1, below the kernel        M4
                                                    memories
-map_*, map_clk, map_rst_n                   35     notch floor, facing north, x 249.2 to         M5
-                                                   322.0, the west 60% of the floor
+map_*, map_clk, map_rst_n                   33     notch floor, facing north, x 248.7 to         M5
+                                                   311.7, in the west 60% of the floor,
+                                                   clear of the map memories
 clk, rst_n, scan_en, scan_in, scan_out      19     south, x 247.4 to 294.8, clk at 271.1         M5
 VDD, VSS                                    2      over the core                                 M9
 ==========================================  =====  ============================================  =====
 
-The map pins reach the map logic on M5, which passes over the map row
-memories below them.
+The map pins stand over the stretches of the notch floor west of and
+between the three map memories, at least 1.5 um clear of each memory's
+sides, so that every pin's port buffer (section 14) finds a row within
+5 um. Up to release 3.0 they were spread over the whole stretch, and 11 of
+them stood over memory bodies. North and south pins also stay off the
+placement blockages of the channels.
 
 7.5  Power grid
 ---------------
@@ -1072,24 +1077,28 @@ through 10 um stripes after a first placement, stitched again the same way
 on the final placement, and grouped by clock leaf behind the clock tree,
 with the groups and their flops taken nearest first. ``scan_en`` selects shift and is also the clock gates' test
 enable, the memory gates' included, so every memory is clocked in shift.
-The map-domain flops sit at the head of one chain, followed by a
-lockup latch, and no chain ends on the first stage of a synchronizer. In the
-RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, and the last flop of
-each chain drives ``scan_out`` after stitching.
+Each chain starts and ends on a ``clk`` flop held by its scan pins
+(section 14.4). In chain 0 the ``map_clk`` flops follow the head, then a
+lockup latch, and no chain ends on the first stage of a synchronizer. In
+the RTL ``scan_in`` is unused and ``scan_out`` is tied to 0, and the last
+flop of each chain drives the port buffer of ``scan_out`` after stitching.
 
 The nine flops of the three reset synchronizers have an asynchronous clear,
 for which the library has no scan twin, so they stay off the chains. The
 spare flops (section 7.8) are on the chains like every other flop. The
-chains of release 2.1 are given in the following table.
+chains of the notched block of release 3.1 are given in the following
+table.
 
 ==========================================  ======================================
 Item                                        Value
 ==========================================  ======================================
-Scan flops                                  13,185 (12,902 on clk, 283 on map_clk),
-                                            163 of them spares
-Chains                                      8, of 1,648 or 1,649 flops
-Chain 0                                     283 map_clk flops, a DLLx1 lockup
-                                            latch on map_clk, then clk flops
+Scan flops                                  13,179 (12,895 on clk, 284 on map_clk),
+                                            157 of them spares
+Chains                                      8, of 1,647 or 1,648 flops
+Chain 0                                     a clk head, 284 map_clk flops, a DLLx1
+                                            lockup latch on map_clk, then clk flops
+Chain ends                                  clk flops held 6.0 to 6.1 um from
+                                            their scan pins
 Synchronizer first stages kept off ends     8
 ==========================================  ======================================
 
@@ -1317,7 +1326,8 @@ s_axis_*                                    28     west, y 95.2 to 131.6, the in
 m_axis_*                                    28     east, y 10.4 to 79.7, below the kernel        M4
                                                    memories
 map_*, map_clk, map_rst_n                   33     north, x 239.2 to 280.3, over the east strip  M5
-clk, rst_n, scan_en, scan_in, scan_out      19     south, x 223.9 to 271.3, clk at 247.6         M5
+clk, rst_n, scan_en, scan_in, scan_out      19     south, x 237.6 to 271.6, clk at 254.6,        M5
+                                                   east of the channel blockage
 VDD, VSS                                    2      over the core                                 M9
 ==========================================  =====  ============================================  =====
 
@@ -1422,3 +1432,154 @@ Power on the workload                          <= 170 mW        160.7 mW        
 
 The power and drop figures rest on the memories' typical-only views and are
 estimates.
+
+==============================================================================
+14  Port boundary
+==============================================================================
+
+Eight instances of the block are timed at the processor's top on its
+views, so from release 3.1 both builds present one fixed boundary: each
+port has a buffer of one stated cell at its pin, the registers behind the
+ports stand near their pins, and the scan chains start and end by the scan
+pins. The RTL and the synthesized netlist are those of release 3.0.
+
+14.1  Port environment
+----------------------
+
+Across the channel's floorplan each data port faces a port cell of the
+neighbouring block: the source ahead of the block on the west, the
+resampler on the east, the warp address engine at the map port and the
+test controller at the scan ports. The channel keeps each of those cells
+within 100 um of its pin. 100 um of M4 is 18.9 fF and 2.03 kOhm by the
+platform's layer RC (0.189 fF and 20.3 ohm an um), and the neighbour's
+port cell is taken as a BUFx4, the sign-off's driver. The environment of
+every data port, in both modes, is therefore the following.
+
+===============================  ==========================================
+Item                             Value
+===============================  ==========================================
+Input driver                     BUFx4_ASAP7_75t_L
+Input load at the pin            18.9 fF (the wire)
+Output load at the pin           19.5 fF (the wire and a BUFx4 input)
+Clock pins                       BUFx4_ASAP7_75t_L, 5 fF, from the top's tree
+Port budgets                     counted at the pin, as in section 8.5
+===============================  ==========================================
+
+The constraints load the wire's capacitance at the pin. Its resistance
+lies between the pin and the neighbour, and its delay falls in the
+neighbour's share of the port budget, which counts at the pin. Against the
+distributed wire the lumped model differs as the following table gives,
+from OpenSTA on a 50-segment line at each corner without derates, with the
+neighbour's input at 50 ps.
+
+==========================================  =============  =============  =============
+Figure (rise / fall, ps)                    SS             TT             FF
+==========================================  =============  =============  =============
+Real wire: transition at the block's pin    95.1 / 84.4    76.2 / 72.3    67.6 / 66.1
+Model: transition at the block's pin        63.8 / 49.6    42.0 / 34.9    30.7 / 26.8
+Real wire: delay of the block's BUFx4       43.5 / 48.9    31.5 / 35.9    23.9 / 27.7
+Model: delay of the block's BUFx4           38.3 / 40.4    26.5 / 27.8    19.4 / 20.3
+Output: transition at the pin, far end      85.9, 98.9     60.7, 77.9     46.2, 67.6
+Output: model's transition at the pin       64.6           42.9           31.7
+==========================================  =============  =============  =============
+
+The model's faster edge at an input makes the block's buffer up to 8.5 ps
+faster than in the channel, which the input paths' slack covers (section
+14.7). No lumped driver gives the wire's transition at every corner
+within the grade's 100 ps: a BUFx2 into 28 fF matches it at FF and gives
+170 ps at SS. The real wire itself reaches 95 ps at an input and 99 ps at
+the far end of an output at SS, so 100 um is the longest wire that the
+channel may leave at a port.
+
+Synthesis keeps the bare BUFx4 and 5 fF of release 3.0, since it builds
+the logic behind the port buffers, which layout adds. The netlist is
+therefore unchanged.
+
+14.2  Port buffers
+------------------
+
+Every port but ``clk`` and ``map_clk`` drives, or is driven by, exactly
+one buffer, as the following table gives. The buffers are placed on the
+free row site nearest their pin before the first placement, fixed there,
+and kept from repair, so that no stage sizes, moves or bypasses them. Hold
+at a port is repaired between the buffer and its register.
+
+===========================================  =====  ==================  ====================
+Ports                                        Count  Cell                Place
+===========================================  =====  ==================  ====================
+Inputs but the clocks                        69     BUFx4_ASAP7_75t_L   within 5 um, fixed
+Outputs but the constant ones                33     BUFx4_ASAP7_75t_L   within 5 um, fixed
+``m_axis_tdata[23:20]``                      4      tie cell            on the tie's net
+===========================================  =====  ==================  ====================
+
+A BUFx4 input with its stub presents about 1.5 fF at a pin, within the
+limit of 1.5 fF, where no "f" buffer does (BUFx4f, 1.93 fF). Into the
+19.5 fF of the environment it gives 64.6 ps at SS (section 14.1). The
+constant outputs hang on their tie cells alone: synthesis had put a BUFx2
+between each tie and its pin, which gave 123 ps into 19.5 fF, and layout
+takes it out. The floorplan check holds each buffer's cell, fixed status
+and distance, centre to pin, along x and y.
+
+14.3  Port registers
+--------------------
+
+A port's registers are those whose data input it reaches through at most
+two logic cells, buffers and inverters not counted, and for an output the
+registers that drive it through as many. A reset port's registers are
+those that it reaches through buffers alone, the first stages of its
+synchronizers. The rule takes the stream ports' input, skid and output
+registers, the map FIFO's write side, the ready registers and the reset
+synchronizers' first stages, and leaves the output FIFO behind
+``m_axis_tready``, 545 registers three or more cells deep, to the
+placement. Before the final placement a script finds the registers by
+query from the ports, puts each on a free site 6 um into the core from the
+nearest pin that reaches it, and holds it there. Repair can merge the cells
+in front of a register and so make it a port register, so the query is
+repeated after each repair. The registers of the routed blocks are given in
+the following table, with their largest distance from their nearest pin.
+
+=====================================  ================  ================
+Port group                             Notched           Compact
+=====================================  ================  ================
+Pixel input and ``s_axis_tready``      53, 12.0 um       54, 6.3 um
+Pixel output and ``m_axis_tready``     29, 6.9 um        28, 6.7 um
+Map port                               37, 6.8 um        37, 7.1 um
+Resets                                 3, 6.1 um         3, 6.1 um
+=====================================  ================  ================
+
+The limit is 30 um from the pin group, which the floorplan check holds on
+the placed block.
+
+14.4  Scan chain ends
+---------------------
+
+Before stitching the scan ports are unloaded and tied, so no query from
+them finds a chain end. After the first placement the stitcher therefore
+takes, chain by chain, the ``clk`` flop nearest each ``scan_in`` pin as
+the head and then the one nearest each ``scan_out`` pin as the tail,
+leaving out synchronizer first stages, port registers and spare flops. It
+puts each on a free site 6 um from its pin, holds it there, and keeps the
+ends as a property of the block, so that the stitch of the final
+placement and the reordering behind the tree keep them. The rest of each
+chain follows as in section 9.
+
+Chain 0 starts on its ``clk`` head, runs through the ``map_clk`` flops,
+then the lockup latch, then ``clk`` flops. In shift the tester drives both
+clocks from one source, and ``map_clk`` reaches its flops about 180 ps
+before ``clk`` reaches its own at SS (120 ps against 299 ps of insertion),
+so the step from the head into the map segment is launched late and
+captured early and needs no latch. The sign-off's shift-mode hold check
+times it with the rest.
+
+14.5  Notched map pins
+----------------------
+
+Up to release 3.0 the 33 map pins on the notch floor were spread from
+x = 247.0 to 322.7 um, over the three map memories that hang from the
+floor, and about 11 stood over memory bodies, where the nearest row site
+lies 5.5 um from a memory's middle. The pins are now spread over the
+stretches of the floor west of and between the memories, at least 1.5 um
+clear of each memory's sides (section 7.4), which moves them in the LEF.
+North and south pins also stay off the channels' placement blockages,
+which moves the compact block's south pins east of its east channel
+(section 13.4).
