@@ -262,6 +262,21 @@ foreach bterm $ports {
     lappend tied $name
     continue
   }
+  # Before placement a constant output shares its tie cell with the other
+  # constant pins of synthesis; the placer's tie repair gives each its own,
+  # which the placed stage holds by the rule above.
+  if {$stage eq "floorplan" && $direction eq "OUTPUT"} {
+    set source ""
+    foreach iterm $iterms {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source ne "" && [string match TIE* [[$source getMaster] getName]]} {
+      lappend tied $name
+      continue
+    }
+  }
   if {[llength $iterms] > 1} {
     set names [lmap iterm $iterms {
       format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
