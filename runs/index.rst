@@ -16,7 +16,9 @@ flow's own extracted report, where no sign-off timing ran on that layout.
 ``signoff.csv`` holds the figures that run 75 recorded for the base and
 the ECO of release 2.1, against which runs 76 and 92 were compared, and
 those that run 91 recorded for the compact derivative of release 3.0.
-Rows 77 to 92 are the compact derivative, whose area is the utilization
+Rows 93 to 98 are release 3.1 in the work tree, with the notched block's
+figures except that row 96 gives the ECO's setup miss; the compact
+derivative's are in ``r31_port_boundary.rst``. Rows 77 to 92 are the compact derivative, whose area is the utilization
 of its rectangular core. Run 92 also signed off the notched block and its
 ECO again, with the figures of run 75. The row of runs 82 to 85 gives the
 worst figures of runs 83 to 85, and the reports of runs 82 and 86 to 88
@@ -94,4 +96,10 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 91     make signoff-   a2e1d30     +30.8    0       +7.4      36        0    65.5%  r30_compact
        compact
 92     make signoff    d21d346     +30.8    0       +7.4      36        0    65.5%  r30_compact
+93     global route    work tree   -27.7*   n/a     n/a       n/a       n/a  n/a    r31_port_boundary
+94     GDS, checks     work tree   +24.3*   0       +6.0*     n/a       0*   52.1%  r31_port_boundary
+95     sign-off, part  work tree   n/a      0       n/a       n/a       n/a  52.1%  r31_port_boundary
+96     sign-off, part  work tree   -5.7     -5.7    +7.3      n/a       n/a  52.1%  r31_port_boundary
+97     sign-off, part  work tree   +23.7    0       +7.3      n/a       n/a  52.1%  r31_port_boundary
+98     sign-off, part  work tree   n/a      n/a     n/a       n/a       0    52.1%  r31_port_boundary
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
