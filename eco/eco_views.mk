@@ -15,7 +15,8 @@ ECO_VIEWS_ARGS = --no-print-directory -f $(VIEWS_MAKEFILE) \
 # Views and checks
 # ----------------------------------------------------------------------------
 
-ECO_VIEWS_TARGETS = eco-views eco-views-update eco-check-lef eco-check-liberty eco-liberty-gap
+ECO_VIEWS_TARGETS = eco-views eco-views-update eco-check-lef eco-check-liberty eco-liberty-gap \
+                    eco-release-port-moves
 
 $(ECO_VIEWS_TARGETS):
 	@$(MAKE) $(ECO_VIEWS_ARGS) $(patsubst eco-%,%,$@)

@@ -238,8 +238,9 @@ check-views:
 # Port timing against an earlier release
 # ------------------------------------------------------------------------------
 # The committed models against those of the release named, read from its
-# commit, as the integration notes quote them
-PREVIOUS_RELEASE ?= 6f88a78
+# commit, as the integration notes quote them. Each build compares with its
+# own folder of that release.
+PREVIOUS_RELEASE ?= d21d346
 PREVIOUS_VIEWS    = $(VIEWS_DIR)/previous
 
 .PHONY: release-port-moves
@@ -247,7 +248,7 @@ PREVIOUS_VIEWS    = $(VIEWS_DIR)/previous
 release-port-moves:
 	@rm -rf $(PREVIOUS_VIEWS) && mkdir -p $(PREVIOUS_VIEWS)
 	@for corner in $(VIEWS_CORNERS); do \
-	  git show $(PREVIOUS_RELEASE):views/aaf_$$corner.lib > $(PREVIOUS_VIEWS)/aaf_$$corner.lib || exit 1; \
+	  git show $(PREVIOUS_RELEASE):$(VIEWS_COMMITTED)/aaf_$$corner.lib > $(PREVIOUS_VIEWS)/aaf_$$corner.lib || exit 1; \
 	done
 	python3 scripts/liberty_compare.py $(PREVIOUS_VIEWS) $(VIEWS_COMMITTED) --corners $(VIEWS_CORNERS) \
 	  --output $(VIEWS_DIR)/release_port_moves.txt
