@@ -23,7 +23,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 #   clock tree     the power session's clock group (buffers, inverters, gates)
 #   registers      the power session's register group
 #   hold cells     hold* instances and HB* cells
-#   repeaters      buffers and inverters named by repair, fanout trees and scan
+#   repeaters      buffers and inverters named by repair, fanout trees and
+#                  scan, and the port buffers
 #   combinational  synthesized _NNNN_ cells, remapped logic, placed inverters
 #                  and tie cells
 MEMORY = re.compile(r"^fakeram7_")
@@ -33,6 +34,7 @@ HOLD_INSTANCE = re.compile(r"^hold\d+$")
 HOLD_CELL = re.compile(r"^HB\d")
 REPEATER = re.compile(r"^(load_slew|rebuffer|write_(leaf|trunk|branch)_?|input|output|scan_en_|split"
                       r"|scan_out_buffer_)\d+$")
+PORT_BUFFER = re.compile(r"^boundary_\w+$")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 # The placer's remapped gates and the inverters that restore an inversion
 # it had taken into a repeater tree carry logic, so they count as such
@@ -665,7 +667,7 @@ def classify(instance, cell, clock, sequential):
         return "registers"
     if HOLD_INSTANCE.match(instance) or HOLD_CELL.match(cell):
         return "hold cells"
-    if REPEATER.match(instance):
+    if REPEATER.match(instance) or PORT_BUFFER.match(instance):
         return "repeaters"
     if SYNTHESIZED.match(instance) or REMAPPED.match(instance) or TIE_CELL.match(cell):
         return "combinational"

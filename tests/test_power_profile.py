@@ -90,6 +90,18 @@ def test_other_classes_and_leakage(good):
     assert rows["total"] == ["20", "0.32"]
 
 
+def test_port_buffers_count_as_repeaters(tmp_path):
+    run = tmp_path / "run"
+    shutil.copytree(GOOD, run)
+    append(run / "power" / "instances.tsv", "boundary_s_axis_tvalid\tBUFx4_ASAP7_75t_L\t0.0\t0.0\t0.0\t0.0\n")
+    edit(run / "final.def", lambda text: text.replace(
+        "END COMPONENTS",
+        "    - boundary_s_axis_tvalid BUFx4_ASAP7_75t_L + FIXED ( 0 0 ) N ;\nEND COMPONENTS"))
+    result = profile(run, tmp_path / "power_profile.rst")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert table_rows(result.stdout, "5. Hold cells, repeaters and spares")["repeaters"] == ["3", "0.08"]
+
+
 def test_make_target_writes_the_profile(tmp_path):
     result = subprocess.run(["make", "-s", "power-profile", f"CHECKS_DIR={tmp_path}", f"POWER_RUN={GOOD}",
                              f"POWER_DEF={GOOD}/final.def", f"POWER_LIMITS={GOOD}/limits.toml"],
