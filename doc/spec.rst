@@ -988,6 +988,10 @@ after the second ``map_clk`` edge that follows the read.
 
 The ``clk`` trunk runs from the south pin on M6 and M7 to tap points over the
 line-store band and the east logic, and the tree builder drives the leaves.
+Since release 3.1 the trunk's root buffer stands 40 um above the pin, on the
+row of the east taps, and drives the trunk's first branches itself. At the
+pin, the tree builder put a buffer of its own between the root and those
+branches, and the latest clock pin came 363.5 ps after the port at SS.
 Memory clock pins join the register tree through their gates. Before the
 tree is built each memory gate's clock pin is taken off the clock, and
 afterwards it is hung on the input net of the nearest ungated leaf buffer,
@@ -1350,6 +1354,10 @@ memories, M8 for the map row).
 
 The trunk runs from the south pin on M6 and M7 to the six taps of the
 following table, and the tree builder drives the leaves, as in section 8.3.
+Since release 3.1 the root buffer stands 60 um above the pin, between the
+south-east tap and the band of taps, and drives the trunk's branches
+itself. At the pin, the tree builder put a buffer of its own 54 um up, and
+the latest clock pin came 356.7 ps after the port at SS.
 
 ============  =========  =========================================
 Tap           x, y (um)  Region
@@ -1366,13 +1374,18 @@ east_north    255, 205   map logic, north of the map row
 Four settings of the tree differ from the notched block's, as given in
 the following table. The logic around the kernel column and the map row
 runs behind the coefficient generator's slot gates or on ``map_clk``, so
-few ungated leaves stand near those memories.
+few ungated leaves stand near those memories. Up to release 3.0 the
+derivative also let two memory gates share a leaf net. With the root
+moved, two gates on one net 32 um either side of its BUFx6f gave 76.8 ps
+at their clock pins (run 100), so each net takes one again, and the map
+row's memories reach 103 to 126 um to their nets through two repeaters.
 
 =========================  =======  ========  =============================================
 Setting                    Notched  Compact   Reason in the derivative
 =========================  =======  ========  =============================================
-Memory gates a leaf net    1        2         the map row's east memory found no free leaf
-                                              within 100 um (run 84)
+Root above the clk pin     40 um    60 um     the root at the pin gave 363.5 and 356.7 ps of
+                                              insertion, and 3.0's figures come back with
+                                              the root where the trunk branches (run 100)
 Memory repeat span         50 um    35 um     spans of 43 and 45 um gave 65.7 ps at the
                                               gates' clock pins (run 87)
 Repeaters on one span      1        2         a 123 um span left 65.8 ps at its repeater

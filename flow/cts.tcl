@@ -67,11 +67,11 @@ proc place_location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2 / $unit}] [expr {([$box yMin] + [$box yMax]) / 2 / $unit}]
 }
 
-# Root at the south pin
+# Root above the south pin
 set port [$block findBTerm clk]
 set pin_box [$port getBBox]
 set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / $unit}]
-set root [insert_buffer -buffer_cell $trunk_cell -net clk -location [list $root_x 3.0] \
+set root [insert_buffer -buffer_cell $trunk_cell -net clk -location [list $root_x $::env(CTS_ROOT_Y)] \
   -buffer_name clk_root -net_name clk_trunk]
 
 # Taps over the line-store band and the east logic. Every register goes to

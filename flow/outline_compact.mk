@@ -44,10 +44,11 @@ export PLACE_DENSITY             = 0.58
 # ==============================================================================
 # Clock trunk
 # ==============================================================================
-# Memories at most on one leaf net. The map row's east memory has no free
-# ungated leaf within 100 um, because the map port's logic above it runs on
-# map_clk and the coefficient generator's below it behind its slot gates.
-export CTS_MEMORY_NET_SHARE      = 2
+# Memories at most on one leaf net. Two memory gates on one net, 32 um
+# either side of its BUFx6f, gave 76.8 ps at their clock pins with the root
+# above the pin. One a net takes the map row's memories 103 to 126 um from
+# their nets, through repeaters.
+export CTS_MEMORY_NET_SHARE      = 1
 
 # Span from the tree to a memory gate beyond which its clock is repeated
 # (um). Spans of 43 and 45 um without a repeater gave 65.7 ps at the gates'
@@ -63,6 +64,12 @@ export CTS_MEMORY_REPEATERS      = 2
 # the clock slew limit in the denser east strip, where the whole way left
 # 29 um between an ICGx5 and its buffer and 63 ps at the buffer.
 export CTS_GATE_BUFFER_SHARE     = 0.5
+
+# Height of the trunk's root above the clk pin (um). At the pin itself the
+# tree builder put a buffer of its own 54 um up, ahead of the trunk's
+# branches (356.7 ps of insertion at SS); between the south-east tap and the
+# band of taps the root drives those branches itself.
+export CTS_ROOT_Y                = 60
 
 # Taps are name, x and y in um: three over the band between the line-store
 # rows and three over the east strip, south of, beside and north of the

@@ -58,6 +58,12 @@ export CTS_MEMORY_REPEAT_SPAN    = 50
 # CTS_MEMORY_REPEAT_SPAN
 export CTS_MEMORY_REPEATERS      = 1
 
+# Height of the trunk's root above the clk pin (um). At the pin itself the
+# tree builder put one more level ahead of the trunk's branches than in
+# release 3.0 (363.5 ps of insertion at SS); on the row of the east taps the
+# root drives them itself.
+export CTS_ROOT_Y                = 40
+
 # Taps are name, x and y in um
 export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
                                    east_west 265 40 east_east 330 40 east_north 305 100
