@@ -21,9 +21,20 @@ VIEWS_ROLE_FF    = fast
 VIEWS_MODES      = func shift
 VIEWS_MODEL_MODE = func
 
-# Port load of the sign-off, read from its limits
-VIEWS_LOAD_FF   := $(shell sed -n 's/^load_ff *= *//p' signoff/aaf.limits.toml)
+# Output load of the port environment (constraints/aaf_ports.tcl): the wire
+# to the neighbouring port cell and that cell's pin
+PORT_WIRE_FF    := $(shell sed -n 's/^set port_wire_cap  *//p' constraints/aaf_ports.tcl)
+PORT_CELL_FF    := $(shell sed -n 's/^set port_cell_cap  *//p' constraints/aaf_ports.tcl)
+VIEWS_LOAD_FF   := $(shell python3 -c 'print(round($(PORT_WIRE_FF) + $(PORT_CELL_FF), 3))' 2>/dev/null)
 VIEWS_TOLERANCE  = 1.0
+
+# Capacitance limit of a data input pin (fF), which the fixed BUFx4 at each
+# port keeps (doc/spec.rst, port boundary)
+VIEWS_PIN_CAP    = 1.5
+
+# Bounds of the models against the sign-off's own timing (ps): no arc may
+# be optimistic, nor pessimistic by more than this
+LIBERTY_GAP_PESSIMISM = 10
 
 # ==============================================================================
 # Inputs
@@ -161,7 +172,7 @@ check-liberty-$(1):
 	@mkdir -p $(VIEWS_DIR)/checks
 	@[ -f $(LIBERTY_CHECK_DB) ] || { echo "FAIL liberty_check $(1): no database $(LIBERTY_CHECK_DB)"; exit 1; }
 	@[ -f $(LIBERTY_CHECK_DEF) ] || { echo "FAIL liberty_check $(1): no DEF $(LIBERTY_CHECK_DEF)"; exit 1; }
-	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL liberty_check $(1): no load_ff in the sign-off limits"; exit 1; }
+	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL liberty_check $(1): no output load in constraints/aaf_ports.tcl"; exit 1; }
 	@CHECK_CORNER=$(1) CHECK_ROLE=$(VIEWS_ROLE_$(1)) CHECK_DB=$(LIBERTY_CHECK_DB) \
 	  CHECK_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef CHECK_SDC=$(LIBERTY_CHECK_SDC) \
 	  CHECK_FIGURES=$(VIEWS_DIR)/checks/figures_$(1).tsv $$(VIEWS_RUN) scripts/checks/liberty_check.tcl \
@@ -169,7 +180,7 @@ check-liberty-$(1):
 	  || { tail -20 $(VIEWS_DIR)/checks/figures_$(1).log; echo "FAIL liberty_check $(1): routed timing"; exit 1; }
 	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_check.py $(VIEWS_DIR)/aaf_$(1).lib \
 	  $(VIEWS_DIR)/checks/figures_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) --tolerance $(VIEWS_TOLERANCE) \
-	  --outline $(LIBERTY_CHECK_DEF),\
+	  --outline $(LIBERTY_CHECK_DEF) --pin-cap $(VIEWS_PIN_CAP),\
 	  $(VIEWS_DIR)/checks/liberty_$(1).log,liberty_check)
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call liberty_check,$(corner))))
@@ -189,11 +200,11 @@ check-lef:
 # ==============================================================================
 # Models against a sign-off run
 # ==============================================================================
-# A measurement for the integration notes, not a check: each model's port
-# figures against the sign-off's own timing of the same layout, on its
-# database, SPEF and effective SDC. The session runs in the sign-off's own
-# timer, because the router's timer differs from it by up to 15 ps on the
-# same inputs.
+# Each model's port figures against the sign-off's own timing of the same
+# layout, on its database, SPEF and effective SDC. The session runs in the
+# sign-off's own timer, because the router's timer differs from it by up to
+# 15 ps on the same inputs. An arc that is optimistic, or pessimistic by
+# more than LIBERTY_GAP_PESSIMISM, fails.
 LIBERTY_GAP_RUN  ?= build/signoff/$(LEVEL)
 LIBERTY_GAP_MODE  = $(VIEWS_MODEL_MODE)
 LIBERTY_GAP_TIMER = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
@@ -202,6 +213,7 @@ define liberty_gap
 liberty-gap-$(1):
 	@mkdir -p $(VIEWS_DIR)/checks
 	@rm -f $(VIEWS_DIR)/checks/signoff_$(1).tsv $(VIEWS_DIR)/checks/liberty_gap_$(1).tsv
+	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL liberty_signoff $(1): no output load in constraints/aaf_ports.tcl"; exit 1; }
 	@for file in $(LIBERTY_GAP_RUN)/report.json $(LIBERTY_GAP_RUN)/layout/final.odb \
 	    $(LIBERTY_GAP_RUN)/parasitics/$(1).spef $(addprefix $(LIBERTY_GAP_RUN)/timing/$(LIBERTY_GAP_MODE)/$(1)/,sta.tcl effective.sdc) \
 	    $(VIEWS_DIR)/aaf_$(1).lib $(VIEWS_SRC)/final.def; do \
@@ -213,7 +225,7 @@ liberty-gap-$(1):
 	  || { tail -20 $(VIEWS_DIR)/checks/signoff_$(1).log; echo "FAIL liberty_signoff $(1): sign-off timing"; exit 1; }
 	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_signoff.py $(VIEWS_DIR)/aaf_$(1).lib \
 	  $(VIEWS_DIR)/checks/signoff_$(1).tsv --corner $(1) --load $(VIEWS_LOAD_FF) \
-	  --report $(LIBERTY_GAP_RUN)/report.json --design $(VIEWS_SRC)/final.def \
+	  --pessimism $(LIBERTY_GAP_PESSIMISM) --report $(LIBERTY_GAP_RUN)/report.json --design $(VIEWS_SRC)/final.def \
 	  $(if $(LIBERTY_GAP_DEF),--run-def $(LIBERTY_GAP_DEF)) \
 	  --table $(VIEWS_DIR)/checks/liberty_gap_$(1).tsv,$(VIEWS_DIR)/checks/liberty_gap_$(1).log,liberty_signoff)
 endef

@@ -199,6 +199,17 @@ class Model:
                 tables = {group.kind: Table(group, templates) for group in timing.groups}
                 self.arcs.setdefault((name, related, kind), []).append(tables)
 
+    def input_capacitance(self):
+        """Largest capacitance of each input pin but the clocks, in fF."""
+        found = {}
+        for name, pin in self.pins.items():
+            if pin.attributes.get("direction") != "input" or self.is_clock(name):
+                continue
+            values = [float(pin.attributes[key]) for key in ("capacitance", "rise_capacitance", "fall_capacitance")
+                      if key in pin.attributes]
+            found[name] = max(values, default=0.0)
+        return found
+
     def is_clock(self, pin):
         return self.pins.get(pin) is not None and self.pins[pin].attributes.get("clock") == "true"
 
@@ -286,7 +297,7 @@ def outline_area(path):
 # ==============================================================================
 # Comparison
 # ==============================================================================
-def compare(model, rows, load, tolerance, outline):
+def compare(model, rows, load, tolerance, outline, pin_limit):
     faults = []
     worst = (0.0, None)
     compared = 0
@@ -320,6 +331,9 @@ def compare(model, rows, load, tolerance, outline):
             faults.append(f"clock pin {clock} is not marked as a clock")
     if abs(model.area - outline) > AREA_TOLERANCE:
         faults.append(f"the model's area {model.area:.3f} um2 is not the outline's {outline:.3f} um2")
+    for pin, capacitance in sorted(model.input_capacitance().items()):
+        if capacitance > pin_limit:
+            faults.append(f"input {pin} presents {capacitance:.4f} fF, over the pin limit of {pin_limit:g} fF")
     return compared, worst, sorted(skipped), faults
 
 
@@ -331,6 +345,7 @@ def main():
     parser.add_argument("--load", type=float, required=True, help="output load in fF")
     parser.add_argument("--tolerance", type=float, default=1.0, help="ps")
     parser.add_argument("--outline", required=True, help="routed DEF, whose outline gives the model's area")
+    parser.add_argument("--pin-cap", type=float, required=True, help="largest capacitance of a data input, fF")
     options = parser.parse_args()
 
     print(f"{NAME} {options.model} against {options.figures}, corner {options.corner}")
@@ -345,15 +360,20 @@ def main():
     if not rows:
         fail(f"{options.corner}: no port figures")
 
-    compared, (gap, row), skipped, faults = compare(model, rows, options.load, options.tolerance, outline)
+    compared, (gap, row), skipped, faults = compare(model, rows, options.load, options.tolerance, outline,
+                                                    options.pin_cap)
     for fault in faults:
         print(f"  {fault}")
     if skipped:
         print(f"  not compared, timed by a path delay alone: {' '.join(skipped)}")
     where = f"{row['kind']} {row['port']} {row['edge']}" if row else "none"
-    summary = f"{compared} figures, largest gap {gap:+.2f} ps ({where}), area {model.area:.3f} um2"
+    inputs = model.input_capacitance()
+    largest = max(inputs.values(), default=0.0)
+    summary = (f"{compared} figures, largest gap {gap:+.2f} ps ({where}), area {model.area:.3f} um2, "
+               f"data inputs up to {largest:.4f} fF")
     if faults:
-        fail(f"{options.corner}: {len(faults)} faults (gaps over {options.tolerance:g} ps, missing arcs or area); "
+        fail(f"{options.corner}: {len(faults)} faults (gaps over {options.tolerance:g} ps, missing arcs, area or "
+             f"pin capacitance); "
              f"{summary}")
     print(f"PASS {NAME} {options.corner}: {summary}")
 

@@ -13,6 +13,10 @@ from liberty_check import CHECK_TYPES, LibertyError, Model, read_figures
 
 NAME = "liberty_signoff"
 KINDS = ("setup", "hold", "output_max", "output_min")
+# An early output delay is pessimistic when the model gives it earlier
+EARLY = ("output_min",)
+# Figures are stated to 0.001 ps
+PRECISION = 3
 
 
 def fail(message):
@@ -75,6 +79,26 @@ def gaps(model, rows, load):
     return found, sorted(skipped), faults
 
 
+def pessimism(kind, gap):
+    """How far the model is on the safe side of the sign-off, in ps."""
+    return round(-gap if kind in EARLY else gap, PRECISION)
+
+
+def outside(found, bound):
+    """Every arc that is optimistic or pessimistic by more than the bound."""
+    faults = []
+    for kind in KINDS:
+        for gap, row in found[kind]:
+            margin = pessimism(kind, gap)
+            if 0 <= margin <= bound:
+                continue
+            model = row["figure"] + gap
+            what = "optimistic" if margin < 0 else "pessimistic"
+            faults.append((margin, f"{kind} {row['port']} {row['edge']} against {row['clock']}: model {model:.3f} ps, "
+                                   f"sign-off {row['figure']:.3f} ps, {abs(margin):.3f} ps {what}"))
+    return faults
+
+
 def table_lines(corner, found):
     lines = []
     for kind in KINDS:
@@ -93,6 +117,7 @@ def main():
     parser.add_argument("figures", help="port figures of the sign-off run (liberty_signoff.tcl)")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--load", type=float, required=True, help="output load in fF")
+    parser.add_argument("--pessimism", type=float, required=True, help="largest pessimism allowed, ps")
     parser.add_argument("--report", required=True, help="report.json of the sign-off run")
     parser.add_argument("--design", required=True, help="layout DEF that the model was built from")
     parser.add_argument("--run-def", help="the run's own layout DEF, as its report names it, where it read more than one")
@@ -129,7 +154,18 @@ def main():
     if skipped:
         print(f"  not compared, timed by a path delay alone: {' '.join(skipped)}")
     compared = sum(len(values) for values in found.values())
-    print(f"PASS {NAME} {options.corner}: {compared} figures read, table {options.table}")
+    margins = [pessimism(kind, gap) for kind in KINDS for gap, _ in found[kind]]
+    if not margins:
+        fail(f"{options.corner}: no figure compared")
+    summary = f"{compared} figures read, pessimism {min(margins):.3f} to {max(margins):.3f} ps"
+    faults = outside(found, options.pessimism)
+    for _, fault in sorted(faults):
+        print(f"  {options.corner} {fault}")
+    if faults:
+        optimistic = sum(1 for margin, _ in faults if margin < 0)
+        fail(f"{options.corner}: {optimistic} arcs optimistic and {len(faults) - optimistic} pessimistic by more "
+             f"than {options.pessimism:g} ps; {summary}")
+    print(f"PASS {NAME} {options.corner}: {summary}, table {options.table}")
 
 
 if __name__ == "__main__":
