@@ -49,7 +49,11 @@ VIEWS_RESULTS    = $(RESULTS_DIR)
 VIEWS_DB_NAME    = 12_repair.odb
 VIEWS_INPUTS     = $(VIEWS_RESULTS)/$(VIEWS_DB_NAME) $(VIEWS_RESULTS)/final.def $(VIEWS_RESULTS)/aaf.gds
 VIEWS_DB         = $(VIEWS_SRC)/$(VIEWS_DB_NAME)
+VIEWS_DEF        = $(VIEWS_SRC)/final.def
 VIEWS_RUN        = $(PNR)
+
+# Extraction and port timing run in the sign-off's timer, on the routed DEF
+VIEWS_TIMER      = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers views-spares \
                    $(addprefix views-model-,$(VIEWS_CORNERS)) check-views check-liberty check-lef \
@@ -76,14 +80,15 @@ views-sdc:
 # ==============================================================================
 # Parasitics
 # ==============================================================================
-# The router extracts the routed database with the platform's rules, as the
-# flow does, to keep the views independent of any sign-off run in build/.
-# One file serves every corner, as sign-off has a single RC corner.
+# The routed DEF is extracted with the platform's rules and via resistances,
+# as sign-off extracts the final layout, to keep the views independent of
+# any sign-off run in build/. One file serves every corner, as sign-off has
+# a single RC corner.
 views-spef: views-src
 	@mkdir -p $(VIEWS_DIR)/spef $(VIEWS_LOG)
 	@rm -f $(VIEWS_DIR)/spef/*
-	VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
-	  $(VIEWS_RUN) flow/views_extract.tcl > $(VIEWS_LOG)/extract.log 2>&1 \
+	VIEWS_DEF=$(VIEWS_DEF) VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf.spef \
+	  $(VIEWS_TIMER) flow/views_extract.tcl > $(VIEWS_LOG)/extract.log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/extract.log; echo "FAIL views: extraction"; exit 1; }
 	@for corner in $(VIEWS_CORNERS); do ln -f $(VIEWS_DIR)/spef/aaf.spef $(VIEWS_DIR)/spef/aaf_$$corner.spef; done
 	@rm $(VIEWS_DIR)/spef/aaf.spef
@@ -119,22 +124,24 @@ views-spares: views-src
 # ==============================================================================
 # Timing models
 # ==============================================================================
-# The input ports' slews and checks under the sign-off driver come first,
-# from a session of their own, because the model's session cannot take the
-# driving cell off again.
+# The ports' figures come first, from a session of their own in the
+# sign-off's timer on the routed DEF, because the router's timer left the
+# models up to 11 ps optimistic against the sign-off (tools/README.rst). The
+# model's session in the router then moves each table onto them.
 define views_model
 views-model-$(1): views-src views-sdc views-spef
 	@mkdir -p $(VIEWS_DIR)/ports
-	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_DB) \
+	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL views: no output load in constraints/aaf_ports.tcl"; exit 1; }
+	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DEF=$(VIEWS_DEF) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
-	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv $$(VIEWS_RUN) flow/views_ports.tcl > $(VIEWS_LOG)/ports_$(1).log 2>&1 \
+	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv $$(VIEWS_TIMER) flow/views_ports.tcl > $(VIEWS_LOG)/ports_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/ports_$(1).log; echo "FAIL views: port checks at $(1)"; exit 1; }
-	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_DB) \
+	VIEWS_CORNER=$(1) VIEWS_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DB=$(VIEWS_DB) VIEWS_LOAD=$(VIEWS_LOAD_FF) \
 	  VIEWS_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef VIEWS_SDC=$(VIEWS_DIR)/sdc/model_$(VIEWS_MODEL_MODE).sdc \
 	  VIEWS_PORTS=$(VIEWS_DIR)/ports/aaf_$(1).tsv VIEWS_MODEL=$(VIEWS_DIR)/aaf_$(1).lib \
 	  $$(VIEWS_RUN) flow/views_timing.tcl > $(VIEWS_LOG)/model_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_LOG)/model_$(1).log; echo "FAIL views: model at $(1)"; exit 1; }
-	@grep -h '^worst slack\|^driver offsets' $(VIEWS_LOG)/model_$(1).log | sed 's/^/$(1) /'
+	@grep -h '^worst slack\|offsets' $(VIEWS_LOG)/model_$(1).log | sed 's/^/$(1) /'
 endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 
@@ -163,19 +170,19 @@ VIEWS_JUDGE = set -o pipefail; $(1) 2>&1 | tee $(2); \
   status=$$?; grep -q '^PASS ' $(2) && [ $$status -eq 0 ] || { \
     grep -q '^FAIL ' $(2) || echo "FAIL $(3) did not finish, see $(2)"; exit 1; }
 
+# The routed block is timed in the model's own timer, on the functional
+# mode's constraints with the port environment of constraints/aaf_ports.tcl
 LIBERTY_CHECK_SDC = constraints/aaf_$(VIEWS_MODEL_MODE).sdc
-LIBERTY_CHECK_DB  = $(VIEWS_DB)
-LIBERTY_CHECK_DEF = $(VIEWS_SRC)/final.def
+LIBERTY_CHECK_DEF = $(VIEWS_DEF)
 
 define liberty_check
 check-liberty-$(1):
 	@mkdir -p $(VIEWS_DIR)/checks
-	@[ -f $(LIBERTY_CHECK_DB) ] || { echo "FAIL liberty_check $(1): no database $(LIBERTY_CHECK_DB)"; exit 1; }
 	@[ -f $(LIBERTY_CHECK_DEF) ] || { echo "FAIL liberty_check $(1): no DEF $(LIBERTY_CHECK_DEF)"; exit 1; }
 	@[ -n "$(VIEWS_LOAD_FF)" ] || { echo "FAIL liberty_check $(1): no output load in constraints/aaf_ports.tcl"; exit 1; }
-	@CHECK_CORNER=$(1) CHECK_ROLE=$(VIEWS_ROLE_$(1)) CHECK_DB=$(LIBERTY_CHECK_DB) \
+	@CHECK_CORNER=$(1) CHECK_ROLE=$(VIEWS_ROLE_$(1)) VIEWS_DEF=$(LIBERTY_CHECK_DEF) \
 	  CHECK_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef CHECK_SDC=$(LIBERTY_CHECK_SDC) \
-	  CHECK_FIGURES=$(VIEWS_DIR)/checks/figures_$(1).tsv $$(VIEWS_RUN) scripts/checks/liberty_check.tcl \
+	  CHECK_FIGURES=$(VIEWS_DIR)/checks/figures_$(1).tsv $$(VIEWS_TIMER) scripts/checks/liberty_check.tcl \
 	  > $(VIEWS_DIR)/checks/figures_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/checks/figures_$(1).log; echo "FAIL liberty_check $(1): routed timing"; exit 1; }
 	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_check.py $(VIEWS_DIR)/aaf_$(1).lib \
@@ -201,13 +208,11 @@ check-lef:
 # Models against a sign-off run
 # ==============================================================================
 # Each model's port figures against the sign-off's own timing of the same
-# layout, on its database, SPEF and effective SDC. The session runs in the
-# sign-off's own timer, because the router's timer differs from it by up to
-# 15 ps on the same inputs. An arc that is optimistic, or pessimistic by
-# more than LIBERTY_GAP_PESSIMISM, fails.
+# layout, on its database, SPEF and effective SDC, in the sign-off's own
+# timer. An arc that is optimistic, or pessimistic by more than
+# LIBERTY_GAP_PESSIMISM, fails.
 LIBERTY_GAP_RUN  ?= build/signoff/$(LEVEL)
 LIBERTY_GAP_MODE  = $(VIEWS_MODEL_MODE)
-LIBERTY_GAP_TIMER = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 
 define liberty_gap
 liberty-gap-$(1):
@@ -220,7 +225,7 @@ liberty-gap-$(1):
 	  [ -f $$$$file ] || { echo "FAIL liberty_signoff $(1): no input '$$$$file'"; exit 1; }; \
 	done
 	@GAP_RUN=$(LIBERTY_GAP_RUN) GAP_MODE=$(LIBERTY_GAP_MODE) GAP_CORNER=$(1) \
-	  GAP_FIGURES=$(VIEWS_DIR)/checks/signoff_$(1).tsv $$(LIBERTY_GAP_TIMER) scripts/checks/liberty_signoff.tcl \
+	  GAP_FIGURES=$(VIEWS_DIR)/checks/signoff_$(1).tsv $$(VIEWS_TIMER) scripts/checks/liberty_signoff.tcl \
 	  > $(VIEWS_DIR)/checks/signoff_$(1).log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/checks/signoff_$(1).log; echo "FAIL liberty_signoff $(1): sign-off timing"; exit 1; }
 	@$$(call VIEWS_JUDGE,python3 scripts/checks/liberty_signoff.py $(VIEWS_DIR)/aaf_$(1).lib \

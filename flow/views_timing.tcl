@@ -43,7 +43,9 @@ write_timing_model -library_name aaf_$corner -cell_name aaf $::env(VIEWS_MODEL).
 # write_timing_model leaves the derates out of the clock-to-output arcs
 # (about 10% short at SS), though its setup and hold arcs carry them. Each
 # output table is therefore timed again here at its own index points, with
-# the clock's slew at the port and the load on the output set to each.
+# the clock's slew at the port and the load on the output set to each. The
+# port environment's load (VIEWS_LOAD) is added as a load point of every
+# output table, so that the top reads its own figure there.
 set model [open $::env(VIEWS_MODEL).part]
 set lines [split [read $model] \n]
 close $model
@@ -52,6 +54,8 @@ proc index_values {line} {
   regexp {index_\d\("([^"]*)"\)} $line -> values
   split $values ,
 }
+
+set port_load $::env(VIEWS_LOAD)
 
 set templates {}
 lassign {"" 0 "" "" max} pin output type clock side
@@ -82,12 +86,12 @@ for {set at 0} {$at < [llength $lines]} {incr at} {
   } elseif {$output && $type eq "rising_edge" && [regexp {cell_(rise|fall)\((\w+)\)} $line -> edge template]} {
     set slews [dict get $templates $template 1]
     dict lappend clock_slews $clock {*}$slews
-    set loads [dict get $templates $template 2]
+    set loads [lsort -real -unique [concat [dict get $templates $template 2] $port_load]]
     if {![dict exists $passes $pin $loads]} {
       dict set passes $pin $loads [dict size [expr {[dict exists $passes $pin] ? [dict get $passes $pin] : {}}]]
     }
     lappend tables [list $at $pin $clock $edge $side $loads $slews [dict get $passes $pin $loads]]
-    dict set shapes $at [list $slews $loads 0]
+    dict set shapes $at [list $slews $loads 1]
   } elseif {!$output && $type in {setup_rising hold_rising}
             && [regexp {(rise|fall)_constraint\((\w+)\)} $line -> edge template]} {
     lappend checks [list $at $pin $clock $edge [dict get {setup_rising setup hold_rising hold} $type] $template]
@@ -135,30 +139,81 @@ for {set round 0} {$round < $rounds} {incr round} {
         if {$worst eq ""} {
           error "no path from $clock to $pin"
         }
-        dict lappend figures $at [format %.2f $worst]
+        dict lappend figures $at $worst
       }
     }
   }
 }
 
 # ==============================================================================
-# Setup and hold tables on the sign-off driver
+# Port figures of the sign-off's timer
 # ==============================================================================
-# Each setup and hold table is timed again with a ramp at the pin at each of
-# its points, the port's slew under the sign-off driver (views_ports.tcl)
-# added as a data slew point. A ramp reaches the far end of a long port net
-# up to 2 ps sooner than a driver of the same slew, and the writer's own
-# tables missed the driven ports by up to 1.1 ps at SS. Every value therefore
-# moves by the difference that the driver makes at its own slew. Ports
-# bounded by a path delay alone keep the writer's tables.
+# views_ports.tcl times every port as sign-off does, on the routed DEF with
+# the sign-off driver, the environment's loads and the clock ports undriven.
+# The router's timer differs from it by up to 15 ps on the same parasitics,
+# in multi-input cells on the port paths. Every table is therefore moved by
+# the difference at the port's own point (the driver's slew or the
+# environment's load, at zero clock slew), and keeps the router's shape
+# around it.
 set driven {}
+set signoff {}
 set ports [open $::env(VIEWS_PORTS)]
 foreach line [split [read $ports] \n] {
   if {$line eq "" || [string match #* $line]} continue
-  lassign [split $line \t] port clock kind edge slew figure
-  dict set driven [list $port $clock $kind $edge] [list $slew $figure]
+  lassign [split $line \t] kind port clock edge figure slew
+  if {$kind in {setup hold}} {
+    dict set driven [list $port $clock $kind $edge] [list $slew $figure]
+  } elseif {$kind in {output_max output_min}} {
+    dict set signoff [list $port $clock [string range $kind 7 end] $edge] $figure
+  }
 }
 close $ports
+
+proc offset_range {name offsets count} {
+  if {[llength $offsets]} {
+    puts [format "%s offsets %.2f to %.2f ps over %d of %d tables" $name \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $offsets] $count]
+  }
+}
+
+# Values are rounded to 0.01 ps away from the optimistic side: setup, hold
+# and late output delays up, early output delays down
+proc rounded {value side} {
+  if {$side eq "min"} {
+    return [format %.2f [expr {floor($value * 100.0) / 100.0}]]
+  }
+  format %.2f [expr {ceil($value * 100.0) / 100.0}]
+}
+
+set offsets {}
+foreach table $tables {
+  lassign $table at pin clock edge side indices slews
+  set key [list $pin $clock $side $edge]
+  if {![dict exists $signoff $key]} {
+    error "no sign-off figure of $side $edge at $pin from $clock"
+  }
+  set row [lsearch -real $slews 0]
+  if {$row < 0} {
+    error "no zero clock slew in the table of $pin against $clock"
+  }
+  set values [dict get $figures $at]
+  set own [lindex $values [expr {$row * [llength $indices] + [lsearch -real $indices $port_load]}]]
+  set offset [expr {[dict get $signoff $key] - $own}]
+  lappend offsets $offset
+  dict set figures $at [lmap value $values {rounded [expr {$value + $offset}] $side}]
+}
+offset_range "clock-to-output" $offsets [llength $tables]
+
+# ==============================================================================
+# Setup and hold tables on the sign-off driver
+# ==============================================================================
+# Each setup and hold table is timed again with a ramp at the pin at each of
+# its points, the port's slew under the sign-off driver added as a data slew
+# point. A ramp reaches the far end of a long port net up to 2 ps sooner
+# than a driver of the same slew, and the writer's own tables missed the
+# driven ports by up to 1.1 ps at SS. Every value therefore moves by the
+# difference that the driver and the sign-off's timer make at the driver's
+# slew. Ports bounded by a path delay alone keep the writer's tables.
 
 proc port_check {port clock edge side} {
   set worst ""
@@ -234,15 +289,12 @@ foreach table $retimed {
   set ramp [lindex [dict get $ramps $at] [expr {$row * [llength $points] + [lsearch -real $points $slew]}]]
   set offset [expr {$figure - $ramp}]
   lappend offsets $offset
-  dict set figures $at [lmap value [dict get $ramps $at] {format %.2f [expr {$value + $offset}]}]
+  dict set figures $at [lmap value [dict get $ramps $at] {rounded [expr {$value + $offset}] max}]
 }
-if {[llength $offsets]} {
-  puts [format "driver offsets %.2f to %.2f ps over %d of %d setup and hold tables" \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $retimed] [llength $checks]]
-}
+offset_range "setup and hold" $offsets [llength $checks]
 
-# Values go in by rows of clock slew, as the tables hold them. A retimed
-# setup or hold table states its own index.
+# Values go in by rows of clock slew, as the tables hold them. Every
+# retimed table states its own index.
 set patched {}
 set skip 0
 for {set at 0} {$at < [llength $lines]} {incr at} {
