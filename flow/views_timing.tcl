@@ -177,12 +177,14 @@ proc offset_range {name offsets count} {
 }
 
 # Values are rounded to 0.01 ps away from the optimistic side: setup, hold
-# and late output delays up, early output delays down
+# and late output delays up, early output delays down. The port figures are
+# stated to 0.001 ps, and the sign-off's own figures can round the other
+# way, so each value is first moved by that much to the safe side.
 proc rounded {value side} {
   if {$side eq "min"} {
-    return [format %.2f [expr {floor($value * 100.0) / 100.0}]]
+    return [format %.2f [expr {floor(($value - 0.001) * 100.0) / 100.0}]]
   }
-  format %.2f [expr {ceil($value * 100.0) / 100.0}]
+  format %.2f [expr {ceil(($value + 0.001) * 100.0) / 100.0}]
 }
 
 set offsets {}
