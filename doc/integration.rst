@@ -203,8 +203,9 @@ The ``clk`` port delays are those of release 1.3 and hold at any period
 up to 833 ps, so the block keeps 396 ps of an input's period and 446 ps of
 an output's at 833 ps. The scan port delays are half the period. Minimum delays are 0 on
 every port. In shift mode every port gets 5 ns of
-the 10 ns period. The sign-off timed each input from a BUFx4_ASAP7_75t_L
-driver and each port with a 5 fF load.
+the 10 ns period. The sign-off times each data input from a
+BUFx4_ASAP7_75t_L driver with 18.9 fF on the pin, each output into 19.5 fF
+and each clock pin with 5 fF (``constraints/aaf_ports.tcl``).
 
 8  Routing over the block
 =========================
@@ -254,15 +255,16 @@ File                     Content                                             Com
 ``clock_layers.rpt``     routed layers of each clock net above the leaves    no
 =======================  ==================================================  =========
 
-Each model comes from a session with its corner alone, in the functional
+Each model comes from sessions with its corner alone, in the functional
 mode, from the sign-off SDC with the grade's derates and on-chip variation,
-but with no driving cell on the clock ports. The parasitics are always the
-router's extraction of the routed database with the platform's RC rules, as
-in the flow. The views built from a clean checkout therefore equal those
-built in a work tree that holds sign-off runs. As in the sign-off, which has
-a single RC corner, one SPEF serves SS, TT and FF. The sign-off extracts
-with its own tool, which gave about 7% less net capacitance than the router
-on run 16. What this costs the models is measured in section 10.
+but with no driving cell on the clock ports. The parasitics are extracted
+from the routed DEF in the sign-off's tool (OpenROAD), with the platform's
+RC rules and via resistances, as the sign-off extracts the final layout.
+On the run 99 layouts of all three builds the SPEF equals the sign-off's
+line for line. The views are built from the routed layout alone, so a clean
+checkout rebuilds the ones built in a work tree that holds sign-off runs.
+As in the sign-off, which has a single RC corner, one SPEF serves SS, TT
+and FF.
 
 The ``area`` of the cell in each model is the area that the notched outline
 encloses (section 1), computed by ``flow/views_timing.tcl`` from the die
@@ -274,100 +276,114 @@ the die's box nor the notch is counted.
 The model writer leaves the derates out of its clock-to-output arcs, so
 those tables are timed again at each of their points with the grade in
 force. Early delays stand in the timing groups that carry an ``sdf_cond``,
-late ones in the others.
+late ones in the others. The output load of the port environment, 19.5 fF
+(``constraints/aaf_ports.tcl``), is a load point of every table.
 
 The setup and hold tables are timed again as well, with a ramp at the pin
 at each index point. The slew that the sign-off driver gives at the port is
 added to each table as a data slew point of its own, and the table states
 its index. A ramp reaches the far end of a long port net up to 2 ps sooner
-than a driver of the same slew does. Every value of a table is therefore
-moved by the difference that the sign-off driver makes at its own slew.
-Ports bounded by a path delay alone keep the writer's tables.
+than a driver of the same slew does. Ports bounded by a path delay alone
+keep the writer's tables.
+
+The tables are timed in the router's timer, which times some multi-input
+cells differently from the sign-off's (section 10). Every port is therefore
+also timed in OpenROAD, as the sign-off times it, on the routed DEF with
+the sign-off driver on the data ports, the environment's loads and the
+clock ports undriven (``flow/views_ports.tcl``). Each setup, hold and
+clock-to-output table is then moved by the difference between that figure
+and its own value at the port's point, the driver's slew or 19.5 fF at zero
+clock slew, and keeps the router's shape around it. On run 99 the moves at
+SS were -14.46 to +0.13 ps for setup and hold and -0.07 to +0.08 ps for
+clock-to-output, over the three builds. Values are written to 0.01 ps,
+rounded away from the optimistic side after a move of 0.001 ps, the port
+figures' own resolution.
 
 ``make check-views`` compares the views with the layout. ``lef_check``
 compares pins (name, layer, position, edge) and the outline with the DEF.
-``liberty_check`` times every port on the routed database at each corner,
-from the sign-off driver and with its load, on the same SPEF as the model,
-and compares every setup, hold and clock-to-output figure with the model,
-within 1 ps. It also holds the model's area to the area of the DEF's
-outline, within 0.001 um2. The resets and ``scan_in[0]`` (whose chain
-starts on ``map_clk``) are bounded by path delays alone, which a model cannot hold, so
-they are listed and not compared. The model gives them setup arcs against
-the clock pin. The results on the run 75 layouts are given in the following
-table.
+``liberty_check`` times every port of the routed DEF in OpenROAD at each
+corner, with the port environment of ``constraints/aaf_ports.tcl`` on the
+same SPEF as the model, and compares every setup, hold and clock-to-output
+figure with the model, within 1 ps. It also holds the model's area to the
+area of the DEF's outline, within 0.001 um2, and each data input's
+capacitance to the pin limit of 1.5 fF. The resets are bounded by path
+delays alone, which a model cannot hold, so they are listed and not
+compared. The model gives them setup arcs against the clock pin. The
+results on the run 99 layouts are given in the following table.
 
-==========  ======  =======  ===========  ==============================================
-Revision    Corner  Figures  Largest gap  Where
-==========  ======  =======  ===========  ==============================================
-Base        SS      392      -0.47 ps     clock-to-output, ``s_axis_tready`` rising
-Base        TT      392      -0.35 ps     clock-to-output, ``s_axis_tready`` rising
-Base        FF      392      -0.28 ps     clock-to-output, ``s_axis_tready`` rising
-ECO         SS      392      -0.46 ps     clock-to-output, ``s_axis_tready`` rising
-ECO         TT      392      -0.35 ps     clock-to-output, ``s_axis_tready`` rising
-ECO         FF      392      -0.27 ps     clock-to-output, ``s_axis_tready`` rising
-==========  ======  =======  ===========  ==============================================
+=======  ======  =======  ===========  ===================================  =============
+Build    Corner  Figures  Largest gap  Where                                Largest input
+=======  ======  =======  ===========  ===================================  =============
+Notched  SS      396      +0.01 ps     hold, ``map_tdata[0]`` rising        0.66 fF
+Notched  TT      396      +0.01 ps     hold, ``map_tdata[11]`` rising       0.69 fF
+Notched  FF      396      +0.01 ps     hold, ``map_tdata[15]`` rising       0.73 fF
+ECO      SS      396      +0.01 ps     setup, ``s_axis_tdata[19]`` falling  0.66 fF
+ECO      TT      396      +0.01 ps     hold, ``map_tdata[11]`` rising       0.69 fF
+ECO      FF      396      +0.01 ps     hold, ``map_tdata[15]`` rising       0.73 fF
+Compact  SS      396      +0.01 ps     hold, ``s_axis_tdata[7]`` falling    0.65 fF
+Compact  TT      396      +0.01 ps     setup, ``map_tdata[9]`` rising       0.68 fF
+Compact  FF      396      +0.01 ps     setup, ``map_tvalid`` rising         0.73 fF
+=======  ======  =======  ===========  ===================================  =============
 
-The check prints its largest gap only, which on run 75 is a clock-to-output
-figure. On the layouts of run 68 every setup and hold figure was within
-0.01 ps. With a BUFx2_ASAP7_75t_L or a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
+The check prints its largest gap only. On the layouts of run 68 every
+setup and hold figure was within 0.01 ps. With a BUFx2_ASAP7_75t_L or a BUFx12_ASAP7_75t_L driver in place of the sign-off driver, which gave port
 slews of 14 to 65 ps at SS, the setup and hold figures stayed within 0.33 ps
 of the model.
 
 10  Model error against the sign-off
 ====================================
 
-The models are timed on the router's extraction and in the router's timer,
-so that a clean checkout rebuilds them exactly. The sign-off extracts and
-times the same layout with its own tools. ``make liberty-gap`` times every
-port of a sign-off run again in the sign-off's timer (OpenROAD), on that
-run's database, SPEF and effective SDC, with the sign-off driver on the data
-ports, the clock ports undriven and the 5 fF load, exactly as
-``liberty_check`` does. It then looks up each figure in the model at the
-same slews and writes the difference, model less sign-off, to
+``make liberty-gap`` times every port of a sign-off run again in the
+sign-off's timer (OpenROAD), on that run's database, SPEF and effective
+SDC, with the sign-off driver on the data ports, the clock ports undriven
+and the environment's loads, exactly as ``liberty_check`` does. It then
+looks up each figure in the model at the same slews and at 19.5 fF and
+writes the difference, model less sign-off, to
 ``build/views/checks/liberty_gap.tsv``. It fails if an input is missing, a
 line cannot be read, a port of the model has no figure in the run, or the
 run timed another layout than the views (the digest of ``final.def`` in its
-``report.json``). ``LIBERTY_GAP_RUN`` names the run folder, by default
-``build/signoff/aaf``.
+``report.json``). It also fails on every arc that is optimistic, or
+pessimistic by more than 10 ps (``LIBERTY_GAP_PESSIMISM``), and names the
+arc, the corner and both figures. ``LIBERTY_GAP_RUN`` names the run folder,
+by default ``build/signoff/aaf``, and ``make eco-liberty-gap`` and ``make
+OUTLINE=compact liberty-gap`` measure the other two builds against their
+own runs.
 
-A positive setup, hold or latest clock-to-output difference means that the
-model asks more of the top than the sign-off does. For the earliest
-clock-to-output the model is pessimistic when the difference is negative.
-The differences on the base of release 2.1 against the sign-off of run 75
-are given in the following table. Each corner has 130 setup and 130 hold
-figures and 66 of each clock-to-output kind.
+A model is pessimistic where its setup, hold or latest clock-to-output
+figure is larger than the sign-off's, or its earliest clock-to-output figure
+smaller. The pessimism of the release 3.1 models against the sign-off's
+timing and parasitics groups of run 99 is given in the following table, in
+ps. Each corner has 132 setup and 132 hold figures and 66 of each
+clock-to-output kind.
 
-======  ==========================  ===============  ========  ============================
-Corner  Figure                      Range (ps)       Largest   Where
-======  ==========================  ===============  ========  ============================
-SS      setup                       -0.13 to 17.44   17.44     ``s_axis_tdata[22]`` rising
-SS      hold                        -10.33 to 13.42  13.42     ``map_tid[2]`` falling
-SS      clock-to-output, latest     -6.25 to 4.02    -6.25     ``scan_out[4]`` falling
-SS      clock-to-output, earliest   -5.72 to 3.34    -5.72     ``scan_out[4]`` falling
-TT      setup                       0.01 to 12.59    12.59     ``s_axis_tdata[21]`` rising
-TT      hold                        -8.92 to 9.33    9.33      ``map_tid[2]`` falling
-TT      clock-to-output, latest     -5.17 to 2.14    -5.17     ``s_axis_tready`` rising
-TT      clock-to-output, earliest   -4.60 to 2.05    -4.60     ``s_axis_tready`` rising
-FF      setup                       0.08 to 10.63    10.63     ``s_axis_tdata[2]`` rising
-FF      hold                        -8.27 to 6.79    -8.27     ``s_axis_tdata[2]`` rising
-FF      clock-to-output, latest     -5.17 to 1.26    -5.17     ``s_axis_tready`` rising
-FF      clock-to-output, earliest   -4.47 to 1.20    -4.47     ``s_axis_tready`` rising
-======  ==========================  ===============  ========  ============================
+=======  ======  ==============  ==============  ==============  ===============
+Build    Corner  Setup           Hold            Latest output   Earliest output
+=======  ======  ==============  ==============  ==============  ===============
+Notched  SS      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+Notched  TT      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+Notched  FF      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+ECO      SS      0.000 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+ECO      TT      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+ECO      FF      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+Compact  SS      0.000 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+Compact  TT      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+Compact  FF      0.000 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
+=======  ======  ==============  ==============  ==============  ===============
 
-The largest difference is 17.4 ps, a setup figure at SS, and 10.6 ps at
-FF. Where the model is optimistic, at SS it is so by up to 0.1 ps in setup,
-10.3 ps in hold, 6.3 ps on the latest and 3.3 ps on the earliest
-clock-to-output, and the top must keep that much margin at the block's
-ports. The ECO's models against its own sign-off are measured the same way
-by ``make eco-liberty-gap``, and their moves against the base's models are
-given in section 11. Only the extraction was expected to differ, but the two timers
-differ as well. At SS on run 27, the router's timer on the sign-off's own
-SPEF gave setup and hold figures up to 15 ps away from the sign-off's, in
-the delays of multi-input cells on the port paths, and clock-to-output
-figures within 0.2 ps. An AO32x1_ASAP7_75t_R on the early path of
-``s_axis_tdata[7]``, for example, took 23.8 ps in the router's timer and
-39.0 ps in the sign-off's. The clock-to-output differences are therefore
-the extraction's.
+No figure is optimistic. The largest pessimism, 0.011 ps, is the rounding
+of the model's values to 0.01 ps away from the optimistic side.
+
+Before release 3.1 the models were timed on the router's extraction and in
+the router's timer alone. On the 3.1 notched layout such models were
+optimistic by up to 11.1 ps in hold, 6.3 ps on the latest and 2.1 ps on the
+earliest clock-to-output at SS, and pessimistic by up to 17.2 ps in setup
+(run 99). Both the extraction and the timer differed from the sign-off's.
+At SS on run 27, the router's timer on the sign-off's own SPEF gave setup
+and hold figures up to 15 ps away from the sign-off's, in the delays of
+multi-input cells on the port paths. An AO32x1_ASAP7_75t_R on the early
+path of ``s_axis_tdata[7]``, for example, took 23.8 ps in the router's
+timer and 39.0 ps in the sign-off's. The moves of the ECO's models
+against the base's models are given in section 11.
 
 11  Spare cells and changes in metal
 ====================================
@@ -575,31 +591,9 @@ where the input's first cell stands further from its pin.
 --------------------------------------
 
 ``make OUTLINE=compact liberty-gap`` measures the derivative's models
-against its own sign-off as section 10 describes. The differences against
-the record run (run 91) are given in the following table.
-
-======  ==========================  ===============  ========  ============================
-Corner  Figure                      Range (ps)       Largest   Where
-======  ==========================  ===============  ========  ============================
-SS      setup                       0.29 to 22.81    22.81     ``s_axis_tdata[21]`` rising
-SS      hold                        -11.95 to 13.79  13.79     ``map_tid[2]`` falling
-SS      clock-to-output, latest     -12.49 to 2.25   -12.49    ``scan_out[4]`` falling
-SS      clock-to-output, earliest   -11.12 to 2.17   -11.12    ``scan_out[4]`` falling
-TT      setup                       0.31 to 17.54    17.54     ``s_axis_tdata[21]`` rising
-TT      hold                        -11.24 to 9.31   -11.24    ``s_axis_tdata[18]`` rising
-TT      clock-to-output, latest     -11.08 to 1.18   -11.08    ``scan_out[4]`` falling
-TT      clock-to-output, earliest   -9.89 to 1.13    -9.89     ``scan_out[4]`` falling
-FF      setup                       0.37 to 15.04    15.04     ``s_axis_tdata[21]`` rising
-FF      hold                        -10.69 to 6.75   -10.69    ``s_axis_tdata[18]`` rising
-FF      clock-to-output, latest     -10.24 to 0.56   -10.24    ``scan_out[4]`` falling
-FF      clock-to-output, earliest   -9.28 to 0.60    -9.28     ``scan_out[4]`` falling
-======  ==========================  ===============  ========  ============================
-
-The derivative's models are never optimistic in setup, and where they are
-optimistic it is by up to 12.0 ps in hold, 12.5 ps on the latest and 2.2
-ps on the earliest clock-to-output at SS, against 10.3, 6.3 and 3.3 ps for
-the notched block, so the top must keep that much at the derivative's
-ports.
+against its own sign-off run as section 10 describes. Its figures on run 99
+are given in the table of section 10, with those of the notched block and
+the ECO.
 
 14  Open items
 ================
@@ -608,8 +602,10 @@ The base block, its ECO and the compact derivative have no open item, and
 the record runs passed the sign-off and every project check on each. The points that the top
 should know are these. The memories' timing and power views are typical
 only, so paths through them, the memories' power saving and the drop are
-estimates. The views' Liberty models rest on the router's extraction and
-timer, and differ from the sign-off's port timing as section 10 gives. The
+estimates. The views' Liberty models meet the sign-off's port timing at
+the port environment of section 7 within the rounding of their values (section
+10). Away from that point their tables keep the router's slopes, and their
+pin capacitances and output transitions are the router's. The
 skew of 43.4 ps leaves 36.6 ps of the 80 ps budget, and the insertion of
 323.8 ps at SS leaves 26.2 ps. Setup leaves 26.5 ps and hold 4.8 ps at
 833 ps. The power of 160.2 mW leaves 9.8 mW under the 170 mW goal of
