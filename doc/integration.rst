@@ -7,22 +7,28 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 79,000 cells,
-181 clusters of spare cells among them. It runs on ``clk`` from the channel
-and ``map_clk`` from the warp address engine. Release 2.1 is closed at
-``clk`` = 833 ps and serves any ``clk`` up to 1.2 GHz, as release 2.0 does,
-with every memory clocked through a gate of its own, which takes the
-power at 1.2 GHz from 203.5 mW to 160.2 mW (section 3). Release 1.3,
-closed at 909 ps, serves up to 1.1 GHz. The three have the same ports,
-outline, function and latency: an output pixel leaves four lines plus 21
-clocks after its input at any ``clk``, within the specification's 27
-clocks. Release 2.1 comes in two revisions: the base, and the base with its
-first metal-only change, the legal output range of ``KERNEL_CONTROL`` bit 1
-(section 11). The figures come from the record run of release 2.1 (run 75,
-``runs/r21_power_recovery.rst``), whose sign-off passed for both revisions.
-They are the base's unless a section names the ECO. Release 3.0 keeps both
-revisions unchanged and adds the compact derivative ``aaf_compact``, the
-same netlist in a plain rectangle, described in section 13.
+as a hardened ASAP7 block with 21 fakeram7 memories and about 77,000 cells,
+176 clusters of spare cells among them. It runs on ``clk`` from the channel
+and ``map_clk`` from the warp address engine. Release 3.1 is closed at
+``clk`` = 833 ps and serves any ``clk`` up to 1.2 GHz, with every memory
+clocked through a gate of its own. An output pixel leaves four lines plus
+21 clocks after its input at any ``clk``, within the specification's 27
+clocks. The block comes in three revisions: the notched block, the same
+block with its first metal-only change, the legal output range of
+``KERNEL_CONTROL`` bit 1 (section 11), and the compact derivative
+``aaf_compact``, the same netlist in a plain rectangle (section 13).
+
+Release 3.1 gives all three one fixed port boundary (section 14). Every
+port but the clocks has a BUFx4 fixed at its pin, the registers behind the
+ports stand near their pins, the scan chains start and end by their scan
+pins, and every data port was timed against 100 um of M4 to a BUFx4 of
+the top, a rule that the top must keep. The notched block's map pins
+moved off the map memories (section 2), and the models of every revision
+now follow the sign-off's port timing within 0.011 ps, never optimistic
+(section 10). The RTL, the netlist, the function and the latency are
+those of release 3.0. The figures come from the record run of release 3.1
+(run 102, ``runs/r31_port_boundary.rst``). They are the notched block's
+unless a section names another revision.
 
 1  Outline
 ==========
@@ -77,6 +83,29 @@ wide-metal spacing, which kept the block's router clear of the notch. The
 LEF leaves a lane free of obstruction from each of them to the floor, and
 the top's M5 wire must cover that gap.
 
+Since release 3.1 no map pin stands over one of the three map memories
+that hang from the notch floor. The pins lie in the three stretches of the
+floor that the following table gives, at least 1.5 um clear of each
+memory's sides, so the notched LEF moves them against release 3.0, whose
+pins ran evenly from x = 249.2 to 322.0 um. ``clk``, ``rst_n`` and the scan
+pins on the south edge keep their places.
+
+=====================================  =======================  ==============================
+Stretch of the notch floor             x (um)                   Pins, west to east
+=====================================  =======================  ==============================
+West of the first map memory           248.70 to 258.78         ``map_clk``, ``map_rst_n``,
+                                                                ``map_tdata[6:0]``
+Between the first and second           271.40 to 285.23         ``map_tdata[18:7]``
+Between the second and third           297.85 to 311.72         ``map_tdata[23:19]``,
+                                                                ``map_tid``, ``map_tuser``,
+                                                                ``map_tlast``, ``map_tvalid``,
+                                                                ``map_tready``
+=====================================  =======================  ==============================
+
+The map memories span x = 261.04 to 269.40, 287.44 to 295.80 and 313.85 to
+322.21 um. A top that was floorplanned on release 3.0 must move its map
+port wires to these places.
+
 3  Supply
 =========
 
@@ -84,13 +113,13 @@ the top's M5 wire must cover that gap.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 75, on the workload test at TT with ``clk`` at 833 ps.
+are those of run 102, on the workload test at TT with ``clk`` at 833 ps.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    160.2 mW, of which 123.2 mW memories
-                                         and 0.23 mW spare cells
+Power on the workload                    160.3 mW, of which 123.2 mW memories
+                                         and 0.24 mW spare cells
 Current per rail                         about 229 mA at 0.70 V
 Static drop inside the block, VDD        2.09% (14.6 mV), at the east kernel
                                          memories
@@ -109,7 +138,7 @@ mW for the kernel memories and 0.8 mW for the map rows. The views are
 typical only and charge the same clock energy with ``ce_in`` low or high,
 so the saving is an estimate, and a compiled memory with its own idle
 gating would save less. The drop rests on the same views and is an estimate
-too. The 2.1 layout's power at 1.1 GHz was not measured.
+too. The power at 1.1 GHz is given in section 14.3.
 
 4  Clocks
 =========
@@ -118,25 +147,27 @@ The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
 mean clock arrival at the block's port registers from the pin, as listed
-in the following table (run 75).
+in the following table (run 102).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                833 ps    274.1 ps  202.5 ps  163.5 ps
-``map_clk``    the warp address engine    1364 ps   107.4 ps  77.6 ps   61.8 ps
+``clk``        the channel                833 ps    283.5 ps  207.8 ps  167.1 ps
+``map_clk``    the warp address engine    1364 ps   91.4 ps   65.0 ps   51.0 ps
 =============  =========================  ========  ========  ========  ========
 
 The Liberty models carry the same trees as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin, and their port arcs count from
 the clock edge at the pin. The top's tree builder can read the insertion
 from there to balance the block against its own registers. The block's own
-clock skew at SS is 43.4 ps with the memory clock pins included (the
-project's clock tree check), and its latest clock pin is reached 323.8 ps
-after the clock port at SS. The registers at the ports lie within 12.9 ps
+clock skew at SS is 47.3 ps with the memory clock pins included (the
+project's clock tree check), and its latest clock pin is reached 341.3 ps
+after the clock port at SS. The registers at the ports lie within 12.2 ps
 of the mean arrival at SS. Each memory is clocked through its own gate,
 which stands beside the memory and hangs one level above the registers
-around it, so the memories stay within the same skew.
+around it, so the memories stay within the same skew. Since release 3.1
+the root buffer of ``clk`` stands 40 um above the pin, so the pin presents
+6.2 fF at SS in place of 2.6 fF, and ``map_clk`` 5.1 fF.
 
 5  Resets
 =========
@@ -168,10 +199,15 @@ logic only after it. A frame that starts 40 ``clk`` periods or more after
 =======
 
 All flops except the nine of the reset synchronizers are on eight full-scan
-chains of 1,648 or 1,649 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 163
+chains of 1,647 or 1,648 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 157
 spare flops among them. The ECO's new register is one of those spare
-flops, so both revisions have the same chains. Chain 0 starts with the 283 ``map_clk`` flops, followed by a DLLx1 lockup
-latch on ``map_clk``, then ``clk`` flops. The order within each chain is
+flops, so both revisions have the same chains. Each chain starts and ends
+on a ``clk`` flop held within 6.1 um of its scan pin. Chain 0 runs from its
+``clk`` head through the 283 ``map_clk`` flops and a DLLx1 lockup latch on
+``map_clk`` to ``clk`` flops. In shift ``map_clk`` reaches its flops about
+180 ps before ``clk`` reaches its own at SS, so the step from the head into the
+map segment needs no latch, and the sign-off's shift-mode hold check times
+it. The order within each chain is
 set after the clock tree, by clock leaf, so test patterns must be generated
 from the routed netlist (``aaf.v`` of the views). In shift mode the tester drives
 ``clk`` and ``map_clk`` with one 10 ns waveform and holds ``scan_en`` at 1.
@@ -203,9 +239,11 @@ The ``clk`` port delays are those of release 1.3 and hold at any period
 up to 833 ps, so the block keeps 396 ps of an input's period and 446 ps of
 an output's at 833 ps. The scan port delays are half the period. Minimum delays are 0 on
 every port. In shift mode every port gets 5 ns of
-the 10 ns period. The sign-off times each data input from a
-BUFx4_ASAP7_75t_L driver with 18.9 fF on the pin, each output into 19.5 fF
-and each clock pin with 5 fF (``constraints/aaf_ports.tcl``).
+the 10 ns period. The budgets count at the pin. Since release 3.1 every data
+input is driven by a BUFx4_ASAP7_75t_L, every data pin is loaded with the
+18.9 fF of 100 um of M4 and every output with 0.6 fF more for the
+neighbour's BUFx4, in both modes, which section 14.1 sets as the top's
+rule. The clock pins keep 5 fF.
 
 8  Routing over the block
 =========================
@@ -229,13 +267,15 @@ views from its own routed database by ``make eco-views`` into
 eco-views-update``) and held equal by the ECO's sign-off. The revisions and
 their views are given in the following table.
 
-=========================================  =====================  ================  ===========
+=========================================  =====================  ================  ==================
 Revision                                   Built by               Views             Committed
-=========================================  =====================  ================  ===========
-2.1 base                                   ``make final``         ``build/views``   ``views/``
-2.1 base with the legal-range ECO          ``make eco-layout``    ``build/eco/      ``views/eco/``
-                                                                  views``
-=========================================  =====================  ================  ===========
+=========================================  =====================  ================  ==================
+3.1 notched block                          ``make final``         ``build/views``   ``views/``
+3.1 notched block with the legal-range     ``make eco-layout``    ``build/eco/      ``views/eco/``
+ECO                                                               views``
+3.1 compact derivative                     ``make OUTLINE=        ``build/compact/  ``views/compact/``
+                                           compact final``        views``
+=========================================  =====================  ================  ==================
 
 The files of each set are listed in the following table.
 
@@ -309,20 +349,20 @@ area of the DEF's outline, within 0.001 um2, and each data input's
 capacitance to the pin limit of 1.5 fF. The resets are bounded by path
 delays alone, which a model cannot hold, so they are listed and not
 compared. The model gives them setup arcs against the clock pin. The
-results on the run 99 layouts are given in the following table.
+results on the run 102 layouts are given in the following table.
 
 =======  ======  =======  ===========  ===================================  =============
 Build    Corner  Figures  Largest gap  Where                                Largest input
 =======  ======  =======  ===========  ===================================  =============
-Notched  SS      396      +0.01 ps     hold, ``map_tdata[0]`` rising        0.66 fF
-Notched  TT      396      +0.01 ps     hold, ``map_tdata[11]`` rising       0.69 fF
-Notched  FF      396      +0.01 ps     hold, ``map_tdata[15]`` rising       0.73 fF
-ECO      SS      396      +0.01 ps     setup, ``s_axis_tdata[19]`` falling  0.66 fF
-ECO      TT      396      +0.01 ps     hold, ``map_tdata[11]`` rising       0.69 fF
-ECO      FF      396      +0.01 ps     hold, ``map_tdata[15]`` rising       0.73 fF
-Compact  SS      396      +0.01 ps     hold, ``s_axis_tdata[7]`` falling    0.65 fF
-Compact  TT      396      +0.01 ps     setup, ``map_tdata[9]`` rising       0.68 fF
-Compact  FF      396      +0.01 ps     setup, ``map_tvalid`` rising         0.73 fF
+Notched  SS      396      +0.01 ps     hold, ``map_tdata[1]`` rising        0.66 fF
+Notched  TT      396      +0.01 ps     setup, ``map_tdata[3]`` rising       0.69 fF
+Notched  FF      396      +0.01 ps     hold, ``map_tdata[13]`` rising       0.73 fF
+ECO      SS      396      +0.01 ps     hold, ``map_tdata[1]`` rising        0.66 fF
+ECO      TT      396      +0.01 ps     setup, ``map_tdata[3]`` rising       0.69 fF
+ECO      FF      396      +0.01 ps     hold, ``map_tdata[13]`` rising       0.73 fF
+Compact  SS      396      +0.01 ps     setup, ``s_axis_tdata[10]`` rising   0.65 fF
+Compact  TT      396      +0.01 ps     setup, ``map_tdata[21]`` rising      0.68 fF
+Compact  FF      396      +0.01 ps     hold, ``map_tdata[12]`` falling      0.73 fF
 =======  ======  =======  ===========  ===================================  =============
 
 The check prints its largest gap only. On the layouts of run 68 every
@@ -352,23 +392,18 @@ own runs.
 A model is pessimistic where its setup, hold or latest clock-to-output
 figure is larger than the sign-off's, or its earliest clock-to-output figure
 smaller. The pessimism of the release 3.1 models against the sign-off's
-timing and parasitics groups of run 99 is given in the following table, in
-ps. Each corner has 132 setup and 132 hold figures and 66 of each
-clock-to-output kind.
+timing in the record run (run 102) is given in the following table, in ps,
+over every figure of a corner: 132 setup and 132 hold figures and 66 of
+each clock-to-output kind. Each kind on its own lies within 0.00 to 0.01
+ps as the check rounds it.
 
-=======  ======  ==============  ==============  ==============  ===============
-Build    Corner  Setup           Hold            Latest output   Earliest output
-=======  ======  ==============  ==============  ==============  ===============
-Notched  SS      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-Notched  TT      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-Notched  FF      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-ECO      SS      0.000 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-ECO      TT      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-ECO      FF      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-Compact  SS      0.000 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-Compact  TT      0.001 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-Compact  FF      0.000 to 0.011  0.001 to 0.011  0.001 to 0.010  0.001 to 0.010
-=======  ======  ==============  ==============  ==============  ===============
+=======  ==============  ==============  ==============
+Build    SS              TT              FF
+=======  ==============  ==============  ==============
+Notched  0.001 to 0.011  0.000 to 0.011  0.001 to 0.011
+ECO      0.001 to 0.011  0.000 to 0.011  0.001 to 0.011
+Compact  0.001 to 0.011  0.001 to 0.011  0.001 to 0.011
+=======  ==============  ==============  ==============
 
 No figure is optimistic. The largest pessimism, 0.011 ps, is the rounding
 of the model's values to 0.01 ps away from the optimistic side.
@@ -388,103 +423,112 @@ against the base's models are given in section 11.
 11  Spare cells and changes in metal
 ====================================
 
-The block carries 181 clusters of spare cells in its base layers, so that a
+The block carries 176 clusters of spare cells in its base layers, so that a
 functional change after tape-out can be made in the metal layers alone.
-The 163 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two
+The 157 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two
 NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2 and an SDFHx1 on one
-tie cell. The 18 dense clusters beside the output code registers, the
+tie cell. The 19 dense clusters beside the output code registers, the
 output FIFO and the configuration bank hold two INVx3, a BUFx12f, two
 BUFx4, two NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1 and an XOR2x2. The
-clusters are placed by the rules of release 1.3, with the first placement
-covered within 13 um instead of 14 um since release 2.1, and follow the
-placement, so 2.1 has 19 clusters more than 2.0, four fewer dense ones and
-23 more spare flops. Every placed cell lies within 20 um of a cluster. The
-spare flops are clock sinks of the block's own tree and sit in the scan
-chains, so a change that uses them moves no clock and no chain. The spare
-map among the views (``aaf_spares.txt``) lists every spare with its
-function, place and clock. The spares take 2.8% of the cells and 0.25 mW
-of the power, the spare flops' clock pins included.
+clusters are placed by the rules of release 2.1 and follow the placement,
+so release 3.1, placed anew around its port boundary, has five clusters
+fewer than release 3.0 and one dense cluster more. Every placed cell lies
+within 18.7 um of a cluster, within the 20 um rule. The spare flops are
+clock sinks of the block's own tree and sit in the scan chains, so a change
+that uses them moves no clock and no chain. The spare map among the views
+(``aaf_spares.txt``) lists every spare with its function, place and clock.
+The 2,131 spares take 2.8% of the cells and 0.24 mW of the power, the
+spare flops' clock pins included.
 
 A metal-only change leaves the block's outline, pins, LEF and supply as they
 are, and changes its timing only on the paths it touches.
 ``doc/eco_guide.rst`` gives the spares by region, the steps from an RTL
 change to a signed-off layout and the limits of such a change. The first
 such change, the legal output range of ``KERNEL_CONTROL`` bit 1, is built
-on the 2.1 base by the scripts of 2.0, whose patch reader and placement
-were improved for it (``doc/eco_guide.rst``), and is signed off on it. It
-uses 98 spares of 29 clusters (6 of them dense), the new register on
-``spare_102_flop_0``, and reroutes 152 nets. A part built from the 2.0 or
-1.3 base takes that release's ECO and views from its commit (6f88a78 or
-1f2f6c4). On the base of release 1.2, which had no dense clusters, the same
-change stays open with 67 pins over the data transition limit at SS (run
-51).
+again on the 3.1 notched block from the unchanged patches in ``eco/`` and
+is signed off on it. It uses 92 spares of 35 clusters (10 of them dense),
+the new register on ``spare_080_flop_0``, and reroutes 151 nets. A part
+built from an earlier base takes that release's ECO and views from its
+commit (d21d346 for release 3.0). On the base of release 1.2, which had no
+dense clusters, the same change stays open with 67 pins over the data
+transition limit at SS (run 51).
 
 The ECO's models differ from the base's in port timing as the following
-table gives, by kind of arc, from ``make eco-port-moves`` on run 75. Each
-of the 209 arcs of a model is counted once, and a positive change is later
-or larger in the ECO. The largest move is 1.34 ps, on the latest
-clock-to-output of ``scan_out[0]`` at SS, and the top needs no new margin
-for it. The LEF does not move, and of the 469 pin values only the
-capacitance of ``scan_out[0]`` moves, by 0.007 fF.
-
-===================  ====  ===========  ========  ========  ========
-Kind                 Arcs  Moved at     Largest   Largest   Largest
-                           SS, TT, FF   at SS     at TT     at FF
-                                        (ps)      (ps)      (ps)
-===================  ====  ===========  ========  ========  ========
-Setup                69    57, 54, 45   +0.62     +0.58     +0.49
-Hold                 66    40, 47, 39   -0.52     -0.39     -0.31
-Clock-to-output      66    64, 65, 64   +1.34     +0.84     +0.60
-Clock tree           4     3, 3, 3      +0.03     +0.02     +0.02
-Minimum period       2     2, 1, 1      +0.01     +0.01     +0.02
-Minimum pulse width  2     1, 1, 1      +0.01     +0.01     +0.01
-===================  ====  ===========  ========  ========  ========
-
-12  Port timing against release 2.0
-===================================
-
-The 2.1 base was synthesized from the changed RTL and laid out again, so
-every port arc of its models differs from 2.0's, and a top that takes
-release 2.1 must be timed again on the 2.1 views. ``make
-release-port-moves`` compares the committed models with those of the
-release that ``PREVIOUS_RELEASE`` names (by default 6f88a78, release 2.0),
-read from its commit. The largest moves over every point of each table are
-given in the following table, by kind of arc, with a positive change later
-or larger in 2.1.
+table gives, by kind of arc, from ``make eco-port-moves`` on the run 102
+layouts. Each of the 209 arcs of a model is counted once, and a positive
+change is later or larger in the ECO. The largest move is 0.12 ps, on the
+latest clock-to-output of ``scan_out[1]`` at SS, and the top needs no new
+margin for it. The LEF does not move, and of the 465 pin values four move,
+by at most 0.003 fF and 0.002 ps.
 
 ===================  ====  ================  ================  ================
 Kind                 Arcs  SS (ps)           TT (ps)           FF (ps)
 ===================  ====  ================  ================  ================
-Setup                69    -71.4 to +63.2    -48.5 to +41.3    -34.3 to +28.3
-Hold                 66    -36.6 to +48.8    -34.1 to +34.6    -27.2 to +23.6
-Clock-to-output      66    -42.5 to +52.2    -23.7 to +32.9    -15.6 to +28.0
-Clock tree           4     -7.3 to +2.5      -6.0 to +4.9      -5.3 to +5.2
-Minimum period       2     -13.7 to +19.9    -14.6 to +10.4    +6.7 to +24.6
-Minimum pulse width  2     -2.5 to +38.2     -1.7 to +22.8     -2.3 to +14.2
+Setup                38    -0.1 to 0         -0.1 to 0         -0.1 to 0
+Hold                 36    0 to +0.1         0 to +0.1         0 to +0.1
+Clock-to-output      64    0 to +0.1         0 to +0.1         0 to +0.1
+Clock tree           2     0 to 0            0 to 0            0 to 0
+Minimum period       1     0 to +0.1         0 to 0            0 to 0
+Minimum pulse width  1     0 to 0            0 to 0            0 to 0
 ===================  ====  ================  ================  ================
 
-The largest moves lie at the tables' far corners (100 ps of data slew, or
-92 fF on an output). The pins' capacitance moved by -6.2 to +3.1 fF and
-their maximum transition by -4.0 to +6.9 ps. The LEF is unchanged. Against
-release 1.3 the 2.0 views had moved by as much (up to +99.5 ps of setup at
-SS), so every release is timed on its own views.
+The arcs column counts those that moved at some corner.
+
+12  Port timing against release 3.0
+===================================
+
+Release 3.1 lays every revision out again with the port boundary and the
+moved clock root, so every port arc of its models differs from release
+3.0's, and a top that takes release 3.1 must be timed again on its views.
+``make release-port-moves`` compares the committed models with those of
+the release that ``PREVIOUS_RELEASE`` names (by default d21d346, release
+3.0), read from its commit, each revision against its own folder (``make
+eco-release-port-moves`` for the ECO, ``OUTLINE=compact`` for the
+derivative). The largest moves over every point of each table are given
+in the following table, by kind of arc, with a positive change later or
+larger in 3.1.
+
+===================  ====  ========  ================  ================  ================
+Kind                 Arcs  Build     SS (ps)           TT (ps)           FF (ps)
+===================  ====  ========  ================  ================  ================
+Setup                68    notched   -84.8 to +37.5    -55.5 to +27.1    -41.5 to +21.0
+Hold                 65    notched   -25.3 to +58.8    -22.1 to +40.1    -19.4 to +31.5
+Clock-to-output      66    notched   -632.4 to 0       -442.9 to 0       -343.0 to 0
+Clock tree           4     notched   -15.7 to +21.1    -12.4 to +8.0     -11.1 to +5.5
+Setup                68    compact   -135.4 to +66.2   -91.6 to +35.2    -68.2 to +25.9
+Hold                 65    compact   -68.2 to +41.9    -39.0 to +26.9    -24.4 to +25.6
+Clock-to-output      66    compact   -814.7 to 0       -484.3 to 0       -313.8 to 0
+Clock tree           4     compact   -31.7 to 0        -24.1 to 0        -20.8 to 0
+===================  ====  ========  ================  ================  ================
+
+The ECO's moves equal the notched block's within 0.1 ps. The largest moves
+lie at the tables' far corners (100 ps of data slew, or 184 fF on an
+output). Every output now has a BUFx4 at its pin, so the clock-to-output
+arcs only fall: ``scan_out[0]`` into 184 fF took 1,218 ps in release 3.0
+and takes 585 ps. The data inputs' capacitance fell by up to 6.4 fF, to
+0.62 to 0.73 fF (section 14.2), and that of ``clk`` rose from 2.6 to
+6.2 fF with the root buffer 40 um up its wire (section 4). ``scan_in[0]``
+has its setup and hold arcs against ``clk`` in place of ``map_clk``, since
+chain 0 now starts on a ``clk`` flop, and the constant outputs
+``m_axis_tdata[23:20]`` lost their ``max_capacitance``.
 
 13  Compact derivative
 ======================
 
-Release 3.0 adds ``aaf_compact``, the same netlist in a plain rectangle,
+Release 3.0 added ``aaf_compact``, the same netlist in a plain rectangle,
 for a channel floorplan that sets the warp address engine beside the block
 rather than in its corner. Function, ports, clocks, modes, resets, scan,
 port budgets and latency are those of the notched block, and so are the
-rules of sections 4 to 8. The figures of this section come from the
-derivative's sign-off (run 90, ``runs/r30_compact.rst``) and its views in
+rules of sections 4 to 8 and of the port boundary of section 14. The
+figures of this section come from the derivative's record run of release
+3.1 (run 102, ``runs/r31_port_boundary.rst``) and its views in
 ``views/compact/``. The two builds serve the processor as the following
 table gives.
 
 ==================  ==========================================  =====================
 Build               Channel floorplan                           Views
 ==================  ==========================================  =====================
-``aaf`` (2.1)       warp address engine in the block's notch    ``views/``
+``aaf``             warp address engine in the block's notch    ``views/``
 ``aaf`` with ECO    the same, with the legal-range change       ``views/eco/``
 ``aaf_compact``     warp address engine beside the block        ``views/compact/``
 ==================  ==========================================  =====================
@@ -503,12 +547,14 @@ Pins                                           Shapes  Edge                     
 ``s_axis_*``                                   28      west, x = 0, y 95.2 to 131.6               M4
 ``m_axis_*``                                   28      east, x = 282.96, y 10.4 to 79.7           M4
 ``map_*``, ``map_clk``, ``map_rst_n``          33      north, y = 226.80, x 239.2 to 280.3        M5
-``clk``, ``rst_n``, ``scan_en``, ``scan_*``    19      south, y = 0, x 223.9 to 271.3             M5
+``clk``, ``rst_n``, ``scan_en``, ``scan_*``    19      south, y = 0, x 237.6 to 271.6             M5
 ``VDD``, ``VSS``                               26      over the core                              M9
 =============================================  ======  =========================================  =====
 
 The map pins reach the top edge itself, since the rectangle has no notch to
-keep clear of. M1 to M8 are obstructed over the whole die, less a spacing
+keep clear of. Since release 3.1 the south pins stand east of the east
+channel's placement blockage, from x = 237.6 um, with ``clk`` at 254.6 um.
+M1 to M8 are obstructed over the whole die, less a spacing
 and a lane to the edge around each signal pin, as in section 8.
 
 13.2  Supply
@@ -524,15 +570,15 @@ workload at TT with ``clk`` at 833 ps are given in the following table.
 Item                                     Value
 =======================================  ======================================
 Power on the workload                    160.7 mW, of which 123.2 mW memories
-                                         and 0.27 mW spare cells
+                                         and 0.25 mW spare cells
 Current per rail                         about 230 mA at 0.70 V
-Static drop inside the block, VDD        1.87% (13.1 mV), in the map logic
-                                         under the top edge
-Static drop inside the block, VSS        2.37% (16.6 mV), at the same place
+Static drop inside the block, VDD        1.94% (13.6 mV), in the line store
+                                         logic under the top edge
+Static drop inside the block, VSS        2.48% (17.4 mV), at the same place
 Drop limit of the whole chip             3%
 =======================================  ======================================
 
-The block's drop leaves the top 1.13% (7.9 mV) on VDD and 0.63% (4.4 mV)
+The block's drop leaves the top 1.06% (7.4 mV) on VDD and 0.52% (3.6 mV)
 on VSS for its own grid and bumps. The VSS share is smaller than the
 notched block's, so a top that takes the derivative needs its VSS bumps
 closer to the block's north-east corner. The power and drop rest on the
@@ -541,21 +587,27 @@ memories' typical-only views and are estimates.
 13.3  Clocks
 ------------
 
-The derivative's clock skew at SS is 39.1 ps with the memory clock pins
-included, and its latest clock pin is reached 325.8 ps after the clock port
-(the project's clock tree check). Its models carry the clock tree paths of
-the following table, at the smallest clock slew of their tables.
+The derivative's clock skew at SS is 46.1 ps with the memory clock pins
+included, and its latest clock pin is reached 325.0 ps after the clock port
+(the project's clock tree check). Its root buffer stands 60 um above the
+``clk`` pin, and each memory gate hangs on a leaf net of its own. Its models
+carry the clock tree paths of the following table, at the smallest clock
+slew of their tables.
 
 ===========  ======  =================  =================
 Clock        Corner  Notched, min-max   Compact, min-max
 ===========  ======  =================  =================
-``clk``      SS      225.8-276.2 ps     230.0-278.4 ps
-``clk``      TT      171.8-209.9 ps     174.3-215.9 ps
-``clk``      FF      139.8-172.3 ps     142.2-180.8 ps
-``map_clk``  SS      72.2-82.2 ps       83.7-93.5 ps
-``map_clk``  TT      55.0-63.7 ps       63.7-71.0 ps
-``map_clk``  FF      45.4-53.4 ps       52.5-59.1 ps
+``clk``      SS      232.3-289.0 ps     213.4-269.9 ps
+``clk``      TT      175.6-217.9 ps     161.1-206.5 ps
+``clk``      FF      143.1-177.8 ps     130.9-172.2 ps
+``map_clk``  SS      56.6-68.2 ps       56.1-63.6 ps
+``map_clk``  TT      43.5-51.9 ps       42.2-48.3 ps
+``map_clk``  FF      36.2-42.7 ps       34.6-40.1 ps
 ===========  ======  =================  =================
+
+Three stub nets of its tree above the leaves, 0.1 to 0.6 um long where two
+cells abut, miss the rule of 90% on M6-M7 (README, section 2). The top is
+not affected, since they lie inside the block.
 
 13.4  Port timing against the notched block
 -------------------------------------------
@@ -570,32 +622,129 @@ larger in the derivative.
 ===================  ====  ================  ================  ================
 Kind                 Arcs  SS (ps)           TT (ps)           FF (ps)
 ===================  ====  ================  ================  ================
-Setup                69    -90.8 to +74.2    -52.2 to +49.4    -32.5 to +33.5
-Hold                 66    -45.7 to +73.2    -27.0 to +46.1    -19.9 to +30.8
-Clock-to-output      66    -73.0 to +369.1   -50.4 to +210.5   -50.4 to +130.0
-Clock tree           4     +6.4 to +12.1     +3.2 to +9.9      +3.0 to +9.1
-Minimum period       2     +2.6 to +135.8    +7.3 to +90.5     -3.6 to +69.5
-Minimum pulse width  2     -4.4 to +8.7      -1.2 to +3.0      -1.8 to +2.5
+Setup                69    -15.4 to +68.5    -14.2 to +41.3    -14.4 to +26.2
+Hold                 66    -58.7 to 0        -36.1 to 0        -22.2 to 0
+Clock-to-output      66    -23.1 to +36.0    -11.8 to +28.6    -4.7 to +24.7
+Clock tree           4     -22.6 to 0        -17.5 to 0        -14.0 to 0
+Minimum period       2     -50.0 to +2.2     -30.0 to 0        -20.5 to +34.1
+Minimum pulse width  2     -6.1 to 0         -4.6 to +2.2      -3.4 to +3.8
 ===================  ====  ================  ================  ================
 
-The largest moves lie at the tables' far corners. The +369.1 ps is the
-output transition of ``m_axis_tdata[5]`` into 92 fF (700.5 ps against
-331.4 ps), whose driver in the derivative is weaker, and at the sign-off's
-5 fF the port meets its budget. The largest setup move of the map port,
--68.7 ps on ``map_tvalid``, is a gain. The minimum period of ``map_clk``
-rose from 689 to 825 ps, within its 1,364 ps period. The pins' capacitance
-moved by up to +9.8 fF (``s_axis_tdata[18]``, 10.5 fF against 0.7 fF),
-where the input's first cell stands further from its pin.
+The largest moves lie at the tables' far corners, and the largest, +68.5 ps
+of setup on ``scan_in[1]``, comes from the scan chains, which each build
+stitches by its own placement. With the port boundary the clock-to-output
+moves fell from up to +369.1 ps in release 3.0 to +36.0 ps, since every
+output is now driven by a BUFx4 at its pin in both builds, and the data
+pins' capacitance is the same in both within 0.01 fF, against up to
+9.8 fF apart before. ``clk`` presents 8.6 fF at SS in the derivative,
+2.4 fF more than in the notched block, for its root buffer 60 um up the
+wire.
 
 13.5  Model error against the sign-off
 --------------------------------------
 
 ``make OUTLINE=compact liberty-gap`` measures the derivative's models
-against its own sign-off run as section 10 describes. Its figures on run 99
-are given in the table of section 10, with those of the notched block and
-the ECO.
+against its own sign-off run as section 10 describes. Its figures are
+given in the table of section 10, with those of the notched block and the
+ECO.
 
-14  Open items
+14  Port boundary
+================
+
+From release 3.1 every port of both builds and of the ECO has one fixed
+boundary (``doc/spec.rst``, section 14). Each port but ``clk`` and
+``map_clk`` drives, or is driven by, one BUFx4_ASAP7_75t_L placed within
+1.5 um of its pin and fixed, ``m_axis_tdata[23:20]`` hang on tie cells, the
+registers behind the ports stand within 12 um of their pins, and every scan
+chain starts and ends by its scan pins. The same pin therefore presents the
+same capacitance and drive in every build, and port timing moves between
+the builds by the wire from the pin to the registers alone.
+
+14.1  Environment that the top must keep
+----------------------------------------
+
+The views were timed against the environment of the following table, in
+both modes. The top must keep its port cell at each data pin within this
+reach, since a longer wire or a weaker cell is outside what the views
+hold. The wire is 100 um of M4 at 0.189 fF and 20.3 ohm an um by the
+platform's layer RC, which is 18.9 fF and 2.03 kOhm.
+
+==================================  ===========================================
+Item                                Rule for the top
+==================================  ===========================================
+Input ports                         driven by a BUFx4_ASAP7_75t_L or stronger
+                                    across at most 100 um of M4 or its RC
+Output ports                        at most 100 um of M4 to one BUFx4 input,
+                                    19.5 fF in all
+``clk``, ``map_clk``                from the top's tree, 5 fF at the pin
+Port budgets                        counted at the pin (section 7)
+==================================  ===========================================
+
+The budgets count at the pin, so the wire's own delay lies in the top's
+share of each budget. A lumped load and driver give a faster edge at an
+input than the wire does, which makes the block's port buffer up to 8.5 ps
+faster than in the channel at SS, within the port paths' slack. The real
+wire reaches 95 ps at an input pin and 99 ps at the far end of an output
+at SS, so 100 um is the longest wire that the top may leave at a port.
+
+14.2  Pin capacitance and output drive
+--------------------------------------
+
+Each data input presents its port buffer's input and a stub of at most
+1.5 um, and each output is driven by a BUFx4 within 1.5 um of the pin, so
+the figures of the following table hold for every revision within 0.01 fF
+and 0.2 ps. The capacitance is the models' pin capacitance, and the
+transition is that of the models' output tables into the environment's
+19.5 fF, interpolated between their load points, over both edges (run 102
+views).
+
+=====================================  =====  ================  =================  ======================
+Port group                             Pins   Capacitance, SS   Capacitance, FF    Transition into
+                                                                                   19.5 fF, SS/TT/FF
+=====================================  =====  ================  =================  ======================
+``s_axis_tdata``, ``tvalid``,          27     0.62 fF           0.69-0.70 fF       n/a
+``tlast``, ``tuser`` in
+``m_axis_tready`` in                   1      0.65-0.66 fF      0.73 fF            n/a
+``map_t*`` in                          30     0.62-0.64 fF      0.70-0.72 fF       n/a
+``rst_n``, ``map_rst_n``               2      0.63-0.64 fF      0.70-0.72 fF       n/a
+``scan_in``, ``scan_en``               9      0.62-0.63 fF      0.70-0.71 fF       n/a
+``m_axis_t*`` out (not tdata[23:20])   23     0.09 fF           0.09 fF            67.1 / 44.6 / 32.7 ps
+``s_axis_tready``, ``map_tready`` out  2      0.10-0.13 fF      0.10-0.13 fF       67.3 / 44.7 / 32.9 ps
+``scan_out``                           8      0.11 fF           0.11 fF            67.4 / 44.9 / 33.0 ps
+``clk``                                1      6.2 / 8.6 fF      6.7 / 9.1 fF       n/a
+``map_clk``                            1      5.1 / 5.2 fF      5.6 / 5.7 fF       n/a
+=====================================  =====  ================  =================  ======================
+
+Where two figures stand for a clock pin, the first is the notched block's
+and the second the compact block's, whose root buffer stands 60 um up its
+wire. ``m_axis_tdata[23:20]`` are driven by tie cells and have no arcs.
+Every output stays well within the grade's 100 ps into 19.5 fF, and every
+data input within the limit of 1.5 fF.
+
+14.3  Power at 1.1 GHz
+----------------------
+
+The mission runs ``clk`` at 1.1 GHz (909 ps). Each revision's workload
+power at that clock was measured by the sign-off's power check alone on the
+run 102 layout, with copies of the design file and the constraints that
+set ``clk`` to 909 ps (``make power-1100``, ``make eco-power-1100``,
+``make OUTLINE=compact power-1100``). The figures are given in the
+following table beside those of the record run at 833 ps.
+
+========  =================  =================  ==========
+Revision  833 ps (run 102)   909 ps             Change
+========  =================  =================  ==========
+Notched   160.3 mW           155.2 mW           -3.2%
+ECO       160.4 mW           155.2 mW           -3.2%
+Compact   160.7 mW           155.5 mW           -3.3%
+========  =================  =================  ==========
+
+The memories' fixed figures of the specification make up most of the
+power, so it falls by about 3% where the clock falls by 8.4%. Like every
+power figure here it rests on the memories' typical-only views and is an
+estimate.
+
+15  Open items
 ================
 
 The base block, its ECO and the compact derivative have no open item, and

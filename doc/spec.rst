@@ -1377,15 +1377,15 @@ runs behind the coefficient generator's slot gates or on ``map_clk``, so
 few ungated leaves stand near those memories. Up to release 3.0 the
 derivative also let two memory gates share a leaf net. With the root
 moved, two gates on one net 32 um either side of its BUFx6f gave 76.8 ps
-at their clock pins (run 100), so each net takes one again, and the map
+at their clock pins (run 101), so each net takes one again, and the map
 row's memories reach 103 to 126 um to their nets through two repeaters.
 
 =========================  =======  ========  =============================================
 Setting                    Notched  Compact   Reason in the derivative
 =========================  =======  ========  =============================================
 Root above the clk pin     40 um    60 um     the root at the pin gave 363.5 and 356.7 ps of
-                                              insertion, and 3.0's figures come back with
-                                              the root where the trunk branches (run 100)
+                                              insertion (run 100), 341.3 and 325.0 ps where
+                                              the trunk branches (run 101)
 Memory repeat span         50 um    35 um     spans of 43 and 45 um gave 65.7 ps at the
                                               gates' clock pins (run 87)
 Repeaters on one span      1        2         a 123 um span left 65.8 ps at its repeater
@@ -1596,3 +1596,42 @@ clear of each memory's sides (section 7.4), which moves them in the LEF.
 North and south pins also stay off the channels' placement blockages,
 which moves the compact block's south pins east of its east channel
 (section 13.4).
+
+14.6  Models
+------------
+
+The hand-off models must not be optimistic against the sign-off in any
+arc, and may be pessimistic by at most 10 ps, at SS, TT and FF in every
+revision. They are built from the routed layout alone, before any sign-off
+run, so that a clean checkout rebuilds them exactly. The router's model
+session writes each table. The ports are then timed once more as the
+sign-off times them, on an extraction of the routed DEF with the
+platform's RC rules and via resistances, and each setup, hold and
+clock-to-output table is moved onto that figure at the port's own point,
+the sign-off driver's slew at an input or 19.5 fF at an output. Values are
+rounded to 0.01 ps away from the optimistic side. ``make liberty-gap``
+compares every arc with the sign-off's own timing of the layout and fails
+on either bound.
+
+14.7  Results
+-------------
+
+The boundary of the three revisions of release 3.1 is measured as the
+following table gives (run 102, the record run).
+
+=============================================  ==============  ===============  ===============  ===============
+Figure                                         Limit           Notched          ECO              Compact
+=============================================  ==============  ===============  ===============  ===============
+Port buffers, fixed, largest distance to pin   5 um            102, 1.46 um     102, 1.46 um     102, 1.45 um
+Data pin capacitance, SS to FF                 1.5 fF          0.62-0.73 fF     0.62-0.73 fF     0.62-0.73 fF
+Output transition into 19.5 fF, SS             100 ps          67.4 ps          67.4 ps          67.4 ps
+Port registers, largest distance to the pin    30 um           122, 11.96 um    as notched       122, 7.13 um
+Scan chain ends, largest distance              30 um           6.06 um          as notched       6.20 um
+Model pessimism against the sign-off           0 to 10 ps      0.000-0.011 ps   0.000-0.011 ps   0.001-0.011 ps
+Setup, hold slack, all modes and corners       >= 0            +22.5, +6.9 ps   +22.4, +6.8 ps   +16.3, +7.8 ps
+Port skew at SS (sign-off)                     41.7 ps         12.2 ps          12.3 ps          14.3 ps
+=============================================  ==============  ===============  ===============  ===============
+
+The input paths' slack at SS, +22.5 ps in the notched block and +16.3 ps in
+the compact one over every path, covers the up to 8.5 ps that the lumped
+model gives the port buffer over the distributed wire (section 14.1).

@@ -13,12 +13,13 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that run 75 recorded for the base and
-the ECO of release 2.1, against which runs 76 and 92 were compared, and
-those that run 91 recorded for the compact derivative of release 3.0.
-Rows 93 to 98 are release 3.1 in the work tree, with the notched block's
-figures except that row 96 gives the ECO's setup miss; the compact
-derivative's are in ``r31_port_boundary.rst``. Rows 77 to 92 are the compact derivative, whose area is the utilization
+``signoff.csv`` holds the figures that run 102 recorded for the three
+revisions of release 3.1, against which run 104 was compared.
+Rows 93 to 104 are release 3.1, with the notched block's figures except
+that row 96 gives the ECO's setup miss and row 103 the compact block's
+flow figures; the compact derivative's other figures are in
+``r31_port_boundary.rst``. Run 100 was stopped after the notched block,
+and run 102 recorded the figures of release 3.1 in ``signoff.csv``. Rows 77 to 92 are the compact derivative, whose area is the utilization
 of its rectangular core. Run 92 also signed off the notched block and its
 ECO again, with the figures of run 75. The row of runs 82 to 85 gives the
 worst figures of runs 83 to 85, and the reports of runs 82 and 86 to 88
@@ -102,4 +103,10 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 96     sign-off, part  work tree   -5.7     -5.7    +7.3      n/a       n/a  52.1%  r31_port_boundary
 97     sign-off, part  work tree   +23.7    0       +7.3      n/a       n/a  52.1%  r31_port_boundary
 98     sign-off, part  work tree   n/a      n/a     n/a       n/a       0    52.1%  r31_port_boundary
+99     sign-off, part  work tree   +23.7    0       +7.3      n/a       n/a  52.1%  r31_views
+100    make signoff    88b65d8     +23.7    0       +7.3      n/a       0    52.1%  r31_port_boundary
+101    sign-off, part  work tree   +22.5    0       +6.9      n/a       n/a  52.1%  r31_port_boundary
+102    make signoff    8230c56     +22.5    0       +6.9      n/a       0    52.1%  r31_port_boundary
+103    GDS, checks     work tree   +18.7*   0       +8.1*     n/a       n/a  61.7%  r31_port_boundary
+104    make signoff    b425b17     +22.5    0       +6.9      n/a       0    52.1%  r31_port_boundary
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
