@@ -20,7 +20,7 @@ run from a clean checkout.
 .. image:: img/r31_floorplan.png
    :width: 600
 
-The picture shows the notched block's routed layout (run 97). The compact
+The picture shows the notched block's routed layout (run 102). The compact
 derivative is ``img/r31_compact_floorplan.png`` and the ECO
 ``img/r31_eco_floorplan.png``. The close view below (``make ports-image``)
 shows the map pins on the notch floor, now clear of the three map memories,
