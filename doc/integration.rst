@@ -747,15 +747,19 @@ estimate.
 15  Open items
 ================
 
-The base block, its ECO and the compact derivative have no open item, and
-the record runs passed the sign-off and every project check on each. The points that the top
-should know are these. The memories' timing and power views are typical
-only, so paths through them, the memories' power saving and the drop are
-estimates. The views' Liberty models meet the sign-off's port timing at
-the port environment of section 7 within the rounding of their values (section
-10). Away from that point their tables keep the router's slopes, and their
-pin capacitances and output transitions are the router's. The
-skew of 43.4 ps leaves 36.6 ps of the 80 ps budget, and the insertion of
-323.8 ps at SS leaves 26.2 ps. Setup leaves 26.5 ps and hold 4.8 ps at
-833 ps. The power of 160.2 mW leaves 9.8 mW under the 170 mW goal of
-release 2.1.
+All three revisions pass the sign-off under the release bars (run 104).
+The compact derivative misses one project rule: three stub nets of its
+clock tree above the leaves, 0.1 to 0.6 um long where two cells abut, run
+less than 90% on M6-M7. They lie inside the block and change nothing at
+its ports. The points that the top should know are these. The memories'
+timing and power views are typical only, so paths through them, the
+memories' power saving and the drop are estimates. The views' Liberty
+models meet the sign-off's port timing at the port environment of section
+14.1 within the rounding of their values (section 10). Away from that
+point their tables keep the router's slopes, and their pin capacitances
+and output transitions are the router's. The notched block's skew of
+47.3 ps leaves 32.7 ps of the 80 ps budget, and its insertion of 341.3 ps
+at SS leaves 8.7 ps. Setup leaves 22.5 ps and hold 6.9 ps at 833 ps
+(compact 16.3 and 7.8 ps). The power of 160.3 mW leaves 9.7 mW under the
+170 mW goal of release 2.1. The top must keep its port cells within the
+environment of section 14.1.

@@ -258,8 +258,17 @@ locked files, with an empty build folder, under the release bars.
 The notched block gave ``SIGNOFF PASS`` (30 passed; not applicable:
 frozen, antenna, levels, faults) and the ECO ``SIGNOFF PASS`` (31 passed;
 not applicable: antenna, levels, faults), with every project check, view
-check and model gap passing on both. The compact part had not finished
-when this record was written.
+check and model gap passing on both. The compact derivative gave
+``SIGNOFF PASS`` (30 passed; not applicable: frozen, antenna, levels,
+faults), and its project checks failed only the clock layer rule, as in
+run 102:
+
+.. code-block:: text
+
+   SIGNOFF PASS aaf: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS aaf_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS aaf_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   FAIL clock_layers 296 of 299 nets above the leaf level at least 90% on M6-M7, lowest 0.0% (_015955_)
 
 7  Not run or open
 ==================
