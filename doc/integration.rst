@@ -12,11 +12,12 @@ as a hardened ASAP7 block with 21 fakeram7 memories and about 77,000 cells,
 and ``map_clk`` from the warp address engine. Release 3.1 is closed at
 ``clk`` = 833 ps and serves any ``clk`` up to 1.2 GHz, with every memory
 clocked through a gate of its own. An output pixel leaves four lines plus
-21 clocks after its input at any ``clk``, within the specification's 27
-clocks. The block comes in three revisions: the notched block, the same
-block with its first metal-only change, the legal output range of
-``KERNEL_CONTROL`` bit 1 (section 11), and the compact derivative
-``aaf_compact``, the same netlist in a plain rectangle (section 13).
+21 clocks after its input at any ``clk``, and in the last four lines of a
+frame two clocks later, within the specification's 27 clocks. The block
+comes in three revisions: the notched block, the same block with its first
+metal-only change, the legal output range of ``KERNEL_CONTROL`` bit 1
+(section 11), and the compact derivative ``aaf_compact``, the same netlist
+in a plain rectangle (section 13).
 
 Release 3.1 gives all three one fixed port boundary (section 14). Every
 port but the clocks has a BUFx4 fixed at its pin, the registers behind the
@@ -191,9 +192,9 @@ Reset            Effect
 ===============  ===============================================================
 
 The ``map_clk`` side leaves reset first, and the ``clk`` side of the map
-logic only after it. A frame that starts 40 ``clk`` periods or more after
-``map_rst_n`` rises pairs with its map normally. The details are in
-``doc/spec.rst``, section 4.
+logic only after it. A frame whose start-of-frame beat is accepted 40
+``clk`` periods or more after ``map_rst_n`` rises pairs with its map
+normally. The details are in the specification, section 4.
 
 6  Scan
 =======

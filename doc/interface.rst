@@ -229,8 +229,8 @@ meet on one resource or address, or states that their order is free.
        (``doc/spec.rst``, section 2.4). A frame that finds no map started
        waits, and a configuration beat behind it waits too.
    * - Two maps with the same number in a row
-     - The first pairs with its frame. The second is stale for the next
-       frame and is discarded.
+     - The first pairs with its frame. The second is examined as the head
+       map like any other (specification, section 2.4).
    * - Output back-pressure and input
      - The input stalls while the output FIFO lacks room. No beat is lost
        and the order is kept.
@@ -259,9 +259,9 @@ meet on one resource or address, or states that their order is free.
        interpolated before the reset. Its map and every map not yet paired
        are dropped, and maps sent after the reset pair with later frames.
    * - Map reset release and a start of frame
-     - A frame that starts before the clk-side map logic has left reset has
-       no map or pairs as usual, so only its size is defined
-       (``doc/spec.rst``, section 4.3).
+     - A frame whose start-of-frame beat is accepted before the clk-side map
+       logic has left reset has no map or pairs as usual, so only its size
+       is defined (specification, section 4.3).
    * - Core reset and a map in progress
      - The map port is not affected. The dropped frame's map counts as used
        and its remaining points are dropped up to the next ``map_tuser``.

@@ -21,10 +21,11 @@ its own coefficients, so the gain stays at one whatever the factor.
 
 The vertical pass has 9 taps. The horizontal pass has ``LUMA_TAPS`` luma taps
 (odd, 9 to 13, default 9), and chroma reuses the kernel at the even offsets
-of the same window. The block accepts and emits one pixel per clock within a
-frame, at any ``clk`` up to 1.2 GHz (section 2.5). It is implemented flat on
-ASAP7, with SRAM macros for the line store, the kernel and the map rows. The
-ports, stream formats and registers are given in ``doc/interface.rst``.
+of the same window. Within a frame the block accepts one pixel per clock and
+emits at the same rate, at any ``clk`` up to 1.2 GHz (section 2.5). It is
+implemented flat on ASAP7, with SRAM macros for the line store, the kernel
+and the map rows. The ports, stream formats and registers are given in
+``doc/interface.rst``.
 
 The block is made of the units in the following table. The cell estimates
 were made before synthesis at 11 luma taps. The macros and registers are
@@ -160,7 +161,9 @@ The write waits until the sequencer is idle, the output is empty and the
 generator is idle, all three for four clocks in a row, because the output's
 empty flag can trail a column issued just before the sequencer went idle.
 The condition then stands until the next frame starts, so the later beats
-of a packet are written without a new wait.
+of a packet are written without a new wait, one beat every two clocks. A
+``KERNEL_DATA`` write at index 63 takes three clocks, because it writes two
+kernel words.
 
 2.4  Maps and pairing
 ---------------------
@@ -194,9 +197,11 @@ no map started             The frame waits until a ``map_tuser`` arrives and
                            then decides as above.
 =========================  ==================================================
 
-A frame with no map uses the factors last interpolated before it, which are
+A frame with no map uses the factors last interpolated before it. These are
 the factors of the last position (W-1, Hf-1) of the latest earlier frame
-that had a map, or 0x800 for both after a core reset.
+that had a map or, where a map reset has come in mid-frame since, those last
+interpolated before that reset (section 3.1). After a core reset they are
+0x800 for both.
 
 A map row is loaded when its ``map_tlast`` has been taken, when its map has
 ended early, or when the row limit has been reached. A row that is not
@@ -207,11 +212,12 @@ start. Stalls change the timing only, never the output values.
 --------------------------------
 
 Within a frame the block accepts one beat per clock while the sink is ready,
-with no bubble at line ends or between lines, and emits one pixel per clock.
-A frame that follows idle time or a configuration packet is taken at one
-beat per clock from its first beat to its last. Between frames the start of
-frame waits until the coefficient generator has been cleared of the previous
-frame (section 5.1).
+with no bubble at line ends or between lines. It emits one pixel per clock,
+apart from two idle clocks where the drain of the last four lines begins
+(section 5.2). A frame that follows idle time or a configuration packet is
+taken at one beat per clock from its first beat to its last. Between frames
+the start of frame waits until the coefficient generator has been cleared of
+the previous frame (section 5.1).
 
 There is no global stall. A column enters the vertical pass only when the
 output FIFO has room for every pixel in flight plus this one (section 5.4),
@@ -347,6 +353,14 @@ them clears one edge later. A beat that completes on that first edge is
 taken and discarded. No port accepts a transfer while the logic behind it is
 in reset, because ready stays low until that logic has left reset.
 
+``s_axis_tready`` is high from the fifth ``clk`` edge after ``rst_n`` rises,
+and ``map_tready`` from the fifth ``map_clk`` edge after ``map_rst_n``
+rises, in each case one edge later where the first synchronizer flop
+resolves late. The ``map_tready`` figure holds for a map reset of at least
+two ``clk`` periods. After a shorter one, with the ``clk`` period longer than
+the ``map_clk`` period, the map FIFO can still look full to ``map_clk`` at
+that edge, because its read pointer is cleared on ``clk``.
+
 ASAP7 has no scan flop with an asynchronous reset. Only the reset
 synchronizers use one, and every other register uses the synchronized reset
 synchronously, or no reset (datapath).
@@ -383,8 +397,9 @@ The ``map_clk`` side leaves reset first, so ``map_tready`` can rise and
 points can be taken while the clk side is still in reset. These points wait
 in the map FIFO. A frame whose start of frame is taken before the clk-side
 map logic has left reset either has no map or pairs as usual, depending on
-the synchronizer delays, so only its size is defined. A frame that starts
-40 ``clk`` periods or more after ``map_rst_n`` rises pairs normally.
+the synchronizer delays, so only its size is defined. A frame whose
+start-of-frame beat is accepted 40 ``clk`` periods or more after
+``map_rst_n`` rises pairs normally.
 
 ==============================================================================
 5  Pipeline and latency
@@ -394,7 +409,7 @@ the synchronizer delays, so only its size is defined. A frame that starts
 -----------
 
 The following table gives the clock of each stage, counted from the edge
-that accepts input pixel (x+5, y+4), for output pixel (x, y).
+that accepts input pixel (x+NH, y+4), for output pixel (x, y).
 
 =======  ==================================================  ============
 Clock    Stage                                               Unit
@@ -437,30 +452,38 @@ clearing is done.
 5.2  Latency
 ------------
 
-Output pixel (x, y) depends on input pixels up to (x+NH, y+4). Latency is
-counted from input (min(x+5, W-1), y+4) at every tap count. At full rate
-that input arrives four line periods plus five clocks after input (x, y).
-The plan bounds the pipeline from its accepting edge to the output beat of
-(x, y) at 22 clocks, and the stages above use 17 of them at 11 taps, so the
-latency is at most 4 lines + 5 + 22 = 4 lines + 27 clocks.
+The block must meet two latency bounds with the sink always ready:
 
-As built, the column register to the ``m_axis`` register is exactly the
-stages of the table. The testbench's workload run, a full-rate 3840-wide
-frame followed by one with line blanking and source gaps, measures the
-figures of the following table.
+* At full rate, output pixel (x, y) leaves at most four lines plus 27 clocks
+  after input (x, y) is accepted. This is the latency target of section 11.
+* With any gaps in the source, output pixel (x, y) with y+4 < Hf leaves at
+  most 27 clocks after its reference input (min(x + max(5, NH), W-1), y+4)
+  is accepted.
 
-=====================================  =======  =======
-Figure                                 9 taps   11 taps
-=====================================  =======  =======
-Latency beyond four lines (clocks)     21       22
-Pixels per clock                       1.0      1.0
-=====================================  =======  =======
+Output pixel (x, y) depends on input pixels up to (x+NH, y+4), so the
+reference input is the last input that the output needs or a later one. The
+last four output lines have no reference input, because they are drained
+from the line store after the frame's input has ended.
 
-At 9 taps the last column that output x needs is x+4 rather than x+5, so
-the output leaves one clock earlier than at 11 taps. With the sink always
-ready, an output that leaves more than 27 clocks after input
-(min(x+5, W-1), y+4) was accepted is an error, whatever the gaps in the
-source.
+As built, output (x, y) leaves 17 clocks after input (x+NH, y+4) is
+accepted (section 5.1). The last NH outputs of a line leave on the shifts
+that follow the edge column (section 5.3), so an output leaves at most
+NH + 17 clocks after its reference input, 21 to 23 clocks. At full rate
+the latency is four lines plus NH + 17 clocks. The last four lines of a
+frame leave two clocks later, four lines plus NH + 19 clocks, because the
+sequencer spends two clocks on the frame end before the first drained
+column.
+
+The testbench's workload run, a full-rate 3840-wide frame followed by one
+with line blanking and source gaps, measures the figures of the following
+table.
+
+=====================================  =======  =======  =======
+Figure                                 9 taps   11 taps  13 taps
+=====================================  =======  =======  =======
+Latency beyond four lines (clocks)     21       22       23
+Pixels per clock                       1.0      1.0      1.0
+=====================================  =======  =======  =======
 
 5.3  Line ends
 --------------
@@ -473,8 +496,8 @@ first columns are already in the window when such an idle clock comes, they
 keep their places and the blank opens below them, so the previous line's
 tail still leaves. In back-to-back traffic the next line's first columns
 enter as usual and the clamp multiplexers give the previous line's tail.
-The latency bound therefore holds with any horizontal blanking and any
-gaps.
+The latency bound for gaps (section 5.2) therefore holds with any horizontal
+blanking.
 
 5.4  Output FIFO and room
 -------------------------
