@@ -6,7 +6,7 @@
 # which turns off the scan input arcs of every scan flop, so the shift paths
 # along the chains would get no hold repair. This variant frees scan_en, so
 # those paths are timed and repaired with the functional ones. Sign-off still
-# times func and shift apart, with scan_en held in each.
+# times func and shift apart, with the scan enables held in each.
 source [file join [file dirname [info script]] aaf_func.sdc]
 
 unset_case_analysis [get_ports scan_en]

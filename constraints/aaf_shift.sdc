@@ -19,9 +19,12 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 set_clock_uncertainty -setup 40 [get_clocks map_clk]
 set_clock_uncertainty -hold  8  [get_clocks map_clk]
 
-# Scan enable is held for the whole shift, which also holds every clock
-# gate open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# The shift value is held on the scan flops' own enables, not on the port.
+# The port also drives every clock gate's test enable, and a gate whose test
+# enable is held constant passes no clock edge in the timer, which would
+# leave the gated registers and the memories untimed in this mode.
+set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 
 # ----------------------------------------------------------------------------
 # Port environment and grade
@@ -40,7 +43,7 @@ set map_reference  [at_mean_arrival map_clk]
 # clk: scan chains and pixel streams
 # ----------------------------------------------------------------------------
 
-set core_inputs  [get_ports {scan_in* s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready}]
+set core_inputs  [get_ports {scan_en scan_in* s_axis_tdata* s_axis_tuser s_axis_tlast s_axis_tvalid m_axis_tready}]
 set core_outputs [get_ports {scan_out* s_axis_tready m_axis_tdata* m_axis_tuser m_axis_tlast m_axis_tvalid}]
 set_input_delay  {*}$core_reference -max 5000 $core_inputs
 set_input_delay  {*}$core_reference -min 0    $core_inputs

@@ -42,8 +42,6 @@ if {$routed} {
 # Ideal clocks until the tree is built, with the grade, uncertainty and the
 # clock gates' enables all in force. SS carries setup and FF hold. A routed
 # stage is read as sign-off reads it, each corner under its own grade.
-# Clock gates whose enable is held at 1 pass no edge in the timer, so in
-# shift mode their registers are not timed here.
 set roles [expr {$routed ? {slow fast} : {all all}}]
 set timing [open $reports/timing.rpt w]
 
