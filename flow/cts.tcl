@@ -354,7 +354,10 @@ detailed_placement
 # own delay. A gate farther than CTS_MEMORY_REPEAT_SPAN from its leaf gets
 # repeaters along the way, which keep the long wire off the leaf's net. Leaves
 # right under a tap are early and are passed over, and no net takes more than
-# CTS_MEMORY_NET_SHARE memories.
+# CTS_MEMORY_NET_SHARE memories. Where the nearest free net lies beyond that
+# span but a full one lies within it, as for memories that stand together,
+# the gate gets a copy of that net's driver, fed from the same parent net,
+# which keeps the level and so the arrival without the repeaters' delay.
 proc place_gate {gate memory} {
   global unit
   set pin_box [[$memory findITerm clk] getBBox]
@@ -466,19 +469,42 @@ foreach {gate memory clock_net} $memory_gates {
   set middle [median $arrivals]
   set best ""
   set best_distance 1e12
+  set full ""
+  set full_distance 1e12
   foreach leaf $leaves {
     lassign $leaf inst port arrival
     set net [[$inst findITerm A] getNet]
     if {$port ne $clock_net} continue
-    if {[llength [lsearch -all -exact $taken [$net getName]]] >= $::env(CTS_MEMORY_NET_SHARE)} continue
     if {$arrival < $middle - $::env(CTS_MEMORY_WINDOW)} continue
     lassign [place_location $inst] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {[llength [lsearch -all -exact $taken [$net getName]]] >= $::env(CTS_MEMORY_NET_SHARE)} {
+      if {$distance < $full_distance} {
+        set full $inst
+        set full_distance $distance
+      }
+      continue
+    }
     if {$distance < $best_distance} {
       set best $inst
       set best_distance $distance
     }
   }
+
+  # Copy of a full net's driver
+  set span $::env(CTS_MEMORY_REPEAT_SPAN)
+  if {$best_distance > $span && $full_distance <= $span} {
+    set driver [output_driver [[$full findITerm A] getNet]]
+    set parent [[$driver findITerm A] getNet]
+    [$gate findITerm CLK] connect $parent
+    place_gate $gate $memory
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [get_pins [$gate getName]/CLK] \
+      -location [place_location $driver] -buffer_name clk_memory_copy -net_name clk_memory_copy
+    puts [format "%-56s from %-40s %6.1f um, copy of %s" [$memory getName] [$parent getName] $full_distance \
+      [$driver getName]]
+    continue
+  }
+
   set net [[$best findITerm A] getNet]
   lappend taken [$net getName]
   [$gate findITerm CLK] connect $net
@@ -559,6 +585,41 @@ for {set round 1} {$round <= 2} {incr round} {
     puts [format "%-56s %6.1f ps, round %d, moved up %4.1f ps to %s, %5.1f um" [$memory getName] $arrival $round \
       $gain {*}$moved]
   }
+  detailed_placement
+}
+
+# ==============================================================================
+# Slew of the nets that took a memory gate
+# ==============================================================================
+# The tree builder sized each net for its own loads. A net whose slew the
+# gate and its wire take over CTS_MAX_SLEW gets the next larger driver of
+# CTS_BUFFERS, up to the largest.
+set sizes [lsort -command {apply {{first second} {
+  expr {[[[ord::get_db] findMaster $first] getWidth] - [[[ord::get_db] findMaster $second] getWidth]}
+}}} $::env(CTS_BUFFERS)]
+for {set pass 1} {$pass <= [llength $sizes]} {incr pass} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach {gate memory clock_net} $memory_gates {
+    set repeaters [memory_repeaters $gate]
+    set input [expr {[llength $repeaters] ? [[lindex $repeaters end] findITerm A] : [$gate findITerm CLK]}]
+    set net [$input getNet]
+    set driver [output_driver $net]
+    set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} continue
+    set slew 0.0
+    foreach term [$net getITerms] {
+      if {[$term getIoType] ne "INPUT"} continue
+      set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew <= $::env(CTS_MAX_SLEW)} continue
+    set larger [lindex $sizes [expr {$size + 1}]]
+    puts [format "%-40s %5.1f ps, %s to %s" [$net getName] $slew [[$driver getMaster] getName] $larger]
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    incr resized
+  }
+  if {$resized == 0} break
   detailed_placement
 }
 
