@@ -185,7 +185,7 @@ export FILL_CELLS                = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILL
 # ==============================================================================
 # Repair on the routed block
 # ==============================================================================
-export REPAIR_SETUP_MARGIN       = 5
+# The setup margin is set by each outline
 export REPAIR_HOLD_MARGIN        = 5
 # Slew margin (%) of the repair behind hold repair
 export REPAIR_SLEW_MARGIN        = 10

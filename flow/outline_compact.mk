@@ -77,5 +77,14 @@ export CTS_ROOT_Y                = 60
 export CTS_TAPS                  = band_west 40 113 band_middle 110 113 band_east 185 113 \
                                    east_south 255 35 east_middle 240 105 east_north 255 205
 
+# ==============================================================================
+# Repair on the routed block
+# ==============================================================================
+# Setup margin of the repair after routing (ps). Here the router's timer read
+# the input paths from s_axis_tvalid and map_tvalid 9.3 ps better than the
+# sign-off does (its delays of the AO32x1 on them are shorter), and with the
+# default 5 ps twelve of them missed setup at sign-off by up to 3.0 ps.
+export REPAIR_SETUP_MARGIN       = 15
+
 # Close view of the pixel input pins on the west edge (um)
 PORT_IMAGE_AREA                  = 0 88 40 140

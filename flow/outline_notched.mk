@@ -68,5 +68,11 @@ export CTS_ROOT_Y                = 40
 export CTS_TAPS                  = band_west 90 117 band_middle 160 117 band_east 220 117 \
                                    east_west 265 40 east_east 330 40 east_north 305 100
 
+# ==============================================================================
+# Repair on the routed block
+# ==============================================================================
+# Setup margin of the repair after routing (ps)
+export REPAIR_SETUP_MARGIN       = 5
+
 # Close view of the map pins on the notch floor, between and beside the map memories (um)
 PORT_IMAGE_AREA                  = 240 118 330 146
