@@ -82,7 +82,9 @@ module aaf_config (
   logic        last_sample;
   logic        tail_write;
 
-  assign write_ready  = beat_config & quiet;
+  // quiet is cleared only on the edge after the sequencer leaves idle, so
+  // seq_idle itself blocks a write in the clock in which a frame opens.
+  assign write_ready  = beat_config & quiet & seq_idle;
   assign data_write   = write_ready & (address == ADDR_DATA);
   assign first_sample = kernel_index == 6'd0;
   assign last_sample  = kernel_index == 6'd63;
