@@ -1,6 +1,6 @@
 diff -ruN a/design.json b/design.json
---- a/design.json	2026-12-21 07:35:49.367954356 +0000
-+++ b/design.json	2026-12-21 07:35:49.377338649 +0000
+--- a/design.json	2026-12-23 07:20:44.173490279 +0000
++++ b/design.json	2026-12-23 07:20:44.242932586 +0000
 @@ -20,6 +20,7 @@
      "rtl/aaf_coef_gen.sv",
      "rtl/aaf_vertical.sv",
@@ -10,8 +10,8 @@ diff -ruN a/design.json b/design.json
      "rtl/aaf_pixel_out.sv",
      "rtl/aaf.sv"
 diff -ruN a/rtl/aaf.sv b/rtl/aaf.sv
---- a/rtl/aaf.sv	2026-12-21 07:35:49.366041678 +0000
-+++ b/rtl/aaf.sv	2026-12-21 07:38:36.022017649 +0000
+--- a/rtl/aaf.sv	2026-12-23 07:20:44.184289708 +0000
++++ b/rtl/aaf.sv	2026-12-23 07:20:44.243278221 +0000
 @@ -112,6 +112,7 @@
    logic [27:0]          kern_wdata;
    logic [13:0]          kern_k0;
@@ -39,8 +39,8 @@ diff -ruN a/rtl/aaf.sv b/rtl/aaf.sv
      .norm_valid       (norm_valid),
      .norm_y           (norm_y),
 diff -ruN a/rtl/aaf_config.sv b/rtl/aaf_config.sv
---- a/rtl/aaf_config.sv	2026-12-21 07:35:49.366547467 +0000
-+++ b/rtl/aaf_config.sv	2026-12-21 07:38:40.175883278 +0000
+--- a/rtl/aaf_config.sv	2026-12-23 07:20:44.195100776 +0000
++++ b/rtl/aaf_config.sv	2026-12-23 07:20:44.243577524 +0000
 @@ -22,7 +22,8 @@
    output logic [5:0]  kern_addr,
    output logic [27:0] kern_wdata,
@@ -51,7 +51,7 @@ diff -ruN a/rtl/aaf_config.sv b/rtl/aaf_config.sv
  );
  
    localparam logic [6:0] ADDR_WIDTH   = 7'h00;
-@@ -146,6 +147,7 @@
+@@ -148,6 +149,7 @@
        width_pairs   <= 11'd1920;
        config_height <= 12'd2160;
        kern_enable   <= 1'b0;
@@ -59,7 +59,7 @@ diff -ruN a/rtl/aaf_config.sv b/rtl/aaf_config.sv
        kernel_index  <= 6'd0;
        prev_sample   <= 14'd0;
        kern_k0       <= 14'd0;
-@@ -153,7 +155,12 @@
+@@ -155,7 +157,12 @@
        case (address)
          ADDR_WIDTH:   width_pairs   <= width_clamped;
          ADDR_HEIGHT:  config_height <= height_clamped;
@@ -75,7 +75,7 @@ diff -ruN a/rtl/aaf_config.sv b/rtl/aaf_config.sv
            kernel_index <= kernel_index + 6'd1;
 diff -ruN a/rtl/aaf_legal_clip.sv b/rtl/aaf_legal_clip.sv
 --- a/rtl/aaf_legal_clip.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/rtl/aaf_legal_clip.sv	2026-12-21 07:38:36.021036418 +0000
++++ b/rtl/aaf_legal_clip.sv	2026-12-23 07:20:44.243822234 +0000
 @@ -0,0 +1,24 @@
 +// ----------------------------------------------------------------------------
 +// aaf_legal_clip.sv  Clip of an output code to the legal range
@@ -102,8 +102,8 @@ diff -ruN a/rtl/aaf_legal_clip.sv b/rtl/aaf_legal_clip.sv
 +
 +endmodule
 diff -ruN a/rtl/aaf_pixel_out.sv b/rtl/aaf_pixel_out.sv
---- a/rtl/aaf_pixel_out.sv	2026-12-21 07:35:49.367276675 +0000
-+++ b/rtl/aaf_pixel_out.sv	2026-12-21 07:38:36.021517852 +0000
+--- a/rtl/aaf_pixel_out.sv	2026-12-23 07:20:44.212521887 +0000
++++ b/rtl/aaf_pixel_out.sv	2026-12-23 07:20:44.244028098 +0000
 @@ -9,6 +9,8 @@
    input  logic        port_rst,
    input  logic        rst,
@@ -141,8 +141,8 @@ diff -ruN a/rtl/aaf_pixel_out.sv b/rtl/aaf_pixel_out.sv
    assign take      = ~rst & (~m_axis_tvalid | m_axis_tready);
    assign beat_done = m_axis_tvalid & m_axis_tready;
 diff -ruN a/tests/unit/filter_chain_tb.sv b/tests/unit/filter_chain_tb.sv
---- a/tests/unit/filter_chain_tb.sv	2026-12-21 07:35:49.368140385 +0000
-+++ b/tests/unit/filter_chain_tb.sv	2026-12-21 07:38:36.022513128 +0000
+--- a/tests/unit/filter_chain_tb.sv	2026-12-23 07:20:44.223621050 +0000
++++ b/tests/unit/filter_chain_tb.sv	2026-12-23 07:20:44.244315868 +0000
 @@ -72,7 +72,7 @@
    aaf_vertical u_vertical (.*);
    aaf_horizontal #(.LUMA_TAPS(LUMA_TAPS)) u_horizontal (.scan_en(1'b0), .*);
@@ -153,8 +153,8 @@ diff -ruN a/tests/unit/filter_chain_tb.sv b/tests/unit/filter_chain_tb.sv
    // --------------------------------------------------------------------------
    // Reference arithmetic
 diff -ruN a/tests/unit/filter_run.sh b/tests/unit/filter_run.sh
---- a/tests/unit/filter_run.sh	2026-12-21 07:35:49.368251263 +0000
-+++ b/tests/unit/filter_run.sh	2026-12-21 07:35:49.377793653 +0000
+--- a/tests/unit/filter_run.sh	2026-12-23 07:20:44.234466240 +0000
++++ b/tests/unit/filter_run.sh	2026-12-23 07:20:44.244590705 +0000
 @@ -11,8 +11,8 @@
  mkdir -p "$work"
  
