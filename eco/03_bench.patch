@@ -1,7 +1,7 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -69,7 +69,8 @@
+@@ -70,7 +70,8 @@
        "+test=map_reset",
        "+test=gaps",
        "+test=config",
@@ -254,7 +254,7 @@ diff -ruN a/tb/aaf_tb.sv b/tb/aaf_tb.sv
  
    localparam int FIELD_CONSTANT  = 0;
    localparam int FIELD_WARP      = 1;
-@@ -873,6 +877,14 @@
+@@ -934,6 +938,14 @@
          luma = (((x >> 1) ^ y) % 2 == 1) ? 1023 : 0;
          chroma = ((x ^ (y >> 1)) % 2 == 1) ? 0 : 1023;
        end
@@ -269,7 +269,7 @@ diff -ruN a/tb/aaf_tb.sv b/tb/aaf_tb.sv
        default: begin
          luma = random_range(0, 1023);
          chroma = random_range(0, 1023);
-@@ -970,6 +982,8 @@
+@@ -1031,6 +1043,8 @@
          KERNEL_GAUSSIAN: value = $exp(-1.4 * t * t);
          KERNEL_OUTER:    value = (n == 0) ? 0.5 : (t < 1.0) ? 0.05 * t : 0.9 * $sin(3.14159265 * (t - 1.0));
          KERNEL_SHARP:    value = 1.6 * sinc(1.5 * t) * sinc(t / 2.0);
@@ -278,8 +278,8 @@ diff -ruN a/tb/aaf_tb.sv b/tb/aaf_tb.sv
          KERNEL_RANDOM: begin
            sample = random_range(-8192, 8191);
            value = real'(sample) / 4096.0;
-@@ -1943,6 +1957,141 @@
-                    worst_turnaround, least_settle));
+@@ -2079,6 +2093,154 @@
+     check_adjacent(index, pixel);
    endtask
  
 +  // Outputs that match the reference, counted by component and bound. With
@@ -335,6 +335,7 @@ diff -ruN a/tb/aaf_tb.sv b/tb/aaf_tb.sv
 +    int through[4];
 +    int after_reset[4];
 +    int counts[4];
++    int index;
 +    aaf_frame frame;
 +
 +    max_cycles = 40000;
@@ -415,12 +416,24 @@ diff -ruN a/tb/aaf_tb.sv b/tb/aaf_tb.sv
 +    check_bounds("legal range, clipped", legal);
 +    check_bounds("bit 1 in pass-through, reserved codes", through);
 +    check_bounds("bit 1 cleared by a core reset, reserved codes", after_reset);
++
++    // Bit 1 cleared by a configuration beat in the clock after the lone
++    // start of frame of frame 4. Frame 4 started with the legal range, so
++    // its pixel of Y 0 and C 1023 must leave as Y 4 and C 1019.
++    cfg('h02, 3);
++    set_geometry(w, 20);
++    send_constant_map(4, w, 20, 'h800, 'h800);
++    send_constant_map(5, w, 20, 'h800, 'h800);
++    send_adjacent('h4ffc00, 0, 'h02, 1, w, index);
++    send_frame(5, w, 20, PATTERN_SWEEP);
++    wait_frames_done();
++    check_adjacent(index, (LEGAL_HIGH << 10) | LEGAL_LOW);
 +  endtask
 +
    // Random mix of geometry, kernels, line faults, gaps and back-pressure
    task automatic test_random();
      int w;
-@@ -2053,18 +2202,19 @@
+@@ -2190,18 +2352,19 @@
  
      start_up();
      case (test_name)

@@ -487,6 +487,67 @@ module aaf_tb;
   end
 
   // ==========================================================================
+  // Configuration beat behind a lone start of frame
+  // ==========================================================================
+
+  // The sequencer opens the frame on the edge that moves the configuration
+  // beat into the port's head register. The beat must still wait for the
+  // frame's last output pixel, with s_axis_tready low from the clock after
+  // it is taken until the write.
+  localparam int ADJACENT_OFF    = 0;
+  localparam int ADJACENT_START  = 1;
+  localparam int ADJACENT_CONFIG = 2;
+  localparam int ADJACENT_HELD   = 3;
+
+  int     adjacent_state;
+  int     adjacent_pixels;
+  int     adjacent_out;
+  longint adjacent_start_cycle;
+  longint adjacent_last_out;
+
+  always @(posedge clk) begin
+    case (adjacent_state)
+      ADJACENT_START: begin
+        if (s_axis_tvalid) begin
+          if (!s_axis_tuser || s_axis_tdata[23])
+            fail("adjacent case: the first beat offered is not a start of frame");
+          else if (!s_axis_tready)
+            fail("adjacent case: start of frame offered with s_axis_tready low");
+          adjacent_start_cycle = cycle;
+          adjacent_out = 0;
+          adjacent_state = ADJACENT_CONFIG;
+        end
+      end
+      ADJACENT_CONFIG: begin
+        if (!s_axis_tvalid || !s_axis_tready || !s_axis_tdata[23])
+          fail($sformatf("adjacent case: configuration beat not taken in the clock after the start of frame (valid %0d ready %0d data %06h)",
+                         s_axis_tvalid, s_axis_tready, s_axis_tdata));
+        adjacent_state = ADJACENT_HELD;
+      end
+      ADJACENT_HELD: begin
+        // Ready rises in the clock after the write
+        if (s_axis_tready) begin
+          if (adjacent_out < adjacent_pixels)
+            fail($sformatf("adjacent case: s_axis_tready rose %0d clocks after the start of frame, with %0d of %0d output pixels of the frame sent",
+                           cycle - adjacent_start_cycle, adjacent_out, adjacent_pixels));
+          else if (cycle - adjacent_last_out < longint'(SETTLE_MINIMUM))
+            fail($sformatf("adjacent case: s_axis_tready rose %0d clocks after the frame's last output pixel, at least %0d",
+                           cycle - adjacent_last_out, SETTLE_MINIMUM));
+          else
+            note($sformatf("adjacent case: s_axis_tready low for %0d clocks, rose %0d clocks after the frame's last output pixel",
+                           cycle - adjacent_start_cycle - 2, cycle - adjacent_last_out));
+          adjacent_state = ADJACENT_OFF;
+        end
+        if (m_axis_tvalid && m_axis_tready) begin
+          adjacent_out++;
+          adjacent_last_out = cycle;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
   // Map clock monitor
   // ==========================================================================
 
@@ -1161,6 +1222,48 @@ module aaf_tb;
         break;
     end
   endtask
+
+  // A lone start of frame offered to the idle block, and a configuration
+  // beat in the next clock. The caller queues what follows at once, so that
+  // it is offered back to back from the clock after.
+  task automatic send_adjacent(int start, bit last, int address, int data, int pixels, output int index);
+    wait_frames_done();
+    while (!s_axis_tready)
+      @(posedge clk);
+    wait_clocks(8);
+    index = ref_model.frames.size();
+    adjacent_pixels = pixels;
+    adjacent_state = ADJACENT_START;
+    push_beat(start, 1, last);
+    push_beat('h800000 | ((address & 'h7f) << 16) | (data & 'hffff), 0, 0);
+  endtask
+
+  // The frame of such a case, one line of its first pixel repeated
+  function automatic void check_adjacent(int index, int pixel);
+    aaf_frame frame;
+    int wrong;
+
+    if (adjacent_state != ADJACENT_OFF)
+      fail("adjacent case: s_axis_tready never rose after the configuration beat");
+    if (index >= ref_model.frames.size()) begin
+      fail("adjacent case: the start of frame opened no frame");
+      return;
+    end
+    frame = ref_model.frames[index];
+    if (frame.lines != 1)
+      fail($sformatf("%s: ended with %0d lines, expected 1", frame_label(frame), frame.lines));
+    if (frame.out_beats.size() != frame.width)
+      fail($sformatf("%s: %0d output pixels, expected %0d", frame_label(frame), frame.out_beats.size(),
+                     frame.width));
+    wrong = 0;
+    foreach (frame.out_beats[n])
+      if ((frame.out_beats[n] & 'hfffff) != pixel)
+        wrong++;
+    if (wrong > 0)
+      fail($sformatf("%s: %0d output pixels differ from Y %0d C %0d, the first is Y %0d C %0d",
+                     frame_label(frame), wrong, pixel & 'h3ff, pixel >> 10,
+                     frame.out_beats[0] & 'h3ff, (frame.out_beats[0] >> 10) & 'h3ff));
+  endfunction
 
   // Reset asserted between edges with traffic in flight; stimulus queued
   // between assert and release is offered in the first clock after release
@@ -1860,6 +1963,8 @@ module aaf_tb;
   // Register rules: clamps, kernel index and data order, ignored addresses
   task automatic test_config();
     int number = 0;
+    int index;
+    int pixel;
 
     max_cycles = 200000;
     field_low = 'h100;
@@ -1941,6 +2046,37 @@ module aaf_tb;
     turnaround_check = 0;
     note($sformatf("configuration turnaround at most %0d clocks, settle after the last output at least %0d",
                    worst_turnaround, least_settle));
+
+    // Configuration beat in the clock after a lone start of frame with
+    // tlast, whose line is then complete. The beat must still end the frame
+    // after that line, and the two lines without tuser behind it are dropped.
+    load_kernel(KERNEL_LANCZOS);
+    cfg('h02, 1);
+    set_geometry(32, 20);
+    pixel = pixel_value(PATTERN_RANDOM, 0, 0, 32, 20);
+    send_constant_map(number, 32, 20, 'h800, 'h800);
+    send_constant_map(number + 1, 32, 20, 'h800, 'h800);
+    send_adjacent(((number & 7) << 20) | pixel, 1, 'h01, 20, 32, index);
+    for (int y = 1; y < 3; y++)
+      send_line(number, y, 32, 32, 20, PATTERN_RANDOM, 0, 1);
+    number++;
+    send_frame(number++, 32, 20, PATTERN_RANDOM);
+    wait_frames_done();
+    check_adjacent(index, pixel);
+
+    // As above without tlast, so that the beat ends the frame inside its
+    // first line. The beat rewrites word 32, the word that tap 1 reads at
+    // factor 0x800, and the frame must keep the old word.
+    cfg('h03, 32);
+    cfg('h04, -4000);
+    pixel = (653 << 10) | 738;
+    send_constant_map(number, 32, 20, 'h800, 'h800);
+    send_constant_map(number + 1, 32, 20, 'h800, 'h800);
+    send_adjacent(((number & 7) << 20) | pixel, 0, 'h04, -4000, 32, index);
+    number++;
+    send_frame(number++, 32, 20, PATTERN_RANDOM);
+    wait_frames_done();
+    check_adjacent(index, pixel);
   endtask
 
   // Random mix of geometry, kernels, line faults, gaps and back-pressure
@@ -2017,6 +2153,7 @@ module aaf_tb;
     map_reset_pulsed = 0;
     map_shadow_end = 0;
     turnaround_check = 0;
+    adjacent_state = ADJACENT_OFF;
     config_pending = 0;
     config_cycle = 0;
     output_cycle = 0;
