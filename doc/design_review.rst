@@ -455,10 +455,14 @@ following table keeps the faults with the run or test that covers each.
        clocked check, which the sign-off's constrained check rejects.
      - medium
      - The memory gates take ``scan_en`` as test enable like every other
-       gate and open in shift, so the shift mode times the memory inputs
-       as in 2.0.
-     - the sign-off's constrained and slack checks in the shift mode
-       (runs 70, 75, 76)
+       gate and open in shift. The shift constraints hold the scan flops'
+       SE pins at 1 and leave ``scan_en`` free, since a gate whose test
+       enable is held constant passes no clock edge in the timer, so the
+       shift mode times the memory inputs and every gated register.
+     - the sign-off's constrained and slack checks in the shift mode, with
+       the memory inputs and the gated scan links timed from release 3.2
+       on (runs 106 and 108); up to release 3.1 a case analysis on
+       ``scan_en`` left them untimed in shift
    * - H5
      - The line store's duty was read from the specification (one read and
        one write a word period, 7.5% of clocks) and not from the RTL, which

@@ -200,7 +200,7 @@ normally. The details are in the specification, section 4.
 =======
 
 All flops except the nine of the reset synchronizers are on eight full-scan
-chains of 1,647 or 1,648 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 157
+chains of 1,648 or 1,649 flops, from ``scan_in[i]`` to ``scan_out[i]``, the 164
 spare flops among them. The ECO's new register is one of those spare
 flops, so both revisions have the same chains. Each chain starts and ends
 on a ``clk`` flop held within 6.1 um of its scan pin. Chain 0 runs from its
@@ -208,13 +208,19 @@ on a ``clk`` flop held within 6.1 um of its scan pin. Chain 0 runs from its
 ``map_clk`` to ``clk`` flops. In shift ``map_clk`` reaches its flops about
 180 ps before ``clk`` reaches its own at SS, so the step from the head into the
 map segment needs no latch, and the sign-off's shift-mode hold check times
-it. The order within each chain is
+it (+150.9 ps of hold at FF, run 106). The order within each chain is
 set after the clock tree, by clock leaf, so test patterns must be generated
 from the routed netlist (``aaf.v`` of the views). In shift mode the tester drives
 ``clk`` and ``map_clk`` with one 10 ns waveform and holds ``scan_en`` at 1.
 ``scan_en`` is also the test enable of every integrated clock gate, so with
-it high every gated register is clocked and shifts. In functional mode the
-top must hold ``scan_en`` at 0, and its paths are not timed.
+it high every gated register is clocked and shifts. The block's shift
+constraints (``sdc/aaf_shift.sdc`` of the views) hold the scan flops' SE
+pins at 1 and time ``scan_en`` as an input, because a case analysis on the
+port would hold every gate's test enable constant and the timer would then
+pass no clock through the gates. A top that times the block in shift must
+do the same, or the 8,709 gated flops and the memory inputs go untimed. In
+functional mode the top must hold ``scan_en`` at 0, and its paths are not
+timed.
 
 7  Port budgets
 ===============

@@ -1023,7 +1023,13 @@ gate's own delay. The gate (ICGx8DC, the kit's strongest) stands beside the
 memory's clock pin, outside the macro edge, and drives its 25 fF within the
 60 ps clock slew limit. A memory later than the latest leaf by more than
 half the delay of the buffer above its net moves one level up, at most
-twice, and a span longer than 50 um gets a repeater halfway. A memory may
+twice, and a span longer than 50 um gets a repeater halfway. Each net
+takes one memory. Where the nearest free net lies beyond that span but a
+taken one lies within it, as for kernel memories that stand together, the
+gate hangs on a copy of the taken net's driver, fed from the same parent
+net, so it keeps the level without a repeater's delay. A net whose
+estimated slew the gate and its wire take over 55 ps gets the next larger
+driver of the tree's buffers. A memory may
 be clocked early within the skew limit, which saves hold buffers at its
 inputs (about 55 ps of hold against 36 ps of flop clock-to-output at the
 fast corner) but costs the setup of the paths into it.
@@ -1055,7 +1061,10 @@ The enables leave out the frame controls, the FIFO pop and ``advance``,
 which arrive late in the clock. A gate's clock arrives one tree level
 before the macro pin and its enable needs about 54 ps of setup at SS, so
 those terms would not time. In shift mode ``scan_en`` opens every memory
-gate, and the shift mode times the memory inputs as for any register.
+gate, and the shift mode times the memory inputs as for any register. For
+that the shift constraints hold the scan flops' SE pins at 1 and leave
+``scan_en`` itself free, because the timer passes no clock edge through a
+gate whose test enable is held constant.
 
 8.5  Timing budgets at 833 ps
 -----------------------------
@@ -1103,7 +1112,12 @@ All flops are on full-scan chains, stitched by location in a serpentine
 through 10 um stripes after a first placement, stitched again the same way
 on the final placement, and grouped by clock leaf behind the clock tree,
 with the groups and their flops taken nearest first. ``scan_en`` selects shift and is also the clock gates' test
-enable, the memory gates' included, so every memory is clocked in shift.
+enable, the memory gates' included, so every gated register and every
+memory is clocked in shift. The shift constraints therefore hold the value
+on the scan flops' SE pins, not on the port, and time ``scan_en`` to the
+gates' test enables as a tester input, so that every scan link is timed
+for setup and hold at SS and FF, the gated ones and the steps into and out
+of the ``map_clk`` segment included.
 Each chain starts and ends on a ``clk`` flop held by its scan pins
 (section 14.4). In chain 0 the ``map_clk`` flops follow the head, then a
 lockup latch, and no chain ends on the first stage of a synchronizer. In
@@ -1113,20 +1127,33 @@ flop of each chain drives the port buffer of ``scan_out`` after stitching.
 The nine flops of the three reset synchronizers have an asynchronous clear,
 for which the library has no scan twin, so they stay off the chains. The
 spare flops (section 7.8) are on the chains like every other flop. The
-chains of the notched block of release 3.1 are given in the following
+chains of the notched block of release 3.2 are given in the following
 table.
 
 ==========================================  ======================================
 Item                                        Value
 ==========================================  ======================================
-Scan flops                                  13,179 (12,895 on clk, 284 on map_clk),
-                                            157 of them spares
-Chains                                      8, of 1,647 or 1,648 flops
-Chain 0                                     a clk head, 284 map_clk flops, a DLLx1
+Scan flops                                  13,186 (12,903 on clk, 283 on map_clk),
+                                            164 of them spares
+Chains                                      8, of 1,648 or 1,649 flops
+Chain 0                                     a clk head, 283 map_clk flops, a DLLx1
                                             lockup latch on map_clk, then clk flops
 Chain ends                                  clk flops held 6.0 to 6.1 um from
                                             their scan pins
 Synchronizer first stages kept off ends     8
+==========================================  ======================================
+
+The shift mode's hold checks on the same block are given in the following
+table, at FF with the sign-off's parasitics (run 106).
+
+==========================================  ======================================
+Item                                        Hold at FF
+==========================================  ======================================
+SI pins of the 8,709 flops behind the 85    every one timed, worst +8.7 ps
+clock gates
+Memory input pins, 2,890 not on tie cells   every one timed, worst +3.8 ps
+Chain 0 head into the map segment           +150.9 ps
+Last map flop into the lockup latch         +37.2 ps
 ==========================================  ======================================
 
 ==============================================================================
@@ -1400,8 +1427,11 @@ runs behind the coefficient generator's slot gates or on ``map_clk``, so
 few ungated leaves stand near those memories. Up to release 3.0 the
 derivative also let two memory gates share a leaf net. With the root
 moved, two gates on one net 32 um either side of its BUFx6f gave 76.8 ps
-at their clock pins (run 101), so each net takes one again, and the map
-row's memories reach 103 to 126 um to their nets through two repeaters.
+at their clock pins (run 101), so each net takes one again. The map row's
+second and third memories find no free net within 35 um, and hang on
+copies of the driver of the first one's net, 9.7 and 17.6 um away (section
+8.3). Through two repeaters over 93.6 and 120.6 um they came 6.3 ps over
+the insertion limit (run 105).
 
 =========================  =======  ========  =============================================
 Setting                    Notched  Compact   Reason in the derivative
@@ -1426,10 +1456,12 @@ unchanged.
 
 The window for early memory clocks (15 ps before the median leaf) and the
 hold margins stay the notched block's. On placement wires the memories
-arrive at 300 to 325 ps at SS, inside the spread of 289 to 331 ps of all
-clock pins, so no memory is clocked early enough to shift hold repair to
-its inputs, and the routed layout holds 1,622 hold cells against the
-notched block's 1,511. The tree on the routed layout is given in section 13.8.
+arrive at 305 to 354 ps at SS, inside the spread of 305 to 357 ps of all
+clock pins, and the routed layout holds 1,572 hold cells against the
+notched block's 1,666 (run 107). The repair after routing keeps a setup
+margin of 15 ps here against the notched block's 5 ps, because the
+router's timer reads the input paths from ``s_axis_tvalid`` and
+``map_tvalid`` 9.3 ps better than the sign-off (run 106).
 
 13.7  Spare cells
 -----------------
