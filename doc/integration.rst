@@ -7,29 +7,38 @@ aaf: integration datasheet
 ###############################################################################
 
 The ``aaf`` block is the antialiasing prefilter of a DVE channel, delivered
-as a hardened ASAP7 block with 21 fakeram7 memories and about 77,000 cells,
-176 clusters of spare cells among them. It runs on ``clk`` from the channel
-and ``map_clk`` from the warp address engine. Release 3.1 is closed at
+as a hardened ASAP7 block with 21 fakeram7 memories and about 78,000 cells,
+180 clusters of spare cells among them. It runs on ``clk`` from the channel
+and ``map_clk`` from the warp address engine. Release 3.2 is closed at
 ``clk`` = 833 ps and serves any ``clk`` up to 1.2 GHz, with every memory
-clocked through a gate of its own. An output pixel leaves four lines plus
-21 clocks after its input at any ``clk``, and in the last four lines of a
-frame two clocks later, within the specification's 27 clocks. The block
-comes in three revisions: the notched block, the same block with its first
+clocked through a gate of its own. An output pixel leaves four lines plus 21
+clocks after its input at any ``clk``, and in the last four lines of a frame
+two clocks later, within the specification's 27 clocks. A configuration beat
+is held at the port until every output pixel of earlier frames has left, and
+it is written only while the sequencer is idle, also when it follows a start
+of frame in the next clock (the specification, section 2.3). The block comes
+in three revisions: the notched block, the same block with its first
 metal-only change, the legal output range of ``KERNEL_CONTROL`` bit 1
 (section 11), and the compact derivative ``aaf_compact``, the same netlist
 in a plain rectangle (section 13).
 
-Release 3.1 gives all three one fixed port boundary (section 14). Every
-port but the clocks has a BUFx4 fixed at its pin, the registers behind the
-ports stand near their pins, the scan chains start and end by their scan
-pins, and every data port was timed against 100 um of M4 to a BUFx4 of
-the top, a rule that the top must keep. The notched block's map pins
-moved off the map memories (section 2), and the models of every revision
-now follow the sign-off's port timing within 0.011 ps, never optimistic
-(section 10). The RTL, the netlist, the function and the latency are
-those of release 3.0. The figures come from the record run of release 3.1
-(run 102, ``runs/r31_port_boundary.rst``). They are the notched block's
-unless a section names another revision.
+All three keep the port boundary of release 3.1 (section 14). Every port but
+the clocks has a BUFx4 fixed at its pin, the registers behind the ports
+stand near their pins, the scan chains start and end by their scan pins, and
+every data port is timed against 100 um of M4 to a BUFx4 of the top, a rule
+that the top must keep. Release 3.2 is laid out again from a new netlist in
+every revision. The pins and LEFs are those of release 3.1, while the port
+timing and the Liberty models are new (section 12). The models follow the
+port timing of each layout in the sign-off's timer within 0.01 ps (section
+9). In shift mode the block's constraints time every register and memory
+behind a clock gate (section 6). The figures come from the release run of
+release 3.2 (run 108) and from runs 105 to 107, which built the same layouts
+in the work tree, as the run record "Runs 105 to 108" gives them. The
+compact derivative's power and drop, the gap of the ECO's and the
+derivative's models against a sign-off run and the power at 1.1 GHz have not
+been measured on these layouts and are those of release 3.1 (run 102), as
+sections 10, 13.2 and 14.3 state. Each figure names its run, and figures are
+the notched block's unless a section names another revision.
 
 1  Outline
 ==========
@@ -114,13 +123,13 @@ port wires to these places.
 pitch, over the M8/M9 mesh of the block. The straps west of the notch run
 the full height of the core and those below it end at y = 141.56 um. The
 top's own M9 straps must land on them. The figures in the following table
-are those of run 102, on the workload test at TT with ``clk`` at 833 ps.
+are those of run 108, on the workload test at TT with ``clk`` at 833 ps.
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    160.3 mW, of which 123.2 mW memories
-                                         and 0.24 mW spare cells
+Power on the workload                    160.4 mW, of which 123.2 mW memories
+                                         and 0.25 mW spare cells
 Current per rail                         about 229 mA at 0.70 V
 Static drop inside the block, VDD        2.09% (14.6 mV), at the east kernel
                                          memories
@@ -128,18 +137,18 @@ Static drop inside the block, VSS        1.47% (10.3 mV), at the same place
 Drop limit of the whole chip             3%
 =======================================  ======================================
 
-The block's drop was taken with ideal supplies on its M9 straps, so the top's
-grid and bumps add to it. The block takes 2.09% of the 3% that the chip
-allows, which leaves the top 0.91% (6.4 mV) on VDD and 1.53% (10.7 mV) on
-VSS for its own grid and bumps, since the drops add. The memories' power is
-the specification's fixed 95 mW plus the power of their views. Their clock
-pins took 67.8 mW in release 2.0, since every macro was clocked on every
-edge, and take 24.9 mW behind their gates: 4.5 mW for the line store, 19.6
-mW for the kernel memories and 0.8 mW for the map rows. The views are
-typical only and charge the same clock energy with ``ce_in`` low or high,
-so the saving is an estimate, and a compiled memory with its own idle
-gating would save less. The drop rests on the same views and is an estimate
-too. The power at 1.1 GHz is given in section 14.3.
+The block's drop was taken with ideal supplies on its M9 straps, so the
+top's grid and bumps add to it. The block takes 2.09% of the 3% that the
+chip allows, which leaves the top 0.91% (6.4 mV) on VDD and 1.53% (10.7 mV)
+on VSS for its own grid and bumps, since the drops add. The memories' power
+is the specification's fixed 95 mW plus the power of their views. Their
+clock pins took 67.8 mW in release 2.0, since every macro was clocked on
+every edge, and take 24.9 mW behind their gates: 4.5 mW for the line store,
+19.6 mW for the kernel memories and 0.8 mW for the map rows (run 108). The
+views are typical only and charge the same clock energy with ``ce_in`` low
+or high, so the saving is an estimate, and a compiled memory with its own
+idle gating would save less. The drop rests on the same views and is an
+estimate too. The power at 1.1 GHz is given in section 14.3.
 
 4  Clocks
 =========
@@ -147,28 +156,29 @@ too. The power at 1.1 GHz is given in section 14.3.
 The block has two clocks, which are asynchronous to each other in normal
 operation. Every crossing between them goes through a synchronizer or a Gray
 pointer, and the top needs no path between them. Insertion delays are the
-mean clock arrival at the block's port registers from the pin, as listed
-in the following table (run 102).
+mean clock arrival at the block's port registers from the pin, as listed in
+the following table (run 108).
 
 =============  =========================  ========  ========  ========  ========
 Clock          Source                     Period    SS        TT        FF
 =============  =========================  ========  ========  ========  ========
-``clk``        the channel                833 ps    283.5 ps  207.8 ps  167.1 ps
-``map_clk``    the warp address engine    1364 ps   91.4 ps   65.0 ps   51.0 ps
+``clk``        the channel                833 ps    273.8 ps  200.0 ps  160.4 ps
+``map_clk``    the warp address engine    1364 ps   91.6 ps   65.4 ps   51.7 ps
 =============  =========================  ========  ========  ========  ========
 
-The Liberty models carry the same trees as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on each clock pin, and their port arcs count from
-the clock edge at the pin. The top's tree builder can read the insertion
-from there to balance the block against its own registers. The block's own
-clock skew at SS is 47.3 ps with the memory clock pins included (the
-project's clock tree check), and its latest clock pin is reached 341.3 ps
-after the clock port at SS. The registers at the ports lie within 12.2 ps
-of the mean arrival at SS. Each memory is clocked through its own gate,
-which stands beside the memory and hangs one level above the registers
-around it, so the memories stay within the same skew. Since release 3.1
-the root buffer of ``clk`` stands 40 um above the pin, so the pin presents
-6.2 fF at SS in place of 2.6 fF, and ``map_clk`` 5.1 fF.
+The Liberty models carry the trees of the release 3.2 layouts as
+``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin
+(section 13.3), and their port arcs count from the clock edge at the pin.
+The top's tree builder can read the insertion from there to balance the
+block against its own registers. The block's own clock skew at SS is 38.9 ps
+with the memory clock pins included, and its latest clock pin is reached
+320.5 ps after the clock port at SS, with a worst clock slew of 56.1 ps (the
+project's clock tree check, run 108). The registers at the ports lie within
+14.0 ps of the mean arrival at SS (run 108). Each memory is clocked through
+its own gate, which stands beside the memory and hangs one level above the
+registers around it, so the memories stay within the same skew. The root
+buffer of ``clk`` stands 40 um above the pin, so the pin presents 6.6 fF at
+SS, and ``map_clk`` 6.2 fF (section 14.2).
 
 5  Resets
 =========
@@ -274,15 +284,13 @@ views from its own routed database by ``make eco-views`` into
 eco-views-update``) and held equal by the ECO's sign-off. The revisions and
 their views are given in the following table.
 
-=========================================  =====================  ================  ==================
-Revision                                   Built by               Views             Committed
-=========================================  =====================  ================  ==================
-3.1 notched block                          ``make final``         ``build/views``   ``views/``
-3.1 notched block with the legal-range     ``make eco-layout``    ``build/eco/      ``views/eco/``
-ECO                                                               views``
-3.1 compact derivative                     ``make OUTLINE=        ``build/compact/  ``views/compact/``
-                                           compact final``        views``
-=========================================  =====================  ================  ==================
+==========================================  ==============================  =========================  ==================
+Revision                                    Built by                        Views                      Committed
+==========================================  ==============================  =========================  ==================
+3.2 notched block                           ``make final``                  ``build/views``            ``views/``
+3.2 notched block with the legal-range ECO  ``make eco-layout``             ``build/eco/views``        ``views/eco/``
+3.2 compact derivative                      ``make OUTLINE=compact final``  ``build/compact/views``    ``views/compact/``
+==========================================  ==============================  =========================  ==================
 
 The files of each set are listed in the following table.
 
@@ -306,12 +314,12 @@ Each model comes from sessions with its corner alone, in the functional
 mode, from the sign-off SDC with the grade's derates and on-chip variation,
 but with no driving cell on the clock ports. The parasitics are extracted
 from the routed DEF in the sign-off's tool (OpenROAD), with the platform's
-RC rules and via resistances, as the sign-off extracts the final layout.
-On the run 99 layouts of all three builds the SPEF equals the sign-off's
-line for line. The views are built from the routed layout alone, so a clean
-checkout rebuilds the ones built in a work tree that holds sign-off runs.
-As in the sign-off, which has a single RC corner, one SPEF serves SS, TT
-and FF.
+RC rules and via resistances, as the sign-off extracts the final layout. On
+the notched layout of run 108 the SPEF equals the sign-off's line for line,
+apart from the date in its header. The views are built from the routed
+layout alone, so a clean checkout rebuilds the ones built in a work tree
+that holds sign-off runs. As in the sign-off, which has a single RC corner,
+one SPEF serves SS, TT and FF.
 
 The ``area`` of the cell in each model is the area that the notched outline
 encloses (section 1), computed by ``flow/views_timing.tcl`` from the die
@@ -335,16 +343,16 @@ keep the writer's tables.
 
 The tables are timed in the router's timer, which times some multi-input
 cells differently from the sign-off's (section 10). Every port is therefore
-also timed in OpenROAD, as the sign-off times it, on the routed DEF with
-the sign-off driver on the data ports, the environment's loads and the
-clock ports undriven (``flow/views_ports.tcl``). Each setup, hold and
+also timed in OpenROAD, as the sign-off times it, on the routed DEF with the
+sign-off driver on the data ports, the environment's loads and the clock
+ports undriven (``flow/views_ports.tcl``). Each setup, hold and
 clock-to-output table is then moved by the difference between that figure
 and its own value at the port's point, the driver's slew or 19.5 fF at zero
-clock slew, and keeps the router's shape around it. On run 99 the moves at
-SS were -14.46 to +0.13 ps for setup and hold and -0.07 to +0.08 ps for
-clock-to-output, over the three builds. Values are written to 0.01 ps,
-rounded away from the optimistic side after a move of 0.001 ps, the port
-figures' own resolution.
+clock slew, and keeps the router's shape around it. On the layouts of runs
+107 and 108 setup and hold moved by -14.09 to +0.14 ps at SS, and
+clock-to-output by -0.06 to +0.09 ps, over the three builds. Values are
+written to 0.01 ps, rounded away from the optimistic side after a move of
+0.001 ps, the port figures' own resolution.
 
 ``make check-views`` compares the views with the layout. ``lef_check``
 compares pins (name, layer, position, edge) and the outline with the DEF.
@@ -355,21 +363,22 @@ figure with the model, within 1 ps. It also holds the model's area to the
 area of the DEF's outline, within 0.001 um2, and each data input's
 capacitance to the pin limit of 1.5 fF. The resets are bounded by path
 delays alone, which a model cannot hold, so they are listed and not
-compared. The model gives them setup arcs against the clock pin. The
-results on the run 102 layouts are given in the following table.
+compared. The model gives them setup arcs against the clock pin. The results
+on the layouts of run 108 (notched block and ECO) and run 107 (compact
+derivative) are given in the following table.
 
 =======  ======  =======  ===========  ===================================  =============
 Build    Corner  Figures  Largest gap  Where                                Largest input
 =======  ======  =======  ===========  ===================================  =============
-Notched  SS      396      +0.01 ps     hold, ``map_tdata[1]`` rising        0.66 fF
-Notched  TT      396      +0.01 ps     setup, ``map_tdata[3]`` rising       0.69 fF
-Notched  FF      396      +0.01 ps     hold, ``map_tdata[13]`` rising       0.73 fF
-ECO      SS      396      +0.01 ps     hold, ``map_tdata[1]`` rising        0.66 fF
-ECO      TT      396      +0.01 ps     setup, ``map_tdata[3]`` rising       0.69 fF
-ECO      FF      396      +0.01 ps     hold, ``map_tdata[13]`` rising       0.73 fF
-Compact  SS      396      +0.01 ps     setup, ``s_axis_tdata[10]`` rising   0.65 fF
-Compact  TT      396      +0.01 ps     setup, ``map_tdata[21]`` rising      0.68 fF
-Compact  FF      396      +0.01 ps     hold, ``map_tdata[12]`` falling      0.73 fF
+Notched  SS      396      +0.01 ps     hold, ``map_tdata[18]`` rising       0.66 fF
+Notched  TT      396      +0.01 ps     hold, ``map_tdata[10]`` falling      0.69 fF
+Notched  FF      396      +0.01 ps     setup, ``map_tdata[20]`` falling     0.73 fF
+ECO      SS      396      +0.01 ps     hold, ``map_tdata[18]`` rising       0.66 fF
+ECO      TT      396      +0.01 ps     hold, ``map_tdata[10]`` falling      0.69 fF
+ECO      FF      396      +0.01 ps     setup, ``map_tdata[20]`` falling     0.73 fF
+Compact  SS      396      +0.01 ps     setup, ``map_tdata[9]`` falling      0.65 fF
+Compact  TT      396      +0.01 ps     hold, ``map_tdata[22]`` rising       0.68 fF
+Compact  FF      396      +0.01 ps     hold, ``map_tlast`` falling          0.73 fF
 =======  ======  =======  ===========  ===================================  =============
 
 The check prints its largest gap only. On the layouts of run 68 every
@@ -398,22 +407,25 @@ own runs.
 
 A model is pessimistic where its setup, hold or latest clock-to-output
 figure is larger than the sign-off's, or its earliest clock-to-output figure
-smaller. The pessimism of the release 3.1 models against the sign-off's
-timing in the record run (run 102) is given in the following table, in ps,
-over every figure of a corner: 132 setup and 132 hold figures and 66 of
-each clock-to-output kind. Each kind on its own lies within 0.00 to 0.01
-ps as the check rounds it.
+smaller. The pessimism of the release 3.2 models against the sign-off's
+timing in the release run (run 108) is given in the following table, in ps,
+over every figure of a corner: 132 setup and 132 hold figures and 66 of each
+clock-to-output kind. Each kind on its own lies within 0.00 to 0.01 ps as
+the check rounds it.
 
 =======  ==============  ==============  ==============
 Build    SS              TT              FF
 =======  ==============  ==============  ==============
-Notched  0.001 to 0.011  0.000 to 0.011  0.001 to 0.011
-ECO      0.001 to 0.011  0.000 to 0.011  0.001 to 0.011
-Compact  0.001 to 0.011  0.001 to 0.011  0.001 to 0.011
+Notched  0.000 to 0.011  0.001 to 0.011  0.001 to 0.011
 =======  ==============  ==============  ==============
 
-No figure is optimistic. The largest pessimism, 0.011 ps, is the rounding
-of the model's values to 0.01 ps away from the optimistic side.
+No figure is optimistic. The largest pessimism, 0.011 ps, is the rounding of
+the model's values to 0.01 ps away from the optimistic side. The models of
+the ECO and of the compact derivative have not been measured against a
+sign-off run of release 3.2 (section 15). Their release 3.1 models lay
+within 0.000 to 0.011 ps of the sign-off of run 102, and the check of
+section 9 holds the release 3.2 models within 0.01 ps of each layout's own
+timing (runs 107 and 108).
 
 Before release 3.1 the models were timed on the router's extraction and in
 the router's timer alone. On the 3.1 notched layout such models were
@@ -430,94 +442,121 @@ against the base's models are given in section 11.
 11  Spare cells and changes in metal
 ====================================
 
-The block carries 176 clusters of spare cells in its base layers, so that a
-functional change after tape-out can be made in the metal layers alone.
-The 157 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two
-NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2 and an SDFHx1 on one
-tie cell. The 19 dense clusters beside the output code registers, the
-output FIFO and the configuration bank hold two INVx3, a BUFx12f, two
-BUFx4, two NAND2x2, two NOR2x2, an AOI21x1, an OAI21x1 and an XOR2x2. The
-clusters are placed by the rules of release 2.1 and follow the placement,
-so release 3.1, placed anew around its port boundary, has five clusters
-fewer than release 3.0 and one dense cluster more. Every placed cell lies
-within 18.7 um of a cluster, within the 20 um rule. The spare flops are
-clock sinks of the block's own tree and sit in the scan chains, so a change
-that uses them moves no clock and no chain. The spare map among the views
+The block carries 180 clusters of spare cells in its base layers, so that a
+functional change after tape-out can be made in the metal layers alone. The
+164 standard clusters each hold an INVx3, a BUFx12f, a BUFx4, two NAND2x2,
+two NOR2x2, an AOI21x1, an OAI21x1, an XOR2x2 and an SDFHx1 on one tie cell.
+The 16 dense clusters beside the output code registers, the output FIFO and
+the configuration bank hold two INVx3, a BUFx12f, two BUFx4, two NAND2x2,
+two NOR2x2, an AOI21x1, an OAI21x1 and an XOR2x2. The clusters are placed by
+the rules of release 2.1 and follow the placement, so each layout has its
+own count and places. Every placed cell lies within 19.0 um of a cluster,
+within the 20 um rule (run 108). The spare flops are clock sinks of the
+block's own tree and sit in the scan chains, so a change that uses them
+moves no clock and no chain. The spare map among the views
 (``aaf_spares.txt``) lists every spare with its function, place and clock.
-The 2,131 spares take 2.8% of the cells and 0.24 mW of the power, the
-spare flops' clock pins included.
+The 2,176 spares take 2.8% of the cells and 0.25 mW of the power, the spare
+flops' clock pins included (run 108).
 
 A metal-only change leaves the block's outline, pins, LEF and supply as they
-are, and changes its timing only on the paths it touches.
-``doc/eco_guide.rst`` gives the spares by region, the steps from an RTL
-change to a signed-off layout and the limits of such a change. The first
-such change, the legal output range of ``KERNEL_CONTROL`` bit 1, is built
-again on the 3.1 notched block from the unchanged patches in ``eco/`` and
-is signed off on it. It uses 92 spares of 35 clusters (10 of them dense),
-the new register on ``spare_080_flop_0``, and reroutes 151 nets. A part
-built from an earlier base takes that release's ECO and views from its
-commit (d21d346 for release 3.0). On the base of release 1.2, which had no
-dense clusters, the same change stays open with 67 pins over the data
-transition limit at SS (run 51).
+are, and changes its timing only on the paths it touches. The ECO guide
+gives the spares by region, the steps from an RTL change to a signed-off
+layout and the limits of such a change. The first such change, the legal
+output range of ``KERNEL_CONTROL`` bit 1, is built again on the 3.2 notched
+block from the patches in ``eco/`` (run 108). It uses 92 spares of 33
+clusters (6 of them dense), the new register on ``spare_109_flop_0``, and
+reroutes 149 nets. A part built from an earlier base takes that release's
+ECO and views from its commit (b425b17 for release 3.1, d21d346 for release
+3.0). On the base of release 1.2, which had no dense clusters, the same
+change stays open with 67 pins over the data transition limit at SS (run
+51).
 
 The ECO's models differ from the base's in port timing as the following
-table gives, by kind of arc, from ``make eco-port-moves`` on the run 102
-layouts. Each of the 209 arcs of a model is counted once, and a positive
-change is later or larger in the ECO. The largest move is 0.12 ps, on the
-latest clock-to-output of ``scan_out[1]`` at SS, and the top needs no new
-margin for it. The LEF does not move, and of the 465 pin values four move,
-by at most 0.003 fF and 0.002 ps.
+table gives, by kind of arc, from ``make eco-port-moves`` on the layouts of
+run 108. Each of the 209 arcs of a model is counted once, and a positive
+change is later or larger in the ECO. The largest move is 0.76 ps, on the
+setup of ``s_axis_tdata[1]`` at SS, and the top needs no new margin for it.
+The LEF does not move, and of the 465 pin values four move, all on ``clk``,
+by at most 0.002 fF and 0.001 ps.
 
 ===================  ====  ================  ================  ================
 Kind                 Arcs  SS (ps)           TT (ps)           FF (ps)
 ===================  ====  ================  ================  ================
-Setup                38    -0.1 to 0         -0.1 to 0         -0.1 to 0
-Hold                 36    0 to +0.1         0 to +0.1         0 to +0.1
-Clock-to-output      64    0 to +0.1         0 to +0.1         0 to +0.1
+Setup                38    -0.1 to +0.8      -0.1 to +0.5      -0.1 to +0.3
+Hold                 36    -0.5 to 0         -0.3 to 0         -0.2 to +0.1
+Clock-to-output      64    0 to +0.3         0 to +0.2         0 to +0.1
 Clock tree           2     0 to 0            0 to 0            0 to 0
-Minimum period       1     0 to +0.1         0 to 0            0 to 0
-Minimum pulse width  1     0 to 0            0 to 0            0 to 0
+Minimum period       1     0 to 0            0 to 0            0 to +0.1
+Minimum pulse width  1     0 to 0            0 to +0.3         0 to +0.4
 ===================  ====  ================  ================  ================
 
 The arcs column counts those that moved at some corner.
 
-12  Port timing against release 3.0
-===================================
+12  Port timing against earlier releases
+========================================
 
-Release 3.1 lays every revision out again with the port boundary and the
-moved clock root, so every port arc of its models differs from release
-3.0's, and a top that takes release 3.1 must be timed again on its views.
-``make release-port-moves`` compares the committed models with those of
-the release that ``PREVIOUS_RELEASE`` names (by default d21d346, release
-3.0), read from its commit, each revision against its own folder (``make
-eco-release-port-moves`` for the ECO, ``OUTLINE=compact`` for the
-derivative). The largest moves over every point of each table are given
-in the following table, by kind of arc, with a positive change later or
-larger in 3.1.
+Release 3.2 lays every revision out again from its new netlist, so every
+port arc of its models differs from release 3.1's, and a top that takes
+release 3.2 must be timed again on its views. ``make release-port-moves``
+compares the committed models with those of the release that
+``PREVIOUS_RELEASE`` names, read from its commit (b425b17 for release 3.1,
+and by default d21d346 for release 3.0), each revision against its own
+folder (``make eco-release-port-moves`` for the ECO, ``OUTLINE=compact`` for
+the derivative). The largest moves against release 3.1 over every point of
+each table, from the committed views of the layouts of runs 107 and 108, are
+given in the following table, by kind of arc, with a positive change later
+or larger in 3.2.
 
 ===================  ====  ========  ================  ================  ================
 Kind                 Arcs  Build     SS (ps)           TT (ps)           FF (ps)
 ===================  ====  ========  ================  ================  ================
-Setup                68    notched   -84.8 to +37.5    -55.5 to +27.1    -41.5 to +21.0
-Hold                 65    notched   -25.3 to +58.8    -22.1 to +40.1    -19.4 to +31.5
-Clock-to-output      66    notched   -632.4 to 0       -442.9 to 0       -343.0 to 0
-Clock tree           4     notched   -15.7 to +21.1    -12.4 to +8.0     -11.1 to +5.5
-Setup                68    compact   -135.4 to +66.2   -91.6 to +35.2    -68.2 to +25.9
-Hold                 65    compact   -68.2 to +41.9    -39.0 to +26.9    -24.4 to +25.6
-Clock-to-output      66    compact   -814.7 to 0       -484.3 to 0       -313.8 to 0
-Clock tree           4     compact   -31.7 to 0        -24.1 to 0        -20.8 to 0
+Setup                69    notched   -35.3 to +51.1    -28.0 to +32.0    -25.4 to +21.4
+Hold                 66    notched   -42.0 to +22.0    -26.8 to +6.3     -18.9 to +2.0
+Clock-to-output      66    notched   -58.6 to +40.3    -39.1 to +22.3    -29.1 to +14.5
+Clock tree           4     notched   -25.4 to +2.4     -13.4 to +1.5     -9.9 to +1.1
+Minimum period       2     notched   -87.1 to 0        -50.5 to 0        -36.7 to +25.6
+Minimum pulse width  2     notched   -5.1 to +2.8      -3.9 to 0         -2.1 to +0.7
+Setup                69    compact   -73.4 to +40.4    -45.1 to +25.3    -28.7 to +17.7
+Hold                 66    compact   -38.1 to +64.3    -25.1 to +38.5    -17.7 to +25.7
+Clock-to-output      66    compact   -12.2 to +71.2    -9.4 to +43.2     -7.4 to +29.4
+Clock tree           4     compact   -2.7 to +21.2     -1.0 to +15.7     -0.5 to +15.1
+Minimum period       2     compact   -77.7 to +4.7     -47.3 to +9.9     -33.6 to 0
+Minimum pulse width  2     compact   0 to +3.2         0 to +1.3         0 to +2.6
 ===================  ====  ========  ================  ================  ================
 
-The ECO's moves equal the notched block's within 0.1 ps. The largest moves
-lie at the tables' far corners (100 ps of data slew, or 184 fF on an
-output). Every output now has a BUFx4 at its pin, so the clock-to-output
-arcs only fall: ``scan_out[0]`` into 184 fF took 1,218 ps in release 3.0
-and takes 585 ps. The data inputs' capacitance fell by up to 6.4 fF, to
-0.62 to 0.73 fF (section 14.2), and that of ``clk`` rose from 2.6 to
-6.2 fF with the root buffer 40 um up its wire (section 4). ``scan_in[0]``
-has its setup and hold arcs against ``clk`` in place of ``map_clk``, since
-chain 0 now starts on a ``clk`` flop, and the constant outputs
-``m_axis_tdata[23:20]`` lost their ``max_capacitance``.
+The ECO's moves equal the notched block's within the ECO's own moves of
+section 11. The largest move of each build is that of the minimum period of
+``map_clk`` at SS, from 744.0 to 656.9 ps in the notched block. The data
+pins' capacitance moves by less than 0.02 fF. ``clk`` presents 0.4 fF more
+at SS in the notched block and 0.6 fF more in the derivative, and the
+notched block's ``map_clk`` 1.1 fF more (section 14.2).
+
+A top that was timed on release 3.0 sees the moves of the following table,
+against the views of d21d346, with the arcs that both releases have.
+
+===================  ====  ========  ================  ================  ================
+Kind                 Arcs  Build     SS (ps)           TT (ps)           FF (ps)
+===================  ====  ========  ================  ================  ================
+Setup                68    notched   -79.8 to +60.5    -47.8 to +33.3    -38.6 to +20.6
+Hold                 65    notched   -39.6 to +41.1    -30.3 to +27.4    -24.1 to +21.2
+Clock-to-output      66    notched   -632.4 to 0       -442.9 to 0       -343.0 to 0
+Clock tree           4     notched   -17.5 to 0        -12.8 to 0        -10.1 to 0
+Setup                68    compact   -160.8 to +74.0   -110.4 to +36.5   -82.1 to +26.6
+Hold                 65    compact   -51.6 to +90.9    -30.6 to +59.5    -24.6 to +41.7
+Clock-to-output      66    compact   -814.7 to 0       -484.3 to 0       -313.7 to 0
+Clock tree           4     compact   -34.2 to +14.8    -25.0 to +5.1     -21.3 to +4.2
+===================  ====  ========  ================  ================  ================
+
+The largest of these moves lie at the tables' far corners (100 ps of data
+slew, or 184 fF on an output). Every output has a BUFx4 at its pin since
+release 3.1, so the clock-to-output arcs only fall. The rising transition of
+``scan_out[0]`` into 184 fF was 1,218 ps in release 3.0 and is 585 ps. The
+data inputs' capacitance is up to 6.4 fF lower, at 0.62 to 0.73 fF (section
+14.2), and that of ``clk`` rose from 2.6 to 6.6 fF with the root buffer 40
+um up its wire (section 4). ``scan_in[0]`` has its setup and hold arcs
+against ``clk`` in place of ``map_clk``, since chain 0 starts on a ``clk``
+flop, and the constant outputs ``m_axis_tdata[23:20]`` have no
+``max_capacitance``.
 
 13  Compact derivative
 ======================
@@ -526,11 +565,10 @@ Release 3.0 added ``aaf_compact``, the same netlist in a plain rectangle,
 for a channel floorplan that sets the warp address engine beside the block
 rather than in its corner. Function, ports, clocks, modes, resets, scan,
 port budgets and latency are those of the notched block, and so are the
-rules of sections 4 to 8 and of the port boundary of section 14. The
-figures of this section come from the derivative's record run of release
-3.1 (run 102, ``runs/r31_port_boundary.rst``) and its views in
-``views/compact/``. The two builds serve the processor as the following
-table gives.
+rules of sections 4 to 8 and of the port boundary of section 14. The figures
+of this section come from the derivative's layout of run 107 and from its
+views in ``views/compact/``. The two builds serve the processor as the
+following table gives.
 
 ==================  ==========================================  =====================
 Build               Channel floorplan                           Views
@@ -540,7 +578,11 @@ Build               Channel floorplan                           Views
 ``aaf_compact``     warp address engine beside the block        ``views/compact/``
 ==================  ==========================================  =====================
 
-The metal-only ECO of section 11 is built on the notched block only.
+The metal-only ECO of section 11 is built on the notched block only. The
+derivative's own placement carries 193 clusters of spare cells, 16 of them
+dense, with 2,332 spares and every cell within 13.1 um of a cluster. Its
+eight scan chains therefore hold 1,649 or 1,650 flops, and each starts and
+ends within 6.2 um of its scan pin (run 107).
 
 13.1  Outline and pins
 ----------------------
@@ -568,10 +610,12 @@ and a lane to the edge around each signal pin, as in section 8.
 ------------
 
 ``VDD`` and ``VSS`` are 13 straps each on M9, 1.6 um wide at a 21.6 um
-pitch, running the full height of the core. The mesh starts 10.8 um from
-the core's west edge, 8.8 um further east than the notched block's, so that
-a pair crosses the kernel column at the east edge. The figures on the
-workload at TT with ``clk`` at 833 ps are given in the following table.
+pitch, running the full height of the core. The mesh starts 10.8 um from the
+core's west edge, 8.8 um further east than the notched block's, so that a
+pair crosses the kernel column at the east edge. The figures on the workload
+at TT with ``clk`` at 833 ps are given in the following table. They are
+those of run 102, on the release 3.1 layout, since no sign-off run has
+measured power and drop on the derivative's layout of release 3.2.
 
 =======================================  ======================================
 Item                                     Value
@@ -594,27 +638,24 @@ memories' typical-only views and are estimates.
 13.3  Clocks
 ------------
 
-The derivative's clock skew at SS is 46.1 ps with the memory clock pins
-included, and its latest clock pin is reached 325.0 ps after the clock port
-(the project's clock tree check). Its root buffer stands 60 um above the
-``clk`` pin, and each memory gate hangs on a leaf net of its own. Its models
-carry the clock tree paths of the following table, at the smallest clock
-slew of their tables.
+The derivative's clock skew at SS is 54.1 ps with the memory clock pins
+included, its latest clock pin is reached 346.8 ps after the clock port, and
+its worst clock slew is 55.7 ps (the project's clock tree check, run 107).
+Every one of its 211 clock nets above the leaves runs at least 90% on M6-M7.
+Its root buffer stands 60 um above the ``clk`` pin, and each memory gate
+hangs on a leaf net of its own. Its models carry the clock tree paths of the
+following table, at the smallest clock slew of their tables.
 
 ===========  ======  =================  =================
 Clock        Corner  Notched, min-max   Compact, min-max
 ===========  ======  =================  =================
-``clk``      SS      232.3-289.0 ps     213.4-269.9 ps
-``clk``      TT      175.6-217.9 ps     161.1-206.5 ps
-``clk``      FF      143.1-177.8 ps     130.9-172.2 ps
-``map_clk``  SS      56.6-68.2 ps       56.1-63.6 ps
-``map_clk``  TT      43.5-51.9 ps       42.2-48.3 ps
-``map_clk``  FF      36.2-42.7 ps       34.6-40.1 ps
+``clk``      SS      218.8-269.4 ps     231.1-291.0 ps
+``clk``      TT      164.6-205.9 ps     176.5-221.0 ps
+``clk``      FF      133.9-170.5 ps     145.5-184.9 ps
+``map_clk``  SS      59.0-67.2 ps       54.8-62.3 ps
+``map_clk``  TT      45.0-51.7 ps       41.8-47.6 ps
+``map_clk``  FF      37.4-43.3 ps       34.5-39.7 ps
 ===========  ======  =================  =================
-
-Three stub nets of its tree above the leaves, 0.1 to 0.6 um long where two
-cells abut, miss the rule of 90% on M6-M7 (README, section 2). The top is
-not affected, since they lie inside the block.
 
 13.4  Port timing against the notched block
 -------------------------------------------
@@ -622,50 +663,48 @@ not affected, since they lie inside the block.
 The derivative is laid out anew, so every port arc of its models differs
 from the notched block's, and a top that takes it must be timed on its own
 views. ``make compact-port-moves`` compares the committed models of the two
-port by port. The largest moves over every point of each table are given
-in the following table, by kind of arc, with a positive change later or
-larger in the derivative.
+port by port, those of the layouts of runs 107 and 108. The largest moves
+over every point of each table are given in the following table, by kind of
+arc, with a positive change later or larger in the derivative.
 
 ===================  ====  ================  ================  ================
 Kind                 Arcs  SS (ps)           TT (ps)           FF (ps)
 ===================  ====  ================  ================  ================
-Setup                69    -15.4 to +68.5    -14.2 to +41.3    -14.4 to +26.2
-Hold                 66    -58.7 to 0        -36.1 to 0        -22.2 to 0
-Clock-to-output      66    -23.1 to +36.0    -11.8 to +28.6    -4.7 to +24.7
-Clock tree           4     -22.6 to 0        -17.5 to 0        -14.0 to 0
-Minimum period       2     -50.0 to +2.2     -30.0 to 0        -20.5 to +34.1
-Minimum pulse width  2     -6.1 to 0         -4.6 to +2.2      -3.4 to +3.8
+Setup                69    -55.8 to +42.6    -39.8 to +26.3    -29.5 to +17.4
+Hold                 66    -48.9 to +40.9    -34.5 to +30.2    -25.2 to +25.2
+Clock-to-output      66    -19.7 to +89.1    -5.9 to +59.8     -1.5 to +46.2
+Clock tree           4     -5.4 to +24.8     -4.4 to +15.2     -4.0 to +15.3
+Minimum period       2     -40.5 to +8.6     -26.9 to +7.8     -17.5 to +0.8
+Minimum pulse width  2     -0.7 to +4.6      -0.9 to +3.8      -1.1 to +2.6
 ===================  ====  ================  ================  ================
 
-The largest moves lie at the tables' far corners, and the largest, +68.5 ps
-of setup on ``scan_in[1]``, comes from the scan chains, which each build
-stitches by its own placement. With the port boundary the clock-to-output
-moves fell from up to +369.1 ps in release 3.0 to +36.0 ps, since every
-output is now driven by a BUFx4 at its pin in both builds, and the data
-pins' capacitance is the same in both within 0.01 fF, against up to
-9.8 fF apart before. ``clk`` presents 8.6 fF at SS in the derivative,
-2.4 fF more than in the notched block, for its root buffer 60 um up the
-wire.
+The largest move, +89.1 ps, is on the latest clock-to-output of
+``m_axis_tdata[18]`` at SS. It holds at the environment's 19.5 fF as well
+(+89.0 ps), so the derivative's video outputs leave up to 89 ps later than
+the notched block's. Every output is driven by a BUFx4 at its pin in both
+builds, and the data pins' capacitance is the same in both within 0.015 fF.
+``clk`` presents 9.3 fF at SS in the derivative, 2.7 fF more than in the
+notched block, for its root buffer 60 um up the wire, and ``map_clk`` 5.1
+fF, 1.2 fF less.
 
 13.5  Model error against the sign-off
 --------------------------------------
 
 ``make OUTLINE=compact liberty-gap`` measures the derivative's models
-against its own sign-off run as section 10 describes. Its figures are
-given in the table of section 10, with those of the notched block and the
-ECO.
+against its own sign-off run as section 10 describes, and section 10 gives
+its figures with those of the notched block and the ECO.
 
 14  Port boundary
-================
+=================
 
-From release 3.1 every port of both builds and of the ECO has one fixed
-boundary (``doc/spec.rst``, section 14). Each port but ``clk`` and
-``map_clk`` drives, or is driven by, one BUFx4_ASAP7_75t_L placed within
-1.5 um of its pin and fixed, ``m_axis_tdata[23:20]`` hang on tie cells, the
+Every port of both builds and of the ECO has one fixed boundary, that of
+release 3.1 (the specification, section 14). Each port but ``clk`` and
+``map_clk`` drives, or is driven by, one BUFx4_ASAP7_75t_L placed within 1.5
+um of its pin and fixed, ``m_axis_tdata[23:20]`` hang on tie cells, the
 registers behind the ports stand within 12 um of their pins, and every scan
 chain starts and ends by its scan pins. The same pin therefore presents the
-same capacitance and drive in every build, and port timing moves between
-the builds by the wire from the pin to the registers alone.
+same capacitance and drive in every build, and port timing moves between the
+builds by the wire from the pin to the registers alone.
 
 14.1  Environment that the top must keep
 ----------------------------------------
@@ -697,13 +736,14 @@ at SS, so 100 um is the longest wire that the top may leave at a port.
 14.2  Pin capacitance and output drive
 --------------------------------------
 
-Each data input presents its port buffer's input and a stub of at most
-1.5 um, and each output is driven by a BUFx4 within 1.5 um of the pin, so
-the figures of the following table hold for every revision within 0.01 fF
-and 0.2 ps. The capacitance is the models' pin capacitance, and the
-transition is that of the models' output tables into the environment's
-19.5 fF, interpolated between their load points, over both edges (run 102
-views).
+Each data input presents its port buffer's input and a stub of at most 1.5
+um, and each output is driven by a BUFx4 within 1.5 um of the pin, so the
+figures of the following table hold for every revision within 0.015 fF and
+0.4 ps. The capacitance is the models' pin capacitance, and the transition
+is the largest of the models' output tables into the environment's 19.5 fF,
+interpolated between their load points, over both edges. Each figure spans
+the three revisions' committed views, those of the layouts of runs 107 and
+108.
 
 =====================================  =====  ================  =================  ======================
 Port group                             Pins   Capacitance, SS   Capacitance, FF    Transition into
@@ -712,31 +752,34 @@ Port group                             Pins   Capacitance, SS   Capacitance, FF 
 ``s_axis_tdata``, ``tvalid``,          27     0.62 fF           0.69-0.70 fF       n/a
 ``tlast``, ``tuser`` in
 ``m_axis_tready`` in                   1      0.65-0.66 fF      0.73 fF            n/a
-``map_t*`` in                          30     0.62-0.64 fF      0.70-0.72 fF       n/a
-``rst_n``, ``map_rst_n``               2      0.63-0.64 fF      0.70-0.72 fF       n/a
+``map_t*`` in                          30     0.62-0.64 fF      0.70-0.71 fF       n/a
+``rst_n``, ``map_rst_n``               2      0.63 fF           0.70-0.71 fF       n/a
 ``scan_in``, ``scan_en``               9      0.62-0.63 fF      0.70-0.71 fF       n/a
-``m_axis_t*`` out (not tdata[23:20])   23     0.09 fF           0.09 fF            67.1 / 44.6 / 32.7 ps
-``s_axis_tready``, ``map_tready`` out  2      0.10-0.13 fF      0.10-0.13 fF       67.3 / 44.7 / 32.9 ps
-``scan_out``                           8      0.11 fF           0.11 fF            67.4 / 44.9 / 33.0 ps
-``clk``                                1      6.2 / 8.6 fF      6.7 / 9.1 fF       n/a
-``map_clk``                            1      5.1 / 5.2 fF      5.6 / 5.7 fF       n/a
+``m_axis_t*`` out (not tdata[23:20])   23     0.09-0.10 fF      0.09-0.10 fF       67.0 / 44.5 / 32.6 ps
+``s_axis_tready``, ``map_tready`` out  2      0.10-0.14 fF      0.10-0.14 fF       67.4 / 44.9 / 33.0 ps
+``scan_out``                           8      0.11 fF           0.11 fF            67.5 / 44.9 / 33.1 ps
+``clk``                                1      6.6 / 9.3 fF      7.0 / 9.7 fF       n/a
+``map_clk``                            1      6.2 / 5.1 fF      6.7 / 5.5 fF       n/a
 =====================================  =====  ================  =================  ======================
 
 Where two figures stand for a clock pin, the first is the notched block's
 and the second the compact block's, whose root buffer stands 60 um up its
 wire. ``m_axis_tdata[23:20]`` are driven by tie cells and have no arcs.
 Every output stays well within the grade's 100 ps into 19.5 fF, and every
-data input within the limit of 1.5 fF.
+data input within the limit of 1.5 fF. The largest data input is 0.6556 fF
+at SS and 0.7330 fF at FF in the notched block and the ECO, and 0.6490 and
+0.7264 fF in the derivative (``liberty_check``, runs 108 and 107).
 
 14.3  Power at 1.1 GHz
 ----------------------
 
-The mission runs ``clk`` at 1.1 GHz (909 ps). Each revision's workload
-power at that clock was measured by the sign-off's power check alone on the
-run 102 layout, with copies of the design file and the constraints that
-set ``clk`` to 909 ps (``make power-1100``, ``make eco-power-1100``,
-``make OUTLINE=compact power-1100``). The figures are given in the
-following table beside those of the record run at 833 ps.
+The mission runs ``clk`` at 1.1 GHz (909 ps). The figures of the following
+table are those of release 3.1 and were not measured on the layouts of
+release 3.2. Each revision's workload power at 909 ps was measured by the
+sign-off's power check alone on the run 102 layout, with copies of the
+design file and the constraints that set ``clk`` to 909 ps (``make
+power-1100``, ``make eco-power-1100``, ``make OUTLINE=compact power-1100``),
+and is given beside the power of run 102 at 833 ps.
 
 ========  =================  =================  ==========
 Revision  833 ps (run 102)   909 ps             Change
@@ -752,21 +795,24 @@ power figure here it rests on the memories' typical-only views and is an
 estimate.
 
 15  Open items
-================
+==============
 
-All three revisions pass the sign-off under the release bars (run 104).
-The compact derivative misses one project rule: three stub nets of its
-clock tree above the leaves, 0.1 to 0.6 um long where two cells abut, run
-less than 90% on M6-M7. They lie inside the block and change nothing at
-its ports. The points that the top should know are these. The memories'
-timing and power views are typical only, so paths through them, the
-memories' power saving and the drop are estimates. The views' Liberty
-models meet the sign-off's port timing at the port environment of section
-14.1 within the rounding of their values (section 10). Away from that
-point their tables keep the router's slopes, and their pin capacitances
-and output transitions are the router's. The notched block's skew of
-47.3 ps leaves 32.7 ps of the 80 ps budget, and its insertion of 341.3 ps
-at SS leaves 8.7 ps. Setup leaves 22.5 ps and hold 6.9 ps at 833 ps
-(compact 16.3 and 7.8 ps). The power of 160.3 mW leaves 9.7 mW under the
-170 mW goal of release 2.1. The top must keep its port cells within the
-environment of section 14.1.
+The notched block passes the sign-off under the release bars, with every
+project check and view check passing (run 108). The ECO and the compact
+derivative have not yet passed the sign-off of release 3.2. Every project
+check and view check passes on both (runs 107 and 108), and on the compact
+layout the sign-off's slack check passes (run 107). The points that the top
+should know are these. The memories' timing and power views are typical
+only, so paths through them, the memories' power saving and the drop are
+estimates. The views' Liberty models meet the port timing of each layout in
+the sign-off's timer at the port environment of section 14.1 within 0.01 ps
+(section 9). Away from that point their tables keep the router's slopes, and
+their pin capacitances and output transitions are the router's. The notched
+block's skew of 38.9 ps leaves 41.1 ps of the 80 ps budget, and its
+insertion of 320.5 ps at SS leaves 29.5 ps of the 350 ps limit (run 108).
+The compact block's skew of 54.1 ps leaves 25.9 ps, and its insertion of
+346.8 ps leaves 3.2 ps (run 107). Setup leaves 19.1 ps and hold 3.8 ps at
+833 ps (run 108), and in the compact block 1.2 and 7.8 ps (run 107). The
+power of 160.4 mW leaves 9.6 mW under the 170 mW goal of release 2.1 (run
+108). The top must keep its port cells within the environment of section
+14.1.

@@ -100,6 +100,12 @@ Release 3.0 adds the compact derivative of section 13, laid out from the
 same netlist in a plain rectangle. No report of the derivative called for
 an RTL change, and none was made.
 
+Release 3.2 takes a configuration write only while the sequencer is idle
+in the same clock, because a beat in the clock after a lone start of frame
+was written inside that frame (three failing testbench cases, commit
+06bc256). It changes no port, latency or outline, and every revision was
+laid out again from the new netlist.
+
 ==============================================================================
 2  Function
 ==============================================================================
@@ -161,7 +167,10 @@ The write waits until the sequencer is idle, the output is empty and the
 generator is idle, all three for four clocks in a row, because the output's
 empty flag can trail a column issued just before the sequencer went idle.
 The condition then stands until the next frame starts, so the later beats
-of a packet are written without a new wait, one beat every two clocks. A
+of a packet are written without a new wait, one beat every two clocks. The
+sequencer must also be idle in the clock of the write itself, because a
+frame can open on the edge that brings a configuration beat to the head of
+the port, and that beat then ends the frame first. A
 ``KERNEL_DATA`` write at index 63 takes three clocks, because it writes two
 kernel words.
 

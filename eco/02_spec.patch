@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-21 07:36:05.313673467 +0000
-+++ b/doc/interface.rst	2026-12-21 07:36:05.319074479 +0000
+--- a/doc/interface.rst	2026-12-23 05:58:36.000000000 +0000
++++ b/doc/interface.rst	2026-12-23 10:31:15.746501127 +0000
 @@ -127,11 +127,31 @@
  =======  ================  ======  ============================================================
  0x00     WIDTH             3840    W = data clamped to 16 to 3840, with bit 0 cleared
@@ -35,9 +35,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  sample s at index i does the following, where prev is the sample of the
  previous ``KERNEL_DATA`` write:
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-21 07:36:05.313506334 +0000
-+++ b/doc/spec.rst	2026-12-21 07:36:05.488445896 +0000
-@@ -76,7 +76,11 @@
+--- a/doc/spec.rst	2026-12-23 08:16:10.000000000 +0000
++++ b/doc/spec.rst	2026-12-23 10:31:15.746940090 +0000
+@@ -77,7 +77,11 @@
  has been made since: commit 5de60d9 gives each reciprocal step its own
  register scope, because the sign-off's register match numbered the stage
  flops differently from synthesis (run 16). It changes no function and no
@@ -50,7 +50,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  ==========================================  ==================================
  Item                                        Value
-@@ -144,7 +148,8 @@
+@@ -161,7 +165,8 @@
  frame exactly as an early start of frame does. Writes therefore take effect
  from the next frame, and the kernel, ``KERNEL_CONTROL`` and K0 never change
  within a frame. While ``KERNEL_CONTROL`` bit 0 is clear the block passes
@@ -60,7 +60,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  The write waits until the sequencer is idle, the output is empty and the
  generator is idle, all three for four clocks in a row, because the output's
-@@ -310,12 +315,26 @@
+@@ -341,12 +346,26 @@
  
     accHY = c0 * v_0 + sum(k = 1..NH) c_k * (v_-k + v_k)
     accHC = c0 * w_0 + sum(k even, 2..NH) c_k * (w_-k + w_k)

@@ -14,8 +14,9 @@ counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
 ``signoff.csv`` holds the figures that run 102 recorded for the three
-revisions of release 3.1, against which run 104 was compared.
-Rows 93 to 104 are release 3.1, with the notched block's figures except
+revisions of release 3.1, against which run 104 and run 108 were compared.
+Rows 105 to 108 are release 3.2, with the notched block's figures except
+that row 107 gives the compact block's. Rows 93 to 104 are release 3.1, with the notched block's figures except
 that row 96 gives the ECO's setup miss and row 103 the compact block's
 flow figures; the compact derivative's other figures are in
 ``r31_port_boundary.rst``. Run 100 was stopped after the notched block,
@@ -109,4 +110,8 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 102    make signoff    8230c56     +22.5    0       +6.9      n/a       0    52.1%  r31_port_boundary
 103    GDS, checks     work tree   +18.7*   0       +8.1*     n/a       n/a  61.7%  r31_port_boundary
 104    make signoff    b425b17     +22.5    0       +6.9      n/a       0    52.1%  r31_port_boundary
+105    GDS, checks     work tree   +22.2*   0       +6.9*     n/a       0*   52.0%  r32_config_and_shift
+106    sign-off, part  work tree   +19.1    0       +3.8      n/a       n/a  52.0%  r32_config_and_shift
+107    sign-off, part  work tree   +1.2     0       +7.8      n/a       n/a  61.8%  r32_config_and_shift
+108    make signoff    c7635e8     +19.1    0       +3.8       n/a       0    52.0%  r32_config_and_shift
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
