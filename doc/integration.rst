@@ -31,13 +31,11 @@ every revision. The pins and LEFs are those of release 3.1, while the port
 timing and the Liberty models are new (section 12). The models follow the
 port timing of each layout in the sign-off's timer within 0.01 ps (section
 9). In shift mode the block's constraints time every register and memory
-behind a clock gate (section 6). The figures come from the release run of
+behind a clock gate (section 6). The figures come from the sign-off run of
 release 3.2 (run 108) and from runs 105 to 107, which built the same layouts
-in the work tree, as the run record "Runs 105 to 108" gives them. The
-compact derivative's power and drop, the gap of the ECO's and the
-derivative's models against a sign-off run and the power at 1.1 GHz have not
-been measured on these layouts and are those of release 3.1 (run 102), as
-sections 10, 13.2 and 14.3 state. Each figure names its run, and figures are
+in the work tree, as the run record "Runs 105 to 108" gives them. The power
+at 1.1 GHz has not been measured on these layouts and is that of release
+3.1 (run 102), as section 14.3 states. Each figure names its run, and figures are
 the notched block's unless a section names another revision.
 
 1  Outline
@@ -417,15 +415,14 @@ the check rounds it.
 Build    SS              TT              FF
 =======  ==============  ==============  ==============
 Notched  0.000 to 0.011  0.001 to 0.011  0.001 to 0.011
+ECO      0.001 to 0.011  0.001 to 0.011  0.001 to 0.011
+Compact  0.001 to 0.011  0.000 to 0.011  0.001 to 0.011
 =======  ==============  ==============  ==============
 
 No figure is optimistic. The largest pessimism, 0.011 ps, is the rounding of
-the model's values to 0.01 ps away from the optimistic side. The models of
-the ECO and of the compact derivative have not been measured against a
-sign-off run of release 3.2 (section 15). Their release 3.1 models lay
-within 0.000 to 0.011 ps of the sign-off of run 102, and the check of
-section 9 holds the release 3.2 models within 0.01 ps of each layout's own
-timing (runs 107 and 108).
+the model's values to 0.01 ps away from the optimistic side. The ECO's and
+the derivative's models were measured against their own sign-off runs of
+run 108 (``make eco-liberty-gap``, ``make OUTLINE=compact liberty-gap``).
 
 Before release 3.1 the models were timed on the router's extraction and in
 the router's timer alone. On the 3.1 notched layout such models were
@@ -613,23 +610,23 @@ and a lane to the edge around each signal pin, as in section 8.
 pitch, running the full height of the core. The mesh starts 10.8 um from the
 core's west edge, 8.8 um further east than the notched block's, so that a
 pair crosses the kernel column at the east edge. The figures on the workload
-at TT with ``clk`` at 833 ps are given in the following table. They are
-those of run 102, on the release 3.1 layout, since no sign-off run has
-measured power and drop on the derivative's layout of release 3.2.
+at TT with ``clk`` at 833 ps are given in the following table, from the
+sign-off of the release 3.2 layout (run 108).
 
 =======================================  ======================================
 Item                                     Value
 =======================================  ======================================
-Power on the workload                    160.7 mW, of which 123.2 mW memories
-                                         and 0.25 mW spare cells
-Current per rail                         about 230 mA at 0.70 V
-Static drop inside the block, VDD        1.94% (13.6 mV), in the line store
-                                         logic under the top edge
-Static drop inside the block, VSS        2.48% (17.4 mV), at the same place
+Power on the workload                    160.3 mW, of which 123.2 mW memories
+                                         and 0.27 mW spare cells
+Current per rail                         about 229 mA at 0.70 V
+Static drop inside the block, VDD        2.03% (14.2 mV), at a clock leaf
+                                         buffer under the top edge,
+                                         (241.4, 222.8) um
+Static drop inside the block, VSS        2.52% (17.6 mV), at the same place
 Drop limit of the whole chip             3%
 =======================================  ======================================
 
-The block's drop leaves the top 1.06% (7.4 mV) on VDD and 0.52% (3.6 mV)
+The block's drop leaves the top 0.97% (6.8 mV) on VDD and 0.48% (3.4 mV)
 on VSS for its own grid and bumps. The VSS share is smaller than the
 notched block's, so a top that takes the derivative needs its VSS bumps
 closer to the block's north-east corner. The power and drop rest on the
@@ -729,7 +726,9 @@ Port budgets                        counted at the pin (section 7)
 The budgets count at the pin, so the wire's own delay lies in the top's
 share of each budget. A lumped load and driver give a faster edge at an
 input than the wire does, which makes the block's port buffer up to 8.5 ps
-faster than in the channel at SS, within the port paths' slack. The real
+faster than in the channel at SS. The notched block's and the ECO's port
+paths have the slack for it, the compact block's ``m_axis_tready`` has not
+(section 15). The real
 wire reaches 95 ps at an input pin and 99 ps at the far end of an output
 at SS, so 100 um is the longest wire that the top may leave at a port.
 
@@ -797,11 +796,11 @@ estimate.
 15  Open items
 ==============
 
-The notched block passes the sign-off under the release bars, with every
-project check and view check passing (run 108). The ECO and the compact
-derivative have not yet passed the sign-off of release 3.2. Every project
-check and view check passes on both (runs 107 and 108), and on the compact
-layout the sign-off's slack check passes (run 107). The points that the top
+The notched block and the compact derivative pass the sign-off under the
+release bars (run 108), with every project check and view check passing.
+The ECO passes every check of that run but the record, whose figures of
+release 3.2 run 109 has since recorded; run 110 is the release run of all
+three. The points that the top
 should know are these. The memories' timing and power views are typical
 only, so paths through them, the memories' power saving and the drop are
 estimates. The views' Liberty models meet the port timing of each layout in
@@ -812,7 +811,15 @@ block's skew of 38.9 ps leaves 41.1 ps of the 80 ps budget, and its
 insertion of 320.5 ps at SS leaves 29.5 ps of the 350 ps limit (run 108).
 The compact block's skew of 54.1 ps leaves 25.9 ps, and its insertion of
 346.8 ps leaves 3.2 ps (run 107). Setup leaves 19.1 ps and hold 3.8 ps at
-833 ps (run 108), and in the compact block 1.2 and 7.8 ps (run 107). The
+833 ps (run 108), and in the compact block 1.2 and 7.8 ps (run 108). The
 power of 160.4 mW leaves 9.6 mW under the 170 mW goal of release 2.1 (run
 108). The top must keep its port cells within the environment of section
-14.1.
+14.1. In the compact block, ``m_axis_tready`` into the output FIFO's write
+pointer has +1.2 ps of setup slack at SS (run 108), less than the up to
+8.5 ps by which the lumped environment makes the port buffer faster than a
+100 um wire (section 14.1). A top that takes the derivative must therefore
+either drive ``m_axis_tready`` across a wire short enough that its
+transition at the pin stays within the model's, or deliver it at least
+7.3 ps inside its budget at SS, and should time that port with its real
+wire. The notched block and its ECO keep at least 18.3 ps on every input
+path, which covers it.

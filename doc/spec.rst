@@ -1488,23 +1488,24 @@ derivative would need its own ECO script and sign-off configuration.
 
 The derivative is held to every target of section 11, with the starting
 utilization of 62% and the die ceiling of 65,000 um2 in place of the
-notched outline. The sign-off of its record run gives the figures of the
-following table (run 91), beside the notched block's (run 75).
+notched outline. The sign-off of release 3.2 (run 108) and the project's
+clock tree check give the figures of the following table, beside the
+notched block's from the same run.
 
 =============================================  ===============  ===============  ===============
 Figure                                         Limit            Compact          Notched
 =============================================  ===============  ===============  ===============
 Die                                            <= 65,000 um2    64,175 um2       88,488 um2 box
-Starting utilization                           62% +- 1         61.7%            52.0%
-Setup, hold slack, all modes and corners       >= 0             +30.8, +7.4 ps   +26.5, +4.8 ps
-Cells, routed, besides the spares              <= 76,500        74,743           75,013
-Clock skew, insertion at SS                    80, 350 ps       39.1, 325.8 ps   43.4, 323.8 ps
-Clock-network transition at SS                 <= 60 ps         59.2 ps          57.4 ps
-Clock nets above the leaf, 90% on M6-M7        every net        269 of 269       222 of 222
-Static IR drop VDD, VSS                        <= 3%            1.87, 2.37%      2.09, 1.47%
-SLVT share                                     <= 25%           13.4%            13.4%
+Starting utilization                           62% +- 1         61.8%            52.0%
+Setup, hold slack, all modes and corners       >= 0             +1.2, +7.8 ps    +19.1, +3.8 ps
+Cells, routed, besides the spares              <= 76,500        74,621           75,506
+Clock skew, insertion at SS                    80, 350 ps       54.1, 346.8 ps   38.9, 320.5 ps
+Clock-network transition at SS                 <= 60 ps         55.7 ps          56.1 ps
+Clock nets above the leaf, 90% on M6-M7        every net        211 of 211       255 of 255
+Static IR drop VDD, VSS                        <= 3%            2.03, 2.52%      2.09, 1.47%
+SLVT share                                     <= 25%           12.0%            14.8%
 Scan chains                                    8, within 10%    8 x 1,649-1,650  8 x 1,648-1,649
-Power on the workload                          <= 170 mW        160.7 mW         160.2 mW
+Power on the workload                          <= 170 mW        160.3 mW         160.4 mW
 =============================================  ===============  ===============  ===============
 
 The power and drop figures rest on the memories' typical-only views and are
@@ -1561,7 +1562,8 @@ Output: model's transition at the pin       64.6           42.9           31.7
 ==========================================  =============  =============  =============
 
 The model's faster edge at an input makes the block's buffer up to 8.5 ps
-faster than in the channel, which the input paths' slack covers (section
+faster than in the channel, which the input paths' slack covers in the
+notched block and its ECO, but not in the compact derivative (section
 14.7). No lumped driver gives the wire's transition at every corner
 within the grade's 100 ps: a BUFx2 into 28 fF matches it at FF and gives
 170 ps at SS. The real wire itself reaches 95 ps at an input and 99 ps at
@@ -1680,22 +1682,27 @@ on either bound.
 14.7  Results
 -------------
 
-The boundary of the three revisions of release 3.1 is measured as the
-following table gives (run 102, the record run).
+The boundary of the three revisions of release 3.2 is measured as the
+following table gives (run 108, with the project's boundary and view
+checks of the same builds).
 
 =============================================  ==============  ===============  ===============  ===============
 Figure                                         Limit           Notched          ECO              Compact
 =============================================  ==============  ===============  ===============  ===============
 Port buffers, fixed, largest distance to pin   5 um            102, 1.46 um     102, 1.46 um     102, 1.45 um
 Data pin capacitance, SS to FF                 1.5 fF          0.62-0.73 fF     0.62-0.73 fF     0.62-0.73 fF
-Output transition into 19.5 fF, SS             100 ps          67.4 ps          67.4 ps          67.4 ps
-Port registers, largest distance to the pin    30 um           122, 11.96 um    as notched       122, 7.13 um
+Output transition into 19.5 fF, SS             100 ps          67.5 ps          67.5 ps          67.5 ps
+Port registers, largest distance to the pin    30 um           120, 7.30 um     as notched       120, 7.40 um
 Scan chain ends, largest distance              30 um           6.06 um          as notched       6.20 um
-Model pessimism against the sign-off           0 to 10 ps      0.000-0.011 ps   0.000-0.011 ps   0.001-0.011 ps
-Setup, hold slack, all modes and corners       >= 0            +22.5, +6.9 ps   +22.4, +6.8 ps   +16.3, +7.8 ps
-Port skew at SS (sign-off)                     41.7 ps         12.2 ps          12.3 ps          14.3 ps
+Model pessimism against the sign-off           0 to 10 ps      0.000-0.011 ps   0.001-0.011 ps   0.000-0.011 ps
+Setup, hold slack, all modes and corners       >= 0            +19.1, +3.8 ps   +18.3, +3.8 ps   +1.2, +7.8 ps
+Port skew at SS (sign-off)                     41.7 ps         14.0 ps          14.0 ps          16.1 ps
 =============================================  ==============  ===============  ===============  ===============
 
-The input paths' slack at SS, +22.5 ps in the notched block and +16.3 ps in
-the compact one over every path, covers the up to 8.5 ps that the lumped
-model gives the port buffer over the distributed wire (section 14.1).
+The input paths' slack at SS, +19.1 ps in the notched block and +18.3 ps
+in the ECO over every path, covers the up to 8.5 ps that the lumped model
+gives the port buffer over the distributed wire (section 14.1). In the
+compact block it does not: ``m_axis_tready`` into the output FIFO's write
+pointer has +1.2 ps at SS (run 108), so with the channel's 100 um wire that
+path may miss by up to 7.3 ps. The integration notes (section 15) give
+what a top that takes the derivative must do about it.

@@ -113,5 +113,5 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 105    GDS, checks     work tree   +22.2*   0       +6.9*     n/a       0*   52.0%  r32_config_and_shift
 106    sign-off, part  work tree   +19.1    0       +3.8      n/a       n/a  52.0%  r32_config_and_shift
 107    sign-off, part  work tree   +1.2     0       +7.8      n/a       n/a  61.8%  r32_config_and_shift
-108    make signoff    c7635e8     +19.1    0       +3.8       n/a       0    52.0%  r32_config_and_shift
+108    make signoff    c7635e8     +19.1    0       +3.8      n/a       0    52.0%  r32_config_and_shift
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================

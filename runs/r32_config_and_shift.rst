@@ -202,10 +202,8 @@ run of release 3.2 renews the figures. The notched block's record lines:
 6  Figures
 ==========
 
-The main figures before and after are given in the following table (release
-3.1 from run 102, release 3.2 from run 108).
-
-The release 3.2 figures are those of the README's targets tables.
+The main figures before (release 3.1, run 102) and after (release 3.2, run
+108) stand side by side in the README's targets tables.
 
 7  Not run or not checked
 =========================
@@ -214,6 +212,7 @@ Not run in this session: a record run of release 3.2 and the release run
 that must follow it, so ``runs/signoff.csv`` keeps run 102's figures and
 the ECO's record item stays open. The power at 1.1 GHz was not measured
 on the 3.2 layouts. The compact block's power groups and model gap were
-still being written when these files were committed and were not read.
+still being written when these files were committed and were read only in
+the next session (runs 109 and 110, ``r32_record.rst``).
 The first case of section 1 was shown failing in a run of its own, not in
 the full ``config`` run, where the second case's errors come first.
