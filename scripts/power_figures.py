@@ -39,7 +39,7 @@ def read_run(path):
     if period is None:
         raise ValueError(f"{path}: the power check states no clk period")
 
-    layouts = [digest for name, digest in (report.get("inputs") or {}).items() if name.endswith("final.def")]
+    layouts = {name: digest for name, digest in (report.get("inputs") or {}).items() if name.endswith("final.def")}
     return {"name": report.get("name", "?"), "period_ps": round(float(period[1]) * 1000),
             "figures": figures, "seconds": check.get("seconds"), "layouts": layouts}
 
@@ -47,6 +47,16 @@ def read_run(path):
 # =============================================================================
 # Table
 # =============================================================================
+
+def same_layouts(mine, theirs):
+    """True when every layout that both runs name has the same digest.
+
+    A whole sign-off of the ECO also names the base's final.def, which a
+    power run alone does not, so only the layouts named by both count; two
+    runs that share none judged different layouts."""
+    shared = set(mine) & set(theirs)
+    return bool(shared) and all(mine[name] == theirs[name] for name in shared)
+
 def rows(run):
     figures = run["figures"]
     yield "Power on the workload, mW", figures["power_mw"], 2
@@ -105,7 +115,7 @@ def main():
 
     if why:
         print(f"note: nothing to compare with ({why})")
-    elif other and run["layouts"] != other["layouts"]:
+    elif other and not same_layouts(run["layouts"], other["layouts"]):
         print(f"note: the two runs judged different layouts ({os.path.dirname(args.beside)} is of another final.def)")
 
 

@@ -62,6 +62,26 @@ def test_other_layout_is_noted(tmp_path):
     assert "different layouts" in result.stdout
 
 
+def test_eco_sign_off_with_the_base_layout_is_the_same(tmp_path):
+    whole = report(0.833)
+    whole["inputs"] = {"build/eco/pnr/final.def": "aa", "build/pnr/final.def": "cc"}
+    slow_eco = report(0.909)
+    slow_eco["inputs"] = {"build/eco/pnr/final.def": "aa"}
+    result = run(write(tmp_path, "eco.json", slow_eco), "--beside", write(tmp_path, "whole.json", whole))
+    assert result.returncode == 0, result.stderr
+    assert "note" not in result.stdout
+    whole["inputs"]["build/eco/pnr/final.def"] = "bb"
+    result = run(write(tmp_path, "eco.json", slow_eco), "--beside", write(tmp_path, "whole.json", whole))
+    assert "different layouts" in result.stdout
+
+
+def test_unshared_layouts_are_noted(tmp_path):
+    slow = report(0.909)
+    slow["inputs"] = {"build/eco/pnr/final.def": "aa"}
+    result = run(write(tmp_path, "slow.json", slow), "--beside", write(tmp_path, "fast.json", report(0.833)))
+    assert "different layouts" in result.stdout
+
+
 def test_missing_beside_is_noted(tmp_path):
     slow = write(tmp_path, "slow.json", report(0.909))
     result = run(slow, "--beside", str(tmp_path / "absent.json"))
