@@ -32,10 +32,10 @@ timing and the Liberty models are new (section 12). The models follow the
 port timing of each layout in the sign-off's timer within 0.01 ps (section
 9). In shift mode the block's constraints time every register and memory
 behind a clock gate (section 6). The figures come from the sign-off run of
-release 3.2 (run 108) and from runs 105 to 107, which built the same layouts
+release 3.2 (run 108, which the release run 110 repeated on the same
+layouts) and from runs 105 to 107, which built the same layouts
 in the work tree, as the run record "Runs 105 to 108" gives them. The power
-at 1.1 GHz has not been measured on these layouts and is that of release
-3.1 (run 102), as section 14.3 states. Each figure names its run, and figures are
+at 1.1 GHz was measured on the layouts of run 108 (section 14.3). Each figure names its run, and figures are
 the notched block's unless a section names another revision.
 
 1  Outline
@@ -772,20 +772,19 @@ at SS and 0.7330 fF at FF in the notched block and the ECO, and 0.6490 and
 14.3  Power at 1.1 GHz
 ----------------------
 
-The mission runs ``clk`` at 1.1 GHz (909 ps). The figures of the following
-table are those of release 3.1 and were not measured on the layouts of
-release 3.2. Each revision's workload power at 909 ps was measured by the
-sign-off's power check alone on the run 102 layout, with copies of the
-design file and the constraints that set ``clk`` to 909 ps (``make
-power-1100``, ``make eco-power-1100``, ``make OUTLINE=compact power-1100``),
-and is given beside the power of run 102 at 833 ps.
+The mission runs ``clk`` at 1.1 GHz (909 ps). Each revision's workload
+power at 909 ps was measured on its release 3.2 layout (that of run 108) by
+the sign-off's power check alone, with copies of the design file and the
+constraints that set ``clk`` to 909 ps (``make power-1100``, ``make
+eco-power-1100``, ``make OUTLINE=compact power-1100``), and is given in the
+following table beside the power of run 108 at 833 ps.
 
 ========  =================  =================  ==========
-Revision  833 ps (run 102)   909 ps             Change
+Revision  833 ps (run 108)   909 ps             Change
 ========  =================  =================  ==========
-Notched   160.3 mW           155.2 mW           -3.2%
-ECO       160.4 mW           155.2 mW           -3.2%
-Compact   160.7 mW           155.5 mW           -3.3%
+Notched   160.4 mW           155.2 mW           -3.2%
+ECO       160.5 mW           155.3 mW           -3.2%
+Compact   160.3 mW           155.1 mW           -3.2%
 ========  =================  =================  ==========
 
 The memories' fixed figures of the specification make up most of the
@@ -796,11 +795,9 @@ estimate.
 15  Open items
 ==============
 
-The notched block and the compact derivative pass the sign-off under the
-release bars (run 108), with every project check and view check passing.
-The ECO passes every check of that run but the record, whose figures of
-release 3.2 run 109 has since recorded; run 110 is the release run of all
-three. The points that the top
+The notched block, its ECO and the compact derivative pass the sign-off
+under the release bars (run 110, on the layouts of run 108), with every
+project check and view check passing. The points that the top
 should know are these. The memories' timing and power views are typical
 only, so paths through them, the memories' power saving and the drop are
 estimates. The views' Liberty models meet the port timing of each layout in

@@ -13,9 +13,10 @@ the sign-off command's extracted slacks over all modes and corners, and DRC
 counts router markers (runs 4 to 15) or the sign-off deck's markers outside
 the stock rules (from run 16), except that rows marked with a star give the
 flow's own extracted report, where no sign-off timing ran on that layout.
-``signoff.csv`` holds the figures that run 102 recorded for the three
-revisions of release 3.1, against which run 104 and run 108 were compared.
-Rows 105 to 108 are release 3.2, with the notched block's figures except
+``signoff.csv`` holds the figures that run 109 recorded for the three
+revisions of release 3.2, against which run 110 was compared; run 104 and
+run 108 were compared with those that run 102 recorded for release 3.1.
+Rows 105 to 110 are release 3.2, with the notched block's figures except
 that row 107 gives the compact block's. Rows 93 to 104 are release 3.1, with the notched block's figures except
 that row 96 gives the ECO's setup miss and row 103 the compact block's
 flow figures; the compact derivative's other figures are in
@@ -114,4 +115,6 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 106    sign-off, part  work tree   +19.1    0       +3.8      n/a       n/a  52.0%  r32_config_and_shift
 107    sign-off, part  work tree   +1.2     0       +7.8      n/a       n/a  61.8%  r32_config_and_shift
 108    make signoff    c7635e8     +19.1    0       +3.8      n/a       0    52.0%  r32_config_and_shift
+109    sign-off, part  00340bb     +19.1    0       +3.8      n/a       n/a  52.0%  r32_record
+110    make signoff    e8971a7     +19.1    0       +3.8      n/a       0    52.0%  r32_record
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================
