@@ -16,7 +16,7 @@ ECO_VIEWS_ARGS = --no-print-directory -f $(VIEWS_MAKEFILE) \
 # ----------------------------------------------------------------------------
 
 ECO_VIEWS_TARGETS = eco-views eco-views-update eco-check-lef eco-check-liberty eco-liberty-gap \
-                    eco-release-port-moves
+                    eco-release-port-moves eco-input-wire
 
 $(ECO_VIEWS_TARGETS):
 	@$(MAKE) $(ECO_VIEWS_ARGS) $(patsubst eco-%,%,$@)

@@ -57,7 +57,8 @@ VIEWS_TIMER      = $(OPENROAD) -no_init -no_splash -threads $(VIEWS_THREADS) -ex
 
 VIEWS_TARGETS    = views views-src views-sdc views-spef views-layout views-clock-layers views-spares \
                    $(addprefix views-model-,$(VIEWS_CORNERS)) check-views check-liberty check-lef \
-                   $(addprefix check-liberty-,$(VIEWS_CORNERS)) liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS))
+                   $(addprefix check-liberty-,$(VIEWS_CORNERS)) liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS)) \
+                   input-wire $(addprefix input-wire-,$(VIEWS_CORNERS))
 $(VIEWS_TARGETS): NUM_CORES = $(VIEWS_THREADS)
 
 views-src:
@@ -146,11 +147,32 @@ endef
 $(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_model,$(corner))))
 
 # ==============================================================================
+# Inputs at the pin
+# ==============================================================================
+# The port budgets count at the pin, where the constraints' driving cell
+# adds its delay after them. Each data input is timed on the routed block
+# both ways, at every corner, and the figures are printed.
+INPUT_WIRE_DIR = $(VIEWS_DIR)/input_wire
+
+define input_wire
+input-wire-$(1): views-src views-sdc views-spef
+	@mkdir -p $(INPUT_WIRE_DIR)
+	@PORT_CORNER=$(1) PORT_ROLE=$(VIEWS_ROLE_$(1)) PORT_SDC=$(VIEWS_DIR)/sdc/aaf_$(VIEWS_MODEL_MODE).sdc \
+	  PORT_SPEF=$(VIEWS_DIR)/spef/aaf_$(1).spef PORT_OUT=$(INPUT_WIRE_DIR)/$(1) VIEWS_DEF=$(VIEWS_DEF) \
+	  $$(VIEWS_TIMER) scripts/input_wire.tcl > $(INPUT_WIRE_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(INPUT_WIRE_DIR)/$(1).log; echo "FAIL input_wire $(1)"; exit 1; }
+	@grep '^$(1) ' $(INPUT_WIRE_DIR)/$(1).log
+endef
+$(foreach corner,$(VIEWS_CORNERS),$(eval $(call input_wire,$(corner))))
+
+input-wire: $(addprefix input-wire-,$(VIEWS_CORNERS))
+
+# ==============================================================================
 # Targets
 # ==============================================================================
 .PHONY: views views-src views-sdc views-spef views-layout views-clock-layers views-spares views-update \
         check-views check-liberty check-lef $(addprefix views-model-,$(VIEWS_CORNERS)) \
-        liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS))
+        liberty-gap $(addprefix liberty-gap-,$(VIEWS_CORNERS)) input-wire $(addprefix input-wire-,$(VIEWS_CORNERS))
 
 views: views-src views-sdc views-spef views-layout views-clock-layers views-spares \
        $(addprefix views-model-,$(VIEWS_CORNERS))
