@@ -724,13 +724,13 @@ Port budgets                        counted at the pin (section 7)
 ==================================  ===========================================
 
 The budgets count at the pin, so the wire's own delay lies in the top's
-share of each budget. A lumped load and driver give a faster edge at an
-input than the wire does, which makes the block's port buffer up to 8.5 ps
-faster than in the channel at SS. The notched block's and the ECO's port
-paths have the slack for it, the compact block's ``m_axis_tready`` has not
-(section 15). The real
-wire reaches 95 ps at an input pin and 99 ps at the far end of an output
-at SS, so 100 um is the longest wire that the top may leave at a port.
+share of each budget, as does the delay of the driving cell that the views'
+constraints put ahead of each input. With the data at the pin at its
+budget, every data input of each revision meets setup and hold with the
+wire's slower edge and with a 100 ps edge, as the specification's section
+14.1 derives. The real wire reaches 95 ps at an input pin and 99 ps at the
+far end of an output at SS, so 100 um is the longest wire that the top may
+leave at a port.
 
 14.2  Pin capacitance and output drive
 --------------------------------------
@@ -810,13 +810,8 @@ The compact block's skew of 54.1 ps leaves 25.9 ps, and its insertion of
 346.8 ps leaves 3.2 ps (run 107). Setup leaves 19.1 ps and hold 3.8 ps at
 833 ps (run 108), and in the compact block 1.2 and 7.8 ps (run 108). The
 power of 160.4 mW leaves 9.6 mW under the 170 mW goal of release 2.1 (run
-108). The top must keep its port cells within the environment of section
-14.1. In the compact block, ``m_axis_tready`` into the output FIFO's write
-pointer has +1.2 ps of setup slack at SS (run 108), less than the up to
-8.5 ps by which the lumped environment makes the port buffer faster than a
-100 um wire (section 14.1). A top that takes the derivative must therefore
-either drive ``m_axis_tready`` across a wire short enough that its
-transition at the pin stays within the model's, or deliver it at least
-7.3 ps inside its budget at SS, and should time that port with its real
-wire. The notched block and its ECO keep at least 18.3 ps on every input
-path, which covers it.
+108). The sign-off's input figures include the driving cell's delay after
+the budget, so at the pin every input keeps more setup and less hold than
+the sign-off gives, at least 14.2 ps of setup at SS and 16.3 ps of hold at
+FF (run 111). The top must keep its port cells within the environment of
+section 14.1.

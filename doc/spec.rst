@@ -1562,13 +1562,19 @@ Output: model's transition at the pin       64.6           42.9           31.7
 ==========================================  =============  =============  =============
 
 The model's faster edge at an input makes the block's buffer up to 8.5 ps
-faster than in the channel, which the input paths' slack covers in the
-notched block and its ECO, but not in the compact derivative (section
-14.7). No lumped driver gives the wire's transition at every corner
-within the grade's 100 ps: a BUFx2 into 28 fF matches it at FF and gives
-170 ps at SS. The real wire itself reaches 95 ps at an input and 99 ps at
-the far end of an output at SS, so 100 um is the longest wire that the
-channel may leave at a port.
+faster than in the channel. The sign-off, however, adds the driving cell's
+delay, 25.8 ps falling and 29.7 ps rising at SS with the grade, after the
+input delay, while the budget counts at the pin. That delay more than
+covers what the wire's slower edge costs inside the block, so with the
+data at the pin at its budget every input of each revision gains at least
+15.7 ps of setup at SS with the wire's edge, and 12.3 ps with the grade's
+100 ps. At hold the same delay works the other way. The inputs then lose
+up to 21.5 ps at SS and 8.3 ps at FF, and every input keeps at least
+16.3 ps at its pin (section 14.7). No lumped driver gives the wire's transition
+at every corner within the grade's 100 ps: a BUFx2 into 28 fF matches it
+at FF and gives 170 ps at SS. The real wire itself reaches 95 ps at an
+input and 99 ps at the far end of an output at SS, so 100 um is the
+longest wire that the channel may leave at a port.
 
 Synthesis keeps the bare BUFx4 and 5 fF of release 3.0, since it builds
 the logic behind the port buffers, which layout adds. The netlist is
@@ -1684,7 +1690,7 @@ on either bound.
 
 The boundary of the three revisions of release 3.2 is measured as the
 following table gives (run 108, with the project's boundary and view
-checks of the same builds).
+checks of the same builds, and run 111 for the inputs at the pin).
 
 =============================================  ==============  ===============  ===============  ===============
 Figure                                         Limit           Notched          ECO              Compact
@@ -1696,13 +1702,15 @@ Port registers, largest distance to the pin    30 um           120, 7.30 um     
 Scan chain ends, largest distance              30 um           6.06 um          as notched       6.20 um
 Model pessimism against the sign-off           0 to 10 ps      0.000-0.011 ps   0.001-0.011 ps   0.000-0.011 ps
 Setup, hold slack, all modes and corners       >= 0            +19.1, +3.8 ps   +18.3, +3.8 ps   +1.2, +7.8 ps
+Input setup at the pin, SS, wire and 100 ps    >= 0            +40.3, +37.2 ps  +39.5, +36.4 ps  +17.4, +14.2 ps
+Input hold at the pin, FF, wire and 100 ps     >= 0            +16.3, +21.0 ps  +16.3, +21.0 ps  +17.6, +22.2 ps
 Port skew at SS (sign-off)                     41.7 ps         14.0 ps          14.0 ps          16.1 ps
 =============================================  ==============  ===============  ===============  ===============
 
-The input paths' slack at SS, +19.1 ps in the notched block and +18.3 ps
-in the ECO over every path, covers the up to 8.5 ps that the lumped model
-gives the port buffer over the distributed wire (section 14.1). In the
-compact block it does not: ``m_axis_tready`` into the output FIFO's write
-pointer has +1.2 ps at SS (run 108), so with the channel's 100 um wire that
-path may miss by up to 7.3 ps. The integration notes (section 15) give
-what a top that takes the derivative must do about it.
+The two rows at the pin time every data input of the routed block with the
+data at its pin at the input delay, where the budget counts, once with the
+wire's transition of section 14.1 and once with 100 ps, in place of the
+driving cell (``make input-wire``, run 111). Each gives the worst input.
+Setup at TT and FF and hold at SS and TT keep more, the least being 27.5 ps
+of hold at TT. The compact block's ``m_axis_tready``, +1.2 ps in the
+sign-off, is that worst input at SS.

@@ -16,8 +16,9 @@ flow's own extracted report, where no sign-off timing ran on that layout.
 ``signoff.csv`` holds the figures that run 109 recorded for the three
 revisions of release 3.2, against which run 110 was compared; run 104 and
 run 108 were compared with those that run 102 recorded for release 3.1.
-Rows 105 to 110 are release 3.2, with the notched block's figures except
-that row 107 gives the compact block's. Rows 93 to 104 are release 3.1, with the notched block's figures except
+Rows 105 to 111 are release 3.2, with the notched block's figures except
+that row 107 gives the compact block's. Run 111 rebuilt the layouts of run
+108 and timed their inputs at the pins. Rows 93 to 104 are release 3.1, with the notched block's figures except
 that row 96 gives the ECO's setup miss and row 103 the compact block's
 flow figures; the compact derivative's other figures are in
 ``r31_port_boundary.rst``. Run 100 was stopped after the notched block,
@@ -117,4 +118,5 @@ Run    Stage reached   Commit      WNS      TNS     Hold WNS  Overflow  DRC  Are
 108    make signoff    c7635e8     +19.1    0       +3.8      n/a       0    52.0%  r32_config_and_shift
 109    sign-off, part  00340bb     +19.1    0       +3.8      n/a       n/a  52.0%  r32_record
 110    make signoff    e8971a7     +19.1    0       +3.8      n/a       0    52.0%  r32_record
+111    sign-off, part  71229df     +19.1    0       +3.8      n/a       n/a  52.0%  r32_input_wire
 =====  ==============  ==========  =======  ======  ========  ========  ===  =====  ========================

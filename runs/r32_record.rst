@@ -112,7 +112,9 @@ No layout was changed in runs 109 and 110, so no picture is new: those of
 run 108 (``img/r32_*.png``) show the released layouts. The compact block's
 ``m_axis_tready`` input path keeps +1.2 ps of setup at SS in the sign-off,
 which times the lumped port environment; against the channel's 100 um wire
-it may miss by up to 7.3 ps (specification, section 14.7). It was not
-timed with the distributed wire and was not repaired here, since no work
-beyond the two faults came with this release. The testbench's gap latency
-reference stays as the README states it.
+it may miss by up to 7.3 ps (specification, section 14.7). It was not timed
+with the distributed wire and was not repaired here, since no work beyond
+the two faults came with this release. Run 111 later timed it at the pin,
+where the budget counts, and found +17.4 ps with the wire
+(``r32_input_wire.rst``), so the weakness does not stand. The testbench's
+gap latency reference stays as the README states it.
