@@ -811,7 +811,7 @@ The compact block's skew of 54.1 ps leaves 25.9 ps, and its insertion of
 833 ps (run 108), and in the compact block 1.2 and 7.8 ps (run 108). The
 power of 160.4 mW leaves 9.6 mW under the 170 mW goal of release 2.1 (run
 108). The sign-off's input figures include the driving cell's delay after
-the budget, so at the pin every input keeps more setup and less hold than
-the sign-off gives, at least 14.2 ps of setup at SS and 16.3 ps of hold at
-FF (run 111). The top must keep its port cells within the environment of
+the budget, so at the pin every input keeps more setup at SS and less hold
+than the sign-off gives, but still at least 14.2 ps of setup at SS and
+16.3 ps of hold at FF (run 111). The top must keep its port cells within the environment of
 section 14.1.
